@@ -1,0 +1,46 @@
+VARIANT ?= storage
+BUILD   := build/$(VARIANT)
+SEED    ?= 1
+
+ifeq ($(VARIANT),wan)
+  DEFINES := -DTOE_WAN
+  VL_DEFINES := +define+TOE_WAN
+else ifeq ($(VARIANT),storage)
+  DEFINES :=
+  VL_DEFINES :=
+else
+  $(error VARIANT must be storage or wan)
+endif
+
+SOURCES := $(shell cat rtl/files.f)
+export TMPDIR := /tmp
+
+.PHONY: test lint synth pack pnr model full clean
+
+test:
+	bash tests/run_all.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP rtl/lint.vlt $(VL_DEFINES) $(SOURCES)
+
+synth: $(BUILD)/toe_top.json
+
+$(BUILD)/toe_top.json: $(SOURCES) flow/synth.tcl
+	mkdir -p $(BUILD)
+	VARIANT=$(VARIANT) DEFINES="$(DEFINES)" OUT=$(BUILD) yosys -c flow/synth.tcl > $(BUILD)/synth.log 2>&1 || (tail -30 $(BUILD)/synth.log; exit 1)
+
+pack: $(BUILD)/toe_top.json
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --lpf constr/toe.lpf \
+	  --json $(BUILD)/toe_top.json --pack-only --log $(BUILD)/pack.log
+
+pnr: $(BUILD)/toe_top.json
+	bash flow/pnr.sh $(VARIANT) $(SEED)
+
+model:
+	$(MAKE) -f model/model.mk model
+
+full:
+	bash flow/full.sh
+
+clean:
+	rm -rf build/storage build/wan

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Places and routes one variant with one seed: bash flow/pnr.sh storage 1
+set -euo pipefail
+cd "$(dirname "$0")/.."
+variant=$1
+seed=$2
+out=build/$variant/pnr-seed$seed
+mkdir -p "$out"
+
+# PLACE AND ROUTE
+# A timing failure ends nextpnr with an error after routing; the summary is
+# still written and the script returns the failure at the end.
+status=0
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --lpf constr/toe.lpf \
+  --json build/$variant/toe_top.json \
+  --placer static --seed "$seed" \
+  --report "$out/report.json" --detailed-timing-report \
+  --post-route flow/placement_dump.py \
+  --textcfg "$out/toe_top.config" \
+  --log "$out/nextpnr.log" || status=$?
+mv -f placement_cells.csv "$out/cells.csv" 2>/dev/null || true
+
+# BITSTREAM
+if [ "$status" -eq 0 ]; then
+  ecppack --compress "$out/toe_top.config" "$out/toe_top.bit"
+fi
+
+# SUMMARY
+python3 tools/timing_summary.py --variant "$variant" --seed "$seed" "$out/report.json" "$out/nextpnr.log" > "$out/summary.md" || status=1
+[ -s "$out/cells.csv" ] && python3 tools/plot_placement.py "$out/cells.csv" "$out/placement.png"
+cat "$out/summary.md"
+exit "$status"

@@ -1,0 +1,21 @@
+// Flop chain for quasi-static or gray-coded bits entering a clock domain.
+module sync_bits #(
+  parameter int WIDTH  = 1,
+  parameter int STAGES = 2
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  (* async_reg = "true" *) logic [WIDTH-1:0] chain [STAGES];
+
+  always_ff @(posedge clk) begin
+    chain[0] <= d;
+    for (int stage = 1; stage < STAGES; stage++)
+      chain[stage] <= chain[stage-1];
+  end
+
+  assign q = chain[STAGES-1];
+
+endmodule

@@ -1,0 +1,279 @@
+// Eight-port TCP receive-offload engine, both variants from one source.
+module toe_top import toe_pkg::*; (
+  input  logic        clk25,
+
+  // RGMII PHYS
+  input  logic [7:0]  rgmii_rxc,
+  input  logic [7:0]  rgmii_rx_ctl,
+  input  logic [31:0] rgmii_rxd,
+  output logic [7:0]  rgmii_txc,
+  output logic [7:0]  rgmii_tx_ctl,
+  output logic [31:0] rgmii_txd,
+  output logic        phy_mdc,
+  inout  wire         phy_mdio,
+  output logic        phy_reset_n,
+
+  // SDRAM
+  output logic        sdram_clk_o,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq,
+
+  // HOST LINK
+  output logic [17:0] link_tx_p,
+  output logic        link_clk_p,
+  input  logic [2:0]  link_rx_p,
+
+  // REGISTER PORT
+  input  logic        qspi_sck,
+  input  logic        qspi_cs_n,
+  inout  wire  [3:0]  qspi_io
+);
+
+  // CLOCKS AND RESETS
+  logic tx_clk, sdram_clk, sdram_clk_pin, sdram_clk_rd, eng_clk;
+  logic host_clk, host_eclk, host_clk_l, host_eclk_l;
+  logic tx_rst, sdram_rst, eng_rst, host_rst, host_rst_l;
+  logic [4:0] soft_reset;          // tx, sdram, eng, host, host_l
+  logic [7:0] rx_soft_reset;
+
+  toe_clocks clocks (
+    .clk25,
+    .sw_rst_tx(soft_reset[0]),
+    .sw_rst_sdram(soft_reset[1]),
+    .sw_rst_eng(soft_reset[2]),
+    .sw_rst_host(soft_reset[3]),
+    .sw_rst_host_l(soft_reset[4]),
+    .tx_clk, .sdram_clk, .sdram_clk_pin, .sdram_clk_rd, .eng_clk,
+    .host_clk, .host_eclk, .host_clk_l, .host_eclk_l,
+    .tx_rst, .sdram_rst, .eng_rst, .host_rst, .host_rst_l
+  );
+
+  // The PHYs are strapped for RGMII with internal delays, so the management
+  // interface stays idle and the PHY reset follows the transmit domain.
+  assign phy_mdc = 1'b0;
+  assign phy_mdio = 1'bz;
+  assign phy_reset_n = !tx_rst;
+
+  // PORTS
+  logic [47:0]      local_mac [PORTS];
+  logic [PORTS-1:0] summary_valid, summary_ready;
+  summary_t         summary [PORTS];
+  logic [PORTS-1:0] fifo_read_enable;
+  logic [8:0]       fifo_read_address [PORTS];
+  logic [71:0]      fifo_read_data [PORTS];
+  logic [9:0]       release_pointer [PORTS];
+  logic [PORTS-1:0] ack_valid, ack_full;
+  ack_request_t     ack_request [2];
+  logic [PORTS-1:0] control_valid, control_ready;
+  logic [PORTS-1:0] port_up;
+  logic [31:0]      rx_frames [PORTS], rx_dropped [PORTS], rx_bad_fcs [PORTS];
+  logic [31:0]      rx_bad_sum [PORTS], tx_acks [PORTS];
+
+  logic         host_control_valid, host_control_ready;
+  logic [2:0]   host_control_port;
+  logic [71:0]  host_control_word;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    port_unit #(.PORT(port)) unit (
+      .rgmii_rxc(rgmii_rxc[port]),
+      .rgmii_rx_ctl(rgmii_rx_ctl[port]),
+      .rgmii_rxd(rgmii_rxd[4*port +: 4]),
+      .rgmii_txc(rgmii_txc[port]),
+      .rgmii_tx_ctl(rgmii_tx_ctl[port]),
+      .rgmii_txd(rgmii_txd[4*port +: 4]),
+      .tx_clk, .tx_rst,
+      .eng_clk, .eng_rst,
+      .rx_soft_reset(rx_soft_reset[port]),
+      .local_mac(local_mac[port]),
+      .summary_valid(summary_valid[port]),
+      .summary(summary[port]),
+      .summary_ready(summary_ready[port]),
+      .fifo_read_enable(fifo_read_enable[port]),
+      .fifo_read_address(fifo_read_address[port]),
+      .fifo_read_data(fifo_read_data[port]),
+      .release_pointer(release_pointer[port]),
+      .ack_valid(ack_valid[port]),
+      .ack_request(ack_request[port / GROUP_PORTS]),
+      .ack_full(ack_full[port]),
+      .control_valid(control_valid[port]),
+      .control_ready(control_ready[port]),
+      .control_word(host_control_word),
+      .port_up(port_up[port]),
+      .rx_frames(rx_frames[port]),
+      .rx_dropped(rx_dropped[port]),
+      .rx_bad_fcs(rx_bad_fcs[port]),
+      .rx_bad_sum(rx_bad_sum[port]),
+      .tx_acks(tx_acks[port])
+    );
+
+    assign control_valid[port] = host_control_valid && host_control_port == 3'(port);
+  end
+
+  assign host_control_ready = control_ready[host_control_port];
+
+  // GROUP ENGINES AND MOVERS
+  logic [1:0]   event_valid, event_ready;
+  event_t       event_in [2];
+  logic [1:0]   register_event_valid, register_event_ready;
+  event_t       register_event [2];
+  logic [1:0]   credit_ready_group;
+  logic         credit_valid, credit_ready;
+  credit_t      credit;
+  logic [1:0]   verdict_valid, verdict_almost_full;
+  verdict_t     verdict [2];
+  logic [1:0]   read_valid;
+  context_t     read_context [2];
+  interval_t [NIV-1:0] read_intervals [2];
+  logic [1:0]   record_valid, record_ready;
+  logic [71:0]  record_word [2];
+  logic [1:0]   write_valid, write_ready;
+  logic [71:0]  write_word [2];
+  logic [1:0]   drain_valid, drain_ready;
+  drain_t       drain [2];
+  logic [1:0]   release_valid, release_ready;
+  logic [10:0]  release_conn [2];
+  logic [15:0]  ecc_corrected [2], ecc_failed [2];
+
+  logic [1:0]   trace_valid;
+  logic [1:0]   trace_kind [2];
+  logic [1:0]   trace_port [2];
+  logic [10:0]  trace_conn [2];
+  logic [1:0]   trace_ack_full;
+
+  for (genvar group = 0; group < 2; group++) begin : g_group
+    localparam int BASE = group * GROUP_PORTS;
+
+    event_mux #(.GROUP(group)) events (
+      .clk(eng_clk), .rst(eng_rst),
+      .register_valid(register_event_valid[group]),
+      .register_ready(register_event_ready[group]),
+      .register_event(register_event[group]),
+      .credit_valid,
+      .credit_ready(credit_ready_group[group]),
+      .credit,
+      .release_valid(release_valid[group]),
+      .release_ready(release_ready[group]),
+      .release_conn(release_conn[group]),
+      .event_valid(event_valid[group]),
+      .event_ready(event_ready[group]),
+      .event_out(event_in[group])
+    );
+
+    group_engine #(.GROUP(group)) engine (
+      .clk(eng_clk), .rst(eng_rst),
+      .summary_valid(summary_valid[BASE +: GROUP_PORTS]),
+      .summary(summary[BASE +: GROUP_PORTS]),
+      .summary_ready(summary_ready[BASE +: GROUP_PORTS]),
+      .event_valid(event_valid[group]),
+      .event_in(event_in[group]),
+      .event_ready(event_ready[group]),
+      .verdict_valid(verdict_valid[group]),
+      .verdict(verdict[group]),
+      .verdict_almost_full(verdict_almost_full[group]),
+      .ack_valid(ack_valid[BASE +: GROUP_PORTS]),
+      .ack_request(ack_request[group]),
+      .ack_full(ack_full[BASE +: GROUP_PORTS]),
+      .read_valid(read_valid[group]),
+      .read_context(read_context[group]),
+      .read_intervals(read_intervals[group]),
+      .trace_valid(trace_valid[group]),
+      .trace_kind(trace_kind[group]),
+      .trace_port(trace_port[group]),
+      .trace_conn(trace_conn[group]),
+      .trace_ack_full(trace_ack_full[group]),
+      .ecc_corrected(ecc_corrected[group]),
+      .ecc_failed(ecc_failed[group])
+    );
+
+    mover #(.GROUP(group)) mover (
+      .clk(eng_clk), .rst(eng_rst),
+      .verdict_valid(verdict_valid[group]),
+      .verdict(verdict[group]),
+      .verdict_almost_full(verdict_almost_full[group]),
+      .fifo_read_enable(fifo_read_enable[BASE +: GROUP_PORTS]),
+      .fifo_read_address(fifo_read_address[BASE +: GROUP_PORTS]),
+      .fifo_read_data(fifo_read_data[BASE +: GROUP_PORTS]),
+      .release_pointer(release_pointer[BASE +: GROUP_PORTS]),
+      .record_valid(record_valid[group]),
+      .record_ready(record_ready[group]),
+      .record_word(record_word[group]),
+      .write_valid(write_valid[group]),
+      .write_ready(write_ready[group]),
+      .write_word(write_word[group]),
+      .drain_valid(drain_valid[group]),
+      .drain_ready(drain_ready[group]),
+      .drain(drain[group]),
+      .release_valid(release_valid[group]),
+      .release_ready(release_ready[group]),
+      .release_conn(release_conn[group])
+    );
+  end
+
+  assign credit_ready = |credit_ready_group;
+
+  // SDRAM
+  logic         drain_record_valid, drain_record_ready;
+  logic [71:0]  drain_record_word;
+  logic [11:0]  write_level, read_level;
+  logic [15:0]  writes_done;
+
+  sdram_unit sdram (
+    .eng_clk, .eng_rst,
+    .write_valid, .write_ready, .write_word,
+    .drain_valid, .drain_ready, .drain,
+    .sdram_clk, .sdram_rst, .sdram_clk_pin, .sdram_clk_rd,
+    .host_clk, .host_rst,
+    .drain_record_valid, .drain_record_ready, .drain_record_word,
+    .sdram_clk_o, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
+    .write_level, .read_level, .writes_done
+  );
+
+  // HOST LINK
+  logic        link_up;
+  logic [15:0] retrain_count;
+
+  host_link link (
+    .eng_clk, .eng_rst,
+    .record_valid, .record_ready, .record_word,
+    .host_clk, .host_rst, .host_eclk, .host_clk_l, .host_rst_l, .host_eclk_l,
+    .drain_record_valid, .drain_record_ready, .drain_record_word,
+    .link_tx_p, .link_clk_p, .link_rx_p,
+    .credit_valid, .credit_ready, .credit,
+    .control_valid(host_control_valid),
+    .control_ready(host_control_ready),
+    .control_port(host_control_port),
+    .control_word(host_control_word),
+    .link_up, .retrain_count
+  );
+
+  // REGISTER PORT
+  logic [3:0] qspi_in, qspi_out, qspi_oe;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_qspi
+    assign qspi_io[lane] = qspi_oe[lane] ? qspi_out[lane] : 1'bz;
+    assign qspi_in[lane] = qspi_io[lane];
+  end
+
+  reg_bus registers (
+    .clk(eng_clk), .rst(eng_rst),
+    .qspi_sck, .qspi_cs_n,
+    .qspi_io_in(qspi_in), .qspi_io_out(qspi_out), .qspi_io_oe(qspi_oe),
+    .event_valid(register_event_valid),
+    .event_ready(register_event_ready),
+    .event_out(register_event),
+    .read_valid, .read_context, .read_intervals,
+    .local_mac, .soft_reset, .rx_soft_reset,
+    .port_up, .rx_frames, .rx_dropped, .rx_bad_fcs, .rx_bad_sum, .tx_acks,
+    .ecc_corrected, .ecc_failed, .link_up, .retrain_count,
+    .write_level, .read_level
+  );
+
+endmodule
