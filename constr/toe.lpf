@@ -31,11 +31,11 @@ BANK 7 VCCIO 2.5 V;
 LOCATE COMP "clk25" SITE "K4";
 IOBUF PORT "clk25" IO_TYPE=LVCMOS25;
 LOCATE COMP "phy_mdc" SITE "B1";
-IOBUF PORT "phy_mdc" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "phy_mdc" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "phy_mdio" SITE "B3";
-IOBUF PORT "phy_mdio" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW PULLMODE=UP;
+IOBUF PORT "phy_mdio" IO_TYPE=LVCMOS25 SLEWRATE=SLOW PULLMODE=UP;
 LOCATE COMP "phy_reset_n" SITE "C4";
-IOBUF PORT "phy_reset_n" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "phy_reset_n" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 
 # RGMII PORT 0, BANK 7
 LOCATE COMP "rgmii_rxc[0]" SITE "N6";
@@ -51,17 +51,17 @@ IOBUF PORT "rgmii_rxd[2]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[3]" SITE "L5";
 IOBUF PORT "rgmii_rxd[3]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[0]" SITE "H5";
-IOBUF PORT "rgmii_txc[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[0]" SITE "H6";
-IOBUF PORT "rgmii_tx_ctl[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[0]" SITE "E4";
-IOBUF PORT "rgmii_txd[0]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[0]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[1]" SITE "F3";
-IOBUF PORT "rgmii_txd[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[2]" SITE "E3";
-IOBUF PORT "rgmii_txd[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[3]" SITE "D1";
-IOBUF PORT "rgmii_txd[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # RGMII PORT 1, BANK 0
 LOCATE COMP "rgmii_rxc[1]" SITE "E11";
@@ -77,17 +77,17 @@ IOBUF PORT "rgmii_rxd[6]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[7]" SITE "B10";
 IOBUF PORT "rgmii_rxd[7]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[1]" SITE "D5";
-IOBUF PORT "rgmii_txc[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[1]" SITE "C5";
-IOBUF PORT "rgmii_tx_ctl[1]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[1]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[4]" SITE "E6";
-IOBUF PORT "rgmii_txd[4]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[4]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[5]" SITE "D6";
-IOBUF PORT "rgmii_txd[5]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[5]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[6]" SITE "C6";
-IOBUF PORT "rgmii_txd[6]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[6]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[7]" SITE "B6";
-IOBUF PORT "rgmii_txd[7]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[7]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # RGMII PORT 2, BANK 0
 LOCATE COMP "rgmii_rxc[2]" SITE "A12";
@@ -103,17 +103,17 @@ IOBUF PORT "rgmii_rxd[10]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[11]" SITE "B11";
 IOBUF PORT "rgmii_rxd[11]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[2]" SITE "A8";
-IOBUF PORT "rgmii_txc[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[2]" SITE "A9";
-IOBUF PORT "rgmii_tx_ctl[2]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[2]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[8]" SITE "B8";
-IOBUF PORT "rgmii_txd[8]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[8]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[9]" SITE "C8";
-IOBUF PORT "rgmii_txd[9]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[9]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[10]" SITE "E8";
-IOBUF PORT "rgmii_txd[10]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[10]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[11]" SITE "D8";
-IOBUF PORT "rgmii_txd[11]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[11]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # RGMII PORT 3, BANK 1
 LOCATE COMP "rgmii_rxc[3]" SITE "D13";
@@ -129,69 +129,71 @@ IOBUF PORT "rgmii_rxd[14]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[15]" SITE "B14";
 IOBUF PORT "rgmii_rxd[15]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[3]" SITE "B16";
-IOBUF PORT "rgmii_txc[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[3]" SITE "C16";
-IOBUF PORT "rgmii_tx_ctl[3]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[3]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[12]" SITE "A16";
-IOBUF PORT "rgmii_txd[12]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[12]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[13]" SITE "A17";
-IOBUF PORT "rgmii_txd[13]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[13]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[14]" SITE "B17";
-IOBUF PORT "rgmii_txd[14]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[14]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[15]" SITE "C17";
-IOBUF PORT "rgmii_txd[15]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[15]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
-# RGMII PORT 4, BANK 1
-LOCATE COMP "rgmii_rxc[4]" SITE "E13";
+# RGMII PORT 4 RECEIVE, BANK 2
+LOCATE COMP "rgmii_rxc[4]" SITE "K23";
 IOBUF PORT "rgmii_rxc[4]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_rx_ctl[4]" SITE "E14";
+LOCATE COMP "rgmii_rx_ctl[4]" SITE "L23";
 IOBUF PORT "rgmii_rx_ctl[4]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_rxd[16]" SITE "A14";
+LOCATE COMP "rgmii_rxd[16]" SITE "M21";
 IOBUF PORT "rgmii_rxd[16]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_rxd[17]" SITE "A15";
+LOCATE COMP "rgmii_rxd[17]" SITE "M23";
 IOBUF PORT "rgmii_rxd[17]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_rxd[18]" SITE "D16";
+LOCATE COMP "rgmii_rxd[18]" SITE "H23";
 IOBUF PORT "rgmii_rxd[18]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_rxd[19]" SITE "E16";
+LOCATE COMP "rgmii_rxd[19]" SITE "L22";
 IOBUF PORT "rgmii_rxd[19]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_txc[4]" SITE "D17";
-IOBUF PORT "rgmii_txc[4]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "rgmii_tx_ctl[4]" SITE "E17";
-IOBUF PORT "rgmii_tx_ctl[4]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "rgmii_txd[16]" SITE "C18";
-IOBUF PORT "rgmii_txd[16]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "rgmii_txd[17]" SITE "D18";
-IOBUF PORT "rgmii_txd[17]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "rgmii_txd[18]" SITE "E19";
-IOBUF PORT "rgmii_txd[18]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "rgmii_txd[19]" SITE "D19";
-IOBUF PORT "rgmii_txd[19]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+
+# RGMII PORT 4 TRANSMIT, BANK 1
+LOCATE COMP "rgmii_txc[4]" SITE "B21";
+IOBUF PORT "rgmii_txc[4]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+LOCATE COMP "rgmii_tx_ctl[4]" SITE "C21";
+IOBUF PORT "rgmii_tx_ctl[4]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+LOCATE COMP "rgmii_txd[16]" SITE "D21";
+IOBUF PORT "rgmii_txd[16]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+LOCATE COMP "rgmii_txd[17]" SITE "E21";
+IOBUF PORT "rgmii_txd[17]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+LOCATE COMP "rgmii_txd[18]" SITE "C22";
+IOBUF PORT "rgmii_txd[18]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+LOCATE COMP "rgmii_txd[19]" SITE "D22";
+IOBUF PORT "rgmii_txd[19]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # RGMII PORT 5, BANK 2
 LOCATE COMP "rgmii_rxc[5]" SITE "N21";
 IOBUF PORT "rgmii_rxc[5]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rx_ctl[5]" SITE "N22";
 IOBUF PORT "rgmii_rx_ctl[5]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_rxd[20]" SITE "M21";
+LOCATE COMP "rgmii_rxd[20]" SITE "H22";
 IOBUF PORT "rgmii_rxd[20]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_rxd[21]" SITE "M23";
+LOCATE COMP "rgmii_rxd[21]" SITE "H21";
 IOBUF PORT "rgmii_rxd[21]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_rxd[22]" SITE "H23";
+LOCATE COMP "rgmii_rxd[22]" SITE "E23";
 IOBUF PORT "rgmii_rxd[22]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_rxd[23]" SITE "L22";
+LOCATE COMP "rgmii_rxd[23]" SITE "F24";
 IOBUF PORT "rgmii_rxd[23]" IO_TYPE=LVCMOS25;
-LOCATE COMP "rgmii_txc[5]" SITE "H22";
-IOBUF PORT "rgmii_txc[5]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "rgmii_tx_ctl[5]" SITE "H21";
-IOBUF PORT "rgmii_tx_ctl[5]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "rgmii_txd[20]" SITE "E23";
-IOBUF PORT "rgmii_txd[20]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "rgmii_txd[21]" SITE "F24";
-IOBUF PORT "rgmii_txd[21]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "rgmii_txd[22]" SITE "E24";
-IOBUF PORT "rgmii_txd[22]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
-LOCATE COMP "rgmii_txd[23]" SITE "D26";
-IOBUF PORT "rgmii_txd[23]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+LOCATE COMP "rgmii_txc[5]" SITE "E24";
+IOBUF PORT "rgmii_txc[5]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+LOCATE COMP "rgmii_tx_ctl[5]" SITE "D26";
+IOBUF PORT "rgmii_tx_ctl[5]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+LOCATE COMP "rgmii_txd[20]" SITE "B26";
+IOBUF PORT "rgmii_txd[20]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+LOCATE COMP "rgmii_txd[21]" SITE "B24";
+IOBUF PORT "rgmii_txd[21]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+LOCATE COMP "rgmii_txd[22]" SITE "C23";
+IOBUF PORT "rgmii_txd[22]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
+LOCATE COMP "rgmii_txd[23]" SITE "C24";
+IOBUF PORT "rgmii_txd[23]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # RGMII PORT 6, BANK 3
 LOCATE COMP "rgmii_rxc[6]" SITE "H25";
@@ -207,17 +209,17 @@ IOBUF PORT "rgmii_rxd[26]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[27]" SITE "L26";
 IOBUF PORT "rgmii_rxd[27]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[6]" SITE "R21";
-IOBUF PORT "rgmii_txc[6]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[6]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[6]" SITE "T23";
-IOBUF PORT "rgmii_tx_ctl[6]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[6]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[24]" SITE "U21";
-IOBUF PORT "rgmii_txd[24]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[24]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[25]" SITE "U23";
-IOBUF PORT "rgmii_txd[25]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[25]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[26]" SITE "W22";
-IOBUF PORT "rgmii_txd[26]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[26]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[27]" SITE "W21";
-IOBUF PORT "rgmii_txd[27]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[27]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # RGMII PORT 7, BANK 3
 LOCATE COMP "rgmii_rxc[7]" SITE "H24";
@@ -233,17 +235,17 @@ IOBUF PORT "rgmii_rxd[30]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_rxd[31]" SITE "N23";
 IOBUF PORT "rgmii_rxd[31]" IO_TYPE=LVCMOS25;
 LOCATE COMP "rgmii_txc[7]" SITE "R24";
-IOBUF PORT "rgmii_txc[7]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txc[7]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_tx_ctl[7]" SITE "P24";
-IOBUF PORT "rgmii_tx_ctl[7]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_tx_ctl[7]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[28]" SITE "T25";
-IOBUF PORT "rgmii_txd[28]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[28]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[29]" SITE "R26";
-IOBUF PORT "rgmii_txd[29]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[29]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[30]" SITE "U26";
-IOBUF PORT "rgmii_txd[30]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[30]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 LOCATE COMP "rgmii_txd[31]" SITE "T26";
-IOBUF PORT "rgmii_txd[31]" IO_TYPE=LVCMOS25 DRIVE=8 SLEWRATE=FAST;
+IOBUF PORT "rgmii_txd[31]" IO_TYPE=LVCMOS25 SLEWRATE=FAST;
 
 # HOST LINK LEFT LANES, BANK 7
 LOCATE COMP "link_tx_p[0]" SITE "F2";
@@ -270,23 +272,23 @@ LOCATE COMP "link_tx_p[9]" SITE "J21";
 IOBUF PORT "link_tx_p[9]" IO_TYPE=LVDS;
 LOCATE COMP "link_tx_p[10]" SITE "K22";
 IOBUF PORT "link_tx_p[10]" IO_TYPE=LVDS;
-LOCATE COMP "link_tx_p[11]" SITE "K23";
-IOBUF PORT "link_tx_p[11]" IO_TYPE=LVDS;
 
 # HOST LINK RIGHT LANES AND FORWARDED CLOCK, BANK 3
 LOCATE COMP "link_clk_p" SITE "K25";
 IOBUF PORT "link_clk_p" IO_TYPE=LVDS;
-LOCATE COMP "link_tx_p[12]" SITE "L25";
+LOCATE COMP "link_tx_p[11]" SITE "L25";
+IOBUF PORT "link_tx_p[11]" IO_TYPE=LVDS;
+LOCATE COMP "link_tx_p[12]" SITE "N26";
 IOBUF PORT "link_tx_p[12]" IO_TYPE=LVDS;
-LOCATE COMP "link_tx_p[13]" SITE "N26";
+LOCATE COMP "link_tx_p[13]" SITE "P23";
 IOBUF PORT "link_tx_p[13]" IO_TYPE=LVDS;
-LOCATE COMP "link_tx_p[14]" SITE "P23";
+LOCATE COMP "link_tx_p[14]" SITE "R23";
 IOBUF PORT "link_tx_p[14]" IO_TYPE=LVDS;
-LOCATE COMP "link_tx_p[15]" SITE "R23";
+LOCATE COMP "link_tx_p[15]" SITE "V23";
 IOBUF PORT "link_tx_p[15]" IO_TYPE=LVDS;
-LOCATE COMP "link_tx_p[16]" SITE "V23";
+LOCATE COMP "link_tx_p[16]" SITE "W23";
 IOBUF PORT "link_tx_p[16]" IO_TYPE=LVDS;
-LOCATE COMP "link_tx_p[17]" SITE "W23";
+LOCATE COMP "link_tx_p[17]" SITE "T24";
 IOBUF PORT "link_tx_p[17]" IO_TYPE=LVDS;
 
 # HOST LINK RETURN LANES, BANK 3
@@ -423,10 +425,10 @@ IOBUF PORT "qspi_sck" IO_TYPE=LVCMOS25;
 LOCATE COMP "qspi_cs_n" SITE "B19";
 IOBUF PORT "qspi_cs_n" IO_TYPE=LVCMOS25 PULLMODE=UP;
 LOCATE COMP "qspi_io[0]" SITE "A18";
-IOBUF PORT "qspi_io[0]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "qspi_io[0]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "qspi_io[1]" SITE "A19";
-IOBUF PORT "qspi_io[1]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "qspi_io[1]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "qspi_io[2]" SITE "A21";
-IOBUF PORT "qspi_io[2]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "qspi_io[2]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;
 LOCATE COMP "qspi_io[3]" SITE "A22";
-IOBUF PORT "qspi_io[3]" IO_TYPE=LVCMOS25 DRIVE=4 SLEWRATE=SLOW;
+IOBUF PORT "qspi_io[3]" IO_TYPE=LVCMOS25 SLEWRATE=SLOW;

@@ -7,7 +7,10 @@ set sources [split [string trim [read $fh]] "\n"]
 close $fh
 
 # READ
-eval read_slang $defines $sources --top toe_top
+# The primitive black boxes are read with the design so that PLL and I/O
+# parameters survive elaboration.
+set cells_bb [exec yosys-config --datdir]/ecp5/cells_bb.v
+eval read_slang $defines -v $cells_bb $sources --top toe_top
 
 # SYNTHESIS
 synth_ecp5 -nowidelut -top toe_top -json $out/toe_top.json

@@ -296,11 +296,11 @@ module toe_clocks #(
   );
 
   reset_sync host_reset_sync (
-    .clk(host_clk), .arst(power_on_rst | !side_ready[0] | sw_rst_host), .rst(host_rst)
+    .clk(host_clk), .arst(power_on_rst | !lock_hr | !side_ready[0] | sw_rst_host), .rst(host_rst)
   );
 
   reset_sync host_reset_sync_l (
-    .clk(host_clk_l), .arst(power_on_rst | !side_ready[1] | sw_rst_host_l), .rst(host_rst_l)
+    .clk(host_clk_l), .arst(power_on_rst | !lock_hl | !side_ready[1] | sw_rst_host_l), .rst(host_rst_l)
   );
 
 endmodule

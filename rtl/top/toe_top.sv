@@ -34,17 +34,38 @@ module toe_top import toe_pkg::*; (
   input  logic        qspi_sck,
   input  logic        qspi_cs_n,
   inout  wire  [3:0]  qspi_io
+
+`ifdef TOE_SIM_CLOCKS
+  ,
+  input  logic        sim_tx_clk,
+  input  logic        sim_sdram_clk,
+  input  logic        sim_sdram_clk_pin,
+  input  logic        sim_sdram_clk_rd,
+  input  logic        sim_eng_clk,
+  input  logic        sim_eclk_r,
+  input  logic        sim_eclk_l,
+  input  logic        sim_lock_net,
+  input  logic        sim_lock_eng,
+  input  logic        sim_lock_hr,
+  input  logic        sim_lock_hl
+`endif
 );
 
   // CLOCKS AND RESETS
   logic tx_clk, sdram_clk, sdram_clk_pin, sdram_clk_rd, eng_clk;
   logic host_clk, host_eclk, host_clk_l, host_eclk_l;
   logic tx_rst, sdram_rst, eng_rst, host_rst, host_rst_l;
+  logic base_rst, host_gear_rst, host_gear_rst_l;
   logic [4:0] soft_reset;          // tx, sdram, eng, host, host_l
   logic [7:0] rx_soft_reset;
 
   toe_clocks clocks (
     .clk25,
+    .ext_reset(1'b0),
+`ifdef TOE_SIM_CLOCKS
+    .sim_tx_clk, .sim_sdram_clk, .sim_sdram_clk_pin, .sim_sdram_clk_rd, .sim_eng_clk,
+    .sim_eclk_r, .sim_eclk_l, .sim_lock_net, .sim_lock_eng, .sim_lock_hr, .sim_lock_hl,
+`endif
     .sw_rst_tx(soft_reset[0]),
     .sw_rst_sdram(soft_reset[1]),
     .sw_rst_eng(soft_reset[2]),
@@ -52,7 +73,8 @@ module toe_top import toe_pkg::*; (
     .sw_rst_host_l(soft_reset[4]),
     .tx_clk, .sdram_clk, .sdram_clk_pin, .sdram_clk_rd, .eng_clk,
     .host_clk, .host_eclk, .host_clk_l, .host_eclk_l,
-    .tx_rst, .sdram_rst, .eng_rst, .host_rst, .host_rst_l
+    .base_rst, .tx_rst, .sdram_rst, .eng_rst, .host_rst, .host_rst_l,
+    .host_gear_rst, .host_gear_rst_l
   );
 
   // The PHYs are strapped for RGMII with internal delays, so the management
