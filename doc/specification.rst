@@ -1,0 +1,1217 @@
+Specification
+=============
+
+The engine terminates the receive side of TCP connections on eight 1000 Mb/s ports.
+For each segment of an installed connection it checks the frame, updates the
+connection's receive state and its list of out-of-order intervals, returns an ACK with
+SACK blocks, and delivers the payload to the host ASIC in sequence order, once. Payload
+that arrives ahead of a hole waits in a per-connection ring in SDRAM and is drained to
+the host when the hole fills. The host ASIC owns connection setup and teardown. It
+installs connections over the register port, returns buffer credits over the link, and
+can send short control frames through our transmit path.
+
+The eight ports form two groups of four. Group A holds ports 0 to 3 and group B ports 4
+to 7, and each group has its own engine and payload mover. The shell (MACs, parsers,
+port FIFOs, ACK builders, SDRAM controller, host link, register bus) is common to both
+variants. A connection is named to the host by its cid, the 12-bit value {group,
+index}. The WAN variant uses the low 9 bits of the index.
+
+This document gives the rules that the RTL, the Python reference model and the
+testbench share. Field layouts are those of the package ``toe_pkg``, and bit numbers
+below refer to its packed structures. The pin and bank plan and the clock and reset plan
+are separate documents, and the ports and registers as seen from outside the device are
+in the interface document.
+
+Parameters
+----------
+
+A package parameter selects the variant, and nothing else differs between them.
+
+==========================  =========  ========  ============
+Parameter                   Storage    WAN       Package name
+==========================  =========  ========  ============
+Connections per group       2,048      512       CONNS
+Intervals per connection    4          16        NIV
+Buckets per hash table      512        128       BUCKETS
+Ring per connection         16 KB      64 KB     2^RING_W
+Stash entries per group     8          8         STASH
+SACK blocks per ACK         4          4         SACK_MAX
+Neighbor entries per group  32         32        NEIGHBORS
+Engine slot                 12 cycles  same      SLOT_CYCLES
+Longest stored frame        1,518 B    same      MAX_FRAME
+==========================  =========  ========  ============
+
+Sequence numbers are compared modulo 2^32. A sequence number ``a`` is before ``b``
+when bit 31 of ``a - b`` is set (``seq_lt``), and ``seq_le(a, b)`` is
+``not seq_lt(b, a)``. Additions and subtractions of sequence numbers below wrap at
+2^32.
+
+What the host receives
+----------------------
+
+Each committed frame gets one verdict from its group engine, and the mover turns the
+verdict into host records. The table lists the outcomes. Record kinds and their
+fields are given under Payload mover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Frame
+     - Verdict
+     - Host receives
+   * - Bad FCS, RX error, runt, over 1,522 bytes with its FCS, no FIFO room, cut off by a stopped RXC
+     - not committed
+     - nothing (counted in rx_bad_fcs or rx_dropped)
+   * - Class CLS_MALFORMED
+     - ACT_DROP
+     - nothing (rx_bad_sum)
+   * - Class CLS_BAD_SUM
+     - ACT_DROP
+     - nothing (rx_bad_sum)
+   * - Class CLS_EXCEPTION
+     - EXC_NOT_TCP
+     - REC_EXCEPTION with the whole frame
+   * - TCP, four-tuple not installed
+     - EXC_UNKNOWN
+     - REC_EXCEPTION with the whole frame
+   * - Connection marked failed
+     - EXC_FAILED
+     - REC_EXCEPTION with the whole frame
+   * - Double-bit error in its context or list
+     - EXC_ECC
+     - REC_EXCEPTION, then REC_EVENT EVC_FAILED
+   * - SYN, RST or URG set
+     - EXC_CONTROL
+     - REC_EXCEPTION, state unchanged, no ACK
+   * - ACK flag clear
+     - ACT_DROP
+     - nothing, no ACK
+   * - Not acceptable (RFC 9293 test), or payload wholly below RCV.NXT
+     - ACT_DROP
+     - nothing, urgent ACK
+   * - No payload and no accepted FIN
+     - ACT_HOST, keep 0
+     - REC_PEER
+   * - FIN without payload at RCV.NXT
+     - ACT_HOST, keep 0
+     - REC_PEER with fin set
+   * - In-order payload
+     - ACT_HOST
+     - REC_DATA, then drains (REC_DRAIN, REC_DELIVERED) if a hole filled
+   * - Out-of-order payload kept
+     - ACT_RING
+     - nothing until its drain
+   * - Out of order and beyond the ring reach, inside an entry, or list full without eviction
+     - ACT_DROP
+     - nothing, urgent ACK
+
+Exception records carry the whole stored frame as it arrived, less its FCS. An exception
+for a frame that was not looked up, or whose tuple is not installed, carries cid
+{group, 0}.
+
+RGMII receive and MAC
+---------------------
+
+One instance per port, clocked by the port's rx_clk (its RXC). The PHYs are
+strapped for internal delay. RXC arrives centred on the data, and RXD and RX_CTL are
+captured on both edges by IDDRX1F cells. RX_CTL carries RX_DV on the rising edge and
+RX_DV xor RX_ER on the falling edge.
+
+A frame starts at the first byte after the SFD (0xD5) and ends when RX_DV falls. The
+MAC stores the bytes from the destination MAC onward, checks the FCS (CRC-32 of IEEE
+802.3) and removes it. A frame is committed to the port FIFO only when it ends with a
+good FCS and its checksum class is known. A frame is discarded whole, with
+nothing committed, when:
+
+* its FCS is wrong or RX_ER was asserted inside it (counted in rx_bad_fcs),
+* it is shorter than 64 bytes or longer than 1,522 bytes with its FCS (rx_dropped),
+* the port FIFO has no room for it (rx_dropped), or
+* RXC stopped or the port's RX domain entered reset before its end (not counted).
+
+In-band status between frames is ignored. The MAC does not filter on the destination
+MAC address. Any frame with a good FCS is classified, and the lookup decides
+whether it belongs to the engine.
+
+Port activity is tracked in eng_clk. A port is marked down (port_up low) when no RXC
+edge has been seen for 1 us, and up again once RXC has run for 1 us. What happens to
+the port while it is down is given under Resets and faults.
+
+Parser and checksum
+-------------------
+
+One instance per port, in rx_clk, working on the byte stream as it arrives. It
+accepts one 802.1Q tag (TPID 0x8100) and no other. The class is decided by the first
+rule that applies, in this order:
+
+#. The EtherType after the optional tag is not 0x0800: CLS_EXCEPTION.
+#. Fewer than 20 bytes follow the Ethernet header, the IP version is not 4, IHL is below
+   5, or the total length is below 4 x IHL or above the bytes present: CLS_MALFORMED.
+#. IHL is not 5 (IP options), MF is set or the fragment offset is not zero, or the
+   protocol is not 6: CLS_EXCEPTION.
+#. The IPv4 header checksum fails: CLS_BAD_SUM.
+#. The TCP length (total length minus 20) is below 20, the data offset is below 5,
+   or four times the data offset exceeds the TCP length: CLS_MALFORMED.
+#. The TCP checksum over the pseudo-header and the TCP length fails: CLS_BAD_SUM.
+#. Otherwise CLS_TCP.
+
+Bytes beyond the IPv4 total length (Ethernet padding) are ignored. TCP options are
+skipped by the data offset and not interpreted. The destination IP address is not
+checked, because only an installed four-tuple reaches the engine.
+
+For CLS_TCP the parser computes ``tuple_crc`` over source IP, destination IP, source
+port and destination port in wire order (CRC-32 of IEEE 802.3, reflected, preset to
+all ones and inverted). hash0 is CRC bits 11:0 and hash1 is CRC bits 27:16.
+
+Header summary
+~~~~~~~~~~~~~~
+
+The summary is five 64-bit words, written ahead of the frame bytes in the port FIFO.
+For a class other than CLS_TCP only src_mac, vlan, vlan_tci, frame_class and
+frame_length are filled, and the other fields are zero.
+
+====  =======  ==============  ==================================================
+Word  Bits     Field           Meaning
+====  =======  ==============  ==================================================
+0     47:0     src_mac         peer MAC address
+0     63:48    vlan_tci        tag control of the 802.1Q tag, zero without a tag
+1     31:0     src_ip          peer IP address
+1     63:32    dst_ip          our IP address
+2     15:0     src_port        peer port
+2     31:16    dst_port        our port
+2     63:32    seq             sequence number
+3     31:0     ack             acknowledgment number
+3     47:32    window          window field, unscaled
+3     55:48    tcp_flags       flags byte (FIN bit 0, SYN 1, RST 2, PSH 3, ACK 4, URG 5)
+3     59:56    data_offset     TCP header length in 32-bit words
+3     62:60    frame_class     CLS_TCP 0, CLS_EXCEPTION 1, CLS_BAD_SUM 2, CLS_MALFORMED 3
+3     63       vlan            frame carried a tag
+4     10:0     frame_length    stored bytes, FCS removed
+4     21:11    payload_length  TCP payload bytes
+4     33:22    hash0           CRC bits 11:0
+4     45:34    hash1           CRC bits 27:16
+4     52:46    payload_offset  first payload byte in the stored frame
+4     63:53    spare4          zero
+====  =======  ==============  ==================================================
+
+Multi-byte header fields are held as numbers (the first byte on the wire is the most
+significant).
+
+Port receive FIFO
+-----------------
+
+Each port has a frame store of 512 words of 72 bits (two EBRs), written in rx_clk and
+read in eng_clk. A frame record is the five summary words followed by the stored frame,
+byte k of a word in bits 8k+7:8k, with the control bits 71:64 zero. The last word is
+padded with zero bytes. A record takes 5 + ceil(frame_length / 8) words, from 13 words
+for a 60-byte frame to 195 words for a 1,518-byte frame, so the store holds at most 39
+minimum-size frames or two full-size ones.
+
+The write pointer is published to eng_clk only at the end of a committed frame, so a
+frame is visible to the reader only after its last byte. The summary queue presents the
+summaries of committed frames in order (summary_valid, summary, summary_ready). The
+mover reads frame bytes at random (fifo_read_address, data one cycle after
+fifo_read_enable) and frees space by advancing release_pointer (9-bit word address and a
+wrap bit). Space is freed in frame order only. A frame is written as it arrives, and a
+frame that runs into space not yet released is discarded whole and counted in
+rx_dropped.
+
+Port arbiter
+------------
+
+Each group engine takes one request every 12 eng_clk cycles (a slot). The arbiter
+serves the four port summary queues and the event queue round robin in the order port
+0, 1, 2, 3, event, starting after the one served last, and skips a source that has
+nothing to offer. A slot in which no source has a request runs one step of the
+ack-owed sweep on the next connection index, wrapping at CONNS. The slot after an
+install or remove serves no queue and runs a sweep step, so that the next lookup reads
+the hash tables after the slot has been written.
+
+The engine reports each request it accepts, segment, event or sweep step, on its trace
+outputs, one pulse in acceptance order. The trace carries the kind (0 segment, 1 event,
+2 sweep), the port within the group, the connection index and the ack_full bit of the
+request's port as the update used it. The reference model replays requests in trace
+order and needs no timing.
+
+Connection lookup
+-----------------
+
+Each group has two hash tables, each of BUCKETS buckets of four ways, and an
+eight-entry stash. A slot holds the 96-bit four-tuple {src_ip, dst_ip, src_port,
+dst_port} as a received segment carries it (so the source is the peer), the 11-bit
+connection index and a valid bit, 108 bits in all. The tables have no check bits. The
+storage variant reads a whole 432-bit bucket in one cycle. The WAN tables keep one way
+a row and read the four ways over both RAM ports in two cycles.
+
+A segment is looked up in bucket hash0[BUCKET_W-1:0] of table 0, bucket
+hash1[BUCKET_W-1:0] of table 1 and the stash at once. A slot matches when it is valid
+and its tuple equals the segment's. Install refuses a tuple that is already present,
+so at most one slot matches. A miss gives verdict ACT_EXCEPTION with reason
+EXC_UNKNOWN.
+
+The context of each connection records where its slot lies, and remove clears it there
+without a search. The slot code is {table, bucket, way} with the way in bits 1:0, the
+bucket in bits BUCKET_W+1:2 and the table in bit BUCKET_W+2, or the stash entry with
+slot_stash set.
+
+Receive state engine
+--------------------
+
+The engine reads the context and interval list of the looked-up connection, applies the
+rules below and writes both back, and it emits a verdict and at most one ACK request for
+each request. A request takes longer than a slot, so request n+1 reads the RAMs
+before request n has written them. Each in-flight result is held in a write-back
+register until its RAM write lands, and a request whose connection index matches one or
+more of them takes the newest, corrected and updated, in place of the RAM data. Two
+segments of one connection in consecutive slots therefore do not stall. The update
+stage finishes within one slot (12 cycles), and a segment's ACK request leaves the
+engine at most 20 cycles after its slot starts.
+
+Context
+~~~~~~~
+
+The context is two 64-bit words, each stored with eight SECDED check bits, 144 bits a
+connection.
+
+====  =======  ============  ===================================================
+Word  Bits     Field         Meaning
+====  =======  ============  ===================================================
+0     31:0     rcv_nxt       RCV.NXT
+0     63:32    window_edge   absolute right edge of the receive window
+1     31:0     snd_nxt       SND.NXT sent in the ACKs
+1     35:32    window_shift  our window scale shift
+1     37:36    port          port within the group that window updates use
+1     38       valid         installed
+1     39       failed        state lost, segments go to the host as exceptions
+1     40       ack_owed      a non-urgent ACK found no room in the scheduler
+1     41       removing      removed, index not yet released
+1     42       fin_seen      the peer's FIN is accepted and counted in rcv_nxt
+1     54:43    slot          hash slot code or stash entry
+1     55       slot_stash    slot is in the stash
+1     60:56    neighbor      neighbor entry (peer MAC and tag)
+1     63:61    spare         zero
+====  =======  ============  ===================================================
+
+SECDED code
+~~~~~~~~~~~
+
+Context words, interval entries and the write-back registers use one extended Hamming
+(72,64) code, ``secded_encode`` of the package. A RAM word is {check[7:0],
+data[63:0]}. Data bit i has the position code given by ``secded_position(i)``, the
+values from 3 to 71 that are not powers of two, in increasing order. Check bit k
+(k below 7) is the parity of the data bits whose position code has bit k set, and check
+bit 7 is the parity of all 64 data bits and check bits 6:0. An all-zero word is a
+valid code word.
+
+On a read the syndrome s is the recomputed check bits 6:0 xor the stored ones, and p
+is the parity of all 72 bits.
+
+* s = 0 and p = 0: no error.
+* p = 1 and s is zero, a power of two, or the position code of a data bit: a single
+  error, corrected. The corrected word is written back by the request and counted in
+  ecc_corrected.
+* Any other combination (s nonzero with p = 0, or s above 71 with p = 1): an
+  uncorrectable error, counted in ecc_failed.
+
+An uncorrectable error in the context or any interval word of a segment's connection
+writes the context back with failed set, gives the segment verdict ACT_EXCEPTION with
+reason EXC_ECC, and places an event record EVC_FAILED for the connection behind it.
+Segments of a failed connection go to the host as EXC_FAILED exceptions until the host
+removes it.
+
+Segment rules
+~~~~~~~~~~~~~
+
+These rules apply to a segment of class CLS_TCP. A segment of class CLS_EXCEPTION gets
+ACT_EXCEPTION with reason EXC_NOT_TCP, and CLS_BAD_SUM or CLS_MALFORMED gets ACT_DROP,
+without lookup.
+
+#. Lookup. A miss gives EXC_UNKNOWN.
+#. State. failed set gives EXC_FAILED. An uncorrectable error gives EXC_ECC as above.
+#. Flags. SYN, RST or URG set gives EXC_CONTROL with no state change and no ACK.
+   ACK clear gives ACT_DROP with no ACK.
+#. Window and acceptance. WND is window_edge - rcv_nxt if seq_lt(rcv_nxt,
+   window_edge), else 0. LEN is payload_length plus one for FIN. The test is that of
+   RFC 9293, section 3.10.7.4:
+
+   ======  ======  ===============================================================
+   LEN     WND     Acceptable when
+   ======  ======  ===============================================================
+   0       0       seq = rcv_nxt
+   0       > 0     rcv_nxt <= seq < rcv_nxt + WND
+   > 0     0       never
+   > 0     > 0     rcv_nxt <= seq < rcv_nxt + WND, or
+                   rcv_nxt <= seq + LEN - 1 < rcv_nxt + WND
+   ======  ======  ===============================================================
+
+   The comparisons are made on offsets from rcv_nxt modulo 2^32. A segment that is not
+   acceptable gets ACT_DROP and an urgent ACK (a duplicate ACK), and the interval list
+   is unchanged.
+#. Payload kept. The kept range is [seq, seq + payload_length) cut to [rcv_nxt,
+   rcv_nxt + WND). trim_front is the kept start minus seq, and keep_length is the kept
+   length (zero when the cut is empty).
+#. No payload. With payload_length 0 and no accepted FIN the segment is a pure ACK:
+   ACT_HOST with keep_length 0 (the mover emits REC_PEER), no ACK request, state
+   unchanged.
+#. In order (kept start = rcv_nxt, keep_length > 0). ACT_HOST, and rcv_nxt advances by
+   keep_length. Every entry whose start is at or before the new rcv_nxt is then taken
+   off the list. If its end lies beyond rcv_nxt, the bytes [rcv_nxt, end) are drained
+   (drain_length = end - rcv_nxt) and rcv_nxt moves to that end. Entries are disjoint
+   and do not touch, which leaves at most one entry to extend rcv_nxt. The ACK is
+   urgent when an entry was taken off (a hole fill), else non-urgent.
+#. Out of order (kept start after rcv_nxt). The segment is dropped with an urgent ACK
+   and the list unchanged when the kept end lies more than RING bytes beyond rcv_nxt,
+   or when no entry merges and the list is full without an entry to evict. It is
+   dropped with an urgent ACK when the kept range lies wholly inside one entry, and that
+   entry takes rank 0. Otherwise it gets ACT_RING, the whole kept range is written to
+   the ring, and the list is updated as described under Out-of-order interval unit.
+   All out-of-order cases make an urgent ACK.
+#. FIN. The FIN is accepted only when the segment's payload is kept whole and in
+   order (trim_front 0, keep_length = payload_length) and seq + payload_length equals
+   rcv_nxt after step 7, so the FIN lands at RCV.NXT. A FIN without payload is
+   accepted when seq = rcv_nxt. An accepted FIN advances rcv_nxt by one, sets
+   fin_seen and the verdict's fin bit, and makes the ACK urgent. Any other FIN is
+   ignored and not acknowledged, so the sender repeats it, and the payload is handled
+   as if the FIN were absent. A segment whose payload lies wholly below rcv_nxt is
+   acceptable only through its FIN, which is then ignored, so it is treated as not
+   acceptable (ACT_DROP and an urgent ACK). A segment that arrives with fin_seen set is
+   handled by the same rules.
+#. ACK request. A request carries port = the segment's port, conn, seq = snd_nxt, ack
+   = rcv_nxt after the update, window = min(65535, WND' >> window_shift) where WND' is
+   step 4 on the new rcv_nxt, blocks = min(SACK_MAX, valid entries), and sack[i] = the
+   entry of rank i as [start, start + length). The addresses come from the segment:
+   peer_mac = src_mac, vlan and vlan_tci as received, local_ip = dst_ip, peer_ip =
+   src_ip, local_port = dst_port, peer_port = src_port. A non-urgent request is not
+   sent while ack_full of its port is asserted. ack_owed is set in the context
+   instead. A request that is sent clears ack_owed. Urgent requests are always sent.
+
+Verdict
+~~~~~~~
+
+One verdict a frame, in acceptance order, into the group's verdict queue. An event
+record is a verdict with event_record set, conn and event_code, and the other fields
+zero.
+
+=======  ============  ======================================================
+Bits     Field         Meaning
+=======  ============  ======================================================
+1:0      port          port within the group
+3:2      action        ACT_DROP 0, ACT_HOST 1, ACT_RING 2, ACT_EXCEPTION 3
+4        fin           FIN accepted
+7:5      reason        exception_e code for ACT_EXCEPTION, else 0
+18:8     conn          connection index, 0 when not looked up or unknown
+29:19    trim_front    payload bytes skipped at the front
+40:30    keep_length   payload bytes kept
+56:41    drain_length  ring bytes drained behind this segment
+60:57    event_code    event_code_e of an event record
+61       event_record  no frame, an event record for conn
+63:62    spare         zero
+=======  ============  ======================================================
+
+Events
+~~~~~~
+
+Events reach the engine through its event queue, which merges mover releases (first),
+host credits and register-bus requests (last). A credit, read or sweep step on an
+index that is not valid does nothing and makes no record, and a remove of such an index
+is answered with EVC_BUSY.
+
+* EV_INSTALL hashes {peer_ip, local_ip, peer_port, local_port} with ``tuple_crc`` in
+  that order, the order of a received segment's source and destination. It is refused
+  with EVC_BUSY when the index is valid or removing or the tuple is installed. Else the
+  slot goes into whichever of the two candidate buckets has fewer valid ways (table 0
+  on a tie), lowest free way, and when both are full into the lowest free stash entry.
+  A full stash refuses with EVC_STASH_FULL. The context is written with valid set,
+  rcv_nxt, snd_nxt, window_edge, window_shift, port and neighbor from the event and the
+  slot as placed, everything else zero, and the interval list is cleared. Event record
+  EVC_INSTALLED.
+* EV_REMOVE on a valid index clears its hash slot, clears valid and the interval list,
+  sets removing and keeps the other context fields. Event record EVC_REMOVED. The
+  index stays unusable until the mover releases it (see Payload mover).
+* EV_RELEASE, sent only by the mover, clears removing.
+* EV_CREDIT on a valid connection that has not failed sets window_edge to the new edge
+  when seq_lt(old, new), so the right edge does not move left, and sets snd_nxt to the
+  credit's value. With window_update set it makes a non-urgent ACK request under the
+  ack_full rule, addressed from the hash slot's tuple and the connection's neighbor
+  entry (peer_mac, vlan, vlan_tci) and sent on the context's port.
+* EV_READ returns the context and interval list of a valid index to the register bus
+  and changes nothing. It passes through the pipeline like a segment and sees the
+  requests accepted before it and none after.
+* EV_NEIGHBOR writes neighbor entry [neighbor] = {peer_mac, vlan, vlan_tci}.
+* A sweep step on an index that is valid, not failed, has ack_owed set and whose port
+  does not assert ack_full makes a non-urgent ACK request addressed as for a credit,
+  and clears ack_owed.
+
+=========  =============  ================================================
+Bits       Field          Used by
+=========  =============  ================================================
+282:280    op             all
+279:269    conn           all but EV_NEIGHBOR
+268:267    port           install
+266:235    peer_ip        install
+234:203    local_ip       install
+202:187    peer_port      install
+186:171    local_port     install
+170:139    rcv_nxt        install
+138:107    snd_nxt        install, credit
+106:75     window_edge    install, credit
+74:71      window_shift   install
+70         window_update  credit
+69:65      neighbor       install, neighbor
+64:17      peer_mac       neighbor
+16         vlan           neighbor
+15:0       vlan_tci       neighbor
+=========  =============  ================================================
+
+ACK request
+~~~~~~~~~~~
+
+==========  ==========  ===================================================
+Bits        Field       Meaning
+==========  ==========  ===================================================
+255:0       sack        sack[i] in bits 64i+63:64i, left edge in the upper half
+258:256     blocks      valid blocks, 0 to 4
+274:259     window      window field, already shifted
+306:275     ack         RCV.NXT
+338:307     seq         SND.NXT
+354:339     peer_port   destination port of the ACK
+370:355     local_port  source port of the ACK
+402:371     peer_ip     destination IP
+434:403     local_ip    source IP
+450:435     vlan_tci    tag control
+451         vlan        send with an 802.1Q tag
+499:452     peer_mac    destination MAC
+500         urgent      urgent request
+511:501     conn        connection index
+513:512     port        port within the group
+==========  ==========  ===================================================
+
+Out-of-order interval unit
+--------------------------
+
+Each connection has NIV interval entries, each one 64-bit word with eight SECDED
+check bits. The storage variant keeps four entries (288 bits) and the WAN variant
+sixteen (1,152 bits) in one RAM row, and a whole list is read in one cycle.
+
+=======  ======  ==================================================
+Bits     Field   Meaning
+=======  ======  ==================================================
+31:0     start   first sequence number held in the ring
+48:32    length  bytes held, 1 to RING
+52:49    rank    0 for the entry with the newest data
+53       valid   entry in use
+63:54    spare   zero
+=======  ======  ==================================================
+
+Valid entries sit at indices 0 to n-1 in ascending order of start - rcv_nxt, and the
+remaining words are all zero. The ranks of the valid entries are 0 to n-1. Entries
+start after rcv_nxt, and no two overlap or touch.
+
+An out-of-order kept range [s, e) that reaches step 8 of the segment rules updates the
+list as follows.
+
+* Merge. The new range merges with every entry that overlaps or touches it (an end
+  equal to a start counts) into one entry covering all of them, and that entry takes
+  rank 0. One segment that fills the gap between two entries joins them.
+* Insert. If nothing merges and the list has room, the range becomes a new entry with
+  rank 0.
+* Evict. If nothing merges and the list is full, the valid entry with the greatest
+  start - rcv_nxt is evicted when its start lies after s, and the new entry is inserted
+  with rank 0. Otherwise the segment is dropped and the list is unchanged.
+* Duplicate. A range that lies wholly inside one entry is dropped, and that entry takes
+  rank 0.
+
+After each update the ranks are renumbered. The entry that received data (or the
+duplicate-hit entry) gets rank 0, and the others keep the order of their previous ranks
+behind it. Entries that a hole fill takes off, or that are evicted, vanish and the rest
+close up. An evicted entry's bytes stay in the ring but are no longer tracked, and the
+sender retransmits them, as RFC 2018, section 8 allows a receiver to discard SACKed
+data.
+
+SACK blocks are sent in rank order. The first block holds the segment that triggered
+the ACK and the later blocks repeat the most recently reported ones, as RFC 2018,
+section 4 asks. An ACK for an in-order segment lists the entries from rank 0 in the
+same way.
+
+Payload mover
+-------------
+
+Each group's mover takes the verdicts from the group's verdict queue, a 512 x 72 EBR
+queue (two EBRs), in acceptance order. For each one it reads the frame from the port
+FIFO, emits host records, ring writes and drain commands, and then advances the port's
+release pointer past the frame. A verdict retires only when its record or ring write has
+been accepted whole by the next queue. The mover stalls while the record stream, the
+write queue or the drain queue is not ready. The engine does not wait for the mover,
+because the verdict queue has room for all the frames the four port FIFOs can hold.
+While the mover stalls the FIFOs fill, and new frames are refused at the MAC before the
+engine sees them, so they are never acknowledged.
+
+The four FIFOs hold at most 4 x 39 = 156 frames, and a frame makes at most two entries
+(an EXC_ECC exception and its EVC_FAILED record), 312 in all. verdict_almost_full is
+asserted while 192 or more entries are in use, and it holds off new events, including
+the walk after an eng_clk reset. At most two events are in the pipeline when it rises,
+so the queue holds at most 312 + 192 + 2 = 506 entries.
+
+Records
+~~~~~~~
+
+For each verdict the mover emits:
+
+* ACT_HOST with keep_length > 0: REC_DATA with the kept payload, frame bytes
+  [payload_offset + trim_front, payload_offset + trim_front + keep_length). When
+  drain_length is nonzero the mover then queues the drain command {cid, seq = record
+  seq + keep_length, length = drain_length}. The command enters the drain queue after
+  the REC_DATA has been handed to the host link whole and after all earlier ring
+  writes of the group has entered the write queue.
+* ACT_HOST with keep_length 0: REC_PEER.
+* ACT_RING: a ring write of the kept bytes, the byte with sequence number s at ring
+  offset s mod RING of ring {group, conn}. No record.
+* ACT_DROP: nothing.
+* ACT_EXCEPTION: REC_EXCEPTION with the whole stored frame.
+* An event record: REC_EVENT with the event code. For EVC_REMOVED the mover first
+  waits until the host link has committed the last burst of every drain it has
+  queued, then emits the record and sends EV_RELEASE for the index back to its engine.
+
+A record is two header words followed by ceil(length / 8) payload words, byte k in bits
+8k+7:8k and the last word padded with zero bytes. Word 0 is bits 63:0 of
+``record_header_t``.
+
+====  =======  ===========  =====================================================
+Word  Bits     Field        Meaning
+====  =======  ===========  =====================================================
+0     3:0      kind         record_type_e
+0     6:4      port         global port 0 to 7
+0     7        fin          the peer's FIN is reached at seq + length
+0     19:8     cid          {group, index}
+0     30:20    length       payload bytes that follow
+0     31       delivered    set by the host link, see Delivered pointer
+0     63:32    seq          sequence number of payload byte 0
+1     31:0     peer_ack     the peer's acknowledgment number
+1     47:32    peer_window  the peer's window field, unscaled
+1     63:48    info         per kind, below
+====  =======  ===========  =====================================================
+
+=============  ====  =========  ===========  ==================  =========================
+Kind           Code  port       length       seq                 info and other fields
+=============  ====  =========  ===========  ==================  =========================
+REC_DATA       1     segment's  keep_length  summary seq +       drain_length, peer_ack
+                                             trim_front          and peer_window set, fin
+REC_DRAIN      2     0          1 to 512     first byte          bit 0 set on the last
+                                                                 burst of a drain
+REC_EXCEPTION  3     segment's  frame bytes  0                   exception_e reason
+REC_EVENT      4     0          0            0                   event_code_e
+REC_PEER       5     segment's  0            summary seq         0, peer_ack and
+                                                                 peer_window set, fin
+REC_DELIVERED  6     0          0            delivered pointer   0
+=============  ====  =========  ===========  ==================  =========================
+
+Fields not named for a kind are zero. The peer's acknowledgment number and window
+reach the host in every REC_DATA and REC_PEER. The host thus learns that the peer has
+seen its FIN or its data even from segments without payload. Segments that end as
+ACT_RING or ACT_DROP carry no record, and their acknowledgment fields reach the host
+only through a later record of the connection.
+
+Between units a record travels as 72-bit stream words: data in bits 63:0, bit 64 set
+on the first word of a record, bit 65 on the last, bits 71:66 zero.
+
+ACK scheduler
+-------------
+
+Each port has a scheduler in eng_clk with a table of eight pending ACK requests, at
+most one per connection. Requests enter from the engine (ack_valid, ack_request) and
+leave for the port's transmit side one at a time.
+
+* A request for a connection that already has an entry replaces the entry's
+  contents. The entry is urgent when either request is, and a newly urgent entry
+  takes its place among the urgent entries as of the new request.
+* ack_full is asserted while all eight entries are in use. The engine then holds back
+  non-urgent requests and sets ack_owed (segment rule 10).
+* An urgent request that finds the table full and no entry of its own connection
+  displaces the oldest non-urgent entry, or the oldest urgent entry when no entry is
+  non-urgent. The displaced request is lost and ack_owed is not set for it.
+* The transmit side takes the next frame only after the frame on the wire has ended,
+  so the choice sees the requests that arrived during that frame. The order is the
+  oldest urgent entry first, then a waiting host control frame, then the oldest
+  non-urgent entry.
+* When another urgent entry is still pending at the moment a request is taken, the
+  frame carries min(1, blocks) SACK blocks.
+
+The ack-owed sweep is run by the engine (see Port arbiter). With four ports at line
+rate and the event queue busy, the sweep still gets the slots left over, as derived
+under Budgets. An owed ACK is therefore sent well inside the 500 ms that RFC 9293
+allows.
+
+ACK and SACK builder, MAC transmit
+----------------------------------
+
+One per port in tx_clk. The builder turns a request into a frame and the MAC sends it
+with 7 bytes of 0x55, the SFD 0xD5 and an inter-frame gap of at least 12 bytes. TXD and
+TX_CTL leave through ODDRX1F cells and TXC leaves edge-aligned with them, since the PHY
+adds the delay. The frame bytes after the SFD are:
+
+* Ethernet: destination peer_mac, source the port's local_mac, then 0x8100 and
+  vlan_tci when vlan is set, then 0x0800.
+* IPv4: 0x45, 0x00, total length, identification 0x0000, flags and fragment 0x4000
+  (DF), TTL 64, protocol 6, header checksum, source local_ip, destination peer_ip.
+* TCP: source port local_port, destination port peer_port, seq, ack, data offset 5
+  plus the option words, flags 0x10 (ACK only), window, checksum, urgent pointer 0.
+* Options when n > 0: 0x01, 0x01, 0x05, 8n + 2, then n blocks of left and right edges,
+  big-endian. n is the request's block count, cut to one by the trimming rule above.
+* Zero padding to 60 bytes, then the FCS.
+
+====== ==============  ============  ====================  ================
+Blocks Frame, no tag   Frame, tag    On the wire, no tag   On the wire, tag
+====== ==============  ============  ====================  ================
+0      64 B            64 B          672 ns                672 ns
+1      70 B            74 B          720 ns                752 ns
+2      78 B            82 B          784 ns                816 ns
+3      86 B            90 B          848 ns                880 ns
+4      94 B            98 B          912 ns                944 ns
+====== ==============  ============  ====================  ================
+
+Frame sizes include the FCS, and wire times include preamble, SFD and the 12-byte gap.
+
+A host control frame arrives as stream words holding the bytes from the destination MAC
+(bit 64 first word, bit 65 last word, bits 68:66 the valid bytes of the last word, 0
+meaning 8). It is at most 98 bytes and is sent as given, with padding to 60 bytes and
+the FCS added. A longer frame breaks the host's obligation, and the port cuts it after
+128 bytes. tx_acks counts ACK frames sent.
+
+SDRAM controller and reassembly
+-------------------------------
+
+The SDRAM is 512 Mb with a 32-bit bus, four banks of 8,192 rows of 512 columns, run at
+125 MHz in sdram_clk. Each connection owns a fixed ring of RING bytes. The byte with
+sequence number s of connection {group, index} lies at byte address {group,
+index[CONN_W-1:0], s[RING_W-1:0]}, 26 bits, which covers the 64 MB in both variants.
+
+=============  ==========  ===============================  ===============================
+SDRAM address  Byte bits   Storage                          WAN
+=============  ==========  ===============================  ===============================
+column 8:0     10:2        ring offset 10:2                 ring offset 10:2
+bank 1:0       12:11       ring offset 12:11                ring offset 12:11
+row 12:0       25:13       {group, index 10:0, offset 13}   {group, index 8:0, offset 15:13}
+=============  ==========  ===============================  ===============================
+
+The bank bits sit just above the column. Consecutive 2 KB pieces of a ring fall in
+the four banks in turn and a long access opens the next row while the current one is
+read. DQM masks the bytes of a word that lie outside a write.
+
+Write and drain ordering
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both movers feed one write queue (512 x 72, 4 KB) and one drain queue. A ring write is
+split into entries of a header word and at most 32 data words, and an entry stays inside
+one 256-byte block of the ring, so it stays in one SDRAM row. Only the first and last
+data words can be partial, and their byte enables travel in the header. The SDRAM unit
+takes whole entries from the two movers, numbers the write entries in enqueue order, and
+stamps each drain command at enqueue with the number of writes enqueued so far. The
+write number and the stamp count modulo 2^16, and a drain's stamp is reached when
+(writes executed - stamp) mod 2^16 is below 2^15. The rules are:
+
+#. Writes execute in enqueue order.
+#. A drain starts only when the number of executed writes has reached its stamp, so it
+   reads the bytes that the engine wrote before it filled the hole.
+#. A write waits while a drain enqueued before it, and not yet finished, covers any of
+   its ring bytes. A new out-of-order segment near the end of the reach maps onto bytes
+   just below RCV.NXT that may not have been drained yet.
+#. Drains run in enqueue order, each split into bursts. A burst ends at the next
+   512-byte boundary of the ring offset or at the end of the drain, so a burst stays
+   in one row and does not wrap the ring. Writes may run between bursts.
+
+Each entry waits only for entries enqueued before it, and the mover enqueues a drain
+only after the write queue holds all earlier writes of its group. No cycle of waits
+can form, so the queues cannot deadlock however the two groups interleave. An entry
+leaves its queue only when the SDRAM has completed it.
+
+A drain command (``drain_t``) is:
+
+=======  ============  =================================================
+Bits     Field         Meaning
+=======  ============  =================================================
+11:0     cid           {group, index}
+43:12    seq           sequence number of the first byte to drain
+59:44    length        bytes to drain
+75:60    write_stamp   write entries enqueued before it, set at enqueue
+=======  ============  =================================================
+
+A burst is read into the read queue (512 x 72, 4 KB) and handed to the host link, in
+host_clk, as one REC_DRAIN record only when all its words are present. The bursts of a
+drain leave in order.
+
+Refresh is issued 8,192 times in 64 ms (one every 7.8 us). The timing figures used in
+the budgets are assumed for a 125 MHz part and are marked so in the interface document.
+
+Host link
+---------
+
+The host link carries records to the host ASIC in link frames with sequence numbers and
+a CRC, keeps each frame in a replay buffer until the host acknowledges it, and resends
+after a retrain. The return lanes carry the host's acknowledgments, credits and control
+frames under a link layer of the same kind, with the replay kept in the host.
+
+Lanes
+~~~~~
+
+======================  =====  ===================================================
+Pins                    Lanes  Use
+======================  =====  ===================================================
+link_tx_p[3:0]          4      forward lanes on the left side, clocked by
+                               host_eclk_l and host_clk_l
+link_tx_p[17:4]         14     forward lanes on the right side, clocked by
+                               host_eclk and host_clk
+link_clk_p              1      forwarded clock, right side
+link_rx_p[2:0]          3      return lanes, right side
+======================  =====  ===================================================
+
+Each lane runs at 600 Mb/s, DDR on a 300 MHz edge clock, and carries four bits per
+150 MHz host_clk cycle. One forward word of 72 bits leaves every host_clk cycle, lane
+k carrying word bits 4k+3:4k with bit 4k first. The left lanes take their words from
+host_clk through a small mesochronous FIFO into host_clk_l, whose latency is fixed after
+each start-up at up to four words, and the host absorbs it in its lane deskew. The serializers of each side receive both the
+edge clock and the divided clock at their boundary.
+
+The three return lanes are sampled with our right-side edge clock, each through a
+DELAYF whose tap is trained on the host's training pattern. They carry 12 bits a
+host_clk cycle, one 48-bit return word every fourth cycle, lane k in word bits
+16k+15:16k.
+
+Forward words
+~~~~~~~~~~~~~
+
+Bits 71:64 of a forward word say what it is.
+
+============  ===========  ========================================================
+Word          Bits 71:64   Contents
+============  ===========  ========================================================
+Frame head    0x5A         63:48 frame sequence number, 47:32 next return frame
+                           we expect, 31:16 return limit, 15:8 body words, 7:0 zero
+Frame body    10100 a l f  63:0 record stream data, with f (bit 64) first word of a
+                           record, l (bit 65) last word, a (bit 66) record aborted
+Frame tail    0xC3         31:0 CRC, 63:32 zero
+Link ACK      0x3C         63:48 next return frame we expect, 47:32 return limit,
+                           31:0 CRC of the word with this field zero
+Training      pattern      every lane sends the same 64-bit pattern, nibble i in word
+                           i of a 16-word block
+============  ===========  ========================================================
+
+A frame is a head, one to 62 body words and a tail, sent back to back. The CRC is CRC-32
+of IEEE 802.3 (reflected, preset to all ones, result inverted) over the head and body
+words, 72 bits each from bit 0 upward. Frame sequence numbers count modulo 2^16 and
+rise by one a frame. Link ACK words fill every cycle in which no frame word is due, so
+the host sees our acknowledgment of the return direction continuously.
+
+Records are packed into frame bodies in the order the link takes them, and a record may
+continue in the next frame. A frame closes when it holds 62 body words, when its input
+has paused for four cycles, or when the replay buffer has no room left for it to grow.
+A record that an eng_clk reset cut off is closed with a body word that has the abort bit
+set, and the host discards the part it has received. The mover sends such a record
+again whole.
+
+Replay and acknowledgment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each frame is written to the 1,024-word replay buffer before it is sent, and a table
+of 64 frame ends lets an acknowledgment free a frame without a walk. The host
+acknowledges with the sequence number of the next frame it expects, in the head of its
+return frames and in its return ACK words. We free the frames before that number. A
+frame is committed to the host when its sequence number is the one the host expects and
+its CRC is good. The host discards a frame whose number it has already accepted and
+acknowledges again, and treats a number ahead of the expected one as a gap.
+
+Training and retrain
+~~~~~~~~~~~~~~~~~~~~
+
+A retrain starts on our side when any of these occur while the link is up:
+
+* a return word or frame with a bad CRC, or return lanes that lose alignment,
+* no acknowledgment of an outstanding frame within 8 us (1,200 host_clk cycles),
+* an acknowledgment outside the range from the oldest unacknowledged frame to one past
+  the newest frame sent,
+* the host's training pattern on the return lanes, or a reset of host_clk or
+  host_clk_l.
+
+The host starts one on a bad CRC, a sequence gap, a missing acknowledgment, or loss of
+the forward lanes. During training each end sends its search pattern until it has
+aligned to the far end's pattern, and then its locked pattern. Our end aligns each
+return lane by sweeping the DELAYF taps for the widest eye, stepping to its centre and
+finding the word phase, which tolerates up to four bits of skew between return lanes.
+The link comes up when we have sent 32 locked words and seen 8 from the host, or when a
+normal return word follows a locked one. A training episode that has not finished after
+65,535 host_clk cycles (437 us) starts again with a full sweep.
+
+After training each end resends from its oldest unacknowledged frame. Frames that the
+host acknowledges during the resend are skipped. retrain_count counts retrains,
+including those caused by a host_clk reset, and link_up is low from the start of a
+retrain until the link is up.
+
+Return direction
+~~~~~~~~~~~~~~~~
+
+Bits 47:40 of a return word say what it is.
+
+===========  ===========  ==========================================================
+Word         Bits 47:40   Contents
+===========  ===========  ==========================================================
+Return ACK   0x3C         39:24 next forward frame the host expects, 15:0 low half of
+                          the CRC of the word with this field zero, the rest zero
+Return head  0x5A         39:24 return frame sequence number, 23:8 next forward frame
+                          the host expects, 7:5 type (1 credit, 2 control), 4:0 data
+                          words
+Return data  0x96         39:0 five data bytes
+Return tail  0xC3         31:0 CRC, the rest zero
+Training     pattern      every lane sends the same 16-bit search or locked pattern
+===========  ===========  ==========================================================
+
+A return frame is a head, its data words and a tail. The CRC is the same CRC-32 over the
+head and data words, 48 bits each from bit 0 upward. A credit frame holds 2 to 20 data
+words, two for each credit, and a control frame 2 to 21, the first giving the port and
+the byte count and the rest the frame bytes, five a word. A frame with a good CRC but
+another shape is taken in sequence and dropped.
+
+Return frames carry a separate 16-bit sequence number. We accept a frame whose number is
+the next one expected, discard a repeat and acknowledge again, and retrain on a gap. The
+host keeps each return frame until we acknowledge it and resends after a retrain, so a
+credit lost on the lanes is delivered later. Accepted frames wait in a 128-word receive
+queue. The return limit that we send is the next expected number plus the count of
+21-word frames that fit in the queue's free space, it does not move back, and the host
+sends only frames numbered below it. An expected frame that finds no room starts a
+retrain.
+
+A credit carries {cid, window_edge, snd_nxt, window_update}, all absolute, so a repeated
+or late credit is harmless. It becomes an EV_CREDIT event of the connection's group.
+A control frame carries a port and a complete Ethernet frame of at most 98 bytes from
+the destination MAC onward, which goes to that port's transmit side.
+
+The credit as it reaches the engine side (``credit_t``):
+
+=======  =============  ================================================
+Bits     Field          Meaning
+=======  =============  ================================================
+11:0     cid            {group, index}
+43:12    window_edge    absolute right edge of the host's buffer
+75:44    snd_nxt        SND.NXT for the connection's ACKs
+76       window_update  send an ACK with the new window
+=======  =============  ================================================
+
+Delivered pointer
+~~~~~~~~~~~~~~~~~
+
+The host's consumer reads a connection's buffer only up to its delivered pointer, and
+only the host link moves it. The link keeps a tracker of connections with unfinished
+drains, eight entries a group, each with an outstanding drain count and direct_end, the
+end of the data sent directly while a drain runs. Records are taken in commit order.
+
+* A REC_DATA of a connection without an entry gets delivered set, which moves the
+  pointer to seq + length. When its drain_length is nonzero an entry is made with one
+  outstanding drain.
+* A REC_DATA of a connection with an entry gets delivered clear, sets direct_end to seq
+  + length, and adds one outstanding drain when its drain_length is nonzero.
+* A REC_DATA that needs a new entry while the group's entries are all in use is held,
+  and its mover's stream with it, until one frees.
+* A REC_DRAIN is committed only after the REC_DATA that filled its hole.
+* On the last burst of a drain the count falls by one. At zero a REC_DELIVERED with seq
+  = the later of the drain's end and direct_end follows, and the entry is freed.
+  Otherwise a REC_DELIVERED with seq = this drain's end follows.
+* REC_EXCEPTION, REC_EVENT and REC_PEER never move the pointer.
+
+A FIN reported in a record takes effect when the pointer reaches that record's end.
+
+Register bus
+------------
+
+The register bus is a QSPI slave in eng_clk. Because it oversamples SCK, SCK is
+limited to 15 MHz, and dummy cycles cover the read turnaround. It reaches:
+
+* configuration: the local MAC address of each port and the software reset requests of
+  tx_clk, sdram_clk, eng_clk, host_clk, host_clk_l and each rx_clk,
+* status and counters: port_up, link_up, the five counters of each port, ecc_corrected
+  and ecc_failed of each group, retrain_count and the SDRAM queue levels,
+* events: install, remove, neighbor write and context read, each written as an
+  ``event_t`` with its group and held until that group's event queue accepts it,
+* the result of the last context read of each group, the context and NIV interval
+  entries as the engine returned them.
+
+Configuration crosses to the other domains as quasi-static values through a handshake,
+and counters are read as snapshots. local_mac may change only while its port is idle.
+The outcome of an install or remove reaches the host as a REC_EVENT record on the link,
+in verdict order, not through a register. A software reset request asserts the reset
+at once and releases it three cycles of the domain's clock after the request is
+cleared. A request for eng_clk resets the register that holds it and so ends itself.
+
+Resets and faults
+-----------------
+
+Each clock domain has a reset synchronizer, with asynchronous assertion and release
+on the domain's clock. The sources of each reset (power-on, PLL lock, the software
+reset bits, RXC activity) are listed in the clock and reset plan. The following rules
+hold for a reset of one domain alone.
+
+* While a domain is in reset, every port it drives refuses transfers. Its ready and
+  valid outputs are low, and no stream of another domain makes progress through it.
+* A crossing queue is cleared only as a pair, by a sequencer that first stops both
+  sides, so a gray pointer never jumps. A reset of one side alone stops that side and
+  keeps both pointers.
+* Multi-word entries (frames in a port FIFO, ring writes, drain bursts) are published
+  to the reader only at their last word, so a writer reset in mid-entry leaves nothing
+  visible. A record from a mover that an eng_clk reset cuts off is closed with an
+  abort mark, and the host discards it.
+* An entry leaves a queue only when the SDRAM or the host has completed it, so an
+  interrupted command is executed again.
+* State that holds acknowledged bytes survives a reset of any one domain: verdicted
+  frames in the port FIFOs, the verdict queues, the SDRAM queues and contents, the
+  replay buffer, the delivered-pointer tracker and the link sequence numbers of both
+  directions. These are cleared only by the power-on reset.
+
+==============  ========================================  ======================================
+Domain          Lost or restarted                         Seen outside
+==============  ========================================  ======================================
+rx_clk[n]       the frame being received, the port's      the port receives nothing, ACKs on
+                receive counters                          its TXD continue, other ports go on
+tx_clk          the frame being sent                      TX_CTL low, the peer sees a frame cut
+                                                          short, ACKs resume from the scheduler
+sdram_clk       the command in progress, repeated after   no SDRAM traffic for the
+                the controller re-initialises             re-initialisation, rings intact
+eng_clk         connection state, hash tables, neighbor   EVC_FAILED for each installed index,
+                tables, ACK schedulers, registers         exceptions until the host reinstalls
+host_clk        framer position, lane lock, CRC state     a retrain, resend from the oldest
+                                                          unacknowledged frame
+host_clk_l      left-lane serializers, mesochronous FIFO  a retrain of the whole link
+==============  ========================================  ======================================
+
+rx_clk[n]
+  The port is marked down when RXC has stopped for 1 us, or when its software reset
+  bit is set. A frame cut off is never committed. The engine keeps serving the other
+  ports and finishes the frames already committed from this port, and the mover
+  releases them. Then the RX domain and the port FIFO are reset as a pair and held
+  until RXC has run for 1 us. The MAC takes its first frame after an idle gap. The
+  port's receive counters restart from zero.
+tx_clk
+  One tx_clk serves all eight transmit sides. A frame in progress is cut, so the peer
+  discards it as a bad frame, and it is not sent again. Requests and control frames
+  still in the crossing queue or the scheduler table are sent after the reset. A cut ACK
+  is repaired by the connection's next ACK, and a cut control frame by the host's TCP
+  retransmission. The PHY reset pin is not driven by a tx_clk reset.
+sdram_clk
+  The controller re-initialises without erasing the rings (precharge all, two auto
+  refreshes, load mode register), with no 100 us power-up wait, and resumes with the
+  oldest entry of each queue. The write and drain queues, the count of executed writes
+  and the read queue keep their contents. A burst cut off in the read queue is read
+  again. A reset held beyond the refresh period of 64 ms loses the ring contents, and
+  nothing detects it.
+eng_clk
+  The engine clears its hash tables, stash and neighbor table and walks all connection
+  indexes, one every two cycles, paced by verdict_almost_full. An index whose context
+  was valid, or cannot be corrected, gets an EVC_FAILED record and is then put into the
+  removing state with its list cleared. Each index that is removing at the end of the
+  walk gets an EVC_REMOVED record, which the mover holds back in the usual way until the
+  host link has committed the index's drains. The movers keep their place in the verdict
+  queues, and verdicted frames are delivered ahead of these records. Frames committed
+  but not yet verdicted are read again after the walk and go to the host as EXC_UNKNOWN
+  exceptions. Pending ACK requests are lost. Registers return to their reset values, so
+  the host writes the configuration and the neighbor entries again before it installs.
+  The walk takes at least 46 us in the storage variant and 11 us in the WAN variant.
+host_clk
+  A reset of host_clk alone is a retrain. The replay buffer, the frame table, both
+  sequence numbers and the delivered-pointer tracker are kept. After training the
+  framer resends from the oldest unacknowledged frame.
+host_clk_l
+  The left lanes stop. The host loses lock on them and retrains. The mesochronous
+  FIFO is reset as a pair with the framer stopped, and the link trains again when both
+  sides are out of reset.
+
+An access in the first cycle after any reset ends is served normally. A request
+refused during the reset is offered again by its source and lost by none.
+
+Budgets
+-------
+
+Line rates
+~~~~~~~~~~
+
+A minimum-size frame takes 64 bytes plus 8 of preamble and SFD and 12 of gap, 84 bytes
+or 672 ns, so one port carries 1.488 M segments/s and four ports 5.952 M/s. A
+full-size frame takes 1,538 bytes or 12.3 us and carries 1,460 payload bytes. One
+port carries 81,274 segments/s and 949.3 Mb/s of payload, and eight ports 650,190
+segments/s and 7.594 Gb/s.
+
+Engine slots
+~~~~~~~~~~~~
+
+A slot of 12 cycles at 90 MHz is 133.3 ns, 7.5 M slots/s a group. Four ports of
+minimum-size segments use 5.952 M of them (79%), or one segment every 15.1 cycles. Round
+robin gives the event queue at least one slot in five whenever it has work, 1.5 M/s. The
+sweep runs in the slots that remain. With the ports at line rate and events at 1.5 M/s
+the sweep still gets 7.5 - 5.952 - 1.5 = 0.048 M slots/s and visits every index
+within 2,048 / 48,000 = 43 ms (storage) or 11 ms (WAN). This holds while the host keeps
+its credits and register requests for one group below 1.5 M/s on average.
+
+ACK latency
+~~~~~~~~~~~
+
+The bound is measured from the last FCS byte of an out-of-order segment on RXD to the
+first preamble byte of its ACK on TXD. The worst case has the other three ports and the
+event queue ahead in the arbiter and a maximal frame (98 bytes, tagged, four blocks)
+just started on the wire.
+
+================================================================  ======  =========
+Step                                                              Cycles  ns
+================================================================  ======  =========
+FCS and checksum verdict, frame commit                            4 rx    32
+Pointer crossing to eng_clk                                       3 eng   33
+Arbiter wait, three ports and one event slot                      48 eng  533
+Lookup, state read, update, ACK request                           20 eng  222
+Request crossing to tx_clk and frame start                        10 tx   80
+Wire busy with one maximal frame, 98 + 20 bytes                   118 B   944
+Total, nothing else urgent on the port                                    1,844
+Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                 1,924
+================================================================  ======  =========
+
+The second line follows from the first. Segments X and Y of two connections end 672 ns
+apart on one port. X's ACK starts 1,844 ns after X and carries one block because Y's
+request waits (it reached the scheduler at most 672 + 820 = 1,492 ns after X ended).
+It takes 752 ns, so Y's ACK starts 1,844 + 752 - 672 = 1,924 ns after Y ended.
+
+A run of out-of-order minimum-size segments of different connections, back to back on
+one port, adds (w - 672) ns to each later ACK, where w is the wire time of a one-block
+ACK. The k-th segment of the run is acknowledged after 1,844 + (k - 1)(w - 672) ns.
+
+=============  =====  ===========  ===========  ===========  ===========
+Frames         w      k = 2        k = 3        k = 4        k = 5
+=============  =====  ===========  ===========  ===========  ===========
+Tagged         752    1,924        2,004        2,084        2,164
+Untagged       720    1,892        1,940        1,988        2,036
+=============  =====  ===========  ===========  ===========  ===========
+
+So the 2 us bound holds for one and two urgent ACKs per port, and fails from the third
+tagged or the fifth untagged segment of such a run, and a sustained run has no bound.
+This is a limit of the wire. A one-block SACK ACK needs more wire time than a
+minimum-size segment. No scheduling removes it, and it stands as a known issue.
+Out-of-order runs after a loss usually belong to one connection, whose requests merge.
+
+An install or remove among the requests ahead adds one slot (133 ns), because the slot
+after it serves no queue. A single urgent ACK then takes 1,978 ns, and the second of
+two takes 2,058 ns, which misses the bound by 58 ns. This is a known issue of the
+arbiter's rule.
+
+SDRAM
+~~~~~
+
+The bus peaks at 32 bits x 125 MHz = 4.0 Gb/s. With 15% of 7.594 Gb/s out of order,
+1.139 Gb/s is written and read back once, 2.278 Gb/s, which is 71.2 M of the 125 M
+word cycles a second. The overheads below use assumed timing figures (CAS latency 3,
+tRCD 3, tRP 3, write recovery 2, refresh 9 cycles).
+
+===========================================================  ===========
+Item                                                         M cycles/s
+===========================================================  ===========
+Data words, written and read                                 71.2
+Write entries, 97,529 writes/s of about 7 entries, 8 cycles   5.5
+Drain bursts, 278,000/s of 512 bytes, 11 cycles each         3.1
+Refresh, one every 7.8 us, 9 cycles                          1.2
+Total, of 125                                                81.0 (65%)
+===========================================================  ===========
+
+We count 2.8 Gb/s, 70% of the peak, as usable, and the load is 2.28 Gb/s. With
+minimum-size segments the bytes are few but the writes many: 8 x 1.488 M x 15% = 1.79 M
+writes/s of up to two words, about 10 cycles each, 14% of the cycles.
+
+Host link rate
+~~~~~~~~~~~~~~
+
+The 18 forward lanes at 600 Mb/s carry one 72-bit word a host_clk cycle, 64 data bits
+at 150 MHz, 9.6 Gb/s. A frame carries up to 62 body words behind its header word and
+ahead of its CRC word, 3.2% of overhead. A full-size segment's record adds two header
+words and four padding bytes to its 1,460 payload bytes.
+
+=========================================================  ============  ========
+Load                                                       M words/s     Of 150
+=========================================================  ============  ========
+Full-size payload and record overhead, unframed            120.3         80%
+Full-size payload and record overhead, framed              124.2         83%
+Minimum-size segments, 11.9 M/s x three words, framed      36.9          25%
+Minimum-size exceptions, 11.9 M/s x ten words, framed      122.9         82%
+Full-size exceptions, 650,190/s x 192 words, framed        128.9         86%
+=========================================================  ============  ========
+
+The replay buffer holds 1,024 words, 6.8 us of link time at full rate. A frame leaves
+it when the host acknowledges it, so at full rate the time from a frame's last word to
+its acknowledgment reaching us must stay below (1,024 - 64) words / 150 MHz = 6.4 us.
+A return frame of up to 24 words (640 ns) may be ahead of the acknowledgment and the
+lanes and synchronizers add about 200 ns, so the host must acknowledge within 5 us of
+a frame's last word. At 80% load a retrain fills the 424 words that remain free in
+3.5 us. The movers then stall while the engines and ACKs keep running (verdict queue
+above).
+
+FIFO and queue depths
+~~~~~~~~~~~~~~~~~~~~~
+
+=========================  ===============  ==============================================
+Queue                      Depth            Derivation
+=========================  ===============  ==============================================
+Port FIFO                  512 x 72         39 minimum-size or 2 full-size frames, about
+                                            25 us of line rate while the mover stalls
+Verdict queue              512 x 72         312 frame entries plus 192 events plus 2 in
+                                            flight, 506 at most
+ACK scheduler              8 entries        one pending request per connection
+SDRAM write queue          512 x 72         about 2.7 full-size ring writes, fills in 35 us at
+                                            949 Mb/s when no write runs
+SDRAM read queue           512 x 72         seven bursts of 512 bytes with their headers
+Replay buffer              1,024 x 72       above
+Delivered-pointer tracker  8 a group        connections with unfinished drains
+=========================  ===============  ==============================================
+
+Block RAM
+~~~~~~~~~
+
+===========================  =========================================  =======  =====
+RAM                          Organisation                               Storage  WAN
+===========================  =========================================  =======  =====
+Port receive FIFOs           8 x 512 x 72                               16       16
+Hash tables                  2 x 2 x 512 x 432, WAN 2 x 2 x 512 x 108   48       12
+Context                      2 x 2,048 x 144, WAN 2 x 512 x 144         32       8
+Interval lists               2 x 2,048 x 288, WAN 2 x 512 x 1,152       64       64
+Verdict queues               2 x 512 x 72                               4        4
+SDRAM write and read queues  2 x 512 x 72                               4        4
+Host link replay buffer      1,024 x 72                                 4        4
+Total of 208                                                            172      112
+===========================  =========================================  =======  =====
+
+The starting estimate for the storage variant was 144 EBRs. It assumed one hash slot
+per connection, which cannot hold 2,048 connections in a 4-way table, and had no
+verdict queue. Doubling the hash slots adds 24 and the verdict queues add 4. The
+storage variant needs 172 of 208 and the WAN variant 112. The estimate put the WAN
+variant about 40 below the storage variant, and it is 60 below because its hash tables
+shrink with the connection count.
+
+Known issues
+------------
+
+* A run of three tagged or five untagged out-of-order minimum-size segments of
+  different connections on one port exceeds the 2 us ACK bound, because of the wire
+  time (Budgets, ACK latency).
+* An install or remove served just ahead of an out-of-order segment delays its ACK by
+  one slot, and the two-ACK case then takes 2,058 ns.
+* A non-urgent ACK displaced from a full scheduler table is lost without setting
+  ack_owed. The connection's next ACK, or the peer's retransmission and the duplicate
+  ACK it draws, repairs it, and RFC 9293's 500 ms bound is not guaranteed for it.
+* A FIN whose segment's payload was partly or wholly received before is ignored. The
+  peer's next retransmission, which carries the FIN alone, is accepted, so the close
+  waits one retransmission timeout.
+* The acknowledgment number and window of segments that end as ACT_RING or ACT_DROP
+  reach the host only through a later record of the connection.
+* The hash tables have no check bits. A flipped tuple bit makes a segment miss, and a
+  flipped index bit can send a segment's state and payload to another connection.
+* An sdram_clk reset held longer than 64 ms loses ring contents without a report.
+* The engine sends SACK blocks without checking that the peer permitted them and
+  without TCP timestamps. The host installs only connections that fit (interface
+  document, Requirements on the host ASIC). When timestamp checks are added, the
+  timestamp option leaves room for three SACK blocks, not four.
+
+Parts not built yet
+-------------------
+
+At this revision the register bus has no RTL and the engine pipeline model is not
+written. The other units have RTL that no test of the test plan has yet exercised, so
+each rule above is a target still to be shown, and the tests are listed as open.
+
