@@ -2,3 +2,4 @@
 
 // Package constants serve both variants, so some are unused in one of them.
 lint_off -rule UNUSEDPARAM -file "*/toe_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*/toe_pkg.sv"

@@ -335,10 +335,13 @@ package toe_pkg;
 
   function automatic logic [7:0] secded_encode(input logic [63:0] data);
     logic [7:0] check;
+    logic [6:0] position;
     check = '0;
-    for (int index = 0; index < 64; index++)
+    for (int index = 0; index < 64; index++) begin
+      position = secded_position(index);
       for (int k = 0; k < 7; k++)
-        if (secded_position(index)[k]) check[k] ^= data[index];
+        if (position[k]) check[k] ^= data[index];
+    end
     check[7] = ^{data, check[6:0]};
     return check;
   endfunction

@@ -1,0 +1,373 @@
+// ACK builder, host control frames and transmit MAC of one port.
+module ack_transmit import toe_pkg::*, port_pkg::*; (
+  input  logic         clk,              // tx_clk
+  input  logic         rst,
+
+  input  logic         request_valid,
+  input  ack_request_t request,          // held until request_taken
+  output logic         request_taken,
+  output logic         wants,            // idle, a request may be handed over
+  input  logic         urgent_waiting,
+  input  logic [47:0]  local_mac,
+
+  input  logic         control_ready,    // a whole control frame is queued
+  input  logic [67:0]  control_word,     // [63:0] bytes, [64] last, [67:65] valid bytes
+  output logic         control_pop,
+  output logic         control_taken,
+
+  output logic         ack_started,
+  output logic         tx_en,
+  output logic [7:0]   tx_data
+);
+
+  localparam int MIN_BODY = 60;          // frame without FCS, padded up to this
+
+  // FRAME LAYOUT
+  // Offsets count from the destination MAC with the 802.1Q tag taken out,
+  // so the IPv4 header starts at 14 whether or not a tag is sent. From
+  // offset 26 every byte comes from one of 32 words, two bytes a word.
+  // The lengths and both sum constants depend only on the block count, so
+  // they are tables: IPv4 total length, TCP data offset, option length, the
+  // TCP pseudo-header part (total length - 20 + 6) and the IPv4 header part
+  // (0x4500 + 0x4000 + 0x4006 + total length).
+  typedef struct packed {
+    logic [15:0] total_length;
+    logic [3:0]  data_offset;
+    logic [7:0]  option_length;
+    logic [16:0] tcp_constant;
+    logic [16:0] ip_constant;
+    logic [6:0]  body_last;        // last byte before padding, without a tag
+  } layout_t;
+
+  function automatic layout_t layout_of(input logic [2:0] blocks);
+    case (blocks)
+      3'd0:    return '{16'd40, 4'd5,  8'd2,  17'd26, 17'h0C52E, 7'd53};
+      3'd1:    return '{16'd52, 4'd8,  8'd10, 17'd38, 17'h0C53A, 7'd65};
+      3'd2:    return '{16'd60, 4'd10, 8'd18, 17'd46, 17'h0C542, 7'd73};
+      3'd3:    return '{16'd68, 4'd12, 8'd26, 17'd54, 17'h0C54A, 7'd81};
+      default: return '{16'd76, 4'd14, 8'd34, 17'd62, 17'h0C552, 7'd89};
+    endcase
+  endfunction
+
+  // Destination and source MAC, then the tag
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [7:0] address_byte(input ack_request_t ack, input logic [47:0] own_mac,
+                                              input logic [6:0] position);
+    logic [95:0] addresses;
+    addresses = {ack.peer_mac, own_mac};
+    if (position < 7'd12) return addresses[8'd95 - {position[3:0], 3'b000} -: 8];
+    if (position == 7'd12) return 8'h81;
+    if (position == 7'd14) return ack.vlan_tci[15:8];
+    if (position == 7'd15) return ack.vlan_tci[7:0];
+    return 8'h00;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // STATE
+  typedef enum logic [2:0] {IDLE, PREAMBLE, BODY, PAD, FCS, GAP} state_e;
+  typedef enum logic [1:0] {SLOT_IDLE, SLOT_PLAIN, SLOT_DATA, SLOT_FCS} slot_e;
+
+  state_e      state;
+  logic        from_control;
+  logic [6:0]  position;            // body byte, or step within the other states
+  logic [6:0]  body_last;
+  logic        vlan;
+  logic [15:0] total_length;
+  logic [3:0]  data_offset;
+  logic [7:0]  option_length;
+
+  logic        start_ack, start_control;
+  logic [2:0]  request_blocks, frame_blocks;
+
+  // The one-block rule: another urgent request waiting when this ACK starts
+  // cuts its SACK blocks to the first.
+  assign request_blocks = request.blocks > 3'(SACK_MAX) ? 3'(SACK_MAX) : request.blocks;
+  assign frame_blocks   = urgent_waiting && request_blocks > 3'd1 ? 3'd1 : request_blocks;
+
+  // Urgent ACKs go first, then host control frames, then other ACKs. The
+  // inputs are registered, since the start enables the whole request copy.
+  // A frame takes far longer than the register delay, so a request taken at
+  // one start is never seen again at the next. A new request waits a second
+  // cycle, because urgent_waiting falls at the hand-off and crosses through
+  // its own synchronizer, which may be a cycle slower than the request.
+  logic        request_seen, request_early, urgent_seen, control_seen;
+
+  // The block count and layout of the next ACK, registered together
+  logic [2:0] start_blocks;
+  layout_t    start_layout;
+
+  always_ff @(posedge clk) begin
+    start_blocks <= frame_blocks;
+    start_layout <= layout_of(frame_blocks);
+  end
+
+  always_ff @(posedge clk) begin
+    request_early <= request_valid && !request_taken;
+    request_seen  <= request_valid && !request_taken && request_early;
+    urgent_seen  <= request.urgent;
+    control_seen <= control_ready && !control_taken;
+  end
+
+  assign start_ack     = state == IDLE && request_seen && (urgent_seen || !control_seen);
+  assign start_control = state == IDLE && control_seen && !start_ack;
+
+  always_ff @(posedge clk)
+    wants <= !rst && (state == IDLE || state == GAP) && !request_valid;
+
+  // FRAME WORDS
+  // The request is copied when its frame starts, so the crossing register
+  // can take the next one while this frame is sent.
+  ack_request_t      current;
+  logic [31:0][15:0] words;
+  logic [15:0]       tcp_checksum, ip_checksum;
+
+  assign words[0]  = current.local_ip[31:16];
+  assign words[1]  = current.local_ip[15:0];
+  assign words[2]  = current.peer_ip[31:16];
+  assign words[3]  = current.peer_ip[15:0];
+  assign words[4]  = current.local_port;
+  assign words[5]  = current.peer_port;
+  assign words[6]  = current.seq[31:16];
+  assign words[7]  = current.seq[15:0];
+  assign words[8]  = current.ack[31:16];
+  assign words[9]  = current.ack[15:0];
+  assign words[10] = {data_offset, 4'h0, 8'h10};
+  assign words[11] = current.window;
+  assign words[12] = tcp_checksum;
+  assign words[13] = 16'h0000;
+  assign words[14] = 16'h0101;
+  assign words[15] = {8'h05, option_length};
+
+  for (genvar block = 0; block < SACK_MAX; block++) begin : g_block
+    assign words[16 + 4*block] = current.sack[block].left[31:16];
+    assign words[17 + 4*block] = current.sack[block].left[15:0];
+    assign words[18 + 4*block] = current.sack[block].right[31:16];
+    assign words[19 + 4*block] = current.sack[block].right[15:0];
+  end
+
+  // FIRST PASS
+  // From the start of the preamble a one-hot token walks the summed words
+  // one a cycle, skipping the checksum and urgent words. Two zero words then
+  // fold the carries back in, so both checksums are ready well before their
+  // bytes leave. The token is then set again to fetch the words as sent.
+  logic        pass_active, take_tcp, take_ip, last_selected, fetch_advance;
+  logic [1:0]  fold;
+  logic [31:0] select, next_select;
+  logic [2:0]  pass_blocks;
+  logic [6:0]  offset;              // position with the tag taken out
+  logic [6:0]  fetch_position;      // next position, for the address bytes
+  logic        in_address;          // destination, source and tag bytes
+  logic        in_words;            // offset 26 onward, bytes from the words
+  logic [15:0] word_selected, word;
+  logic [7:0]  address;
+  logic [16:0] tcp_sum, ip_sum;     // bit 16 is the deferred end-around carry
+
+  assign last_selected = pass_blocks == 0 ? select[11] : select[5'd15 + 5'({pass_blocks, 2'b00})];
+
+  // The word for offsets 26 + 2k and 27 + 2k is loaded at the two bytes
+  // before, so the token is set at offset 24 and moves on every even offset.
+  // With four blocks and no tag, the second fold step is the last cycle
+  // before that first fetch, so the pass must not grow.
+  assign fetch_advance = state == BODY && in_words && !offset[0];
+
+  always_comb begin
+    next_select     = select << 1;
+    next_select[12] = select[11] && !pass_active;
+    next_select[14] = select[13] || select[11] && pass_active;
+  end
+
+  always_comb begin
+    word_selected = '0;
+    for (int index = 0; index < 32; index++)
+      if (select[index]) word_selected = word_selected | words[index];
+  end
+
+  always_ff @(posedge clk) begin
+    if (|fold) word <= '0;
+    else       word <= word_selected;
+    address  <= address_byte(current, local_mac, fetch_position);
+    take_tcp <= pass_active || |fold;
+    take_ip  <= pass_active && |select[3:0];
+    fold     <= {fold[0], pass_active && last_selected};
+
+    if (start_ack) begin
+      select      <= 32'd1;
+      pass_active <= 1'b1;
+      pass_blocks <= start_blocks;
+      tcp_sum     <= start_layout.tcp_constant;
+      ip_sum      <= start_layout.ip_constant;
+    end else if (pass_active && last_selected) begin
+      select      <= '0;
+      pass_active <= 1'b0;
+    end else if (pass_active || fetch_advance) begin
+      select <= next_select;
+    end else if (state == BODY && offset == 7'd24) begin
+      select <= 32'd1;
+    end
+
+    if (take_tcp) begin
+      tcp_sum <= 17'(tcp_sum[15:0]) + 17'(word) + 17'(tcp_sum[16]);
+      ip_sum  <= 17'(ip_sum[15:0]) + (take_ip ? 17'(word) : 17'd0) + 17'(ip_sum[16]);
+    end
+
+    if (rst) begin
+      pass_active <= 1'b0;
+      take_tcp    <= 1'b0;
+      fold        <= '0;
+    end
+  end
+
+  assign tcp_checksum = ~tcp_sum[15:0];
+  assign ip_checksum  = ~ip_sum[15:0];
+
+  // BODY BYTES
+  logic [7:0]  ack_byte, control_byte;
+  logic [63:0] control_bytes;
+  logic        control_last;
+  logic [2:0]  control_count;       // valid bytes of the last word, 0 for 8
+  logic        body_end;
+
+  always_comb begin
+    if (in_address) begin
+      ack_byte = address;
+    end else if (!in_words) begin
+      case (offset[4:0])
+        5'd12:   ack_byte = 8'h08;
+        5'd14:   ack_byte = 8'h45;
+        5'd16:   ack_byte = total_length[15:8];
+        5'd17:   ack_byte = total_length[7:0];
+        5'd20:   ack_byte = 8'h40;
+        5'd22:   ack_byte = 8'h40;
+        5'd23:   ack_byte = 8'h06;
+        5'd24:   ack_byte = ip_checksum[15:8];
+        5'd25:   ack_byte = ip_checksum[7:0];
+        default: ack_byte = 8'h00;
+      endcase
+    end else begin
+      ack_byte = offset[0] ? word[7:0] : word[15:8];
+    end
+  end
+
+  assign control_byte = control_bytes[8*position[2:0] +: 8];
+  assign body_end = from_control ? control_last && position[2:0] == control_count - 3'd1
+                                 : position == body_last;
+
+  // SEQUENCE
+  slot_e       slot;
+  logic [7:0]  slot_byte;
+  logic [1:0]  fcs_index;
+  logic [31:0] crc;
+
+  always_ff @(posedge clk) begin
+    request_taken <= 1'b0;
+    control_pop   <= 1'b0;
+    control_taken <= 1'b0;
+    ack_started   <= 1'b0;
+
+    if (rst) begin
+      state     <= IDLE;
+      slot      <= SLOT_IDLE;
+      slot_byte <= 8'h00;
+    end else begin
+      case (state)
+        IDLE: begin
+          slot <= SLOT_IDLE;
+          if (start_ack || start_control) begin
+            state     <= PREAMBLE;
+            position  <= 7'd1;
+            slot      <= SLOT_PLAIN;
+            slot_byte <= 8'h55;
+          end
+          if (start_ack) begin
+            current       <= request;
+            request_taken <= 1'b1;
+            from_control  <= 1'b0;
+            ack_started   <= 1'b1;
+            vlan          <= request.vlan;
+            total_length  <= start_layout.total_length;
+            data_offset   <= start_layout.data_offset;
+            option_length <= start_layout.option_length;
+            body_last     <= start_layout.body_last + (request.vlan ? 7'd4 : 7'd0);
+          end
+          if (start_control) begin
+            from_control  <= 1'b1;
+            vlan          <= 1'b0;
+            control_taken <= 1'b1;
+            control_pop   <= 1'b1;
+            control_bytes <= control_word[63:0];
+            control_last  <= control_word[64];
+            control_count <= control_word[67:65];
+          end
+        end
+
+        PREAMBLE: begin
+          slot_byte  <= position == 7'd7 ? 8'hD5 : 8'h55;
+          position   <= position == 7'd7 ? 7'd0 : position + 1'b1;
+          offset     <= vlan ? -7'd4 : 7'd0;
+          in_address <= 1'b1;
+          in_words   <= 1'b0;
+          if (position == 7'd7) begin
+            state          <= BODY;
+            fetch_position <= 7'd1;
+          end else begin
+            fetch_position <= 7'd0;
+          end
+        end
+
+        BODY: begin
+          slot           <= SLOT_DATA;
+          slot_byte      <= from_control ? control_byte : ack_byte;
+          position       <= position + 1'b1;
+          offset         <= offset + 1'b1;
+          fetch_position <= fetch_position + 1'b1;
+          if (position == (vlan ? 7'd15 : 7'd11)) in_address <= 1'b0;
+          if (offset == 7'd25)                    in_words   <= 1'b1;
+          if (from_control && position[2:0] == 3'd7 && !control_last) begin
+            control_pop   <= 1'b1;
+            control_bytes <= control_word[63:0];
+            control_last  <= control_word[64];
+            control_count <= control_word[67:65];
+          end
+          if (body_end && position < 7'(MIN_BODY - 1)) begin
+            state <= PAD;
+          end else if (body_end) begin
+            state    <= FCS;
+            position <= 7'd0;
+          end
+        end
+
+        PAD: begin
+          slot      <= SLOT_DATA;
+          slot_byte <= 8'h00;
+          position  <= position == 7'(MIN_BODY - 1) ? 7'd0 : position + 1'b1;
+          if (position == 7'(MIN_BODY - 1)) state <= FCS;
+        end
+
+        FCS: begin
+          slot      <= SLOT_FCS;
+          fcs_index <= position[1:0];
+          position  <= position == 7'd3 ? 7'd0 : position + 1'b1;
+          if (position == 7'd3) state <= GAP;
+        end
+
+        GAP: begin
+          slot     <= SLOT_IDLE;
+          position <= position + 1'b1;
+          if (position == 7'd11) state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // FCS AND OUTPUT
+  always_ff @(posedge clk) begin
+    if (slot == SLOT_PLAIN)     crc <= CRC_PRESET;
+    else if (slot == SLOT_DATA) crc <= crc32_byte(crc, slot_byte);
+
+    tx_en   <= !rst && slot != SLOT_IDLE;
+    tx_data <= slot == SLOT_FCS ? ~crc[8*fcs_index +: 8] : slot_byte;
+  end
+
+endmodule
