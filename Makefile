@@ -17,6 +17,8 @@ export TMPDIR := /tmp
 
 .PHONY: test lint synth pack pnr model full clean
 
+include tb/engine/engine_tb.mk
+
 test:
 	bash tests/run_all.sh
 

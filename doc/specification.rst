@@ -251,8 +251,8 @@ EXC_UNKNOWN.
 
 The context of each connection records where its slot lies, and remove clears it there
 without a search. The slot code is {table, bucket, way} with the way in bits 1:0, the
-bucket in bits BUCKET_W+1:2 and the table in bit BUCKET_W+2, or the stash entry with
-slot_stash set.
+bucket in bits BUCKET_W+1:2 and the table in bit 11 in both variants, or the stash
+entry with slot_stash set.
 
 Receive state engine
 --------------------
@@ -412,7 +412,7 @@ Events
 ~~~~~~
 
 Events reach the engine through its event queue, which merges mover releases (first),
-host credits and register-bus requests (last). A credit, read or sweep step on an
+host credits and register-bus requests (last). A credit or sweep step on an
 index that is not valid does nothing and makes no record, and a remove of such an index
 is answered with EVC_BUSY.
 
@@ -434,8 +434,8 @@ is answered with EVC_BUSY.
   credit's value. With window_update set it makes a non-urgent ACK request under the
   ack_full rule, addressed from the hash slot's tuple and the connection's neighbor
   entry (peer_mac, vlan, vlan_tci) and sent on the context's port.
-* EV_READ returns the context and interval list of a valid index to the register bus
-  and changes nothing. It passes through the pipeline like a segment and sees the
+* EV_READ returns the context and interval list of any index, valid or not, to the
+  register bus and changes nothing, so a register read always completes. It passes through the pipeline like a segment and sees the
   requests accepted before it and none after.
 * EV_NEIGHBOR writes neighbor entry [neighbor] = {peer_mac, vlan, vlan_tci}.
 * A sweep step on an index that is valid, not failed, has ack_owed set and whose port

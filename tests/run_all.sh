@@ -24,7 +24,11 @@ step() {
 }
 
 # UNIT CHECKS
-step pytest python3 -m pytest -q tests
+step pytest python3 -m pytest -q tests refmodel/tests
+
+# ENGINE AGAINST THE REFERENCE MODEL
+step engine-storage make -C tb/engine VARIANT=storage test
+step engine-wan make -C tb/engine VARIANT=wan test
 
 # LINT
 step lint-storage make lint VARIANT=storage

@@ -1,0 +1,9 @@
+# ENGINE TESTBENCH
+.PHONY: test-engine
+
+test-engine:
+	status=0; \
+	for variant in storage wan; do \
+	  $(MAKE) -C tb/engine VARIANT=$$variant test || status=1; \
+	done; \
+	exit $$status
