@@ -78,10 +78,10 @@ module toe_top import toe_pkg::*; (
   );
 
   // The PHYs are strapped for RGMII with internal delays, so the management
-  // interface stays idle and the PHY reset follows the transmit domain.
+  // interface stays idle and the PHYs are reset at power-on only.
   assign phy_mdc = 1'b0;
   assign phy_mdio = 1'bz;
-  assign phy_reset_n = !tx_rst;
+  assign phy_reset_n = !base_rst;
 
   // PORTS
   logic [47:0]      local_mac [PORTS];
@@ -157,7 +157,7 @@ module toe_top import toe_pkg::*; (
   logic [71:0]  record_word [2];
   logic [1:0]   write_valid, write_ready;
   logic [71:0]  write_word [2];
-  logic [1:0]   drain_valid, drain_ready;
+  logic [1:0]   drain_valid, drain_ready, drain_idle;
   drain_t       drain [2];
   logic [1:0]   release_valid, release_ready;
   logic [10:0]  release_conn [2];
@@ -215,7 +215,7 @@ module toe_top import toe_pkg::*; (
     );
 
     mover #(.GROUP(group)) mover (
-      .clk(eng_clk), .rst(eng_rst),
+      .clk(eng_clk), .rst(eng_rst), .base_rst,
       .verdict_valid(verdict_valid[group]),
       .verdict(verdict[group]),
       .verdict_almost_full(verdict_almost_full[group]),
@@ -232,6 +232,7 @@ module toe_top import toe_pkg::*; (
       .drain_valid(drain_valid[group]),
       .drain_ready(drain_ready[group]),
       .drain(drain[group]),
+      .drain_idle(drain_idle[group]),
       .release_valid(release_valid[group]),
       .release_ready(release_ready[group]),
       .release_conn(release_conn[group])
@@ -247,9 +248,9 @@ module toe_top import toe_pkg::*; (
   logic [15:0]  writes_done;
 
   sdram_unit sdram (
-    .eng_clk, .eng_rst,
+    .eng_clk, .eng_rst, .base_rst,
     .write_valid, .write_ready, .write_word,
-    .drain_valid, .drain_ready, .drain,
+    .drain_valid, .drain_ready, .drain, .drain_idle,
     .sdram_clk, .sdram_rst, .sdram_clk_pin, .sdram_clk_rd,
     .host_clk, .host_rst,
     .drain_record_valid, .drain_record_ready, .drain_record_word,
@@ -262,7 +263,8 @@ module toe_top import toe_pkg::*; (
   logic        link_up;
   logic [15:0] retrain_count;
 
-  host_link link (
+  // Lanes 0 to 3 leave on the left side, as the pin plan places them.
+  host_link #(.LEFT_LANES(18'h0_000F)) link (
     .eng_clk, .eng_rst,
     .record_valid, .record_ready, .record_word,
     .host_clk, .host_rst, .host_eclk, .host_clk_l, .host_rst_l, .host_eclk_l,

@@ -1,0 +1,697 @@
+"""Usage: python3 tb/top/check.py [--plant FAULT] RUNDIR
+
+FAULT is one of ack, record, drain, pointer, write, latency, trace, missing,
+empty, and is put into the expected data or the logs before the comparison.
+"""
+import json
+import os
+import sys
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, ROOT)
+
+from refmodel import frames                                   # noqa: E402
+from refmodel.ackframe import ack_frame                       # noqa: E402
+from refmodel.engine import GroupEngine, new_context          # noqa: E402
+from refmodel.fields import (SUMMARY, EVENT, VERDICT, RECORD_HEADER, MASK32,  # noqa: E402
+                             EVC_FAILED, EVC_REMOVED, EV_CREDIT, REC_DATA, REC_DRAIN,
+                             REC_DELIVERED)
+from refmodel.records import (Record, Rings, DeliveredPointer, mover,  # noqa: E402
+                              CONN_BITS)
+
+KIND_NAMES = {1: "REC_DATA", 2: "REC_DRAIN", 3: "REC_EXCEPTION", 4: "REC_EVENT",
+              5: "REC_PEER", 6: "REC_DELIVERED"}
+REPEAT_WINDOW = 256       # bytes a repeated SDRAM write may reach back
+PLANTS = ("ack", "record", "drain", "pointer", "write", "latency", "trace", "missing", "empty")
+plant = None
+
+
+class CheckError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.notes = []
+
+    def fail(self, area, text):
+        self.failures.append(f"{area}: {text}")
+
+    def note(self, area, text):
+        self.notes.append(f"{area}: {text}")
+
+
+# LOGS
+def read_lines(path, required=True):
+    if plant == "missing" and path.endswith("records.txt"):
+        path += ".planted"
+    if not os.path.exists(path):
+        raise CheckError(f"missing log {path}")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if plant == "empty" and path.endswith("sdram_writes.txt"):
+        lines = []
+    if required and not lines:
+        raise CheckError(f"empty log {path}")
+    return lines
+
+
+def read_trace(path):
+    requests = []
+    lines = read_lines(path)
+    if not lines[0].startswith("variant "):
+        raise CheckError(f"{path}: no variant line")
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split()
+        try:
+            if words[0] == "seg" and len(words) == 6:
+                requests.append(("seg", words[1], int(words[2], 16), int(words[3], 16),
+                                 int(words[4], 16), int(words[5], 16)))
+            elif words[0] == "evt" and len(words) == 5:
+                requests.append(("evt", words[1], None, int(words[2], 16), int(words[3], 16),
+                                 int(words[4], 16)))
+            elif words[0] == "swp" and len(words) == 4:
+                requests.append(("swp", words[1], None, int(words[2], 16), int(words[3], 16), None))
+            elif words[0] == "rst" and len(words) == 2:
+                requests.append(("rst", words[1], None, 0, 0, None))
+            else:
+                raise ValueError("unknown line")
+        except (ValueError, IndexError) as error:
+            raise CheckError(f"{path}:{number}: cannot parse '{line}' ({error})")
+    if plant == "trace":
+        segments = [index for index, request in enumerate(requests) if request[0] == "seg"]
+        if segments:
+            del requests[segments[0]]
+    return lines[0].split()[1], requests
+
+
+def read_port_log(path):
+    received, transmitted, stops = {}, [], []
+    for line in read_lines(path):
+        words = line.split()
+        if words[0] == "rx":
+            received[words[1]] = dict(first=int(words[2]), last=int(words[3]), count=int(words[4]))
+        elif words[0] == "tx":
+            transmitted.append(dict(start=int(words[1]), end=int(words[2]), gap=int(words[3]),
+                                    error=int(words[4]), data=bytes.fromhex(words[5])))
+        elif words[0] in ("port", "stop", "restart", "end", "txer"):
+            stops.append(words)
+        else:
+            raise CheckError(f"{path}: cannot parse '{line}'")
+    if not any(words[0] == "end" for words in stops):
+        raise CheckError(f"{path}: no end line, the run did not finish")
+    return received, transmitted, stops
+
+
+def read_records(path):
+    records, aborts = [], 0
+    for line in read_lines(path):
+        words = line.split()
+        if words[0] == "#":
+            continue
+        if words[0] == "abort":
+            aborts += 1
+        elif words[0] == "rec" and len(words) >= 4:
+            records.append((int(words[1]), [int(word, 16) for word in words[2:]]))
+        else:
+            raise CheckError(f"{path}: cannot parse '{line}'")
+    return records, aborts
+
+
+def read_writes(path):
+    writes = []
+    for line in read_lines(path):
+        words = line.split()
+        if words[0] == "#":
+            continue
+        if words[0] != "w" or len(words) != 5:
+            raise CheckError(f"{path}: cannot parse '{line}'")
+        writes.append((int(words[1]), int(words[2], 16), int(words[3], 16), int(words[4], 16)))
+    return writes
+
+
+# RECORDS
+def record_from_words(words):
+    header = RECORD_HEADER.unpack(words[0] | (words[1] << 64))
+    payload = b"".join(word.to_bytes(8, "little") for word in words[2:])
+    return Record(header, payload[:header["length"]])
+
+
+def describe(record):
+    header = record.header
+    kind = KIND_NAMES.get(header["kind"], f"kind {header['kind']}")
+    return (f"{kind} cid {header['cid']:#05x} port {header['port']} seq {header['seq']} "
+            f"length {header['length']} info {header['info']} fin {header['fin']} "
+            f"delivered {header['spare']} peer_ack {header['peer_ack']} "
+            f"peer_window {header['peer_window']}")
+
+
+def first_difference(expected, actual):
+    for index, (left, right) in enumerate(zip(expected, actual)):
+        if left != right:
+            return index
+    return min(len(expected), len(actual))
+
+
+# RESET WALK
+# The reference model has no eng_clk reset, so the walk of the
+# specification (Resets and faults, eng_clk) is applied to it here.
+def reset_walk(engine):
+    verdicts = []
+    for conn, context in enumerate(engine.contexts):
+        if context["valid"] or context["failed"]:
+            verdicts.append(VERDICT.pack(dict(event_record=1, event_code=EVC_FAILED, conn=conn)))
+            engine.contexts[conn] = dict(new_context(), removing=1)
+            engine.intervals[conn] = []
+    for conn, context in enumerate(engine.contexts):
+        if context["removing"]:
+            verdicts.append(VERDICT.pack(dict(event_record=1, event_code=EVC_REMOVED, conn=conn)))
+    removing = [context["removing"] for context in engine.contexts]
+    fresh = GroupEngine(engine.variant)
+    engine.__dict__.update(fresh.__dict__)
+    for conn, flag in enumerate(removing):
+        engine.contexts[conn]["removing"] = flag
+    return verdicts
+
+
+# REPLAY
+class FrameMatcher:
+    """Pairs each summary the engine took with the frame the PHY sent."""
+
+    def __init__(self, meta):
+        self.by_port = [[] for _ in range(8)]
+        for identifier, frame in meta["frames"].items():
+            stored = bytes.fromhex(frame["stored"])
+            self.by_port[frame["port"]].append((identifier, stored, frames.parse(stored)))
+        self.next = [0] * 8
+
+    def match(self, port, summary):
+        """The frame of a summary, and the fields in which the summary is not the frame's."""
+        queue = self.by_port[port]
+        for index in range(self.next[port], len(queue)):
+            identifier, stored, parsed = queue[index]
+            if parsed == summary:
+                self.next[port] = index + 1
+                return identifier, stored, []
+        for index in range(self.next[port], len(queue)):
+            identifier, stored, parsed = queue[index]
+            if all(parsed[name] == summary[name]
+                   for name in ("frame_class", "frame_length", "src_mac")):
+                self.next[port] = index + 1
+                return identifier, stored, [f"{name} {summary[name]} (frame {parsed[name]})"
+                                            for name in parsed if parsed[name] != summary[name]]
+        return None, None, None
+
+
+def replay(variant, group, requests, matcher, report):
+    engine = GroupEngine(variant)
+    rings = Rings(variant)
+    expected = dict(records=[], writes=[], drains=[], acks=[[] for _ in range(4)], segments=[],
+                    engine=engine)
+    area = f"group {group} replay"
+    summary_faults, first_fault = 0, None
+
+    def emit(verdicts, summary=None, frame=b"", segment=None):
+        for verdict in verdicts:
+            output = mover(variant, group, verdict, summary, frame)
+            expected["records"].extend(output.records)
+            for address, data in output.ring_writes:
+                rings.write(address, data)
+                expected["writes"].append((address, data))
+            for drain in output.drains:
+                expected["drains"].extend(rings.drain_records(drain))
+
+    for index, (kind, tag, port, ack_full, conn, value) in enumerate(requests):
+        if kind == "seg":
+            summary = SUMMARY.unpack(value)
+            identifier, stored, differences = matcher.match(4 * group + port, summary)
+            if identifier is None:
+                report.fail(area, f"request r{index} ({tag}): the summary taken on port "
+                                  f"{4 * group + port} matches no frame sent after the previous "
+                                  f"one (seq {summary['seq']}, class {summary['frame_class']})")
+                return expected
+            if differences:
+                summary_faults += 1
+                if summary_faults == 1:
+                    first_fault = (f"port {4 * group + port} frame {identifier}, request r{index} "
+                                   f"({tag}): " + ", ".join(differences))
+            result = engine.segment(port, summary, ack_full)
+            emit(result.verdicts, summary, stored)
+            segment = dict(frame=identifier, requests=[])
+            expected["segments"].append(segment)
+        elif kind == "evt":
+            result = engine.event(EVENT.unpack(value), ack_full)
+            emit(result.verdicts)
+            segment = None
+        elif kind == "swp":
+            result = engine.sweep(conn, ack_full)
+            segment = None
+        else:
+            emit(reset_walk(engine))
+            continue
+        issued = int(tag[1:]) if tag.startswith("t") else 0
+        for request in result.acks:
+            expected["acks"][request["port"]].append(dict(request, request_index=index,
+                                                          frame=segment and segment["frame"],
+                                                          issued=issued))
+    if summary_faults:
+        report.fail("header summary", f"group {group}: {summary_faults} summaries differ from "
+                                      f"their frames, the first at {first_fault}")
+    return expected
+
+
+# HOST RECORDS
+def plant_byte(records, kind):
+    for record in records:
+        if record.header["kind"] == kind and record.payload:
+            record.payload = bytes([record.payload[0] ^ 0x01]) + record.payload[1:]
+            return True
+    return False
+
+
+def check_records(meta, expected, records, report):
+    actual = [(time, record_from_words(words)) for time, words in records]
+    area = "host records"
+    if plant == "record" and not any(plant_byte(e["records"], REC_DATA) for e in expected):
+        report.fail("plant", "no REC_DATA to plant a wrong byte in")
+    if plant == "drain" and not any(plant_byte(e["drains"], REC_DRAIN) for e in expected):
+        report.fail("plant", "no REC_DRAIN to plant a wrong byte in")
+
+    # Mover and drain records of each group in their own order
+    for group in range(2):
+        mover_actual = [record for _, record in actual
+                        if record.header["cid"] >> CONN_BITS == group
+                        and record.header["kind"] not in (REC_DRAIN, REC_DELIVERED)]
+        drain_actual = [record for _, record in actual
+                        if record.header["cid"] >> CONN_BITS == group
+                        and record.header["kind"] == REC_DRAIN]
+        for name, wanted, got in (("mover", expected[group]["records"], mover_actual),
+                                  ("drain", expected[group]["drains"], drain_actual)):
+            # The delivered bit is the host link's and is checked below.
+            wanted = [Record(dict(record.header, spare=0), record.payload) for record in wanted]
+            got = [Record(dict(record.header, spare=0), record.payload) for record in got]
+            wanted_words = [record.words() for record in wanted]
+            got_words = [record.words() for record in got]
+            index = first_difference(wanted_words, got_words)
+            if index < max(len(wanted_words), len(got_words)):
+                text = f"group {group} {name} record {index} of {len(wanted_words)} expected, " \
+                       f"{len(got_words)} received:"
+                text += "\n    expected " + (describe(wanted[index]) if index < len(wanted)
+                                             else "nothing")
+                text += "\n    received " + (describe(got[index]) if index < len(got)
+                                             else "nothing")
+                if index < len(wanted) and index < len(got) and \
+                        wanted[index].payload != got[index].payload:
+                    offset = first_difference(wanted[index].payload, got[index].payload)
+                    text += f"\n    payload differs from byte {offset}"
+                report.fail(area, text)
+
+    # Delivered bits and REC_DELIVERED records from the commit order
+    pointer = DeliveredPointer()
+    wanted = []
+    try:
+        for _, record in actual:
+            if record.header["kind"] == REC_DELIVERED:
+                continue
+            wanted.extend(pointer.commit(Record(dict(record.header, spare=0), record.payload)))
+    except ValueError as error:
+        report.fail(area, f"delivered pointer: {error}")
+        return None
+    if plant == "pointer":
+        for record in wanted:
+            if record.header["kind"] == REC_DATA:
+                record.header["spare"] ^= 1
+                break
+    got = [record for _, record in actual]
+
+    # A set delivered bit on REC_DELIVERED is reported once and then masked,
+    # so that it does not hide the comparison of the pointer values.
+    marked = sum(1 for record in got
+                 if record.header["kind"] == REC_DELIVERED and record.header["spare"])
+    if marked:
+        report.fail(area, f"{marked} REC_DELIVERED records carry the delivered bit, which the "
+                          f"record format leaves zero for that kind")
+        got = [Record(dict(record.header, spare=0), record.payload)
+               if record.header["kind"] == REC_DELIVERED else record for record in got]
+    wanted_words = [record.words() for record in wanted]
+    got_words = [record.words() for record in got]
+    index = first_difference(wanted_words, got_words)
+    if index < max(len(wanted_words), len(got_words)):
+        report.fail(area, f"delivered pointer, record {index} in commit order:"
+                          f"\n    expected {describe(wanted[index]) if index < len(wanted) else 'nothing'}"
+                          f"\n    received {describe(got[index]) if index < len(got) else 'nothing'}")
+    return pointer
+
+
+def check_final_pointers(meta, engines, pointer, report):
+    if pointer is None or meta["options"].get("final_pointer", 1) == 0:
+        return
+    for name, connection in meta["connections"].items():
+        engine = engines[connection["group"]]
+        context = engine.contexts[connection["index"] & (engine.variant.conns - 1)]
+        if not context["valid"]:
+            continue
+        end = (context["rcv_nxt"] - context["fin_seen"]) & MASK32
+        if end == connection["rcv"]:
+            continue
+        got = pointer.pointer.get(connection["cid"])
+        if got != end:
+            report.fail("delivered pointer", f"connection {name} ends at {end}, the host's "
+                                             f"delivered pointer is at {got}")
+
+
+# ACK FRAMES
+def ack_key(request):
+    return (request["peer_ip"], request["peer_port"], request["local_ip"], request["local_port"])
+
+
+def frame_key(data):
+    stored = frames.receive(data)
+    if stored is None:
+        return None
+    summary = frames.parse(stored)
+    if summary["frame_class"] != frames.CLS_TCP:
+        return None
+    return (summary["dst_ip"], summary["dst_port"], summary["src_ip"], summary["src_port"])
+
+
+def check_acks(meta, expected, transmitted, tx_resets, report):
+    covered = {}
+    planted_ack = False
+    for port in range(8):
+        group, local_port = divmod(port, 4)
+        area = f"port {port} ACK frames"
+        requests = expected[group]["acks"][local_port]
+        if plant == "ack" and requests and not planted_ack:
+            requests[0] = dict(requests[0], window=requests[0]["window"] ^ 1)
+            planted_ack = True
+        controls = [bytes.fromhex(control["frame"]) for control in meta["controls"]
+                    if control["port"] == port]
+        mac = meta["local_macs"][port]
+        pending = {}
+        for index, request in enumerate(requests):
+            pending.setdefault(ack_key(request), []).append(index)
+        position = {key: 0 for key in pending}
+        failed = False
+
+        for number, frame in enumerate(transmitted[port]):
+            data = frame["data"]
+            if frame["error"]:
+                report.fail(area, f"frame {number} at {frame['start']} ps has TX_ER set")
+            if number and frame["gap"] < 12:
+                report.fail(area, f"frame {number} follows a gap of {frame['gap']} bytes")
+            if frames.receive(data) is None:
+                if any(start <= frame["end"] and frame["start"] <= end for start, end in tx_resets):
+                    report.note(area, f"frame {number} at {frame['start']} ps was cut by the "
+                                      f"tx_clk reset")
+                else:
+                    report.fail(area, f"frame {number} at {frame['start']} ps has a bad "
+                                      f"preamble, length or FCS: {data.hex()}")
+                continue
+            if controls and data == controls[0]:
+                controls.pop(0)
+                continue
+            key = frame_key(data)
+            if key not in pending:
+                report.fail(area, f"frame {number} at {frame['start']} ps answers no request "
+                                  f"of the model: {data.hex()}")
+                failed = True
+                break
+            indexes = pending[key]
+            found = None
+            for slot in range(position[key], len(indexes)):
+                request = requests[indexes[slot]]
+                for trimmed in (False, True):
+                    if ack_frame(request, mac, trimmed) == data:
+                        found = slot, trimmed
+                        break
+                if found:
+                    break
+            if found is None:
+                want = ack_frame(requests[indexes[min(position[key], len(indexes) - 1)]], mac)
+                offset = first_difference(want, data)
+                report.fail(area, f"frame {number} at {frame['start']} ps equals no remaining "
+                                  f"request of its connection; against the next one it differs "
+                                  f"from wire byte {offset}:\n    expected {want.hex()}"
+                                  f"\n    received {data.hex()}")
+                failed = True
+                break
+            slot, trimmed = found
+            for skipped in range(position[key], slot + 1):
+                covered[(port, indexes[skipped])] = dict(start=frame["start"], trimmed=trimmed,
+                                                         data=data)
+            position[key] = slot + 1
+
+        if failed:
+            continue
+        check_trimming(area, port, requests, covered, report)
+        for key, indexes in pending.items():
+            if position[key] < len(indexes):
+                request = requests[indexes[-1]]
+                report.fail(area, f"the last ACK request of peer port {request['peer_port']} "
+                                  f"(ack {request['ack']}, {request['blocks']} blocks) was never "
+                                  f"sent, {len(indexes) - position[key]} requests left")
+        if controls:
+            report.fail(area, f"{len(controls)} host control frames were not sent")
+    return covered
+
+
+# A frame carries one SACK block only while another urgent request of the
+# port waits. A request counts as waiting from its trace pulse, and a frame
+# that keeps all its blocks is faulted only when the other request had been
+# waiting for longer than the crossing to tx_clk can take.
+CROSSING_MARGIN_PS = 200_000
+
+
+def check_trimming(area, port, requests, covered, report):
+    sent = {}
+    for index, request in enumerate(requests):
+        frame = covered.get((port, index))
+        if frame is not None:
+            sent.setdefault(frame["start"], []).append(index)
+    for start, indexes in sorted(sent.items()):
+        own = max(indexes)
+        request = requests[own]
+        frame = covered[(port, own)]
+        waiting = [other for other, candidate in enumerate(requests)
+                   if other not in indexes and candidate["urgent"] and candidate["issued"] < start
+                   and (covered.get((port, other)) is None
+                        or covered[(port, other)]["start"] > start)]
+        if frame["trimmed"] and request["blocks"] > 1 and not waiting:
+            report.fail(area, f"the frame at {start} ps carries one of {request['blocks']} SACK "
+                              f"blocks while no other urgent request waits")
+        long_waiting = [other for other in waiting
+                        if requests[other]["issued"] < start - CROSSING_MARGIN_PS]
+        if not frame["trimmed"] and request["blocks"] > 1 and long_waiting:
+            report.fail(area, f"the frame at {start} ps carries {request['blocks']} SACK blocks "
+                              f"while an urgent request issued at "
+                              f"{requests[long_waiting[0]]['issued']} ps waits")
+
+
+def sack_blocks(data):
+    stored = frames.receive(data)
+    summary = frames.parse(stored)
+    return (summary["data_offset"] - 5 - 1) // 2 if summary["data_offset"] > 5 else 0
+
+
+def check_latency(meta, expected, received, covered, report):
+    if plant == "latency":
+        if not meta["latency"]:
+            report.fail("plant", "no latency item to plant a bound in")
+        else:
+            meta["latency"][0] = dict(meta["latency"][0], max_ns=1, known_miss=0)
+    for item in meta["latency"]:
+        identifier = item["frame"]
+        frame = meta["frames"].get(identifier)
+        area = f"latency {identifier}"
+        if frame is None or identifier not in received[frame["port"]]:
+            report.fail(area, "the segment was not sent")
+            continue
+        port = frame["port"]
+        group, local_port = divmod(port, 4)
+        requests = expected[group]["acks"][local_port]
+        ends = [covered.get((port, index)) for index, request in enumerate(requests)
+                if request["frame"] == identifier]
+        if not ends or ends[0] is None:
+            report.fail(area, "no ACK frame answers the segment")
+            continue
+        latency = (ends[0]["start"] - received[port][identifier]["last"]) / 1000
+        blocks = sack_blocks(ends[0]["data"])
+        text = f"{latency:.0f} ns against {item['max_ns']} ns, {blocks} SACK blocks"
+        if item["blocks"] >= 0 and blocks != item["blocks"]:
+            report.fail(area, f"{text}, expected {item['blocks']} blocks")
+        elif latency > item["max_ns"] and item["known_miss"]:
+            report.note(area, f"{text}: known miss of the wire limit, as expected")
+        elif latency > item["max_ns"]:
+            report.fail(area, text)
+        elif item["known_miss"]:
+            report.note(area, f"{text}: the known miss did not occur")
+        else:
+            report.note(area, text)
+
+
+# SDRAM WRITES
+def check_writes(meta, expected, writes, report):
+    allow_repeat = meta["options"].get("repeat_writes", 0)
+    planted = False
+    for group in range(2):
+        area = f"group {group} SDRAM writes"
+        wanted = [(address + offset, value) for address, data in expected[group]["writes"]
+                  for offset, value in enumerate(data)]
+        if plant == "write" and wanted and not planted:
+            wanted[0] = (wanted[0][0], wanted[0][1] ^ 0x01)
+            planted = True
+        got = []
+        for time, word_address, mask, data in writes:
+            if word_address >> 23 != group:
+                continue
+            for lane in range(4):
+                if not mask >> lane & 1:
+                    got.append((4 * word_address + lane, data >> (8 * lane) & 0xFF, time))
+        index, position = 0, 0
+        while position < len(got):
+            address, value, time = got[position]
+            if index < len(wanted) and (address, value) == wanted[index]:
+                index += 1
+                position += 1
+                continue
+            if allow_repeat and (address, value) in wanted[max(0, index - REPEAT_WINDOW):index]:
+                position += 1
+                continue
+            break
+        if position < len(got) or index < len(wanted):
+            expect = wanted[index] if index < len(wanted) else None
+            seen = got[position] if position < len(got) else None
+            report.fail(area, f"byte {index} of {len(wanted)} expected, {len(got)} written: "
+                              f"expected {'nothing' if expect is None else f'{expect[1]:02x} at {expect[0]:#09x}'}, "
+                              f"written {'nothing' if seen is None else f'{seen[1]:02x} at {seen[0]:#09x} ({seen[2]} ps)'}")
+
+
+# SCENARIO EXPECTATIONS
+# Outcomes that the replay cannot show, because a lost request leaves no
+# trace for the model to disagree with.
+def check_expectations(meta, traces, testbench_lines, report):
+    link = [line.split() for line in testbench_lines if line.startswith("link up")]
+    for item in meta["expectations"]:
+        if item["kind"] == "credit":
+            found = any(kind == "evt" and EVENT.unpack(value)["op"] == EV_CREDIT
+                        and EVENT.unpack(value)["conn"] == item["index"]
+                        for kind, _, _, _, _, value in traces[item["group"]])
+            if not found:
+                report.fail("expectation", f"no credit for index {item['index']} of group "
+                                           f"{item['group']} reached the engine")
+        elif item["kind"] == "retrain" and (not link or int(link[0][4]) < 1):
+            report.fail("expectation", "the host link never retrained")
+        elif item["kind"] == "link_up" and (not link or link[0][2] != "1"):
+            report.fail("expectation", "the host link is not up at the end of the run")
+
+
+# COUNTERS AND TESTBENCH LOG
+def check_testbench(meta, lines, report):
+    ended = False
+    for line in lines:
+        words = line.split()
+        if words[0] == "error":
+            report.fail("testbench", " ".join(words[1:]))
+        elif words[0] == "host" and int(words[2]) != 0:
+            report.fail("host ASIC model", f"{words[2]} errors (see sim.log)")
+        elif words[0] == "sdram" and int(words[2]) != 0:
+            report.fail("SDRAM model", f"{words[2]} timing or protocol errors (see sim.log)")
+        elif words[0] == "counters" and meta["options"].get("counters", 1):
+            port = int(words[1])
+            values = dict(zip(words[2::2], (int(word) for word in words[3::2])))
+            bad_fcs = sum(1 for frame in meta["frames"].values()
+                          if frame["port"] == port and frame["kind"] != "runt" and not frame["good"]
+                          and frame["kind"] not in ("long",))
+            bad_sum = sum(1 for frame in meta["frames"].values()
+                          if frame["port"] == port and frame["good"]
+                          and frames.parse(bytes.fromhex(frame["stored"]))["frame_class"]
+                          in (frames.CLS_BAD_SUM, frames.CLS_MALFORMED))
+            short_long = sum(1 for frame in meta["frames"].values()
+                             if frame["port"] == port and frame["kind"] in ("runt", "long"))
+            if meta["options"].get("port_reset", 0):
+                continue
+            if values["bad_fcs"] != bad_fcs:
+                report.fail("counters", f"port {port} rx_bad_fcs {values['bad_fcs']}, "
+                                        f"{bad_fcs} frames sent with a bad FCS or RX_ER")
+            if values["bad_sum"] != bad_sum:
+                report.fail("counters", f"port {port} rx_bad_sum {values['bad_sum']}, "
+                                        f"{bad_sum} frames sent with a bad checksum or length")
+            refusals = meta["options"].get("refusals", 0)
+            if values["dropped"] < short_long or (values["dropped"] > short_long and not refusals):
+                report.fail("counters", f"port {port} rx_dropped {values['dropped']}, "
+                                        f"{short_long} runts and long frames sent")
+        elif words[0] == "end":
+            ended = True
+    if not ended:
+        report.fail("testbench", "the run did not reach its end")
+
+
+def check(run):
+    report = Report()
+    meta = json.load(open(os.path.join(run, "meta.json")))
+    variant = meta["variant"]
+    matcher = FrameMatcher(meta)
+
+    expected, engines, traces = [], [], []
+    for group in range(2):
+        trace_variant, requests = read_trace(os.path.join(run, f"trace{group}.txt"))
+        traces.append(requests)
+        if trace_variant != variant:
+            raise CheckError(f"trace{group}.txt is for {trace_variant}, the run for {variant}")
+        result = replay(variant, group, requests, matcher, report)
+        expected.append(result)
+        engines.append(result["engine"])
+
+    received, transmitted = [], []
+    for port in range(8):
+        rx, tx, _ = read_port_log(os.path.join(run, f"port{port}.txt"))
+        received.append(rx)
+        transmitted.append(tx)
+    records, aborts = read_records(os.path.join(run, "records.txt"))
+    writes = read_writes(os.path.join(run, "sdram_writes.txt"))
+    testbench_lines = read_lines(os.path.join(run, "tb.txt"))
+    check_testbench(meta, testbench_lines, report)
+    check_expectations(meta, traces, testbench_lines, report)
+    tx_resets = [(int(words[2]), int(words[2]) + int(words[3]) + 100_000)
+                 for words in (line.split() for line in testbench_lines)
+                 if words[0] == "reset" and words[1] == "0"]
+
+    pointer = check_records(meta, expected, records, report)
+    check_final_pointers(meta, engines, pointer, report)
+    covered = check_acks(meta, expected, transmitted, tx_resets, report)
+    check_latency(meta, expected, received, covered, report)
+    check_writes(meta, expected, writes, report)
+
+    counts = (f"{sum(len(e['segments']) for e in expected)} segments, "
+              f"{sum(len(tx) for tx in transmitted)} frames sent, {len(records)} records "
+              f"({aborts} aborted), {len(writes)} SDRAM writes")
+    return report, counts
+
+
+def main(argv):
+    global plant
+    if len(argv) == 4 and argv[1] == "--plant" and argv[2] in PLANTS:
+        plant = argv[2]
+        argv = argv[:1] + argv[3:]
+    if len(argv) != 2:
+        print("usage: python3 tb/top/check.py [--plant FAULT] RUNDIR", file=sys.stderr)
+        return 2
+    try:
+        report, counts = check(argv[1])
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        print(f"check: FAIL: {error}")
+        return 1
+    for note in report.notes:
+        print(f"check: note: {note}")
+    for failure in report.failures:
+        print(f"check: FAIL: {failure}")
+    print(f"check: {counts}")
+    planted = f" with planted fault {plant}" if plant else ""
+    print(f"check: {'FAIL' if report.failures else 'PASS'} {argv[1]}{planted}")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

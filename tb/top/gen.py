@@ -1,0 +1,431 @@
+"""Turn a top-level scenario into PHY stimulus files, a testbench command list and check data.
+
+Usage: python3 tb/top/gen.py VARIANT SCENARIO OUTDIR
+
+A scenario is a list of statements, one a line, with # comments. Numbers are
+decimal or 0x hexadecimal; times are in microseconds and may have decimals.
+
+    variants storage wan          variants the scenario runs in (default both)
+    limit T                       end of the run (default: last stimulus plus settle)
+    settle T                      quiet time after the last stimulus (default 60)
+    drift P PPM                   receive clock offset of port P in ppm
+    conn NAME index=N port=P peer=IP:PORT local=IP:PORT rcv=N window=N
+         [snd=N] [shift=S] [mac=MAC] [vlan=TCI] [neighbor=K]
+    at T                          time of what follows
+    install NAME | remove NAME | read NAME
+    credit NAME edge=N|+N [snd=N] [update=1]
+    seg NAME off=N [len=L] [flags=AF] [win=W] [ack=N] [gap=B] [fcs=bad] [er=K]
+             [kind=bad_ip_sum|bad_tcp_sum] [cut=BYTES stop=T] [id=ID]
+    run NAME off=N len=L mss=M [gap=B]        consecutive segments
+    frame port=P kind=K [fcs=bad] [len=L] [id=ID]
+          K: arp ipv6 udp ip_options fragment truncated unknown runt long syn
+    stop port=P for=T             RXC of port P stopped
+    reset DOMAIN for=T            tx sdram eng host host_l
+    rxreset port=P for=T          soft reset of the receive domain of port P
+    hold_host for=T               host acknowledgments frozen
+    corrupt forward|return words=N
+    drop_return frames=N
+    return_off for=T
+    control port=P len=L          host control frame of L bytes
+    latency ID max=NS [blocks=N] [known_miss=1]
+    expect retrain | expect credit NAME | expect link_up
+    option KEY=VALUE              check options (repeat_writes=1, refusals=1, port_reset=1,
+                                  counters=0, final_pointer=0)
+
+off and edge=+N count from the connection's initial RCV.NXT, and off=ring+N or
+ring-N counts from the ring size of the variant; window=N puts the initial right
+edge N bytes beyond it. flags are letters of A F S R P U.
+"""
+import json
+import os
+import sys
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+sys.path.insert(0, ROOT)
+
+from refmodel import frames                                   # noqa: E402
+from refmodel.ackframe import control_frame                   # noqa: E402
+from refmodel.engine import VARIANTS                          # noqa: E402
+from refmodel.fields import (EVENT, MASK32, FLAG_ACK, FLAG_FIN, FLAG_SYN,  # noqa: E402
+                             FLAG_RST, FLAG_PSH, FLAG_URG, EV_INSTALL, EV_REMOVE,
+                             EV_READ, EV_NEIGHBOR)
+
+FLAG_LETTERS = {"A": FLAG_ACK, "F": FLAG_FIN, "S": FLAG_SYN, "R": FLAG_RST, "P": FLAG_PSH,
+                "U": FLAG_URG, "-": 0}
+DOMAINS = ("tx", "sdram", "eng", "host", "host_l")
+BYTE_NS = 8
+PREAMBLE_BYTES = 8
+MIN_GAP = 12
+DEFAULT_SETTLE = 40.0
+# The SDRAM controller waits 100 us after power-up, so ring writes and drains
+# of a short scenario still execute before the end.
+MIN_LIMIT = 125.0
+
+
+def local_mac(port):
+    return 0x0200_0A00_0000 | port
+
+
+def payload_byte(cid, seq):
+    """The host ASIC model's payload pattern, so it can check bytes itself."""
+    value = (seq & 0xFF) ^ ((seq >> 8) & 0xFF) ^ ((seq >> 16) & 0xFF) ^ 0x5A
+    value ^= ((cid & 0xF) << 4) | ((cid >> 8) & 0xF)
+    return value
+
+
+class ScenarioError(Exception):
+    pass
+
+
+def number(text):
+    return int(text, 0)
+
+
+def microseconds(text):
+    return float(text)
+
+
+def endpoint(text):
+    address, port = text.rsplit(":", 1)
+    return frames.ip_value(address), number(port)
+
+
+class Scenario:
+    def __init__(self, variant, name):
+        self.variant = VARIANTS[variant]
+        self.name = name
+        self.variants = list(VARIANTS)
+        self.time = 0.0
+        self.limit = None
+        self.settle = DEFAULT_SETTLE
+        self.drift = [0.0] * 8
+        self.connections = {}
+        self.neighbors = {}
+        self.port_items = [[] for _ in range(8)]
+        self.commands = []
+        self.frames = {}
+        self.latency = []
+        self.options = {}
+        self.expectations = []
+        self.controls = []
+        self.counter = 0
+        self.last_time = 0.0
+        self.cursor = [0] * 8           # ns at which each PHY finishes its items
+
+    # HELPERS
+    def advance(self, port, gap, length):
+        start = max(self.cursor[port] + gap * BYTE_NS, int(self.time * 1000))
+        self.cursor[port] = start + length * BYTE_NS
+
+    def new_id(self, port, given=None):
+        self.counter += 1
+        return given or f"p{port}f{self.counter}"
+
+    def command(self, text):
+        self.commands.append((self.time, len(self.commands), text))
+        self.last_time = max(self.last_time, self.time)
+
+    def add_frame(self, port, stored, kind, options, committed=True):
+        identifier = self.new_id(port, options.pop("id", None))
+        wire = frames.wire_frame(stored, bad_fcs=options.pop("fcs", "good") == "bad")
+        error_byte = number(options.pop("er", "-1"))
+        cut = number(options.pop("cut", "-1"))
+        stop = options.pop("stop", None)
+        gap = number(options.pop("gap", str(MIN_GAP)))
+        if options:
+            raise ScenarioError(f"unknown options {sorted(options)}")
+        good = (committed and frames.receive(wire) is not None and error_byte < 0 and cut < 0
+                and 64 <= len(wire) - PREAMBLE_BYTES <= 1522)
+        self.port_items[port].append(
+            f"frame {identifier} {gap} {int(self.time * 1000)} {error_byte} {cut} {wire.hex()}")
+        self.advance(port, gap, len(wire) if cut < 0 else cut)
+        if stop is not None:
+            self.port_items[port].append(f"stop {int(microseconds(stop) * 1000)}")
+            self.cursor[port] += int(microseconds(stop) * 1000)
+        self.frames[identifier] = dict(port=port, stored=bytes(wire[8:-4]).hex(), kind=kind,
+                                       good=good, at_ns=int(self.time * 1000))
+        self.last_time = max(self.last_time, self.time)
+        return identifier
+
+    def connection(self, name):
+        if name not in self.connections:
+            raise ScenarioError(f"unknown connection {name}")
+        return self.connections[name]
+
+    # STATEMENTS
+    def conn(self, name, options):
+        peer_ip, peer_port = endpoint(options.pop("peer"))
+        local_ip, local_port = endpoint(options.pop("local"))
+        port = number(options.pop("port"))
+        index = number(options.pop("index"))
+        if index >= self.variant.conns:
+            raise ScenarioError(f"index {index} beyond {self.variant.conns} connections")
+        rcv = number(options.pop("rcv")) & MASK32
+        connection = dict(
+            name=name, index=index, port=port, group=port // 4,
+            cid=((port // 4) << 11) | index, peer_ip=peer_ip, peer_port=peer_port,
+            local_ip=local_ip, local_port=local_port, rcv=rcv,
+            snd=number(options.pop("snd", "1000")) & MASK32,
+            edge=(rcv + number(options.pop("window"))) & MASK32,
+            shift=number(options.pop("shift", "0")),
+            mac=frames.mac_value(options.pop("mac", f"02:10:00:00:{port:02x}:{index & 0xFF:02x}")),
+            vlan=number(options["vlan"]) if "vlan" in options else None,
+            neighbor=number(options.pop("neighbor", str(index % 32))))
+        options.pop("vlan", None)
+        if options:
+            raise ScenarioError(f"unknown options {sorted(options)}")
+        self.connections[name] = connection
+
+    def install(self, name, options):
+        connection = self.connection(name)
+        group = connection["group"]
+        vlan = connection["vlan"]
+        neighbor = EVENT.pack(dict(op=EV_NEIGHBOR, neighbor=connection["neighbor"],
+                                   peer_mac=connection["mac"], vlan=int(vlan is not None),
+                                   vlan_tci=vlan or 0))
+        self.command(f"event {group} {neighbor:071x}")
+        install = EVENT.pack(dict(
+            op=EV_INSTALL, conn=connection["index"], port=connection["port"] % 4,
+            peer_ip=connection["peer_ip"], local_ip=connection["local_ip"],
+            peer_port=connection["peer_port"], local_port=connection["local_port"],
+            rcv_nxt=connection["rcv"], snd_nxt=connection["snd"],
+            window_edge=connection["edge"], window_shift=connection["shift"],
+            neighbor=connection["neighbor"]))
+        self.command(f"event {group} {install:071x}")
+
+    def simple_event(self, op, name):
+        connection = self.connection(name)
+        value = EVENT.pack(dict(op=op, conn=connection["index"]))
+        self.command(f"event {connection['group']} {value:071x}")
+
+    def credit(self, name, options):
+        connection = self.connection(name)
+        edge = options.pop("edge")
+        edge = (connection["rcv"] + number(edge[1:])) & MASK32 if edge.startswith("+") \
+            else number(edge) & MASK32
+        snd = number(options.pop("snd", str(connection["snd"]))) & MASK32
+        update = number(options.pop("update", "0"))
+        # credit_t: window_update, snd_nxt, window_edge, cid
+        value = (update << 76) | (snd << 44) | (edge << 12) | connection["cid"]
+        self.command(f"credit {value:020x}")
+
+    def offset(self, text):
+        if text.startswith("ring"):
+            return self.variant.ring + (number(text[4:]) if len(text) > 4 else 0)
+        return number(text)
+
+    def seg(self, name, options):
+        connection = self.connection(name)
+        seq = (connection["rcv"] + self.offset(options.pop("off"))) & MASK32
+        length = number(options.pop("len", "0"))
+        flags = 0
+        for letter in options.pop("flags", "A"):
+            flags |= FLAG_LETTERS[letter]
+        kind = options.pop("kind", "tcp")
+        payload = bytes(payload_byte(connection["cid"], (seq + k) & MASK32) for k in range(length))
+        stored = frames.build_segment(
+            connection["mac"], local_mac(connection["port"]), connection["peer_ip"],
+            connection["local_ip"], connection["peer_port"], connection["local_port"], seq,
+            number(options.pop("ack", str(connection["snd"]))) & MASK32, flags,
+            number(options.pop("win", "8192")), payload, vlan_tci=connection["vlan"],
+            bad_ip_sum=kind == "bad_ip_sum", bad_tcp_sum=kind == "bad_tcp_sum")
+        return self.add_frame(connection["port"], stored, kind, options)
+
+    def run(self, name, options):
+        offset = number(options.pop("off"))
+        length = number(options.pop("len"))
+        mss = number(options.pop("mss"))
+        gap = options.pop("gap", str(MIN_GAP))
+        if options:
+            raise ScenarioError(f"unknown options {sorted(options)}")
+        for start in range(offset, offset + length, mss):
+            self.seg(name, dict(off=str(start), len=str(min(mss, offset + length - start)),
+                                gap=gap))
+
+    def frame(self, options):
+        port = number(options.pop("port"))
+        kind = options.pop("kind")
+        length = number(options.pop("len", "46"))
+        peer_mac = 0x0210_0000_F000 | port
+        body = bytes((k * 7 + port) & 0xFF for k in range(length))
+        committed = True
+        if kind == "arp":
+            stored = frames.build_ethernet(local_mac(port), peer_mac, frames.ETHERTYPE_ARP, body)
+        elif kind == "ipv6":
+            stored = frames.build_ethernet(local_mac(port), peer_mac, frames.ETHERTYPE_IPV6, body)
+        elif kind in ("udp", "ip_options", "fragment", "unknown", "syn"):
+            segment = dict(src_ip="10.99.0.2", dst_ip="10.0.0.1", src_port=5555 + port,
+                           dst_port=80, seq=1, ack=1, payload=body[:length])
+            extra = {}
+            if kind == "udp":
+                extra["protocol"] = 17
+            elif kind == "ip_options":
+                extra["ip_options"] = bytes(4)
+            elif kind == "fragment":
+                extra["flags_fragment"] = 0x2000
+            elif kind == "syn":
+                extra["flags"] = FLAG_SYN
+            stored = frames.build_segment(local_mac(port), peer_mac, **segment, **extra)
+        elif kind == "truncated":
+            stored = frames.build_ethernet(local_mac(port), peer_mac, frames.ETHERTYPE_IPV4,
+                                           bytes([0x45]) + body[:10])
+        elif kind == "runt":
+            stored = frames.build_ethernet(local_mac(port), peer_mac, frames.ETHERTYPE_ARP,
+                                           body[:20], pad=False)
+            wire = bytes(frames.PREAMBLE) + stored + frames.fcs(stored)
+            identifier = self.new_id(port, options.pop("id", None))
+            gap = number(options.pop("gap", str(MIN_GAP)))
+            self.port_items[port].append(
+                f"frame {identifier} {gap} {int(self.time * 1000)} -1 -1 {wire.hex()}")
+            self.advance(port, gap, len(wire))
+            self.frames[identifier] = dict(port=port, stored=stored.hex(), kind=kind,
+                                           good=False, at_ns=int(self.time * 1000))
+            return identifier
+        elif kind == "long":
+            stored = frames.build_ethernet(local_mac(port), peer_mac, frames.ETHERTYPE_ARP,
+                                           bytes(1520))
+            committed = False
+        else:
+            raise ScenarioError(f"unknown frame kind {kind}")
+        return self.add_frame(port, stored, kind, options, committed)
+
+    def control(self, options):
+        port = number(options.pop("port"))
+        length = number(options.pop("len", "60"))
+        data = local_mac(port).to_bytes(6, "big") + (0x0210_0000_E000 | port).to_bytes(6, "big")
+        data += bytes([0x08, 0x06]) + bytes((k * 13 + 1) & 0xFF for k in range(length - 14))
+        self.controls.append(dict(port=port, frame=control_frame(data).hex(),
+                                  at_ns=int(self.time * 1000)))
+        self.command(f"control {port} {data.hex()}")
+
+    def statement(self, words):
+        keyword, arguments = words[0], words[1:]
+        options = dict(word.split("=", 1) for word in arguments if "=" in word)
+        plain = [word for word in arguments if "=" not in word]
+        if keyword == "variants":
+            self.variants = plain
+        elif keyword == "limit":
+            self.limit = microseconds(plain[0])
+        elif keyword == "settle":
+            self.settle = microseconds(plain[0])
+        elif keyword == "drift":
+            self.drift[number(plain[0])] = float(plain[1])
+        elif keyword == "conn":
+            self.conn(plain[0], options)
+        elif keyword == "at":
+            self.time = microseconds(plain[0])
+        elif keyword == "install":
+            self.install(plain[0], options)
+        elif keyword == "remove":
+            self.simple_event(EV_REMOVE, plain[0])
+        elif keyword == "read":
+            self.simple_event(EV_READ, plain[0])
+        elif keyword == "credit":
+            self.credit(plain[0], options)
+        elif keyword == "seg":
+            self.seg(plain[0], options)
+        elif keyword == "run":
+            self.run(plain[0], options)
+        elif keyword == "frame":
+            self.frame(options)
+        elif keyword == "stop":
+            port = number(options.pop("port"))
+            duration = int(microseconds(options.pop("for")) * 1000)
+            self.port_items[port].append(f"idle_until {int(self.time * 1000)}")
+            self.port_items[port].append(f"stop {duration}")
+            self.cursor[port] = max(self.cursor[port], int(self.time * 1000)) + duration
+        elif keyword == "reset":
+            if plain[0] not in DOMAINS:
+                raise ScenarioError(f"unknown domain {plain[0]}")
+            self.command(f"reset {plain[0]} {int(microseconds(options.pop('for')) * 1000)}")
+        elif keyword == "rxreset":
+            self.command(f"rxreset {number(options.pop('port'))} "
+                         f"{int(microseconds(options.pop('for')) * 1000)}")
+        elif keyword == "hold_host":
+            self.command(f"hold_host {int(microseconds(options.pop('for')) * 1000)}")
+        elif keyword == "corrupt":
+            self.command(f"corrupt_{plain[0]} {number(options.pop('words'))}")
+        elif keyword == "drop_return":
+            self.command(f"drop_return {number(options.pop('frames'))}")
+        elif keyword == "return_off":
+            self.command(f"return_off {int(microseconds(options.pop('for')) * 1000)}")
+        elif keyword == "control":
+            self.control(options)
+        elif keyword == "latency":
+            self.latency.append(dict(frame=plain[0], max_ns=number(options.pop("max")),
+                                     blocks=number(options.pop("blocks", "-1")),
+                                     known_miss=number(options.pop("known_miss", "0"))))
+        elif keyword == "expect":
+            item = dict(kind=plain[0])
+            if plain[0] == "credit":
+                connection = self.connection(plain[1])
+                item.update(group=connection["group"], index=connection["index"])
+            elif plain[0] not in ("retrain", "link_up"):
+                raise ScenarioError(f"unknown expectation {plain[0]}")
+            self.expectations.append(item)
+        elif keyword == "option":
+            for key, value in options.items():
+                self.options[key] = number(value)
+            options = {}
+        else:
+            raise ScenarioError(f"unknown statement {keyword}")
+
+
+def generate(variant, path, outdir):
+    name = os.path.splitext(os.path.basename(path))[0]
+    scenario = Scenario(variant, name)
+    with open(path) as handle:
+        for number_, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            try:
+                scenario.statement(words)
+            except (ScenarioError, KeyError, ValueError, IndexError) as error:
+                raise ScenarioError(f"{path}:{number_}: {error}")
+    if variant not in scenario.variants:
+        return None
+
+    busy = max([scenario.last_time * 1000] + scenario.cursor) / 1000
+    limit = scenario.limit or max(busy + scenario.settle, MIN_LIMIT)
+    os.makedirs(outdir, exist_ok=True)
+    for port in range(8):
+        with open(os.path.join(outdir, f"phy{port}.txt"), "w") as handle:
+            handle.write("\n".join(scenario.port_items[port] + ["end"]) + "\n")
+    with open(os.path.join(outdir, "commands.txt"), "w") as handle:
+        handle.write(f"variant {variant}\n")
+        handle.write(f"limit {int(limit * 1000)}\n")
+        for port in range(8):
+            handle.write(f"drift {port} {scenario.drift[port]}\n")
+            handle.write(f"mac {port} {local_mac(port):012x}\n")
+        for time, _, text in sorted(scenario.commands):
+            handle.write(f"at {int(time * 1000)} {text}\n")
+        handle.write("done\n")
+    meta = dict(scenario=name, variant=variant, limit_ns=int(limit * 1000),
+                connections=scenario.connections, frames=scenario.frames,
+                controls=scenario.controls, latency=scenario.latency,
+                expectations=scenario.expectations,
+                options=scenario.options, local_macs=[local_mac(port) for port in range(8)])
+    with open(os.path.join(outdir, "meta.json"), "w") as handle:
+        json.dump(meta, handle, indent=1)
+    return meta
+
+
+def main(argv):
+    if len(argv) != 4:
+        print("usage: python3 tb/top/gen.py VARIANT SCENARIO OUTDIR", file=sys.stderr)
+        return 2
+    try:
+        meta = generate(argv[1], argv[2], argv[3])
+    except (ScenarioError, OSError) as error:
+        print(f"gen: {error}", file=sys.stderr)
+        return 1
+    if meta is None:
+        print(f"gen: {argv[2]} does not run in the {argv[1]} variant")
+        return 3
+    print(f"gen: {len(meta['frames'])} frames, limit {meta['limit_ns']} ns, variant {argv[1]}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))
