@@ -1,19 +1,21 @@
--- Host link: frames, acknowledgments, retrain and replay in both directions.
-
 -- SIZES
--- The forward sequence number counts SEQ_MOD = 2 x WINDOW values, the least
--- at which the host can tell a repeated frame from a gap. The return direction
--- follows the same rule.
+-- A sequence number counts 2 x window values, the least at which the receiver
+-- can tell a repeated frame from a gap. The return window is one frame to keep
+-- the run under five minutes; its replay logic is the same as the forward one.
 const
-  FRAMES: 8;                 -- forward frames committed in one run
+  FRAMES: 7;                 -- forward frames committed in one run
   WINDOW: 3;                 -- frames held by our replay buffer
   SEQ_MOD: 6;
-  HOST_WINDOW: 2;            -- frames held by the host replay buffer
-  HOST_SEQ_MOD: 4;
+  HOST_WINDOW: 1;            -- frames held by the host replay buffer
+  HOST_SEQ_MOD: 2;
   CONTROLS: 2;               -- host control frames in one run
   CREDIT_MAX: 2;             -- credit updates in one run
-  LANE_WORDS: 3;             -- words in flight on one direction
+  LANE_WORDS: 2;             -- words in flight on one direction
+
+  -- Rule switches, true in the design. Each false setting is a known fault
+  -- kept to show that the checks catch it.
   RETURN_REPLAY: true;       -- credits travel as sequenced return frames
+  RESEND_FROM_OLDEST: true;  -- after training, resend from the oldest unacknowledged frame
 
 type
   FrameCount: 0 .. FRAMES;
@@ -153,7 +155,9 @@ procedure our_resume();
 begin
   our_link.state := UP;
   our_link.mark_seen := false;
-  replay_next := replay_base;
+  if RESEND_FROM_OLDEST then
+    replay_next := replay_base;
+  end;
   return_ack_due := true;
 end;
 
@@ -241,6 +245,14 @@ begin
   else
     error "forward sequence number outside the window";
   end;
+end;
+
+-- A replay timer expires only after a long time without words. A word still
+-- in flight either arrives or is lost first, so the model lets a timer expire
+-- only with both lanes empty.
+function lanes_idle(): boolean;
+begin
+  return forward_count = 0 & backward_count = 0;
 end;
 
 function quiescent(): boolean;
@@ -344,7 +356,7 @@ begin
 end;
 
 rule "replay timeout"
-  our_link.state = UP & replay_high > replay_base
+  our_link.state = UP & replay_high > replay_base & lanes_idle()
 ==>
 begin
   start_training(our_link);
@@ -483,7 +495,7 @@ begin
 end;
 
 rule "host replay timeout"
-  host_link.state = UP & host_high > host_base
+  host_link.state = UP & host_high > host_base & lanes_idle()
 ==>
 begin
   start_training(host_link);

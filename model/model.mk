@@ -1,0 +1,37 @@
+# MURPHI MODELS
+
+MODEL_RUN := bash model/run_model.sh
+HOST_LINK := model/host_link.m
+ENGINE := model/engine_pipeline.m
+PIPELINE := LENGTH_0=4 LENGTH_1=3 LENGTH_2=0 PORT_FRAMES=3
+REUSE_GROUP := LENGTH_1=2 LENGTH_2=0 REUSE=true
+
+# Fault runs use one thread, so that their traces repeat from run to run.
+FAULT_RUN := MODEL_THREADS=1 $(MODEL_RUN)
+
+.PHONY: model model-design model-faults
+
+model: model-design model-faults
+
+model-design:
+	$(MODEL_RUN) host_link $(HOST_LINK) pass
+	$(MODEL_RUN) engine_queues $(ENGINE) pass
+	$(MODEL_RUN) engine_pipeline $(ENGINE) pass $(PIPELINE)
+	$(MODEL_RUN) engine_reuse $(ENGINE) pass $(REUSE_GROUP)
+	$(MODEL_RUN) engine_reuse_shared $(ENGINE) pass LENGTH_2=2 REUSE=true
+
+# Each known fault must be caught with its own error. The liveness fault keeps
+# three threads to stay well inside the time limit.
+model-faults:
+	$(FAULT_RUN) fault_credit_unsequenced $(HOST_LINK) 'invariant "credit equal after quiescence" failed' RETURN_REPLAY=false
+	$(FAULT_RUN) fault_sequence_modulus $(HOST_LINK) 'frame delivered out of order or twice' SEQ_MOD=3
+	$(MODEL_RUN) fault_no_resend $(HOST_LINK) 'liveness property "every frame delivered and the credit seen" violated' RESEND_FROM_OLDEST=false
+	$(FAULT_RUN) fault_delivered_pointer $(ENGINE) deadlock DELIVERED_OVER_DIRECT=false
+	$(FAULT_RUN) fault_engine_drain $(ENGINE) deadlock DRAIN_RULE=0 READ_SLOTS=3
+	$(FAULT_RUN) fault_engine_drain_exempt $(ENGINE) deadlock DRAIN_RULE=1 READ_SLOTS=3
+	$(FAULT_RUN) fault_drain_no_wait $(ENGINE) 'drain returned stale ring bytes' DRAIN_WAITS=false
+	$(FAULT_RUN) fault_no_forwarding $(ENGINE) 'update stage used a stale context' FORWARDING=false $(PIPELINE)
+	$(FAULT_RUN) fault_oldest_first $(ENGINE) 'update stage used a stale context' NEWEST_FIRST=false $(PIPELINE)
+	$(FAULT_RUN) fault_read_before_land $(ENGINE) 'update stage used a stale context' LAND_BEFORE_READ=false $(PIPELINE)
+	MODEL_MAX_ERRORS=50 $(FAULT_RUN) fault_early_removal $(ENGINE) 'payload of a removed connection reached the host' REMOVE_WHEN_IDLE=false $(REUSE_GROUP)
+	MODEL_MAX_ERRORS=50 $(FAULT_RUN) fault_early_removal_ack $(ENGINE) 'ACK of a removed connection sent after its index was freed' REMOVE_WHEN_IDLE=false $(REUSE_GROUP)

@@ -1,0 +1,164 @@
+# Murphi model runs
+
+Both protocol models are checked with rumur by `make model` (targets in
+`model/model.mk`, each run by `model/run_model.sh`). rumur generates the verifier
+with `--deadlock-detection stuck`, and it is compiled with
+`cc -O2 -mcx16 -lpthread`. Design runs use three threads. A run that exceeds five
+minutes, ends without a state count or reports any error fails. Each model also
+carries a liveness property, which rumur checks as "from every reachable state a
+state satisfying it can be reached". With a fair channel this gives eventual
+delivery. A stuck state that is not the legal end of the run is reported as a
+deadlock.
+
+The models take the design rules by default. Each known fault is a constant switch
+or a size, and a fault run passes only when the model fails with that fault's
+error. Fault runs use one thread so that their traces repeat, except the liveness
+fault, which keeps three to stay inside the time limit.
+
+## Design runs
+
+Run `make model`, every run passing:
+
+| Run | Settings | States | Rules fired | Time |
+|---|---|---|---|---|
+| host_link | as committed | 8,273,297 | 44,355,136 | 138 s |
+| engine_queues | as committed | 492,914 | 2,373,923 | 26 s |
+| engine_pipeline | LENGTH_0=4 LENGTH_1=3 LENGTH_2=0 PORT_FRAMES=3 | 998,541 | 3,981,869 | 48 s |
+| engine_reuse | LENGTH_1=2 LENGTH_2=0 REUSE=true | 81,630 | 317,517 | 4 s |
+| engine_reuse_shared | LENGTH_2=2 REUSE=true | 210,410 | 1,022,791 | 9 s |
+
+The host link model has 7 forward frames, a replay buffer of 3 frames and
+sequence numbers modulo 6. The return direction has a one-frame window, 2 control
+frames and 2 credit updates. The engine runs share one source: engine_queues has
+connection 0 of group A (2 units) and connection 2 of group B (4 units) on the
+shared SDRAM queues, engine_pipeline has two connections of group A (4 and 3
+units) on one pipeline, and the reuse runs remove connection 0 and install a new
+one of 2 units at its index.
+
+## Fault runs
+
+| Run | Setting | Error reported | States | Time |
+|---|---|---|---|---|
+| fault_credit_unsequenced | RETURN_REPLAY=false | invariant "credit equal after quiescence" | 58 | 0 s |
+| fault_sequence_modulus | SEQ_MOD=3 | frame delivered out of order or twice | 151,610 | 2 s |
+| fault_no_resend | RESEND_FROM_OLDEST=false | liveness "every frame delivered and the credit seen" | 3,592,356 | 125 s |
+| fault_delivered_pointer | DELIVERED_OVER_DIRECT=false | deadlock | 496,354 | 17 s |
+| fault_engine_drain | DRAIN_RULE=0 READ_SLOTS=3 | deadlock | 760,098 | 24 s |
+| fault_engine_drain_exempt | DRAIN_RULE=1 READ_SLOTS=3 | deadlock | 1,008,916 | 34 s |
+| fault_drain_no_wait | DRAIN_WAITS=false | drain returned stale ring bytes | 4,186 | 0 s |
+| fault_no_forwarding | FORWARDING=false, pipeline sizes | update stage used a stale context | 636 | 0 s |
+| fault_oldest_first | NEWEST_FIRST=false, pipeline sizes | update stage used a stale context | 2,854 | 0 s |
+| fault_read_before_land | LAND_BEFORE_READ=false, pipeline sizes | update stage used a stale context | 2,947 | 0 s |
+| fault_early_removal | REMOVE_WHEN_IDLE=false, reuse sizes | payload of a removed connection reached the host | 7,402 | 0 s |
+| fault_early_removal_ack | same | ACK of a removed connection sent after its index was freed | 7,402 | 0 s |
+
+The state count of a failing run is the count when it stopped. The whole target
+took about eight minutes, including the C compiles.
+
+## Counterexamples
+
+Each trace below is written out as a directed test in `tests/cases/model_cex/`.
+
+**Credit lost on the return lanes (finding R5).** With credits sent as bare words,
+the trace is three steps: the host frees buffer during a zero window, sends the
+credit, and the word is lost. Both ends are then idle with the engine at the old
+window. Credits as sequenced return frames, replayed by the host after a retrain,
+fix it.
+
+**Sequence modulus.** With modulus 3 and three frames in the replay buffer, three
+frames are sent and accepted, the replay timer expires before the acknowledgment
+is sent, and after training the first frame is sent again. Its number equals the
+next expected one, so the host takes it as a new frame. A modulus of twice the
+replay depth fixes it. A run by hand with modulus 4 (one more than the depth)
+passed with 8,450,089 states in 148 s, but there a one-frame gap looks like a
+repeat and is recovered only by the timer.
+
+**No resend from the oldest frame.** When training resumes at the next new frame,
+frames lost on the lanes as the retrain starts are never sent again, and the
+liveness property fails after a 52-step trace of lane losses and retrains.
+
+**Delivered pointer during a drain (second review, case 1).** Connection 2:
+unit 0 goes to the host, unit 2 to the ring, unit 1 fills the hole and a drain of
+unit 2 is queued, and unit 3, the last, goes to the host while the drain runs. The
+host link commits the filling record, then unit 3, then the drain, and the pointer
+stops at 3 of 4. Nothing else can happen, so rumur reports a deadlock. The fix
+keeps direct_end for a connection with outstanding drains and moves the pointer
+over it when the last drain finishes.
+
+**Engine-queued drain (second review, case 2).** With the drain queued by the
+engine at the hole fill, one connection deadlocks alone: connection 0 sends unit 1
+out of order and unit 0 fills the hole in the next slot. The drain enters the
+read queue before mover A has moved the ring write of unit 1. The write may not
+pass a drain of its own ring bytes queued before it, and the drain waits for the
+write. Final queues: write (conn 0, unit 1, number 1), read (conn 0, unit 1,
+stamp 1, enqueued after 0 writes).
+
+When a write may pass a drain that waits for it (DRAIN_RULE=1), the review's
+two-group cycle appears. Final queues: writes W2 (conn 2, unit 3, number 2) then
+W1 (conn 0, unit 1, number 3); reads D1 (conn 0, unit 1), D2 (conn 2, unit 1),
+D3 (conn 2, unit 3). W2 maps onto the ring bytes of D2 and waits for it, D2 waits
+behind D1, D1 waits for W1, and W1 waits behind W2. The fix lets the mover queue
+the drain behind the earlier ring writes of its group, stamped with the global
+write count.
+
+**Drain without the write wait (finding R2).** Connection 0 sends unit 1 out of
+order and unit 0 fills the hole. The mover queues the write and the drain, and the
+drain reads the ring first. The stamp wait fixes it.
+
+**Forwarding.** Without forwarding, two in-order segments of one connection in
+consecutive slots fail at once. Taking the older of two matching results fails
+with three in-order segments in consecutive slots. Reading the RAM before the
+write that lands in the same slot fails with two segments two idle slots apart.
+
+**Index reuse (second review, case 5).** With the removal completed in its event
+slot, connection 0 accepts two units, the host removes it while both records wait
+at the mover, and the first record reaches the host after the host has been told
+the index is free. In the same run an ACK request of the old connection is sent
+after the index was freed. The fix reports the removal through the mover once the
+group's drains and the index's ACK request are done, and frees the index only
+then.
+
+## Rules that changed during the runs
+
+- The first delivered-pointer rule written for the model took the end of the
+  newest committed direct record while a drain was finished but not yet
+  announced, and the model showed the pointer moving back. The rule was restated
+  to count a drain only after its filling record. A version that let drained data
+  be committed before its filling record then passed all design runs, and was
+  replaced by the specification's rule, which holds drained data until its filling
+  record is committed (all design runs pass with it).
+- The engine-queued drain was first modelled with a stall of the engine slot
+  when the read queue was full, which is no part of that rule. The fault runs
+  give the read queue three entries instead, so the engine never waits.
+
+## Sizes that did not fit
+
+| Attempt | Result | Kept instead |
+|---|---|---|
+| host link, lanes of 3 words, return window 2 | over 52 M states at 300 s | lanes of 2 words |
+| host link, lanes of 2 words, return window 2 | 26.5 M states in 136 s, liveness proof unfinished at 280 s | return window 1 |
+| engine, connections of 2, 1 and 4 units together | 3.9 M states, 196 s, too close to the limit | split into engine_queues and engine_pipeline |
+| engine_queues with 3 units on connection 0 | 3.5 M states, liveness proof unfinished at 200 s | 2 units |
+| reuse with connections of 2, 1 and 2 units | liveness proof unfinished at 120 s | two reuse runs |
+
+## The run script seen to fail
+
+`model/run_model.sh` was run on bad inputs, each exiting with 1:
+
+    check_pass_on_fault | DRAIN_WAITS=false | ... | FAIL, drain returned stale ring bytes
+    check_fault_on_design | design | 492914 states, ... | FAIL, expected "stale", got: no error
+    check_unknown_constant: no constant NO_SUCH_CONSTANT in model/engine_pipeline.m
+    check_time_limit | design |  | 5 s | FAIL, stopped after 5 s   (MODEL_TIME_LIMIT=5)
+
+## Not checked
+
+- Word framing, partial frames, CRC escapes, lane deskew, the return receive-queue
+  limit and a host_clk reset are not in the host link model. Its timer expires only
+  with both lanes empty, and a training pattern is never lost.
+- The engine model has single-unit segments, a two-unit ring, no duplicates, no
+  eviction, no SECDED errors, no exceptions and no credits. Drains are not split
+  into bursts, the host link tracker is not limited to eight entries, and removal
+  is modelled only after the whole old stream was accepted (FIN), not with data
+  still in the ring (RST).
+- The models check the rules, not the RTL. The directed tests in
+  `tests/cases/model_cex/` carry them to the testbench.
