@@ -2,18 +2,25 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it and
-recomputing its budgets. Each fault below was shown with a failing case, and the
-architecture was fixed before the units were written. A second pass over the fixed
-plan found five more cases, which the specification settles. A covering test is
-marked open until it is in the repository and run. Test names are those of the test
-plan.
+recomputing its budgets. Each fault in the first table was shown with a failing case,
+and the architecture was fixed before the units were written. A second pass over the
+fixed plan found the five cases of the second table, and the specification now settles
+each of them.
+
+Covering tests are named by their file in the repository. A test is landed when its file
+is there, and its result is kept with the run records in runs/ and in the known-issues
+list. A status says "passes" only where such a record shows it. The commands are
+``make -C tb/engine VARIANT=storage test`` (or wan) for the engine cases,
+``make test-top-variant VARIANT=storage`` (or wan) for the top-level scenarios and
+``make model`` for the Murphi runs. A Murphi fault run passes when the model reports
+the error that the fault must cause.
 
 Findings on the first plan
 --------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 5 28 8 25 22 12
 
    * - ID
      - Failing case
@@ -22,16 +29,16 @@ Findings on the first plan
      - Covering test or run
      - Status
    * - R1
-     - Eight ports at 949 Mb/s with 15% out of order. After a 14.6 KB hole fills, every
+     - Eight ports at 949 Mb/s with 15% out of order. After a 14.6 KB hole filled, every
        later in-order segment of that connection went through its ring, so the SDRAM
        needed about 3.9 Gb/s against 2.8 Gb/s usable and the drain never caught up.
      - serious
      - Records carry their sequence number, the host places payload by it, and we
        advance a delivered pointer. In-order payload always goes straight to the host,
        so only out-of-order bytes touch the SDRAM.
-     - ``tests/full/full_rate.case`` run, SDRAM use and delivered-pointer order checked
-       against the model
-     - open
+     - A full-rate Verilator run of eight ports with 15% out of order, SDRAM use and
+       delivered-pointer order against the model.
+     - not written
    * - R2
      - A drain of [2,460, 3,920) reached the controller while the ring write of those
        bytes still waited behind 3 KB of other writes, and stale bytes went to the host
@@ -39,9 +46,10 @@ Findings on the first plan
      - serious
      - A drain is stamped with the count of writes enqueued before it and waits until
        they have executed. A write never passes an earlier drain of the same ring bytes.
-     - ``tests/cases/top/drain_behind_held_write.case`` and both orders in
-       ``model/engine_pipeline.m``
-     - open
+     - Murphi run fault_drain_no_wait, trace in
+       ``tests/cases/model_cex/drain_overtakes_ring_write.txt``. Scenario
+       ``tests/cases/top/hole_fill_held_writes.txt``.
+     - model run passes, scenario landed, result in runs/
    * - R3
      - Two 14.6 KB drains ahead of another connection's writes in one in-order queue
        held every write for 83 us. The 4 KB write queue filled in 35 us and in-order
@@ -49,8 +57,9 @@ Findings on the first plan
      - serious
      - Separate write and drain queues, writes pass drains except on the same ring
        bytes, and drains run in bursts of at most 512 bytes.
-     - ``tests/full/full_rate_drains.case`` run, no MAC refusal on in-order ports
-     - open
+     - The full-rate run of R1 with concurrent drains on several ports, no MAC refusal
+       counted on in-order ports.
+     - not written
    * - R4
      - Out-of-order minimum-size segments of two connections 672 ns apart on one port.
        The second ACK started 2,052 ns after its segment, and an urgent request that met
@@ -58,13 +67,13 @@ Findings on the first plan
      - serious, partly a wire limit
      - Urgent requests displace non-urgent entries and never wait for the sweep. An ACK
        that starts while another urgent one waits carries one SACK block, which gives
-       1,924 ns. Three tagged (or five untagged) such segments in a row cannot meet 2
-       us, because a one-block ACK needs more wire time than a minimum-size segment, and
+       1,924 ns (1,958 ns WAN). Three tagged such segments in a row cannot meet 2 us,
+       because a one-block ACK needs more wire time than a minimum-size segment, and
        this stays a known issue.
-     - ``tests/cases/top/ack_latency_one_urgent.case``,
-       ``tests/cases/top/ack_latency_two_urgent.case``, latency histogram of the
-       ``tests/full/full_rate.case`` run
-     - open
+     - Scenarios ``tests/cases/top/latency_one.txt``, ``latency_two.txt`` and
+       ``latency_three.txt``, the last with its third ACK marked as the known wire
+       limit. A latency histogram of the full-rate run.
+     - scenarios landed, result in runs/, the full-rate run not written
    * - R5
      - A zero-window connection's only credit was lost on the return lanes. Only the
        forward direction replayed after the retrain, so the engine kept advertising a
@@ -72,9 +81,10 @@ Findings on the first plan
      - serious
      - The return direction has its own sequence numbers, CRC and replay in the host,
        and a credit is an absolute right edge, so a repeat is harmless.
-     - ``model/host_link.m`` with return-lane loss and corruption during a credit, and
-       ``tests/cases/top/credit_lost_on_return_lanes.case``
-     - open
+     - Murphi runs host_link and fault_credit_unsequenced, trace in
+       ``tests/cases/model_cex/credit_lost_on_return_lanes.txt``. Scenario
+       ``tests/cases/top/credit_corrupted.txt``.
+     - model runs pass, scenario landed, result in runs/
    * - R6
      - sdram_clk reset alone with a SACKed write queued. The queue's gray read pointer
        jumped to zero while eng_clk kept writing, and a host_clk reset cleared the
@@ -84,21 +94,24 @@ Findings on the first plan
        completion, state holding acknowledged bytes survives any single-domain reset, a
        host_clk reset is a retrain and an eng_clk reset fails and reports every
        connection.
-     - ``tests/cases/top/reset_rx.case``, ``tests/cases/top/reset_tx.case``,
-       ``tests/cases/top/reset_sdram.case``, ``tests/cases/top/reset_eng.case``,
-       ``tests/cases/top/reset_host.case``, ``tests/cases/top/reset_host_l.case``, each
-       in mid-traffic with an access in the first cycle after the reset
-     - open
+     - Scenarios ``reset_rx.txt``, ``reset_tx.txt``, ``reset_sdram.txt``,
+       ``reset_eng.txt``, ``reset_host.txt`` and ``reset_host_l.txt`` in
+       ``tests/cases/top/``, each in mid-traffic with traffic waiting when the reset
+       ends.
+     - landed, result in runs/
    * - R7
      - Ports 2, 3 and 4 were placed in bank 1, which has only two PCLKT inputs (D13,
        E13). C13 and C14 are GR_PCLK pins, too slow for RGMII capture.
      - serious
-     - Ports 1 and 2 in bank 0, 3 and 4 in bank 1, 5 in bank 2, 6 and 7 in bank 3 and 0
-       in bank 7, each RXC on a PCLKT input.
-     - ``tools/check_pins.py`` on the committed LPF and on
-       ``tests/cases/pins/bad_rxc_gr_pclk.lpf``, and the nextpnr placement of every RXC
-       on a dedicated clock input
-     - open
+     - Ports 1 and 2 in bank 0, 3 and port 4 transmit in bank 1, port 4 receive and 5
+       in bank 2, 6 and 7 in bank 3 and 0 in bank 7, each RXC on a PCLKT input that
+       the router reaches without fabric.
+     - ``tools/check_pins.py`` on ``constr/toe.lpf`` and on
+       ``tests/cases/pins/bad_rxc_gr_pclk.lpf``, with the routed check of the placement
+       test design. ``tests/test_check_pins.py``. Planted fault M1 of
+       ``tests/mutations.tsv``.
+     - check passes on the committed LPF and fails on the bad file, the pytest suite
+       and M1 landed, result in runs/
    * - R8
      - A retrain at 80% link load filled the 424 free replay words in 3.5 us. Both
        movers stalled and the engines stalled with them, so SACKs of later out-of-order
@@ -107,71 +120,105 @@ Findings on the first plan
      - Header processing is decoupled from payload movement. The verdict queue holds an
        entry for every frame the port FIFOs can hold, so engines and ACKs keep running
        and new frames are refused at the MAC.
-     - ``tests/cases/top/sack_across_retrain.case``
-     - open
+     - Scenario ``tests/cases/top/stall_retrain.txt``.
+     - landed, result in runs/
 
 Cases on the fixed plan
 -----------------------
 
-Each case below held for the plan as written, and the rule that settles it is in the
-specification.
+Each case below held for the plan as written. The rule column names the section of the
+specification that now settles it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 4 22 7 24 16 17 10
 
    * - Case
      - Failing case
      - Severity
-     - Fix
-     - Covering test or run
+     - Rule in the specification
+     - Model run
+     - Testbench
      - Status
    * - S1
-     - RCV.NXT 1,000, ring holds 2,000 to 9,999. The hole fills and a drain starts.
-       Segment 10,000 to 10,999 goes straight to the host during the drain, and the
-       delivered pointer stopped at 10,000 when the drain ended, so the host's consumer
-       could not read the last 1,000 bytes.
+     - RCV.NXT 1,000 with bytes 2,000 to 9,999 in the ring. The hole fills, a drain
+       starts, and the last segment, 10,000 to 10,999, goes straight to the host during
+       it. When the drain ended the delivered pointer stopped at 10,000, so the consumer
+       could not read the last 1,000 bytes and the connection hung.
      - serious
-     - The host link tracks each connection with unfinished drains. When its last drain
-       ends, REC_DELIVERED moves the pointer to the later of the drain end and the end
-       of the data sent directly meanwhile (11,000 here).
-     - ``tests/cases/top/delivered_after_drain.case``
-     - open
+     - Host link, Delivered pointer. The tracker keeps direct_end for a connection with
+       unfinished drains, and when its last drain ends REC_DELIVERED moves the pointer
+       to the later of the drain end and direct_end (11,000 here). Drained data waits
+       for its filling record.
+     - engine_queues and engine_pipeline pass. fault_delivered_pointer deadlocks,
+       trace in ``delivered_pointer_during_drain.txt``.
+     - ``tests/cases/top/drain_delivered.txt``
+     - model runs pass, scenario landed, result in runs/
    * - S2
      - Both groups share the SDRAM queues. Drain D1 of group A waits for write W1, still
-       at mover A. D2 of group B queues behind D1, and group B's write W2 onto D2's
-       bytes enters the write queue ahead of W1. Every queue waited on another for good.
+       at mover A, D2 of group B queues behind D1, and group B's write W2 onto D2's
+       bytes enters the write queue ahead of W1. Each queue waits on another for good,
+       and every port ends up refusing frames.
      - serious
-     - The mover queues a drain only after the filling record and after every earlier
-       ring write of its group has entered the write queue. The stamp counts all writes
-       enqueued so far, and every entry waits only on older entries.
-     - ``tests/cases/top/cross_group_drain_order.case`` and ``model/engine_pipeline.m``
-     - open
+     - Payload mover, Records, and SDRAM controller, Write and drain ordering. The
+       mover queues a drain after its filling record and after every earlier ring write
+       of its group has entered the write queue, stamped with the count of all writes
+       enqueued so far, so every wait points to an older entry.
+     - engine_queues passes. fault_engine_drain (one connection) and
+       fault_engine_drain_exempt (two groups) deadlock, traces in
+       ``engine_queued_drain_one_connection.txt`` and
+       ``engine_queued_drain_two_groups.txt``.
+     - ``tests/cases/top/hole_fill_held_writes.txt`` holds the write queue with writes
+       of both groups and a write onto bytes being drained. No scenario yet holds one
+       mover while the other runs, as both traces need.
+     - model runs pass, scenario landed, result in runs/, held-mover scenario not
+       written
    * - S3
-     - After the host sent a FIN through the control path, the engine still sent ACKs
-       with the old SND.NXT, which the peer discarded, and no record told the host that
-       its FIN had been acknowledged.
+     - After the host closed its side with a FIN sent as a control frame, the engine
+       kept building ACKs with the old SND.NXT, which the peer discards as unacceptable,
+       and no record told the host that its FIN had been acknowledged. The upload
+       stalled.
      - serious
-     - Credits carry SND.NXT and every ACK uses it. REC_DATA and REC_PEER carry the
-       peer's acknowledgment number and window, also for segments without payload.
-     - ``tests/cases/engine/snd_nxt_from_credit.case`` and
-       ``tests/cases/top/peer_ack_in_peer_record.case``
-     - open
+     - Events (EV_CREDIT) and Records. Credits carry SND.NXT and every ACK uses it.
+       REC_DATA and REC_PEER carry the peer's acknowledgment number and window, also
+       for segments without payload. The host sends a credit after every change of
+       SND.NXT (interface document, Requirements on the host ASIC).
+     - none, the models do not carry sequence state
+     - ``tests/cases/engine/snd_nxt_from_credit.case``. REC_PEER fields are compared in
+       every scenario with pure ACKs, such as ``tests/cases/top/smoke.txt``. No
+       scenario sends a FIN through the control path.
+     - landed, result in runs/, FIN scenario not written
    * - S4
-     - A FIN segment that arrived ahead of a hole went to the host as an exception,
-       ahead of the missing bytes, and its payload came again with the retransmission.
+     - A FIN on the last data segment arrived ahead of a hole and went to the host as an
+       exception with its payload, ahead of the missing bytes and without a SACK. The
+       sender repeated it after the retransmission, and the host received those bytes
+       twice.
      - serious
-     - A FIN segment's payload is handled like any other. The FIN is accepted only when
-       its sequence number is RCV.NXT, and is otherwise left unacknowledged.
-     - ``tests/cases/engine/fin_with_payload.case``
-     - open
+     - Segment rules, step 9. A FIN segment's payload is handled like any other. The
+       FIN is accepted only when it lands at RCV.NXT with the payload kept whole, and is
+       otherwise left unacknowledged, so the sender repeats it.
+     - none, the models do not carry segment contents
+     - ``tests/cases/engine/fin_with_payload.case`` and
+       ``tests/cases/top/fin_payload.txt``
+     - landed, result in runs/
    * - S5
-     - The host removed connection 7 and reinstalled the index during a retrain. The old
-       connection's payload, still in a port FIFO, then reached the host as records of
-       the new connection.
+     - During a retrain, with 1,460 bytes of connection 7 in a port FIFO, the host
+       removed 7 and installed a new connection at the same index. The old payload then
+       reached the host as records of the new connection, and a queued drain would have
+       done the same.
      - serious
-     - Remove leaves the index in a removing state. The mover emits EVC_REMOVED behind
-       the index's last record and drain and then releases it, and an install on a
-       removing index is refused with EVC_BUSY.
-     - ``tests/cases/top/remove_reinstall_during_retrain.case``
-     - open
+     - Events (EV_REMOVE, EV_RELEASE) and Payload mover. The removal waits in the
+       verdict queue behind the index's last verdict. The mover reports EVC_REMOVED only
+       when every drain it queued is committed and no ACK request of the index remains
+       in a scheduler, then releases the index. Install or remove naming the index is
+       refused with EVC_BUSY until then.
+     - engine_reuse and engine_reuse_shared pass. fault_early_removal and
+       fault_early_removal_ack report old payload and an ACK after the release, traces
+       in ``index_reuse_old_payload.txt`` and ``index_reuse_pending_ack.txt``.
+     - ``tests/cases/engine/install_remove_in_pipeline.case`` and
+       ``tests/cases/top/remove_reuse.txt``. No scenario holds an ACK request of the
+       index at the removal, and the mover does not yet wait for one.
+     - model runs pass, scenarios landed, result in runs/, pending-ACK scenario not
+       written
+
+The traces are in ``tests/cases/model_cex/``.

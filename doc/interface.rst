@@ -111,46 +111,162 @@ state.
 Register port
 -------------
 
-The QSPI slave is oversampled by eng_clk, so qspi_sck may run at up to 15 MHz, and read
-turnaround is covered by dummy cycles. qspi_io is driven only during the data phase of
-a read, and it is released whenever qspi_cs_n is high. Registers are in eng_clk and
-return to their reset values on an eng_clk reset. The register map below lists what
-each register holds. Its addresses, the QSPI command codes and the number of dummy
-cycles are fixed with the register bus RTL and are not yet in this document.
+The register port is a QSPI slave oversampled by eng_clk. qspi_sck, qspi_cs_n and
+qspi_io pass one two-flop synchronizer, and the slave acts on each rising edge of SCK
+that it sees. SCK may run at up to 15 MHz with a duty cycle near half. The master
+changes qspi_io after a falling edge of SCK and the slave takes it at the rising edge.
+qspi_cs_n must stay high for at least three eng_clk cycles (33 ns) between
+transactions. Every field uses all four data lines, most significant nibble first.
 
-======================  ======  ============  ======  =============================================
-Register                Access  Width         Reset   Meaning
-======================  ======  ============  ======  =============================================
-local_mac, per port     RW      48            0       source MAC of the port's ACK frames
-soft_reset              RW      5             0       a set bit holds tx_clk (0), sdram_clk (1),
-                                                      eng_clk (2), host_clk (3) or host_clk_l (4)
-                                                      in reset, bit 2 clears itself
-rx_soft_reset           RW      8             0       a set bit n takes port n down as a lost RXC
-                                                      would
-port_up                 RO      8                     bit n: RXC of port n active
-link_up                 RO      1                     host link trained and up
-rx_frames, per port     RO      32            0       frames committed to the port FIFO
-rx_dropped, per port    RO      32            0       frames discarded for length or FIFO room
-rx_bad_fcs, per port    RO      32            0       frames discarded for FCS or RX_ER
-rx_bad_sum, per port    RO      32            0       committed frames of class CLS_BAD_SUM or
-                                                      CLS_MALFORMED
-tx_acks, per port       RO      32            0       ACK frames sent
-ecc_corrected, group    RO      16            0       single-bit errors corrected
-ecc_failed, group       RO      16            0       uncorrectable errors
-retrain_count           RO      16            0       retrains, a host_clk reset included
-write_level             RO      12                    words in the SDRAM write queue
-read_level              RO      12                    words in the SDRAM read queue
-event, per group        WO      event_t               an install, remove, neighbor write or
-                                                      context read, taken when its op is written
-event_busy, per group   RO      1                     the last event not yet taken by the engine
-read_context, group     RO      context_t             context of the last EV_READ
-read_intervals, group   RO      NIV x 64              interval entries of the last EV_READ
-======================  ======  ============  ======  =============================================
+=========  =========  ==============================================================
+Field      SCK edges  Contents
+=========  =========  ==============================================================
+Command    2          0x02 write, 0x0B read, any other byte ends the transaction
+                      for the slave
+Address    4          word address of a 32-bit register
+Dummy      2          read only, qspi_io released by the master
+Data       8 a word   32-bit words, the address rising by one after each word
+=========  =========  ==============================================================
 
-Counters count up and wrap. The receive counters of a port restart from zero after a
-reset of its rx_clk domain, and ecc_corrected and ecc_failed after an eng_clk reset. An
-EV_READ of an index that is not valid returns nothing, so the read registers keep their
-previous contents.
+A write takes effect when the eighth nibble of a word arrives, and a word cut short by
+qspi_cs_n is dropped. In a read the slave starts to drive qspi_io three to four eng_clk
+cycles after the second dummy edge and changes it as late after each rising edge, so
+the master takes each nibble at the next rising edge. The slave releases qspi_io within
+four eng_clk cycles (44 ns) after qspi_cs_n rises. A read word holds the register as it
+was about two eng_clk cycles before the word's first nibble is driven.
+
+Addresses below are word addresses. An address not listed reads zero and ignores
+writes. The reset value is the value after an eng_clk reset, and "kept" marks a
+register that such a reset leaves alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 9 27 10 24
+
+   * - Address
+     - Register
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x0000
+     - id
+     - RO
+     - 31:8 0x544F45, 0 variant
+     - 0x544F4500 or 0x544F4501
+     - bit 0 set in the WAN variant
+   * - 0x0001
+     - status
+     - RO
+     - 31:16 retrain_count, 15:8 port_up, 0 link_up
+     - 0
+     - live values, port n on bit 8 + n
+   * - 0x0002
+     - reset
+     - RW
+     - 7:0 rx_clk of port n, 8 tx_clk, 9 sdram_clk, 10 eng_clk, 11 host_clk,
+       12 host_clk_l
+     - 0
+     - a one starts a reset pulse of the domain, a read shows the pulses running
+   * - 0x0003
+     - snapshot
+     - RW
+     - 15:0 snapshots taken
+     - 0
+     - any write copies every counter, ECC count and queue level in one cycle
+   * - 0x0004
+     - event_go
+     - RW
+     - write: 0 go, 1 group. Read: 31:16 events issued, 1:0 event pending of groups
+       1 and 0
+     - 0
+     - a go offers the staged event to the group, and is ignored while that group
+       has one pending
+   * - 0x0005
+     - read_state
+     - RO
+     - 15:8 NIV, 1 group of the result, 0 a result is held
+     - NIV, 0, 0
+     - state of the debug read result
+   * - 0x0010 + 2n
+     - local_mac, port n
+     - RW
+     - 15:0 local_mac[47:32]
+     - 0
+     - source MAC of the ACK frames of port n
+   * - 0x0011 + 2n
+     - local_mac, port n
+     - RW
+     - 31:0 local_mac[31:0]
+     - 0
+     -
+   * - 0x0020 + k, k = 0 to 8
+     - event stage
+     - RW
+     - 31:0 bits 32k+31:32k of ``event_t``, the op in bits 26:24 of word 8
+     - 0
+     - event to be offered by the next go
+   * - 0x0040 + 8n + c
+     - counter c of port n
+     - RO
+     - 31:0, c = 0 rx_frames, 1 rx_dropped, 2 rx_bad_fcs, 3 rx_bad_sum, 4 tx_acks,
+       5 to 7 zero
+     - kept
+     - snapshot
+   * - 0x0080 + g
+     - ecc, group g
+     - RO
+     - 31:16 ecc_failed, 15:0 ecc_corrected
+     - kept
+     - snapshot
+   * - 0x0082
+     - sdram_level
+     - RO
+     - 27:16 read_level, 11:0 write_level
+     - kept
+     - snapshot of the words in the SDRAM read and write queues
+   * - 0x0100 + k, k = 0 to 3
+     - read_context
+     - RO
+     - 31:0 bits 32k+31:32k of ``context_t``
+     - kept
+     - last debug read result of either group
+   * - 0x0104 + 2i + h
+     - read_intervals
+     - RO
+     - 31:0 bits 32h+31:32h of interval entry i, i below NIV
+     - kept
+     - same result
+
+The counters are kept in eng_clk and wrap. They count on through a reset of the port's
+rx_clk domain and restart from zero after an eng_clk reset.
+
+=============  ======  ==============================================================
+Counter        Width   Counts
+=============  ======  ==============================================================
+rx_frames      32      frames committed to the port FIFO, every class
+rx_dropped     32      frames discarded for their length or for FIFO room, and frames
+                       whose SFD came while the store was still busy
+rx_bad_fcs     32      frames discarded for their FCS or RX_ER
+rx_bad_sum     32      committed frames of class CLS_BAD_SUM or CLS_MALFORMED
+tx_acks        32      ACK frames started, control frames not included
+ecc_corrected  16      corrected words of the group's state RAMs
+ecc_failed     16      requests of the group with an uncorrectable word
+=============  ======  ==============================================================
+
+A reset pulse asserts the domain's reset at once for 16 eng_clk cycles, and the reset
+is released three cycles of the domain's clock after the pulse ends. Zeros written to
+the reset register have no effect. A pulse for rx_clk of port n takes the port down as
+a lost RXC would, and the port comes up again once RXC has run for 32 eng_clk cycles
+after the pulse. A pulse for eng_clk also resets the register bus, which ends the
+pulse, so eng_clk stays in reset for about four of its cycles.
+
+An event is written as nine staging words and started by a write to event_go. Both
+groups are offered the staging words as they stand, so they must not be written while
+either group has an event pending. An EV_READ returns the context and interval list of
+any index, valid or not, into the read registers, and read_state names the group. The
+result is in place for any transaction that starts after a read of event_go has shown
+the event taken.
 
 Requests that meet
 ------------------
@@ -174,26 +290,42 @@ testbench records and the reference model replays.
    * - Remove while the connection's segments are in the pipeline or its payload waits
      - Segments accepted before the remove are handled normally and their records,
        ring writes and drains complete. Segments after it are EXC_UNKNOWN exceptions.
-       EVC_REMOVED reaches the host behind the last record and drain of the connection,
-       and an install on the index is refused with EVC_BUSY until then.
+       EVC_REMOVED reaches the host behind the last record and drain of the connection
+       and after its last ACK request has left the scheduler, and an install or remove
+       naming the index is refused with EVC_BUSY until then.
    * - Remove or install on an index whose removal has not completed
      - Refused with EVC_BUSY.
    * - Register read of a context during its update
      - EV_READ takes a slot like a segment and returns the state after every request
        accepted before it and before any accepted after it.
+   * - Register read of an index that is not valid
+     - EV_READ returns the context and list as stored, with valid clear.
+   * - Debug reads of both groups
+     - The read registers hold the last result of either group, and read_state names
+       the group. The host keeps one read outstanding.
+   * - A second go for a group with an event pending
+     - Ignored and not counted in the events issued.
    * - A credit and a segment of one connection in the same round
      - The arbiter serves one request a slot, so they never share one. The order is
        free (round robin decides), and each sees the state the other left. An ACK
        carries the window and SND.NXT in force when its request was made.
    * - A credit repeated after a retrain
      - No effect, because window_edge only moves right and snd_nxt is absolute.
+   * - Credits of the two groups
+     - They leave the link in one stream in arrival order, and a credit waits while the
+       one ahead of it waits for its own group's event queue. Within a group, credits
+       go ahead of register events and behind mover releases.
    * - Two requests for one connection in one port's ACK scheduler
      - The newer replaces the older, and the entry is urgent if either was.
    * - An urgent request and a full ACK scheduler table
      - The request replaces its connection's entry, or displaces the oldest non-urgent
        entry, or else the oldest urgent entry. A displaced request is lost.
    * - A host control frame and waiting ACKs on one port
-     - Urgent ACKs go first, then the control frame, then non-urgent ACKs.
+     - Urgent ACKs go first, then the control frame, then non-urgent ACKs. A control
+       frame is offered only when the port holds it whole.
+   * - A tx_clk reset with ACKs and control frames waiting
+     - Requests in the scheduler tables are sent after the reset. The request in each
+       port's crossing register and the control frames queued at the ports are lost.
    * - A drain read and a ring write of the same bytes
      - A write enqueued before the drain executes first, because the drain waits for its
        stamp. A write enqueued after the drain waits until the drain has finished.
@@ -220,8 +352,10 @@ specification states.
   between the left lanes 0 to 3 and the right lanes, fixed after each start-up, and
   tolerates our retrain at any time.
 * Framing. The host accepts a forward frame only with a good CRC and the next expected
-  sequence number, discards a repeat and acknowledges again, and retrains on a gap. It
-  discards a record that ends with the abort bit.
+  sequence number. With d = (the frame's number - the number expected) mod 2^16, it
+  discards a frame with d >= 2^16 - 63 as a repeat and acknowledges again, and
+  retrains on a d from 1 to 62, a gap. It discards a record that ends with the abort
+  bit.
 * Acknowledgment latency. The host acknowledges a forward frame within 5 us of its last
   word, or the replay buffer fills at full link rate and the link retrains after 8 us.
 * Return-direction replay. The host numbers its return frames, protects them with the
@@ -243,5 +377,7 @@ specification states.
   use, and retries an install refused with EVC_BUSY after the next EVC_REMOVED of
   that index. After an eng_clk reset it writes the configuration and neighbor entries
   again before it installs.
+* Register use. The host leaves the event staging registers alone while event_go shows
+  an event pending, and keeps one debug read outstanding at a time.
 * Control frames. A control frame is a complete Ethernet frame of 14 to 98 bytes
   without FCS.

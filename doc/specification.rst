@@ -19,8 +19,8 @@ index}. The WAN variant uses the low 9 bits of the index.
 This document gives the rules that the RTL, the Python reference model and the
 testbench share. Field layouts are those of the package ``toe_pkg``, and bit numbers
 below refer to its packed structures. The pin and bank plan and the clock and reset plan
-are separate documents, and the ports and registers as seen from outside the device are
-in the interface document.
+are separate documents, and the ports and registers as seen from outside the device,
+the register map among them, are in the interface document.
 
 Parameters
 ----------
@@ -124,18 +124,24 @@ MAC stores the bytes from the destination MAC onward, checks the FCS (CRC-32 of 
 good FCS and its checksum class is known. A frame is discarded whole, with
 nothing committed, when:
 
-* its FCS is wrong or RX_ER was asserted inside it (counted in rx_bad_fcs),
+* its FCS is wrong or RX_ER was asserted inside it (counted in rx_bad_fcs, whatever
+  else is wrong with it),
 * it is shorter than 64 bytes or longer than 1,522 bytes with its FCS (rx_dropped),
-* the port FIFO has no room for it (rx_dropped), or
+* the port FIFO has no room for it (rx_dropped),
+* its SFD arrives while the store is still finishing the previous frame (refused,
+  rx_dropped), or
 * RXC stopped or the port's RX domain entered reset before its end (not counted).
 
-In-band status between frames is ignored. The MAC does not filter on the destination
+Any run of 0x55 bytes, also none, ahead of the SFD is accepted as a preamble. RX_ER or
+another byte before the SFD discards the frame without a count. In-band status between
+frames is ignored. The MAC does not filter on the destination
 MAC address. Any frame with a good FCS is classified, and the lookup decides
 whether it belongs to the engine.
 
-Port activity is tracked in eng_clk. A port is marked down (port_up low) when no RXC
-edge has been seen for 1 us, and up again once RXC has run for 1 us. What happens to
-the port while it is down is given under Resets and faults.
+Port activity is tracked in eng_clk from RXC divided by eight. A port is marked down
+(port_up low) when RXC has shown no activity for 90 eng_clk cycles (1 us), and up again
+once RXC has run without a pause for 32 eng_clk cycles (356 ns). What happens to the
+port while it is down is given under Resets and faults.
 
 Parser and checksum
 -------------------
@@ -212,9 +218,18 @@ frame is visible to the reader only after its last byte. The summary queue prese
 summaries of committed frames in order (summary_valid, summary, summary_ready). The
 mover reads frame bytes at random (fifo_read_address, data one cycle after
 fifo_read_enable) and frees space by advancing release_pointer (9-bit word address and a
-wrap bit). Space is freed in frame order only. A frame is written as it arrives, and a
-frame that runs into space not yet released is discarded whole and counted in
-rx_dropped.
+wrap bit). The mover's reads take precedence over the summary reads. Space is freed in
+frame order only. A frame is written as it arrives, and a frame that runs into space
+not yet released is discarded whole and counted in rx_dropped. The store's pointers are
+set at configuration and never reset, so committed frames survive a reset of the port's
+rx_clk domain or of eng_clk.
+
+While the reader has taken every summary of the port, it reads summary words 0 to 3 of
+the frame being received each time they are rewritten. The summary of a frame that
+arrives at an empty queue is then offered two to three eng_clk cycles after its
+commit, the time the frame count takes through its two-flop synchronizer. Otherwise the
+five words are read after the commit, and the summary is offered at least eight cycles
+after it, more while the mover reads.
 
 Port arbiter
 ------------
@@ -225,13 +240,18 @@ serves the four port summary queues and the event queue round robin in the order
 nothing to offer. A slot in which no source has a request runs one step of the
 ack-owed sweep on the next connection index, wrapping at CONNS. The slot after an
 install or remove serves no queue and runs a sweep step, so that the next lookup reads
-the hash tables after the slot has been written.
+the hash tables after the slot has been written. After a reset the round robin starts at
+port 0 and the sweep at index 0. An event with op EV_SWEEP or an unknown op takes a
+slot and a trace pulse and does nothing else.
 
 The engine reports each request it accepts, segment, event or sweep step, on its trace
 outputs, one pulse in acceptance order. The trace carries the kind (0 segment, 1 event,
 2 sweep), the port within the group, the connection index and the ack_full bit of the
-request's port as the update used it. The reference model replays requests in trace
-order and needs no timing.
+request's port as the update used it. The port is the segment's own, the event's for
+EV_INSTALL and EV_NEIGHBOR, and the context's as read for other events and sweep steps,
+and ACK requests go to the same port. The index is zero for a segment that is not
+CLS_TCP, misses, or hits a context that is not valid. The reference model replays
+requests in trace order and needs no timing.
 
 Connection lookup
 -----------------
@@ -246,8 +266,11 @@ a row and read the four ways over both RAM ports in two cycles.
 A segment is looked up in bucket hash0[BUCKET_W-1:0] of table 0, bucket
 hash1[BUCKET_W-1:0] of table 1 and the stash at once. A slot matches when it is valid
 and its tuple equals the segment's. Install refuses a tuple that is already present,
-so at most one slot matches. A miss gives verdict ACT_EXCEPTION with reason
-EXC_UNKNOWN.
+so at most one slot matches. Should several match, the first in the order table 0
+ways 0 to 3, table 1 ways 0 to 3, stash entries 0 to 7 is taken. A miss gives verdict
+ACT_EXCEPTION with reason EXC_UNKNOWN. The engine uses the low CONN_W bits of an
+event's conn, and verdicts, traces and ACK requests carry that index. An installed slot
+keeps all 11 bits.
 
 The context of each connection records where its slot lies, and remove clears it there
 without a search. The slot code is {table, bucket, way} with the way in bits 1:0, the
@@ -260,12 +283,27 @@ Receive state engine
 The engine reads the context and interval list of the looked-up connection, applies the
 rules below and writes both back, and it emits a verdict and at most one ACK request for
 each request. A request takes longer than a slot, so request n+1 reads the RAMs
-before request n has written them. Each in-flight result is held in a write-back
-register until its RAM write lands, and a request whose connection index matches one or
-more of them takes the newest, corrected and updated, in place of the RAM data. Two
-segments of one connection in consecutive slots therefore do not stall. The update
-stage finishes within one slot (12 cycles), and a segment's ACK request leaves the
-engine at most 20 cycles after its slot starts.
+before request n has written them. The forwarding rule is:
+
+* Every result whose RAM write lands after a request has read the RAM stays visible to
+  that request's update in a write-back register. A request whose connection index
+  matches takes the newest matching result in place of the RAM data.
+* A RAM read in the cycle in which a write of the same address lands must see the new
+  data, or the result must stay in its register until every request that read before
+  the landing has made its forwarding decision.
+
+In this engine a result's write lands before the request after next reads the RAM, so
+one write-back register suffices. It holds the newest result until the next request
+has made its forwarding decision. Two segments of one connection in consecutive slots
+therefore do not stall. The update stage finishes within one slot (12 cycles).
+
+==============================  =======  ====
+eng_clk cycles after the grant  Storage  WAN
+==============================  =======  ====
+Update starts                   10       13
+Verdict and trace               19       22
+ACK request                     20       23
+==============================  =======  ====
 
 Context
 ~~~~~~~
@@ -301,23 +339,33 @@ data[63:0]}. Data bit i has the position code given by ``secded_position(i)``, t
 values from 3 to 71 that are not powers of two, in increasing order. Check bit k
 (k below 7) is the parity of the data bits whose position code has bit k set, and check
 bit 7 is the parity of all 64 data bits and check bits 6:0. An all-zero word is a
-valid code word.
+valid code word. The spare bits 63:54 of an interval entry are written as zero, and so
+is its check bit 6, which covers only spare bits. These eleven bits are not stored, so a
+bit flip planted there in simulation has no counterpart in the device.
 
 On a read the syndrome s is the recomputed check bits 6:0 xor the stored ones, and p
 is the parity of all 72 bits.
 
 * s = 0 and p = 0: no error.
 * p = 1 and s is zero, a power of two, or the position code of a data bit: a single
-  error, corrected. The corrected word is written back by the request and counted in
-  ecc_corrected.
+  error, corrected.
 * Any other combination (s nonzero with p = 0, or s above 71 with p = 1): an
-  uncorrectable error, counted in ecc_failed.
+  uncorrectable error.
 
-An uncorrectable error in the context or any interval word of a segment's connection
-writes the context back with failed set, gives the segment verdict ACT_EXCEPTION with
-reason EXC_ECC, and places an event record EVC_FAILED for the connection behind it.
-Segments of a failed connection go to the host as EXC_FAILED exceptions until the host
-removes it.
+Every request that reads a context (a segment that hits, every event but EV_NEIGHBOR,
+every sweep step) writes the whole context and list back, so a corrected word is
+rewritten by the same request. ecc_corrected adds the number of corrected words of each
+request (0 to 2 + NIV), and ecc_failed adds one for each request with an uncorrectable
+word. Both are 16 bits and wrap. A request that takes its state from the write-back
+register ignores the RAM words, and nothing is corrected or counted for it.
+
+An uncorrectable word in any request writes the context back as read, single errors
+corrected, with failed set and the list cleared, and places an event record EVC_FAILED
+for the connection in the verdict queue. For a segment the record follows its
+EXC_ECC verdict in the next cycle. The request itself is not carried out (an install
+does not install, a remove does not remove, a credit is not applied), but EV_READ still
+returns the state as read. Segments of a failed connection go to the host as
+EXC_FAILED exceptions until the host removes it.
 
 Segment rules
 ~~~~~~~~~~~~~
@@ -327,7 +375,9 @@ ACT_EXCEPTION with reason EXC_NOT_TCP, and CLS_BAD_SUM or CLS_MALFORMED gets ACT
 without lookup.
 
 #. Lookup. A miss gives EXC_UNKNOWN.
-#. State. failed set gives EXC_FAILED. An uncorrectable error gives EXC_ECC as above.
+#. State, checked in this order. An uncorrectable error gives EXC_ECC as above. A
+   context with valid clear gives EXC_UNKNOWN with conn 0. failed set gives
+   EXC_FAILED.
 #. Flags. SYN, RST or URG set gives EXC_CONTROL with no state change and no ACK.
    ACK clear gives ACT_DROP with no ACK.
 #. Window and acceptance. WND is window_edge - rcv_nxt if seq_lt(rcv_nxt,
@@ -388,9 +438,10 @@ without lookup.
 Verdict
 ~~~~~~~
 
-One verdict a frame, in acceptance order, into the group's verdict queue. An event
-record is a verdict with event_record set, conn and event_code, and the other fields
-zero.
+One verdict a frame, in acceptance order, into the group's verdict queue. trim_front
+and keep_length are nonzero only for ACT_HOST and ACT_RING, and drain_length only for
+ACT_HOST. An event record is a verdict with event_record set, conn and event_code, and
+the other fields zero, port included.
 
 =======  ============  ======================================================
 Bits     Field         Meaning
@@ -413,8 +464,9 @@ Events
 
 Events reach the engine through its event queue, which merges mover releases (first),
 host credits and register-bus requests (last). A credit or sweep step on an
-index that is not valid does nothing and makes no record, and a remove of such an index
-is answered with EVC_BUSY.
+index that is not valid does nothing and makes no record, and a remove of such an index,
+one still removing included, is answered with EVC_BUSY. On a failed connection a credit
+does nothing and a sweep step makes no ACK, while remove and read work as usual.
 
 * EV_INSTALL hashes {peer_ip, local_ip, peer_port, local_port} with ``tuple_crc`` in
   that order, the order of a received segment's source and destination. It is refused
@@ -426,17 +478,21 @@ is answered with EVC_BUSY.
   slot as placed, everything else zero, and the interval list is cleared. Event record
   EVC_INSTALLED.
 * EV_REMOVE on a valid index clears its hash slot, clears valid and the interval list,
-  sets removing and keeps the other context fields. Event record EVC_REMOVED. The
-  index stays unusable until the mover releases it (see Payload mover).
-* EV_RELEASE, sent only by the mover, clears removing.
+  sets removing and keeps the other context fields. Its event record EVC_REMOVED enters
+  the verdict queue behind the last verdict of the index, and the mover reports it only
+  when the removal is complete (see Payload mover). Until the mover releases the index,
+  install and remove naming it are refused with EVC_BUSY.
+* EV_RELEASE, sent only by the mover, clears removing when removing is set and valid
+  is clear, and makes no record.
 * EV_CREDIT on a valid connection that has not failed sets window_edge to the new edge
   when seq_lt(old, new), so the right edge does not move left, and sets snd_nxt to the
   credit's value. With window_update set it makes a non-urgent ACK request under the
   ack_full rule, addressed from the hash slot's tuple and the connection's neighbor
   entry (peer_mac, vlan, vlan_tci) and sent on the context's port.
 * EV_READ returns the context and interval list of any index, valid or not, to the
-  register bus and changes nothing, so a register read always completes. It passes through the pipeline like a segment and sees the
-  requests accepted before it and none after.
+  register bus, changes nothing and makes no record, so a register read always
+  completes. It passes through the pipeline like a segment and sees the requests
+  accepted before it and none after.
 * EV_NEIGHBOR writes neighbor entry [neighbor] = {peer_mac, vlan, vlan_tci}.
 * A sweep step on an index that is valid, not failed, has ack_owed set and whose port
   does not assert ack_full makes a non-urgent ACK request addressed as for a credit,
@@ -562,15 +618,22 @@ For each verdict the mover emits:
   drain_length is nonzero the mover then queues the drain command {cid, seq = record
   seq + keep_length, length = drain_length}. The command enters the drain queue after
   the REC_DATA has been handed to the host link whole and after all earlier ring
-  writes of the group has entered the write queue.
+  writes of the group have entered the write queue. The engine never queues a drain
+  itself, because the drain would then be ahead of the ring write of its own bytes.
 * ACT_HOST with keep_length 0: REC_PEER.
 * ACT_RING: a ring write of the kept bytes, the byte with sequence number s at ring
   offset s mod RING of ring {group, conn}. No record.
 * ACT_DROP: nothing.
 * ACT_EXCEPTION: REC_EXCEPTION with the whole stored frame.
-* An event record: REC_EVENT with the event code. For EVC_REMOVED the mover first
-  waits until the host link has committed the last burst of every drain it has
-  queued, then emits the record and sends EV_RELEASE for the index back to its engine.
+* An event record: REC_EVENT with the event code.
+
+A removal is complete when the host link has committed the last burst of every drain
+the mover has queued and no ACK request of the index remains in an ACK scheduler of
+the group, in its table or its crossing register. The mover holds the EVC_REMOVED
+record until then, emits it behind the last record of the old connection and sends
+EV_RELEASE for the index back to its engine. While it waits, the later verdicts of the
+group wait too, so other connections of the group see their records delayed by the
+drains still running.
 
 A record is two header words followed by ceil(length / 8) payload words, byte k in bits
 8k+7:8k and the last word padded with zero bytes. Word 0 is bits 63:0 of
@@ -584,7 +647,7 @@ Word  Bits     Field        Meaning
 0     7        fin          the peer's FIN is reached at seq + length
 0     19:8     cid          {group, index}
 0     30:20    length       payload bytes that follow
-0     31       delivered    set by the host link, see Delivered pointer
+0     31       delivered    set by the host link on REC_DATA only, see Delivered pointer
 0     63:32    seq          sequence number of payload byte 0
 1     31:0     peer_ack     the peer's acknowledgment number
 1     47:32    peer_window  the peer's window field, unscaled
@@ -617,24 +680,48 @@ on the first word of a record, bit 65 on the last, bits 71:66 zero.
 ACK scheduler
 -------------
 
-Each port has a scheduler in eng_clk with a table of eight pending ACK requests, at
-most one per connection. Requests enter from the engine (ack_valid, ack_request) and
-leave for the port's transmit side one at a time.
+Each port has a scheduler in eng_clk with a table of eight entries, at most one per
+connection, and a crossing register that hands one request at a time to tx_clk.
+Requests come from the engine (ack_valid, ack_request), at most one a slot. A request
+is placed as follows.
 
-* A request for a connection that already has an entry replaces the entry's
-  contents. The entry is urgent when either request is, and a newly urgent entry
-  takes its place among the urgent entries as of the new request.
-* ack_full is asserted while all eight entries are in use. The engine then holds back
-  non-urgent requests and sets ack_owed (segment rule 10).
-* An urgent request that finds the table full and no entry of its own connection
-  displaces the oldest non-urgent entry, or the oldest urgent entry when no entry is
-  non-urgent. The displaced request is lost and ack_owed is not set for it.
-* The transmit side takes the next frame only after the frame on the wire has ended,
-  so the choice sees the requests that arrived during that frame. The order is the
-  oldest urgent entry first, then a waiting host control frame, then the oldest
-  non-urgent entry.
-* When another urgent entry is still pending at the moment a request is taken, the
-  frame carries min(1, blocks) SACK blocks.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Request
+     - Table
+     - Result
+   * - either kind
+     - holds an entry of the connection
+     - The request replaces the entry's contents, and the entry is urgent when either
+       is. An entry that turns urgent becomes the youngest, otherwise it keeps its age.
+   * - either kind
+     - no entry of the connection, one free
+     - The request takes the lowest free entry and is the youngest.
+   * - urgent
+     - full, no entry of the connection
+     - The request displaces the oldest non-urgent entry, or the oldest urgent entry
+       when none is non-urgent. The displaced request is lost and ack_owed is not set
+       for it.
+   * - non-urgent
+     - full
+     - Not sent, because the engine sees ack_full and sets ack_owed instead (segment
+       rule 10). One that comes anyway is placed as an urgent request would be.
+
+* ack_full is asserted while all eight entries are in use, one being placed included,
+  and while eng_clk, tx_clk or the crossing between them is in reset.
+* The oldest urgent entry moves into the crossing register as soon as that is free and
+  waits there for the frame on the wire. A non-urgent entry moves only while the
+  transmit side is idle, so until then it can still be replaced or displaced. No entry
+  moves in the cycle in which a request arrives or in the next. An entry in the
+  crossing register has left the table, so a newer request of its connection makes a
+  new entry.
+* The transmit side starts a frame only after the previous frame and its gap have
+  ended. It sends an urgent request first, then a host control frame that is queued
+  whole, then a non-urgent request.
+* When an urgent entry is still in the table, or an urgent request is arriving, as an
+  ACK starts, the frame carries min(1, blocks) SACK blocks.
 
 The ack-owed sweep is run by the engine (see Port arbiter). With four ports at line
 rate and the event queue busy, the sweep still gets the slots left over, as derived
@@ -673,9 +760,12 @@ Frame sizes include the FCS, and wire times include preamble, SFD and the 12-byt
 
 A host control frame arrives as stream words holding the bytes from the destination MAC
 (bit 64 first word, bit 65 last word, bits 68:66 the valid bytes of the last word, 0
-meaning 8). It is at most 98 bytes and is sent as given, with padding to 60 bytes and
-the FCS added. A longer frame breaks the host's obligation, and the port cuts it after
-128 bytes. tx_acks counts ACK frames sent.
+meaning 8). It is at most 98 bytes, because the host link drops a longer one, and is
+sent as given, with padding to 60 bytes and the FCS added. Each port queues control
+frames in a 16-word queue in front of tx_clk and offers a frame to the transmit side
+only when it is there whole. A frame of more than 16 words, which the link never
+passes, has its 16th word taken as its last and the rest discarded. tx_acks counts ACK
+frames, not control frames.
 
 SDRAM controller and reassembly
 -------------------------------
@@ -768,8 +858,9 @@ Each lane runs at 600 Mb/s, DDR on a 300 MHz edge clock, and carries four bits p
 150 MHz host_clk cycle. One forward word of 72 bits leaves every host_clk cycle, lane
 k carrying word bits 4k+3:4k with bit 4k first. The left lanes take their words from
 host_clk through a small mesochronous FIFO into host_clk_l, whose latency is fixed after
-each start-up at up to four words, and the host absorbs it in its lane deskew. The serializers of each side receive both the
-edge clock and the divided clock at their boundary.
+each start-up at up to four words, and the host absorbs it in its lane deskew. The
+serializers of each side receive both the edge clock and the divided clock at their
+boundary.
 
 The three return lanes are sampled with our right-side edge clock, each through a
 DELAYF whose tap is trained on the host's training pattern. They carry 12 bits a
@@ -791,9 +882,13 @@ Frame body    10100 a l f  63:0 record stream data, with f (bit 64) first word o
 Frame tail    0xC3         31:0 CRC, 63:32 zero
 Link ACK      0x3C         63:48 next return frame we expect, 47:32 return limit,
                            31:0 CRC of the word with this field zero
-Training      pattern      every lane sends the same 64-bit pattern, nibble i in word
-                           i of a 16-word block
+Training      pattern      every lane sends nibble i of a 64-bit pattern in word i of
+                           a 16-word block
 ============  ===========  ========================================================
+
+The search pattern is 0xB4D66A3A47469A4D and the locked pattern 0x963892A766465D28.
+Bits 47:16 of a frame head are filled in each time the frame is sent, so a resent frame
+carries the current values and its CRC is computed over them.
 
 A frame is a head, one to 62 body words and a tail, sent back to back. The CRC is CRC-32
 of IEEE 802.3 (reflected, preset to all ones, result inverted) over the head and body
@@ -803,7 +898,8 @@ the host sees our acknowledgment of the return direction continuously.
 
 Records are packed into frame bodies in the order the link takes them, and a record may
 continue in the next frame. A frame closes when it holds 62 body words, when its input
-has paused for four cycles, or when the replay buffer has no room left for it to grow.
+has paused for four cycles, or when the replay buffer has no room left for it to grow,
+but only while fewer than 63 frames are unacknowledged, so at most 63 are.
 A record that an eng_clk reset cut off is closed with a body word that has the abort bit
 set, and the host discards the part it has received. The mover sends such a record
 again whole.
@@ -814,10 +910,22 @@ Replay and acknowledgment
 Each frame is written to the 1,024-word replay buffer before it is sent, and a table
 of 64 frame ends lets an acknowledgment free a frame without a walk. The host
 acknowledges with the sequence number of the next frame it expects, in the head of its
-return frames and in its return ACK words. We free the frames before that number. A
-frame is committed to the host when its sequence number is the one the host expects and
-its CRC is good. The host discards a frame whose number it has already accepted and
-acknowledges again, and treats a number ahead of the expected one as a gap.
+return frames and in its return ACK words. We free the frames before that number.
+Repeated acknowledgments are harmless. An acknowledgment is due after a frame is
+accepted, after a repeat is discarded and after every training.
+
+A receiver of either direction classifies a frame with a good CRC by d = (its number -
+the next number expected) mod 2^16. N is the largest number of frames that can be
+unacknowledged, 63 forward and at most six (the return limit) in the return direction.
+
+* d = 0: the frame is accepted and committed.
+* d >= 2^16 - N: a repeat, discarded and acknowledged again.
+* 1 <= d < N: a gap, which starts a retrain.
+
+No other value comes from a correct sender. Our return receiver treats every d of 2^15
+or more as a repeat and every other nonzero d as a gap. The sequence numbers must count
+at least 2N values. With only N values, a frame resent after a retrain has the number
+the receiver expects next and is accepted as new.
 
 Training and retrain
 ~~~~~~~~~~~~~~~~~~~~
@@ -825,15 +933,21 @@ Training and retrain
 A retrain starts on our side when any of these occur while the link is up:
 
 * a return word or frame with a bad CRC, or return lanes that lose alignment,
-* no acknowledgment of an outstanding frame within 8 us (1,200 host_clk cycles),
+* a return word out of place (a head inside a frame, data outside one or beyond its
+  count, an ACK word inside a frame, an unknown kind),
+* a return sequence gap, or an expected return frame that finds no room,
+* no advance of the acknowledgment for 1,200 host_clk cycles (8 us) while a frame is
+  outstanding,
 * an acknowledgment outside the range from the oldest unacknowledged frame to one past
   the newest frame sent,
-* the host's training pattern on the return lanes, or a reset of host_clk or
-  host_clk_l.
+* the host's search pattern, or its locked pattern after a normal word, on the return
+  lanes, or a reset of host_clk or host_clk_l.
 
 The host starts one on a bad CRC, a sequence gap, a missing acknowledgment, or loss of
-the forward lanes. During training each end sends its search pattern until it has
-aligned to the far end's pattern, and then its locked pattern. Our end aligns each
+the forward lanes. An end that is up and sees the far end's training pattern joins the
+same training. During training each end ignores everything but the far end's pattern,
+and sends its search pattern until it has aligned to the far end's pattern, and then
+its locked pattern. Our end aligns each
 return lane by sweeping the DELAYF taps for the widest eye, stepping to its centre and
 finding the word phase, which tolerates up to four bits of skew between return lanes.
 The link comes up when we have sent 32 locked words and seen 8 from the host, or when a
@@ -860,23 +974,32 @@ Return head  0x5A         39:24 return frame sequence number, 23:8 next forward 
                           words
 Return data  0x96         39:0 five data bytes
 Return tail  0xC3         31:0 CRC, the rest zero
-Training     pattern      every lane sends the same 16-bit search or locked pattern
+Training     pattern      every lane sends the same 16-bit pattern, 0x64DB while
+                          searching and 0x4CB5 when locked
 ===========  ===========  ==========================================================
 
 A return frame is a head, its data words and a tail. The CRC is the same CRC-32 over the
-head and data words, 48 bits each from bit 0 upward. A credit frame holds 2 to 20 data
-words, two for each credit, and a control frame 2 to 21, the first giving the port and
-the byte count and the rest the frame bytes, five a word. A frame with a good CRC but
-another shape is taken in sequence and dropped.
+head and data words, 48 bits each from bit 0 upward. The frames have these shapes:
+
+* A credit frame holds 2 to 20 data words, two for each credit. A credit is
+  ``credit_t`` zero-extended to 80 bits, bits 79:40 in the first data word and bits
+  39:0 in the second.
+* A control frame holds 2 to 21 data words. The first carries the global port in bits
+  39:37 and the byte count, 1 to 98, in bits 36:30, and its other bits are zero. The
+  rest carry the frame bytes, five a word, byte k of a word in bits 8k+7:8k. The byte
+  count must need exactly the data words present.
+
+A frame with a good CRC but another shape is taken in sequence and dropped.
 
 Return frames carry a separate 16-bit sequence number. We accept a frame whose number is
 the next one expected, discard a repeat and acknowledge again, and retrain on a gap. The
 host keeps each return frame until we acknowledge it and resends after a retrain, so a
 credit lost on the lanes is delivered later. Accepted frames wait in a 128-word receive
 queue. The return limit that we send is the next expected number plus the count of
-21-word frames that fit in the queue's free space, it does not move back, and the host
-sends only frames numbered below it. An expected frame that finds no room starts a
-retrain.
+21-word frames that fit in the queue's free space (at most six). It does not move back,
+and the host sends only frames numbered below it. An expected frame that finds no room
+starts a retrain. Credits of both groups leave the queue in one stream, so a credit
+waits while the one ahead of it waits for its own group's event queue.
 
 A credit carries {cid, window_edge, snd_nxt, window_update}, all absolute, so a repeated
 or late credit is harmless. It becomes an EV_CREDIT event of the connection's group.
@@ -907,8 +1030,9 @@ end of the data sent directly while a drain runs. Records are taken in commit or
   outstanding drain.
 * A REC_DATA of a connection with an entry gets delivered clear, sets direct_end to seq
   + length, and adds one outstanding drain when its drain_length is nonzero.
-* A REC_DATA that needs a new entry while the group's entries are all in use is held,
-  and its mover's stream with it, until one frees.
+* A REC_DATA that needs a new entry while the group's entries are all in use, or that
+  adds a drain to an entry already counting 63, is held, and its mover's stream with
+  it, until the entry frees or its count falls.
 * A REC_DRAIN is committed only after the REC_DATA that filled its hole.
 * On the last burst of a drain the count falls by one. At zero a REC_DELIVERED with seq
   = the later of the drain's end and direct_end follows, and the entry is freed.
@@ -920,24 +1044,18 @@ A FIN reported in a record takes effect when the pointer reaches that record's e
 Register bus
 ------------
 
-The register bus is a QSPI slave in eng_clk. Because it oversamples SCK, SCK is
-limited to 15 MHz, and dummy cycles cover the read turnaround. It reaches:
+The register bus is a QSPI slave in eng_clk, and its transactions and register map are
+given in the interface document, section Register port. It reaches the local MAC
+address of each port, the software resets, status and counters, the event staging
+registers and the result of the last context read.
 
-* configuration: the local MAC address of each port and the software reset requests of
-  tx_clk, sdram_clk, eng_clk, host_clk, host_clk_l and each rx_clk,
-* status and counters: port_up, link_up, the five counters of each port, ecc_corrected
-  and ecc_failed of each group, retrain_count and the SDRAM queue levels,
-* events: install, remove, neighbor write and context read, each written as an
-  ``event_t`` with its group and held until that group's event queue accepts it,
-* the result of the last context read of each group, the context and NIV interval
-  entries as the engine returned them.
-
-Configuration crosses to the other domains as quasi-static values through a handshake,
-and counters are read as snapshots. local_mac may change only while its port is idle.
-The outcome of an install or remove reaches the host as a REC_EVENT record on the link,
-in verdict order, not through a register. A software reset request asserts the reset
-at once and releases it three cycles of the domain's clock after the request is
-cleared. A request for eng_clk resets the register that holds it and so ends itself.
+An event is staged in one set of registers shared by both groups and offered to the
+group named by the go write, behind mover releases and host credits, until that
+group's engine accepts it. local_mac reaches tx_clk as a quasi-static value through a
+two-flop synchronizer and may change only while its port is idle. Counters are copied
+together when the snapshot register is written. The outcome of an install or remove
+reaches the host as a REC_EVENT record on the link, in verdict order, not through a
+register.
 
 Resets and faults
 -----------------
@@ -958,7 +1076,7 @@ hold for a reset of one domain alone.
   abort mark, and the host discards it.
 * An entry leaves a queue only when the SDRAM or the host has completed it, so an
   interrupted command is executed again.
-* State that holds acknowledged bytes survives a reset of any one domain: verdicted
+* State that holds acknowledged bytes survives a reset of any one domain: committed
   frames in the port FIFOs, the verdict queues, the SDRAM queues and contents, the
   replay buffer, the delivered-pointer tracker and the link sequence numbers of both
   directions. These are cleared only by the power-on reset.
@@ -966,32 +1084,39 @@ hold for a reset of one domain alone.
 ==============  ========================================  ======================================
 Domain          Lost or restarted                         Seen outside
 ==============  ========================================  ======================================
-rx_clk[n]       the frame being received, the port's      the port receives nothing, ACKs on
-                receive counters                          its TXD continue, other ports go on
-tx_clk          the frame being sent                      TX_CTL low, the peer sees a frame cut
-                                                          short, ACKs resume from the scheduler
+rx_clk[n]       the frame being received                  the port receives nothing, ACKs on
+                                                          its TXD continue, other ports go on
+tx_clk          the frame being sent, the request in the  TX_CTL low, the peer sees a frame cut
+                crossing register, queued control frames  short, ACKs resume from the scheduler
 sdram_clk       the command in progress, repeated after   no SDRAM traffic for the
                 the controller re-initialises             re-initialisation, rings intact
 eng_clk         connection state, hash tables, neighbor   EVC_FAILED for each installed index,
-                tables, ACK schedulers, registers         exceptions until the host reinstalls
+                tables, ACK schedulers, registers,        exceptions until the host reinstalls
+                counters
 host_clk        framer position, lane lock, CRC state     a retrain, resend from the oldest
                                                           unacknowledged frame
 host_clk_l      left-lane serializers, mesochronous FIFO  a retrain of the whole link
 ==============  ========================================  ======================================
 
 rx_clk[n]
-  The port is marked down when RXC has stopped for 1 us, or when its software reset
-  bit is set. A frame cut off is never committed. The engine keeps serving the other
-  ports and finishes the frames already committed from this port, and the mover
-  releases them. Then the RX domain and the port FIFO are reset as a pair and held
-  until RXC has run for 1 us. The MAC takes its first frame after an idle gap. The
-  port's receive counters restart from zero.
+  The port is marked down when RXC has shown no activity for 1 us, or when its software
+  reset pulse comes, and the RX domain is held in reset. The reset reaches the RX
+  domain through a two-flop synchronizer on RXC, so it takes effect only once RXC runs
+  again, and a frame cut off by the stop cannot commit before it does. The store's
+  pointers are not reset, so the frames already committed stay, and the engine and the
+  mover go on serving them and the other ports. The port comes up, and its RX domain
+  leaves reset, once RXC has run for 32 eng_clk cycles, counted from the end of the
+  pulse after a software reset. The MAC takes its first frame after an idle gap. The port's counters are in eng_clk and keep
+  counting.
 tx_clk
   One tx_clk serves all eight transmit sides. A frame in progress is cut, so the peer
-  discards it as a bad frame, and it is not sent again. Requests and control frames
-  still in the crossing queue or the scheduler table are sent after the reset. A cut ACK
-  is repaired by the connection's next ACK, and a cut control frame by the host's TCP
-  retransmission. The PHY reset pin is not driven by a tx_clk reset.
+  discards it as a bad frame, and it is not sent again. The crossings from eng_clk are
+  held in reset as a pair by a handshake sequencer until both sides are out of reset,
+  so the request in the crossing register and the control frames queued at the port are
+  lost. The entries in the scheduler table stay and are sent after the reset, and
+  ack_full is asserted meanwhile. A lost ACK is repaired by the connection's next ACK,
+  and a lost control frame by the host's TCP retransmission. The PHY reset pin is not
+  driven by a tx_clk reset.
 sdram_clk
   The controller re-initialises without erasing the rings (precharge all, two auto
   refreshes, load mode register), with no 100 us power-up wait, and resumes with the
@@ -1008,9 +1133,11 @@ eng_clk
   host link has committed the index's drains. The movers keep their place in the verdict
   queues, and verdicted frames are delivered ahead of these records. Frames committed
   but not yet verdicted are read again after the walk and go to the host as EXC_UNKNOWN
-  exceptions. Pending ACK requests are lost. Registers return to their reset values, so
-  the host writes the configuration and the neighbor entries again before it installs.
-  The walk takes at least 46 us in the storage variant and 11 us in the WAN variant.
+  exceptions. Pending ACK requests are lost, and the port and ECC counters restart from
+  zero. Registers return to their reset values, except the counter snapshot and the
+  read result, which keep their last contents, so the host writes the configuration
+  and the neighbor entries again before it installs. The walk takes at least 46 us in
+  the storage variant and 11 us in the WAN variant.
 host_clk
   A reset of host_clk alone is a retrain. The replay buffer, the frame table, both
   sequence numbers and the delivered-pointer tracker are kept. After training the
@@ -1054,45 +1181,51 @@ first preamble byte of its ACK on TXD. The worst case has the other three ports 
 event queue ahead in the arbiter and a maximal frame (98 bytes, tagged, four blocks)
 just started on the wire.
 
-================================================================  ======  =========
-Step                                                              Cycles  ns
-================================================================  ======  =========
-FCS and checksum verdict, frame commit                            4 rx    32
-Pointer crossing to eng_clk                                       3 eng   33
-Arbiter wait, three ports and one event slot                      48 eng  533
-Lookup, state read, update, ACK request                           20 eng  222
-Request crossing to tx_clk and frame start                        10 tx   80
-Wire busy with one maximal frame, 98 + 20 bytes                   118 B   944
-Total, nothing else urgent on the port                                    1,844
-Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                 1,924
-================================================================  ======  =========
+=========================================================  =================  =======  =====
+Step                                                       Cycles             Storage  WAN
+                                                                              ns       ns
+=========================================================  =================  =======  =====
+FCS and checksum verdict, frame commit                     4 rx               32       32
+Pointer crossing to eng_clk                                3 eng              33       33
+Arbiter wait, three ports and one event slot               48 eng             533      533
+Lookup, state read, update, ACK request                    20 or 23 eng       222      256
+Request crossing to tx_clk and frame start                 10 tx              80       80
+Wire busy with one maximal frame, 98 + 20 bytes            118 B              944      944
+Total T, nothing else urgent on the port                                      1,844    1,878
+Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                     1,924    1,958
+=========================================================  =================  =======  =====
 
 The second line follows from the first. Segments X and Y of two connections end 672 ns
-apart on one port. X's ACK starts 1,844 ns after X and carries one block because Y's
-request waits (it reached the scheduler at most 672 + 820 = 1,492 ns after X ended).
-It takes 752 ns, so Y's ACK starts 1,844 + 752 - 672 = 1,924 ns after Y ended.
+apart on one port. X's ACK starts T after X and carries one block because Y's request
+waits (it reached the scheduler at most 672 + 820 = 1,492 ns after X ended, 1,525 ns in
+the WAN variant). It takes 752 ns, so Y's ACK starts T + 752 - 672 = T + 80 ns after Y
+ended.
 
 A run of out-of-order minimum-size segments of different connections, back to back on
 one port, adds (w - 672) ns to each later ACK, where w is the wire time of a one-block
-ACK. The k-th segment of the run is acknowledged after 1,844 + (k - 1)(w - 672) ns.
+ACK. The k-th segment of the run is acknowledged after T + (k - 1)(w - 672) ns.
 
-=============  =====  ===========  ===========  ===========  ===========
-Frames         w      k = 2        k = 3        k = 4        k = 5
-=============  =====  ===========  ===========  ===========  ===========
-Tagged         752    1,924        2,004        2,084        2,164
-Untagged       720    1,892        1,940        1,988        2,036
-=============  =====  ===========  ===========  ===========  ===========
+==================  =====  =======  =======  =======  =======
+Frames              w      k = 2    k = 3    k = 4    k = 5
+==================  =====  =======  =======  =======  =======
+Storage, tagged     752    1,924    2,004    2,084    2,164
+Storage, untagged   720    1,892    1,940    1,988    2,036
+WAN, tagged         752    1,958    2,038    2,118    2,198
+WAN, untagged       720    1,926    1,974    2,022    2,070
+==================  =====  =======  =======  =======  =======
 
-So the 2 us bound holds for one and two urgent ACKs per port, and fails from the third
-tagged or the fifth untagged segment of such a run, and a sustained run has no bound.
-This is a limit of the wire. A one-block SACK ACK needs more wire time than a
-minimum-size segment. No scheduling removes it, and it stands as a known issue.
-Out-of-order runs after a loss usually belong to one connection, whose requests merge.
+So the 2 us bound holds for one and two urgent ACKs per port in both variants. It fails
+from the third tagged segment of such a run, and from the fifth untagged one (storage)
+or the fourth (WAN), and a sustained run has no bound. This is a limit of the wire. A
+one-block SACK ACK needs more wire time than a minimum-size segment. No scheduling
+removes it, and it stands as a known issue. Out-of-order runs after a loss usually
+belong to one connection, whose requests merge.
 
 An install or remove among the requests ahead adds one slot (133 ns), because the slot
-after it serves no queue. A single urgent ACK then takes 1,978 ns, and the second of
-two takes 2,058 ns, which misses the bound by 58 ns. This is a known issue of the
-arbiter's rule.
+after it serves no queue. In the storage variant a single urgent ACK then takes 1,978
+ns, and the second of two takes 2,058 ns, which misses the bound by 58 ns. In the WAN
+variant a single urgent ACK takes 2,011 ns, which misses it by 11 ns, and the second
+2,091 ns. This is a known issue of the arbiter's rule.
 
 SDRAM
 ~~~~~
@@ -1153,12 +1286,14 @@ Port FIFO                  512 x 72         39 minimum-size or 2 full-size frame
                                             25 us of line rate while the mover stalls
 Verdict queue              512 x 72         312 frame entries plus 192 events plus 2 in
                                             flight, 506 at most
-ACK scheduler              8 entries        one pending request per connection
+ACK scheduler              8 entries and    one pending request per connection, one
+                           one register     being handed to tx_clk
 SDRAM write queue          512 x 72         about 2.7 full-size ring writes, fills in 35 us at
                                             949 Mb/s when no write runs
 SDRAM read queue           512 x 72         seven bursts of 512 bytes with their headers
 Replay buffer              1,024 x 72       above
-Delivered-pointer tracker  8 a group        connections with unfinished drains
+Delivered-pointer tracker  8 a group        connections with unfinished drains, up to 63
+                                            drains each
 =========================  ===============  ==============================================
 
 Block RAM
@@ -1187,11 +1322,14 @@ shrink with the connection count.
 Known issues
 ------------
 
-* A run of three tagged or five untagged out-of-order minimum-size segments of
-  different connections on one port exceeds the 2 us ACK bound, because of the wire
-  time (Budgets, ACK latency).
+* A run of three tagged out-of-order minimum-size segments of different connections on
+  one port, or five untagged (four in the WAN variant), exceeds the 2 us ACK bound,
+  because of the wire time (Budgets, ACK latency).
 * An install or remove served just ahead of an out-of-order segment delays its ACK by
-  one slot, and the two-ACK case then takes 2,058 ns.
+  one slot. The two-ACK case then takes 2,058 ns, and in the WAN variant a single ACK
+  takes 2,011 ns.
+* A removal holds the verdicts of its group behind it until its drains are committed
+  and its ACK requests sent, which delays the records of the group's other connections.
 * A non-urgent ACK displaced from a full scheduler table is lost without setting
   ack_owed. The connection's next ACK, or the peer's retransmission and the duplicate
   ACK it draws, repairs it, and RFC 9293's 500 ms bound is not guaranteed for it.
@@ -1208,10 +1346,19 @@ Known issues
   document, Requirements on the host ASIC). When timestamp checks are added, the
   timestamp option leaves room for three SACK blocks, not four.
 
-Parts not built yet
--------------------
+Rules the RTL does not meet yet
+-------------------------------
 
-At this revision the register bus has no RTL and the engine pipeline model is not
-written. The other units have RTL that no test of the test plan has yet exercised, so
-each rule above is a target still to be shown, and the tests are listed as open.
+Every unit now has RTL. Reading it against the rules above shows these departures,
+which the tests of the test plan are expected to show:
+
+* After an eng_clk reset the engine clears its contexts, lists and hash rows in 2,048
+  (storage) or 512 (WAN) cycles and serves requests again without the walk, so the host
+  gets no EVC_FAILED or EVC_REMOVED record (Resets and faults, eng_clk).
+* The mover completes a removal when the group's drains are committed, without
+  waiting for ACK requests of the index in the schedulers (Payload mover).
+* The mover asserts verdict_almost_full at 480 entries, not 192. Events that collect
+  while the mover stalls can then leave too little room for the verdicts of frames
+  already in the port FIFOs (Payload mover).
+* The host link sets the delivered bit on REC_DELIVERED records (Records).
 

@@ -1,243 +1,308 @@
 Test plan
 =========
 
-Every test checks the design against the bit-exact Python reference model. The
-testbenches record the order in which each engine accepted segments and events (its
-trace), the model replays that order, and every ACK frame, host record and SDRAM write
-must match byte for byte. Directed tests are case files in ``tests/cases/``, run by one
-of two testbenches:
+Every test of the design checks it against the bit-exact Python reference model. The
+testbenches record the order in which each engine accepted segments, events and sweep
+steps (its trace), the model replays that order, and every verdict, ACK request or ACK
+frame, host record, delivered-pointer record and SDRAM write must match. Two
+testbenches run the directed tests:
 
-* the engine testbench, which drives a group engine's summary and event inputs and
-  checks its verdicts, ACK requests, read results and final RAM contents (cases in
-  ``tests/cases/engine/``),
-* the top-level testbench, which drives the pins through our own PHY, SDRAM, host ASIC
-  and QSPI models, with drifting clocks, stalls and resets (cases in
-  ``tests/cases/top/``).
+* the engine testbench drives one group engine's summary and event inputs and checks
+  its verdicts, ACK requests, read results and traces, with cases in
+  ``tests/cases/engine/`` run by ``make -C tb/engine VARIANT=storage test`` (or wan),
+* the top-level testbench drives the pins through our own PHY, SDRAM, host ASIC and QSPI
+  models, with drifting clocks, stalls and resets, with scenarios in
+  ``tests/cases/top/`` run by ``make test-top-variant VARIANT=storage`` (or wan).
 
-Two Murphi models in ``model/`` are run by ``make model`` outside CI, and the
-full-size runs by the release targets. A test is landed when it is in the repository
-and its runner executes it, and open otherwise. Where a counterexample of a model
-becomes a case, the case is added to the table under the finding it belongs to.
+``make test`` runs both in both variants, with lint, packing, the unit tests and the
+planted faults. The Murphi models run with ``make model`` outside CI.
 
-Directed tests
---------------
+A test is landed when its file is in the repository. Its result is kept with the run
+records in runs/ and in the known-issues list, and a status says "passes" only where
+such a record shows it.
+
+Engine cases
+------------
+
+Three of the cases are written by ``tests/cases/engine/make_cases.py``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 30 9 9
+   :widths: 24 46 16 14
 
-   * - Test
+   * - Case
      - Drives
-     - Checks
      - Covers
      - Status
-   * - ``tests/cases/engine/in_order.case``
-     - in-order runs on two connections, pure ACKs, a window shift, ack_full set and
-       cleared
-     - verdicts, ACK requests, ack_owed and the sweep's ACKs
-     - ACK policy
-     - open
-   * - ``tests/cases/engine/acceptance_edges.case``
-     - every row of the acceptance table at zero and open window, segments cut at the
-       right edge, sequence numbers across 2^32
-     - verdict, kept range and duplicate ACKs
-     - segment rules 4, 5
-     - open
-   * - ``tests/cases/engine/out_of_order_merge.case``
-     - out-of-order segments that insert, touch, overlap, join two entries and land
-       inside an entry, then the hole fill
-     - list order, ranks, SACK block order, drain_length
-     - interval unit
-     - open
-   * - ``tests/cases/engine/evict_full_list.case``
-     - a full list with new ranges nearer and farther than the farthest entry, and a
-       range beyond the ring reach
-     - eviction or drop, urgent ACKs, list unchanged on a drop
-     - interval unit
-     - open
-   * - ``tests/cases/engine/back_to_back_same_conn.case``
-     - segments of one connection in consecutive slots, with single- and double-bit
-       errors planted in the context and the list
-     - forwarding without a stall, correction and rewrite, EXC_ECC then EVC_FAILED
+   * - ``acceptance_edges.case``
+     - acceptance at zero and open windows, segments cut at the right edge, old
+       duplicates, probes, sequence numbers across 2^32
+     - segment rules 4 and 5
+     - landed, result in runs/
+   * - ``back_to_back_same_conn.case``
+     - segments of one connection in consecutive slots, in-order and out-of-order
+       bursts, interleaved connections, a credit and a removal, bit flips planted in
+       the state RAMs
      - forwarding, SECDED
-     - open
-   * - ``tests/cases/engine/fin_with_payload.case``
-     - FIN on an out-of-order segment, the hole fill, the FIN repeated with its payload
-       already received or cut at the front, then alone, and a FIN at a zero window
-     - payload placed as without FIN, FIN ignored unless whole and in order at RCV.NXT,
-       accepted once with an urgent ACK
-     - S4
-     - open
-   * - ``tests/cases/engine/snd_nxt_from_credit.case``
-     - credits that move SND.NXT forward, repeat an old edge and ask for a window update
-     - ACK seq equals the credited SND.NXT, edge never moves left, window update
-       addressed from the neighbor table
-     - S3
-     - open
-   * - ``tests/cases/engine/install_remove_in_pipeline.case``
-     - install and remove of a tuple whose segments sit in the slots before and after,
-       install on a removing index, a full stash
-     - trace order decides each segment's outcome, EVC_BUSY and EVC_STASH_FULL
-     - S5, events
-     - open
-   * - ``tests/cases/engine/read_during_update.case``
-     - EV_READ between two segments of one connection in consecutive slots
-     - the read returns the state after the first segment and before the second
-     - events
-     - open
-   * - ``tests/cases/top/smoke.case``
-     - short traffic on all ports with stalls, FCS and checksum errors, a reset and
-       drifting clocks
-     - records, ACK frames and SDRAM writes against the model, no unknown control output
-     - CI
-     - open
-   * - ``tests/cases/top/exceptions.case``
-     - one frame of each class and exception reason
-     - the host receives what the specification's table lists, counters
-     - frame acceptance
-     - open
-   * - ``tests/cases/top/drain_behind_held_write.case``
-     - the SDRAM model holds the write queue full while the hole fills and the drain is
-       queued
-     - the drain starts after the write of its bytes, drained bytes equal the written
-       ones, no deadlock
-     - R2
-     - open
-   * - ``tests/cases/top/cross_group_drain_order.case``
-     - S2's interleaving, with mover A held and mover B free, and a write of group B
-       onto bytes of its own queued drain
-     - both drains and both writes complete, bytes and order against the model
-     - S2
-     - open
-   * - ``tests/cases/top/delivered_after_drain.case``
-     - a 9,000-byte drain with in-order segments arriving during it, then silence
-     - REC_DELIVERED reaches the end of the direct data when the drain ends
-     - S1
-     - open
-   * - ``tests/cases/top/peer_ack_in_peer_record.case``
-     - pure ACKs and data segments carrying new acknowledgment numbers and windows
-     - REC_PEER and REC_DATA carry the peer's values
-     - S3
-     - open
-   * - ``tests/cases/top/remove_reinstall_during_retrain.case``
-     - a retrain with a connection's payload in a port FIFO and a drain queued, then
-       remove and install on the same index
-     - install refused until EVC_REMOVED, no old payload under the new connection
-     - S5
-     - open
-   * - ``tests/cases/top/ack_latency_one_urgent.case``
-     - an out-of-order minimum-size segment behind a maximal frame on the wire, four
-       ports and the event queue busy
-     - last RXD byte to first TXD preamble byte at most 1,844 ns
-     - R4
-     - open
-   * - ``tests/cases/top/ack_latency_two_urgent.case``
-     - two such segments of different connections 672 ns apart on one port, then the
-       same with an install served just ahead
-     - first ACK carries one block, second ACK within 1,924 ns, and 2,058 ns with the
-       install (a known miss)
-     - R4
-     - open
-   * - ``tests/cases/top/ack_scheduler_displacement.case``
-     - more connections than scheduler entries on one port, urgent and non-urgent
-     - displacement order, ack_full, ack_owed set and served by the sweep
+     - landed, result in runs/
+   * - ``classes.case``
+     - every frame class, unknown connections, control flags
+     - segment rules 1 to 3
+     - landed, result in runs/
+   * - ``evict_full_list.case``
+     - full lists with new ranges nearer and farther than the farthest entry, merges,
+       the ring reach
+     - interval unit
+     - landed, result in runs/
+   * - ``fin_with_payload.case``
+     - FIN in order with payload, out of order, after the fill, repeated, beyond a
+       trimmed front and at the window edge
+     - segment rule 9, S4
+     - landed, result in runs/
+   * - ``in_order.case``
+     - in-order runs on two connections, pure ACKs, a window shift, ack-owed sweeps
      - ACK policy
-     - open
-   * - ``tests/cases/top/credit_lost_on_return_lanes.case``
-     - a zero-window connection whose only credit is corrupted or lost on the return
-       lanes
-     - retrain, the host's replay, the engine's window opens
-     - R5
-     - open
-   * - ``tests/cases/top/sack_across_retrain.case``
-     - a forced retrain at 80% link load with out-of-order segments arriving
-     - SACK latency unchanged while the movers stall, frames refused only at the MAC
-     - R8
-     - open
-   * - ``tests/cases/top/link_faults.case``
-     - CRC errors, a sequence gap, a missing acknowledgment, loss of the return lanes
-     - retrain, resend from the oldest unacknowledged frame, no lost or repeated record
-     - host link
-     - open
-   * - ``tests/cases/top/reset_rx.case``, ``tests/cases/top/reset_tx.case``,
-       ``tests/cases/top/reset_sdram.case``, ``tests/cases/top/reset_eng.case``,
-       ``tests/cases/top/reset_host.case``, ``tests/cases/top/reset_host_l.case``
-     - a reset of that domain alone in mid-traffic, and an access in the first cycle
-       after it ends
-     - the outcome the specification gives for the domain, no lost, repeated or
-       reordered byte
-     - R6
-     - open
-   * - ``tests/cases/top/port_loss.case``
-     - RXC stopped in mid-frame and restarted
-     - port down after 1 us, committed frames finished, cut frame dropped, other ports
-       unaffected
-     - port loss
-     - open
-   * - ``tests/cases/top/control_frames.case``
-     - host control frames while urgent and non-urgent ACKs wait
-     - order on the wire, padding and FCS
-     - transmit
-     - open
-   * - ``tests/cases/top/register_access.case``
-     - every register read and written, a context read during traffic
-     - values and side effects of the register map
-     - registers
-     - open
+     - landed, result in runs/
+   * - ``install_remove_in_pipeline.case``
+     - install and remove with segments in the slots around them, refused installs and
+       removes, release, neighbor entries, events held by verdict_almost_full
+     - events, S5
+     - landed, result in runs/
+   * - ``out_of_order_merge.case``
+     - holes, touching and overlapping ranges, duplicates inside entries, hole fills
+       with drains
+     - interval unit, SACK order
+     - landed, result in runs/
+   * - ``random.case``
+     - random traffic on eight connections, seed 1, with random gaps between segments
+       of one connection
+     - all segment rules
+     - landed, result in runs/
+   * - ``read_during_update.case``
+     - debug reads between segments of one connection in consecutive slots
+     - EV_READ
+     - landed, result in runs/
+   * - ``snd_nxt_from_credit.case``
+     - credits that move SND.NXT and the right edge, an older edge, window updates held
+       by ack_full and sent by the sweep
+     - EV_CREDIT, S3
+     - landed, result in runs/
+   * - ``stash_overflow.case``
+     - seventeen tuples on one pair of buckets, the stash, a refusal, installs into
+       freed entries, a read of every connection
+     - lookup, slot code
+     - landed, result in runs/
 
-Models and runs
----------------
+Top-level scenarios
+-------------------
+
+All twenty run in each variant. Each also checks the ``expect`` lines at its end, and a
+``latency`` line checks the time from the last RXD byte of the named segment to the
+first TXD preamble byte of its ACK.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 30 9 9
+   :widths: 24 46 16 14
+
+   * - Scenario
+     - Drives
+     - Covers
+     - Status
+   * - ``smoke.txt``
+     - in-order traffic on all eight ports, pure ACKs, sequence numbers across 2^32
+     - CI
+     - landed, result in runs/
+   * - ``bad_frames.txt``
+     - checksum and FCS errors, runts, long frames, every exception class
+     - frame acceptance, counters
+     - landed, result in runs/
+   * - ``out_of_order.txt``
+     - holes, merges, duplicates and fills on four connections of both groups, drains
+       from the rings
+     - interval unit, drains
+     - landed, result in runs/
+   * - ``drift.txt``
+     - receive clocks at 100 ppm either side with back-to-back minimum-size segments
+     - clock crossings
+     - landed, result in runs/
+   * - ``latency_one.txt``, ``latency_two.txt``, ``latency_three.txt``
+     - one, two and three urgent ACKs on one port with the other ports busy, the third
+       marked as the known wire limit
+     - R4
+     - landed, result in runs/
+   * - ``hole_fill_held_writes.txt``
+     - ring writes of both groups held during the SDRAM power-up wait while a hole
+       fills, and a write onto bytes being drained, then the same with the queue running
+     - R2, S2
+     - landed, result in runs/
+   * - ``drain_delivered.txt``
+     - a long drain with in-order data during it and silence after
+     - S1
+     - landed, result in runs/
+   * - ``credit_corrupted.txt``
+     - the credit of a zero-window connection corrupted on the return lanes
+     - R5
+     - landed, result in runs/
+   * - ``stall_retrain.txt``
+     - host acknowledgments held until the movers stall, then a forced retrain, with
+       out-of-order segments during both
+     - R8, replay
+     - landed, result in runs/
+   * - ``fin_payload.txt``
+     - FIN on an out-of-order segment with payload, the fill, the FIN repeated
+     - S4
+     - landed, result in runs/
+   * - ``remove_reuse.txt``
+     - remove and reinstall of an index while its old payload waits behind a held link
+     - S5
+     - landed, result in runs/
+   * - ``control_frames.txt``
+     - host control frames of 14, 60 and 98 bytes while ACKs wait on the same ports
+     - transmit order
+     - landed, result in runs/
+   * - ``reset_rx.txt``, ``reset_tx.txt``, ``reset_sdram.txt``, ``reset_eng.txt``,
+       ``reset_host.txt``, ``reset_host_l.txt``
+     - a reset of that domain alone in mid-traffic with traffic waiting when it ends,
+       and in ``reset_rx.txt`` an RXC stopped in mid-frame
+     - R6, port loss
+     - landed, result in runs/
+
+Murphi runs
+-----------
+
+``make model`` runs two models, ``model/host_link.m`` and ``model/engine_pipeline.m``,
+with rumur. A run fails when it exceeds five minutes, ends without a state count or
+reports an error it should not. The design runs check ownership, data, order and
+deadlock, and a liveness property that every frame, record and credit arrives. Each
+fault run sets one of the rules wrong and must report its own error. The counterexample
+of each fault run is written out as a directed test in ``tests/cases/model_cex/``, and
+the table names the testbench case that carries it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
 
    * - Run
-     - Drives
-     - Checks
-     - Covers
+     - Checks or expected error
+     - Carried by
      - Status
-   * - ``model/host_link.m``
-     - frames, acknowledgments, credits and control frames both ways over lanes that
-       lose and corrupt words, retrains
-     - order, no loss or repeat, credit equal after quiescence, no deadlock
-     - R5
-     - open
-   * - ``model/engine_pipeline.m``
-     - two requests of one connection in consecutive slots, writes and drains of two
-       groups in both orders, the delivered pointer
-     - forwarded state, drained bytes, pointer order, no deadlock
-     - R2, S1, S2
-     - open
-   * - ``tests/full/full_rate.case``
-     - Verilator, both variants, eight ports at line rate, 15% out of order in loss runs
-     - SDRAM use, delivered-pointer order, ACK latency histogram
-     - R1, R4
-     - open
-   * - ``tests/full/full_rate_drains.case``
-     - as ``tests/full/full_rate.case`` with concurrent drains on several ports
-     - no MAC refusal on in-order ports
-     - R3
-     - open
-   * - ``tools/check_pins.py``
-     - the committed LPF, and the bad-pin cases in ``tests/cases/pins/``
-     - pin, bank voltage, LVDS pair, PCLKT and configuration-pin rules
-     - R7
-     - open
-   * - place and route, four seeds
-     - both variants with the committed LPF
-     - every clock met, hold too, each RXC on a dedicated clock input
-     - R7, timing
-     - open
-   * - ``make test``
-     - unit tests, lint, synthesis and packing of both variants
-     - CI passes
-     - CI
-     - landed
-   * - coverage, netlist smoke test, four-state run, planted bugs
-     - the top-level testbench on the RTL, on the synthesized netlist and in Icarus, and
-       on copies with planted faults
-     - 90% line coverage, smoke test passes, no unknown control output after reset, each
-       planted fault caught
-     - release
-     - open
+   * - host_link
+     - order, no loss or repeat, credit equal after quiescence, liveness
+     -
+     - passes
+   * - engine_queues, engine_pipeline, engine_reuse, engine_reuse_shared
+     - forwarded state, drained bytes, delivered pointer, removal, liveness
+     -
+     - passes
+   * - fault_credit_unsequenced
+     - credit lost, ``credit_lost_on_return_lanes.txt``
+     - ``credit_corrupted.txt``, corrupted words only, the lane drop not scripted
+     - passes
+   * - fault_sequence_modulus
+     - repeat taken as new, ``sequence_repeat_after_retrain.txt``
+     - ``stall_retrain.txt`` in part, the replay buffer not filled with the smallest
+       records
+     - passes
+   * - fault_no_resend
+     - liveness violated, ``resend_from_oldest_after_training.txt``
+     - ``stall_retrain.txt`` and ``reset_host.txt`` in part, no lane drop in mid-frame
+     - passes
+   * - fault_delivered_pointer
+     - deadlock, ``delivered_pointer_during_drain.txt``
+     - ``drain_delivered.txt``
+     - passes
+   * - fault_engine_drain
+     - deadlock, ``engine_queued_drain_one_connection.txt``
+     - none with a held mover
+     - passes
+   * - fault_engine_drain_exempt
+     - deadlock, ``engine_queued_drain_two_groups.txt``
+     - none
+     - passes
+   * - fault_drain_no_wait
+     - stale ring bytes, ``drain_overtakes_ring_write.txt``
+     - ``hole_fill_held_writes.txt``
+     - passes
+   * - fault_no_forwarding
+     - stale context, ``forwarding_back_to_back.txt``
+     - ``back_to_back_same_conn.case``
+     - passes
+   * - fault_oldest_first
+     - stale context, ``forwarding_newest_first.txt``
+     - ``back_to_back_same_conn.case``
+     - passes
+   * - fault_read_before_land
+     - stale context, ``forwarding_write_landing.txt``
+     - none directed, ``random.case`` has random gaps between segments of one
+       connection
+     - passes
+   * - fault_early_removal, fault_early_removal_ack
+     - old payload and a late ACK after the release, ``index_reuse_old_payload.txt``,
+       ``index_reuse_pending_ack.txt``
+     - ``remove_reuse.txt`` and ``install_remove_in_pipeline.case`` for the payload,
+       none for the ACK
+     - passes
+
+The models are cut to sizes that finish within five minutes, and they leave out:
+
+* in the host link model, word framing, partial frames, CRC escapes, lane deskew, the
+  return receive-queue limit and a host_clk reset. It has 7 forward frames, a replay
+  buffer of 3 frames, sequence numbers modulo 6 and a return window of one frame. Its
+  replay timer expires only with both lanes empty, and a training pattern is never
+  lost.
+* in the engine model, segments of one unit, rings of two units, duplicates, eviction,
+  SECDED errors, exceptions and credits. Drains are not split into bursts, the tracker
+  is not limited to eight entries, the ACK scheduler is one pending bit a connection,
+  and a removal is modelled only after the whole old stream was accepted (FIN), not
+  with data still in the ring (RST).
+
+The models check the rules, not the RTL. The directed tests carry the rules to the RTL.
+
+Pin check and planted faults
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Test
+     - Checks
+     - Status
+   * - ``python3 tools/check_pins.py constr/toe.lpf``
+     - sites, bank voltages, LVDS pairs, PCLKT inputs, configuration pins, and with
+       ``--routed`` that every clock input reaches its buffer without fabric
+     - passes, and fails on ``bad_rxc_gr_pclk.lpf`` and ``bad_lvds_b_pin.lpf`` of
+       ``tests/cases/pins/``
+   * - ``python3 -m pytest tests/test_check_pins.py``
+     - the committed plan, sixteen planted edits, a missing database, a routed placement
+     - landed, result in runs/
+   * - ``python3 tools/mutate.py run`` with ``tests/mutations.tsv``
+     - M1 moves the phy_reset_n site from C4 to C5 and must be caught by the pin check
+     - landed, result in runs/
+   * - ``python3 -m pytest tests/test_mutate.py``
+     - the fault operators, and that a rewritten line is followed and a deleted one is
+       an error
+     - landed, result in runs/
+
+The table of planted faults holds one row. Two more, in the design, are still to be
+drawn.
+
+Tests not written yet
+---------------------
+
+* Full-rate Verilator runs of both variants: eight ports at line rate with 15% out of
+  order in loss runs, SDRAM use, delivered-pointer order and a latency histogram (R1,
+  R4), and the same with concurrent drains on several ports and no MAC refusal on
+  in-order ports (R3).
+* A scenario that holds one mover while the other runs, for both traces of S2.
+* A removal with an ACK request of the index still waiting (S5).
+* A FIN sent through the control path followed by the peer's pure ACKs (S3).
+* Register access through the QSPI master model: every register, a snapshot, each
+  reset pulse, and a debug read during traffic.
+* More connections than scheduler entries on one port, for displacement, ack_full and
+  the sweep.
+* Link faults not yet scripted: a sequence gap, a missing acknowledgment, and loss of
+  the forward lanes in mid-frame.
+* Line coverage of the top-level testbench, the smoke test on the synthesized netlist,
+  the four-state Icarus run, and place and route on four seeds with all four reported
+  (``make full`` exists, and no run of it is recorded).
