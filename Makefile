@@ -15,9 +15,22 @@ endif
 SOURCES := $(shell cat rtl/files.f)
 export TMPDIR := /tmp
 
-.PHONY: test lint synth pack pnr model full clean
+.PHONY: test lint synth pack pnr model full clean test-top-variant test-engine-storage check-pins
 
 include tb/engine/engine_tb.mk
+include tb/top/top_tb.mk
+
+# One variant of the top-level testbench with the CI scenario set
+test-top-variant:
+	$(MAKE) -f tb/top/top_tb.mk VARIANT=$(VARIANT) test-top-build
+	python3 tb/top/run.py $(VARIANT) build/tb_top/$(VARIANT) $(TOP_TB_CI)
+
+# Fast check used by the planted faults in the engine
+test-engine-storage:
+	$(MAKE) -C tb/engine VARIANT=storage test
+
+check-pins:
+	python3 tools/check_pins.py constr/toe.lpf
 
 test:
 	bash tests/run_all.sh

@@ -77,10 +77,31 @@ module toe_top import toe_pkg::*; (
     .host_gear_rst, .host_gear_rst_l
   );
 
+  // RESET DISTRIBUTION
+  // One registered copy of a reset for each unit that spans the die, so the
+  // synchronizer drives eight short nets instead of one net to every flop.
+  // keep stops the copies from being merged back into one.
+  logic [PORTS-1:0] tx_rst_port;
+  logic             host_rst_link, host_rst_sdram;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_tx_reset
+    (* keep *) logic copy;
+    always_ff @(posedge tx_clk) copy <= tx_rst;
+    assign tx_rst_port[port] = copy;
+  end
+
+  (* keep *) logic host_rst_link_copy, host_rst_sdram_copy;
+  always_ff @(posedge host_clk) begin
+    host_rst_link_copy  <= host_rst;
+    host_rst_sdram_copy <= host_rst;
+  end
+  assign host_rst_link  = host_rst_link_copy;
+  assign host_rst_sdram = host_rst_sdram_copy;
+
   // The PHYs are strapped for RGMII with internal delays, so the management
-  // interface stays idle and the PHYs are reset at power-on only.
+  // interface stays idle (MDIO is left undriven) and the PHYs are reset at
+  // power-on only.
   assign phy_mdc = 1'b0;
-  assign phy_mdio = 1'bz;
   assign phy_reset_n = !base_rst;
 
   // PORTS
@@ -110,7 +131,7 @@ module toe_top import toe_pkg::*; (
       .rgmii_txc(rgmii_txc[port]),
       .rgmii_tx_ctl(rgmii_tx_ctl[port]),
       .rgmii_txd(rgmii_txd[4*port +: 4]),
-      .tx_clk, .tx_rst,
+      .tx_clk, .tx_rst(tx_rst_port[port]),
       .eng_clk, .eng_rst,
       .rx_soft_reset(rx_soft_reset[port]),
       .local_mac(local_mac[port]),
@@ -205,6 +226,7 @@ module toe_top import toe_pkg::*; (
       .read_valid(read_valid[group]),
       .read_context(read_context[group]),
       .read_intervals(read_intervals[group]),
+      .accept_valid(), .accept_port(), .accept_kind(), .accept_index(),
       .trace_valid(trace_valid[group]),
       .trace_kind(trace_kind[group]),
       .trace_port(trace_port[group]),
@@ -252,7 +274,7 @@ module toe_top import toe_pkg::*; (
     .write_valid, .write_ready, .write_word,
     .drain_valid, .drain_ready, .drain, .drain_idle,
     .sdram_clk, .sdram_rst, .sdram_clk_pin, .sdram_clk_rd,
-    .host_clk, .host_rst,
+    .host_clk, .host_rst(host_rst_sdram),
     .drain_record_valid, .drain_record_ready, .drain_record_word,
     .sdram_clk_o, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
@@ -267,7 +289,7 @@ module toe_top import toe_pkg::*; (
   host_link #(.LEFT_LANES(18'h0_000F)) link (
     .eng_clk, .eng_rst,
     .record_valid, .record_ready, .record_word,
-    .host_clk, .host_rst, .host_eclk, .host_clk_l, .host_rst_l, .host_eclk_l,
+    .host_clk, .host_rst(host_rst_link), .host_eclk, .host_clk_l, .host_rst_l, .host_eclk_l,
     .drain_record_valid, .drain_record_ready, .drain_record_word,
     .link_tx_p, .link_clk_p, .link_rx_p,
     .credit_valid, .credit_ready, .credit,
