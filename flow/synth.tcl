@@ -9,6 +9,7 @@ close $fh
 # READ
 # The primitive black boxes are read with the design so that PLL and I/O
 # parameters survive elaboration.
+read_verilog -lib +/ecp5/cells_io.vh
 set cells_bb [exec yosys-config --datdir]/ecp5/cells_bb.v
 eval read_slang $defines -v $cells_bb $sources --top toe_top
 
