@@ -1,5 +1,7 @@
-// Pending ACK request of one port and its hand-off to the transmit side.
-module ack_scheduler import toe_pkg::*; (
+// Pending ACK requests of one port, one per connection, and their hand-off to the transmit side.
+module ack_scheduler import toe_pkg::*; #(
+  parameter int ENTRIES = 8
+) (
   input  logic         clk,            // eng_clk
   input  logic         rst,
   input  logic         crossing_hold,  // transmit side or its crossing in reset
@@ -10,53 +12,176 @@ module ack_scheduler import toe_pkg::*; (
 
   input  logic         transmit_wants, // transmit side idle, from tx_clk
   output logic         handoff_valid,
-  input  logic         handoff_ready,
+  input  logic         handoff_ready,  // low in the cycle after a hand-off
   output ack_request_t handoff_request,
   output logic         urgent_waiting  // to tx_clk, for the one-block rule
 );
 
-  // The table holds one request. An urgent one moves on into the crossing
-  // register as soon as that is free and waits there for the frame being
-  // sent; a non-urgent one moves on only when the transmit side is idle, so
-  // until then it can still be replaced or displaced.
-  ack_request_t pending;
-  logic         pending_valid;
-  logic         handoff, same_connection, accept, merged_urgent;
+  localparam int INDEX_W = $clog2(ENTRIES);
+  localparam int BODY_W  = $bits(ack_request_t) - 14;   // peer_mac to the last SACK block
 
-  assign handoff_valid   = pending_valid && (pending.urgent || transmit_wants);
-  assign handoff         = handoff_valid && handoff_ready;
-  assign handoff_request = pending;
+  // TABLE
+  // The search keeps conn, urgent and valid in flops. The requests without
+  // port and urgent sit in a 16-deep distributed RAM with an asynchronous
+  // read, so the connection that leaves comes from the RAM too. Bit
+  // ENTRIES * i + j of older is set when entry i came in, or turned urgent,
+  // before entry j.
+  logic [ENTRIES-1:0]         valid, urgent;
+  logic [10:0]                conn [ENTRIES];
+  logic [ENTRIES*ENTRIES-1:0] older;
+  logic [10 + BODY_W:0]       requests [16];
+  logic [10 + BODY_W:0]       request_out;
+  logic [1:0]                 port;
 
-  // REPLACEMENT RULES
-  // Free slot: taken. Urgent request: always taken, displacing what waits.
-  // Non-urgent request: replaces the entry of its own connection, which
-  // keeps an urgent mark. A non-urgent request for another connection finds
-  // ack_full set and is not sent.
-  assign same_connection = pending.conn == ack_request.conn;
-  assign accept = ack_valid &&
-                  (!pending_valid || handoff || ack_request.urgent || same_connection);
-  assign merged_urgent = ack_request.urgent ||
-                         (pending_valid && !handoff && same_connection && pending.urgent);
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      pending        <= ack_request;
-      pending.urgent <= merged_urgent;
+  function automatic logic [ENTRIES-1:0] oldest(
+      input logic [ENTRIES-1:0] members, input logic [ENTRIES*ENTRIES-1:0] order);
+    logic [ENTRIES-1:0] result;
+    for (int i = 0; i < ENTRIES; i++) begin
+      result[i] = members[i];
+      for (int j = 0; j < ENTRIES; j++)
+        if (j != i && members[j] && !order[ENTRIES*i + j]) result[i] = 1'b0;
     end
+    return result;
+  endfunction
 
-    if (rst)          pending_valid <= 1'b0;
-    else if (accept)  pending_valid <= 1'b1;
-    else if (handoff) pending_valid <= 1'b0;
-  end
+  function automatic logic [INDEX_W-1:0] encode(input logic [ENTRIES-1:0] one_hot);
+    logic [INDEX_W-1:0] index;
+    index = '0;
+    for (int i = 0; i < ENTRIES; i++)
+      if (one_hot[i]) index = index | INDEX_W'(i);
+    return index;
+  endfunction
 
-  // A flop, since it crosses to tx_clk. It follows the entry's next state,
-  // so it falls at the same edge as the hand-off of that entry.
+  function automatic logic [ENTRIES-1:0] first(input logic [ENTRIES-1:0] members);
+    logic [ENTRIES-1:0] result;
+    result = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--)
+      if (members[i]) result = ENTRIES'(1) << i;
+    return result;
+  endfunction
+
+  // CHOICE
+  // The next entry to leave and the entry to displace are chosen from the
+  // table as it stands and registered, so each is a cycle old when used. A
+  // chosen entry is still valid then, because an entry leaves only by the
+  // hand-off, and the crossing register refuses a second hand-off in the
+  // cycle after one.
+  logic [ENTRIES-1:0] urgent_set, plain_set, oldest_urgent, oldest_plain;
+  logic [ENTRIES-1:0] pick, victim, placed;
+  logic [INDEX_W-1:0] pick_index, victim_index, placed_index;
+  logic               pick_urgent, pick_plain;
+  logic               arrival, request_urgent;    // a request being placed, and its urgency
+
+  assign urgent_set    = valid & urgent;
+  assign plain_set     = valid & ~urgent;
+  assign oldest_urgent = oldest(urgent_set, older);
+  assign oldest_plain  = oldest(plain_set, older);
+
+  // A request placed into an empty table is chosen at once, which saves a
+  // cycle on the lone urgent ACK.
   always_ff @(posedge clk) begin
-    if (rst)         urgent_waiting <= 1'b0;
-    else if (accept) urgent_waiting <= merged_urgent;
-    else             urgent_waiting <= pending_valid && !handoff && pending.urgent;
+    victim       <= plain_set != '0 ? oldest_plain : oldest_urgent;
+    victim_index <= encode(plain_set != '0 ? oldest_plain : oldest_urgent);
+    if (arrival && valid == '0) begin
+      pick        <= placed;
+      pick_index  <= placed_index;
+      pick_urgent <= !rst && request_urgent;
+      pick_plain  <= !rst && !request_urgent;
+    end else begin
+      pick        <= urgent_set != '0 ? oldest_urgent : oldest_plain;
+      pick_index  <= encode(urgent_set != '0 ? oldest_urgent : oldest_plain);
+      pick_urgent <= !rst && urgent_set != '0;
+      pick_plain  <= !rst && urgent_set == '0 && plain_set != '0;
+    end
   end
 
-  assign ack_full = rst || crossing_hold || pending_valid;
+  // HAND-OFF
+  // The oldest urgent entry moves into the crossing register as soon as that
+  // is free and waits there for the frame being sent. A non-urgent entry
+  // moves only when the transmit side is idle, so until then it can still
+  // be replaced or displaced. No entry leaves while a request is being
+  // placed, which keeps the two apart at the cost of a cycle or two.
+  logic               handoff;
+  logic [ENTRIES-1:0] leaving;
+
+  assign handoff_valid = !ack_valid && !arrival && (pick_urgent || (pick_plain && transmit_wants));
+  assign handoff       = handoff_valid && handoff_ready;
+  assign leaving       = handoff ? pick : '0;
+
+  assign request_out     = requests[4'(pick_index)];
+  assign handoff_request = {port, request_out[10 + BODY_W -: 11], (pick & urgent) != '0,
+                            request_out[BODY_W-1:0]};
+
+  // PLACEMENT
+  // A request replaces the entry of its own connection, and the entry stays
+  // urgent when either is. Otherwise it takes a free entry. An urgent
+  // request that finds the table full displaces the oldest non-urgent entry,
+  // or the oldest urgent one when no entry is non-urgent, and the displaced
+  // request is lost. A non-urgent request comes only while ack_full is low,
+  // and one that comes anyway is placed as an urgent one would be. The
+  // search runs in the cycle the request comes and the table is written a
+  // cycle later, so a request sees the one before it only if it comes two
+  // cycles or more later, as the engine's one request a slot gives.
+  logic [ENTRIES-1:0]   keep, free, claim, target;
+  logic                 kept, full, replace;
+  logic [10:0]          request_conn;
+  logic [10 + BODY_W:0] request_body;
+  logic [INDEX_W-1:0]   claim_index;
+
+  always_comb
+    for (int i = 0; i < ENTRIES; i++)
+      keep[i] = valid[i] && conn[i] == ack_request.conn;
+
+  assign full         = valid == '1;
+  assign free         = first(~valid);
+  assign claim        = full ? victim : free;
+  assign claim_index  = full ? victim_index : encode(free);
+  assign kept         = keep != '0;
+
+  always_ff @(posedge clk) begin
+    arrival        <= ack_valid && !rst;
+    placed         <= kept ? keep : claim;
+    placed_index   <= kept ? encode(keep) : claim_index;
+    replace        <= kept;
+    request_urgent <= ack_request.urgent;
+    request_conn   <= ack_request.conn;
+    if (ack_valid) begin
+      port         <= ack_request.port;
+      request_body <= {ack_request.conn, BODY_W'(ack_request)};
+    end
+  end
+
+  assign target = arrival ? placed : '0;
+
+  always_ff @(posedge clk)
+    if (arrival) requests[4'(placed_index)] <= request_body;
+
+  // A new or newly urgent entry becomes the youngest
+  always_ff @(posedge clk)
+    for (int i = 0; i < ENTRIES; i++)
+      if (target[i]) begin
+        conn[i]   <= request_conn;
+        urgent[i] <= request_urgent || (replace && urgent[i]);
+        if (!replace || (request_urgent && !urgent[i]))
+          for (int j = 0; j < ENTRIES; j++) begin
+            older[ENTRIES*i + j] <= 1'b0;
+            if (j != i) older[ENTRIES*j + i] <= 1'b1;
+          end
+      end
+
+  always_ff @(posedge clk)
+    if (rst) valid <= '0;
+    else     valid <= (valid & ~leaving) | target;
+
+  // A flop, since it crosses to tx_clk. It falls at the edge that hands off
+  // the last urgent entry. Apart from the hand-off, an urgent entry goes
+  // only when a full table is displaced from, which ack_full keeps to urgent
+  // requests, so one is left whenever one stays or one is being placed.
+  always_ff @(posedge clk)
+    if (rst) urgent_waiting <= 1'b0;
+    else     urgent_waiting <= (urgent_set & ~leaving) != '0 || (ack_valid && ack_request.urgent) ||
+                               (arrival && request_urgent);
+
+  assign ack_full = rst || crossing_hold || (valid | target) == '1;
 
 endmodule

@@ -221,31 +221,35 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
   assign ip_checksum  = ~ip_sum[15:0];
 
   // BODY BYTES
-  logic [7:0]  ack_byte, control_byte;
+  // The EtherType and IPv4 header bytes are looked up a cycle ahead, from the
+  // next offset, which keeps the table off the path to the output byte. The
+  // IPv4 checksum is complete a few cycles after the pass starts.
+  logic [7:0]  ack_byte, control_byte, header_byte;
+  logic [4:0]  header_offset;       // offset + 1, low bits
   logic [63:0] control_bytes;
   logic        control_last;
   logic [2:0]  control_count;       // valid bytes of the last word, 0 for 8
   logic        body_end;
 
+  always_ff @(posedge clk) begin
+    case (header_offset)
+      5'd12:   header_byte <= 8'h08;
+      5'd14:   header_byte <= 8'h45;
+      5'd16:   header_byte <= total_length[15:8];
+      5'd17:   header_byte <= total_length[7:0];
+      5'd20:   header_byte <= 8'h40;
+      5'd22:   header_byte <= 8'h40;
+      5'd23:   header_byte <= 8'h06;
+      5'd24:   header_byte <= ip_checksum[15:8];
+      5'd25:   header_byte <= ip_checksum[7:0];
+      default: header_byte <= 8'h00;
+    endcase
+  end
+
   always_comb begin
-    if (in_address) begin
-      ack_byte = address;
-    end else if (!in_words) begin
-      case (offset[4:0])
-        5'd12:   ack_byte = 8'h08;
-        5'd14:   ack_byte = 8'h45;
-        5'd16:   ack_byte = total_length[15:8];
-        5'd17:   ack_byte = total_length[7:0];
-        5'd20:   ack_byte = 8'h40;
-        5'd22:   ack_byte = 8'h40;
-        5'd23:   ack_byte = 8'h06;
-        5'd24:   ack_byte = ip_checksum[15:8];
-        5'd25:   ack_byte = ip_checksum[7:0];
-        default: ack_byte = 8'h00;
-      endcase
-    end else begin
-      ack_byte = offset[0] ? word[7:0] : word[15:8];
-    end
+    if (in_address)     ack_byte = address;
+    else if (!in_words) ack_byte = header_byte;
+    else                ack_byte = offset[0] ? word[7:0] : word[15:8];
   end
 
   assign control_byte = control_bytes[8*position[2:0] +: 8];
@@ -301,11 +305,12 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
         end
 
         PREAMBLE: begin
-          slot_byte  <= position == 7'd7 ? 8'hD5 : 8'h55;
-          position   <= position == 7'd7 ? 7'd0 : position + 1'b1;
-          offset     <= vlan ? -7'd4 : 7'd0;
-          in_address <= 1'b1;
-          in_words   <= 1'b0;
+          slot_byte     <= position == 7'd7 ? 8'hD5 : 8'h55;
+          position      <= position == 7'd7 ? 7'd0 : position + 1'b1;
+          offset        <= vlan ? -7'd4 : 7'd0;
+          header_offset <= vlan ? -5'd3 : 5'd1;
+          in_address    <= 1'b1;
+          in_words      <= 1'b0;
           if (position == 7'd7) begin
             state          <= BODY;
             fetch_position <= 7'd1;
@@ -319,6 +324,7 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
           slot_byte      <= from_control ? control_byte : ack_byte;
           position       <= position + 1'b1;
           offset         <= offset + 1'b1;
+          header_offset  <= header_offset + 1'b1;
           fetch_position <= fetch_position + 1'b1;
           if (position == (vlan ? 7'd15 : 7'd11)) in_address <= 1'b0;
           if (offset == 7'd25)                    in_words   <= 1'b1;

@@ -1,6 +1,7 @@
 // Host control frames carried from eng_clk to tx_clk and offered only when whole.
 module control_queue import port_pkg::*; (
   input  logic        eng_clk,
+  input  logic        eng_rst,
   input  logic        eng_hold,
   input  logic        control_valid,
   output logic        control_ready,
@@ -26,7 +27,8 @@ module control_queue import port_pkg::*; (
   logic [4:0] frames, frames_next, frames_gray, frames_gray_at_tx, frames_at_tx, frames_taken;
 
   assign last          = control_word[65] || word_count == 4'd15;
-  assign control_ready = !eng_hold && (discarding || fifo_ready);
+  // eng_hold follows eng_rst a cycle late, so both close the port.
+  assign control_ready = !eng_rst && !eng_hold && (discarding || fifo_ready);
   assign accept        = control_valid && control_ready;
 
   // Registers beside the queue reset as its pointers do, asynchronously.
@@ -62,7 +64,7 @@ module control_queue import port_pkg::*; (
 
   async_fifo #(.WIDTH(68), .DEPTH_LOG2(DEPTH_LOG2)) queue (
     .wr_clk(eng_clk), .wr_rst(eng_hold),
-    .wr_valid(control_valid && !discarding && !eng_hold), .wr_ready(fifo_ready),
+    .wr_valid(accept && !discarding), .wr_ready(fifo_ready),
     .wr_data({control_word[68:66], last, control_word[63:0]}),
     .rd_clk(tx_clk), .rd_rst(tx_hold),
     .rd_valid(queue_valid), .rd_ready(pop), .rd_data(word));

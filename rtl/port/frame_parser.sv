@@ -10,7 +10,8 @@ module frame_parser import toe_pkg::*, port_pkg::*; (
 
   output summary_t   summary,
   output logic [3:0] early_ready,    // fields of summary words 0 to 3 captured
-  output logic       class_valid     // word 3 complete, and word 4 once the frame has ended
+  output logic       class_valid,    // word 3 complete, and word 4 once the frame has ended
+  output logic       class_tcp       // the class is CLS_TCP, valid with class_valid
 );
 
   // FIELD CAPTURE
@@ -48,6 +49,37 @@ module frame_parser import toe_pkg::*, port_pkg::*; (
 
   assign current_type = {recent[7:0], byte_data};
   assign byte_word    = frame_length[0] ? {8'd0, byte_data} : {byte_data, 8'd0};
+
+  // A frame that is not CLS_TCP carries zero in every TCP field. The fields
+  // are cleared once its class is known and held at zero to the frame end,
+  // because a short IPv4 length can give the class before the TCP header.
+  logic blank;
+
+  always_ff @(posedge clk) begin
+    if (frame_start || blank) begin
+      src_ip      <= '0;
+      dst_ip      <= '0;
+      src_port    <= '0;
+      dst_port    <= '0;
+      seq         <= '0;
+      ack         <= '0;
+      window      <= '0;
+      data_offset <= '0;
+      tcp_flags   <= '0;
+    end else if (byte_valid) begin
+      if (position == 7'sd15) src_ip <= {recent[23:0], byte_data};
+      if (position == 7'sd19) dst_ip <= {recent[23:0], byte_data};
+      if (position == 7'sd23) begin
+        src_port <= recent[23:8];
+        dst_port <= current_type;
+      end
+      if (position == 7'sd27) seq         <= {recent[23:0], byte_data};
+      if (position == 7'sd31) ack         <= {recent[23:0], byte_data};
+      if (position == 7'sd32) data_offset <= byte_data[7:4];
+      if (position == 7'sd33) tcp_flags   <= byte_data;
+      if (position == 7'sd35) window      <= current_type;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
@@ -95,30 +127,15 @@ module frame_parser import toe_pkg::*, port_pkg::*; (
         past_addresses <= 1'b1;
         in_tuple       <= 1'b1;
       end
-      if (position == 7'sd15) src_ip <= {recent[23:0], byte_data};
       if (position == 7'sd19) begin
-        dst_ip         <= {recent[23:0], byte_data};
         in_ip_header   <= 1'b0;
         early_ready[1] <= 1'b1;
       end
 
       // TCP header
-      if (position == 7'sd23) begin
-        src_port <= recent[23:8];
-        dst_port <= current_type;
-        in_tuple <= 1'b0;
-      end
-      if (position == 7'sd27) begin
-        seq            <= {recent[23:0], byte_data};
-        early_ready[2] <= 1'b1;
-      end
-      if (position == 7'sd31) ack         <= {recent[23:0], byte_data};
-      if (position == 7'sd32) data_offset <= byte_data[7:4];
-      if (position == 7'sd33) tcp_flags   <= byte_data;
-      if (position == 7'sd35) begin
-        window         <= current_type;
-        early_ready[3] <= 1'b1;
-      end
+      if (position == 7'sd23) in_tuple       <= 1'b0;
+      if (position == 7'sd27) early_ready[2] <= 1'b1;
+      if (position == 7'sd35) early_ready[3] <= 1'b1;
 
       // Sums
       // The pseudo-header protocol and TCP length enter the TCP sum at
@@ -138,6 +155,7 @@ module frame_parser import toe_pkg::*, port_pkg::*; (
       if (position == 7'sd4) tcp_sum <= tcp_sum + 26'(total_length - 16'd14);
       if (in_tuple) hash_crc <= crc32_byte(hash_crc, byte_data);
     end
+    if (blank) hash_crc <= CRC_PRESET;
   end
 
   // CLASS, STAGE 1
@@ -178,24 +196,46 @@ module frame_parser import toe_pkg::*, port_pkg::*; (
   // CLASS, STAGE 2
   // A one's complement sum over the header including its checksum is good
   // when it folds to 0xFFFF. The first fold cannot carry into that value.
-  frame_class_e frame_class;
+  // class_valid rises with the class for CLS_TCP, and a cycle later for any
+  // other class, once the TCP fields have been cleared.
+  frame_class_e frame_class, class_next;
   logic [10:0]  payload_length;
   logic [6:0]   payload_offset;
+  logic         stage2;
+
+  // The CLS_TCP test is a flat AND of the same conditions, shallower than
+  // the priority chain, since it enables the class and the field clear.
+  logic tcp_next;
+
+  assign tcp_next = ipv4 && !malformed_ip && !options && ip_fold == 17'h0FFFF && !fragment &&
+                    !not_tcp && !malformed_tcp && tcp_fold == 17'h0FFFF;
+
+  always_comb begin
+    if (!ipv4)                        class_next = CLS_EXCEPTION;
+    else if (malformed_ip)            class_next = CLS_MALFORMED;
+    else if (options)                 class_next = CLS_EXCEPTION;
+    else if (ip_fold != 17'h0FFFF)    class_next = CLS_BAD_SUM;
+    else if (fragment || not_tcp)     class_next = CLS_EXCEPTION;
+    else if (malformed_tcp)           class_next = CLS_MALFORMED;
+    else if (tcp_fold != 17'h0FFFF)   class_next = CLS_BAD_SUM;
+    else                              class_next = CLS_TCP;
+  end
 
   always_ff @(posedge clk) begin
-    if (frame_start || rst) class_valid <= 1'b0;
-    else if (stage1)        class_valid <= 1'b1;
+    stage2 <= stage1 && !rst;
+
+    if (frame_start || rst) begin
+      class_valid <= 1'b0;
+      blank       <= 1'b0;
+    end else begin
+      if (stage1 && tcp_next)  class_valid <= 1'b1;
+      if (stage2 && blank)     class_valid <= 1'b1;
+      if (stage1 && !tcp_next) blank       <= 1'b1;
+    end
 
     if (stage1) begin
-      if (!ipv4)                        frame_class <= CLS_EXCEPTION;
-      else if (malformed_ip)            frame_class <= CLS_MALFORMED;
-      else if (options)                 frame_class <= CLS_EXCEPTION;
-      else if (ip_fold != 17'h0FFFF)    frame_class <= CLS_BAD_SUM;
-      else if (fragment || not_tcp)     frame_class <= CLS_EXCEPTION;
-      else if (malformed_tcp)           frame_class <= CLS_MALFORMED;
-      else if (tcp_fold != 17'h0FFFF)   frame_class <= CLS_BAD_SUM;
-      else                              frame_class <= CLS_TCP;
-
+      frame_class    <= class_next;
+      class_tcp      <= tcp_next;
       payload_length <= 11'(tcp_length - 16'(tcp_header_bytes));
       payload_offset <= (vlan ? 7'd38 : 7'd34) + 7'(tcp_header_bytes);
     end
@@ -203,10 +243,6 @@ module frame_parser import toe_pkg::*, port_pkg::*; (
 
   // SUMMARY
   // Payload fields are zero for every class but CLS_TCP.
-  logic tcp_class;
-
-  assign tcp_class = frame_class == CLS_TCP;
-
   always_comb begin
     summary                = '0;
     summary.src_mac        = src_mac;
@@ -223,8 +259,8 @@ module frame_parser import toe_pkg::*, port_pkg::*; (
     summary.frame_class    = frame_class;
     summary.vlan           = vlan;
     summary.frame_length   = frame_length;
-    summary.payload_length = tcp_class ? payload_length : '0;
-    summary.payload_offset = tcp_class ? payload_offset : '0;
+    summary.payload_length = class_tcp ? payload_length : '0;
+    summary.payload_offset = class_tcp ? payload_offset : '0;
     summary.hash0          = ~hash_crc[11:0];
     summary.hash1          = ~hash_crc[27:16];
   end

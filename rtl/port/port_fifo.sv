@@ -3,7 +3,6 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
   // RECEIVE SIDE
   input  logic        rx_clk,
   input  logic        rx_rst,          // working state only, committed frames kept
-  input  logic        rx_full_rst,     // committed pointer and frame count as well
   input  logic        frame_start,
   input  logic        byte_valid,
   input  logic [7:0]  byte_data,
@@ -13,6 +12,7 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
   input  summary_t    frame_summary,
   input  logic [3:0]  early_ready,
   input  logic        class_valid,
+  input  logic        class_tcp,
   output logic        busy,
   output logic        committed,       // event pulses for the counters
   output logic        dropped,
@@ -22,7 +22,6 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
   // ENGINE SIDE
   input  logic        eng_clk,
   input  logic        eng_rst,
-  input  logic        hold_empty,      // committed frames hidden during a full reset
   output logic        summary_valid,
   output summary_t    summary,
   input  logic        summary_ready,
@@ -32,7 +31,26 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
   input  logic [9:0]  release_pointer
 );
 
-  localparam int WORDS = FIFO_WORDS;
+  localparam int WORDS      = FIFO_WORDS;
+  localparam int TAIL_DEPTH = 16;
+
+  // The pointers of the store and of its summary queue start from their
+  // configuration values and are never reset. A reset of the receive domain
+  // or of eng_clk alone therefore keeps every committed frame, and the
+  // release pointer of the mover, which also survives an eng_clk reset,
+  // stays in step with the write side.
+  /* verilator lint_off PROCASSINIT */
+  logic [9:0] committed_pointer = '0;  // first word of the next record
+  logic [7:0] frame_count = '0;
+  logic [7:0] frame_gray = '0;
+  logic [2:0] header_count = '0;       // records whose words 0 to 3 are written
+  logic [2:0] header_gray = '0;
+  logic [9:0] release_step = '0;
+  logic [9:0] release_gray = '0;
+  logic [7:0] taken_frames = '0;
+  logic [7:0] taken_gray = '0;
+  logic [9:0] next_base = '0;
+  /* verilator lint_on PROCASSINIT */
 
   // STORAGE
   // Two EBRs as 512 x 36 each. The control bits of every word are zero, so
@@ -53,22 +71,39 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
 
   assign fifo_read_data = {8'd0, read_data};
 
+  // SUMMARY TAIL QUEUE
+  // The fields that are final only at the frame end (class, tag bit and word
+  // 4) of the last sixteen records, in distributed RAM indexed by the frame
+  // count. With words 0 to 3 read ahead while the frame arrives, the engine
+  // side can offer a summary as soon as the frame count crosses.
+  typedef struct packed {
+    logic [2:0]   header_tag;        // header_gray of the committed attempt
+    logic         vlan;
+    frame_class_e frame_class;
+    logic [52:0]  word4;
+  } tail_t;
+
+  tail_t      tail_queue [TAIL_DEPTH];
+  tail_t      tail_write, tail_read;
+  logic       tail_enable;
+
+  always_ff @(posedge rx_clk)
+    if (tail_enable) tail_queue[frame_count[3:0]] <= tail_write;
+
+  assign tail_read = tail_queue[taken_frames[3:0]];
+
   // RELEASE POINTER CROSSING
   // The mover's pointer jumps a frame at a time, so a copy steps one word a
   // cycle towards it and only the copy crosses, in gray code.
-  logic [9:0] release_step, release_next, release_gray, release_gray_at_rx, release_at_rx;
+  logic [9:0] release_next, release_gray_at_rx, release_at_rx;
 
   assign release_next = release_step + 1'b1;
 
-  always_ff @(posedge eng_clk) begin
-    if (eng_rst) begin
-      release_step <= '0;
-      release_gray <= '0;
-    end else if (release_step != release_pointer) begin
+  always_ff @(posedge eng_clk)
+    if (release_step != release_pointer) begin
       release_step <= release_next;
       release_gray <= 10'(to_gray(16'(release_next)));
     end
-  end
 
   sync_bits #(.WIDTH(10)) release_sync (
     .clk(rx_clk), .d(release_gray), .q(release_gray_at_rx));
@@ -77,46 +112,76 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
     release_at_rx <= 10'(from_gray(16'(release_gray_at_rx)));
 
   // WRITE SIDE STATE
-  // The committed pointer and frame count survive a reset of the receive
-  // domain alone, so frames already visible to the engine stay intact.
-  logic [9:0]  committed_pointer;  // first word of the next record
-  logic [7:0]  frame_count, frame_next;
-  logic [7:0]  frame_gray;
+  // Summary words 0 to 3 are written as soon as their fields are complete,
+  // word 3 with the class field at CLS_TCP. A CLS_TCP frame then writes word
+  // 4 and commits. A frame of another class first has its words 1 to 3
+  // written again, now cleared and with the class.
+  typedef enum logic [3:0] {
+    STEP_WORD0, STEP_WORD1, STEP_WORD2, STEP_WORD3, STEP_DECIDE, STEP_CLEAR1, STEP_CLEAR2,
+    STEP_CLEAR3, STEP_WORD4
+  } step_e;
+
+  step_e       step;
+  logic [7:0]  frame_next;
+  logic [2:0]  header_next;
   logic        active, ended, overflow, started, data_pending;
   logic        summary_open;       // started and no overflow, a cycle late
   logic        end_fcs_bad, end_length_bad;
-  logic [2:0]  summary_pointer;    // next summary word to write, 5 when all are in
-  logic [4:0]  summary_token;      // the same word one-hot, zero when all are in
   logic [9:0]  word_address;       // next data word
   logic [2:0]  lane;
   logic [63:0] assembler;
   logic        space;
-  logic [4:0]  summary_complete;
-  logic        write_data_word, write_summary_word;
-  logic        finish, abort;
-  logic [4:0][63:0] frame_summary_words;
+  logic        word_ready, write_data_word, write_summary_word;
+  logic        tcp, finish, abort;
+  logic        step_complete;
+  logic [4:0]  word_select;        // the step's word, one-hot
+  logic [8:0]  summary_address;    // store address of the step's word
+  logic [4:0][63:0] frame_summary_words, store_words;
 
   assign frame_summary_words = frame_summary;
   assign frame_next          = frame_count + 1'b1;
-  assign busy = active;
+  assign header_next         = header_count + 1'b1;
+  assign busy                = active;
+
+  assign tcp = class_valid && class_tcp;
 
   // WRITE PORT
-  // Data words take the port first. The summary words are written in order,
-  // each once it is complete and the first data word has shown that the
-  // record fits. space is registered, which is safe because a data word
-  // completes at most every eight cycles and the release pointer only grows.
-  assign summary_complete   = {class_valid && ended, class_valid && (early_ready[3] || ended),
-                               early_ready[2:0] | {3{class_valid}}};
-  assign write_data_word    = active && data_pending && !overflow && space;
-  assign write_summary_word = active && summary_open && !data_pending &&
-                              |(summary_token & summary_complete);
+  // Data words take the port first. A summary word is written once its
+  // fields are complete and the first data word has shown that the record
+  // fits. The address and the one-hot word choice are registers that follow
+  // the step, and the class only enables the write, which keeps both off the
+  // path to the store.
+  always_comb
+    case (step)
+      STEP_WORD0:  step_complete = early_ready[0] || class_valid;
+      STEP_WORD1:  step_complete = early_ready[1] || class_valid;
+      STEP_WORD2:  step_complete = early_ready[2] || class_valid;
+      STEP_WORD3:  step_complete = early_ready[3] || class_valid;
+      STEP_DECIDE: step_complete = tcp && ended;
+      STEP_CLEAR1, STEP_CLEAR2, STEP_CLEAR3: step_complete = 1'b1;
+      default:     step_complete = class_valid && ended;
+    endcase
+
+  assign word_ready         = data_pending;
+  assign write_data_word    = active && word_ready && !overflow && space;
+  assign write_summary_word = active && summary_open && !word_ready && step_complete;
+
+  // The class field of word 3 reads CLS_TCP until the class is known.
+  always_comb begin
+    store_words = frame_summary_words;
+    if (!class_valid) store_words[3][62:60] = CLS_TCP;
+  end
 
   always_comb begin
     write_enable  = write_data_word || write_summary_word;
-    write_address = data_pending ? word_address[8:0] : committed_pointer[8:0] + 9'(summary_pointer);
-    write_data    = data_pending ? assembler : frame_summary_words[summary_pointer];
+    write_address = word_ready ? word_address[8:0] : summary_address;
+    write_data    = word_ready ? assembler : '0;
+    for (int k = 0; k < SUMMARY_WORDS; k++)
+      if (!word_ready && word_select[k]) write_data = write_data | store_words[k];
   end
 
+  // space is registered, which is safe because data words are written at
+  // least two cycles apart and the release pointer only grows.
   always_ff @(posedge rx_clk)
     space <= word_address - release_at_rx < 10'(WORDS);
 
@@ -127,12 +192,17 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
     summary_open <= started && !overflow;
 
   // RECORD SEQUENCE
-  // The frame count moves with the write of the last summary word. The
-  // engine side sees it two eng_clk edges later at the earliest, when the
-  // word is long in the store.
+  // The frame count moves with the write of word 4. The engine side sees it
+  // two eng_clk edges later at the earliest, when the word is in the store.
+  // The last partial word is written in the cycle after frame_end and word 4
+  // after that, so a commit comes two edges after the frame end, late enough
+  // for a receive reset due at the end of a frame cut off by a stopped RXC
+  // to prevent it. finish is a flat AND of flops, since it enables the
+  // pointers and the tail entry.
   assign abort  = active && ended && (end_fcs_bad || end_length_bad || overflow);
-  assign finish = active && ended && class_valid && started && summary_token[SUMMARY_WORDS-1] &&
-                  !data_pending && !overflow && !end_fcs_bad && !end_length_bad;
+  assign finish = active && !rx_rst && summary_open && !data_pending && ended && class_valid &&
+                  !overflow && !end_fcs_bad && !end_length_bad &&
+                  (step == STEP_WORD4 || (step == STEP_DECIDE && tcp));
 
   always_ff @(posedge rx_clk) begin
     committed <= 1'b0;
@@ -148,19 +218,19 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
       overflow        <= 1'b0;
       started         <= 1'b0;
       data_pending    <= 1'b0;
-      summary_pointer <= '0;
-      summary_token   <= 5'b00001;
+      step            <= STEP_WORD0;
+      summary_address <= committed_pointer[8:0];
+      word_select     <= 5'b00001;
       lane            <= '0;
       word_address    <= committed_pointer + 10'(SUMMARY_WORDS);
     end else if (active) begin
+      data_pending <= (byte_valid && lane == 3'd7) || (frame_end && lane != 3'd0);
       if (byte_valid) begin
         assembler[8*lane +: 8] <= byte_data;
         lane <= lane + 1'b1;
-        if (lane == 3'd7) data_pending <= 1'b1;
       end
 
-      if (data_pending) begin
-        data_pending <= 1'b0;
+      if (word_ready) begin
         if (write_data_word) begin
           word_address <= word_address + 1'b1;
           started      <= 1'b1;
@@ -169,16 +239,34 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
         end
       end
 
+      // Each write moves on to the next word, and a frame of another class
+      // goes back from word 4 to word 1.
       if (write_summary_word) begin
-        summary_pointer <= summary_pointer + 1'b1;
-        summary_token   <= summary_token << 1;
+        summary_address <= summary_address + 1'b1;
+        word_select     <= word_select << 1;
       end
+      if (step == STEP_DECIDE && class_valid && !tcp) begin
+        summary_address <= summary_address - 9'd3;
+        word_select     <= 5'b00010;
+      end
+
+      if (write_summary_word) begin
+        case (step)
+          STEP_WORD0:  step <= STEP_WORD1;
+          STEP_WORD1:  step <= STEP_WORD2;
+          STEP_WORD2:  step <= STEP_WORD3;
+          STEP_WORD3:  step <= STEP_DECIDE;
+          STEP_CLEAR1: step <= STEP_CLEAR2;
+          STEP_CLEAR2: step <= STEP_CLEAR3;
+          default:     step <= STEP_WORD4;
+        endcase
+      end
+      if (step == STEP_DECIDE && class_valid && !tcp) step <= STEP_CLEAR1;
 
       if (frame_end) begin
         ended          <= 1'b1;
         end_fcs_bad    <= fcs_bad;
         end_length_bad <= length_bad;
-        if (lane != 3'd0) data_pending <= 1'b1;
       end
 
       if (abort) begin
@@ -196,67 +284,154 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (rx_full_rst) begin
-      committed_pointer <= '0;
-      frame_count       <= '0;
-      frame_gray        <= '0;
-    end else if (finish && !rx_rst) begin
+  // The header count moves with the first write of word 3 of each attempt.
+  logic header_write;
+
+  assign header_write = active && !rx_rst && summary_open && !word_ready && step == STEP_WORD3 &&
+                        (early_ready[3] || class_valid);
+
+  always_ff @(posedge rx_clk)
+    if (header_write) begin
+      header_count <= header_next;
+      header_gray  <= 3'(to_gray(16'(header_next)));
+    end
+
+  always_ff @(posedge rx_clk)
+    if (finish) begin
       committed_pointer <= word_address;
       frame_count       <= frame_next;
       frame_gray        <= 8'(to_gray(16'(frame_next)));
     end
+
+  assign tail_enable = finish;
+
+  always_comb begin
+    tail_write.header_tag  = header_gray;
+    tail_write.vlan        = frame_summary.vlan;
+    tail_write.frame_class = frame_summary.frame_class;
+    tail_write.word4       = frame_summary_words[4][52:0];
   end
 
   // ENGINE SIDE
-  // The committed frame count crosses in gray code. The next summary is
-  // fetched in read cycles that the mover leaves free.
-  logic [7:0] frame_gray_at_eng, taken_frames, taken_next, taken_gray;
-  logic       available;
-  logic [9:0] next_base;
-  logic [2:0] fetch_index, capture_index;
-  logic       fetch, capture;
-  logic [4:0][63:0] summary_words;
-  logic [8:0] record_words;
+  // While the reader has taken every committed frame it reads words 0 to 3
+  // of the frame being received, each time the header count moves. When
+  // that frame commits with the header count of the read, the summary is
+  // complete with its tail entry. Otherwise all five words are read after
+  // the commit. Reads use the cycles that the mover leaves free.
+  typedef enum logic [1:0] {READ_IDLE, READ_FETCH, READ_SHOW} read_state_e;
+
+  read_state_e read_state;
+  logic [7:0]  frame_gray_at_eng, taken_next;
+  logic [2:0]  header_gray_at_eng, prefetch_tag;
+  logic        available, port_free, early, early_done;
+  logic [2:0]  fetch_index, capture_index;
+  logic        fetch, capture, take, clear_tcp;
+  logic [63:0] summary_word [4];
+  logic [52:0] summary_word4;
+  logic [8:0]  record_words;
 
   sync_bits #(.WIDTH(8)) frame_sync (
     .clk(eng_clk), .d(frame_gray), .q(frame_gray_at_eng));
 
+  sync_bits #(.WIDTH(3)) header_sync (
+    .clk(eng_clk), .d(header_gray), .q(header_gray_at_eng));
+
   // Both counts are compared in gray code, which saves a cycle of latency.
-  assign available  = !hold_empty && frame_gray_at_eng != taken_gray;
+  assign available  = frame_gray_at_eng != taken_gray;
   assign taken_next = taken_frames + 1'b1;
-  assign fetch      = !eng_rst && !fifo_read_enable && !summary_valid &&
-                      fetch_index < 3'(SUMMARY_WORDS) && available;
+  assign port_free  = !eng_rst && !fifo_read_enable;
+  assign take       = read_state == READ_SHOW && summary_ready && !eng_rst;
+  assign early_done = fetch_index == 3'd4 && !capture;
+  assign early      = read_state == READ_IDLE && available && early_done &&
+                      tail_read.header_tag == prefetch_tag;
+  assign clear_tcp  = early && tail_read.frame_class != CLS_TCP;
+
+  // A read ahead restarts whenever the header count moves, so a read whose
+  // tag matches the committed attempt began after its words were written.
+  always_comb begin
+    fetch = 1'b0;
+    case (read_state)
+      READ_IDLE:  fetch = port_free && !available && header_gray_at_eng == prefetch_tag &&
+                          fetch_index < 3'd4;
+      READ_FETCH: fetch = port_free && fetch_index < 3'(SUMMARY_WORDS);
+      default: ;
+    endcase
+  end
 
   assign read_enable  = fifo_read_enable || fetch;
   assign read_address = fifo_read_enable ? fifo_read_address : next_base[8:0] + 9'(fetch_index);
-  assign summary      = summary_words;
-  assign record_words = 9'(SUMMARY_WORDS) + 9'((12'(summary.frame_length) + 12'd7) >> 3);
 
+  always_ff @(posedge eng_clk) begin
+    if (eng_rst) begin
+      read_state   <= READ_IDLE;
+      fetch_index  <= '0;
+      prefetch_tag <= header_gray_at_eng;
+    end else begin
+      if (fetch) fetch_index <= fetch_index + 1'b1;
+
+      case (read_state)
+        READ_IDLE: begin
+          if (available && early) begin
+            read_state <= READ_SHOW;
+          end else if (available) begin
+            read_state  <= READ_FETCH;
+            fetch_index <= '0;
+          end else if (header_gray_at_eng != prefetch_tag) begin
+            fetch_index  <= '0;
+            prefetch_tag <= header_gray_at_eng;
+          end
+        end
+        READ_FETCH:
+          if (capture && capture_index == 3'(SUMMARY_WORDS - 1)) read_state <= READ_SHOW;
+        default:
+          if (take) begin
+            read_state   <= READ_IDLE;
+            fetch_index  <= '0;
+            prefetch_tag <= header_gray_at_eng;
+          end
+      endcase
+    end
+  end
+
+  // SUMMARY REGISTERS
+  // A read ahead holds the TCP fields of words 1 to 3 as received, so they
+  // are cleared here when the tail entry gives another class.
   always_ff @(posedge eng_clk) begin
     capture       <= fetch;
     capture_index <= fetch_index;
-
-    if (capture) summary_words[capture_index] <= read_data;
-
-    if (eng_rst) begin
-      summary_valid <= 1'b0;
-      taken_frames  <= '0;
-      taken_gray    <= '0;
-      next_base     <= '0;
-      fetch_index   <= '0;
-    end else begin
-      if (fetch) fetch_index <= fetch_index + 1'b1;
-      if (capture && capture_index == 3'(SUMMARY_WORDS - 1)) summary_valid <= 1'b1;
-
-      if (summary_valid && summary_ready) begin
-        summary_valid <= 1'b0;
-        fetch_index   <= '0;
-        taken_frames  <= taken_next;
-        taken_gray    <= 8'(to_gray(16'(taken_next)));
-        next_base     <= next_base + 10'(record_words);
-      end
-    end
   end
+
+  always_ff @(posedge eng_clk) begin
+    if (capture && capture_index == 3'd0) summary_word[0] <= read_data;
+
+    if (clear_tcp)                             summary_word[1] <= '0;
+    else if (capture && capture_index == 3'd1) summary_word[1] <= read_data;
+
+    if (clear_tcp)                             summary_word[2] <= '0;
+    else if (capture && capture_index == 3'd2) summary_word[2] <= read_data;
+
+    if (clear_tcp)                             summary_word[3][59:0] <= '0;
+    else if (capture && capture_index == 3'd3) summary_word[3][59:0] <= read_data[59:0];
+
+    if (early)
+      summary_word[3][63:60] <= {tail_read.vlan, tail_read.frame_class};
+    else if (capture && capture_index == 3'd3)
+      summary_word[3][63:60] <= read_data[63:60];
+
+    if (early)                                 summary_word4 <= tail_read.word4;
+    else if (capture && capture_index == 3'd4) summary_word4 <= read_data[52:0];
+  end
+
+  assign summary       = {11'd0, summary_word4, summary_word[3], summary_word[2], summary_word[1],
+                          summary_word[0]};
+  assign summary_valid = read_state == READ_SHOW && !eng_rst;
+  assign record_words  = 9'(SUMMARY_WORDS) + 9'((12'(summary.frame_length) + 12'd7) >> 3);
+
+  always_ff @(posedge eng_clk)
+    if (take) begin
+      taken_frames <= taken_next;
+      taken_gray   <= 8'(to_gray(16'(taken_next)));
+      next_base    <= next_base + 10'(record_words);
+    end
 
 endmodule

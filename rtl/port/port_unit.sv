@@ -50,27 +50,25 @@ module port_unit import toe_pkg::*; #(
   // then: its end is seen at the first edge at the earliest, and the commit
   // comes two edges after the end and is gated by the reset.
   logic       rx_clk;
-  logic       rx_reset_request, rx_full_request;
-  logic       rx_rst, rx_full;
+  logic       rx_reset_request;
+  logic       rx_rst;
   /* verilator lint_off PROCASSINIT */
   logic [2:0] heartbeat = '0;
   /* verilator lint_on PROCASSINIT */
 
   assign rx_clk = rgmii_rxc;
 
-  sync_bits #(.WIDTH(2)) rx_reset_sync (
-    .clk(rx_clk), .d({rx_reset_request, rx_full_request}), .q({rx_rst, rx_full}));
+  sync_bits rx_reset_sync (.clk(rx_clk), .d(rx_reset_request), .q(rx_rst));
 
   always_ff @(posedge rx_clk)
     heartbeat <= heartbeat + 1'b1;
 
   port_monitor #(.LOSS_CYCLES(LOSS_CYCLES)) monitor (
-    .clk(eng_clk), .rst(eng_rst),
+    .clk(eng_clk),
     .rx_soft_reset,
     .heartbeat(heartbeat[2]),
     .port_up,
-    .rx_reset_request,
-    .rx_full_request);
+    .rx_reset_request);
 
   // RECEIVE PATH
   logic       rx_dv, rx_er;
@@ -80,7 +78,7 @@ module port_unit import toe_pkg::*; #(
   logic       store_busy;
   summary_t   frame_summary;
   logic [3:0] early_ready;
-  logic       class_valid;
+  logic       class_valid, class_tcp;
   logic       committed, dropped, bad_fcs, bad_sum;
 
   rgmii_rx receive_pins (
@@ -97,17 +95,16 @@ module port_unit import toe_pkg::*; #(
   frame_parser parser (
     .clk(rx_clk), .rst(rx_rst),
     .frame_start, .byte_valid, .byte_data, .frame_end,
-    .summary(frame_summary), .early_ready, .class_valid);
+    .summary(frame_summary), .early_ready, .class_valid, .class_tcp);
 
   port_fifo store (
-    .rx_clk, .rx_rst, .rx_full_rst(rx_rst && rx_full),
+    .rx_clk, .rx_rst,
     .frame_start, .byte_valid, .byte_data,
     .frame_end, .fcs_bad, .length_bad,
-    .frame_summary, .early_ready, .class_valid,
+    .frame_summary, .early_ready, .class_valid, .class_tcp,
     .busy(store_busy),
     .committed, .dropped, .bad_fcs, .bad_sum,
     .eng_clk, .eng_rst,
-    .hold_empty(rx_full_request),
     .summary_valid, .summary, .summary_ready,
     .fifo_read_enable, .fifo_read_address, .fifo_read_data,
     .release_pointer);
@@ -148,7 +145,7 @@ module port_unit import toe_pkg::*; #(
     .clk(tx_clk), .d({urgent_waiting, local_mac}), .q({urgent_waiting_at_tx, local_mac_at_tx}));
 
   control_queue control (
-    .eng_clk, .eng_hold,
+    .eng_clk, .eng_rst, .eng_hold,
     .control_valid, .control_ready, .control_word,
     .tx_clk, .tx_hold,
     .frame_ready(control_frame_ready), .word(control_queued),
