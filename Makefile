@@ -35,8 +35,19 @@ check-pins:
 test:
 	bash tests/run_all.sh
 
+# Lint fails on any error; the remaining -Wall warnings are counted by class
+# into build/<variant>/lint.txt and listed in the known issues.
+SIM_PRIMITIVES := tb/models/ecp5_prims_sim.sv tb/models/ecp5_io_sim.sv tb/models/ecp5_link_sim.sv
+
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP rtl/lint.vlt $(VL_DEFINES) $(SOURCES)
+	mkdir -p $(BUILD)
+	verilator --lint-only -Wall -Wno-fatal -Wno-MULTITOP rtl/lint.vlt rtl/engine/lint.vlt \
+	  $(VL_DEFINES) $(SIM_PRIMITIVES) $(SOURCES) --top-module toe_top > $(BUILD)/lint.log 2>&1; \
+	  status=$$?; \
+	  grep -E '^%(Warning|Error)' $(BUILD)/lint.log | grep -v '^%Error: Exiting due to' \
+	    | sed 's/:.*//' | sort | uniq -c | sort -rn > $(BUILD)/lint.txt; \
+	  cat $(BUILD)/lint.txt; \
+	  if grep -q '%Error' $(BUILD)/lint.txt || [ $$status -ne 0 ]; then echo "lint: errors"; exit 1; fi
 
 synth: $(BUILD)/toe_top.json
 

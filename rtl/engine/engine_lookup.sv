@@ -1,0 +1,295 @@
+// Connection lookup: two-choice hash tables of 4-way buckets, the stash, slot writes and tuple reads.
+module engine_lookup
+  import toe_pkg::*;
+#(
+  parameter int LOOKUP_CYCLES = 1
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     init_write,
+  input  logic [8:0]               init_address,
+
+  // request, steady from the hash step to the encode step
+  input  logic [95:0]              tuple,         // {src_ip, dst_ip, src_port, dst_port}
+  input  logic [95:0]              install_tuple, // the same order, from an install event
+  input  logic [11:0]              hash0,
+  input  logic [11:0]              hash1,
+  input  logic                     hash_from_tuple,
+  input  logic                     hash_step,
+  input  logic [LOOKUP_CYCLES-1:0] read_step,
+  input  logic [LOOKUP_CYCLES-1:0] load_step,
+  input  logic                     compare_step,
+  input  logic                     encode_step,
+
+  // result, held from the encode step until the next request's
+  output logic                     hit,
+  output logic [10:0]              hit_conn,
+  output logic [1:0]               place_kind,    // 0 table 0, 1 table 1, 2 stash, 3 no room
+  output logic [1:0]               place_way,
+  output logic [2:0]               place_entry,
+  output logic [BUCKET_W-1:0]      bucket0,
+  output logic [BUCKET_W-1:0]      bucket1,
+
+  // slot write and tuple read from the update
+  input  logic                     slot_write_valid,
+  input  logic                     slot_write_stash,
+  input  logic [11:0]              slot_write_slot,
+  input  logic [107:0]             slot_write_data,
+  input  logic                     tuple_read_valid,
+  input  logic                     tuple_read_stash,
+  input  logic [11:0]              tuple_read_slot,
+  output logic [107:0]             tuple_read_data
+);
+
+  // A slot is {valid, conn, tuple}.
+  localparam int SLOT_W = 108;
+
+  typedef struct packed {
+    logic        valid;
+    logic [10:0] conn;
+    logic [95:0] tuple;
+  } slot_t;
+
+  // BUCKET CHOICE
+  // The CRC is affine in the tuple bits, so it is built as one XOR tree per
+  // output bit from columns found at elaboration. The bit-serial function
+  // maps to a chain over twenty LUTs deep.
+  typedef logic [31:0] column_t [96];
+
+  function automatic column_t crc_columns();
+    column_t     columns;
+    logic [31:0] zero;
+    logic [95:0] unit;
+    zero = tuple_crc('0, '0, '0, '0);
+    for (int index = 0; index < 96; index++) begin
+      unit = 96'(1) << index;
+      columns[index] = tuple_crc(unit[95:64], unit[63:32], unit[31:16], unit[15:0]) ^ zero;
+    end
+    return columns;
+  endfunction
+
+  localparam column_t     CRC_COLUMN = crc_columns();
+  localparam logic [31:0] CRC_ZERO   = tuple_crc('0, '0, '0, '0);
+
+  logic [31:0] crc;
+
+  always_comb begin
+    crc = CRC_ZERO;
+    for (int index = 0; index < 96; index++)
+      crc = crc ^ ({32{install_tuple[index]}} & CRC_COLUMN[index]);
+  end
+
+  logic [95:0] held_tuple;
+
+  always_ff @(posedge clk)
+    if (hash_step) begin
+      held_tuple <= tuple;
+      bucket0 <= hash_from_tuple ? crc[BUCKET_W-1:0]      : hash0[BUCKET_W-1:0];
+      bucket1 <= hash_from_tuple ? crc[16 +: BUCKET_W]    : hash1[BUCKET_W-1:0];
+    end
+
+  // HASH TABLE RAMS
+  // Storage keeps one RAM a way, read as a whole bucket in one cycle. WAN keeps
+  // a way a row and reads the four ways over four cycles.
+  logic [BUCKET_W-1:0] write_bucket;
+  logic [1:0]          write_way;
+  logic                write_table;
+  logic                table_write;
+  logic [SLOT_W-1:0]   write_word;
+  logic                tuple_read_table;
+  logic [1:0]          tuple_read_way;
+  logic [BUCKET_W-1:0] tuple_read_bucket;
+
+  assign write_table       = slot_write_slot[11];
+  assign write_bucket      = slot_write_slot[2 +: BUCKET_W];
+  assign write_way         = slot_write_slot[1:0];
+  assign table_write       = slot_write_valid && !slot_write_stash;
+  assign write_word        = init_write ? '0 : slot_write_data;
+  assign tuple_read_table  = tuple_read_slot[11];
+  assign tuple_read_bucket = tuple_read_slot[2 +: BUCKET_W];
+  assign tuple_read_way    = tuple_read_slot[1:0];
+
+  slot_t way_data [2][WAYS];    // bucket contents of the request
+  slot_t ram_out  [2][WAYS];    // storage: every way; WAN: way 0 only
+  logic  [1:0] tuple_way_q;
+  logic        tuple_table_q;
+  logic        tuple_stash_q;
+  logic [2:0]  tuple_entry_q;
+
+  if (!WAN) begin : g_bucket_rows
+    for (genvar t = 0; t < 2; t++) begin : g_table
+      for (genvar w = 0; w < WAYS; w++) begin : g_way
+        logic                enable;
+        logic [BUCKET_W-1:0] address;
+
+        assign enable  = init_write || (table_write && write_table == 1'(t) && write_way == 2'(w));
+        assign address = tuple_read_valid ? tuple_read_bucket : (t == 0 ? bucket0 : bucket1);
+
+        engine_ram #(.WIDTH(SLOT_W), .DEPTH(BUCKETS)) ram (
+          .clk,
+          .write_enable (enable),
+          .write_address(init_write ? init_address[BUCKET_W-1:0] : write_bucket),
+          .write_data   (write_word),
+          .read_enable  (read_step[0] || tuple_read_valid),
+          .read_address (address),
+          .read_data    (ram_out[t][w])
+        );
+      end
+    end
+
+    always_ff @(posedge clk)
+      if (load_step[0])
+        for (int t = 0; t < 2; t++)
+          for (int w = 0; w < WAYS; w++) way_data[t][w] <= ram_out[t][w];
+  end else begin : g_way_rows
+    logic [1:0] read_way;
+
+    always_comb begin
+      read_way = '0;
+      for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
+        if (read_step[cycle]) read_way = 2'(cycle);
+    end
+
+    for (genvar t = 0; t < 2; t++) begin : g_table
+      logic [BUCKET_W+1:0] address;
+
+      assign address = tuple_read_valid ? {tuple_read_bucket, tuple_read_way}
+                                        : {(t == 0 ? bucket0 : bucket1), read_way};
+
+      engine_ram #(.WIDTH(SLOT_W), .DEPTH(BUCKETS * WAYS)) ram (
+        .clk,
+        .write_enable (init_write || (table_write && write_table == 1'(t))),
+        .write_address(init_write ? init_address : {write_bucket, write_way}),
+        .write_data   (write_word),
+        .read_enable  ((|read_step) || tuple_read_valid),
+        .read_address (address),
+        .read_data    (ram_out[t][0])
+      );
+
+      for (genvar w = 1; w < WAYS; w++) begin : g_unused
+        assign ram_out[t][w] = '0;
+      end
+    end
+
+    always_ff @(posedge clk)
+      for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
+        if (load_step[cycle])
+          for (int t = 0; t < 2; t++) way_data[t][cycle] <= ram_out[t][0];
+  end
+
+  // STASH
+  slot_t stash [STASH];
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      for (int entry = 0; entry < STASH; entry++) stash[entry] <= '0;
+    end else if (slot_write_valid && slot_write_stash) begin
+      stash[slot_write_slot[2:0]] <= slot_write_data;
+    end
+
+  // COMPARE
+  logic [2*WAYS-1:0] table_match;
+  logic [STASH-1:0]  stash_match;
+  logic [2*WAYS-1:0] way_valid;
+  logic [STASH-1:0]  stash_valid;
+
+  always_ff @(posedge clk)
+    if (compare_step) begin
+      for (int t = 0; t < 2; t++)
+        for (int w = 0; w < WAYS; w++) begin
+          table_match[t*WAYS + w] <= way_data[t][w].valid && way_data[t][w].tuple == held_tuple;
+          way_valid[t*WAYS + w]   <= way_data[t][w].valid;
+        end
+      for (int entry = 0; entry < STASH; entry++) begin
+        stash_match[entry] <= stash[entry].valid && stash[entry].tuple == held_tuple;
+        stash_valid[entry] <= stash[entry].valid;
+      end
+    end
+
+  // ENCODE
+  // Ways match in the order table 0 ways 0 to 3, table 1, then the stash.
+  logic [10:0] match_conn;
+  logic [2:0]  free_count0;
+  logic [2:0]  free_count1;
+  logic [1:0]  free_way0;
+  logic [1:0]  free_way1;
+  logic [2:0]  free_entry;
+  logic        stash_room;
+
+  // The lowest matching slot is isolated first, so the index is an AND-OR.
+  localparam int SOURCES = 2*WAYS + STASH;
+
+  logic [SOURCES-1:0] slot_hits;
+  logic [SOURCES-1:0] first_hit;
+
+  assign slot_hits     = {stash_match, table_match};
+  assign first_hit = slot_hits & (~slot_hits + 1'b1);
+
+  always_comb begin
+    match_conn = '0;
+    for (int t = 0; t < 2; t++)
+      for (int w = 0; w < WAYS; w++)
+        match_conn = match_conn | ({11{first_hit[t*WAYS + w]}} & way_data[t][w].conn);
+    for (int entry = 0; entry < STASH; entry++)
+      match_conn = match_conn | ({11{first_hit[2*WAYS + entry]}} & stash[entry].conn);
+
+    free_count0 = '0;
+    free_count1 = '0;
+    free_way0   = '0;
+    free_way1   = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      free_count0 = free_count0 + 3'(!way_valid[w]);
+      free_count1 = free_count1 + 3'(!way_valid[WAYS + w]);
+      if (!way_valid[w]) free_way0 = 2'(w);
+      if (!way_valid[WAYS + w]) free_way1 = 2'(w);
+    end
+
+    free_entry = '0;
+    stash_room = !(&stash_valid);
+    for (int entry = STASH - 1; entry >= 0; entry--)
+      if (!stash_valid[entry]) free_entry = 3'(entry);
+  end
+
+  always_ff @(posedge clk)
+    if (encode_step) begin
+      hit         <= |{table_match, stash_match};
+      hit_conn    <= match_conn;
+      place_entry <= free_entry;
+      if (free_count0 != 0 && free_count0 >= free_count1) begin
+        place_kind <= 2'd0;
+        place_way  <= free_way0;
+      end else if (free_count1 != 0) begin
+        place_kind <= 2'd1;
+        place_way  <= free_way1;
+      end else begin
+        place_kind <= stash_room ? 2'd2 : 2'd3;
+        place_way  <= '0;
+      end
+    end
+
+  // TUPLE READ
+  // The block RAM output is slow, so the chosen table is registered as read
+  // and the way and stash are chosen a cycle later.
+  localparam int READ_WAYS = WAN ? 1 : WAYS;
+
+  logic  tuple_read_q;
+  logic  tuple_ready_q;
+  slot_t tuple_ways [READ_WAYS];
+
+  always_ff @(posedge clk) begin
+    tuple_read_q  <= tuple_read_valid;
+    tuple_ready_q <= tuple_read_q;
+    if (tuple_read_valid) begin
+      tuple_way_q   <= tuple_read_way;
+      tuple_table_q <= tuple_read_table;
+      tuple_stash_q <= tuple_read_stash;
+      tuple_entry_q <= tuple_read_slot[2:0];
+    end
+    if (tuple_read_q)
+      for (int w = 0; w < READ_WAYS; w++) tuple_ways[w] <= ram_out[tuple_table_q][w];
+    if (tuple_ready_q)
+      tuple_read_data <= tuple_stash_q ? stash[tuple_entry_q]
+                                       : tuple_ways[WAN ? 0 : int'(tuple_way_q)];
+  end
+
+endmodule

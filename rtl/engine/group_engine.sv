@@ -1,0 +1,332 @@
+// Group engine of four ports: arbiter, connection lookup, receive state engine and interval unit.
+module group_engine
+  import toe_pkg::*;
+#(
+  parameter int GROUP = 0
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // port queues
+  input  logic [GROUP_PORTS-1:0] summary_valid,
+  input  summary_t               summary [GROUP_PORTS],
+  output logic [GROUP_PORTS-1:0] summary_ready,
+
+  // event queue
+  input  logic                   event_valid,
+  input  event_t                 event_in,
+  output logic                   event_ready,
+
+  // verdicts and ACK requests
+  output logic                   verdict_valid,
+  output verdict_t               verdict,
+  input  logic                   verdict_almost_full,
+  output logic [GROUP_PORTS-1:0] ack_valid,
+  output ack_request_t           ack_request,
+  input  logic [GROUP_PORTS-1:0] ack_full,
+
+  // debug read
+  output logic                   read_valid,
+  output context_t               read_context,
+  output interval_t [NIV-1:0]    read_intervals,
+
+  // testbench trace
+  output logic                   accept_valid,
+  output logic [2:0]             accept_port,
+  output logic [1:0]             accept_kind,
+  output logic [31:0]            accept_index,
+  output logic                   trace_valid,
+  output logic [1:0]             trace_kind,
+  output logic [1:0]             trace_port,
+  output logic [10:0]            trace_conn,
+  output logic                   trace_ack_full,
+
+  // counters
+  output logic [15:0]            ecc_corrected,
+  output logic [15:0]            ecc_failed
+);
+
+  // SLOT SCHEDULE
+  // Cycles count from the grant. The update of each request runs for one
+  // slot from UPDATE_START, so the next request's update starts on its result.
+  localparam int LOOKUP_CYCLES = WAN ? 4 : 1;
+  localparam int HASH_CYCLE    = 1;
+  localparam int READ_CYCLE    = 2;
+  localparam int COMPARE_CYCLE = READ_CYCLE + LOOKUP_CYCLES + 1;
+  localparam int ENCODE_CYCLE  = COMPARE_CYCLE + 1;
+  localparam int STATE_CYCLE   = ENCODE_CYCLE + 1;
+  localparam int UPDATE_START  = STATE_CYCLE + 4;
+  localparam int TUPLE_STEP    = WAN ? 5 : 1;
+  localparam int TOKENS        = UPDATE_START + SLOT_CYCLES;
+
+  // INITIALISATION
+  // Every context, interval list and hash row is cleared after reset, and no
+  // queue is served until the walk is done.
+  localparam int INIT_W = CONN_W;   // covers the 512 hash rows too
+
+  logic              init_active;
+  logic [INIT_W-1:0] init_address;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      init_active  <= 1'b1;
+      init_address <= '0;
+    end else if (init_active) begin
+      init_address <= init_address + 1'b1;
+      if (init_address == INIT_W'(CONNS - 1)) init_active <= 1'b0;
+    end
+
+  logic [3:0] slot_count;
+  logic       slot_start;
+
+  always_ff @(posedge clk)
+    if (rst || init_active) slot_count <= '0;
+    else                    slot_count <= slot_count == 4'(SLOT_CYCLES - 1) ? '0 : slot_count + 1'b1;
+
+  assign slot_start = !rst && !init_active && slot_count == '0;
+
+  // ARBITER
+  logic              grant;
+  logic [1:0]        grant_kind;
+  logic [1:0]        grant_port;
+  logic [CONN_W-1:0] sweep_conn;
+
+  engine_arbiter arbiter (
+    .clk,
+    .rst,
+    .slot_start,
+    .summary_valid,
+    .summary_ready,
+    .event_valid,
+    .event_op(event_in.op),
+    .verdict_almost_full,
+    .event_ready,
+    .grant,
+    .grant_kind,
+    .grant_port,
+    .sweep_conn
+  );
+
+  logic [TOKENS-1:0] token;
+
+  always_ff @(posedge clk)
+    if (rst) token[TOKENS-1:1] <= '0;
+    else     token[TOKENS-1:1] <= token[TOKENS-2:0];
+
+  assign token[0] = grant;
+
+  // ACCEPT TRACE
+  logic [31:0] accept_count;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      accept_valid <= 1'b0;
+      accept_count <= '0;
+    end else begin
+      accept_valid <= grant;
+      if (grant) begin
+        accept_kind  <= grant_kind;
+        accept_port  <= grant_kind == 2'd0 ? {1'b0, grant_port} : grant_kind == 2'd1 ? 3'd4 : 3'd5;
+        accept_index <= accept_count;
+        accept_count <= accept_count + 1'b1;
+      end
+    end
+
+  // REQUEST REGISTER
+  logic [1:0]        request_kind;
+  logic              request_install;
+  logic [1:0]        request_port;
+  logic [CONN_W-1:0] request_conn;
+  summary_t          request_summary;
+  event_t            request_event;
+
+  always_ff @(posedge clk)
+    if (grant) begin
+      request_kind    <= grant_kind;
+      request_install <= grant_kind == 2'd1 && event_in.op == EV_INSTALL;
+      request_port    <= grant_port;
+      request_summary <= summary[grant_port];
+      request_event   <= event_in;
+      request_conn    <= grant_kind == 2'd1 ? event_in.conn[CONN_W-1:0] : sweep_conn;
+    end
+
+  // LOOKUP
+  logic [95:0]          install_tuple;
+  logic [95:0]          tuple;
+  logic                 lookup_hit;
+  logic [10:0]          lookup_conn;
+  logic [1:0]           place_kind;
+  logic [1:0]           place_way;
+  logic [2:0]           place_entry;
+  logic [BUCKET_W-1:0]  bucket0;
+  logic [BUCKET_W-1:0]  bucket1;
+  logic                 slot_write_valid;
+  logic                 slot_write_stash;
+  logic [11:0]          slot_write_slot;
+  logic [107:0]         slot_write_data;
+  logic                 tuple_read_valid;
+  logic                 tuple_read_stash;
+  logic [11:0]          tuple_read_slot;
+  logic [107:0]         tuple_read_data;
+
+  assign install_tuple = {request_event.peer_ip, request_event.local_ip,
+                          request_event.peer_port, request_event.local_port};
+  assign tuple         = request_install ? install_tuple
+                                         : {request_summary.src_ip, request_summary.dst_ip,
+                                            request_summary.src_port, request_summary.dst_port};
+
+  engine_lookup #(.LOOKUP_CYCLES(LOOKUP_CYCLES)) lookup (
+    .clk,
+    .rst,
+    .init_write      (init_active),
+    .init_address    (init_address[8:0]),
+    .tuple,
+    .install_tuple,
+    .hash0           (request_summary.hash0),
+    .hash1           (request_summary.hash1),
+    .hash_from_tuple (request_install),
+    .hash_step       (token[HASH_CYCLE]),
+    .read_step       (token[READ_CYCLE +: LOOKUP_CYCLES]),
+    .load_step       (token[READ_CYCLE + 1 +: LOOKUP_CYCLES]),
+    .compare_step    (token[COMPARE_CYCLE]),
+    .encode_step     (token[ENCODE_CYCLE]),
+    .hit             (lookup_hit),
+    .hit_conn        (lookup_conn),
+    .place_kind,
+    .place_way,
+    .place_entry,
+    .bucket0,
+    .bucket1,
+    .slot_write_valid,
+    .slot_write_stash,
+    .slot_write_slot,
+    .slot_write_data,
+    .tuple_read_valid,
+    .tuple_read_stash,
+    .tuple_read_slot,
+    .tuple_read_data
+  );
+
+  // CONTEXT AND INTERVAL STATE
+  logic [CONN_W-1:0]   state_conn;
+  context_t            ram_context;
+  interval_t [NIV-1:0] ram_intervals;
+  logic [2+NIV-1:0]    ram_single;
+  logic [2+NIV-1:0]    ram_double;
+  logic                writeback_valid;
+  logic                writeback_write;
+  logic [CONN_W-1:0]   writeback_conn;
+  context_t            writeback_context;
+  interval_t [NIV-1:0] writeback_intervals;
+
+  assign state_conn = request_kind == 2'd0 ? lookup_conn[CONN_W-1:0] : request_conn;
+
+  engine_state state (
+    .clk,
+    .init_write     (init_active),
+    .init_address   (init_address[CONN_W-1:0]),
+    .read_step      (token[STATE_CYCLE]),
+    .read_conn      (state_conn),
+    .syndrome_step  (token[STATE_CYCLE + 2]),
+    .correct_step   (token[STATE_CYCLE + 3]),
+    .ram_context,
+    .ram_intervals,
+    .ram_single,
+    .ram_double,
+    .writeback_valid,
+    .write_step     (writeback_write),
+    .write_conn     (writeback_conn),
+    .write_context  (writeback_context),
+    .write_intervals(writeback_intervals)
+  );
+
+  // The debug read result is the state held through the update.
+  assign read_context   = ram_context;
+  assign read_intervals = ram_intervals;
+
+  // UPDATE REQUEST
+  // The request moves into these registers as its update starts, because the
+  // next grant reloads the request register during this request's last read.
+  logic [1:0]          update_kind;
+  logic [1:0]          update_port;
+  logic [CONN_W-1:0]   update_conn;
+  summary_t            update_summary;
+  logic [31:0]         update_seq_end;
+  logic [31:0]         update_seq_last;
+  event_t              update_event;
+  logic                update_hit;
+  logic [1:0]          update_place_kind;
+  logic [1:0]          update_place_way;
+  logic [2:0]          update_place_entry;
+  logic [BUCKET_W-1:0] update_bucket0;
+  logic [BUCKET_W-1:0] update_bucket1;
+
+  always_ff @(posedge clk)
+    if (token[UPDATE_START - 1]) begin
+      update_kind        <= request_kind;
+      update_port        <= request_port;
+      update_conn        <= state_conn;
+      update_summary     <= request_summary;
+      update_seq_end     <= request_summary.seq + 32'(request_summary.payload_length);
+      update_seq_last    <= request_summary.seq + 32'(request_summary.payload_length) +
+                            32'(request_summary.tcp_flags[FLAG_FIN]) - 32'd1;
+      update_event       <= request_event;
+      update_hit         <= lookup_hit;
+      update_place_kind  <= place_kind;
+      update_place_way   <= place_way;
+      update_place_entry <= place_entry;
+      update_bucket0     <= bucket0;
+      update_bucket1     <= bucket1;
+    end
+
+  engine_receive #(.TUPLE_STEP(TUPLE_STEP)) receive (
+    .clk,
+    .rst,
+    .init               (init_active),
+    .step               (token[UPDATE_START +: SLOT_CYCLES]),
+    .request_kind       (update_kind),
+    .request_port       (update_port),
+    .request_conn       (update_conn),
+    .request_summary    (update_summary),
+    .request_seq_end    (update_seq_end),
+    .request_seq_last   (update_seq_last),
+    .request_event      (update_event),
+    .lookup_hit         (update_hit),
+    .place_kind         (update_place_kind),
+    .place_way          (update_place_way),
+    .place_entry        (update_place_entry),
+    .place_bucket0      (update_bucket0),
+    .place_bucket1      (update_bucket1),
+    .current            (ram_context),
+    .current_list       (ram_intervals),
+    .ram_single,
+    .ram_double,
+    .writeback_valid,
+    .writeback_write,
+    .writeback_conn,
+    .writeback_context,
+    .writeback_intervals,
+    .slot_write_valid,
+    .slot_write_stash,
+    .slot_write_slot,
+    .slot_write_data,
+    .tuple_read_valid,
+    .tuple_read_stash,
+    .tuple_read_slot,
+    .tuple_read_data,
+    .ack_full,
+    .verdict_valid,
+    .verdict,
+    .ack_valid,
+    .ack_request,
+    .read_valid,
+    .trace_valid,
+    .trace_kind,
+    .trace_port,
+    .trace_conn,
+    .trace_ack_full,
+    .ecc_corrected,
+    .ecc_failed
+  );
+
+endmodule
