@@ -1025,7 +1025,8 @@ module sdram_unit
     (* syn_useioff, keep *)
     always_ff @(posedge sdram_clk) tristate <= !pin_drive;
 
-    (* syn_useioff *)
+    // An I/O cell takes one clock, and the output side of this pad runs on
+    // sdram_clk, so the capture register sits in the fabric next to the pad.
     always_ff @(posedge sdram_clk_rd) read_pad[i] <= pad_in[i];
 
 `ifdef SYNTHESIS
