@@ -1,6 +1,7 @@
 import csv
+import os
 
-with open("placement_cells.csv", "w", newline="") as handle:
+with open(os.environ["PLACEMENT_CSV"], "w", newline="") as handle:
     writer = csv.writer(handle)
     writer.writerow(["name", "type", "x", "y"])
     for name, cell in ctx.cells:

@@ -11,7 +11,7 @@ mkdir -p "$out"
 # A timing failure ends nextpnr with an error after routing; the summary is
 # still written and the script returns the failure at the end.
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+PLACEMENT_CSV=$out/cells.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --lpf constr/toe.lpf \
   --json build/$variant/toe_top.json \
   --placer static --seed "$seed" \
@@ -19,7 +19,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --post-route flow/placement_dump.py \
   --textcfg "$out/toe_top.config" \
   --log "$out/nextpnr.log" || status=$?
-mv -f placement_cells.csv "$out/cells.csv" 2>/dev/null || true
 
 # BITSTREAM
 if [ "$status" -eq 0 ]; then
