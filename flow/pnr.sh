@@ -16,7 +16,7 @@ PLACEMENT_CSV=$out/cells.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json build/$variant/toe_top.json \
   --placer static --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
-  --post-route flow/placement_dump.py \
+  --pre-route flow/placement_dump.py \
   --textcfg "$out/toe_top.config" \
   --log "$out/nextpnr.log" || status=$?
 
