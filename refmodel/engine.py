@@ -464,6 +464,44 @@ class GroupEngine:
             self._ack(result, conn, context["port"], False, ack_full,
                       self._stored_addresses(conn))
 
+    # ENG_CLK RESET
+    def reset_walk(self):
+        """The walk after a reset of eng_clk alone, with its event records in order.
+
+        The hash tables, stash, neighbor table and ECC counters start afresh.
+        Each index whose context is valid, or whose state read is
+        uncorrectable, gets EVC_FAILED and is put into the removing state with
+        its list cleared and its other fields kept. Once the walk has passed
+        every index, each index that is removing gets EVC_REMOVED. Other
+        contexts keep their contents, and pending single-bit faults are
+        rewritten by the walk without a count.
+        """
+        result = Result()
+        faults = self.ecc_faults
+        self.ecc_faults = {}
+        for conn, context in enumerate(self.contexts):
+            flips = [bin(mask).count("1") for mask in faults.get(conn, {}).values()]
+            uncorrectable = any(count > 1 for count in flips)
+            if uncorrectable:
+                self.ecc_faults[conn] = faults[conn]
+                self._read_state(conn)
+                context = self.contexts[conn]
+            if context["valid"] or uncorrectable:
+                self._record(result, conn, EVC_FAILED)
+                self.contexts[conn] = dict(context, valid=0, removing=1)
+                self.intervals[conn] = []
+        for conn, context in enumerate(self.contexts):
+            if context["removing"]:
+                self._record(result, conn, EVC_REMOVED)
+
+        size = self.variant
+        self.tables = [[[None] * WAYS for _ in range(size.buckets)] for _ in range(2)]
+        self.stash = [None] * STASH
+        self.neighbors = [{"peer_mac": 0, "vlan": 0, "vlan_tci": 0} for _ in range(NEIGHBORS)]
+        self.ecc_corrected = 0
+        self.ecc_failed = 0
+        return result
+
     def sweep(self, conn, ack_full=0):
         conn = self._index(conn)
         result = Result()

@@ -7,6 +7,7 @@ from .engine import VARIANTS
 
 BURST = 512               # drain bursts end on multiples of this ring offset
 LINK_DRAIN_ENTRIES = 8    # connections of one group with unfinished drains
+LINK_DRAINS_PER_ENTRY = 63
 CONN_BITS = 11
 
 
@@ -173,6 +174,9 @@ class DeliveredPointer:
         elif kind == REC_DATA:
             entry["direct_end"] = end
             if header["info"]:
+                if entry["outstanding"] == LINK_DRAINS_PER_ENTRY:
+                    raise ValueError(f"drain count of cid {connection:#x} at "
+                                     f"{LINK_DRAINS_PER_ENTRY}: the record should have been held")
                 entry["outstanding"] += 1
         elif kind == REC_DRAIN:
             if entry is None:

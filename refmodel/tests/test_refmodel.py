@@ -521,6 +521,37 @@ def test_double_bit_error_fails_connection():
     assert result.context == before ^ (0b101 << 64)
 
 
+def test_eng_reset_walk(variant):
+    engine = GroupEngine(variant)
+    kept = Connection(engine, conn=5)
+    kept.send(100, 10)
+    removed = Connection(engine, conn=6, peer_port=40001)
+    engine.event(EVENT.pack(dict(op=EV_REMOVE, conn=6)))
+    broken = Connection(engine, conn=7, peer_port=40002)
+    engine.event(EVENT.pack(dict(op=EV_REMOVE, conn=7)))
+    engine.event(EVENT.pack(dict(op=EV_RELEASE, conn=7)))
+    engine.inject_ecc(7, 0, 0b11)
+    engine.event(EVENT.pack(dict(op=EV_NEIGHBOR, neighbor=3, peer_mac=PEER_MAC)))
+
+    walk = [VERDICT.unpack(value) for value in engine.reset_walk().verdicts]
+    assert [(entry["event_code"], entry["conn"]) for entry in walk] == [
+        (EVC_FAILED, 5), (EVC_FAILED, 7), (EVC_REMOVED, 5), (EVC_REMOVED, 6), (EVC_REMOVED, 7)]
+    assert all(entry["event_record"] and entry["port"] == 0 for entry in walk)
+    assert (kept.context()["valid"], kept.context()["removing"]) == (0, 1)
+    assert kept.context()["rcv_nxt"] == kept.rcv and kept.intervals() == []
+    assert engine.neighbors[3]["peer_mac"] == 0
+    assert (engine.ecc_corrected, engine.ecc_failed) == (0, 0)
+
+    # Segments miss, and an index is installed again only after its release
+    assert verdict(kept.send(0, 10))["reason"] == EXC_UNKNOWN
+    event = install_event(5, 1, 40000, 5001, 1000, 7000, 21000)
+    assert field(engine.event(event).verdict, "event_code") == EVC_BUSY
+    engine.event(EVENT.pack(dict(op=EV_RELEASE, conn=5)))
+    assert field(engine.event(event).verdict, "event_code") == EVC_INSTALLED
+    assert engine.reset_walk().verdicts[0] == VERDICT.pack(dict(event_record=1,
+                                                                event_code=EVC_FAILED, conn=5))
+
+
 # ACK FRAME
 def crc32_bitwise(data):
     crc = 0xFFFFFFFF
@@ -640,21 +671,42 @@ def test_delivered_pointer_waits_for_drain():
         link.commit(drain)
 
 
-def test_drain_bursts_and_tracker_size():
+def test_drain_bursts():
     rings = records.Rings("wan")
     drain = {"cid": 7, "seq": 0xFFFFFF00, "length": 1300, "write_stamp": 0}
     bursts = [(record.header["seq"], record.header["length"], record.header["info"])
               for record in rings.drain_records(drain)]
     assert bursts == [(0xFFFFFF00, 256, 0), (0, 512, 0), (512, 512, 0), (1024, 20, 1)]
+
+
+def data_record(cid, seq=0, length=1, drain=10):
+    return records.Record(records.record_header(REC_DATA, cid=cid, seq=seq, length=length,
+                                                info=drain))
+
+
+def test_tracker_holds_eight_connections_a_group():
+    # Eight entries in each group, sixteen in all: a ninth connection of
+    # either group must have been held until an entry frees.
     link = records.DeliveredPointer()
-    for index in range(8):
-        link.commit(records.Record(records.record_header(REC_DATA, cid=index, seq=0, length=1,
-                                                         info=10)))
-    link.commit(records.Record(records.record_header(REC_DATA, cid=(1 << 11) | 3, seq=0,
-                                                     length=1, info=10)))
+    for group in (0, 1):
+        for index in range(8):
+            link.commit(data_record((group << 11) | index))
+    for group in (0, 1):
+        with pytest.raises(ValueError):
+            link.commit(data_record((group << 11) | 8))
+    link.commit(records.Record(records.record_header(REC_DRAIN, cid=(1 << 11) | 2, seq=1,
+                                                     length=10, info=1)))
+    link.commit(data_record((1 << 11) | 8))
+
+
+def test_tracker_counts_63_drains_an_entry():
+    link = records.DeliveredPointer()
+    for count in range(63):
+        link.commit(data_record(5, seq=20 * count))
     with pytest.raises(ValueError):
-        link.commit(records.Record(records.record_header(REC_DATA, cid=8, seq=0, length=1,
-                                                         info=10)))
+        link.commit(data_record(5, seq=20 * 63))
+    link.commit(records.Record(records.record_header(REC_DRAIN, cid=5, seq=1, length=10, info=1)))
+    link.commit(data_record(5, seq=20 * 63))
 
 
 def test_mover_exception_and_event_records():

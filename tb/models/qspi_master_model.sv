@@ -93,4 +93,27 @@ module qspi_master_model #(
     end_transfer();
   endtask
 
+  // REGISTER WORDS
+  // Register transactions of the register port: a 16-bit word address and
+  // 32-bit words, most significant nibble first, two dummy cycles on a read.
+  localparam logic [7:0] COMMAND_WRITE = 8'h02;
+  localparam logic [7:0] COMMAND_READ  = 8'h0B;
+  localparam int         READ_DUMMY    = 2;
+
+  task automatic write_words(input logic [15:0] address, input logic [31:0] words [$]);
+    logic [7:0] data [$];
+    foreach (words[index])
+      for (int part = 3; part >= 0; part--) data.push_back(words[index][8*part +: 8]);
+    write(COMMAND_WRITE, 32'(address), data);
+  endtask
+
+  task automatic read_words(input logic [15:0] address, input int count,
+                            output logic [31:0] words [$]);
+    logic [7:0] data [$];
+    read(COMMAND_READ, 32'(address), READ_DUMMY, 4 * count, data);
+    words.delete();
+    for (int index = 0; index < count; index++)
+      words.push_back({data[4*index], data[4*index+1], data[4*index+2], data[4*index+3]});
+  endtask
+
 endmodule

@@ -26,7 +26,9 @@ module rgmii_phy_model #(
   string  stimulus_path, log_path;
   int     log_file = 0;
   bit     running = 1'b0;
+  bit     released = 1'b0;
   bit     finished = 1'b0;
+  longint shift_ps = 0;                         // added to every stimulus time
   int     frames_sent = 0;
   int     frames_captured = 0;
   int     errors = 0;
@@ -47,6 +49,12 @@ module rgmii_phy_model #(
     grid_start = real'($time + phase_ps);
     edge_count = 0;
     running = 1'b1;
+  endtask
+
+  // The stimulus waits for the release, and its times move by the shift.
+  task automatic release_stimulus(input longint shift);
+    shift_ps = shift;
+    released = 1'b1;
   endtask
 
   task automatic close_log();
@@ -106,7 +114,8 @@ module rgmii_phy_model #(
 
   // STIMULUS
   // Lines: frame ID GAP NOT_BEFORE_NS ERROR_BYTE CUT_BYTES HEX, stop NS,
-  // idle_until NS, end. ERROR_BYTE and CUT_BYTES are -1 when unused.
+  // idle_until NS, end. ERROR_BYTE and CUT_BYTES are -1 when unused. RXC
+  // runs idle from the start until the testbench releases the stimulus.
   always @(posedge running) begin
     int     stimulus_file, code, gap, error_byte, cut_bytes;
     string  line, keyword, identifier, hex;
@@ -115,6 +124,7 @@ module rgmii_phy_model #(
 
     stimulus_file = $fopen(stimulus_path, "r");
     if (stimulus_file == 0) $fatal(1, "rgmii_phy_model %0d: cannot open %s", PORT, stimulus_path);
+    while (!released) send_byte(8'h00, 1'b0, 1'b0);
 
     while (!$feof(stimulus_file)) begin
       code = $fgets(line, stimulus_file);
@@ -131,7 +141,7 @@ module rgmii_phy_model #(
           frame_bytes.push_back(8'(hex_value(hex[index]) * 16 + hex_value(hex[index + 1])));
 
         for (int index = 0; index < gap; index++) send_byte(8'h00, 1'b0, 1'b0);
-        while ($time < not_before * 1000) send_byte(8'h00, 1'b0, 1'b0);
+        while ($time < not_before * 1000 + shift_ps) send_byte(8'h00, 1'b0, 1'b0);
 
         begin
           longint first_time, last_time;
@@ -151,7 +161,7 @@ module rgmii_phy_model #(
         $fwrite(log_file, "restart %0d\n", $time);
       end else if (keyword == "idle_until") begin
         code = $sscanf(line, "%s %d", keyword, value);
-        while ($time < value * 1000) send_byte(8'h00, 1'b0, 1'b0);
+        while ($time < value * 1000 + shift_ps) send_byte(8'h00, 1'b0, 1'b0);
       end else if (keyword == "end") begin
         break;
       end else begin

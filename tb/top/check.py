@@ -1,7 +1,7 @@
 """Usage: python3 tb/top/check.py [--plant FAULT] RUNDIR
 
 FAULT is one of ack, record, drain, pointer, write, latency, trace, missing,
-empty, and is put into the expected data or the logs before the comparison.
+empty, read, and is put into the expected data or the logs before the comparison.
 """
 import json
 import os
@@ -12,17 +12,17 @@ sys.path.insert(0, ROOT)
 
 from refmodel import frames                                   # noqa: E402
 from refmodel.ackframe import ack_frame                       # noqa: E402
-from refmodel.engine import GroupEngine, new_context          # noqa: E402
-from refmodel.fields import (SUMMARY, EVENT, VERDICT, RECORD_HEADER, MASK32,  # noqa: E402
-                             EVC_FAILED, EVC_REMOVED, EV_CREDIT, REC_DATA, REC_DRAIN,
-                             REC_DELIVERED)
+from refmodel.engine import GroupEngine                       # noqa: E402
+from refmodel.fields import (SUMMARY, EVENT, RECORD_HEADER, MASK32,  # noqa: E402
+                             EV_CREDIT, REC_DATA, REC_DRAIN, REC_DELIVERED)
 from refmodel.records import (Record, Rings, DeliveredPointer, mover,  # noqa: E402
                               CONN_BITS)
 
 KIND_NAMES = {1: "REC_DATA", 2: "REC_DRAIN", 3: "REC_EXCEPTION", 4: "REC_EVENT",
               5: "REC_PEER", 6: "REC_DELIVERED"}
 REPEAT_WINDOW = 256       # bytes a repeated SDRAM write may reach back
-PLANTS = ("ack", "record", "drain", "pointer", "write", "latency", "trace", "missing", "empty")
+PLANTS = ("ack", "record", "drain", "pointer", "write", "latency", "trace", "missing", "empty",
+          "read")
 plant = None
 
 
@@ -154,27 +154,6 @@ def first_difference(expected, actual):
     return min(len(expected), len(actual))
 
 
-# RESET WALK
-# The reference model has no eng_clk reset, so the walk of the
-# specification (Resets and faults, eng_clk) is applied to it here.
-def reset_walk(engine):
-    verdicts = []
-    for conn, context in enumerate(engine.contexts):
-        if context["valid"] or context["failed"]:
-            verdicts.append(VERDICT.pack(dict(event_record=1, event_code=EVC_FAILED, conn=conn)))
-            engine.contexts[conn] = dict(new_context(), removing=1)
-            engine.intervals[conn] = []
-    for conn, context in enumerate(engine.contexts):
-        if context["removing"]:
-            verdicts.append(VERDICT.pack(dict(event_record=1, event_code=EVC_REMOVED, conn=conn)))
-    removing = [context["removing"] for context in engine.contexts]
-    fresh = GroupEngine(engine.variant)
-    engine.__dict__.update(fresh.__dict__)
-    for conn, flag in enumerate(removing):
-        engine.contexts[conn]["removing"] = flag
-    return verdicts
-
-
 # REPLAY
 class FrameMatcher:
     """Pairs each summary the engine took with the frame the PHY sent."""
@@ -208,7 +187,7 @@ def replay(variant, group, requests, matcher, report):
     engine = GroupEngine(variant)
     rings = Rings(variant)
     expected = dict(records=[], writes=[], drains=[], acks=[[] for _ in range(4)], segments=[],
-                    engine=engine)
+                    reads=[], engine=engine)
     area = f"group {group} replay"
     summary_faults, first_fault = 0, None
 
@@ -243,12 +222,13 @@ def replay(variant, group, requests, matcher, report):
         elif kind == "evt":
             result = engine.event(EVENT.unpack(value), ack_full)
             emit(result.verdicts)
+            expected["reads"].extend(result.reads)
             segment = None
         elif kind == "swp":
             result = engine.sweep(conn, ack_full)
             segment = None
         else:
-            emit(reset_walk(engine))
+            emit(engine.reset_walk().verdicts)
             continue
         issued = int(tag[1:]) if tag.startswith("t") else 0
         for request in result.acks:
@@ -587,6 +567,37 @@ def check_expectations(meta, traces, testbench_lines, report):
             report.fail("expectation", "the host link is not up at the end of the run")
 
 
+# DEBUG READS
+# Each debug read result taken over the register port is compared with the
+# model's EV_READ result of the same group, in trace order.
+def check_reads(meta, expected, lines, report):
+    taken = [[], []]
+    for line in lines:
+        words = line.split()
+        if words[0] == "regread" and words[1].startswith("context_g"):
+            taken[int(words[1][len("context_g"):])].append([int(word, 16) for word in words[4:]])
+    if plant == "read":
+        groups = [group for group in range(2) if expected[group]["reads"]]
+        if not groups:
+            report.fail("plant", "no debug read to plant a wrong bit in")
+        else:
+            context, intervals = expected[groups[0]]["reads"][0]
+            expected[groups[0]]["reads"][0] = (context ^ 1, intervals)
+    for group in range(2):
+        wanted = expected[group]["reads"]
+        area = f"group {group} debug reads"
+        if len(taken[group]) != len(wanted):
+            report.fail(area, f"{len(taken[group])} read over the register port, the model "
+                              f"made {len(wanted)}")
+        for number, (words, (context, intervals)) in enumerate(zip(taken[group], wanted)):
+            packed = context | (intervals << 128)
+            model = [(packed >> (32 * index)) & MASK32 for index in range(len(words))]
+            if words != model:
+                index = first_difference(model, words)
+                report.fail(area, f"read {number}, word {index} from 0x0100: expected "
+                                  f"{model[index]:08x}, read {words[index]:08x}")
+
+
 # COUNTERS AND TESTBENCH LOG
 def check_testbench(meta, lines, report):
     ended = False
@@ -622,6 +633,10 @@ def check_testbench(meta, lines, report):
             if values["dropped"] < short_long or (values["dropped"] > short_long and not refusals):
                 report.fail("counters", f"port {port} rx_dropped {values['dropped']}, "
                                         f"{short_long} runts and long frames sent")
+        elif words[0] == "start" and int(words[3]):
+            report.note("testbench", f"traffic started {int(words[3]) / 1e6:.1f} us later than "
+                                     f"planned, since the setup took longer, and every later "
+                                     f"time moved with it")
         elif words[0] == "end":
             ended = True
     if not ended:
@@ -654,15 +669,20 @@ def check(run):
     testbench_lines = read_lines(os.path.join(run, "tb.txt"))
     check_testbench(meta, testbench_lines, report)
     check_expectations(meta, traces, testbench_lines, report)
-    tx_resets = [(int(words[2]), int(words[2]) + int(words[3]) + 100_000)
-                 for words in (line.split() for line in testbench_lines)
-                 if words[0] == "reset" and words[1] == "0"]
+    tx_resets = []
+    for words in (line.split() for line in testbench_lines):
+        if words[0] == "assert" and words[1] == "0":
+            tx_resets.append([int(words[2]), None])
+        elif words[0] == "release" and words[1] == "0" and tx_resets and tx_resets[-1][1] is None:
+            tx_resets[-1][1] = int(words[2]) + 100_000
+    tx_resets = [(start, end if end is not None else 1 << 62) for start, end in tx_resets]
 
     pointer = check_records(meta, expected, records, report)
     check_final_pointers(meta, engines, pointer, report)
     covered = check_acks(meta, expected, transmitted, tx_resets, report)
     check_latency(meta, expected, received, covered, report)
     check_writes(meta, expected, writes, report)
+    check_reads(meta, expected, testbench_lines, report)
 
     counts = (f"{sum(len(e['segments']) for e in expected)} segments, "
               f"{sum(len(tx) for tx in transmitted)} frames sent, {len(records)} records "

@@ -12,7 +12,7 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
     conn NAME index=N port=P peer=IP:PORT local=IP:PORT rcv=N window=N
          [snd=N] [shift=S] [mac=MAC] [vlan=TCI] [neighbor=K]
     at T                          time of what follows
-    install NAME | remove NAME | read NAME
+    install NAME | remove NAME | read NAME    events through the register port
     credit NAME edge=N|+N [snd=N] [update=1]
     seg NAME off=N [len=L] [flags=AF] [win=W] [ack=N] [gap=B] [fcs=bad] [er=K]
              [kind=bad_ip_sum|bad_tcp_sum] [cut=BYTES stop=T] [id=ID]
@@ -20,21 +20,26 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
     frame port=P kind=K [fcs=bad] [len=L] [id=ID]
           K: arp ipv6 udp ip_options fragment truncated unknown runt long syn
     stop port=P for=T             RXC of port P stopped
-    reset DOMAIN for=T            tx sdram eng host host_l
-    rxreset port=P for=T          soft reset of the receive domain of port P
+    reset DOMAIN                  reset pulse of tx sdram eng host host_l
+    rxreset port=P                reset pulse of the receive domain of port P
     hold_host for=T               host acknowledgments frozen
     corrupt forward|return words=N
     drop_return frames=N
     return_off for=T
     control port=P len=L          host control frame of L bytes
-    latency ID max=NS [blocks=N] [known_miss=1]
+    latency ID max=one|two|NS [blocks=N] [known_miss=1]
     expect retrain | expect credit NAME | expect link_up
     option KEY=VALUE              check options (repeat_writes=1, refusals=1, port_reset=1,
                                   counters=0, final_pointer=0)
 
 off and edge=+N count from the connection's initial RCV.NXT, and off=ring+N or
 ring-N counts from the ring size of the variant; window=N puts the initial right
-edge N bytes beyond it. flags are letters of A F S R P U.
+edge N bytes beyond it. flags are letters of A F S R P U. A latency bound of one
+or two is the variant's bound for one or two urgent ACKs on a port.
+
+Register operations run one after another over QSPI. The local MAC addresses
+and the installs ahead of the first other statement are the setup, and traffic
+starts at that statement's time, which must leave room for the setup.
 """
 import json
 import os
@@ -57,9 +62,49 @@ BYTE_NS = 8
 PREAMBLE_BYTES = 8
 MIN_GAP = 12
 DEFAULT_SETTLE = 40.0
+
+# REGISTER PORT
+# Word addresses of the register map, and the register-bus reset bits of
+# the domains (rx_clk of port n is bit n).
+ADDR_ID = 0x0000
+ADDR_RESET = 0x0002
+ADDR_READ_STATE = 0x0005
+ADDR_MAC = 0x0010
+ADDR_EVENT = 0x0020
+ADDR_CONTEXT = 0x0100
+RESET_BITS = {"tx": 8, "sdram": 9, "eng": 10, "host": 11, "host_l": 12}
+EVENT_WORDS = 9
+# Fields of event_t that each op uses; the others keep what is staged.
+EVENT_FIELDS = {
+    EV_INSTALL: ("conn", "port", "peer_ip", "local_ip", "peer_port", "local_port", "rcv_nxt",
+                 "snd_nxt", "window_edge", "window_shift", "neighbor"),
+    EV_NEIGHBOR: ("neighbor", "peer_mac", "vlan", "vlan_tci"),
+    EV_REMOVE: ("conn",),
+    EV_READ: ("conn",),
+}
+# The setup estimate counts SCK periods of each transaction (command, address,
+# dummy cycles, data and the select gaps of the master model) and takes the
+# first event no earlier than the engine serves after power-up.
+SCK_NS = 2 * 33.334
+REGISTER_START_US = 1.0         # the register bus is out of reset from 0.8 us
+ENGINE_READY_US = {"storage": 24.0, "wan": 7.0}
+START_MARGIN_US = 2.0
+
+# Latency bounds for one and two urgent ACKs on a port, from the
+# specification, section Budgets, ACK latency.
+LATENCY_BOUNDS = {"storage": {"one": 1844, "two": 1924}, "wan": {"one": 1878, "two": 1958}}
+
 # The SDRAM controller waits 100 us after power-up, so ring writes and drains
 # of a short scenario still execute before the end.
 MIN_LIMIT = 125.0
+
+
+def write_us(words):
+    return (9 + 8 * words) * SCK_NS / 1000
+
+
+def read_us(words):
+    return (11 + 8 * words) * SCK_NS / 1000
 
 
 def local_mac(port):
@@ -111,6 +156,13 @@ class Scenario:
         self.counter = 0
         self.last_time = 0.0
         self.cursor = [0] * 8           # ns at which each PHY finishes its items
+        self.registers = []             # (time, order, text)
+        self.start = None               # time of the first statement after the setup
+        self.register_end = 0.0         # estimated end of the register operations so far
+        self.setup_end = None
+        self.staged = [0] * EVENT_WORDS
+        self.issued = 0
+        self.neighbor_tables = [{}, {}]
 
     # HELPERS
     def advance(self, port, gap, length):
@@ -124,6 +176,68 @@ class Scenario:
     def command(self, text):
         self.commands.append((self.time, len(self.commands), text))
         self.last_time = max(self.last_time, self.time)
+
+    # REGISTER OPERATIONS
+    def register(self, text, duration, ready=0.0):
+        """Queue one register operation, estimated to run after the one before it."""
+        start = max(self.time, self.register_end)
+        self.register_end = max(start + duration, ready + read_us(1)) if ready else \
+            start + duration
+        self.registers.append((self.time, len(self.registers), text))
+        self.last_time = max(self.last_time, self.time, self.register_end)
+
+    def register_write(self, address, words):
+        text = " ".join(f"{word:08x}" for word in words)
+        self.register(f"write {{time}} {address:04x} {len(words)} {text}", write_us(len(words)))
+
+    def local_macs(self):
+        words = []
+        for port in range(8):
+            words += [local_mac(port) >> 32, local_mac(port) & MASK32]
+        self.register_write(ADDR_MAC, words)
+
+    def event(self, group, op, values):
+        """Stage an event, writing only the words that change, and start it."""
+        staged = sum(word << (32 * index) for index, word in enumerate(self.staged))
+        fields = dict(EVENT.unpack(staged & ((1 << EVENT.width) - 1)), op=op)
+        for name in EVENT_FIELDS[op]:
+            fields[name] = values.get(name, 0)
+        packed = EVENT.pack(fields)
+        words = [(packed >> (32 * index)) & MASK32 for index in range(EVENT_WORDS)]
+        changed = [index for index in range(EVENT_WORDS) if words[index] != self.staged[index]]
+        runs = []
+        for index in changed:
+            # A word between two changed ones costs less than a new transaction.
+            if runs and index - runs[-1][-1] <= 2:
+                runs[-1].extend(range(runs[-1][-1] + 1, index + 1))
+            else:
+                runs.append([index])
+        for run in runs:
+            self.register_write(ADDR_EVENT + run[0], [words[index] for index in run])
+        self.staged = words
+        self.issued = (self.issued + 1) & 0xFFFF
+        ready = ENGINE_READY_US[self.variant.name] if self.start is None else 0.0
+        self.register(f"event {{time}} {group} {self.issued}", write_us(1) + read_us(1), ready)
+
+    def eng_reset(self):
+        # The registers and the neighbor tables return to their reset values,
+        # so the MAC addresses are written again.
+        self.staged = [0] * EVENT_WORDS
+        self.issued = 0
+        self.neighbor_tables = [{}, {}]
+        self.local_macs()
+
+    def begin_traffic(self):
+        if self.start is not None:
+            return
+        self.setup_end = self.register_end + read_us(4)
+        if self.setup_end + START_MARGIN_US > self.time:
+            raise ScenarioError(f"the setup over the register port ends at about "
+                                f"{self.setup_end:.1f} us, so traffic may start at "
+                                f"{self.setup_end + START_MARGIN_US:.0f} us at the earliest, "
+                                f"not {self.time:g} us")
+        self.start = self.time
+        self.register("start {time}", read_us(4))
 
     def add_frame(self, port, stored, kind, options, committed=True):
         identifier = self.new_id(port, options.pop("id", None))
@@ -180,23 +294,27 @@ class Scenario:
         connection = self.connection(name)
         group = connection["group"]
         vlan = connection["vlan"]
-        neighbor = EVENT.pack(dict(op=EV_NEIGHBOR, neighbor=connection["neighbor"],
-                                   peer_mac=connection["mac"], vlan=int(vlan is not None),
-                                   vlan_tci=vlan or 0))
-        self.command(f"event {group} {neighbor:071x}")
-        install = EVENT.pack(dict(
-            op=EV_INSTALL, conn=connection["index"], port=connection["port"] % 4,
+        neighbor = dict(peer_mac=connection["mac"], vlan=int(vlan is not None),
+                        vlan_tci=vlan or 0)
+        if self.neighbor_tables[group].get(connection["neighbor"]) != neighbor:
+            self.event(group, EV_NEIGHBOR, dict(neighbor, neighbor=connection["neighbor"]))
+            self.neighbor_tables[group][connection["neighbor"]] = neighbor
+        self.event(group, EV_INSTALL, dict(
+            conn=connection["index"], port=connection["port"] % 4,
             peer_ip=connection["peer_ip"], local_ip=connection["local_ip"],
             peer_port=connection["peer_port"], local_port=connection["local_port"],
             rcv_nxt=connection["rcv"], snd_nxt=connection["snd"],
             window_edge=connection["edge"], window_shift=connection["shift"],
             neighbor=connection["neighbor"]))
-        self.command(f"event {group} {install:071x}")
 
     def simple_event(self, op, name):
         connection = self.connection(name)
-        value = EVENT.pack(dict(op=op, conn=connection["index"]))
-        self.command(f"event {connection['group']} {value:071x}")
+        self.event(connection["group"], op, dict(conn=connection["index"]))
+        if op == EV_READ:
+            words = 4 + 2 * self.variant.niv
+            self.register(f"read {{time}} {ADDR_READ_STATE:04x} 1 read_state", read_us(1))
+            self.register(f"read {{time}} {ADDR_CONTEXT:04x} {words} "
+                          f"context_g{connection['group']}", read_us(words))
 
     def credit(self, name, options):
         connection = self.connection(name)
@@ -302,6 +420,9 @@ class Scenario:
         keyword, arguments = words[0], words[1:]
         options = dict(word.split("=", 1) for word in arguments if "=" in word)
         plain = [word for word in arguments if "=" not in word]
+        if keyword not in ("variants", "limit", "settle", "drift", "conn", "at", "install",
+                           "latency", "expect", "option"):
+            self.begin_traffic()
         if keyword == "variants":
             self.variants = plain
         elif keyword == "limit":
@@ -335,12 +456,17 @@ class Scenario:
             self.port_items[port].append(f"stop {duration}")
             self.cursor[port] = max(self.cursor[port], int(self.time * 1000)) + duration
         elif keyword == "reset":
-            if plain[0] not in DOMAINS:
-                raise ScenarioError(f"unknown domain {plain[0]}")
-            self.command(f"reset {plain[0]} {int(microseconds(options.pop('for')) * 1000)}")
+            if plain[0] not in DOMAINS or options:
+                raise ScenarioError(f"reset takes one of {', '.join(DOMAINS)} and no options, "
+                                    f"since a reset pulse has a fixed length")
+            self.register_write(ADDR_RESET, [1 << RESET_BITS[plain[0]]])
+            if plain[0] == "eng":
+                self.eng_reset()
         elif keyword == "rxreset":
-            self.command(f"rxreset {number(options.pop('port'))} "
-                         f"{int(microseconds(options.pop('for')) * 1000)}")
+            port = number(options.pop("port"))
+            if options:
+                raise ScenarioError(f"unknown options {sorted(options)}")
+            self.register_write(ADDR_RESET, [1 << port])
         elif keyword == "hold_host":
             self.command(f"hold_host {int(microseconds(options.pop('for')) * 1000)}")
         elif keyword == "corrupt":
@@ -352,7 +478,9 @@ class Scenario:
         elif keyword == "control":
             self.control(options)
         elif keyword == "latency":
-            self.latency.append(dict(frame=plain[0], max_ns=number(options.pop("max")),
+            bound = options.pop("max")
+            bound = LATENCY_BOUNDS[self.variant.name].get(bound) or number(bound)
+            self.latency.append(dict(frame=plain[0], max_ns=bound,
                                      blocks=number(options.pop("blocks", "-1")),
                                      known_miss=number(options.pop("known_miss", "0"))))
         elif keyword == "expect":
@@ -374,6 +502,11 @@ class Scenario:
 def generate(variant, path, outdir):
     name = os.path.splitext(os.path.basename(path))[0]
     scenario = Scenario(variant, name)
+    scenario.time = REGISTER_START_US
+    scenario.register(f"check {{time}} {ADDR_ID:04x} {0x544F4500 | (variant == 'wan'):08x}",
+                      read_us(1))
+    scenario.local_macs()
+    scenario.time = 0.0
     with open(path) as handle:
         for number_, line in enumerate(handle, 1):
             words = line.split("#", 1)[0].split()
@@ -385,6 +518,8 @@ def generate(variant, path, outdir):
                 raise ScenarioError(f"{path}:{number_}: {error}")
     if variant not in scenario.variants:
         return None
+    if scenario.start is None:
+        raise ScenarioError(f"{path}: no traffic after the setup")
 
     busy = max([scenario.last_time * 1000] + scenario.cursor) / 1000
     limit = scenario.limit or max(busy + scenario.settle, MIN_LIMIT)
@@ -397,11 +532,13 @@ def generate(variant, path, outdir):
         handle.write(f"limit {int(limit * 1000)}\n")
         for port in range(8):
             handle.write(f"drift {port} {scenario.drift[port]}\n")
-            handle.write(f"mac {port} {local_mac(port):012x}\n")
+        for time, _, text in sorted(scenario.registers):
+            handle.write("reg " + text.format(time=int(time * 1000)) + "\n")
         for time, _, text in sorted(scenario.commands):
             handle.write(f"at {int(time * 1000)} {text}\n")
         handle.write("done\n")
     meta = dict(scenario=name, variant=variant, limit_ns=int(limit * 1000),
+                start_ns=int(scenario.start * 1000), setup_end_ns=int(scenario.setup_end * 1000),
                 connections=scenario.connections, frames=scenario.frames,
                 controls=scenario.controls, latency=scenario.latency,
                 expectations=scenario.expectations,
@@ -423,7 +560,8 @@ def main(argv):
     if meta is None:
         print(f"gen: {argv[2]} does not run in the {argv[1]} variant")
         return 3
-    print(f"gen: {len(meta['frames'])} frames, limit {meta['limit_ns']} ns, variant {argv[1]}")
+    print(f"gen: {len(meta['frames'])} frames, setup ends at about {meta['setup_end_ns']} ns, "
+          f"traffic from {meta['start_ns']} ns, limit {meta['limit_ns']} ns, variant {argv[1]}")
     return 0
 
 

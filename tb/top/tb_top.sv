@@ -149,7 +149,8 @@ module tb_top;
     .sample_clk(host_sample_clk), .link_tx_p, .send_clk(host_send_clk), .link_rx_p,
     .check_payload(1'b1));
 
-  qspi_master_model qspi (.sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
+  // SCK at 15 MHz, the register port's limit
+  qspi_master_model #(.HALF_PERIOD_PS(33_334)) qspi (.sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
 
   assign phy_mdio = 1'bz;
 
@@ -289,24 +290,40 @@ module tb_top;
   // RESET RULES
   // A port does not accept a transfer while the logic behind it is in reset.
   // The first edges are skipped, since a register takes its reset value only
-  // at the first edge of its clock.
+  // at the first edge of its clock. The ports are sampled 1 ps after a falling
+  // edge, where a ready gated by an asynchronous reset has settled even when
+  // the reset rose at that edge.
   localparam longint RULES_FROM_PS = 50_000;
 
-  always @(posedge eng_clk)
-    if (dut.eng_rst && $time > RULES_FROM_PS) begin
-      if (dut.summary_ready != '0) error("summary_ready while eng_clk is in reset");
-      if (dut.event_ready != '0) error("event_ready while eng_clk is in reset");
-      if (dut.record_ready != '0) error("record_ready while eng_clk is in reset");
-      if (dut.write_ready != '0) error("write_ready while eng_clk is in reset");
-      if (dut.drain_ready != '0) error("drain_ready while eng_clk is in reset");
-      if (dut.control_ready != '0) error("control_ready while eng_clk is in reset");
-      if (dut.verdict_valid != '0) error("verdict_valid while eng_clk is in reset");
-      if (dut.ack_valid != '0) error("ack_valid while eng_clk is in reset");
-    end
+  // Each rule is reported when it starts to fail, not at every sample.
+  logic [8:0] rule_failing = '0;
 
-  always @(posedge dut.host_clk)
-    if (dut.host_rst && dut.drain_record_ready && $time > RULES_FROM_PS)
-      error("drain_record_ready while host_clk is in reset");
+  task automatic rule(input int index, input bit failing, input string text);
+    if (failing && !rule_failing[index]) error(text);
+    rule_failing[index] = failing;
+  endtask
+
+  always @(negedge eng_clk) begin
+    bit checked;
+    #1;
+    checked = dut.eng_rst && $time > RULES_FROM_PS;
+    rule(0, checked && dut.summary_ready != '0, "summary_ready while eng_clk is in reset");
+    rule(1, checked && dut.event_ready != '0, "event_ready while eng_clk is in reset");
+    rule(2, checked && dut.record_ready != '0, "record_ready while eng_clk is in reset");
+    rule(3, checked && dut.write_ready != '0, "write_ready while eng_clk is in reset");
+    rule(4, checked && dut.drain_ready != '0, "drain_ready while eng_clk is in reset");
+    rule(5, checked && dut.control_ready != '0, "control_ready while eng_clk is in reset");
+    rule(6, checked && dut.verdict_valid != '0, "verdict_valid while eng_clk is in reset");
+    rule(7, checked && dut.ack_valid != '0, "ack_valid while eng_clk is in reset");
+  end
+
+  // host_clk stops while its divider is held in reset, so the free-running
+  // edge clock samples the host side.
+  always @(negedge eclk_r) begin
+    #1;
+    rule(8, dut.host_rst && dut.drain_record_ready && $time > RULES_FROM_PS,
+         "drain_record_ready while host_clk is in reset");
+  end
 
   // The first transfer after each reset ends is logged with its distance in
   // cycles, which shows an access in the first cycle after the release.
@@ -317,6 +334,8 @@ module tb_top;
 
   always @(posedge eng_clk) begin
     for (int domain = 0; domain < 5; domain++) begin
+      if (!domain_reset_before[domain] && domain_reset[domain] && $time > RULES_FROM_PS)
+        $fwrite(tb_file, "assert %0d %0d\n", domain, $time);
       if (domain_reset_before[domain] && !domain_reset[domain]) begin
         since_release[domain] = 0;
         $fwrite(tb_file, "release %0d %0d\n", domain, $time);
@@ -339,63 +358,157 @@ module tb_top;
   initial
     for (int domain = 0; domain < 5; domain++) since_release[domain] = -1;
 
-  // REGISTER ACCESS
-  // Events and soft resets go through the register bus. While rtl/regs has
-  // no register bus, the stand-in takes them as task calls.
-  task automatic send_event(input int group, input event_t value);
-`ifdef TB_REG_STUB
-    dut.registers.send_event(group, value);
-`else
-    $fatal(1, "tb_top: no register map for events");
-`endif
-  endtask
+  // REGISTER PORT
+  // Register operations run one after another on the QSPI master, each no
+  // earlier than its time in the command list. Traffic starts once the
+  // setup operations are done and the status shows the link and the ports
+  // up. If that comes later than the scenario planned, every later time of
+  // the run moves by the same shift.
+  localparam logic [15:0] ADDR_STATUS    = 16'h0001;
+  localparam logic [15:0] ADDR_SNAPSHOT  = 16'h0003;
+  localparam logic [15:0] ADDR_EVENT_GO  = 16'h0004;
+  localparam logic [15:0] ADDR_COUNTER   = 16'h0040;
+  localparam logic [15:0] ADDR_ECC       = 16'h0080;
+  localparam longint      POLL_LIMIT_PS  = 300_000_000;
+  localparam longint      START_LIMIT_PS = 300_000_000;
 
-  task automatic set_soft_reset(input int domain, input logic value);
-`ifdef TB_REG_STUB
-    dut.registers.set_soft_reset(domain, value);
-`else
-    $fatal(1, "tb_top: no register map for soft resets");
-`endif
-  endtask
+  string  register_lines [$];
+  string  timed_lines [$];
+  bit     commands_read = 1'b0;
+  bit     traffic_released = 1'b0;
+  bit     register_busy = 1'b0;
+  bit     stopping = 1'b0;
+  longint shift_ps = 0;
 
-  task automatic set_rx_soft_reset(input int port, input logic value);
-`ifdef TB_REG_STUB
-    dut.registers.set_rx_soft_reset(port, value);
-`else
-    $fatal(1, "tb_top: no register map for soft resets");
-`endif
-  endtask
-
-  // An eng_clk reset comes from a loss of PLL_ENG lock, because the soft
-  // reset of eng_clk resets its own register and ends at once.
-  task automatic hold_reset(input int domain, input longint duration);
-    $fwrite(tb_file, "reset %0d %0d %0d\n", domain, $time, duration);
-    if (domain == 2) lock_eng = 1'b0;
-    else set_soft_reset(domain, 1'b1);
-    #(duration);
-    if (domain == 2) lock_eng = 1'b1;
-    else set_soft_reset(domain, 1'b0);
-  endtask
-
-  task automatic hold_rx_reset(input int port, input longint duration);
-    $fwrite(tb_file, "rxreset %0d %0d %0d\n", port, $time, duration);
-    set_rx_soft_reset(port, 1'b1);
-    #(duration);
-    set_rx_soft_reset(port, 1'b0);
-  endtask
-
-  // COMMANDS
-  function automatic int domain_number(input string name);
-    case (name)
-      "tx":     return 0;
-      "sdram":  return 1;
-      "eng":    return 2;
-      "host":   return 3;
-      "host_l": return 4;
-      default:  return -1;
-    endcase
+  function automatic void split(input string line, output string words [$]);
+    string word;
+    words.delete();
+    word = "";
+    for (int index = 0; index < line.len(); index++) begin
+      if (line[index] == " " || line[index] == "\t" || line[index] == "\n") begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, line.substr(index, index)};
+      end
+    end
+    if (word.len() > 0) words.push_back(word);
   endfunction
 
+  function automatic logic [31:0] hex_word(input string text);
+    logic [31:0] value;
+    void'($sscanf(text, "%h", value));
+    return value;
+  endfunction
+
+  task automatic log_words(input string kind, input logic [15:0] address,
+                           input logic [31:0] words [$]);
+    string text;
+    text = $sformatf("%s %0d %04h", kind, $time, address);
+    foreach (words[index]) text = {text, $sformatf(" %08h", words[index])};
+    $fwrite(tb_file, "%s\n", text);
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] words [$]);
+    qspi.write_words(address, words);
+    log_words("regwrite", address, words);
+  endtask
+
+  // A go offers the staged event to its group. event_go is read until the
+  // group shows nothing pending, and its count of events issued must then
+  // equal the number of goes since the last eng_clk reset.
+  task automatic start_event(input int group, input int issued);
+    logic [31:0] words [$];
+    longint      started;
+    int          polls;
+    words = '{32'(1 | (group << 1))};
+    register_write(ADDR_EVENT_GO, words);
+    started = $time;
+    polls = 0;
+    do begin
+      qspi.read_words(ADDR_EVENT_GO, 1, words);
+      polls++;
+    end while (words[0][group] && $time - started < POLL_LIMIT_PS);
+    $fwrite(tb_file, "event_taken %0d %0d polls %0d\n", group, $time, polls);
+    if (words[0][group])
+      error($sformatf("group %0d did not take its event within %0d us", group,
+                      POLL_LIMIT_PS / 1_000_000));
+    else if (words[0][31:16] != 16'(issued))
+      error($sformatf("event_go counts %0d events issued, %0d goes were written",
+                      words[0][31:16], issued));
+  endtask
+
+  // Status, reset, snapshot and event_go in one read: link and all ports up,
+  // no reset pulse running and no event pending.
+  task automatic start_traffic(input longint when);
+    logic [31:0] words [$];
+    longint      started;
+    bit          ready;
+    started = $time;
+    do begin
+      qspi.read_words(ADDR_STATUS, 4, words);
+      ready = words[0][0] && words[0][15:8] == 8'hFF && words[1] == '0 && words[3][1:0] == 2'b00;
+    end while (!ready && $time - started < START_LIMIT_PS);
+    log_words("regread status", ADDR_STATUS, words);
+    if (!ready) error("link or ports not up, a reset running or an event pending at the start of traffic");
+    if (when > $time) #(when - $time);
+    shift_ps = $time - when;
+    $fwrite(tb_file, "start %0d shift %0d\n", $time, shift_ps);
+    g_phy[0].phy.release_stimulus(shift_ps);
+    g_phy[1].phy.release_stimulus(shift_ps);
+    g_phy[2].phy.release_stimulus(shift_ps);
+    g_phy[3].phy.release_stimulus(shift_ps);
+    g_phy[4].phy.release_stimulus(shift_ps);
+    g_phy[5].phy.release_stimulus(shift_ps);
+    g_phy[6].phy.release_stimulus(shift_ps);
+    g_phy[7].phy.release_stimulus(shift_ps);
+    traffic_released = 1'b1;
+  endtask
+
+  // Lines: reg write T ADDR COUNT WORD..., reg event T GROUP ISSUED,
+  // reg read T ADDR COUNT TAG, reg check T ADDR VALUE, reg start T. Times
+  // in ns, addresses and words in hexadecimal.
+  initial begin
+    string       words [$];
+    logic [31:0] data [$];
+    logic [15:0] address;
+    longint      when;
+    wait (commands_read);
+    foreach (register_lines[line_index]) begin
+      split(register_lines[line_index], words);
+      when = longint'(words[2].atoi()) * 1000 + (traffic_released ? shift_ps : 0);
+      if (when > $time && words[1] != "start") #(when - $time);
+      if (stopping) begin
+        error($sformatf("register operation after the end of the run: %s", register_lines[line_index]));
+        break;
+      end
+      register_busy = 1'b1;
+      if (words[1] != "start") address = 16'(hex_word(words[3]));
+      case (words[1])
+        "write": begin
+          data.delete();
+          for (int index = 0; index < words[4].atoi(); index++) data.push_back(hex_word(words[5 + index]));
+          register_write(address, data);
+        end
+        "event": start_event(words[3].atoi(), words[4].atoi());
+        "read": begin
+          qspi.read_words(address, words[4].atoi(), data);
+          log_words({"regread ", words[5]}, address, data);
+        end
+        "check": begin
+          qspi.read_words(address, 1, data);
+          log_words("regread check", address, data);
+          if (data[0] !== hex_word(words[4]))
+            error($sformatf("register %04h reads %08h, expected %08h", address, data[0], hex_word(words[4])));
+        end
+        "start": start_traffic(when);
+        default: $fatal(1, "tb_top: unknown register line '%s'", register_lines[line_index]);
+      endcase
+      register_busy = 1'b0;
+    end
+  end
+
+  // COMMANDS
   function automatic logic [7:0] hex_byte(input string text, input int index);
     logic [7:0] value;
     void'($sscanf(text.substr(2 * index, 2 * index + 1), "%h", value));
@@ -404,13 +517,9 @@ module tb_top;
 
   initial begin
     int     command_file, code;
-    string  line, keyword, word, text;
-    longint when, duration;
-    int     port, group, count;
+    string  line, keyword, word;
+    int     port;
     real    ppm;
-    logic [47:0]  mac;
-    logic [282:0] event_value;
-    logic [76:0]  credit_value;
 
     #1;
     command_file = $fopen({run_dir, "/commands.txt"}, "r");
@@ -440,67 +549,10 @@ module tb_top;
           6: g_phy[6].phy.start($sformatf("%s/phy6.txt", run_dir), $sformatf("%s/port6.txt", run_dir), ppm, 300);
           default: g_phy[7].phy.start($sformatf("%s/phy7.txt", run_dir), $sformatf("%s/port7.txt", run_dir), ppm, 1_700);
         endcase
-      end else if (keyword == "mac") begin
-        code = $sscanf(line, "%s %d %h", keyword, port, mac);
-        if (dut.local_mac[port] !== mac)
-          error($sformatf("port %0d local_mac %h, scenario expects %h", port, dut.local_mac[port], mac));
+      end else if (keyword == "reg") begin
+        register_lines.push_back(line);
       end else if (keyword == "at") begin
-        code = $sscanf(line, "%s %d %s", keyword, when, word);
-        when *= 1000;
-        if (when > $time) #(when - $time);
-        $fwrite(tb_file, "command %0d %s", $time, line);
-        if (word == "event") begin
-          code = $sscanf(line, "%s %d %s %d %h", keyword, when, word, group, event_value);
-          send_event(group, event_t'(event_value));
-        end else if (word == "credit") begin
-          code = $sscanf(line, "%s %d %s %h", keyword, when, word, credit_value);
-          host.send_credit(credit_value);
-        end else if (word == "control") begin
-          logic [7:0] bytes [$];
-          code = $sscanf(line, "%s %d %s %d %s", keyword, when, word, port, text);
-          for (int index = 0; 2 * index + 1 < text.len(); index++) bytes.push_back(hex_byte(text, index));
-          host.send_control(3'(port), bytes);
-        end else if (word == "reset") begin
-          code = $sscanf(line, "%s %d %s %s %d", keyword, when, word, text, duration);
-          if (domain_number(text) < 0) $fatal(1, "tb_top: unknown domain %s", text);
-          fork
-            hold_reset(domain_number(text), duration * 1000);
-          join_none
-        end else if (word == "rxreset") begin
-          code = $sscanf(line, "%s %d %s %d %d", keyword, when, word, port, duration);
-          fork
-            hold_rx_reset(port, duration * 1000);
-          join_none
-        end else if (word == "hold_host") begin
-          code = $sscanf(line, "%s %d %s %d", keyword, when, word, duration);
-          fork
-            begin
-              host.set_hold_acks(1'b1);
-              #(duration * 1000);
-              host.set_hold_acks(1'b0);
-            end
-          join_none
-        end else if (word == "corrupt_forward") begin
-          code = $sscanf(line, "%s %d %s %d", keyword, when, word, count);
-          host.corrupt_forward_words(count);
-        end else if (word == "corrupt_return") begin
-          code = $sscanf(line, "%s %d %s %d", keyword, when, word, count);
-          host.corrupt_return_words(count);
-        end else if (word == "drop_return") begin
-          code = $sscanf(line, "%s %d %s %d", keyword, when, word, count);
-          host.drop_return_frames(count);
-        end else if (word == "return_off") begin
-          code = $sscanf(line, "%s %d %s %d", keyword, when, word, duration);
-          fork
-            begin
-              host.set_return_lanes_off(1'b1);
-              #(duration * 1000);
-              host.set_return_lanes_off(1'b0);
-            end
-          join_none
-        end else begin
-          $fatal(1, "tb_top: unknown command '%s'", line);
-        end
+        timed_lines.push_back(line);
       end else if (keyword == "done") begin
         break;
       end else begin
@@ -508,6 +560,65 @@ module tb_top;
       end
     end
     $fclose(command_file);
+    commands_read = 1'b1;
+  end
+
+  // Host-side commands wait for the start of traffic and take its shift.
+  initial begin
+    int     code, port, count;
+    string  line, keyword, word, text;
+    longint when, duration;
+    logic [76:0] credit_value;
+
+    wait (commands_read);
+    wait (traffic_released);
+    foreach (timed_lines[line_index]) begin
+      line = timed_lines[line_index];
+      code = $sscanf(line, "%s %d %s", keyword, when, word);
+      when = when * 1000 + shift_ps;
+      if (when > $time) #(when - $time);
+      $fwrite(tb_file, "command %0d %s", $time, line);
+      if (word == "credit") begin
+        code = $sscanf(line, "%s %d %s %h", keyword, when, word, credit_value);
+        host.send_credit(credit_value);
+      end else if (word == "control") begin
+        logic [7:0] bytes [$];
+        // A block variable of an initial process is static, so it is emptied first.
+        bytes.delete();
+        code = $sscanf(line, "%s %d %s %d %s", keyword, when, word, port, text);
+        for (int index = 0; 2 * index + 1 < text.len(); index++) bytes.push_back(hex_byte(text, index));
+        host.send_control(3'(port), bytes);
+      end else if (word == "hold_host") begin
+        code = $sscanf(line, "%s %d %s %d", keyword, when, word, duration);
+        fork
+          begin
+            host.set_hold_acks(1'b1);
+            #(duration * 1000);
+            host.set_hold_acks(1'b0);
+          end
+        join_none
+      end else if (word == "corrupt_forward") begin
+        code = $sscanf(line, "%s %d %s %d", keyword, when, word, count);
+        host.corrupt_forward_words(count);
+      end else if (word == "corrupt_return") begin
+        code = $sscanf(line, "%s %d %s %d", keyword, when, word, count);
+        host.corrupt_return_words(count);
+      end else if (word == "drop_return") begin
+        code = $sscanf(line, "%s %d %s %d", keyword, when, word, count);
+        host.drop_return_frames(count);
+      end else if (word == "return_off") begin
+        code = $sscanf(line, "%s %d %s %d", keyword, when, word, duration);
+        fork
+          begin
+            host.set_return_lanes_off(1'b1);
+            #(duration * 1000);
+            host.set_return_lanes_off(1'b0);
+          end
+        join_none
+      end else begin
+        $fatal(1, "tb_top: unknown command '%s'", line);
+      end
+    end
   end
 
   // PROGRESS
@@ -523,22 +634,64 @@ module tb_top;
   end
 
   // END OF RUN
-  initial begin
-    #10;
-    wait (limit_ps != 0);
-    if (limit_ps > $time) #(limit_ps - $time);
+  // The counters are read through the register port after a snapshot and
+  // compared with the counters themselves, which are quiet by then.
+  task automatic read_counters();
+    logic [31:0] words [$];
+    logic [31:0] status, live;
+    logic [31:0] internal [8][5];
+    logic [15:0] ecc_internal [4];
+
+    words = '{32'h1};
+    register_write(ADDR_SNAPSHOT, words);
     for (int port = 0; port < 8; port++)
+      internal[port] = '{dut.rx_frames[port], dut.rx_dropped[port], dut.rx_bad_fcs[port],
+                         dut.rx_bad_sum[port], dut.tx_acks[port]};
+    ecc_internal = '{dut.ecc_corrected[0], dut.ecc_failed[0], dut.ecc_corrected[1], dut.ecc_failed[1]};
+
+    // The status is live, so it is compared only when it held still during the read.
+    live = {dut.retrain_count, dut.port_up, 7'h0, dut.link_up};
+    qspi.read_words(ADDR_STATUS, 1, words);
+    status = words[0];
+    log_words("regread status", ADDR_STATUS, words);
+    if (live == {dut.retrain_count, dut.port_up, 7'h0, dut.link_up} && status !== live)
+      error($sformatf("status reads %08h, the status is %08h", status, live));
+
+    for (int port = 0; port < 8; port++) begin
+      qspi.read_words(ADDR_COUNTER + 16'(8 * port), 5, words);
+      log_words("regread counters", ADDR_COUNTER + 16'(8 * port), words);
       $fwrite(tb_file, "counters %0d frames %0d dropped %0d bad_fcs %0d bad_sum %0d acks %0d up %0d\n",
-              port, dut.rx_frames[port], dut.rx_dropped[port], dut.rx_bad_fcs[port],
-              dut.rx_bad_sum[port], dut.tx_acks[port], dut.port_up[port]);
-    $fwrite(tb_file, "link up %0d retrains %0d\n", dut.link_up, dut.retrain_count);
+              port, words[0], words[1], words[2], words[3], words[4], status[8 + port]);
+      for (int counter = 0; counter < 5; counter++)
+        if (words[counter] !== internal[port][counter])
+          error($sformatf("counter %0d of port %0d reads %0d, the counter holds %0d", counter, port,
+                          words[counter], internal[port][counter]));
+    end
+
+    qspi.read_words(ADDR_ECC, 3, words);
+    log_words("regread ecc", ADDR_ECC, words);
+    $fwrite(tb_file, "ecc %0d %0d %0d %0d\n", words[0][15:0], words[0][31:16], words[1][15:0],
+            words[1][31:16]);
+    if ({words[0][15:0], words[0][31:16], words[1][15:0], words[1][31:16]} !==
+        {ecc_internal[0], ecc_internal[1], ecc_internal[2], ecc_internal[3]})
+      error("the ECC counters read differ from the counters");
+    $fwrite(tb_file, "link up %0d retrains %0d\n", status[0], status[31:16]);
+  endtask
+
+  initial begin
+    longint when;
+    #10;
+    wait (limit_ps != 0 && traffic_released);
+    when = limit_ps + shift_ps;
+    if (when > $time) #(when - $time);
+    stopping = 1'b1;
+    wait (!register_busy);
+    read_counters();
     $fwrite(tb_file, "host errors %0d accepted %0d duplicate %0d retrains %0d data %0d drain %0d delivered %0d other %0d aborted %0d consumed %0d\n",
             host.errors, host.frames_accepted, host.frames_duplicate, host.forward_retrains,
             host.records_data, host.records_drain, host.records_delivered, host.records_other,
             host.records_aborted, host.bytes_consumed);
     $fwrite(tb_file, "sdram errors %0d writes %0d reads %0d\n", sdram.errors, sdram.writes, sdram.reads);
-    $fwrite(tb_file, "ecc %0d %0d %0d %0d\n", dut.ecc_corrected[0], dut.ecc_failed[0],
-            dut.ecc_corrected[1], dut.ecc_failed[1]);
     $fwrite(tb_file, "end %0d errors %0d\n", $time, errors);
     g_phy[0].phy.close_log();
     g_phy[1].phy.close_log();

@@ -27,14 +27,7 @@ TOP_TB_MODELS  := $(addprefix $(TOP_TB_ROOT)/tb/models/,ecp5_prims_sim.sv ecp5_i
                   ecp5_link_sim.sv sdram_model.sv host_asic_model.sv rgmii_phy_model.sv \
                   qspi_master_model.sv)
 
-# The register bus stand-in is used only while rtl/regs holds no register bus.
-ifeq ($(wildcard $(TOP_TB_RTL_DIR)/regs/reg_bus.sv),)
-  TOP_TB_STUBS   := $(TOP_TB_ROOT)/tb/top/stubs/reg_bus.sv
-  TOP_TB_DEFINES += +define+TB_REG_STUB
-endif
-
-TOP_TB_SOURCES := $(TOP_TB_PKGS) $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_STUBS) \
-                  $(TOP_TB_ROOT)/tb/top/tb_top.sv
+TOP_TB_SOURCES := $(TOP_TB_PKGS) $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_ROOT)/tb/top/tb_top.sv
 
 .PHONY: test-top test-top-build test-top-ci test-top-lint test-top-plants
 
