@@ -29,6 +29,7 @@ rtl/engine/engine_secded_decode.sv
 rtl/engine/engine_state.sv
 rtl/engine/group_engine.sv
 rtl/mem/gray_pointer.sv
+rtl/mem/gray_sync.sv
 rtl/mem/mem_ram.sv
 rtl/mem/mover.sv
 rtl/mem/sdram_unit.sv

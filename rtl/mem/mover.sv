@@ -166,7 +166,8 @@ module mover
   // Issue is limited by pending, the words in flight and in the FIFO, so the
   // FIFO never refuses a word.
   logic                  out_valid, out_ready, out_room;
-  logic [68:0]           out_word;                 // [68] owes, [67] closes, [66] ring write, [65] last, [64] first
+  // out_word: [68] owes, [67] closes, [66] ring write, [65] last, [64] first
+  logic [68:0]           out_word;
   logic [OUT_LOG2+1:0]   pending;
   logic [OUT_LOG2+1:0]   pending_next;
   logic                  out_accept;
@@ -316,7 +317,8 @@ module mover
     final_output = out_index == plan_outputs - 1'b1;
 
     entry_header              = '0;
-    entry_header.address      = ring_word_address(1'(GROUP), current.conn, 32'({ring_word, 3'b000}));
+    entry_header.address      = ring_word_address(1'(GROUP), current.conn,
+                                                  32'({ring_word, 3'b000}));
     entry_header.words        = entry_words;
     entry_header.first_enable = out_index == '0 ? 8'hFF << plan_first_lane : 8'hFF;
     entry_header.last_enable  = 8'hFF;
@@ -502,7 +504,8 @@ module mover
       plan_seq         <= current.keep_length != 11'd0 ? kept_seq : summary.seq;
       plan_length      <= current.keep_length;
 
-      stream_address   <= frame_base[FIFO_AW-1:0] + FIFO_AW'(SUMMARY_WORDS) + FIFO_AW'(source_offset[11:3]);
+      stream_address   <= frame_base[FIFO_AW-1:0] + FIFO_AW'(SUMMARY_WORDS) +
+                          FIFO_AW'(source_offset[11:3]);
       reads_left       <= output_words + COUNT_W'(source_offset[2:0] >= target_lane);
       out_index        <= '0;
       first_read       <= 1'b1;

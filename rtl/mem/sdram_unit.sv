@@ -79,13 +79,6 @@ module sdram_unit
   localparam int BURST_MAX = 512;
   localparam int RING_WORD_W = RING_W - 3;
 
-  // Each bit is its own XOR reduction, so the decode is a shallow tree.
-  function automatic logic [15:0] from_gray(input logic [15:0] gray);
-    logic [15:0] binary;
-    for (int index = 0; index < 16; index++) binary[index] = ^(gray >> index);
-    return binary;
-  endfunction
-
   // RESETS
   // The queues, their pointers and counters, the drain table and the rings
   // survive a reset of any one domain. Only the power-on reset clears them.
@@ -121,7 +114,6 @@ module sdram_unit
   // the controller only after their last word.
   logic [QUEUE_W-1:0] wq_shadow;               // next word written
   logic [QUEUE_W-1:0] wq_published;            // end of the last whole entry
-  logic [QUEUE_W-1:0] wq_released_gray_eng;
   logic [QUEUE_W-1:0] wq_released_eng;
   logic [15:0]        write_count;             // entries enqueued
   logic [7:0]         drains_queued;
@@ -137,7 +129,8 @@ module sdram_unit
   assign write_source = write_locked ? write_owner
                       : write_valid[write_prefer] ? write_prefer : !write_prefer;
   // The room is registered and leaves one word for a push in the last cycle.
-  always_ff @(posedge eng_clk) write_space <= (wq_shadow - wq_released_eng) < QUEUE_W'((1 << QUEUE_AW) - 1);
+  always_ff @(posedge eng_clk)
+    write_space <= (wq_shadow - wq_released_eng) < QUEUE_W'((1 << QUEUE_AW) - 1);
   assign write_in     = write_word[write_source];
   assign write_push   = !eng_hold && write_space && write_valid[write_source];
 
@@ -182,12 +175,8 @@ module sdram_unit
   gray_pointer #(.WIDTH(QUEUE_W)) wq_published_code (
     .clk(eng_clk), .rst(eng_queue_rst), .target(wq_published), .gray(wq_published_gray));
 
-  sync_bits #(.WIDTH(QUEUE_W)) wq_released_sync (
-    .clk(eng_clk), .d(wq_released_gray), .q(wq_released_gray_eng));
-
-  always_ff @(posedge eng_clk)
-    if (eng_queue_rst) wq_released_eng <= '0;
-    else               wq_released_eng <= QUEUE_W'(from_gray(16'(wq_released_gray_eng)));
+  gray_sync #(.WIDTH(QUEUE_W)) wq_released_sync (
+    .clk(eng_clk), .rst(eng_queue_rst), .gray(wq_released_gray), .binary(wq_released_eng));
 
   assign write_level = 12'(wq_shadow - wq_released_eng);
 
@@ -236,22 +225,18 @@ module sdram_unit
   );
 
   // DRAIN DELIVERY AND COUNTERS
-  logic [7:0]  delivered_gray_eng [2];
-  logic [15:0] executed_gray_eng;
 
   for (genvar g = 0; g < 2; g++) begin : g_delivered
-    sync_bits #(.WIDTH(8)) delivered_sync (
-      .clk(eng_clk), .d(delivered_gray[g]), .q(delivered_gray_eng[g]));
-    assign drain_idle[g] = !eng_hold &&
-        group_queued[g] == 8'(from_gray(16'(delivered_gray_eng[g])));
+    logic [7:0] delivered_eng;
+
+    gray_sync #(.WIDTH(8)) delivered_sync (
+      .clk(eng_clk), .rst(eng_queue_rst), .gray(delivered_gray[g]), .binary(delivered_eng));
+
+    assign drain_idle[g] = !eng_hold && group_queued[g] == delivered_eng;
   end
 
-  sync_bits #(.WIDTH(16)) executed_sync (
-    .clk(eng_clk), .d(executed_gray), .q(executed_gray_eng));
-
-  always_ff @(posedge eng_clk)
-    if (eng_queue_rst) writes_done <= '0;
-    else               writes_done <= from_gray(executed_gray_eng);
+  gray_sync #(.WIDTH(16)) executed_sync (
+    .clk(eng_clk), .rst(eng_queue_rst), .gray(executed_gray), .binary(writes_done));
 
   // ==========================================================================
   // SDRAM_CLK SIDE
@@ -261,7 +246,6 @@ module sdram_unit
   // Words are fetched in queue order into a short staging FIFO. The block RAM
   // output is registered once before any logic, and the header at the head
   // of the FIFO is decoded while the previous entry is written.
-  logic [QUEUE_W-1:0] wq_published_gray_sdram;
   logic [QUEUE_W-1:0] wq_available;             // end of the whole entries seen here
   logic [QUEUE_W-1:0] wq_reader;                // next word fetched
   logic [QUEUE_W-1:0] wq_released;              // end of the executed entries
@@ -274,12 +258,8 @@ module sdram_unit
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]         stage_level;
 
-  sync_bits #(.WIDTH(QUEUE_W)) wq_published_sync (
-    .clk(sdram_clk), .d(wq_published_gray), .q(wq_published_gray_sdram));
-
-  always_ff @(posedge sdram_clk)
-    if (sdram_queue_rst) wq_available <= '0;
-    else                 wq_available <= QUEUE_W'(from_gray(16'(wq_published_gray_sdram)));
+  gray_sync #(.WIDTH(QUEUE_W)) wq_published_sync (
+    .clk(sdram_clk), .rst(sdram_queue_rst), .gray(wq_published_gray), .binary(wq_available));
 
   // Fetch conditions are registered, allowing for a word fetched in the last
   // cycle.
@@ -441,7 +421,8 @@ module sdram_unit
   localparam int CHECK_STAGES = 3;
 
   logic [CHECK_STAGES-1:0] ahead_ok;
-  logic [TABLE-1:0]        candidate;            // stage 1: same connection, queued ahead
+  logic [TABLE-1:0]        listed, queued_ahead; // stage 1: valid, queued ahead of the write
+  logic [TABLE-1:0]        same_ring;            // stage 1: same connection
   logic [RING_WORD_W-1:0]  drain_word [TABLE];
   logic [RING_WORD_W:0]    drain_span [TABLE];   // 64-bit ring words still to read
   logic [TABLE-1:0]        near;                 // stage 2
@@ -463,13 +444,15 @@ module sdram_unit
     head_word = head.address[RING_W-3:1];
     for (int i = 0; i < TABLE; i++) begin
       stamp_margin  = head_index - table_stamp[i];
-      candidate[i] <= table_valid[i] && !stamp_margin[15] &&
-                      table_cid[i][11] == head.address[23] &&
+      listed[i]    <= table_valid[i];
+      queued_ahead[i]    <= !stamp_margin[15];
+      same_ring[i] <= table_cid[i][11] == head.address[23] &&
                       table_cid[i][CONN_W-1:0] == head.address[22 -: CONN_W];
       drain_word[i] <= table_seq[i][RING_W-1:3];
-      drain_span[i] <= (RING_WORD_W + 1)'((17'(table_seq[i][2:0]) + 17'(table_remaining[i]) + 17'd7) >> 3);
+      drain_span[i] <= (RING_WORD_W + 1)'((17'(table_seq[i][2:0]) + 17'(table_remaining[i]) +
+                                           17'd7) >> 3);
 
-      near[i]      <= candidate[i];
+      near[i]      <= listed[i] && queued_ahead[i] && same_ring[i];
       forward[i]   <= head_word - drain_word[i];
       backward[i]  <= drain_word[i] - head_word;
       span_near[i] <= drain_span[i];
@@ -515,7 +498,13 @@ module sdram_unit
   logic             read_ok;
   logic             burst_fifo_ready;
 
-  // Planning takes two register stages, the cut and then the word counts.
+  // Planning takes three register stages: the distance to the next 512-byte
+  // boundary, the cut, and then the word counts.
+  logic        edge_valid;
+  logic [1:0]  edge_slot;
+  logic [31:0] edge_seq;
+  logic [15:0] edge_remaining;
+  logic [9:0]  edge_distance;
   logic        cut_valid;
   logic [1:0]  cut_slot;
   logic [31:0] cut_seq;
@@ -527,16 +516,17 @@ module sdram_unit
   logic burst_taken;
 
   always_ff @(posedge sdram_clk) begin
-    logic [9:0] to_boundary;
     burst_taken <= !sdram_hold && read_start;
     if (sdram_hold) begin
       plan_slot   <= table_head;
       plan_loaded <= 1'b0;
+      edge_valid  <= 1'b0;
       cut_valid   <= 1'b0;
       burst_valid <= 1'b0;
     end else if (burst_taken) begin
       plan_seq       <= plan_seq + 32'(burst.bytes);
       plan_remaining <= plan_remaining - 16'(burst.bytes);
+      edge_valid     <= 1'b0;
       cut_valid      <= 1'b0;
       burst_valid    <= 1'b0;
       if (burst.last) begin
@@ -550,12 +540,17 @@ module sdram_unit
         plan_remaining <= table_remaining[plan_slot];
       end
     end else begin
-      to_boundary = 10'(BURST_MAX) - 10'(plan_seq[8:0]);
-      cut_slot    <= plan_slot;
-      cut_seq     <= plan_seq;
-      cut_bytes   <= 16'(to_boundary) < plan_remaining ? to_boundary : 10'(plan_remaining);
-      cut_last    <= 16'(to_boundary) >= plan_remaining;
-      cut_valid   <= 1'b1;
+      edge_slot      <= plan_slot;
+      edge_seq       <= plan_seq;
+      edge_remaining <= plan_remaining;
+      edge_distance  <= 10'(BURST_MAX) - 10'(plan_seq[8:0]);
+      edge_valid     <= 1'b1;
+
+      cut_slot  <= edge_slot;
+      cut_seq   <= edge_seq;
+      cut_bytes <= 16'(edge_distance) < edge_remaining ? edge_distance : 10'(edge_remaining);
+      cut_last  <= 16'(edge_distance) >= edge_remaining;
+      cut_valid <= edge_valid;
 
       burst.slot    <= cut_slot;
       burst_stamp   <= table_stamp[cut_slot];
@@ -659,10 +654,18 @@ module sdram_unit
   logic        read_first, read_last;
 
   logic        op_hit;                          // the row of the access is open
+  logic        op_closable;                     // its bank may be precharged, registered
   logic        op_open;                         // another row of its bank is open
   logic        write_hit, write_open, read_hit, read_open;
   logic        access_go;
   logic [3:0]  write_enable;
+
+  // op_closable is computed from the bank of the access, so it is cleared for
+  // the first cycle in OPEN, when op_bank has only just been loaded. The
+  // counters behind it only grow, so it is never early.
+  always_ff @(posedge sdram_clk)
+    op_closable <= control == OPEN && since_active[op_bank] >= 3'(T_RAS) &&
+                   since_write[op_bank] >= 2'(T_WR);
 
   // Row state of both candidate accesses, registered while they wait. The
   // banks change only outside IDLE, which lasts two cycles at least, so the
@@ -695,9 +698,7 @@ module sdram_unit
     write_enable = op_index[0] ? enable[7:4] : enable[3:0];
   end
 
-  // A write word is issued only when the staging FIFO holds it. The flag is
-  // registered and counts the word taken in the cycle before.
-
+  // A write word is issued only when the staging FIFO holds it.
   assign access_go = control == ACCESS && delay_zero &&
                      (op_write ? since_read >= 3'(TURNAROUND) && stage_filled : 1'b1);
   assign write_data_take = access_go && op_write && op_index[0];
@@ -754,8 +755,7 @@ module sdram_unit
           if (!op_open) begin
             command         = CMD_ACTIVE;
             command_address = op_row;
-          end else if (!op_hit && since_active[op_bank] >= 3'(T_RAS) &&
-                       since_write[op_bank] >= 2'(T_WR)) begin
+          end else if (!op_hit && op_closable) begin
             command = CMD_PRECHARGE;
           end
         ACCESS:
@@ -778,7 +778,8 @@ module sdram_unit
   always_ff @(posedge sdram_clk) begin
     if (sdram_hold) begin
       control       <= INIT_WAIT;
-      init_wait     <= powered_up && !sdram_queue_rst ? INIT_W'(REINIT_CYCLES) : INIT_W'(INIT_CYCLES);
+      init_wait     <= powered_up && !sdram_queue_rst ? INIT_W'(REINIT_CYCLES)
+                                                      : INIT_W'(INIT_CYCLES);
       delay         <= '0;
       delay_zero    <= 1'b1;
       in_idle       <= 1'b0;
@@ -834,14 +835,21 @@ module sdram_unit
             if (choice == CHOOSE_REFRESH) begin
               control <= REFRESH_CLOSE;
               in_idle <= 1'b0;
-            end else if (write_start) begin
+            end else if (write_start || read_start) begin
+              // the choice register selects the access, so the start only enables
               control         <= OPEN;
               in_idle         <= 1'b0;
-              op_write        <= 1'b1;
-              op_bank         <= sdram_bank(head.address);
-              op_row          <= sdram_row(head.address);
-              op_column       <= sdram_column(head.address);
-              op_count        <= 8'({head.words, 1'b0});
+              op_write        <= choice == CHOOSE_WRITE;
+              op_bank         <= choice == CHOOSE_WRITE ? sdram_bank(head.address)
+                                                        : sdram_bank(burst_address(burst));
+              op_row          <= choice == CHOOSE_WRITE ? sdram_row(head.address)
+                                                        : sdram_row(burst_address(burst));
+              op_column       <= choice == CHOOSE_WRITE ? sdram_column(head.address)
+                                                        : sdram_column(burst_address(burst));
+              op_count        <= choice == CHOOSE_WRITE ? 8'({head.words, 1'b0})
+                                                        : 8'({burst.inputs, 1'b0});
+              op_hit          <= choice == CHOOSE_WRITE ? write_hit : read_hit;
+              op_open         <= choice == CHOOSE_WRITE ? write_open : read_open;
               op_words        <= head.words;
               op_words_left   <= head.words;
               op_first_word   <= 1'b1;
@@ -850,22 +858,7 @@ module sdram_unit
               op_last_enable  <= head.last_enable;
               op_index        <= '0;
               op_last         <= 1'b0;
-              op_hit          <= write_hit;
-              op_open         <= write_open;
-              prefer_write    <= 1'b0;
-            end else if (read_start) begin
-              control      <= OPEN;
-              in_idle      <= 1'b0;
-              op_write     <= 1'b0;
-              op_bank      <= sdram_bank(burst_address(burst));
-              op_row       <= sdram_row(burst_address(burst));
-              op_column    <= sdram_column(burst_address(burst));
-              op_count     <= {burst.inputs, 1'b0};
-              op_index     <= '0;
-              op_last      <= 1'b0;
-              op_hit       <= read_hit;
-              op_open      <= read_open;
-              prefer_write <= 1'b1;
+              prefer_write    <= choice != CHOOSE_WRITE;
             end
           end
 
@@ -880,7 +873,7 @@ module sdram_unit
               control               <= ACCESS;
             end else if (op_hit) begin
               control <= ACCESS;
-            end else if (command == CMD_PRECHARGE) begin
+            end else if (op_closable) begin
               bank_open[op_bank] <= 1'b0;
               op_open            <= 1'b0;
               delay              <= 4'(T_RP - 1);
@@ -1129,7 +1122,6 @@ module sdram_unit
   // Words pass a register before the block RAM.
   logic [QUEUE_W-1:0] rq_shadow;                // next word written
   logic [QUEUE_W-1:0] rq_published;             // end of the last whole record
-  logic [QUEUE_W-1:0] rq_released_gray_sdram;
   logic               rq_write;
   logic [71:0]        rq_word;
   logic               rq_write_q;
@@ -1186,7 +1178,8 @@ module sdram_unit
     rq_write = put_header0 || put_header1 || put_payload;
     if (put_header0)      rq_word = {8'b0000_0001, return_header[63:0]};
     else if (put_header1) rq_word = {8'b0000_0000, return_header[127:64]};
-    else                   rq_word = {6'b0, put_last, 1'b0, put_last ? shifted & tail_mask : shifted};
+    else                   rq_word = {6'b0, put_last, 1'b0,
+                                      put_last ? shifted & tail_mask : shifted};
   end
 
   assign burst_commit = !sdram_hold && rq_write_q && rq_word_q[65];
@@ -1220,12 +1213,8 @@ module sdram_unit
     end
   end
 
-  sync_bits #(.WIDTH(QUEUE_W)) rq_released_sync (
-    .clk(sdram_clk), .d(rq_released_gray), .q(rq_released_gray_sdram));
-
-  always_ff @(posedge sdram_clk)
-    if (sdram_queue_rst) rq_released_sdram <= '0;
-    else                 rq_released_sdram <= QUEUE_W'(from_gray(16'(rq_released_gray_sdram)));
+  gray_sync #(.WIDTH(QUEUE_W)) rq_released_sync (
+    .clk(sdram_clk), .rst(sdram_queue_rst), .gray(rq_released_gray), .binary(rq_released_sdram));
 
   // ==========================================================================
   // HOST_CLK SIDE
@@ -1234,110 +1223,77 @@ module sdram_unit
   // READ QUEUE READ SIDE
   // A record leaves the queue only when its last word is taken. After a
   // host_clk reset the record in progress is sent again from its first word.
-  // Words wait in a short FIFO with their queue address, the group of their
-  // record and whether they end the last burst of a drain.
-  logic [QUEUE_W-1:0] rq_published_gray_host;
+  // One word is in flight at a time and is presented straight from the
+  // output register of the block RAM. A word then takes two cycles, which is
+  // far above the rate of the drains and needs no FIFO on the fast clock.
   logic [QUEUE_W-1:0] rq_available;
   logic [QUEUE_W-1:0] rq_reader;
   logic [QUEUE_W-1:0] rq_released;
-  logic               rq_fetch, rq_fetched, rq_staged;
-  logic [71:0]        rq_stage_word;
-  logic [QUEUE_W-1:0] rq_fetch_address, rq_stage_address;
-  logic [1:0]         stage_position;           // word of the record: 0, 1, or 2 for payload
-  logic               stage_group;
-  logic               stage_final;              // the record is the last burst of its drain
-  logic               out_valid, out_room;
-  logic [QUEUE_W+73:0] out_entry;               // address, group, final, word
-  logic [3:0]         out_level;
+  logic               rq_waiting;               // rq_reader behind rq_available, registered
+  logic               rq_fetch, rq_fetched;
+  logic [QUEUE_W-1:0] rq_fetch_address;
+  logic               out_valid;
+  logic [71:0]        out_word;
+  logic [QUEUE_W-1:0] out_address;
   logic               out_take;
-  logic               out_last;
+  logic [1:0]         out_position;             // word of the record: 0, 1, or 2 for payload
+  logic               out_group;
+  logic               out_final;                // the record is the last burst of its drain
   logic [7:0]         delivered [2];
   logic               take_last;                // last word of a record taken
   logic               take_final;
   logic               take_group;
   logic [QUEUE_W-1:0] take_end;
 
-  sync_bits #(.WIDTH(QUEUE_W)) rq_published_sync (
-    .clk(host_clk), .d(rq_published_gray), .q(rq_published_gray_host));
+  gray_sync #(.WIDTH(QUEUE_W)) rq_published_sync (
+    .clk(host_clk), .rst(host_queue_rst), .gray(rq_published_gray), .binary(rq_available));
 
-  always_ff @(posedge host_clk)
-    if (host_queue_rst) rq_available <= '0;
-    else                rq_available <= QUEUE_W'(from_gray(16'(rq_published_gray_host)));
+  // rq_waiting is one cycle old. It can only be stale after a fetch, and the
+  // next fetch waits for the word of that one anyway.
+  always_ff @(posedge host_clk) rq_waiting <= rq_available != rq_reader;
 
-  // Fetch conditions are registered. A word fetched in the last cycle is
-  // allowed for: it leaves one word fewer to fetch and one place less.
-  logic               rq_one, rq_two, rq_room;
-  logic [QUEUE_W-1:0] rq_waiting;
-
-  assign rq_waiting = rq_available - rq_reader;
-
-  always_ff @(posedge host_clk) begin
-    rq_one  <= rq_waiting != '0;
-    rq_two  <= rq_waiting > QUEUE_W'(1);
-    rq_room <= out_level + 4'(rq_fetched) + 4'(rq_staged) < 4'd7;
-  end
-
-  assign rq_fetch = !host_hold && rq_room && (rq_fetched ? rq_two : rq_one);
+  assign rq_fetch = !host_hold && rq_waiting && !rq_fetched && (!out_valid || out_take);
 
   mem_ram read_queue (
     .write_clk(sdram_clk), .write_enable(rq_write_q && !sdram_hold),
     .write_address(rq_shadow[QUEUE_AW-1:0]), .write_data(rq_word_q),
     .read_clk(host_clk), .read_enable(rq_fetch),
-    .read_address(rq_reader[QUEUE_AW-1:0]), .read_data(rq_stage_word)
+    .read_address(rq_reader[QUEUE_AW-1:0]), .read_data(out_word)
   );
-
 
   always_ff @(posedge host_clk) begin
     if (host_hold) begin
-      rq_reader  <= take_last ? take_end : rq_released;
-      rq_fetched <= 1'b0;
-      rq_staged  <= 1'b0;
+      rq_reader    <= take_last ? take_end : rq_released;
+      rq_fetched   <= 1'b0;
+      out_valid    <= 1'b0;
+      out_position <= '0;
     end else begin
       rq_fetched <= rq_fetch;
-      rq_staged  <= rq_fetched;
       if (rq_fetch) rq_reader <= rq_reader + 1'b1;
+      if (rq_fetched)    out_valid <= 1'b1;
+      else if (out_take) out_valid <= 1'b0;
+      if (out_take) begin
+        out_position <= out_word[65] ? 2'd0 : out_position == 2'd2 ? 2'd2 : out_position + 1'b1;
+        if (out_position == 2'd0) out_group <= out_word[19];
+        if (out_position == 2'd1) out_final <= out_word[48];
+      end
     end
     rq_fetch_address <= rq_reader;
-    rq_stage_address <= rq_fetch_address;
+    if (rq_fetched) out_address <= rq_fetch_address;
   end
 
-  always_ff @(posedge host_clk) begin
-    if (host_hold) begin
-      stage_position <= '0;
-    end else if (rq_staged) begin
-      stage_position <= rq_stage_word[65] ? 2'd0 : stage_position == 2'd2 ? 2'd2 : stage_position + 1'b1;
-      if (stage_position == 2'd0) stage_group <= rq_stage_word[19];
-      if (stage_position == 2'd1) stage_final <= rq_stage_word[48];
-    end
-  end
-
-  sync_fifo #(.WIDTH(QUEUE_W + 74), .DEPTH_LOG2(3)) record_out (
-    .clk(host_clk), .rst(host_hold),
-    .wr_valid(rq_staged), .wr_ready(out_room),
-    .wr_data({rq_stage_address, stage_group, stage_position == 2'd2 && stage_final, rq_stage_word}),
-    .rd_valid(out_valid), .rd_ready(out_take), .rd_data(out_entry),
-    .level(out_level)
-  );
-
-  // The valid is registered from the next level of the FIFO, as for stage.
-  logic out_filled;
-
-  always_ff @(posedge host_clk)
-    out_filled <= !host_hold && out_level + 4'(rq_staged) - 4'(out_take) != 4'd0;
-
-  assign drain_record_valid = out_filled && !host_hold;
-  assign drain_record_word  = out_entry[71:0];
+  assign drain_record_valid = out_valid && !host_hold;
+  assign drain_record_word  = out_word;
   assign out_take           = drain_record_valid && drain_record_ready;
-  assign out_last           = out_entry[65];
 
   // A taken last word releases its record one cycle later, in the queue
   // domain, so a host_clk reset in between cannot lose the release.
   always_ff @(posedge host_clk) begin
     if (host_queue_rst) take_last <= 1'b0;
-    else                take_last <= out_take && out_last;
-    take_final <= out_entry[72];
-    take_group <= out_entry[73];
-    take_end   <= out_entry[QUEUE_W+73:74] + 1'b1;
+    else                take_last <= out_take && out_word[65];
+    take_final <= out_position == 2'd2 && out_final;
+    take_group <= out_group;
+    take_end   <= out_address + 1'b1;
   end
 
   always_ff @(posedge host_clk) begin
@@ -1381,12 +1337,6 @@ module sdram_unit
       $error("sdram_unit: burst fields not ready for the first returned word");
   end
 
-  always_ff @(posedge host_clk) begin
-    if (!host_hold && rq_staged && !out_room)
-      $error("sdram_unit: record FIFO overflow");
-    if (!host_hold && out_filled != out_valid)
-      $error("sdram_unit: record FIFO level flag wrong");
-  end
 `endif
 
 endmodule
