@@ -5,19 +5,19 @@ module engine_intervals
   input  logic                      clk,
   input  logic [SLOT_CYCLES-1:0]    step,
 
-  // steady from step 1
+  // steady from step 0
   input  interval_t [NIV-1:0]       list,
   input  logic [31:0]               rcv_nxt,
 
-  // steady from step 4, offsets from rcv_nxt
+  // steady from step 3, offsets from rcv_nxt
   input  logic [10:0]               keep_length,
   input  logic [RING_W:0]           kept_start,
   input  logic [RING_W:0]           kept_end,
   input  logic                      in_order,
   input  logic                      out_of_order,   // kept range within the ring reach
-  input  logic                      clear,          // new list empty, steady from step 1
+  input  logic                      clear,          // new list empty, steady from step 2
 
-  // decision, steady from step 6
+  // decision, steady from step 5
   output logic                      took,           // entries taken off by an in-order segment
   output logic                      drain_valid,
   output logic [RING_W:0]           drain_end,      // offset of the drained entry's end
@@ -57,7 +57,7 @@ module engine_intervals
 
   // The list and the segment's offsets are steady through the update, so
   // the unit's registers load every cycle and settle a step after their
-  // inputs; only the SACK selectors follow the step strobes.
+  // inputs. Only the SACK selectors follow the step strobes.
   always_ff @(posedge clk)
     for (int i = 0; i < NIV; i++) begin
       start_offset[i] <= list[i].start[OFF_W-1:0] - rcv_nxt[OFF_W-1:0];
@@ -218,23 +218,33 @@ module engine_intervals
 
   // COMPACTION
   // One logarithmic shifter moves the whole list, so the output positions
-  // share its stages.
+  // share its stages. The surviving entries are copied into a local register
+  // first, which keeps the long route from the state register and the
+  // survivor gate out of the shifter's cycle.
   localparam int SPAN = 2*NIV + 2;
 
-  entry_t kept     [NIV];
-  entry_t extended [SPAN];
-  entry_t stage    [SHIFT_W+1][SPAN];
-  entry_t shifted  [NIV];
+  logic [31:0] survivor_start  [NIV];
+  logic [16:0] survivor_length [NIV];
+  entry_t      kept     [NIV];
+  entry_t      extended [SPAN];
+  entry_t      stage    [SHIFT_W+1][SPAN];
+  entry_t      shifted  [NIV];
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < NIV; i++) begin
+      survivor_start[i]  <= survive[i] ? list[i].start : '0;
+      survivor_length[i] <= survive[i] ? list[i].length : '0;
+    end
 
   always_comb begin
     for (int i = 0; i < NIV; i++) begin
-      kept[i].start  = list[i].start;
-      kept[i].length = list[i].length;
+      kept[i].start  = survivor_start[i];
+      kept[i].length = survivor_length[i];
       kept[i].rank   = rank_new[i];
       kept[i].valid  = survive[i];
     end
     for (int k = 0; k < SPAN; k++) extended[k] = '0;
-    for (int k = 1; k <= NIV; k++) extended[k] = survive[k-1] ? kept[k-1] : '0;
+    for (int k = 1; k <= NIV; k++) extended[k] = kept[k-1];
 
     stage[0] = extended;
     for (int b = 0; b < SHIFT_W; b++)

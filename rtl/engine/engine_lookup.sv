@@ -110,7 +110,7 @@ module engine_lookup
   assign tuple_read_way    = tuple_read_slot[1:0];
 
   slot_t way_data [2][WAYS];    // bucket contents of the request
-  slot_t ram_out  [2][WAYS];    // storage: every way; WAN: way 0 only
+  slot_t ram_out  [2][WAYS];    // every way in storage, way 0 in WAN
   logic  [1:0] tuple_way_q;
   logic        tuple_table_q;
   logic        tuple_stash_q;

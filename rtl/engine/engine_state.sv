@@ -6,8 +6,8 @@ module engine_state
   input  logic                init_write,
   input  logic [CONN_W-1:0]   init_address,
 
-  // read: address, raw word, syndrome, correction a step each; read_conn
-  // stays until the correction
+  // read over four steps (address, raw word, syndrome, correction), with
+  // read_conn held until the correction
   input  logic                read_step,
   input  logic [CONN_W-1:0]   read_conn,
   input  logic                syndrome_step,

@@ -47,8 +47,11 @@ module group_engine
 );
 
   // SLOT SCHEDULE
-  // Cycles count from the grant. The update of each request runs for one
-  // slot from UPDATE_START, so the next request's update starts on its result.
+  // Cycles count from the grant, and a request is granted every twelve
+  // cycles. The update of each request runs for one slot from UPDATE_START,
+  // so the next request's update starts on its result. The tuple read of a
+  // credit or sweep takes the hash RAM read port in a cycle of the slot that
+  // no lookup uses (the last cycle in storage, the seventh in WAN).
   localparam int LOOKUP_CYCLES = WAN ? 4 : 1;
   localparam int HASH_CYCLE    = 1;
   localparam int READ_CYCLE    = 2;

@@ -1,6 +1,6 @@
 `verilator_config
 
-// GROUP is part of the unit's interface; the engine numbers only ports within the group
+// GROUP is part of the unit's interface, but the engine numbers only the ports within its group
 lint_off -rule UNUSEDPARAM -file "*/group_engine.sv" -match "*'GROUP'*"
 
 // package constants that serve other units
@@ -17,7 +17,6 @@ lint_off -rule UNUSEDSIGNAL -file "*/engine_receive.sv" -match "*'tuple_read_dat
 // bucket bits above BUCKET_W and the WAN connection index above CONN_W
 lint_off -rule UNUSEDSIGNAL -file "*/engine_lookup.sv" -match "*'hash0'*"
 lint_off -rule UNUSEDSIGNAL -file "*/engine_lookup.sv" -match "*'hash1'*"
-lint_off -rule UNUSEDSIGNAL -file "*/engine_lookup.sv" -match "*'crc'*"
 lint_off -rule UNUSEDSIGNAL -file "*/engine_lookup.sv" -match "*'slot_write_slot'*"
 lint_off -rule UNUSEDSIGNAL -file "*/engine_lookup.sv" -match "*'tuple_read_slot'*"
 lint_off -rule UNUSEDSIGNAL -file "*/group_engine.sv" -match "*'lookup_conn'*"

@@ -1,9 +1,9 @@
-// Host link: record framing, replay, lane training and the return direction.
+// Host link with record framing, replay, lane training and the return direction.
 module host_link
   import toe_pkg::*;
   import link_pkg::*;
 #(
-  parameter logic [17:0] LEFT_LANES = 18'h3_F000
+  parameter logic [17:0] LEFT_LANES = 18'h0_000F
 ) (
   input  logic                eng_clk,
   input  logic                eng_rst,
@@ -46,9 +46,14 @@ module host_link
   // retrain. host_clk is stopped while its edge clock starts, so the clear is
   // requested from the eng_clk side and held until the host_clk side has
   // answered.
-  logic clear_request = 1'b1;
+  /* verilator lint_off PROCASSINIT */
+  logic clear_request = 1'b1;        // set by configuration
   logic clear_answer  = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic host_rst_at_eng, clear_answer_at_eng, clear_request_at_host;
+  // The crossing FIFOs take these resets asynchronously, the rest of the
+  // link synchronously.
+  /* verilator lint_off SYNCASYNCNET */
   logic link_rst_eng, link_rst;
 
   sync_bits host_reset_to_eng   (.clk(eng_clk),  .d(host_rst),      .q(host_rst_at_eng));
@@ -70,6 +75,7 @@ module host_link
   // most of the host_clk registers. The copies of host_rst act a cycle late
   // inside, while the drain port is refused at once from host_rst itself.
   (* keep *) logic link_rst_intake, link_rst_replay, link_rst_return, link_rst_transmit;
+  /* verilator lint_on SYNCASYNCNET */
   (* keep *) logic host_rst_intake, host_rst_return, host_rst_transmit, host_rst_lanes;
 
   always_ff @(posedge host_clk) begin
@@ -86,7 +92,6 @@ module host_link
   // RECORD INTAKE
   logic        framed_valid, framed_ready;
   logic [66:0] framed_word;
-  logic [1:0]  group_held;
   logic        drain_ready_inner;
 
   assign drain_record_ready = drain_ready_inner && !host_rst;
@@ -97,29 +102,26 @@ module host_link
     .host_clk(host_clk), .host_rst(host_rst_intake), .link_rst(link_rst_intake),
     .drain_record_valid(drain_record_valid && !host_rst), .drain_record_ready(drain_ready_inner),
     .drain_record_word(drain_record_word),
-    .out_valid(framed_valid), .out_ready(framed_ready), .out_word(framed_word),
-    .group_held(group_held)
+    .out_valid(framed_valid), .out_ready(framed_ready), .out_word(framed_word)
   );
 
   // FRAMER AND REPLAY BUFFER
-  logic                 read_enable;
   logic [REPLAY_AW-1:0] read_address;
   logic [71:0]          read_data;
   logic                 ack_valid;
   logic [15:0]          ack_value;
   logic                 consume_active;
   logic [REPLAY_AW:0]   consume_pointer;
-  logic [REPLAY_AW:0]   commit_pointer, ack_pointer, replay_level;
-  logic [15:0]          commit_seq, ack_seq;
+  logic [REPLAY_AW:0]   commit_pointer, ack_pointer;
+  logic [15:0]          ack_seq;
 
   link_replay replay (
     .clk(host_clk), .link_rst(link_rst_replay),
-    .in_valid(framed_valid && !host_rst_intake), .in_ready(framed_ready), .in_word(framed_word),
-    .read_enable(read_enable), .read_address(read_address), .read_data(read_data),
+    .in_valid(framed_valid), .in_ready(framed_ready), .in_word(framed_word),
+    .read_address(read_address), .read_data(read_data),
     .ack_valid(ack_valid), .ack_seq_in(ack_value),
     .consume_active(consume_active), .consume_pointer(consume_pointer),
-    .commit_pointer(commit_pointer), .commit_seq(commit_seq),
-    .ack_pointer(ack_pointer), .ack_seq(ack_seq), .level(replay_level)
+    .commit_pointer(commit_pointer), .ack_pointer(ack_pointer), .ack_seq(ack_seq)
   );
 
   // RETURN LANES
@@ -161,7 +163,7 @@ module host_link
   link_transmit transmit (
     .clk(host_clk), .host_rst(host_rst_transmit), .link_rst(link_rst_transmit),
     .commit_pointer(commit_pointer), .ack_pointer(ack_pointer), .ack_seq(ack_seq),
-    .read_enable(read_enable), .read_address(read_address), .read_data(read_data),
+    .read_address(read_address), .read_data(read_data),
     .ack_valid(ack_valid), .ack_value(ack_value),
     .consume_active(consume_active), .consume_pointer(consume_pointer),
     .rx_aligned(rx_aligned), .rx_search_word(rx_search_word), .rx_locked_word(rx_locked_word),
@@ -186,10 +188,8 @@ module host_link
   sync_bits link_up_to_eng (.clk(eng_clk), .d(link_up_host), .q(link_up));
   sync_bits #(.WIDTH(16)) retrain_to_eng (.clk(eng_clk), .d(retrain_gray), .q(retrain_gray_at_eng));
 
-  always_comb begin
-    retrain_count[15] = retrain_gray_at_eng[15];
-    for (int index = 14; index >= 0; index--)
-      retrain_count[index] = retrain_count[index+1] ^ retrain_gray_at_eng[index];
-  end
+  always_comb
+    for (int index = 0; index < 16; index++)
+      retrain_count[index] = ^(retrain_gray_at_eng >> index);
 
 endmodule

@@ -16,13 +16,14 @@ module link_intake
   input  logic                link_rst,         // link state reset, host_clk side
   input  logic                drain_record_valid,
   output logic                drain_record_ready,
-  input  logic [STREAM_W-1:0] drain_record_word,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [STREAM_W-1:0] drain_record_word, // bits 71:66 are zero
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // to the framer: [63:0] data, [64] first, [65] last, [66] abort
   output logic                out_valid,
   input  logic                out_ready,
-  output logic [66:0]         out_word,
-  output logic [1:0]          group_held        // a group waits for a free tracker entry
+  output logic [66:0]         out_word
 );
 
   localparam int SOURCES = 3;                    // mover 0, mover 1, drain path
@@ -140,9 +141,11 @@ module link_intake
       if (header_take[s] && header_count[s] == 2'd1) header_ends[s] <= source_word[s][65];
     end
 
+    // The words are loaded whenever their place is free. Body words that
+    // pass meanwhile are overwritten before the stage fills.
     always_ff @(posedge host_clk) begin
-      if (header_take[s] && header_count[s] == 2'd0) header_word0[s] <= source_word[s][63:0];
-      if (header_take[s] && header_count[s] == 2'd1) header_word1[s] <= source_word[s][63:0];
+      if (header_count[s] == 2'd0) header_word0[s] <= source_word[s][63:0];
+      if (header_count[s] == 2'd1) header_word1[s] <= source_word[s][63:0];
     end
   end
 
@@ -234,8 +237,6 @@ module link_intake
 
   always_ff @(posedge host_clk) begin
     eligible_held <= eligible;
-    for (int g = 0; g < 2; g++)
-      group_held[g] <= header_count[g] == 2'd2 && header_age[g] == 2'd3 && !eligible_held[g];
     for (int s = 0; s < SOURCES; s++) begin
       header_age[s]        <= header_count[s] != 2'd2 ? 2'd0 : header_age[s] + (header_age[s] != 2'd3);
       source_data[s]       <= s != DRAIN && header[s].kind == REC_DATA;
@@ -436,7 +437,6 @@ module link_intake
     delivered_header.kind = REC_DELIVERED;
     delivered_header.cid  = pointer_cid;
     delivered_header.seq  = delivered_seq;
-    delivered_header.spare = 1'b1;
   end
 
   // The chosen header is copied in a preparing cycle and a body word is

@@ -1,4 +1,4 @@
-// Return lanes: input delay training, capture and word alignment of three lanes.
+// Return lanes with input delay training, capture and word alignment.
 module link_lanes_rx
   import link_pkg::*;
 #(
@@ -32,10 +32,12 @@ module link_lanes_rx
   for (genvar lane = 0; lane < 3; lane++) begin : capture
     logic delayed;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(0)) delay (
       .A(link_rx_p[lane]), .LOADN(delay_loadn[lane]), .MOVE(delay_move[lane]),
       .DIRECTION(1'b0), .Z(delayed), .CFLAG()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     IDDRX2F gearbox (
       .D(delayed), .SCLK(host_clk), .ECLK(host_eclk), .RST(1'b0), .ALIGNWD(1'b0),
@@ -113,8 +115,6 @@ module link_lanes_rx
   logic             eye_found;
   logic             eye_good;
   logic             phase_good;
-  logic             move_pulse;
-  logic [2:0]       move_lanes;
 
   assign eye_found = best_length[0] >= (TAP_W + 1)'(EYE_MIN) &&
                      best_length[1] >= (TAP_W + 1)'(EYE_MIN) &&
@@ -316,7 +316,7 @@ module link_lanes_rx
   always_ff @(posedge host_clk) begin
     word_valid <= aligned && strobe && !slip;
     for (int lane = 0; lane < 3; lane++)
-      word[16*lane +: 16] <= history[lane][lane_offset[lane] +: 16];
+      word[16*lane +: 16] <= history[lane][5'(lane_offset[lane]) +: 16];
   end
 
 endmodule

@@ -1,6 +1,6 @@
-// Forward lanes: serializers on both sides of the device and the forwarded clock.
+// Forward lanes with serializers on both sides of the device and the forwarded clock.
 module link_lanes_tx #(
-  parameter logic [17:0] LEFT_LANES = 18'h3_F000    // lanes placed on the left side
+  parameter logic [17:0] LEFT_LANES = 18'h0_000F    // lanes placed on the left side
 ) (
   input  logic        host_clk,
   input  logic        host_eclk,
@@ -25,7 +25,9 @@ module link_lanes_tx #(
   endfunction
 
   // RIGHT SIDE
-  logic [71:0] word_right;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] word_right;                       // the left lanes' bits go unused here
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge host_clk) word_right <= tx_word;
 
@@ -58,12 +60,14 @@ module link_lanes_tx #(
     end
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(.WIDTH(4 * LEFT_COUNT), .DEPTH_LOG2(3)) mesochronous (
     .wr_clk(host_clk), .wr_rst(write_rst),
     .wr_valid(1'b1), .wr_ready(), .wr_data(left_in),
     .rd_clk(host_clk_l), .rd_rst(read_rst),
     .rd_valid(left_valid), .rd_ready(1'b1), .rd_data(left_out)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge host_clk_l) left_word <= left_valid ? left_out : '0;
 

@@ -107,18 +107,22 @@ package link_pkg;
   endfunction
 
   // A return ACK word carries the low half of the same CRC.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [15:0] ret_ack_check(input logic [47:0] word);
     logic [31:0] crc;
     crc = ~crc48(CRC_PRESET, {word[47:16], 16'h0});
     return crc[15:0];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // SEQUENCE NUMBERS
   // Frame sequence numbers count modulo 2^16 in both directions.
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic seq16_before(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] difference;
     difference = a - b;
     return difference[15];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage

@@ -1,4 +1,4 @@
-// Framer and replay buffer: records into link frames held until the host acknowledges them.
+// Framer and replay buffer, which hold link frames until the host acknowledges them.
 module link_replay
   import link_pkg::*;
 #(
@@ -13,7 +13,6 @@ module link_replay
   input  logic [66:0]          in_word,
 
   // read port, data two cycles after the address
-  input  logic                 read_enable,
   input  logic [REPLAY_AW-1:0] read_address,
   output logic [71:0]          read_data,
 
@@ -26,10 +25,8 @@ module link_replay
   input  logic [REPLAY_AW:0]   consume_pointer,
 
   output logic [REPLAY_AW:0]   commit_pointer,   // end of the newest complete frame
-  output logic [15:0]          commit_seq,       // sequence number of the next frame
   output logic [REPLAY_AW:0]   ack_pointer,      // start of the oldest unacknowledged frame
-  output logic [15:0]          ack_seq,
-  output logic [REPLAY_AW:0]   level             // words held
+  output logic [15:0]          ack_seq
 );
 
   localparam int TABLE_AW = $clog2(FRAME_TABLE);
@@ -63,10 +60,8 @@ module link_replay
   always_ff @(posedge clk) begin
     if (link_rst) begin
       commit_pointer <= '0;
-      commit_seq     <= '0;
     end else begin
       commit_pointer <= committed_end;
-      commit_seq     <= next_seq;
     end
   end
 
@@ -85,11 +80,12 @@ module link_replay
 
   // FRAMER
   logic [REPLAY_AW:0] write_pointer;
-  logic [REPLAY_AW:0] frame_start;
+  logic [REPLAY_AW-1:0] frame_start;
   logic               frame_open;
   logic [5:0]         body_count;
   logic [2:0]         idle_count;
   logic [REPLAY_AW:0] room;
+  logic [REPLAY_AW:0] level;                     // words held
   logic               table_room;
   logic               take_body, take_first, close;
 
@@ -138,7 +134,7 @@ module link_replay
     write_data    = {FWD_BODY, in_word[66:64], in_word[63:0]};
     if (close) begin
       write_enable  = 1'b1;
-      write_address = frame_start[REPLAY_AW-1:0];
+      write_address = frame_start;
       write_data    = {FWD_HEAD, next_seq, 32'h0, 8'(body_count), 8'h0};
     end else if (take_first) begin
       write_enable  = 1'b1;
@@ -152,7 +148,6 @@ module link_replay
     if (link_rst) begin
       write_pointer <= '0;
       write_next    <= (REPLAY_AW + 1)'(1);
-      frame_start   <= '0;
       frame_open    <= 1'b0;
       body_count    <= '0;
       body_full     <= 1'b0;
@@ -168,9 +163,9 @@ module link_replay
         next_seq      <= next_seq + 1'b1;
       end else if (take_first) begin
         frame_open    <= 1'b1;
-        frame_start   <= write_pointer;
-        write_pointer <= write_pointer + 2'd2;
-        write_next    <= write_pointer + 2'd3;
+        frame_start   <= write_pointer[REPLAY_AW-1:0];
+        write_pointer <= write_pointer + (REPLAY_AW + 1)'(2);
+        write_next    <= write_pointer + (REPLAY_AW + 1)'(3);
         body_count    <= 6'd1;
       end else if (take_body) begin
         write_pointer <= write_next;
@@ -197,7 +192,9 @@ module link_replay
   // The frame end is read in one cycle and applied in the next.
   // Acknowledgments come at least four cycles apart, so each check in the
   // transmitter sees the previous one applied.
-  logic [15:0]        acked_last;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]        acked_last;                // the table takes the low bits
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               ack_apply;
   logic [15:0]        ack_seq_next;
   logic [REPLAY_AW:0] ack_end;

@@ -1,4 +1,4 @@
-// Return-direction link layer: frame check, sequence, receive queue, credits and control frames.
+// Return-direction link layer with frame check, sequence, receive queue, credits and control frames.
 module link_return
   import toe_pkg::*;
   import link_pkg::*;
@@ -38,7 +38,9 @@ module link_return
   // first. The CRC is linear, so the word's share of it is found here and
   // the running value's share in the next stage.
   logic        word_valid;
-  logic [47:0] word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] word;                 // the code byte is decoded in the stage before
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        is_search, is_locked, is_training;
   logic        is_ack, is_head, is_data, is_tail;
   logic        ack_good;
@@ -127,7 +129,6 @@ module link_return
   logic        in_frame;
   logic [4:0]  data_left;
   logic        data_done;             // data_left is zero
-  logic [15:0] frame_seq;
   logic [15:0] frame_ack;
   logic        frame_control;
   logic        frame_first;
@@ -164,96 +165,72 @@ module link_return
   assign crc_next     = crc48(is_head ? CRC_PRESET : crc, '0) ^ word_crc;
 
   assign queue_entry = {frame_first, frame_control, word[39:0]};
-  assign queue_push  = take && in_frame && is_data && !data_done && frame_keep;
+  assign queue_push  = take && !host_rst && in_frame && is_data && !data_done && frame_keep;
 
   // A malformed frame with a good CRC is taken in sequence and dropped.
   logic tail_good;
   logic accept;
 
-  assign tail_good = take && is_tail && in_frame && data_done && tail_match;
+  assign tail_good = take && !host_rst && is_tail && in_frame && data_done && tail_match;
   assign accept    = tail_good && frame_in_order && (frame_keep || frame_malformed);
 
+  // Each register below is changed by one or two of these events, all found
+  // from registered flags.
+  logic active, head_start, data_take, word_ok;
+
+  assign active     = take && !host_rst;
+  assign head_start = active && is_head && !in_frame;
+  assign data_take  = active && is_data && in_frame && !data_done;
+  assign word_ok    = (is_training) ||
+                      (is_ack && !in_frame && ack_good) ||
+                      head_start || data_take ||
+                      (is_tail && tail_good && (accept || frame_behind));
+
   always_ff @(posedge clk) begin
-    rx_search_word <= 1'b0;
-    rx_locked_word <= 1'b0;
-    rx_normal_word <= 1'b0;
-    rx_error       <= 1'b0;
-    host_ack_valid <= 1'b0;
+    rx_search_word <= active && is_search;
+    rx_locked_word <= active && is_locked;
+    rx_normal_word <= active && (is_ack || is_head || is_data || is_tail);
+    rx_error       <= active && !word_ok;
+    host_ack_valid <= active && ((is_ack && !in_frame && ack_good) || tail_good);
+    host_ack       <= is_ack ? word[39:24] : frame_ack;
 
-    if (host_rst || !receive_enable_q) begin
-      in_frame <= 1'b0;
-    end else if (take) begin
-      rx_search_word <= is_search;
-      rx_locked_word <= is_locked;
-      rx_normal_word <= is_ack || is_head || is_data || is_tail;
+    // only a head opens a frame, and only a good data word keeps it open
+    if (host_rst || !receive_enable_q) in_frame <= 1'b0;
+    else if (active) in_frame <= head_start || data_take;
+  end
 
-      if (is_training) begin
-        in_frame <= 1'b0;
-      end else if (is_ack) begin
-        in_frame <= 1'b0;
-        if (in_frame || !ack_good) begin
-          rx_error <= 1'b1;
-        end else begin
-          host_ack_valid <= 1'b1;
-          host_ack       <= word[39:24];
-        end
-      end else if (is_head) begin
-        if (in_frame) begin
-          rx_error <= 1'b1;
-          in_frame <= 1'b0;
-        end else begin
-          in_frame        <= 1'b1;
-          crc             <= crc_next;
-          frame_seq       <= word[39:24];
-          frame_ack       <= word[23:8];
-          frame_control   <= head_type == RET_TYPE_CONTROL;
-          data_left       <= head_count;
-          data_done       <= head_count == '0;
-          frame_first     <= 1'b1;
-          frame_malformed <= !head_shape_good;
-          frame_keep      <= word[39:24] == return_expect && head_shape_good &&
-                             {2'b0, head_count} <= queue_free;
-          // the expected number only moves at a tail, so the order is known here
-          frame_in_order  <= word[39:24] == return_expect;
-          frame_behind    <= seq16_before(word[39:24], return_expect);
-          queue_write     <= queue_commit;
-        end
-      end else if (is_data) begin
-        if (!in_frame || data_done) begin
-          rx_error <= 1'b1;
-          in_frame <= 1'b0;
-        end else begin
-          crc         <= crc_next;
-          data_left   <= data_left - 1'b1;
-          data_done   <= data_left == 5'd1;
-          frame_first <= 1'b0;
-          if (queue_push) queue_write <= queue_write + 1'b1;
-          if (frame_control && frame_first && !control_shape_good) begin
-            frame_malformed <= 1'b1;
-            frame_keep      <= 1'b0;
-          end
-        end
-      end else if (is_tail) begin
-        in_frame <= 1'b0;
-        if (!tail_good) begin
-          rx_error <= 1'b1;
-        end else begin
-          host_ack_valid <= 1'b1;
-          host_ack       <= frame_ack;
-          // a gap, or the expected frame without room, starts a retrain
-          if (accept) begin
-            if (frame_keep) queue_commit <= queue_write;
-          end else if (!frame_behind) begin
-            rx_error <= 1'b1;
-          end
-        end
-      end else begin
-        rx_error <= 1'b1;
-        in_frame <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (head_start) begin
+      frame_ack       <= word[23:8];
+      frame_control   <= head_type == RET_TYPE_CONTROL;
+      data_left       <= head_count;
+      data_done       <= head_count == '0;
+      frame_first     <= 1'b1;
+      frame_malformed <= !head_shape_good;
+      frame_keep      <= word[39:24] == return_expect && head_shape_good &&
+                         (QUEUE_LOG2 + 1)'(head_count) <= queue_free;
+      // the expected number only moves at a tail, so the order is known here
+      frame_in_order  <= word[39:24] == return_expect;
+      frame_behind    <= seq16_before(word[39:24], return_expect);
+      queue_write     <= queue_commit;
+    end else if (data_take) begin
+      data_left   <= data_left - 1'b1;
+      data_done   <= data_left == 5'd1;
+      frame_first <= 1'b0;
+      if (queue_push) queue_write <= queue_write + 1'b1;
+      if (frame_control && frame_first && !control_shape_good) begin
+        frame_malformed <= 1'b1;
+        frame_keep      <= 1'b0;
       end
     end
 
+    if (head_start || data_take) crc <= crc_next;
+  end
+
+  // a gap, or the expected frame without room, starts a retrain (above)
+  always_ff @(posedge clk) begin
     if (link_rst) queue_commit <= '0;
+    else if (accept && frame_keep) queue_commit <= queue_write;
   end
 
   // SEQUENCE AND LIMIT
@@ -289,7 +266,9 @@ module link_return
   typedef enum logic [1:0] { UNPACK_START, UNPACK_CREDIT, UNPACK_CONTROL } unpack_e;
 
   unpack_e      unpack;
-  logic [41:0]  entry;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [41:0]  entry;                // the frame-start bit is not needed once taken
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         entry_valid;
   logic         entry_take;
   logic         entry_take_now;
@@ -333,7 +312,9 @@ module link_return
   // Credits and control words wait in a register before their crossing, so
   // the crossing's ready never reaches the unpacker. The unpacker moves only
   // when that register is empty, which halves its rate.
-  logic [79:0] credit_value;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [79:0] credit_value;         // three padding bits
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        credit_held, control_held;
   logic [76:0] credit_out;
   logic [74:0] control_out;
@@ -341,14 +322,18 @@ module link_return
   // The unpacker decides in one cycle from flops and acts in the next, so
   // it moves every other cycle. That is twice the rate of return words.
   logic step;                         // set in the acting cycle
-  logic credit_push_due, control_push_due, emit_due, entry_take_due;
+  logic credit_push_due, control_push_due, entry_take_due;
+
+  logic start_control_due, start_credit_due, load_due;
 
   always_ff @(posedge clk) begin
-    step             <= !link_rst && !step;
-    credit_push_due  <= unpack == UNPACK_CREDIT && entry_valid && !credit_held;
-    control_push_due <= emit && !control_held;
-    emit_due         <= emit;
-    entry_take_due   <= entry_take_now;
+    step              <= !link_rst && !step;
+    credit_push_due   <= unpack == UNPACK_CREDIT && entry_valid && !credit_held;
+    control_push_due  <= emit && !control_held;
+    entry_take_due    <= entry_take_now;
+    start_control_due <= unpack == UNPACK_START && entry_valid && entry[40];
+    start_credit_due  <= unpack == UNPACK_START && entry_valid && !entry[40];
+    load_due          <= unpack == UNPACK_CONTROL && !emit && entry_take_now;
   end
 
   assign credit_value  = {credit_high, entry[39:0]};
@@ -394,54 +379,47 @@ module link_return
       held_empty    <= 1'b1;
       held_one_word <= 1'b1;
     end else begin
-      if (step) case (unpack)
-        UNPACK_START:
-          if (entry_take_due) begin
-            if (entry[40]) begin
-              port        <= entry[39:37];
-              bytes_left  <= entry[36:30];
-              bytes_done  <= entry[36:30] == '0;
-              bytes_short <= entry[36:30] < 7'd5;
-              bytes_final <= entry[36:30] <= 7'd5;
-              held          <= '0;
-              held_empty    <= 1'b1;
-              held_one_word <= 1'b1;
-              accumulator   <= '0;
-              first_out   <= 1'b1;
-              unpack      <= UNPACK_CONTROL;
-            end else begin
-              credit_high <= entry[39:0];
-              unpack      <= UNPACK_CREDIT;
-            end
-          end
+      if (step && start_control_due) begin
+        port          <= entry[39:37];
+        bytes_left    <= entry[36:30];
+        bytes_done    <= entry[36:30] == '0;
+        bytes_short   <= entry[36:30] < 7'd5;
+        bytes_final   <= entry[36:30] <= 7'd5;
+        held          <= '0;
+        held_empty    <= 1'b1;
+        held_one_word <= 1'b1;
+        accumulator   <= '0;
+        first_out     <= 1'b1;
+        unpack        <= UNPACK_CONTROL;
+      end
 
-        // frames were checked to hold whole credits
-        UNPACK_CREDIT:
-          if (entry_take) unpack <= UNPACK_START;
+      if (step && start_credit_due) begin
+        credit_high <= entry[39:0];
+        unpack      <= UNPACK_CREDIT;
+      end
 
-        UNPACK_CONTROL:
-          if (emit_due) begin
-            if (control_push) begin
-              accumulator <= accumulator >> 64;
-              held          <= held[3] ? {1'b0, held[2:0]} : '0;
-              held_empty    <= !held[3] || held[2:0] == '0;
-              held_one_word <= 1'b1;
-              first_out   <= 1'b0;
-              if (emit_last) unpack <= UNPACK_START;
-            end
-          end else if (entry_take) begin
-            accumulator <= accumulator | ({88'h0, entry[39:0]} << (8 * held));
-            held          <= held + 4'(load_bytes);
-            held_empty    <= 1'b0;
-            held_one_word <= held + 4'(load_bytes) <= 4'd8;
-            bytes_left  <= bytes_left - 7'(load_bytes);
-            bytes_done  <= bytes_final;
-            bytes_short <= bytes_left < 7'd10;
-            bytes_final <= bytes_left <= 7'd10;
-          end
+      // frames were checked to hold whole credits
+      if (step && credit_push_due) unpack <= UNPACK_START;
 
-        default: unpack <= UNPACK_START;
-      endcase
+      if (control_push) begin
+        accumulator   <= accumulator >> 64;
+        held          <= held[3] ? {1'b0, held[2:0]} : '0;
+        held_empty    <= !held[3] || held[2:0] == '0;
+        held_one_word <= 1'b1;
+        first_out     <= 1'b0;
+        if (emit_last) unpack <= UNPACK_START;
+      end
+
+      if (step && load_due) begin
+        accumulator   <= accumulator | ({88'h0, entry[39:0]} << (8 * held));
+        held          <= held + 4'(load_bytes);
+        held_empty    <= 1'b0;
+        held_one_word <= held + 4'(load_bytes) <= 4'd8;
+        bytes_left    <= bytes_left - 7'(load_bytes);
+        bytes_done    <= bytes_final;
+        bytes_short   <= bytes_left < 7'd10;
+        bytes_final   <= bytes_left <= 7'd10;
+      end
     end
   end
 

@@ -13,7 +13,6 @@ module link_transmit
   input  logic [REPLAY_AW:0]   commit_pointer,
   input  logic [REPLAY_AW:0]   ack_pointer,
   input  logic [15:0]          ack_seq,
-  output logic                 read_enable,
   output logic [REPLAY_AW-1:0] read_address,
   input  logic [71:0]          read_data,
   output logic                 ack_valid,
@@ -59,6 +58,10 @@ module link_transmit
   logic [15:0] sent_high;
 
   // STATE
+  logic train_expired;
+
+  always_ff @(posedge clk) train_expired <= train_timer == 17'(TRAIN_LIMIT - 1);
+
   assign resume = state == ST_LOCKED && rx_aligned &&
       ((locked_sent == 6'(LOCKED_SENT_MIN) && locked_received == 4'(LOCKED_RECEIVED_MIN)) ||
        (rx_normal_word && locked_received != 4'd0));
@@ -118,7 +121,7 @@ module link_transmit
       endcase
 
       // a training episode that does not finish starts again with a full sweep
-      if (state != ST_UP && train_timer == 17'(TRAIN_LIMIT)) begin
+      if (state != ST_UP && train_expired) begin
         state         <= ST_ALIGN;
         align_request <= 1'b1;
         align_full    <= 1'b1;
@@ -193,6 +196,7 @@ module link_transmit
   // leaves without a gap once its first words are there.
   localparam int PREFETCH_LOG2 = 3;
 
+  logic                   read_enable;
   logic                   prefetch_rst;
   logic                   prefetch_push;
   logic                   prefetch_pop;
@@ -204,18 +208,27 @@ module link_transmit
   logic [15:0]            send_seq;
   logic                   skip;
 
+  // never full, because reads are issued only for free places
+  /* verilator lint_off PINCONNECTEMPTY */
   sync_fifo #(.WIDTH(72), .DEPTH_LOG2(PREFETCH_LOG2)) prefetch (
     .clk(clk), .rst(prefetch_rst),
     .wr_valid(prefetch_push), .wr_ready(), .wr_data(read_data),
     .rd_valid(prefetch_valid), .rd_ready(prefetch_pop), .rd_data(prefetch_word),
     .level(prefetch_level)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign prefetch_rst  = host_rst || state != ST_UP || skip;
   assign prefetch_push = read_pipe[1];
-  assign read_enable   = state == ST_UP && !skip && read_pointer != commit_pointer &&
-      (prefetch_level + (PREFETCH_LOG2 + 1)'(read_pipe[0]) + (PREFETCH_LOG2 + 1)'(read_pipe[1]))
-        < (PREFETCH_LOG2 + 1)'(1 << PREFETCH_LOG2);
+  // The room is registered. It may miss the read of the cycle before, so it
+  // asks for three places more than a read needs.
+  logic read_room;
+
+  always_ff @(posedge clk)
+    read_room <= prefetch_level + (PREFETCH_LOG2 + 1)'(read_pipe[0]) + (PREFETCH_LOG2 + 1)'(read_pipe[1])
+                 <= (PREFETCH_LOG2 + 1)'((1 << PREFETCH_LOG2) - 3);
+
+  assign read_enable   = state == ST_UP && !skip && read_pointer != commit_pointer && read_room;
   assign read_address  = read_pointer[REPLAY_AW-1:0];
   assign consume_active = state == ST_UP;
 

@@ -1,4 +1,4 @@
-// Register bus: quad SPI slave sampled by eng_clk, configuration, counters and events.
+// Register bus with a quad SPI slave sampled by eng_clk, configuration, counters and events.
 module reg_bus
   import toe_pkg::*;
 (
@@ -90,7 +90,9 @@ module reg_bus
   logic [3:0]  nibble_count;
   logic [7:0]  command;
   logic [15:0] address;
-  logic [31:0] shift_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] shift_in;             // the top nibble is shifted out unused
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] shift_out;
   logic [31:0] read_word;          // register at address, two cycles behind it
   logic        region_valid;
@@ -174,7 +176,9 @@ module reg_bus
   logic [4:0]  reset_count [PORTS + 5];
   logic        read_result_valid;
   logic        read_result_group;
-  logic [EVENT_WORDS*32-1:0] event_bits;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [EVENT_WORDS*32-1:0] event_bits;   // the last staging word is partly unused
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb
     for (int k = 0; k < EVENT_WORDS; k++) event_bits[32*k +: 32] = event_stage[k];
@@ -293,22 +297,23 @@ module reg_bus
     counter_word <= address[2:0] < 3'd5 ? counter_copy[address[5:3]][address[2:0]] : '0;
 
     case (address[1:0])
-      2'd0, 2'd1: ecc_word <= ecc_copy[address[0]];
-      2'd2:       ecc_word <= level_copy;
-      default:    ecc_word <= '0;
+      ADDR_ECC[1:0], ADDR_ECC[1:0] + 2'd1: ecc_word <= ecc_copy[address[0]];
+      ADDR_SDRAM[1:0]:                     ecc_word <= level_copy;
+      default:                             ecc_word <= '0;
     endcase
 
     result_word <= '0;
-    if (address[5:2] == 4'h0)
+    if (address[5:2] == ADDR_CONTEXT[5:2])
       result_word <= result_context[32*address[1:0] +: 32];
-    else if (address[5:0] >= 6'h04 && address[5:0] < 6'(4 + 2 * NIV))
-      result_word <= result_intervals[(address[5:0] - 6'h04) >> 1][32*address[0] +: 32];
+    else if (address[5:0] >= ADDR_INTERVAL[5:0] && address[5:0] < ADDR_INTERVAL[5:0] + 6'(2 * NIV))
+      result_word <= result_intervals[(address[5:0] - ADDR_INTERVAL[5:0]) >> 1][32*address[0] +: 32];
 
     region <= 2'd0;
-    if (address[15:6] == 10'h001)      region <= 2'd1;
-    else if (address[15:6] == 10'h002) region <= 2'd2;
-    else if (address[15:6] == 10'h004) region <= 2'd3;
-    region_valid <= address[15:6] <= 10'h004 && address[15:6] != 10'h003;
+    if (address[15:6] == ADDR_COUNTER[15:6])    region <= 2'd1;
+    else if (address[15:6] == ADDR_ECC[15:6])   region <= 2'd2;
+    else if (address[15:6] == ADDR_CONTEXT[15:6]) region <= 2'd3;
+    region_valid <= address[15:6] == ADDR_ID[15:6] || address[15:6] == ADDR_COUNTER[15:6] ||
+                    address[15:6] == ADDR_ECC[15:6] || address[15:6] == ADDR_CONTEXT[15:6];
   end
 
   always_ff @(posedge clk) begin

@@ -78,23 +78,31 @@ module toe_top import toe_pkg::*; (
   );
 
   // RESET DISTRIBUTION
-  // One registered copy of a reset for each unit that spans the die, so the
-  // synchronizer drives eight short nets instead of one net to every flop.
-  // keep stops the copies from being merged back into one.
+  // One copy of a reset for each unit that spans the die, so the synchronizer
+  // drives a few short nets instead of one net to every flop. A copy asserts
+  // with its source, so no unit accepts a transfer in the first cycle of a
+  // reset, and releases one cycle later. keep stops the copies from being
+  // merged back into one.
   logic [PORTS-1:0] tx_rst_port;
   logic             host_rst_link, host_rst_sdram;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_tx_reset
     (* keep *) logic copy;
-    always_ff @(posedge tx_clk) copy <= tx_rst;
+    always_ff @(posedge tx_clk or posedge tx_rst)
+      if (tx_rst) copy <= 1'b1;
+      else        copy <= 1'b0;
     assign tx_rst_port[port] = copy;
   end
 
   (* keep *) logic host_rst_link_copy, host_rst_sdram_copy;
-  always_ff @(posedge host_clk) begin
-    host_rst_link_copy  <= host_rst;
-    host_rst_sdram_copy <= host_rst;
-  end
+  always_ff @(posedge host_clk or posedge host_rst)
+    if (host_rst) begin
+      host_rst_link_copy  <= 1'b1;
+      host_rst_sdram_copy <= 1'b1;
+    end else begin
+      host_rst_link_copy  <= 1'b0;
+      host_rst_sdram_copy <= 1'b0;
+    end
   assign host_rst_link  = host_rst_link_copy;
   assign host_rst_sdram = host_rst_sdram_copy;
 

@@ -1,41 +1,16 @@
-// Behavioural models of the ECP5 edge-clock and DDR cells used by the host link.
+// Behavioural models of the ECP5 DDR and delay cells used by the host link.
 `timescale 1ps / 1ps
 
-// The edge clock is gated low while STOP is high; STOP takes effect while the
-// clock is low, so no pulse is cut short.
-module ECLKSYNCB (
-  input  logic ECLKI,
-  input  logic STOP,
-  output logic ECLKO
-);
-  logic stopped = 1'b1;
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off MULTIDRIVEN */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off ZERODLY */
 
-  always @(negedge ECLKI or posedge STOP) begin
-    if (STOP)        stopped <= 1'b1;
-    else if (!ECLKI) stopped <= 1'b0;
-  end
-
-  assign ECLKO = ECLKI && !stopped;
-endmodule
-
-// CDIVX toggles on every rising edge of CLKI, so a rising CDIVX always
-// follows a rising CLKI in the same time step.
-module CLKDIVF #(
-  parameter string GSR = "DISABLED",
-  parameter string DIV = "2.0"
-) (
-  input  logic CLKI,
-  input  logic RST,
-  input  logic ALIGNWD,
-  output logic CDIVX
-);
-  initial CDIVX = 1'b0;
-
-  always @(posedge CLKI or posedge RST) begin
-    if (RST) CDIVX <= 1'b0;
-    else     CDIVX <= !CDIVX;
-  end
-endmodule
+// The word boundary is the rising ECLK that raises SCLK. With the CLKDIVF
+// model SCLK rises in the same time step, after the ECLK processes have run.
 
 // D0 to D3 are taken at the rising SCLK and leave one SCLK period later, D0
 // first, on both edges of ECLK. A word starts at the rising ECLK that raises
@@ -149,3 +124,11 @@ module DELAYF #(
 
   always @(A) Z <= #(tap * STEP_PS) A;
 endmodule
+
+/* verilator lint_on ZERODLY */
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on MULTIDRIVEN */
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on DECLFILENAME */

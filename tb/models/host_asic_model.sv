@@ -16,7 +16,7 @@ module host_asic_model #(
 );
 
   // FORMATS
-  // Written from the link format note, separately from the RTL package.
+  // Kept apart from the RTL package, so that the model checks the format on its own.
   localparam logic [63:0] FWD_SEARCH = 64'hB4D6_6A3A_4746_9A4D;
   localparam logic [63:0] FWD_LOCKED = 64'h9638_92A7_6646_5D28;
   localparam logic [15:0] RET_SEARCH = 16'h64DB;
@@ -66,12 +66,14 @@ module host_asic_model #(
 
   // FAULT COMMANDS
   int  corrupt_forward = 0;                     // next forward words received with a bit flipped
+  int  drop_forward    = 0;                     // next forward words lost
   int  corrupt_return  = 0;                     // next return frame words sent with a bit flipped
   int  drop_return     = 0;                     // next return frames skipped
   bit  return_lanes_off = 1'b0;                 // return lanes held low
   bit  hold_acks        = 1'b0;                 // acknowledgments frozen
 
   task automatic corrupt_forward_words(input int count); corrupt_forward = count; endtask
+  task automatic drop_forward_words(input int count);    drop_forward = count;    endtask
   task automatic corrupt_return_words(input int count);  corrupt_return = count;  endtask
   task automatic drop_return_frames(input int count);    drop_return = count;     endtask
   task automatic set_return_lanes_off(input bit off);    return_lanes_off = off;  endtask
@@ -210,6 +212,11 @@ module host_asic_model #(
     logic [7:0]  code;
 
     word = received;
+    if (state == H_UP && drop_forward > 0) begin
+      drop_forward--;
+      block_index = (block_index + 1) % 16;
+      return;
+    end
     if (state == H_UP && corrupt_forward > 0) begin
       word[13] = !word[13];
       corrupt_forward--;
