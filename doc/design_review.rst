@@ -13,7 +13,9 @@ list. A status says "passes" only where such a record shows it. The commands are
 ``make -C tb/engine VARIANT=storage test`` (or wan) for the engine cases,
 ``make test-top-variant VARIANT=storage`` (or wan) for the top-level scenarios and
 ``make model`` for the Murphi runs. A Murphi fault run passes when the model reports
-the error that the fault must cause.
+the error that the fault must cause. The results of every engine case and top-level
+scenario on commit 34ea38c are in runs/tests_34ea38c.md: every scenario named below
+passes in both variants except reset_eng.
 
 Findings on the first plan
 --------------------------

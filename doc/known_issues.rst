@@ -30,8 +30,12 @@ Missed targets
   run ``pnr-trial-storage`` (runs/pnr_trial_storage.md, an uncommitted tree),
   met every receive clock but reached tx_clk 105.5 of 125 MHz, sdram_clk 114.3
   of 125, host_clk 112.9 of 150 and eng_clk 61.6 of 90 MHz. The reset fan-out
-  behind the tx_clk and host_clk misses was fixed afterwards. The group engine
-  has not met 120 MHz out of context in either variant (runs/engine_ooc.md).
+  behind the tx_clk and host_clk misses was fixed afterwards.
+* **Units that miss their out-of-context target.** The group engine has not
+  met 120 MHz in either variant on every seed (runs/engine_ooc.md). The host
+  link's host_clk domain reaches 175.8 to 182.8 MHz against 200, limited by the
+  write-side full check of the shared gray FIFO (runs/link_ooc.md); it clears
+  the 150 MHz clock itself.
 * **No floorplan regions are set.** The shell is not yet fixed in place, so the
   two variants do not share one placement of the shell.
 * **Receive latency is above the latency table.** The port takes 85 to 96 ns
@@ -48,21 +52,16 @@ Failing tests
 -------------
 
 The top-level testbench lists these in tests/known_misses.txt, where CI reads
-them.
+them. The results are those of the CI run of commit 34ea38c
+(runs/tests_34ea38c.md).
 
-* Ten scenarios (out_of_order, stall_retrain, reset_tx, reset_sdram,
-  reset_host, reset_host_l, hole_fill_held_writes, drain_delivered,
-  fin_payload, remove_reuse) failed in both variants on REC_DELIVERED records
-  that carried the delivered bit. The bit is no longer set in the work that
-  follows this list; until the scenarios are run on it, their other results
-  are not known.
 * reset_eng fails in both variants: after an eng_clk reset alone the engine
   clears its state without the walk that reports EVC_FAILED and EVC_REMOVED
   for every installed connection.
 * latency_three does not show the expected wire-limit miss: the third ACK left
-  875 ns (storage) and 907 ns (WAN) after its segment. Why the scenario's run
-  does not reach the arithmetic's worst case has not been found. It is reported
-  as a known miss that did not occur, not as a pass.
+  875 ns (storage) after its segment. Why the scenario's run does not reach the
+  arithmetic's worst case has not been found. It is reported as a known miss
+  that did not occur, not as a pass.
 
 Parts not built or not run
 --------------------------
@@ -96,7 +95,15 @@ Weaknesses
   verdicted, the mover is one frame off in that port's store.
 * A FIN on a segment whose payload was partly received before is ignored, so
   the close waits one retransmission timeout.
-* The hash tables have no check bits.
+* The hash tables have no check bits. A flipped tuple bit makes a segment
+  miss, and a flipped index bit can send a segment's state and payload to
+  another connection.
+* A removal holds the verdicts of its group behind it until its drains are
+  committed, which delays the records of the group's other connections.
+* The engine sends SACK blocks without checking that the peer permitted them,
+  and without TCP timestamps. The host installs only connections that fit
+  (interface document, requirements on the host ASIC). With timestamps the
+  option space leaves room for three SACK blocks, not four.
 * The acknowledgment number and window of segments that end in the ring or are
   dropped reach the host only through a later record.
 * An sdram_clk reset held longer than 64 ms loses the rings without a report.

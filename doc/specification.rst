@@ -1322,43 +1322,5 @@ shrink with the connection count.
 Known issues
 ------------
 
-* A run of three tagged out-of-order minimum-size segments of different connections on
-  one port, or five untagged (four in the WAN variant), exceeds the 2 us ACK bound,
-  because of the wire time (Budgets, ACK latency).
-* An install or remove served just ahead of an out-of-order segment delays its ACK by
-  one slot. The two-ACK case then takes 2,058 ns, and in the WAN variant a single ACK
-  takes 2,011 ns.
-* A removal holds the verdicts of its group behind it until its drains are committed
-  and its ACK requests sent, which delays the records of the group's other connections.
-* A non-urgent ACK displaced from a full scheduler table is lost without setting
-  ack_owed. The connection's next ACK, or the peer's retransmission and the duplicate
-  ACK it draws, repairs it, and RFC 9293's 500 ms bound is not guaranteed for it.
-* A FIN whose segment's payload was partly or wholly received before is ignored. The
-  peer's next retransmission, which carries the FIN alone, is accepted, so the close
-  waits one retransmission timeout.
-* The acknowledgment number and window of segments that end as ACT_RING or ACT_DROP
-  reach the host only through a later record of the connection.
-* The hash tables have no check bits. A flipped tuple bit makes a segment miss, and a
-  flipped index bit can send a segment's state and payload to another connection.
-* An sdram_clk reset held longer than 64 ms loses ring contents without a report.
-* The engine sends SACK blocks without checking that the peer permitted them and
-  without TCP timestamps. The host installs only connections that fit (interface
-  document, Requirements on the host ASIC). When timestamp checks are added, the
-  timestamp option leaves room for three SACK blocks, not four.
-
-Rules the RTL does not meet yet
--------------------------------
-
-Every unit now has RTL. Reading it against the rules above shows these departures,
-which the tests of the test plan are expected to show:
-
-* After an eng_clk reset the engine clears its contexts, lists and hash rows in 2,048
-  (storage) or 512 (WAN) cycles and serves requests again without the walk, so the host
-  gets no EVC_FAILED or EVC_REMOVED record (Resets and faults, eng_clk).
-* The mover completes a removal when the group's drains are committed, without
-  waiting for ACK requests of the index in the schedulers (Payload mover).
-* The mover asserts verdict_almost_full at 480 entries, not 192. Events that collect
-  while the mover stalls can then leave too little room for the verdicts of frames
-  already in the port FIFOs (Payload mover).
-* The host link sets the delivered bit on REC_DELIVERED records (Records).
-
+Where the design or the RTL falls short of these rules, the departure is kept in
+the known-issues list, with its reason and the run that showed it.

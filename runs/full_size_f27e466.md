@@ -4,8 +4,8 @@ We synthesized both variants of commit f27e466 from a clean worktree and
 started place and route on seeds 1 and 2 of each (`make synth VARIANT=...`,
 then `bash flow/pnr.sh VARIANT SEED`, nextpnr-ecp5 0.11 with `--placer
 static`, the committed LPF, no allow-fail option). The WAN variant does not
-fit the device, and the storage variant had not finished routing when the
-session ended, so this record gives synthesis and placement figures only.
+fit the device, and the storage variant had not finished routing when this
+record was written, so it gives synthesis and placement figures only.
 
 ## Resources after packing
 
@@ -41,8 +41,8 @@ always-zero spare lanes of the interval entries (runs/engine_ooc.md).
   (`Total LUT4s: 97873/83640 117%`). The run was stopped. The two WAN engines
   alone take 47,408 sites. This is recorded in the known issues with its
   planned fix.
-- Storage seed 1 spent over 40 minutes in strict legalisation of 83,722 cells
-  without finishing and was stopped with the session.
+- Storage seed 1 spent over 90 minutes in strict legalisation of 83,722 cells
+  without finishing.
 - Storage seed 2 placed. Its placement estimates are far from the targets:
 
 | Clock | Target MHz | Estimate after placement |
@@ -54,9 +54,9 @@ always-zero spare lanes of the interval entries (runs/engine_ooc.md).
 | host_clk_l | 150 | 197.2 |
 | eng_clk | 90 | 38.4 |
 
-  Routing started with 262,000 overused wires and was at 218,000 after
-  254,000 iterations when the session ended. No routed figure, hold figure or
-  bitstream exists for this commit.
+  Routing started with 262,000 overused wires and was at 174,000 after
+  544,000 iterations (about 50 minutes) when this record was written. No routed
+  figure, hold figure or bitstream exists for this commit.
 
 ![Storage seed 2 placement](full_size_f27e466_storage_placement.png)
 
