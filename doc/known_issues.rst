@@ -31,8 +31,9 @@ Missed targets
   met every receive clock but reached tx_clk 105.5 of 125 MHz, sdram_clk 114.3
   of 125, host_clk 112.9 of 150 and eng_clk 61.6 of 90 MHz. The reset fan-out
   behind the tx_clk and host_clk misses was fixed afterwards.
-* **Units that miss their out-of-context target.** The group engine has not
-  met 120 MHz in either variant on every seed (runs/engine_ooc.md). The host
+* **Units that miss their out-of-context target.** The WAN group engine meets
+  120 MHz on one routed seed of two (111.3 and 127.2 MHz); the storage engine
+  met it on its one routed seed (runs/engine_ooc.md). The host
   link's host_clk domain reaches 175.8 to 182.8 MHz against 200, limited by the
   write-side full check of the shared gray FIFO (runs/link_ooc.md); it clears
   the 150 MHz clock itself.
@@ -91,6 +92,10 @@ Weaknesses
 * The mover raises verdict_almost_full at 480 of 512 entries, where the
   specification derives 192, so events queued while the mover stalls can leave
   too little room for the verdicts of frames already stored.
+* The engine's forwarding keeps one write-back register for every update in
+  flight, which is enough only because the slot schedule is fixed. No
+  assertion or proof covers that rule yet; the engine cases for back-to-back
+  segments and reads during an update pass.
 * If an eng_clk reset catches a summary that the engine has taken but not
   verdicted, the mover is one frame off in that port's store.
 * A FIN on a segment whose payload was partly received before is ignored, so

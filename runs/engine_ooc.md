@@ -23,12 +23,16 @@ Run r9 was synthesized shortly before the engine RTL of commit 34ea38c was commi
 | Variant | Seed | Fmax (MHz) | Result |
 |---|---|---|---|
 | storage | 1 | 139.18 | met |
-| storage | 2 | 115.22 placed | routing had not finished when this record was written |
 | WAN | 1 | 111.32 | missed |
-| WAN | 2 | 106.12 placed | routing had not finished when this record was written |
+| WAN | 2 | 127.18 | met |
 
-Storage seed 1 and WAN seed 1 routed completely. The storage variant meets
-120 MHz on its one routed seed, and the WAN variant misses it.
+The storage variant meets 120 MHz on its one routed seed, and the WAN variant
+on one seed of two, so the WAN target is not met. A further run, r10, which
+registers the verdict decision one step earlier, reached 126.82 MHz (storage)
+and 114.05 / 120.71 MHz (WAN). It did not improve on r9 and was not committed.
+Every r10 worst path is at least 70% routing, and both WAN seeds end on the
+SACK selector. The next step is one selector per SACK block (about 1,100 more
+LUTs) or its AND-OR split over two steps.
 
 The run before it, r8, differed only in the shifter input (see below):
 
@@ -105,7 +109,7 @@ have not cut them further, and this is a known issue for the integration.
 | r5 | Thermometer counts, rank sum over two steps with registered SACK picks, RCV.NXT advance registered, ECC flags per word, ACK decision and change kind registered, sequence sums moved ahead of the update | 106.61 / 107.75 | - |
 | r6 | Hash RAM output registered before the tuple way select | - | 126.01 (seed 1) |
 | r8 | Install flag registered at the grant and the CRC taken from the event alone, new-list choice from registered one-hot masks, list clear registered | 119.79 / 126.14 | 130.77 / 133.10 / 137.67 |
-| r9 | Surviving entries copied into a local register ahead of the shifter | 111.32 / 106.12 placed | 139.18 / 115.22 placed |
+| r9 | Surviving entries copied into a local register ahead of the shifter | 111.32 / 127.18 | 139.18 |
 
 Run r7 (storage, r6 plus the install flag) was stopped when r8 superseded it.
 Fmax values separated by a slash are seeds 1, 2 and 3.
