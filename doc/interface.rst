@@ -268,6 +268,12 @@ any index, valid or not, into the read registers, and read_state names the group
 result is in place for any transaction that starts after a read of event_go has shown
 the event taken.
 
+The interval entries read back have the layout given in the specification, section
+Out-of-order interval unit. An entry keeps its index for as long as it is valid, so the
+valid entries need not fill the low indices, and an index without a valid entry reads as
+zero. The order field (bits 57:54) gives an entry's place by distance from rcv_nxt, and
+the rank field (bits 52:49) its place by recency, 0 for the newest data.
+
 Requests that meet
 ------------------
 

@@ -339,9 +339,10 @@ data[63:0]}. Data bit i has the position code given by ``secded_position(i)``, t
 values from 3 to 71 that are not powers of two, in increasing order. Check bit k
 (k below 7) is the parity of the data bits whose position code has bit k set, and check
 bit 7 is the parity of all 64 data bits and check bits 6:0. An all-zero word is a
-valid code word. The spare bits 63:54 of an interval entry are written as zero, and so
-is its check bit 6, which covers only spare bits. These eleven bits are not stored, so a
-bit flip planted there in simulation has no counterpart in the device.
+valid code word. The spare bits 63:58 of an interval entry are written as zero, and
+synthesis may drop these constant lanes from the RAM, so a bit flip planted there in
+simulation need not have a counterpart in the device. Check bit 6 of an entry covers
+data bits 57 to 63, the top bit of order among them, and is stored.
 
 On a read the syndrome s is the recomputed check bits 6:0 xor the stored ones, and p
 is the parity of all 72 bits.
@@ -413,8 +414,9 @@ without lookup.
    and the list unchanged when the kept end lies more than RING bytes beyond rcv_nxt,
    or when no entry merges and the list is full without an entry to evict. It is
    dropped with an urgent ACK when the kept range lies wholly inside one entry, and that
-   entry takes rank 0. Otherwise it gets ACT_RING, the whole kept range is written to
-   the ring, and the list is updated as described under Out-of-order interval unit.
+   entry is written again with rank 0 (a duplicate). Otherwise it gets ACT_RING, the
+   whole kept range is written to the ring, and the list is updated as described under
+   Out-of-order interval unit.
    All out-of-order cases make an urgent ACK.
 #. FIN. The FIN is accepted only when the segment's payload is kept whole and in
    order (trim_front 0, keep_length = payload_length) and seq + payload_length equals
@@ -556,12 +558,13 @@ Bits     Field   Meaning
 48:32    length  bytes held, 1 to RING
 52:49    rank    0 for the entry with the newest data
 53       valid   entry in use
-63:54    spare   zero
+57:54    order   place in ascending start - rcv_nxt, 0 nearest
+63:58    spare   zero
 =======  ======  ==================================================
 
-Valid entries sit at indices 0 to n-1 in ascending order of start - rcv_nxt, and the
-remaining words are all zero. The ranks of the valid entries are 0 to n-1. Entries
-start after rcv_nxt, and no two overlap or touch.
+A valid entry stays at its index for as long as it exists, and the word at an index
+without a valid entry is all zero. With n valid entries, their ranks are 0 to n-1 and
+so are their orders. Entries start after rcv_nxt, and no two overlap or touch.
 
 An out-of-order kept range [s, e) that reaches step 8 of the segment rules updates the
 list as follows.
@@ -571,18 +574,24 @@ list as follows.
   rank 0. One segment that fills the gap between two entries joins them.
 * Insert. If nothing merges and the list has room, the range becomes a new entry with
   rank 0.
-* Evict. If nothing merges and the list is full, the valid entry with the greatest
-  start - rcv_nxt is evicted when its start lies after s, and the new entry is inserted
-  with rank 0. Otherwise the segment is dropped and the list is unchanged.
-* Duplicate. A range that lies wholly inside one entry is dropped, and that entry takes
+* Evict. If nothing merges and the list is full, the entry with order n-1 (the
+  greatest start - rcv_nxt) is evicted when its start lies after s, and the new entry is
+  inserted with rank 0. Otherwise the segment is dropped and the list is unchanged.
+* Duplicate. A range that lies wholly inside one entry is dropped. It is handled as a
+  merge with that one entry, which is written again with the same start and length and
   rank 0.
 
-After each update the ranks are renumbered. The entry that received data (or the
-duplicate-hit entry) gets rank 0, and the others keep the order of their previous ranks
-behind it. Entries that a hole fill takes off, or that are evicted, vanish and the rest
-close up. An evicted entry's bytes stay in the ring but are no longer tracked, and the
-sender retransmits them, as RFC 2018, section 8 allows a receiver to discard SACKed
-data.
+In one update, every entry that a hole fill takes off, that merges or that is evicted
+is cleared. The new entry, merged or inserted, is then written into the lowest index
+that is free after those removals, so a duplicate-hit entry can move to a lower index.
+Every other entry keeps its index and its start and length.
+
+After each update the ranks and orders are renumbered. The entry that received data (or
+the duplicate-hit entry) gets rank 0, and the others follow in the sequence of their
+previous ranks. The orders follow the ascending start - rcv_nxt of the entries that
+remain, the new entry included. An evicted entry's bytes stay in the ring but are no
+longer tracked, and the sender retransmits them, as RFC 2018, section 8 allows a
+receiver to discard SACKed data.
 
 SACK blocks are sent in rank order. The first block holds the segment that triggered
 the ACK and the later blocks repeat the most recently reported ones, as RFC 2018,

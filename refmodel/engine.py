@@ -86,10 +86,10 @@ class GroupEngine:
 
     def interval_words(self, conn):
         packed = 0
-        for index, entry in enumerate(self.intervals[conn]):
-            word = INTERVAL.pack({"valid": 1, "rank": entry["rank"], "length": entry["length"],
-                                  "start": entry["start"]})
-            packed |= word << (64 * index)
+        for entry in self.intervals[conn]:
+            word = INTERVAL.pack({"valid": 1, "order": entry["order"], "rank": entry["rank"],
+                                  "length": entry["length"], "start": entry["start"]})
+            packed |= word << (64 * entry["index"])
         return packed
 
     def inject_ecc(self, conn, word, mask):
@@ -202,16 +202,24 @@ class GroupEngine:
         return (start - rcv_nxt) & MASK32
 
     def _store_list(self, conn, entries, newest=None):
-        """Sort by distance from RCV.NXT and renumber ranks, newest first."""
+        """Renumber ranks newest first and orders by distance from RCV.NXT.
+
+        Entries keep their index. The newest entry takes the lowest index that
+        no other entry holds, so a duplicate-hit entry can move down.
+        """
         rcv_nxt = self.contexts[conn]["rcv_nxt"]
-        ordered = sorted((entry for entry in entries if entry is not newest),
-                         key=lambda entry: entry["rank"])
+        others = [entry for entry in entries if entry is not newest]
+        ranked = sorted(others, key=lambda entry: entry["rank"])
         if newest is not None:
-            ordered.insert(0, newest)
-        for rank, entry in enumerate(ordered):
+            held = {entry["index"] for entry in others}
+            newest["index"] = min(set(range(self.variant.niv)) - held)
+            ranked.insert(0, newest)
+        for rank, entry in enumerate(ranked):
             entry["rank"] = rank
-        entries.sort(key=lambda entry: self._offset(entry["start"], rcv_nxt))
-        self.intervals[conn] = entries
+        ordered = sorted(ranked, key=lambda entry: self._offset(entry["start"], rcv_nxt))
+        for order, entry in enumerate(ordered):
+            entry["order"] = order
+        self.intervals[conn] = ordered
 
     # REQUESTS
     def _finish(self, result, conn):
@@ -363,7 +371,7 @@ class GroupEngine:
         remaining = [entry for _, _, entry in spans
                      if not any(entry is other for _, _, other in merged)]
         if not merged and len(entries) == self.variant.niv:
-            farthest_start, _, farthest = spans[-1]
+            farthest_start, _, farthest = max(spans, key=lambda span: span[0])
             if farthest_start <= kept_start:
                 reply(True)
                 return emit(ACT_DROP)

@@ -63,7 +63,7 @@ CONTEXT = Layout("context_t", [
 ])
 
 INTERVAL = Layout("interval_t", [
-    ("spare", 10), ("valid", 1), ("rank", 4), ("length", 17), ("start", 32),
+    ("spare", 6), ("order", 4), ("valid", 1), ("rank", 4), ("length", 17), ("start", 32),
 ])
 
 SACK_MAX = 4

@@ -52,18 +52,30 @@ class Connection:
     def context(self):
         return CONTEXT.unpack(self.engine.context_word(self.conn))
 
-    def intervals(self):
-        """Valid entries as (start offset, end offset, rank), start offsets from the initial RCV.NXT."""
+    def layout(self):
+        """Entries by index as (start offset, end offset, rank, order), None where not valid.
+
+        Offsets count from the initial RCV.NXT.
+        """
         packed = self.engine.interval_words(self.conn)
         entries = []
         for index in range(self.engine.variant.niv):
-            word = INTERVAL.unpack((packed >> (64 * index)) & ((1 << 64) - 1))
+            value = (packed >> (64 * index)) & ((1 << 64) - 1)
+            word = INTERVAL.unpack(value)
             if word["valid"]:
                 start = (word["start"] - self.rcv) & MASK32
-                entries.append((start, start + word["length"], word["rank"]))
+                entries.append((start, start + word["length"], word["rank"], word["order"]))
             else:
-                assert (packed >> (64 * index)) & ((1 << 64) - 1) == 0
+                assert value == 0
+                entries.append(None)
         return entries
+
+    def intervals(self):
+        """Valid entries as (start offset, end offset, rank), nearest first."""
+        entries = sorted(entry for entry in self.layout() if entry is not None)
+        assert [entry[3] for entry in entries] == list(range(len(entries)))
+        assert sorted(entry[2] for entry in entries) == list(range(len(entries)))
+        return [entry[:3] for entry in entries]
 
     def rcv_offset(self):
         return (self.context()["rcv_nxt"] - self.rcv) & MASK32
@@ -122,6 +134,12 @@ def test_summary_word_layout():
         | (0x7777 << 32) | 0x66666666
     assert words[4] == (0x36 << 46) | (0xDEF << 34) | (0xABC << 22) | (0x5B4 << 11) | 0x5EE
     assert frames.summary_from_words(words) == summary
+
+
+def test_interval_word_layout():
+    assert INTERVAL.width == 64
+    assert INTERVAL.offsets == {"start": (0, 32), "length": (32, 17), "rank": (49, 4),
+                                "valid": (53, 1), "order": (54, 4), "spare": (58, 6)}
 
 
 def build(**changes):
@@ -333,6 +351,83 @@ def test_evict_farthest_when_full(variant):
     assert verdict(result)["action"] == ACT_DROP and result.acks[0]["urgent"] == 1
     assert connection.intervals() == entries
     assert result.acks[0]["blocks"] == min(4, niv)
+
+
+# INDEX OF AN ENTRY
+def test_merged_entries_free_their_indices(variant):
+    engine = GroupEngine(variant)
+    connection = Connection(engine, window=60000)
+    for offset in (5000, 1000, 3000, 7000):
+        connection.send(offset, 100)
+    result = connection.send(1100, 1900)
+    assert verdict(result)["action"] == ACT_RING
+    rest = [None] * (VARIANTS[variant].niv - 4)
+    assert connection.layout() == [(5000, 5100, 2, 1), (1000, 3100, 0, 0), None,
+                                   (7000, 7100, 1, 2)] + rest
+    result = connection.send(9000, 100)
+    assert connection.layout() == [(5000, 5100, 3, 1), (1000, 3100, 1, 0),
+                                   (9000, 9100, 0, 3), (7000, 7100, 2, 2)] + rest
+    assert sack_offsets(connection, result.acks[0]) == [(9000, 9100), (1000, 3100),
+                                                        (7000, 7100), (5000, 5100)]
+
+
+def test_evict_farthest_below_last_index(variant):
+    engine = GroupEngine(variant)
+    niv = VARIANTS[variant].niv
+    connection = Connection(engine, window=VARIANTS[variant].ring)
+    connection.send(1000 + 200 * niv, 100)
+    for index in range(niv - 1):
+        connection.send(1000 + 200 * index, 100)
+    assert connection.layout()[0] == (1000 + 200 * niv, 1100 + 200 * niv, niv - 1, niv - 1)
+    result = connection.send(500, 100)
+    assert verdict(result)["action"] == ACT_RING
+    assert connection.layout() == [(500, 600, 0, 0)] + [
+        (1000 + 200 * index, 1100 + 200 * index, niv - 1 - index, index + 1)
+        for index in range(niv - 1)]
+    assert sack_offsets(connection, result.acks[0])[0] == (500, 600)
+
+
+def test_duplicate_moves_to_lowest_free_index(variant):
+    engine = GroupEngine(variant)
+    connection = Connection(engine)
+    for offset in (1000, 3000, 5000):
+        connection.send(offset, 500)
+    connection.send(0, 1000)
+    rest = [None] * (VARIANTS[variant].niv - 3)
+    assert connection.layout() == [None, (3000, 3500, 1, 0), (5000, 5500, 0, 1)] + rest
+    result = connection.send(3100, 100)
+    assert verdict(result)["action"] == ACT_DROP and verdict(result)["keep_length"] == 0
+    assert result.acks[0]["urgent"] == 1
+    assert sack_offsets(connection, result.acks[0]) == [(3000, 3500), (5000, 5500)]
+    assert connection.layout() == [(3000, 3500, 0, 0), None, (5000, 5500, 1, 1)] + rest
+
+
+def test_in_order_take_leaves_low_indices_free(variant):
+    engine = GroupEngine(variant)
+    connection = Connection(engine)
+    for offset in (1000, 2000, 5000, 7000):
+        connection.send(offset, 100)
+    result = connection.send(0, 2000)
+    assert verdict(result)["drain_length"] == 100 and connection.rcv_offset() == 2100
+    rest = [None] * (VARIANTS[variant].niv - 4)
+    assert connection.layout() == [None, None, (5000, 5100, 1, 0), (7000, 7100, 0, 1)] + rest
+    connection.send(3000, 100)
+    assert connection.layout() == [(3000, 3100, 0, 0), None, (5000, 5100, 2, 1),
+                                   (7000, 7100, 1, 2)] + rest
+
+
+def test_ecc_flip_addresses_entry_index():
+    engine = GroupEngine("storage")
+    connection = Connection(engine)
+    for offset in (1000, 2000, 5000):
+        connection.send(offset, 100)
+    connection.send(0, 1500)
+    stored = engine.interval_words(connection.conn)
+    assert connection.layout()[0] is None
+    engine.inject_ecc(connection.conn, 2 + 2, 0b11 << 40)
+    result = engine.event(EVENT.pack(dict(op=EV_READ, conn=connection.conn)))
+    assert VERDICT.unpack(result.verdict)["event_code"] == EVC_FAILED
+    assert result.reads[0][1] == stored ^ (0b11 << (64 * 2 + 40))
 
 
 def test_ring_reach(variant):

@@ -149,9 +149,11 @@ package toe_pkg;
   } context_t;
 
   // INTERVAL ENTRY
-  // One SECDED word an entry. rank 0 is the entry with the newest data.
+  // One SECDED word an entry. rank 0 is the entry with the newest data, and
+  // order 0 the entry nearest rcv_nxt.
   typedef struct packed {
-    logic [9:0]  spare;
+    logic [5:0]  spare;
+    logic [3:0]  order;
     logic        valid;
     logic [3:0]  rank;
     logic [16:0] length;

@@ -1,4 +1,4 @@
-// Out-of-order interval unit: sorted list update, merge, evict, rank renumbering and SACK block choice.
+// Out-of-order interval unit: list update by index, merge, evict, rank and order renumbering and SACK block choice.
 module engine_intervals
   import toe_pkg::*;
 (
@@ -33,15 +33,7 @@ module engine_intervals
 
   localparam int OFF_W   = RING_W + 1;
   localparam int COUNT_W = $clog2(NIV + 1);
-  localparam int SHIFT_W = $clog2(NIV + 2);
   localparam int RANK_W  = 4;
-
-  typedef struct packed {
-    logic [31:0]       start;
-    logic [16:0]       length;
-    logic [RANK_W-1:0] rank;
-    logic              valid;
-  } entry_t;
 
   logic [NIV-1:0] valid;
 
@@ -54,6 +46,7 @@ module engine_intervals
   logic [OFF_W-1:0] start_offset [NIV];
   logic [OFF_W-1:0] end_offset   [NIV];
   logic [NIV-1:0]   ranked_ahead [NIV];   // [i][k]: entry k ranks before entry i
+  logic [NIV-1:0]   farthest;             // entry with the greatest start of a full list
 
   // The list and the segment's offsets are steady through the update, so
   // the unit's registers load every cycle and settle a step after their
@@ -62,6 +55,7 @@ module engine_intervals
     for (int i = 0; i < NIV; i++) begin
       start_offset[i] <= list[i].start[OFF_W-1:0] - rcv_nxt[OFF_W-1:0];
       end_offset[i]   <= start_offset[i] + list[i].length[OFF_W-1:0];
+      farthest[i]     <= valid[i] && list[i].order == 4'(NIV - 1);
       for (int k = 0; k < NIV; k++)
         ranked_ahead[i][k] <= valid[k] && list[k].rank < list[i].rank;
     end
@@ -97,64 +91,48 @@ module engine_intervals
     end
 
   // DECISION
-  // Merging entries form one run of indices. The run, or the new entry,
-  // goes to the index after the entries below it, and the entries behind
-  // it move by shift - 1.
-  // Entries below the new range and entries not above it are both prefixes
-  // of the list, so their counts come from thermometer codes and the merge
-  // count is their difference.
-  function automatic logic [COUNT_W-1:0] prefix_count(input logic [NIV-1:0] prefix);
-    logic [COUNT_W-1:0] count;
-    count = '0;
-    for (int k = 0; k < NIV; k++)
-      if (prefix[k] && (k == NIV - 1 || !prefix[(k + 1) % NIV])) count = count | COUNT_W'(k + 1);
-    return count;
-  endfunction
-
-  logic [NIV-1:0]     first;
-  logic [NIV-1:0]     last;
-  logic [OFF_W-1:0]   first_start;
-  logic [OFF_W-1:0]   last_end;
-  logic [OFF_W-1:0]   drained_end;
-  logic               first_before;
-  logic               last_after;
-  logic               decide_merged;
-  logic               decide_inserted;
-  logic               room;
-  logic [NIV-1:0]     decide_removed;
+  // Entries stay at their index. Entries that are taken, merged or evicted
+  // are cleared, and a new entry goes to the lowest free index. Only one
+  // merging entry can start before the new range and only one can end after
+  // it, because entries never touch, so the merged bounds are one-hot picks.
+  logic [NIV-1:0]   head;
+  logic [NIV-1:0]   tail;
+  logic [OFF_W-1:0] head_start;
+  logic [OFF_W-1:0] tail_end;
+  logic [OFF_W-1:0] drained_end;
+  logic             full;
+  logic             room;
+  logic             decide_merged;
+  logic             decide_inserted;
+  logic [NIV-1:0]   decide_removed;
 
   always_comb begin
-    for (int i = 0; i < NIV; i++) begin
-      first[i] = merge[i] && (i == 0 || !merge[(i + NIV - 1) % NIV]);
-      last[i]  = merge[i] && (i == NIV - 1 || !merge[(i + 1) % NIV]);
-    end
-
-    first_start = '0;
-    last_end    = '0;
+    head        = merge & starts_before;
+    tail        = merge & ends_after;
+    head_start  = '0;
+    tail_end    = '0;
     drained_end = '0;
     for (int i = 0; i < NIV; i++) begin
-      first_start = first_start | ({OFF_W{first[i]}} & start_offset[i]);
-      last_end    = last_end | ({OFF_W{last[i]}} & end_offset[i]);
+      head_start  = head_start | ({OFF_W{head[i]}} & start_offset[i]);
+      tail_end    = tail_end | ({OFF_W{tail[i]}} & end_offset[i]);
       drained_end = drained_end | ({OFF_W{drain[i]}} & end_offset[i]);
     end
-    first_before = |(first & starts_before);
-    last_after   = |(last & ends_after);
 
-    room            = !below[NIV-1];
+    full            = valid == '1;
+    room            = !(|(farthest & below));
     decide_merged   = out_of_order && |merge;
-    decide_inserted = out_of_order && !(|merge) && (!valid[NIV-1] || room);
+    decide_inserted = out_of_order && !(|merge) && (!full || room);
 
     for (int i = 0; i < NIV; i++)
       decide_removed[i] = in_order ? take[i]
                         : decide_merged ? merge[i]
-                        : decide_inserted && valid[NIV-1] && i == NIV - 1;
+                        : decide_inserted && full && farthest[i];
   end
 
   logic [NIV-1:0]     survive;
   logic               has_new;
-  logic [COUNT_W-1:0] below_total;
-  logic [COUNT_W-1:0] take_total;      // entries not above the range when out of order
-  logic [SHIFT_W-1:0] shift;
+  logic [COUNT_W-1:0] below_count;
+  logic [COUNT_W-1:0] removed_count;
   logic [OFF_W-1:0]   new_start_offset;
   logic [OFF_W-1:0]   new_end_offset;
 
@@ -167,25 +145,30 @@ module engine_intervals
     inserted         <= decide_inserted;
     survive          <= valid & ~decide_removed;
     has_new          <= decide_merged || decide_inserted;
-    below_total      <= prefix_count(below);
-    take_total       <= prefix_count(take);
-    new_start_offset <= decide_merged && first_before ? first_start : kept_start;
-    new_end_offset   <= decide_merged && last_after ? last_end : kept_end;
+    below_count      <= COUNT_W'($countones(below));
+    removed_count    <= COUNT_W'($countones(in_order ? take : decide_merged ? merge : '0));
+    new_start_offset <= |head ? head_start : kept_start;
+    new_end_offset   <= |tail ? tail_end : kept_end;
   end
 
-  // The position of each output against that index is registered as one-hot
-  // masks, so that the final choice of the new list is two gates deep.
-  logic [NIV-1:0] before_split;
-  logic [NIV-1:0] at_split;
+  // ORDER AND FREE INDEX
+  // Taken entries are the first ones in order, merged entries a run that
+  // starts after the entries below the new range, and the new entry takes
+  // the place of that run, so every survivor moves by one count.
+  logic [RANK_W-1:0] order_new [NIV];
+  logic [NIV-1:0]    target;
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < NIV; j++) begin
-      before_split[j] <= out_of_order && COUNT_W'(j) < below_total;
-      at_split[j]     <= out_of_order && COUNT_W'(j) == below_total && (merged || inserted);
+    for (int i = 0; i < NIV; i++) begin
+      automatic logic [RANK_W-1:0] order = list[i].order;
+      automatic logic              after = order >= RANK_W'(below_count);
+      if (in_order)      order_new[i] <= order - RANK_W'(removed_count);
+      else if (!after)   order_new[i] <= order;
+      else if (merged)   order_new[i] <= order - RANK_W'(removed_count) + 1'b1;
+      else if (inserted) order_new[i] <= order + 1'b1;
+      else               order_new[i] <= order;
     end
-    shift <= in_order ? SHIFT_W'(take_total) + 1'b1
-           : merged ? SHIFT_W'(take_total - below_total)
-           : inserted ? '0 : SHIFT_W'(1);
+    target <= has_new ? (~survive & (survive + 1'b1)) : '0;
   end
 
   // RANKS
@@ -198,7 +181,7 @@ module engine_intervals
   logic [RANK_W-1:0]  ahead_high [NIV];
   logic [RANK_W-1:0]  rank_new   [NIV];
   logic [NIV-1:0]     sack_pick  [SACK_MAX];   // [b][i]: entry i takes rank b
-  entry_t             new_entry;
+  interval_t          new_entry;
   logic [COUNT_W-1:0] count_new;
 
   always_ff @(posedge clk) begin
@@ -209,51 +192,26 @@ module engine_intervals
       for (int b = 0; b < SACK_MAX; b++)
         sack_pick[b][i] <= survive[i] && ahead_low[i] + ahead_high[i] + RANK_W'(has_new) == RANK_W'(b);
     end
+    new_entry        <= '0;
     new_entry.start  <= rcv_nxt + 32'(new_start_offset);
     new_entry.length <= 17'(new_end_offset - new_start_offset);
-    new_entry.rank   <= '0;
+    new_entry.order  <= RANK_W'(below_count);
     new_entry.valid  <= 1'b1;
     count_new        <= COUNT_W'($countones(survive));
   end
 
-  // COMPACTION
-  // One logarithmic shifter moves the whole list, so the output positions
-  // share its stages. The surviving entries are copied into a local register
-  // first, which keeps the long route from the state register and the
-  // survivor gate out of the shifter's cycle.
-  localparam int SPAN = 2*NIV + 2;
-
-  logic [31:0] survivor_start  [NIV];
-  logic [16:0] survivor_length [NIV];
-  entry_t      kept     [NIV];
-  entry_t      extended [SPAN];
-  entry_t      stage    [SHIFT_W+1][SPAN];
-  entry_t      shifted  [NIV];
+  // SURVIVORS
+  // The surviving entries are copied into a local register, which keeps the
+  // long route from the state register out of the final choice.
+  interval_t kept [NIV];
 
   always_ff @(posedge clk)
     for (int i = 0; i < NIV; i++) begin
-      survivor_start[i]  <= survive[i] ? list[i].start : '0;
-      survivor_length[i] <= survive[i] ? list[i].length : '0;
+      kept[i]        <= '0;
+      kept[i].start  <= list[i].start;
+      kept[i].length <= list[i].length;
+      kept[i].valid  <= survive[i];
     end
-
-  always_comb begin
-    for (int i = 0; i < NIV; i++) begin
-      kept[i].start  = survivor_start[i];
-      kept[i].length = survivor_length[i];
-      kept[i].rank   = rank_new[i];
-      kept[i].valid  = survive[i];
-    end
-    for (int k = 0; k < SPAN; k++) extended[k] = '0;
-    for (int k = 1; k <= NIV; k++) extended[k] = kept[k-1];
-
-    stage[0] = extended;
-    for (int b = 0; b < SHIFT_W; b++)
-      for (int k = 0; k < SPAN; k++)
-        stage[b+1][k] = !shift[b] ? stage[b][k] : k + (1 << b) < SPAN ? stage[b][k + (1 << b)] : '0;
-  end
-
-  always_ff @(posedge clk)
-    for (int j = 0; j < NIV; j++) shifted[j] <= stage[SHIFT_W][j];
 
   // SACK CHOICE
   // Two selectors take ranks 0 and 1 in step 7 and ranks 2 and 3 in step 8.
@@ -284,12 +242,15 @@ module engine_intervals
   // NEW LIST
   always_comb begin
     for (int j = 0; j < NIV; j++) begin
-      automatic entry_t chosen;
-      if (before_split[j])  chosen = kept[j];
-      else if (at_split[j]) chosen = new_entry;
-      else                  chosen = shifted[j];
-      new_list[j] = clear ? '0 : '{spare: '0, valid: chosen.valid, rank: chosen.rank,
-                                   length: chosen.length, start: chosen.start};
+      new_list[j] = '0;
+      if (target[j]) begin
+        new_list[j] = new_entry;
+      end else if (kept[j].valid) begin
+        new_list[j]       = kept[j];
+        new_list[j].rank  = rank_new[j];
+        new_list[j].order = order_new[j];
+      end
+      if (clear) new_list[j] = '0;
     end
     for (int b = 0; b < SACK_MAX; b++)
       sack[b] = 3'(b) < blocks ? '{left: sack_left[b], right: sack_left[b] + 32'(sack_length[b])}

@@ -23,9 +23,9 @@ conn only names a connection. off and edge=+N count from the connection's
 initial RCV.NXT, window=N puts the initial right edge N bytes beyond it.
 flags are letters of A F S R P U (- for none). kind builds a frame that is not a
 plain TCP segment: bad_ip_sum, bad_tcp_sum, ip_options, fragment, udp, ipv6,
-arp, truncated or tcp_options. Stored words 0 and 1 are the context, and 2 on
-are the interval entries. A flip must be planted while no request of the
-connection is in the pipeline.
+arp, truncated or tcp_options. Stored words 0 and 1 are the context, and word
+2 + i is the interval entry at index i. A flip must be planted while no request
+of the connection is in the pipeline.
 """
 import os
 import sys

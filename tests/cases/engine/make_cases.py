@@ -132,8 +132,9 @@ class Sender:
     def hole(self):
         """The first range the receiver is missing, from its RCV.NXT."""
         start = self.received()
-        entries = self.engine.intervals[self.index]
-        end = (entries[0]["start"] - self.rcv) & MASK32 if entries else self.next
+        entry_starts = [(entry["start"] - self.rcv) & MASK32
+                        for entry in self.engine.intervals[self.index]]
+        end = min(entry_starts, default=self.next)
         return start, min(end, self.next, start + 1460) - start
 
     def deliver(self, offset, length, flags="A"):
