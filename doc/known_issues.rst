@@ -56,9 +56,6 @@ The top-level testbench lists these in tests/known_misses.txt, where CI reads
 them. The results are those of the CI run of commit 34ea38c
 (runs/tests_34ea38c.md).
 
-* reset_eng fails in both variants: after an eng_clk reset alone the engine
-  clears its state without the walk that reports EVC_FAILED and EVC_REMOVED
-  for every installed connection.
 * latency_three does not show the expected wire-limit miss: the third ACK left
   875 ns (storage) after its segment. Why the scenario's run does not reach the
   arithmetic's worst case has not been found. It is reported as a known miss
@@ -96,6 +93,10 @@ Weaknesses
   flight, which is enough only because the slot schedule is fixed. No
   assertion or proof covers that rule yet; the engine cases for back-to-back
   segments and reads during an update pass.
+* The walk after an eng_clk reset runs through the engine's own pipeline, one
+  index a slot in two passes, so it takes 546 us in the storage variant and
+  137 us in the WAN variant. Frames that arrive meanwhile fill the port FIFOs
+  and are then refused at the MAC. Scenario reset_eng allows these refusals.
 * If an eng_clk reset catches a summary that the engine has taken but not
   verdicted, the mover is one frame off in that port's store.
 * A FIN on a segment whose payload was partly received before is ignored, so

@@ -1134,19 +1134,25 @@ sdram_clk
   again. A reset held beyond the refresh period of 64 ms loses the ring contents, and
   nothing detects it.
 eng_clk
-  The engine clears its hash tables, stash and neighbor table and walks all connection
-  indexes, one every two cycles, paced by verdict_almost_full. An index whose context
-  was valid, or cannot be corrected, gets an EVC_FAILED record and is then put into the
-  removing state with its list cleared. Each index that is removing at the end of the
-  walk gets an EVC_REMOVED record, which the mover holds back in the usual way until the
+  The engine clears its hash tables and stash and then walks all connection indexes
+  twice through its own pipeline, one index a slot, before it serves any queue. A slot
+  in which verdict_almost_full is high carries no walk step. In the first pass an
+  index whose context was valid, or cannot be corrected, gets an EVC_FAILED record and
+  is then put into the removing state with its list cleared. Every word the first pass
+  reads is written back, which rewrites single-bit faults without counting them. In
+  the second pass each index that is removing gets an EVC_REMOVED record, which the mover holds back in the usual way until the
   host link has committed the index's drains. The movers keep their place in the verdict
   queues, and verdicted frames are delivered ahead of these records. Frames committed
   but not yet verdicted are read again after the walk and go to the host as EXC_UNKNOWN
   exceptions. Pending ACK requests are lost, and the port and ECC counters restart from
   zero. Registers return to their reset values, except the counter snapshot and the
   read result, which keep their last contents, so the host writes the configuration
-  and the neighbor entries again before it installs. The walk takes at least 46 us in
-  the storage variant and 11 us in the WAN variant.
+  and the neighbor entries again before it installs. The walk takes at least
+  2 x 2,048 x 12 cycles (546 us) in the storage variant and 2 x 512 x 12 cycles
+  (137 us) in the WAN variant, and frames that arrive meanwhile wait in the port FIFOs
+  or are refused at the MAC once those are full. The first reset after configuration
+  skips the walk, because the context and list RAMs then hold the zeros they were
+  configured with and no connection can be installed.
 host_clk
   A reset of host_clk alone is a retrain. The replay buffer, the frame table, both
   sequence numbers and the delivered-pointer tracker are kept. After training the

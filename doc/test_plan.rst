@@ -54,6 +54,13 @@ Three of the cases are written by ``tests/cases/engine/make_cases.py``.
        the ring reach
      - interval unit
      - landed, result in runs/
+   * - ``entry_index.case``
+     - an entry merged away from the middle of the list and its index reused, eviction
+       of the farthest entry away from the last index, a duplicate that moves to a
+       lower free index, an in-order take that leaves low indices free, debug reads
+       after each step
+     - interval unit, list by index
+     - landed, result in runs/
    * - ``fin_with_payload.case``
      - FIN in order with payload, out of order, after the fill, repeated, beyond a
        trimmed front and at the window edge
@@ -163,7 +170,9 @@ first TXD preamble byte of its ACK.
    * - ``reset_rx.txt``, ``reset_tx.txt``, ``reset_sdram.txt``, ``reset_eng.txt``,
        ``reset_host.txt``, ``reset_host_l.txt``
      - a reset of that domain alone in mid-traffic with traffic waiting when it ends,
-       and in ``reset_rx.txt`` an RXC stopped in mid-frame
+       and in ``reset_rx.txt`` an RXC stopped in mid-frame. ``reset_eng.txt`` runs
+       until the engine's walk has passed every index twice, and allows refusals at
+       the MAC while it runs
      - R6, port loss
      - landed, result in runs/
 

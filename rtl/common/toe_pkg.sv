@@ -148,6 +148,14 @@ package toe_pkg;
     logic [31:0] rcv_nxt;
   } context_t;
 
+  // RESET WALK PASS
+  typedef enum logic [1:0] {
+    WALK_NONE    = 2'd0,
+    WALK_FAIL    = 2'd1,    // fail each valid or unreadable connection
+    WALK_REMOVED = 2'd2,    // report each index that is removing
+    WALK_IDLE    = 2'd3     // verdict queue almost full
+  } walk_pass_e;
+
   // INTERVAL ENTRY
   // One SECDED word an entry. rank 0 is the entry with the newest data, and
   // order 0 the entry nearest rcv_nxt.

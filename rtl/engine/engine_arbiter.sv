@@ -10,6 +10,7 @@ module engine_arbiter
   input  logic                   event_valid,
   input  event_op_e              event_op,
   input  logic                   verdict_almost_full,
+  input  logic                   hold,            // reset walk, no queue served
   output logic                   event_ready,
   output logic                   grant,
   output logic [1:0]             grant_kind,      // 0 segment, 1 event, 2 sweep
@@ -59,7 +60,7 @@ module engine_arbiter
     found_held <= found;
   end
 
-  assign serve       = slot_start && found_held && eligible[pick_held] && !hold_lookup;
+  assign serve       = slot_start && found_held && eligible[pick_held] && !hold_lookup && !hold;
   assign grant       = slot_start;
   assign grant_kind  = !serve ? 2'd2 : (pick_held == 3'(GROUP_PORTS)) ? 2'd1 : 2'd0;
   assign grant_port  = pick_held[1:0];
@@ -77,7 +78,7 @@ module engine_arbiter
     end else if (slot_start) begin
       if (serve) last_served <= pick_held;
       hold_lookup <= event_ready && (event_op == EV_INSTALL || event_op == EV_REMOVE);
-      if (!serve) sweep_conn <= sweep_conn + 1'b1;
+      if (!serve && !hold) sweep_conn <= sweep_conn + 1'b1;
     end
   end
 

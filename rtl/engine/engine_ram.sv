@@ -14,6 +14,10 @@ module engine_ram #(
 
   logic [WIDTH-1:0] memory [DEPTH];
 
+  // Block RAM holds zeros after configuration, and the contexts rely on it.
+  initial
+    for (int index = 0; index < DEPTH; index++) memory[index] = '0;
+
   always_ff @(posedge clk)
     if (write_enable) memory[write_address] <= write_data;
 

@@ -10,7 +10,8 @@ module engine_receive
   input  logic [SLOT_CYCLES-1:0] step,
 
   // request, steady through the update
-  input  logic [1:0]             request_kind,     // 0 segment, 1 event, 2 sweep
+  input  logic [1:0]             request_kind,     // 0 segment, 1 event, 2 sweep, 3 walk
+  input  walk_pass_e             request_walk,
   input  logic [1:0]             request_port,
   input  logic [CONN_W-1:0]      request_conn,
   input  summary_t               request_summary,
@@ -80,10 +81,12 @@ module engine_receive
   logic is_segment;
   logic is_event;
   logic is_sweep;
+  logic is_walk;
 
   assign is_segment = request_kind == 2'd0;
   assign is_event   = request_kind == 2'd1;
   assign is_sweep   = request_kind == 2'd2;
+  assign is_walk    = request_kind == 2'd3;
 
   logic [31:0] seq;
   logic [10:0] payload;
@@ -102,6 +105,7 @@ module engine_receive
     has_context = 1'b0;
     if (is_segment) has_context = request_summary.frame_class == CLS_TCP && lookup_hit;
     if (is_sweep)   has_context = 1'b1;
+    if (is_walk)    has_context = request_walk != WALK_IDLE;
     if (is_event)
       case (request_event.op)
         EV_INSTALL, EV_REMOVE, EV_CREDIT, EV_READ, EV_RELEASE: has_context = 1'b1;
@@ -121,6 +125,7 @@ module engine_receive
   end
 
   // ECC COUNTERS
+  // The reset walk rewrites single-bit faults without counting them.
   logic [4:0] corrected_words;
   logic       count_step;
 
@@ -130,11 +135,11 @@ module engine_receive
       ecc_failed    <= '0;
       count_step    <= 1'b0;
     end else begin
-      corrected_words <= has_context ? 5'($countones(ram_single)) : '0;
+      corrected_words <= has_context && !is_walk ? 5'($countones(ram_single)) : '0;
       count_step      <= step[0];
       if (count_step) begin
         ecc_corrected <= ecc_corrected + 16'(corrected_words);
-        ecc_failed    <= ecc_failed + 16'(ecc_bad);
+        ecc_failed    <= ecc_failed + 16'(ecc_bad && !is_walk);
       end
     end
 
@@ -459,15 +464,19 @@ module engine_receive
       endcase
     end
 
-    // events and sweep
-    if (is_event || is_sweep) begin
+    // events, sweep and reset walk
+    if (is_event || is_sweep || is_walk) begin
       result.port         = '0;
       result.event_record = 1'b1;
       if (is_credit)
         ack_make_now = connection_live && request_event.window_update;
       if (is_sweep)
         ack_make_now = connection_live && current.ack_owed;
-      if (ecc_bad) begin
+      if (is_walk) begin
+        record      = request_walk == WALK_FAIL ? ecc_bad || current.valid
+                    : request_walk == WALK_REMOVED && !ecc_bad && current.removing;
+        record_code = request_walk == WALK_FAIL ? EVC_FAILED : EVC_REMOVED;
+      end else if (ecc_bad) begin
         record      = uses_context;
         record_code = EVC_FAILED;
       end else if (is_install) begin
@@ -495,27 +504,37 @@ module engine_receive
   // interval unit, so the list needs no choice here. The kind of change is
   // registered early, so the context choice is short.
   logic mode_fail;
+  logic walk_fails;
+
+  assign walk_fails = is_walk && request_walk == WALK_FAIL && (ecc_bad || current.valid);
   logic mode_segment;
   logic mode_install;
   logic mode_remove;
   logic mode_credit;
   logic mode_release;
+  logic mode_walk_fail;
 
   always_ff @(posedge clk) begin
-    mode_clear   <= ecc_bad || install_ok || remove_ok;
+    mode_clear   <= ecc_bad || install_ok || remove_ok || walk_fails;
     mode_fail    <= ecc_bad;
     mode_segment <= !ecc_bad && is_segment && path == PATH_CHECK;
     mode_install <= install_ok;
     mode_remove  <= remove_ok;
     mode_credit  <= is_credit && connection_live;
     mode_release <= !ecc_bad && is_release && current.removing && !current.valid;
+    mode_walk_fail <= walk_fails;
   end
 
   always_comb begin
     next_context = current;
     if (ack_make) next_context.ack_owed = !ack_send;
 
-    if (mode_fail) begin
+    if (mode_walk_fail) begin
+      next_context          = current;
+      next_context.failed   = current.failed || mode_fail;
+      next_context.valid    = 1'b0;
+      next_context.removing = 1'b1;
+    end else if (mode_fail) begin
       next_context          = current;
       next_context.failed   = 1'b1;
     end else if (mode_segment) begin

@@ -3,8 +3,6 @@ module engine_state
   import toe_pkg::*;
 (
   input  logic                clk,
-  input  logic                init_write,
-  input  logic [CONN_W-1:0]   init_address,
 
   // read over four steps (address, raw word, syndrome, correction), with
   // read_conn held until the correction
@@ -46,8 +44,6 @@ module engine_state
     assign encoded[index] = {secded_encode(write_word[index]), write_word[index]};
   end
 
-  // The write-back register is held at zero during initialisation, and zero
-  // is its own SECDED word.
   always_comb begin
     context_store = {encoded[1], encoded[0]};
     for (int entry = 0; entry < NIV; entry++) interval_store[72*entry +: 72] = encoded[2 + entry];
@@ -56,14 +52,10 @@ module engine_state
   // RAMS
   logic [2*72-1:0]   context_out;
   logic [NIV*72-1:0] interval_out;
-  logic [CONN_W-1:0] write_address;
-
-  assign write_address = init_write ? init_address : write_conn;
-
   engine_ram #(.WIDTH(2*72), .DEPTH(CONNS)) context_ram (
     .clk,
-    .write_enable (init_write || write_step),
-    .write_address(write_address),
+    .write_enable (write_step),
+    .write_address(write_conn),
     .write_data   (context_store),
     .read_enable  (read_step),
     .read_address (read_conn),
@@ -72,8 +64,8 @@ module engine_state
 
   engine_ram #(.WIDTH(NIV*72), .DEPTH(CONNS)) interval_ram (
     .clk,
-    .write_enable (init_write || write_step),
-    .write_address(write_address),
+    .write_enable (write_step),
+    .write_address(write_conn),
     .write_data   (interval_store),
     .read_enable  (read_step),
     .read_address (read_conn),

@@ -63,8 +63,8 @@ module group_engine
   localparam int TOKENS        = UPDATE_START + SLOT_CYCLES;
 
   // INITIALISATION
-  // Every context, interval list and hash row is cleared after reset, and no
-  // queue is served until the walk is done.
+  // Every hash row is cleared after reset, and no queue is served until the
+  // clearing and the reset walk below are done.
   localparam int INIT_W = CONN_W;   // covers the 512 hash rows too
 
   logic              init_active;
@@ -78,6 +78,40 @@ module group_engine
       init_address <= init_address + 1'b1;
       if (init_address == INIT_W'(CONNS - 1)) init_active <= 1'b0;
     end
+
+  // RESET WALK
+  // After a reset of eng_clk alone, the contexts and lists are kept, and
+  // every index is visited twice before any queue is served: the first pass
+  // fails each valid or unreadable connection, the second reports each index
+  // that is removing. The first reset after configuration has nothing to
+  // report, since the RAMs hold their configured zeros, so state_kept starts
+  // low from configuration and skips that walk. A slot in which the verdict
+  // queue is almost full carries an idle walk step.
+  logic              state_kept = 1'b0;   // no reset, set once after configuration
+  logic              walk_active;
+  logic              walk_second;
+  logic [CONN_W-1:0] walk_conn;
+  walk_pass_e        walk_pass;
+
+  always_ff @(posedge clk)
+    if (!rst && !init_active) state_kept <= 1'b1;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      walk_active <= state_kept;
+      walk_second <= 1'b0;
+      walk_conn   <= '0;
+    end else if (slot_start && walk_active && !verdict_almost_full) begin
+      walk_conn <= walk_conn + 1'b1;
+      if (walk_conn == CONN_W'(CONNS - 1)) begin
+        walk_second <= 1'b1;
+        if (walk_second) walk_active <= 1'b0;
+      end
+    end
+
+  assign walk_pass = !walk_active ? WALK_NONE
+                   : verdict_almost_full ? WALK_IDLE
+                   : walk_second ? WALK_REMOVED : WALK_FAIL;
 
   logic [3:0] slot_count;
   logic       slot_start;
@@ -103,6 +137,7 @@ module group_engine
     .event_valid,
     .event_op(event_in.op),
     .verdict_almost_full,
+    .hold            (walk_active),
     .event_ready,
     .grant,
     .grant_kind,
@@ -137,6 +172,7 @@ module group_engine
 
   // REQUEST REGISTER
   logic [1:0]        request_kind;
+  walk_pass_e        request_walk;
   logic              request_install;
   logic [1:0]        request_port;
   logic [CONN_W-1:0] request_conn;
@@ -145,12 +181,14 @@ module group_engine
 
   always_ff @(posedge clk)
     if (grant) begin
-      request_kind    <= grant_kind;
+      request_kind    <= walk_active ? 2'd3 : grant_kind;
+      request_walk    <= walk_pass;
       request_install <= grant_kind == 2'd1 && event_in.op == EV_INSTALL;
       request_port    <= grant_port;
       request_summary <= summary[grant_port];
       request_event   <= event_in;
-      request_conn    <= grant_kind == 2'd1 ? event_in.conn[CONN_W-1:0] : sweep_conn;
+      request_conn    <= walk_active ? walk_conn
+                       : grant_kind == 2'd1 ? event_in.conn[CONN_W-1:0] : sweep_conn;
     end
 
   // LOOKUP
@@ -226,8 +264,6 @@ module group_engine
 
   engine_state state (
     .clk,
-    .init_write     (init_active),
-    .init_address   (init_address[CONN_W-1:0]),
     .read_step      (token[STATE_CYCLE]),
     .read_conn      (state_conn),
     .syndrome_step  (token[STATE_CYCLE + 2]),
@@ -251,6 +287,7 @@ module group_engine
   // The request moves into these registers as its update starts, because the
   // next grant reloads the request register during this request's last read.
   logic [1:0]          update_kind;
+  walk_pass_e          update_walk;
   logic [1:0]          update_port;
   logic [CONN_W-1:0]   update_conn;
   summary_t            update_summary;
@@ -267,6 +304,7 @@ module group_engine
   always_ff @(posedge clk)
     if (token[UPDATE_START - 1]) begin
       update_kind        <= request_kind;
+      update_walk        <= request_walk;
       update_port        <= request_port;
       update_conn        <= state_conn;
       update_summary     <= request_summary;
@@ -288,6 +326,7 @@ module group_engine
     .init               (init_active),
     .step               (token[UPDATE_START +: SLOT_CYCLES]),
     .request_kind       (update_kind),
+    .request_walk       (update_walk),
     .request_port       (update_port),
     .request_conn       (update_conn),
     .request_summary    (update_summary),

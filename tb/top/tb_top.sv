@@ -228,7 +228,8 @@ module tb_top;
               $fwrite(trace_file[group], "evt t%0d %0h %0h %h\n", $time, full, conn,
                       event_queue[group].pop_front());
           2'd2: $fwrite(trace_file[group], "swp t%0d %0h %0h\n", $time, full, conn);
-          default: error("trace_kind 3");
+          // Walk steps after an eng_clk reset are modelled at the rst line
+          default: ;
         endcase
       end
     end
