@@ -27,6 +27,8 @@ fi
 
 # SUMMARY
 python3 tools/timing_summary.py --variant "$variant" --seed "$seed" "$out/report.json" "$out/nextpnr.log" > "$out/summary.md" || status=1
+printf '\nClock crossings:\n\n' >> "$out/summary.md"
+python3 tools/crossing_check.py "$out/report.json" >> "$out/summary.md" || status=1
 [ -s "$out/cells.csv" ] && python3 tools/plot_placement.py "$out/cells.csv" "$out/placement.png"
 cat "$out/summary.md"
 exit "$status"

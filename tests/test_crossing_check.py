@@ -1,0 +1,73 @@
+import copy
+import json
+import pathlib
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "tools"))
+
+import crossing_check  # noqa: E402
+
+CASE = ROOT / "tests" / "cases" / "crossing" / "routed.json"
+
+
+def load():
+    return json.loads(CASE.read_text())
+
+
+def run(report, tmp_path):
+    path = tmp_path / "report.json"
+    path.write_text(json.dumps(report))
+    return subprocess.run([sys.executable, str(ROOT / "tools" / "crossing_check.py"), str(path)],
+                          capture_output=True, text=True)
+
+
+def test_routed_report_passes(tmp_path):
+    result = run(load(), tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "PASS" in result.stdout
+
+
+def test_path_over_bound_fails(tmp_path):
+    report = load()
+    for path in report["critical_paths"]:
+        if "eng_clk" in path["from"] and "sdram_clk" in path["to"]:
+            path["path"].append({"type": "routing", "delay": 8.0})
+    result = run(report, tmp_path)
+    assert result.returncode == 1
+    assert "MISSED" in result.stdout
+
+
+def test_missing_crossing_fails(tmp_path):
+    report = load()
+    report["critical_paths"] = [path for path in report["critical_paths"]
+                                if "host_clk_l" not in path["to"] or "host_clk" not in path["from"]]
+    result = run(report, tmp_path)
+    assert result.returncode == 1
+    assert "MISSING" in result.stdout
+
+
+def test_missing_section_fails(tmp_path):
+    report = load()
+    del report["critical_paths"]
+    result = run(report, tmp_path)
+    assert result.returncode == 1
+    assert "no critical_paths section" in result.stdout
+
+
+def test_unparsed_clock_fails():
+    report = load()
+    report["critical_paths"][0] = copy.deepcopy(report["critical_paths"][0])
+    report["critical_paths"][0]["from"] = "negedge something odd"
+    with pytest.raises(crossing_check.CheckError):
+        crossing_check.check(report)
+
+
+def test_reset_source_uses_three_destination_cycles():
+    rows, _ = crossing_check.check(load())
+    bounds = {(source, sink): bound for source, sink, _, bound, _ in rows if bound}
+    assert bounds[("clk25", "eng_clk")] == pytest.approx(3 * 1000 / 90.0009, rel=1e-4)
+    assert bounds[("eng_clk", "sdram_clk")] == pytest.approx(8.0)
