@@ -2,14 +2,17 @@
 # make -f rtl/link/link.mk link-ooc [LINK_VARIANT=storage|wan] [LINK_SEED=n]
 
 LINK_SOURCES := rtl/common/toe_pkg.sv rtl/link/link_pkg.sv rtl/common/sync_bits.sv \
-  rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/link/link_skid.sv rtl/link/link_intake.sv \
+  rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/mem/mem_ram.sv rtl/link/link_skid.sv \
+  rtl/link/link_intake.sv \
   rtl/link/link_replay.sv rtl/link/link_transmit.sv rtl/link/link_lanes_rx.sv \
   rtl/link/link_lanes_tx.sv rtl/link/link_return.sv rtl/link/host_link.sv
 
 REGS_SOURCES := rtl/common/toe_pkg.sv rtl/common/sync_bits.sv rtl/regs/reg_bus.sv
 
 # nextpnr cannot place I/O logic without its pad out of context, so this run
-# takes the serializers, deserializers and delay lines as fabric flops.
+# takes the serializers, deserializers and delay lines as fabric flops. Their
+# definitions override those of the cell library, which is read for the block
+# RAM of the receive queue.
 LINK_IO_CELLS := rtl/link/link_ooc_cells.sv
 
 LINK_VARIANT ?= storage
@@ -33,7 +36,7 @@ link-ooc-synth: $(LINK_OUT)/host_link-netlist.json $(LINK_OUT)/reg_bus-netlist.j
 $(LINK_OUT)/host_link-netlist.json: $(LINK_SOURCES) $(LINK_IO_CELLS)
 	mkdir -p $(LINK_OUT)
 	TMPDIR=/tmp yosys -q -l $(LINK_OUT)/host_link-synth.log -p "read_slang $(LINK_DEFINES) \
-	  $(LINK_SOURCES) $(LINK_IO_CELLS) --top host_link; synth_ecp5 -nowidelut -top host_link -json $@; \
+	  -Wno-duplicate-definition -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(LINK_SOURCES) $(LINK_IO_CELLS) --top host_link; synth_ecp5 -nowidelut -top host_link -json $@; \
 	  tee -q -o $(LINK_OUT)/host_link-stat.txt stat"
 
 $(LINK_OUT)/reg_bus-netlist.json: $(REGS_SOURCES)

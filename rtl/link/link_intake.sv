@@ -33,7 +33,8 @@ module link_intake
   // MOVER SIDE
   // A record cut off by an eng_clk reset is closed with an abort word, so the
   // framer never holds a half record. The FIFO itself is reset only with the
-  // link state.
+  // link state. The abort word carries whatever data the mover presents, and
+  // the framer clears it.
   logic [1:0]  fifo_in_valid, fifo_in_ready;
   logic [66:0] fifo_in_word [2];
   logic [1:0]  fifo_out_valid, fifo_out_ready;
@@ -61,7 +62,8 @@ module link_intake
 
     assign record_ready[m]  = !eng_rst && !closing && fifo_in_ready[m];
     assign fifo_in_valid[m] = closing || (record_valid[m] && !eng_rst);
-    assign fifo_in_word[m]  = closing ? {3'b110, 64'h0} : {1'b0, record_word[m][65:0]};
+    assign fifo_in_word[m]  = {closing, closing || record_word[m][65], !closing && record_word[m][64],
+                               record_word[m][63:0]};
 
     async_fifo #(.WIDTH(67), .DEPTH_LOG2(4)) crossing (
       .wr_clk(eng_clk), .wr_rst(link_rst_eng),
@@ -391,10 +393,9 @@ module link_intake
         slots[i / SLOTS][i % SLOTS] <= '0;
       else if (entry_create[i])
         slots[i / SLOTS][i % SLOTS] <= '{valid: 1'b1, index: create_index, outstanding: 6'd1};
-      else if (entry_increment[i])
-        slots[i / SLOTS][i % SLOTS].outstanding <= slots[i / SLOTS][i % SLOTS].outstanding + 1'b1;
-      else if (entry_decrement[i])
-        slots[i / SLOTS][i % SLOTS].outstanding <= slots[i / SLOTS][i % SLOTS].outstanding - 1'b1;
+      else if (entry_increment[i] || entry_decrement[i])
+        slots[i / SLOTS][i % SLOTS].outstanding <= slots[i / SLOTS][i % SLOTS].outstanding +
+                                                   {{5{!entry_increment[i]}}, 1'b1};
     end
   end
 

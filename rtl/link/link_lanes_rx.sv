@@ -312,11 +312,34 @@ module link_lanes_rx
   end
 
   // WORD OUTPUT
-  // Symbols are taken at the strobe with the offsets found in training.
+  // Symbols are taken with the offsets found in training. The history moves
+  // by a nibble a cycle, so a lane takes its symbol as many cycles after the
+  // strobe as its offset holds whole nibbles, and selects only among four bit
+  // positions. Every lane holds the symbol of a strobe in the fourth cycle
+  // after it, when the word is presented.
+  logic [3:1] strobe_delayed;
+  logic [2:0] word_due;
+
   always_ff @(posedge host_clk) begin
-    word_valid <= aligned && strobe && !slip;
-    for (int lane = 0; lane < 3; lane++)
-      word[16*lane +: 16] <= history[lane][5'(lane_offset[lane]) +: 16];
+    strobe_delayed <= {strobe_delayed[2:1], strobe && !slip};
+    if (host_rst) word_due <= '0;
+    else          word_due <= {word_due[1:0], aligned && strobe && !slip};
+    word_valid <= !host_rst && word_due[2];
+  end
+
+  for (genvar lane = 0; lane < 3; lane++) begin : extract
+    logic take;
+
+    always_comb
+      case (lane_offset[lane][3:2])
+        2'd0:    take = strobe && !slip;
+        2'd1:    take = strobe_delayed[1];
+        2'd2:    take = strobe_delayed[2];
+        default: take = strobe_delayed[3];
+      endcase
+
+    always_ff @(posedge host_clk)
+      if (take) word[16*lane +: 16] <= history[lane][5'(lane_offset[lane][1:0]) +: 16];
   end
 
 endmodule

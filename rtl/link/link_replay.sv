@@ -128,10 +128,11 @@ module link_replay
   assign take_body  = frame_open && !close && in_valid && !body_full && room_body;
   assign in_ready   = take_first || take_body;
 
+  // An abort word is written with its data cleared.
   always_comb begin
     write_enable  = 1'b0;
     write_address = write_pointer[REPLAY_AW-1:0];
-    write_data    = {FWD_BODY, in_word[66:64], in_word[63:0]};
+    write_data    = {FWD_BODY, in_word[66:64], in_word[66] ? 64'h0 : in_word[63:0]};
     if (close) begin
       write_enable  = 1'b1;
       write_address = frame_start;

@@ -101,7 +101,6 @@ module link_return
   // RECEIVE QUEUE
   // Entries are [41] first word of a frame, [40] control frame, [39:0] data.
   // A frame is written at the tentative pointer and published at a good tail.
-  (* ram_style = "distributed" *) logic [41:0] queue [QUEUE];
   logic [QUEUE_LOG2:0] queue_write;      // tentative
   logic [QUEUE_LOG2:0] queue_commit;
   logic [QUEUE_LOG2:0] queue_read;
@@ -122,8 +121,19 @@ module link_return
     push_q       <= queue_push;
     push_address <= queue_write[QUEUE_LOG2-1:0];
     push_entry   <= queue_entry;
-    if (push_q) queue[push_address] <= push_entry;
   end
+
+  // The queue is two EBRs, read every cycle at the read pointer.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0]           queue_data;     // 30 bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  mem_ram #(.OUTPUT_REGISTER(1'b0)) queue (
+    .write_clk(clk), .write_enable(push_q),
+    .write_address(9'(push_address)), .write_data(72'(push_entry)),
+    .read_clk(clk), .read_enable(1'b1),
+    .read_address(9'(queue_read[QUEUE_LOG2-1:0])), .read_data(queue_data)
+  );
 
   // FRAME RECEPTION
   logic        in_frame;
@@ -278,7 +288,7 @@ module link_return
   logic         bytes_done;          // bytes_left is zero
   logic         bytes_short;         // bytes_left is below five
   logic         bytes_final;         // bytes_left is five or less
-  logic [127:0] accumulator;
+  logic [95:0]  accumulator;          // a load comes with at most seven bytes held
   logic [3:0]   held;                 // bytes in the accumulator
   logic         held_empty;           // held is zero
   logic         held_one_word;        // held is eight or less
@@ -291,20 +301,6 @@ module link_return
   logic         control_push, control_push_ready;
   logic [74:0]  control_entry;
 
-  // The head entry is read ahead into a register, so the unpacker starts
-  // from a flop rather than from the queue's read multiplexer.
-  always_ff @(posedge clk) begin
-    if (link_rst) begin
-      entry_valid <= 1'b0;
-      queue_read  <= '0;
-    end else if ((!entry_valid || entry_take) && queue_read != queue_commit) begin
-      entry       <= queue[queue_read[QUEUE_LOG2-1:0]];
-      entry_valid <= 1'b1;
-      queue_read  <= queue_read + 1'b1;
-    end else if (entry_take) begin
-      entry_valid <= 1'b0;
-    end
-  end
   assign load_bytes  = bytes_short ? bytes_left[2:0] : 3'd5;
   assign emit        = unpack == UNPACK_CONTROL && (held[3] || (bytes_done && !held_empty));
   assign emit_last   = bytes_done && held_one_word;
@@ -334,6 +330,32 @@ module link_return
     start_control_due <= unpack == UNPACK_START && entry_valid && entry[40];
     start_credit_due  <= unpack == UNPACK_START && entry_valid && !entry[40];
     load_due          <= unpack == UNPACK_CONTROL && !emit && entry_take_now;
+  end
+
+  // HEAD ENTRY
+  // The head is loaded straight from the block RAM output, so the unpacker
+  // still starts from a flop. That output is the entry at queue_read one
+  // cycle earlier. Loads are never in consecutive cycles, so it always
+  // follows the last load. The queue is found not empty a cycle late, which
+  // only delays the fill of an empty head by a cycle.
+  logic queue_waiting;
+  logic queue_load;
+
+  always_ff @(posedge clk) queue_waiting <= !link_rst && queue_read != queue_commit;
+
+  assign queue_load = !link_rst && (!entry_valid || entry_take) && queue_waiting;
+
+  always_ff @(posedge clk) begin
+    if (queue_load) entry <= queue_data[41:0];
+    if (link_rst) begin
+      entry_valid <= 1'b0;
+      queue_read  <= '0;
+    end else if (queue_load) begin
+      entry_valid <= 1'b1;
+      queue_read  <= queue_read + 1'b1;
+    end else if (entry_take) begin
+      entry_valid <= 1'b0;
+    end
   end
 
   assign credit_value  = {credit_high, entry[39:0]};
@@ -411,7 +433,7 @@ module link_return
       end
 
       if (step && load_due) begin
-        accumulator   <= accumulator | ({88'h0, entry[39:0]} << (8 * held));
+        accumulator   <= accumulator | ({56'h0, entry[39:0]} << (8 * held[2:0]));
         held          <= held + 4'(load_bytes);
         held_empty    <= 1'b0;
         held_one_word <= held + 4'(load_bytes) <= 4'd8;
@@ -446,5 +468,18 @@ module link_return
 
   assign control_port = control_bits[74:72];
   assign control_word = control_bits[71:0];
+
+`ifndef SYNTHESIS
+  // CHECKS
+  logic loaded;
+
+  always_ff @(posedge clk) begin
+    loaded <= queue_load;
+    if (!link_rst && step && load_due && held[3])
+      $error("link_return: control bytes loaded with eight or more held");
+    if (!link_rst && loaded && queue_load)
+      $error("link_return: head entry loaded in consecutive cycles");
+  end
+`endif
 
 endmodule

@@ -1,5 +1,7 @@
-// Dual-clock block RAM of 512 x 72 bits, read through the EBR output register.
-module mem_ram (
+// Dual-clock block RAM of 512 x 72 bits, read with or without the EBR output register.
+module mem_ram #(
+  parameter bit OUTPUT_REGISTER = 1'b1
+) (
   input  logic        write_clk,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
@@ -7,13 +9,16 @@ module mem_ram (
   input  logic        read_clk,
   input  logic        read_enable,
   input  logic [8:0]  read_address,
-  output logic [71:0] read_data        // after the second read_clk edge from read_enable
+  output logic [71:0] read_data        // after the second read_clk edge from read_enable,
+                                       // the first without the output register
 );
 
 `ifdef SYNTHESIS
   // Yosys infers block RAM without the output register, and the data then
   // leaves the EBR 4.3 ns after the clock. Two 512 x 36 EBRs are placed here
-  // with the register, which brings that to 0.7 ns.
+  // with the register, which brings that to 0.7 ns. Without the register they
+  // still save the LUT multiplexers that yosys puts behind an inferred
+  // 512 x 72 RAM.
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic [35:0] data_in, data_out;
 
@@ -21,7 +26,8 @@ module mem_ram (
     assign read_data[36*half +: 36] = data_out;
 
     PDPW16KD #(
-      .DATA_WIDTH_W(36), .DATA_WIDTH_R(36), .REGMODE("OUTREG"), .RESETMODE("SYNC"),
+      .DATA_WIDTH_W(36), .DATA_WIDTH_R(36),
+      .REGMODE(OUTPUT_REGISTER ? "OUTREG" : "NOREG"), .RESETMODE("SYNC"),
       .CSDECODE_W("0b000"), .CSDECODE_R("0b000"), .GSR("DISABLED")
     ) ram (
       .CLKW(write_clk), .CEW(write_enable), .CSW0(1'b0), .CSW1(1'b0), .CSW2(1'b0),
@@ -61,9 +67,13 @@ module mem_ram (
   always_ff @(posedge write_clk)
     if (write_enable) memory[write_address] <= write_data;
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge read_clk)
     if (read_enable) latched <= memory[read_address];
-    read_data <= latched;
+
+  if (OUTPUT_REGISTER) begin : g_output_register
+    always_ff @(posedge read_clk) read_data <= latched;
+  end else begin : g_latch
+    assign read_data = latched;
   end
 `endif
 

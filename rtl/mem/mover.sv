@@ -42,7 +42,7 @@ module mover
   localparam int OUT_LOG2    = 3;
   localparam int OUT_DEPTH   = 1 << OUT_LOG2;
   localparam int RING_WORD_W = RING_W - 3;        // 64-bit words of a ring
-  localparam int COUNT_W     = 12;
+  localparam int COUNT_W     = 9;                 // words of a move, 257 at most
 
   // RESETS
   // The verdict queue, the committed verdict and the release pointers survive
@@ -56,7 +56,6 @@ module mover
   assign control_rst = rst || queue_rst;
 
   // VERDICT QUEUE
-  logic [71:0]     verdict_ram [VQ_DEPTH];
   logic [VQ_AW:0]  vq_write;                      // queue_rst
   logic [VQ_AW:0]  vq_done;                       // committed, queue_rst
   logic [VQ_AW:0]  vq_next;                       // next to process
@@ -66,11 +65,12 @@ module mover
   verdict_t        current;                       // registered behind the block RAM
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk)
-    if (verdict_valid) verdict_ram[vq_write[VQ_AW-1:0]] <= 72'(verdict);
-
-  always_ff @(posedge clk)
-    if (vq_read) vq_word <= verdict_ram[vq_next[VQ_AW-1:0]];
+  mem_ram #(.OUTPUT_REGISTER(1'b0)) verdict_ram (
+    .write_clk(clk), .write_enable(verdict_valid),
+    .write_address(vq_write[VQ_AW-1:0]), .write_data(72'(verdict)),
+    .read_clk(clk), .read_enable(vq_read),
+    .read_address(vq_next[VQ_AW-1:0]), .read_data(vq_word)
+  );
 
 
   always_ff @(posedge clk) begin
@@ -245,7 +245,6 @@ module mover
   logic [2:0]             plan_shift;
   logic [2:0]             plan_first_lane;
   logic [2:0]             plan_last_lanes;         // lanes used in the last word, 0 for 8
-  logic [COUNT_W-1:0]     plan_outputs;
   logic [FIFO_AW:0]       plan_frame_after;
   logic [31:0]            plan_seq;                // sequence number of the first kept byte
   logic [10:0]            plan_length;
@@ -253,7 +252,8 @@ module mover
   // stream progress
   logic [FIFO_AW-1:0]     stream_address;
   logic [COUNT_W-1:0]     reads_left;
-  logic [COUNT_W-1:0]     out_index;
+  logic [COUNT_W-1:0]     outputs_left;            // output words still to produce
+  logic                   first_output;            // no output word produced yet
   logic                   first_read;
   logic [5:0]             entry_left;
   logic [RING_WORD_W-1:0] ring_word;
@@ -290,7 +290,7 @@ module mover
       move_length   = current.keep_length;
     end
     target_lane  = moves_ring ? kept_seq[2:0] : 3'd0;
-    output_words = (COUNT_W'(target_lane) + COUNT_W'(move_length) + COUNT_W'(7)) >> 3;
+    output_words = COUNT_W'((12'(target_lane) + 12'(move_length) + 12'd7) >> 3);
     frame_words  = 10'((summary.frame_length + 11'd7) >> 3);
     frame_end    = frame_base + (FIFO_AW + 1)'(SUMMARY_WORDS) + (FIFO_AW + 1)'(frame_words);
     want_record  = current.action == ACT_HOST || current.action == ACT_EXCEPTION;
@@ -302,7 +302,6 @@ module mover
   // stream step
   logic               produces;
   logic               needs_header;
-  logic [COUNT_W-1:0] outputs_left;
   logic [5:0]         block_left;
   logic [5:0]         entry_words;
   logic               final_output;
@@ -311,16 +310,15 @@ module mover
   always_comb begin
     produces     = !(plan_skip && first_read);
     needs_header = plan_ring && entry_left == 6'd0 && produces;
-    outputs_left = plan_outputs - out_index;
     block_left   = 6'(WRITE_WORDS_MAX) - 6'(ring_word[4:0]);
     entry_words  = outputs_left < COUNT_W'(block_left) ? 6'(outputs_left) : block_left;
-    final_output = out_index == plan_outputs - 1'b1;
+    final_output = outputs_left == COUNT_W'(1);
 
     entry_header              = '0;
     entry_header.address      = ring_word_address(1'(GROUP), current.conn,
                                                   32'({ring_word, 3'b000}));
     entry_header.words        = entry_words;
-    entry_header.first_enable = out_index == '0 ? 8'hFF << plan_first_lane : 8'hFF;
+    entry_header.first_enable = first_output ? 8'hFF << plan_first_lane : 8'hFF;
     entry_header.last_enable  = 8'hFF;
     if (COUNT_W'(entry_words) == outputs_left && plan_last_lanes != 3'd0)
       entry_header.last_enable = ~(8'hFF << plan_last_lanes);
@@ -499,15 +497,17 @@ module mover
       plan_shift       <= source_offset[2:0] - target_lane;
       plan_first_lane  <= target_lane;
       plan_last_lanes  <= target_lane + move_length[2:0];
-      plan_outputs     <= output_words;
       plan_frame_after <= frame_end;
       plan_seq         <= current.keep_length != 11'd0 ? kept_seq : summary.seq;
       plan_length      <= current.keep_length;
 
       stream_address   <= frame_base[FIFO_AW-1:0] + FIFO_AW'(SUMMARY_WORDS) +
                           FIFO_AW'(source_offset[11:3]);
-      reads_left       <= output_words + COUNT_W'(source_offset[2:0] >= target_lane);
-      out_index        <= '0;
+      // output_words, plus one read when the first one is skipped
+      reads_left       <= COUNT_W'((12'(target_lane) + 12'(move_length) +
+                                   {8'd0, source_offset[2:0] >= target_lane, 3'd7}) >> 3);
+      outputs_left     <= output_words;
+      first_output     <= 1'b1;
       first_read       <= 1'b1;
       entry_left       <= '0;
       ring_word        <= kept_seq[RING_W-1:3];
@@ -526,9 +526,10 @@ module mover
         reads_left     <= reads_left - 1'b1;
         first_read     <= 1'b0;
         if (produces) begin
-          out_index  <= out_index + 1'b1;
-          ring_word  <= ring_word + 1'b1;
-          entry_left <= entry_left - 1'b1;
+          outputs_left <= outputs_left - 1'b1;
+          first_output <= 1'b0;
+          ring_word    <= ring_word + 1'b1;
+          entry_left   <= entry_left - 1'b1;
         end
       end
     end

@@ -1,0 +1,211 @@
+# Host link, movers and SDRAM unit, LUT reduction
+
+The shell units were well above their LUT estimates, so we looked for logic that
+they keep without need. Each unit was synthesized alone in the storage variant, and
+its LUT sites were summed by hierarchy and by net name with `tools/unit_usage.py`.
+A LUT site here is a LUT4, two for a CCU2C and four for a TRELLIS_DPR16X4, counted
+from the yosys netlist. Out of context, nextpnr counts six for a distributed RAM
+cell, so its totals are higher.
+
+## Results
+
+Storage variant, each unit synthesized alone, before (the committed RTL) and after:
+
+| Unit | LUT sites before | after | FFs before | after | EBR before | after |
+|---|---|---|---|---|---|---|
+| host_link | 7,041 | 5,832 | 4,438 | 4,411 | 4 | 6 |
+| of which record intake | 2,598 | 2,291 | 1,877 | 1,877 | 0 | 0 |
+| of which return link layer | 2,043 | 1,313 | 963 | 933 | 0 | 2 |
+| of which return lanes | 562 | 400 | 282 | 286 | 0 | 0 |
+| of which framer and replay | 294 | 295 | 204 | 204 | 4 | 4 |
+| mover (one of two) | 1,794 | 1,699 | 962 | 811 | 2 | 2 |
+| sdram_unit | 3,177 | 3,177 | 2,377 | 2,377 | 4 | 4 |
+
+The other parts of the host link (transmitter, lane crossing) moved by ten sites or
+less. The host link and the two movers together save 1,399 LUT sites and 329 flops,
+and use two more EBRs in each variant. The Block RAM table of the specification does
+not list the return queue yet. The register bus was not changed.
+
+In the WAN variant (`-DTOE_WAN`, same flow) the changed host link gives the same
+cell counts as in the storage variant, as the committed one did, and the mover goes
+from 1,800 to 1,693 LUT sites and from 964 to 813 flops.
+
+Commands, for the figures above (`build/shell` is scratch):
+
+```
+make -f rtl/link/link.mk build/shell/final-link/host_link-netlist.json LINK_OUT=build/shell/final-link
+make -f rtl/mem/mem.mk build/shell/final-mem/mover-netlist.json MEM_OUT=build/shell/final-mem
+python3 tools/unit_usage.py build/shell/final-link/host_link-netlist.json --depth 1
+```
+
+The "before" netlists came from the same commands on the committed sources.
+
+## Changes
+
+| Change | Unit | LUT sites saved | Flops | EBR |
+|---|---|---|---|---|
+| Return receive queue, 128 x 42 bits, in block RAM instead of distributed RAM | host_link | 616 | +1 | +2 |
+| Abort word data cleared in the framer instead of on both mover inputs | host_link | 106 in the intake alone | 0 | 0 |
+| Tracker drain counts updated by one adder instead of an incrementer and a decrementer | host_link | 193 in the intake alone | 0 | 0 |
+| Control-frame accumulator narrowed from 16 to 12 bytes | host_link | 129 | -32 | 0 |
+| Return symbols taken at a nibble-aligned time, 4-way instead of 16-way select | host_link | 180 | +4 | 0 |
+| Output count kept as a down-counter, word counts narrowed from 12 to 9 bits | mover | 27 | -14 | 0 |
+| Verdict queue placed as two 512 x 36 EBRs instead of inferred | mover | 68 | -137 | 0 |
+
+The two intake changes save 284 sites together in the host link. The other host
+link rows were each measured against the netlist without them, and the return
+queue row is what remains of the unit's total. It therefore carries the mapping
+noise of about 20 sites that its last form showed in the intake, which that step
+did not change.
+
+- **Return queue.** The 5,376-bit receive queue of the return link layer took 598
+  sites in distributed RAM. It is now a `mem_ram` of two PDPW16KD, of which 128
+  words of 42 bits are used, since 42 bits do not fit one EBR. The EBRs read the
+  entry at the read pointer every cycle without their output register, and the head
+  register is loaded straight from their output under the same condition as before,
+  taken from a registered flag. The head therefore changes in the same cycle as
+  before, except that an empty head fills a cycle later when the queue has just
+  become non-empty. This relies on head loads never coming in consecutive cycles,
+  which a simulation check in `link_return` reports. Two earlier forms were
+  dropped. Reading the EBR only when the head was taken put a five-LUT path from the
+  unpacker state into the EBR clock enable, which became the worst `host_clk` path on
+  seed 1 (163.9 MHz). Loading the head in the EBR output register needed an enable
+  port on `mem_ram`, and with that port the unchanged SDRAM unit mapped to 26 more
+  LUT4s.
+- **Abort words.** A mover record cut off by an `eng_clk` reset was closed with an
+  abort word whose 64 data bits were forced to zero at both mover inputs. The framer
+  now clears them when it writes the word into the replay buffer, where a 2:1
+  multiplexer per bit already sits. The replay buffer receives the same words as
+  before. No CI scenario produces an abort word (every run reports 0 aborted), so this
+  change was compared with the committed intake in a separate testbench (below).
+- **Tracker counts.** Each of the 16 entries counted its open drains with an
+  incrementer, a decrementer and a multiplexer (96 CCU2C in all). One adder of +1 or
+  -1 per entry gives the same count.
+- **Accumulator.** Control bytes are loaded only while fewer than eight are held
+  (the unpacker emits a word first), so a load shifts by at most seven bytes and the
+  upper four bytes of the accumulator were always zero. A simulation check in
+  `link_return` reports a load with eight or more bytes held.
+- **Return symbols.** Each return lane picked its 16-bit symbol from a 32-bit
+  history with a 16-way multiplexer by the offset found in training (88 sites a
+  lane). The history moves by a nibble a cycle, so a lane now takes its symbol as
+  many cycles after the strobe as the offset holds whole nibbles and selects only
+  among four bit positions. All lanes hold the symbol in the fourth cycle after the
+  strobe, so every return word reaches the link layer three `host_clk` cycles
+  (20 ns) later than before. The lane training (delay taps and word phase) does not
+  use the words, and the link handshake sees the host's training words that much
+  later.
+- **Mover counts.** `out_index` counted up against `plan_outputs`, and every use
+  subtracted the two. A down-counter of the words still to produce, with a flag for
+  the first word, replaces both. A move has at most 2,047 bytes and 257 output words,
+  so the counts need 9 bits and not 12. The word count is still summed in 12 bits.
+  The read count adds the skipped first read inside the same sum, since with the
+  narrower counts alone seed 1 fell from 128.0 to 124.1 MHz on this path (plan
+  arithmetic into `reads_left`).
+- **Verdict queue.** Yosys mapped the 512 x 72 verdict queue onto two DP16KD with
+  62 LUT multiplexers behind them and 135 flops for its output. It is now a
+  `mem_ram`, which places two PDPW16KD of 512 x 36, with the new parameter
+  `OUTPUT_REGISTER` off, so the read latency stays one cycle and the EBR count two.
+
+Three more changes were tried and dropped, because synthesis gave more LUTs:
+- the record intake reading its header words through a one-hot select instead of
+  copying them in the preparing cycle (13 LUT4 more, 125 flops fewer),
+- the drain lookup comparing both tracker partitions before selecting (30 LUT4 more),
+- the drain end address in the mover summed from a narrow offset (14 LUT4 more).
+
+## Out-of-context timing
+
+The host link was placed and routed on seeds 1 to 4 and the mover on seeds 1 and 2,
+two runs side by side, with the commands of the unit records:
+
+```
+make -f rtl/link/link.mk build/shell/final-link/host_link-seed1.json LINK_OUT=build/shell/final-link LINK_SEED=1
+make -f rtl/mem/mem.mk build/shell/final-mem/mover-seed1.json MEM_OUT=build/shell/final-mem MEM_SEED=1
+```
+
+Seeds 3 and 4 of the host link called the same nextpnr command by hand. The
+"before" figures are those recorded for the committed RTL. Seed 1 of the committed
+mover was routed again and gave 128.02 MHz, as recorded. All figures are MHz.
+
+| Clock | Constraint | Seed 1 before | after | Seed 2 before | after | Seed 3 before | after | Seed 4 before | after |
+|---|---|---|---|---|---|---|---|---|---|
+| `host_clk` | 200 | 175.8 | 181.4 | 178.1 | 185.3 | 176.9 | 174.9 | 182.8 | 180.9 |
+| `host_clk_l` | 200 | 313.9 | 290.9 | 281.0 | 321.5 | 298.4 | 283.2 | 296.9 | 297.6 |
+| host_link `eng_clk` | 120 | 195.5 | 190.1 | 180.0 | 186.7 | 201.7 | 174.2 | 202.9 | 171.4 |
+| mover `clk` | 120 | 128.0 | 133.0 | 131.5 | 135.4 | | | | |
+
+`host_clk` still misses 200 MHz, as before. It is faster on seeds 1 and 2, slower
+on seeds 3 and 4, and its mean over the four seeds goes from 178.4 to 180.6 MHz, but
+its slowest seed drops from 175.8 to 174.9 MHz. The worst paths are in logic that
+was not changed: on seeds 1, 2 and 4 the write-side full check of the credit or
+control crossing, on seed 3 the free-entry search of the record intake's tracker
+(72% routing). The
+return queue path from the EBR output into the head register is not the worst path
+on any seed.
+
+The `eng_clk` side of the host link is slower on three seeds, and its slowest seed
+drops from 180.0 to 171.4 MHz, 43% above its constraint. Its logic was changed only
+where the abort word is formed, which removed a multiplexer from the data path and
+left the valid and ready logic as it was. On an earlier netlist of this work the
+worst `eng_clk` path (seed 2, 167.5 MHz) was that unchanged logic, the write-side
+full check of a record crossing into the enable of its write pointer, with 4.39 ns
+of its 5.97 ns in routing.
+
+So the host link does not keep its recorded timing on every seed. The slowest
+`host_clk` seed is 0.5% below the record and the slowest `eng_clk` seed 5% below,
+both on paths we did not change. `host_clk_l`, which holds only the unchanged
+left-lane crossing, meets 200 MHz on every seed (slowest 283.2 against 281.0). The
+mover is faster on both seeds.
+
+An earlier form of the return queue, with the head in the EBR output register,
+gave `host_clk` 188.9, 181.4, 182.1 and 179.8 MHz on seeds 1 to 4 (slowest 179.8)
+and `eng_clk` 194.8, 167.5, 188.4 and 188.8 MHz. It was dropped for the enable port
+it needed on `mem_ram` (see above).
+
+## Verification
+
+- Top-level testbench, the 20 CI scenarios of `tb/top/top_tb.mk`, both variants,
+  after the last change: all 20 pass in each variant. No run reports an RTL error
+  message, and none produces an abort word. Commands:
+
+  ```
+  make -f tb/top/top_tb.mk VARIANT=storage TOP_TB_BUILD=$PWD/build/tb_shell/storage test-top-build
+  python3 tb/top/run.py storage build/tb_shell/storage smoke out_of_order ... control_frames
+  ```
+
+  and the same with `wan`. Earlier builds with part of the changes passed as well,
+  except `reset_eng` in the first one, which failed as its known-issue entry
+  describes (engine walk missing) and passed in the later builds, after engine
+  RTL changes that are not part of this work.
+- Verilator lint of the whole design (`-Wall`, as `make lint`) gives the same
+  warnings before and after.
+- The SDRAM unit synthesizes to the same cell counts with the changed `mem_ram`.
+- The record intake and framer were compared with their committed versions in a
+  development testbench that is not in the repository. Both pairs took the same
+  random records from two movers and the drain path, with 400 `eng_clk` resets of
+  1 to 20 cycles at random points, and their replay buffer writes and ready outputs
+  were compared every cycle. The run wrote 31,180 words (7,098 records, 88 abort
+  words) with no difference. The same run with the framer's clearing of abort data
+  removed reported differences from the first abort word on.
+- The two new checks in `link_return` were each seen to fail. In a copy of the RTL
+  in which the unpacker also loads control bytes with eight held and the head is
+  loaded in every deciding cycle, `control_frames` printed the held-bytes message 17
+  times and the consecutive-load message 195 times in `sim.log`, and failed on its
+  output. The testbench itself does not count RTL error messages, so a check is seen
+  only in the log. No message appears in the logs of the runs above. This copy was
+  made from the earlier form of the return queue, with the same check code.
+
+## Not changed or not checked
+
+- **SDRAM unit.** Its LUT sites are in the read-return byte shifter (about 350),
+  the drain-table updates (4 entries of 48 bits with their adders, about 360), the
+  write-order checks (about 400 over four table entries) and the burst planner. Each
+  is used at its full width. Sharing the table adders would add a 4:1 multiplexer
+  of the same cost, and narrowing the 16-bit write stamps would bound how many
+  writes may pass a waiting drain, which nothing in the design limits.
+- **Return queue in one EBR.** Keeping 36 bits in one EBR and the other 5 in
+  distributed RAM would save the second EBR for about 110 LUT sites.
+- **Replay frame table** (64 x 11 bits, 87 sites) and the two record crossings of
+  the intake (16 x 67 bits, 158 sites each) stay in distributed RAM, since each
+  would need one or two EBRs for a small saving.
+- **Figures at the top level.** We did not synthesize the whole design. It flattens
+  the units, so its count by unit differs from the figures above.
