@@ -1,7 +1,9 @@
 """Usage: python3 tb/top/check.py [--plant FAULT] RUNDIR
 
 FAULT is one of ack, record, drain, pointer, write, latency, trace, missing,
-empty, read, and is put into the expected data or the logs before the comparison.
+empty, read, and of line_rate, share, refusal, sdram_bytes, sdram_rate, histogram,
+concurrency for a full-rate run, and is put into the expected data, the logs or a
+threshold before the comparison.
 """
 import json
 import os
@@ -13,8 +15,8 @@ sys.path.insert(0, ROOT)
 from refmodel import frames                                   # noqa: E402
 from refmodel.ackframe import ack_frame                       # noqa: E402
 from refmodel.engine import GroupEngine                       # noqa: E402
-from refmodel.fields import (SUMMARY, EVENT, RECORD_HEADER, MASK32,  # noqa: E402
-                             EV_CREDIT, REC_DATA, REC_DRAIN, REC_DELIVERED)
+from refmodel.fields import (SUMMARY, EVENT, VERDICT, RECORD_HEADER, MASK32,  # noqa: E402
+                             EV_CREDIT, REC_DATA, REC_DRAIN, REC_DELIVERED, ACT_RING)
 from refmodel.records import (Record, Rings, DeliveredPointer, mover,  # noqa: E402
                               CONN_BITS)
 
@@ -22,7 +24,8 @@ KIND_NAMES = {1: "REC_DATA", 2: "REC_DRAIN", 3: "REC_EXCEPTION", 4: "REC_EVENT",
               5: "REC_PEER", 6: "REC_DELIVERED"}
 REPEAT_WINDOW = 256       # bytes a repeated SDRAM write may reach back
 PLANTS = ("ack", "record", "drain", "pointer", "write", "latency", "trace", "missing", "empty",
-          "read")
+          "read", "line_rate", "share", "refusal", "sdram_bytes", "sdram_rate", "histogram",
+          "concurrency")
 plant = None
 
 
@@ -217,7 +220,12 @@ def replay(variant, group, requests, matcher, report):
                                    f"({tag}): " + ", ".join(differences))
             result = engine.segment(port, summary, ack_full)
             emit(result.verdicts, summary, stored)
-            segment = dict(frame=identifier, requests=[])
+            verdicts = [VERDICT.unpack(verdict) for verdict in result.verdicts]
+            verdict = next((item for item in verdicts if not item["event_record"]), None)
+            segment = dict(frame=identifier, requests=[], port=4 * group + port,
+                           payload=summary["payload_length"],
+                           action=verdict["action"] if verdict else None,
+                           kept=verdict["keep_length"] if verdict else 0)
             expected["segments"].append(segment)
         elif kind == "evt":
             result = engine.event(EVENT.unpack(value), ack_full)
@@ -548,6 +556,223 @@ def check_writes(meta, expected, writes, report):
                               f"written {'nothing' if seen is None else f'{seen[1]:02x} at {seen[0]:#09x} ({seen[2]} ps)'}")
 
 
+# FULL-RATE FIGURES
+# Measured only with option full_rate=1. The SDRAM limit is the usable rate of
+# the specification, section Budgets, SDRAM, and the ACK bound its 2 us.
+LINE_RATE_MBPS = 949.3
+LINE_RATE_FLOOR = 0.995
+USABLE_SDRAM_GBPS = 2.8
+SHARE_TOLERANCE = 1.0            # percentage points either side of the scenario's share
+ACK_BOUND_NS = 2000
+HISTOGRAM_STEP_NS = 250
+PEAK_WINDOW_PS = 100_000_000
+FULL_RATE_PLANTS = PLANTS[10:]
+
+
+def read_sdram_reads(path):
+    reads = []
+    for line in read_lines(path, required=False):
+        words = line.split()
+        if words[0] == "#":
+            continue
+        if words[0] != "r" or len(words) != 3:
+            raise CheckError(f"{path}: cannot parse '{line}'")
+        reads.append(int(words[1]))
+    return reads
+
+
+def drain_overlap(meta, records):
+    """Most ports with a drain in progress at once, and each drain's time from its fill to
+    its last burst, both from the host's commit times."""
+    port_of = {connection["cid"]: connection["port"] for connection in meta["connections"].values()}
+    outstanding, active, most, most_at = {}, {}, 0, None
+    started, durations = {}, []
+    for time, words in records:
+        header = RECORD_HEADER.unpack(words[0] | (words[1] << 64))
+        cid = header["cid"]
+        if header["kind"] == REC_DATA and header["info"]:
+            outstanding[cid] = outstanding.get(cid, 0) + 1
+            started.setdefault(cid, []).append(time)
+        elif header["kind"] == REC_DRAIN and header["info"] & 1 and outstanding.get(cid):
+            outstanding[cid] -= 1
+            durations.append(time - started[cid].pop(0))
+        else:
+            continue
+        port = port_of.get(cid)
+        active[port] = sum(count for other, count in outstanding.items()
+                           if port_of.get(other) == port)
+        ports = sum(1 for count in active.values() if count)
+        if ports > most:
+            most, most_at = ports, time
+    return most, most_at, durations
+
+
+def check_full_rate(run, meta, expected, received, covered, writes, records, lines, report):
+    options = meta["options"]
+    area = "full rate"
+    figures = dict(scenario=meta["scenario"], variant=meta["variant"])
+
+    # Traffic window and port rates
+    floor = LINE_RATE_FLOOR * LINE_RATE_MBPS * options.get("load", 100) / 100
+    floor *= 2 if plant == "line_rate" else 1
+    ports, first, last = [], None, None
+    for port in range(8):
+        sent = [(received[port][identifier], frame) for identifier, frame in meta["frames"].items()
+                if frame["port"] == port and identifier in received[port]]
+        if not sent:
+            ports.append(dict(port=port, frames=0))
+            continue
+        start = min(timing["first"] for timing, _ in sent)
+        end = max(timing["last"] for timing, _ in sent)
+        payload = sum(frames.parse(bytes.fromhex(frame["stored"]))["payload_length"]
+                      for _, frame in sent)
+        rate = payload * 8 / ((end - start) / 1e6)
+        first = start if first is None else min(first, start)
+        last = end if last is None else max(last, end)
+        ports.append(dict(port=port, frames=len(sent), payload=payload, mbps=round(rate, 1)))
+        if rate < floor:
+            report.fail(area, f"port {port} carried {rate:.1f} Mb/s of payload, below "
+                              f"{floor:.1f} Mb/s")
+    if first is None:
+        report.fail(area, "no frame was sent")
+        return
+    figures.update(first_ps=first, last_ps=last)
+
+    # Segments, out-of-order share and refusals
+    segments = [segment for group in expected for segment in group["segments"]]
+    for entry in ports:
+        mine = [segment for segment in segments if segment.get("port") == entry["port"]]
+        entry["taken"] = len(mine)
+        entry["out_of_order"] = sum(1 for segment in mine if segment["action"] == ACT_RING)
+    data = sum(1 for segment in segments if segment["payload"])
+    ring = [segment for segment in segments if segment["action"] == ACT_RING]
+    share = 100 * len(ring) / data if data else 0.0
+    target = options.get("ooo_share", 15) * (4 if plant == "share" else 1)
+    figures.update(data_segments=data, out_of_order=len(ring), share=round(share, 2),
+                   share_target=target)
+    if abs(share - target) > SHARE_TOLERANCE:
+        report.fail(area, f"{share:.1f}% of {data} data segments out of order, the scenario "
+                          f"asks for {target}%")
+
+    counters = {}
+    for words in (line.split() for line in lines):
+        if words[0] == "counters":
+            counters[int(words[1])] = dict(zip(words[2::2], (int(word) for word in words[3::2])))
+    in_order = options.get("in_order_ports", 0)
+    if plant == "refusal":
+        planted = next((port for port in range(8) if in_order >> port & 1), 0)
+        in_order |= 1 << planted
+        if planted in counters:
+            counters[planted]["dropped"] += 1
+    for entry in ports:
+        port = entry["port"]
+        if port not in counters:
+            report.fail(area, f"no counters of port {port}")
+            continue
+        entry["refused"] = counters[port]["dropped"]
+        entry["in_order"] = bool(in_order >> port & 1)
+        if entry["in_order"] and entry["refused"]:
+            report.fail(area, f"port {port} carries in-order traffic and refused "
+                              f"{entry['refused']} frames")
+    figures["ports"] = ports
+
+    # SDRAM bytes
+    reads = read_sdram_reads(os.path.join(run, "sdram_reads.txt"))
+    written = sum(4 - bin(mask).count("1") for _, _, mask, _ in writes)
+    read = 4 * len(reads)
+    ring_bytes = sum(segment["kept"] for segment in ring) + (1 if plant == "sdram_bytes" else 0)
+    drained = []
+    for _, words in records:
+        header = RECORD_HEADER.unpack(words[0] | (words[1] << 64))
+        if header["kind"] == REC_DRAIN:
+            drained.append(header["length"])
+    times = sorted([time for time, _, _, _ in writes] + reads)
+    end = max(last, times[-1]) if times else last
+    window_ns = (end - first) / 1000
+    rate = (written + read) * 8 / window_ns if window_ns else 0.0
+    peak, low = 0, 0
+    sizes = sorted([(time, 4 - bin(mask).count("1")) for time, _, mask, _ in writes] +
+                   [(time, 4) for time in reads])
+    total = 0
+    for time, size in sizes:
+        total += size
+        while sizes[low][0] <= time - PEAK_WINDOW_PS:
+            total -= sizes[low][1]
+            low += 1
+        peak = max(peak, total)
+    peak_rate = peak * 8 / (PEAK_WINDOW_PS / 1000)
+    usable = USABLE_SDRAM_GBPS / (100 if plant == "sdram_rate" else 1)
+    figures.update(sdram_written=written, sdram_read=read, ring_bytes=ring_bytes,
+                   drained=sum(drained), drain_records=len(drained), sdram_window_ps=end - first,
+                   sdram_gbps=round(rate, 3), sdram_share=round(100 * rate / USABLE_SDRAM_GBPS, 1),
+                   sdram_peak_gbps=round(peak_rate, 3),
+                   sdram_peak_share=round(100 * peak_rate / USABLE_SDRAM_GBPS, 1))
+    if written != ring_bytes:
+        report.fail(area, f"{written} bytes written to the SDRAM, the model keeps {ring_bytes} "
+                          f"out-of-order bytes")
+    if not sum(drained) <= read <= sum(drained) + 8 * len(drained):
+        report.fail(area, f"{read} bytes read from the SDRAM for {sum(drained)} drained bytes "
+                          f"in {len(drained)} bursts")
+    if rate > usable:
+        report.fail(area, f"SDRAM moved {rate:.3f} Gb/s over the run, above the {usable:g} Gb/s "
+                          f"usable")
+
+    # ACK latency of out-of-order segments
+    bound = 1 if plant == "histogram" else ACK_BOUND_NS
+    latencies, unanswered = [], 0
+    for group, local_port in ((group, local_port) for group in range(2) for local_port in range(4)):
+        port = 4 * group + local_port
+        requests = expected[group]["acks"][local_port]
+        first_request = {}
+        for index, request in enumerate(requests):
+            first_request.setdefault(request["frame"], index)
+        for segment in expected[group]["segments"]:
+            if segment["action"] != ACT_RING or segment["port"] != port:
+                continue
+            index = first_request.get(segment["frame"])
+            answer = covered.get((port, index)) if index is not None else None
+            if answer is None:
+                unanswered += 1
+                continue
+            latencies.append((answer["start"] - received[port][segment["frame"]]["last"]) / 1000)
+    edges = list(range(0, ACK_BOUND_NS + 1, HISTOGRAM_STEP_NS))
+    histogram = [[f"{low} to {high}", sum(1 for value in latencies if low <= value < high)]
+                 for low, high in zip(edges, edges[1:])]
+    histogram.append([f"{ACK_BOUND_NS} and above",
+                      sum(1 for value in latencies if value >= ACK_BOUND_NS)])
+    above = sum(1 for value in latencies if value > bound)
+    figures.update(histogram=histogram, latency_count=len(latencies), unanswered=unanswered,
+                   latency_min=round(min(latencies), 1) if latencies else None,
+                   latency_max=round(max(latencies), 1) if latencies else None,
+                   latency_above=above, latency_bound=bound)
+    if unanswered:
+        report.fail(area, f"{unanswered} out-of-order segments have no ACK frame")
+    if above:
+        report.fail(area, f"{above} of {len(latencies)} out-of-order segments acknowledged "
+                          f"later than {bound} ns, the latest after {max(latencies):.0f} ns")
+
+    # Concurrent drains
+    most, most_at, durations = drain_overlap(meta, records)
+    wanted = options.get("drain_ports", 0) + (9 if plant == "concurrency" else 0)
+    figures.update(drain_ports=most, drain_ports_at_ps=most_at, drain_ports_wanted=wanted,
+                   drains=len(durations),
+                   drain_mean_us=round(sum(durations) / len(durations) / 1e6, 1)
+                   if durations else None,
+                   drain_max_us=round(max(durations) / 1e6, 1) if durations else None)
+    if most < wanted:
+        report.fail(area, f"drains ran on at most {most} ports at once, the scenario asks "
+                          f"for {wanted}")
+
+    mover = [line.split() for line in lines if line.startswith(("mover ", "replay "))]
+    figures["throughput"] = [" ".join(words) for words in mover]
+    report.note(area, f"{data} data segments, {share:.1f}% out of order, SDRAM "
+                      f"{written + read} bytes, {rate:.3f} Gb/s ({figures['sdram_share']}% of "
+                      f"{USABLE_SDRAM_GBPS}), {len(latencies)} ACK latencies up to "
+                      f"{figures['latency_max']} ns, drains on {most} ports at once")
+    with open(os.path.join(run, "full_rate.json"), "w") as handle:
+        json.dump(figures, handle, indent=1)
+
+
 # SCENARIO EXPECTATIONS
 # Outcomes that the replay cannot show, because a lost request leaves no
 # trace for the model to disagree with.
@@ -683,6 +908,11 @@ def check(run):
     check_latency(meta, expected, received, covered, report)
     check_writes(meta, expected, writes, report)
     check_reads(meta, expected, testbench_lines, report)
+    if meta["options"].get("full_rate"):
+        check_full_rate(run, meta, expected, received, covered, writes, records,
+                        testbench_lines, report)
+    elif plant in FULL_RATE_PLANTS:
+        report.fail("plant", f"{plant} needs a full-rate run")
 
     counts = (f"{sum(len(e['segments']) for e in expected)} segments, "
               f"{sum(len(tx) for tx in transmitted)} frames sent, {len(records)} records "

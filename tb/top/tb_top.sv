@@ -157,7 +157,7 @@ module tb_top;
   // RUN FILES
   string run_dir;
   int    trace_file [2];
-  int    record_file, write_file, tb_file;
+  int    record_file, write_file, read_file, tb_file;
   int    errors = 0;
   longint limit_ps = 0;
 
@@ -179,12 +179,14 @@ module tb_top;
     end
     record_file = $fopen({run_dir, "/records.txt"}, "w");
     write_file  = $fopen({run_dir, "/sdram_writes.txt"}, "w");
+    read_file   = $fopen({run_dir, "/sdram_reads.txt"}, "w");
     tb_file     = $fopen({run_dir, "/tb.txt"}, "w");
-    if (record_file == 0 || write_file == 0 || tb_file == 0 || trace_file[0] == 0 ||
-        trace_file[1] == 0)
+    if (record_file == 0 || write_file == 0 || read_file == 0 || tb_file == 0 ||
+        trace_file[0] == 0 || trace_file[1] == 0)
       $fatal(1, "tb_top: cannot open the logs in %s", run_dir);
     $fwrite(record_file, "# host records in commit order\n");
     $fwrite(write_file, "# SDRAM writes as the part takes them\n");
+    $fwrite(read_file, "# SDRAM reads as the part takes them\n");
   end
 
   // ENGINE TRACE
@@ -283,10 +285,42 @@ module tb_top;
         3'b011: open_row[board_ba] = board_a;
         3'b100: $fwrite(write_file, "w %0d %06h %1h %08h\n", $time,
                         {open_row[board_ba], board_ba, board_a[8:0]}, board_dqm, sdram_dq);
+        3'b101: $fwrite(read_file, "r %0d %06h\n", $time,
+                        {open_row[board_ba], board_ba, board_a[8:0]});
         default: ;
       endcase
     end
   end
+
+  // THROUGHPUT
+  // Words each mover hands on and cycles in which the next queue holds one
+  // back, and host_clk cycles in which the replay buffer holds the framer back.
+  // They show which stage limits a full-rate run.
+  longint record_moved [2] = '{0, 0};
+  longint record_held [2]  = '{0, 0};
+  longint write_moved [2]  = '{0, 0};
+  longint write_held [2]   = '{0, 0};
+  longint replay_moved = 0;
+  longint replay_held  = 0;
+
+  always @(posedge eng_clk)
+    if (!dut.eng_rst)
+      for (int group = 0; group < 2; group++) begin
+        if (dut.record_valid[group]) begin
+          if (dut.record_ready[group]) record_moved[group]++;
+          else                         record_held[group]++;
+        end
+        if (dut.write_valid[group]) begin
+          if (dut.write_ready[group]) write_moved[group]++;
+          else                        write_held[group]++;
+        end
+      end
+
+  always @(posedge dut.host_clk)
+    if (!dut.host_rst && dut.link.framed_valid) begin
+      if (dut.link.framed_ready) replay_moved++;
+      else                       replay_held++;
+    end
 
   // RESET RULES
   // A port does not accept a transfer while the logic behind it is in reset.
@@ -693,6 +727,10 @@ module tb_top;
             host.records_data, host.records_drain, host.records_delivered, host.records_other,
             host.records_aborted, host.bytes_consumed);
     $fwrite(tb_file, "sdram errors %0d writes %0d reads %0d\n", sdram.errors, sdram.writes, sdram.reads);
+    for (int group = 0; group < 2; group++)
+      $fwrite(tb_file, "mover %0d records %0d held %0d writes %0d held %0d\n", group,
+              record_moved[group], record_held[group], write_moved[group], write_held[group]);
+    $fwrite(tb_file, "replay words %0d held %0d\n", replay_moved, replay_held);
     $fwrite(tb_file, "end %0d errors %0d\n", $time, errors);
     g_phy[0].phy.close_log();
     g_phy[1].phy.close_log();
@@ -706,6 +744,7 @@ module tb_top;
     $fclose(trace_file[1]);
     $fclose(record_file);
     $fclose(write_file);
+    $fclose(read_file);
     $fclose(tb_file);
     $display("tb_top: finished at %0t with %0d testbench errors", $time, errors);
     $finish;

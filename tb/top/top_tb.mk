@@ -29,7 +29,7 @@ TOP_TB_MODELS  := $(addprefix $(TOP_TB_ROOT)/tb/models/,ecp5_prims_sim.sv ecp5_i
 
 TOP_TB_SOURCES := $(TOP_TB_PKGS) $(TOP_TB_RTL) $(TOP_TB_MODELS) $(TOP_TB_ROOT)/tb/top/tb_top.sv
 
-.PHONY: test-top test-top-build test-top-ci test-top-lint test-top-plants
+.PHONY: test-top test-top-build test-top-ci test-top-lint test-top-plants full-rate
 
 test-top-build: $(TOP_TB_BUILD)/Vtb_top
 
@@ -62,3 +62,17 @@ test-top-lint:
 	verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
 	  -Wno-ZERODLY --timescale 1ps/1ps +define+TOE_SIM_CLOCKS $(TOP_TB_DEFINES) \
 	  --top-module tb_top $(TOP_TB_SOURCES)
+
+# Full-rate runs, outside CI, in their own build folder
+FULL_RATE_BUILD ?= $(TOP_TB_ROOT)/build/tb_full/$(VARIANT)
+FULL_RATE_CASES ?= full_rate full_rate_drains full_rate_60 full_rate_drains_60
+
+full-rate:
+	$(MAKE) -f $(TOP_TB_ROOT)/tb/top/top_tb.mk VARIANT=$(VARIANT) TOP_TB_BUILD=$(FULL_RATE_BUILD) \
+	  test-top-build
+	status=0; \
+	TOP_TB_WALL_LIMIT=1500 python3 $(TOP_TB_ROOT)/tb/top/run.py $(VARIANT) $(FULL_RATE_BUILD) \
+	  $(FULL_RATE_CASES) || status=1; \
+	python3 $(TOP_TB_ROOT)/tb/top/full_rate.py $(VARIANT) $(FULL_RATE_BUILD) $(FULL_RATE_CASES) \
+	  || status=1; \
+	exit $$status
