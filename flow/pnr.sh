@@ -7,6 +7,13 @@ seed=$2
 out=build/$variant/pnr-seed$seed
 mkdir -p "$out"
 
+# FLOORPLAN
+# FLOORPLAN=1 holds the shell units in their regions during placement.
+regions=()
+if [ "${FLOORPLAN:-0}" = 1 ]; then
+  regions=(--pre-place flow/floorplan.py)
+fi
+
 # PLACE AND ROUTE
 # A timing failure ends nextpnr with an error after routing; the summary is
 # still written and the script returns the failure at the end.
@@ -14,7 +21,7 @@ status=0
 PLACEMENT_CSV=$out/cells.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --lpf constr/toe.lpf \
   --json build/$variant/toe_top.json \
-  --placer static --seed "$seed" \
+  --placer static --seed "$seed" "${regions[@]}" \
   --report "$out/report.json" --detailed-timing-report \
   --pre-route flow/placement_dump.py \
   --textcfg "$out/toe_top.config" \
