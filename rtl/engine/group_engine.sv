@@ -79,6 +79,15 @@ module group_engine
       if (init_address == INIT_W'(CONNS - 1)) init_active <= 1'b0;
     end
 
+  logic [3:0] slot_count;
+  logic       slot_start;
+
+  always_ff @(posedge clk)
+    if (rst || init_active) slot_count <= '0;
+    else                    slot_count <= slot_count == 4'(SLOT_CYCLES - 1) ? '0 : slot_count + 1'b1;
+
+  assign slot_start = !rst && !init_active && slot_count == '0;
+
   // RESET WALK
   // After a reset of eng_clk alone, the contexts and lists are kept, and
   // every index is visited twice before any queue is served: the first pass
@@ -112,15 +121,6 @@ module group_engine
   assign walk_pass = !walk_active ? WALK_NONE
                    : verdict_almost_full ? WALK_IDLE
                    : walk_second ? WALK_REMOVED : WALK_FAIL;
-
-  logic [3:0] slot_count;
-  logic       slot_start;
-
-  always_ff @(posedge clk)
-    if (rst || init_active) slot_count <= '0;
-    else                    slot_count <= slot_count == 4'(SLOT_CYCLES - 1) ? '0 : slot_count + 1'b1;
-
-  assign slot_start = !rst && !init_active && slot_count == '0;
 
   // ARBITER
   logic              grant;
