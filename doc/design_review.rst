@@ -38,9 +38,11 @@ Findings on the first plan
      - Records carry their sequence number, the host places payload by it, and we
        advance a delivered pointer. In-order payload always goes straight to the host,
        so only out-of-order bytes touch the SDRAM.
-     - A full-rate Verilator run of eight ports with 15% out of order, SDRAM use and
-       delivered-pointer order against the model.
-     - not written
+     - ``make full-rate``: scenarios ``full_rate`` and ``full_rate_60`` of eight
+       ports with 15% out of order, SDRAM use and delivered-pointer order against the
+       model (runs/full_rate_storage.md, runs/full_rate_wan.md).
+     - passes at 60% of line rate, fails at line rate because frames are refused at
+       the MAC (known issues)
    * - R2
      - A drain of [2,460, 3,920) reached the controller while the ring write of those
        bytes still waited behind 3 KB of other writes, and stale bytes went to the host
@@ -59,9 +61,11 @@ Findings on the first plan
      - serious
      - Separate write and drain queues, writes pass drains except on the same ring
        bytes, and drains run in bursts of at most 512 bytes.
-     - The full-rate run of R1 with concurrent drains on several ports, no MAC refusal
-       counted on in-order ports.
-     - not written
+     - ``make full-rate``: scenarios ``full_rate_drains`` and ``full_rate_drains_60``,
+       four ports draining 14.6 KB holes at once, no MAC refusal counted on in-order
+       ports.
+     - passes at 60% of line rate, fails at line rate on the record path and write
+       queue, not on the drains (known issues)
    * - R4
      - Out-of-order minimum-size segments of two connections 672 ns apart on one port.
        The second ACK started 2,052 ns after its segment, and an urgent request that met
@@ -74,8 +78,8 @@ Findings on the first plan
        this stays a known issue.
      - Scenarios ``tests/cases/top/latency_one.txt``, ``latency_two.txt`` and
        ``latency_three.txt``, the last with its third ACK marked as the known wire
-       limit. A latency histogram of the full-rate run.
-     - scenarios landed, result in runs/, the full-rate run not written
+       limit. The latency histogram of the full-rate runs.
+     - scenarios landed, histogram in runs/full_rate_storage.md (no ACK above 960 ns)
    * - R5
      - A zero-window connection's only credit was lost on the return lanes. Only the
        forward direction replayed after the retrain, so the engine kept advertising a

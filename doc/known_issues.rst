@@ -10,35 +10,54 @@ arithmetic in the specification, section Budgets.
 Missed targets
 --------------
 
-* **The WAN variant does not fit the device.** Run ``pnr-wan-f27e466`` (runs/
-  full_size_f27e466.md) needs 97,873 LUT4 sites of 83,640 (117%): 74,601 logic,
-  13,348 carry and 6,616 RAM LUTs. nextpnr cannot legalise it. Each WAN group
-  engine takes about 23,700 LUT sites against 11,200 for a storage engine,
-  mostly in the sixteen SECDED decoders and encoders of the interval list and in
-  the list compaction shifter (runs/engine_ooc.md). The planned fix is to update
-  the list over several cycles of the 12-cycle slot with one shared decoder,
-  comparator and shifter, which the slot allows. This is the first attempt.
-* **The storage variant is 39% above the LUT estimate.** 72,761 LUT4 sites
-  (86% of the device) against the estimate of 52,500. By unit, from the same
-  netlist: ports 30,400 (estimate 26,400 for MACs, parsers and ACK builders),
-  engines 22,400 (20,600), host link and register bus 9,600 (2,500), mover and
-  SDRAM unit 6,900 (3,000). The ports carry the eight-entry ACK scheduler in
-  distributed RAM (about 1,200 LUT sites a port). The host link's framer,
-  replay control and return link layer are far above their estimate and have
-  not been reduced.
+* **The WAN variant does not fit the device.** At commit c7dd53e it needs
+  90,317 LUT4 sites of 83,640 (107%) after packing (runs/full_size_c7dd53e.md),
+  and nextpnr cannot place it. Each WAN group engine takes about 20,900 LUT
+  sites against 11,000 for a storage engine. The sixteen SECDED decoders, the
+  forwarding choice and the encoders of the interval list take about 6,300 of
+  them, the SACK selector, rank counting and per-entry comparators most of the
+  rest (runs/engine_ooc.md). The first attempt, entries kept at their index so
+  that the compaction shifter goes, cut the variant from 97,873 sites (117%,
+  f27e466) to 90,317. The next attempts planned are entries held as offsets
+  from rcv_nxt (39 instead of 58 data bits an entry, which narrows every
+  decoder, encoder and multiplexer), and an interval datapath of eight lanes
+  used twice in the slot.
+* **The storage variant does not route.** At c7dd53e it needs 70,146 LUT4 sites
+  (83%, against the estimate of 52,500) and 174 EBRs. Three attempts have not
+  produced a routed placement: router1 on f27e466 still had 150,000 overused
+  wires after two hours (runs/full_size_f27e466.md), router2 on 2637863 came
+  down to 87,700 and then diverged (runs/full_size_c7dd53e.md), and floorplan
+  regions made the static placer's spreading stall (runs/floorplan_trial.md).
+  The placements that finished were estimated at 51.7 MHz (eng_clk) to 71.0 MHz
+  (tx_clk), far below every target. The limit is the fill: packing adds
+  route-through LUTs, and the static placer and router2 both stall with about
+  90% of the slices' LUTs in use. By unit: ports 31,200 (estimate 26,400 for
+  MACs, parsers and ACK builders), engines 21,800 (20,600), host link 6,700 and
+  register bus 600 (2,500 together), movers and SDRAM unit 5,900 (3,000). The
+  ports carry the eight-entry ACK scheduler, whose request table alone is
+  about 500 LUT sites of distributed RAM a port.
+* **Line rate on all eight ports is not reached.** From 49 us into line-rate
+  traffic every port refuses frames at the MAC, because the movers wait on the
+  record path and on the SDRAM write queue (runs/full_rate_storage.md). At 60%
+  of line rate nothing is refused. A 512-word record crossing for each mover
+  did not remove the refusals, and the cause of the write-queue hold has not
+  been found.
 * **Clocks of the whole design are not met.** The only completed full route,
-  run ``pnr-trial-storage`` (runs/pnr_trial_storage.md, an uncommitted tree),
-  met every receive clock but reached tx_clk 105.5 of 125 MHz, sdram_clk 114.3
-  of 125, host_clk 112.9 of 150 and eng_clk 61.6 of 90 MHz. The reset fan-out
-  behind the tx_clk and host_clk misses was fixed afterwards.
-* **Units that miss their out-of-context target.** The WAN group engine meets
-  120 MHz on one routed seed of two (111.3 and 127.2 MHz); the storage engine
-  met it on its one routed seed (runs/engine_ooc.md). The host
-  link's host_clk domain reaches 175.8 to 182.8 MHz against 200, limited by the
-  write-side full check of the shared gray FIFO (runs/link_ooc.md); it clears
-  the 150 MHz clock itself.
-* **No floorplan regions are set.** The shell is not yet fixed in place, so the
-  two variants do not share one placement of the shell.
+  run ``pnr-trial-storage`` (runs/pnr_trial_storage.md, an uncommitted tree of
+  about 56,000 LUT sites), met every receive clock but reached tx_clk 105.5 of
+  125 MHz, sdram_clk 114.3 of 125, host_clk 112.9 of 150 and eng_clk 61.6 of
+  90 MHz.
+* **Units that miss their out-of-context target.** Before the interval list
+  was kept by index, the WAN group engine met 120 MHz on one routed seed of two
+  (111.3 and 127.2 MHz) and the storage engine on its one routed seed
+  (runs/engine_ooc.md); neither has been routed out of context since. The host
+  link's host_clk domain reaches 174.9 to 185.3 MHz against 200, limited by the
+  write-side full check of the shared gray FIFO and the intake's free-entry
+  search (runs/shell_luts.md); it clears the 150 MHz clock itself.
+* **The shell is not fixed in place.** flow/floorplan.py sets regions for the
+  shell (doc/floorplan.rst), but with them the static placer did not finish
+  legalisation on the storage netlist, so ``flow/pnr.sh`` leaves them off and
+  the two variants do not share one placement of the shell.
 * **Receive latency is above the latency table.** The port takes 85 to 96 ns
   from the last FCS nibble to the header summary against 65 ns in the table
   (runs/port_ooc.md), which takes most of the margin of the two-ACK case.
@@ -52,10 +71,12 @@ Missed targets
 Failing tests
 -------------
 
-The top-level testbench lists these in tests/known_misses.txt, where CI reads
-them. The results are those of the CI run of commit 34ea38c
-(runs/tests_34ea38c.md).
+tests/known_misses.txt lists the failing scenarios, and the testbench reports
+them as known misses and fails if one of them passes.
 
+* full_rate and full_rate_drains (``make full-rate``, outside CI) fail in both
+  variants: every port refuses frames at the MAC from 49 us into line-rate
+  traffic (see Missed targets).
 * latency_three does not show the expected wire-limit miss: the third ACK left
   875 ns (storage) after its segment. Why the scenario's run does not reach the
   arithmetic's worst case has not been found. It is reported as a known miss
@@ -64,13 +85,13 @@ them. The results are those of the CI run of commit 34ea38c
 Parts not built or not run
 --------------------------
 
-* Full-rate Verilator runs for R1, R3 and the R4 latency histogram.
 * Line coverage of the testbench (target 90%), the smoke test on the
   synthesized netlist, and the four-state Icarus run of the whole top level.
-* A check that every clock crossing is bounded in the routed delays. nextpnr
-  prints the crossing delays (runs/pnr_trial_storage.md shows all of them
-  under 3.2 ns) but does not time them, and no script compares them with a
-  bound yet.
+* The crossing-bound check (tools/crossing_check.py, run by flow/pnr.sh) has
+  been run only on the report of the trial route, since no committed state has
+  finished routing. It reads the one path that nextpnr reports for each pair of
+  clocks and takes it to be the longest of that pair, which was not checked
+  against a full path listing.
 * Timing budgets of the external interfaces exist for the SDRAM (clock plan)
   only. RGMII and the host link lanes have none yet.
 * Four-seed runs of both variants, the bitstream of a routed design, and hold
@@ -93,6 +114,12 @@ Weaknesses
   flight, which is enough only because the slot schedule is fixed. No
   assertion or proof covers that rule yet; the engine cases for back-to-back
   segments and reads during an update pass.
+* The reset walk relies on a flip-flop that takes its value from
+  configuration (state_kept) and on the state RAMs holding zeros after
+  configuration. A reset with ext_reset after configuration walks the RAMs as
+  they stand and reports every connection that was installed.
+* The full-rate stimulus never resends a refused or lost segment, each
+  connection has at most one hole, and the traffic is full-size segments only.
 * The walk after an eng_clk reset runs through the engine's own pipeline, one
   index a slot in two passes, so it takes 546 us in the storage variant and
   137 us in the WAN variant. Frames that arrive meanwhile fill the port FIFOs

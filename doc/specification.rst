@@ -1324,13 +1324,14 @@ Interval lists               2 x 2,048 x 288, WAN 2 x 512 x 1,152       64      
 Verdict queues               2 x 512 x 72                               4        4
 SDRAM write and read queues  2 x 512 x 72                               4        4
 Host link replay buffer      1,024 x 72                                 4        4
-Total of 208                                                            172      112
+Host link return queue       128 x 42 in two 512 x 36                   2        2
+Total of 208                                                            174      114
 ===========================  =========================================  =======  =====
 
 The starting estimate for the storage variant was 144 EBRs. It assumed one hash slot
 per connection, which cannot hold 2,048 connections in a 4-way table, and had no
-verdict queue. Doubling the hash slots adds 24 and the verdict queues add 4. The
-storage variant needs 172 of 208 and the WAN variant 112. The estimate put the WAN
+verdict queue. Doubling the hash slots adds 24, the verdict queues add 4 and the
+return queue 2. The storage variant needs 174 of 208 and the WAN variant 114. The estimate put the WAN
 variant about 40 below the storage variant, and it is 60 below because its hash tables
 shrink with the connection count.
 

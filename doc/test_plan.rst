@@ -176,6 +176,33 @@ first TXD preamble byte of its ACK.
      - R6, port loss
      - landed, result in runs/
 
+Full-rate runs
+--------------
+
+``make full-rate VARIANT=...`` runs four scenarios outside CI, written by
+``tests/cases/top/make_full_rate.py``, and ``tb/top/full_rate.py`` checks each one
+again with seven planted faults. Every port carries full-size segments of two
+connections, 15% of them out of order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 16 14
+
+   * - Scenario
+     - Drives
+     - Covers
+     - Status
+   * - ``full_rate.txt``, ``full_rate_60.txt``
+     - loss runs of 1 to 10 segments at 949 Mb/s a port and at 60% of that, payload
+       rate, out-of-order share, SDRAM use, latency histogram
+     - R1, R4
+     - 60% passes, line rate a listed miss
+   * - ``full_rate_drains.txt``, ``full_rate_drains_60.txt``
+     - four ports fill 14.6 KB holes in the same slots while two write to their rings
+       and two stay in order
+     - R3, R4
+     - 60% passes, line rate a listed miss
+
 Murphi runs
 -----------
 

@@ -159,3 +159,22 @@ variants.
   table). A fourth seed was not run.
 - The block RAM output register (OUTREG) is not used, because yosys does not
   infer it. Each RAM output goes straight to a flip-flop instead.
+
+## Interval list kept by index (commit fe882e9)
+
+The interval entries now keep their index and carry an order field, so the list
+compaction shifter and its 3:1 output choice are gone. We synthesized
+`group_engine` alone before and after the change (yosys `read_slang` and
+`synth_ecp5 -nowidelut`, the same command as `engine-synth`), and counted LUT
+sites with `tools/unit_usage.py` (LUT4 one, CCU2C two, DPR16X4 four):
+
+| Variant | Before | After | Interval unit before | after |
+|---|---|---|---|---|
+| storage | 11,724 | 11,395 | | |
+| WAN | 23,735 | 20,856 | 9,763 | 7,998 |
+
+The largest WAN parts after the change are the sixteen SECDED decoders with the
+forwarding choice and the encoders (about 6,300 sites together), the SACK
+selector (about 1,400), the rank counting (about 1,500) and the per-entry
+comparators. These engines have not been placed and routed out of context since
+the change, so the Fmax figures above are those of the shifter design.
