@@ -37,16 +37,20 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 | `make lint VARIANT=storage` | Verilator lint of the whole design |
 | `make synth VARIANT=wan` | yosys synthesis into `build/wan/` |
 | `make pack VARIANT=storage` | synthesis and nextpnr packing for the device |
-| `make pnr VARIANT=storage SEED=1` | full place and route with the real LPF, then the bitstream |
+| `make pnr VARIANT=storage SEED=1` | full place and route with the real LPF, then the bitstream (`FLOORPLAN=1` adds the shell regions) |
+| `make full` | both variants synthesized and routed on four seeds each, for a release |
+| `make full-rate VARIANT=storage` | the full-rate runs of eight ports, outside CI (about 15 minutes) |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 
 `build/` holds every generated file and is never committed.
 
 ## Status
 
-Test figures come from the CI run of commit 34ea38c (runs/tests_34ea38c.md),
-resources and placement from commit f27e466 (runs/full_size_f27e466.md). The
-full list of what is open, with reasons, is doc/known_issues.rst.
+Test figures come from the CI run of commit aa932c9 (runs/tests_aa932c9.md),
+resources and placement from commit c7dd53e (runs/full_size_c7dd53e.md), and
+the full-rate figures from `make full-rate` on commit ade1ffe with the
+testbench of 470e42c (runs/full_rate_storage.md, runs/full_rate_wan.md). The full
+list of what is open, with reasons, is doc/known_issues.rst.
 
 Met:
 
@@ -55,29 +59,37 @@ Met:
 - The pin plan passes tools/check_pins.py against the device database, and
   nextpnr places every receive clock on a dedicated clock input
   (runs/pin_check.md).
-- The group engine matches the reference model on all twelve engine cases in
-  both variants (tb/engine).
-- The top-level testbench passes nineteen of twenty scenarios in each variant
-  against the reference model, among them every domain reset alone but the
-  engine's, R2, R4 with one and two urgent ACKs, R5, R8 and three
-  second-review cases. reset_eng is a listed miss.
+- The group engine matches the reference model on all thirteen engine cases
+  in both variants (tb/engine).
+- The top-level testbench passes all twenty scenarios in each variant against
+  the reference model, among them a reset of every clock domain alone with the
+  engine's walk over every connection, R2, R4 with one and two urgent ACKs,
+  R5, R8 and three second-review cases.
+- At 60% of line rate on all eight ports with 15% out of order, every ACK
+  frame, record, delivered-pointer record and SDRAM write matches the model,
+  no frame is refused, four ports drain 14.6 KB holes at once, and no ACK
+  leaves later than 960 ns after its segment (R1, R3, R4 histogram).
 - Both Murphi models pass within five minutes a run, and each of their twelve
   fault settings fails with its own error (runs/model.md).
 - All three planted faults are caught by the CI checks (tests/mutations.tsv).
 - Out of context, the port unit, mover, SDRAM unit and register bus meet their
   clocks with a third in hand (runs/port_ooc.md, runs/mem_ooc.md,
-  runs/link_ooc.md).
+  runs/link_ooc.md, runs/shell_luts.md).
 
 Open:
 
-- The WAN variant needs 117% of the device's LUTs and cannot be placed.
-- The storage variant needs 86% of the LUTs (72,761 against an estimate of
-  52,500). No committed state has been routed, and the one trial route missed
-  tx_clk, sdram_clk, host_clk and eng_clk (runs/pnr_trial_storage.md).
-- Out of context, the group engine and the host link's host_clk domain miss
-  the third in hand (runs/engine_ooc.md, runs/link_ooc.md).
-- After an eng_clk reset alone the engine does not report its connections as
-  failed (tests/known_misses.txt).
-- Not built yet: floorplan regions, full-rate runs, coverage, the netlist
-  smoke test, the four-state run, the crossing-bound check, RGMII and link
-  timing budgets, RFC 7323 timestamp checks.
+- The WAN variant needs 107% of the device's LUT sites (90,317 of 83,640) and
+  cannot be placed.
+- The storage variant needs 83% of the LUT sites (70,146 against an estimate
+  of 52,500) and has not routed: router1, router2 and floorplan regions have
+  each stalled at that fill, and the finished placements were estimated at
+  52 to 71 MHz on clocks of 90 to 150 MHz.
+- At line rate on all eight ports the ports refuse frames at the MAC, because
+  the movers wait on the record path and the SDRAM write queue (full_rate and
+  full_rate_drains are listed misses).
+- Out of context, the host link's host_clk domain misses the third in hand,
+  and the group engine has not been timed alone since its interval list
+  changed (runs/engine_ooc.md, runs/shell_luts.md).
+- Not built yet: coverage, the netlist smoke test, the four-state run, RGMII
+  and link timing budgets, RFC 7323 timestamp checks. The crossing-bound check
+  exists (tools/crossing_check.py) but has no routed committed state to read.
