@@ -132,7 +132,8 @@ module engine_intervals
   logic [NIV-1:0]     survive;
   logic               has_new;
   logic [COUNT_W-1:0] below_count;
-  logic [COUNT_W-1:0] removed_count;
+  logic [COUNT_W-1:0] take_count;
+  logic [COUNT_W-1:0] merge_count;
   logic [OFF_W-1:0]   new_start_offset;
   logic [OFF_W-1:0]   new_end_offset;
 
@@ -146,7 +147,8 @@ module engine_intervals
     survive          <= valid & ~decide_removed;
     has_new          <= decide_merged || decide_inserted;
     below_count      <= COUNT_W'($countones(below));
-    removed_count    <= COUNT_W'($countones(in_order ? take : decide_merged ? merge : '0));
+    take_count       <= COUNT_W'($countones(take));
+    merge_count      <= COUNT_W'($countones(merge));
     new_start_offset <= |head ? head_start : kept_start;
     new_end_offset   <= |tail ? tail_end : kept_end;
   end
@@ -154,17 +156,22 @@ module engine_intervals
   // ORDER AND FREE INDEX
   // Taken entries are the first ones in order, merged entries a run that
   // starts after the entries below the new range, and the new entry takes
-  // the place of that run, so every survivor moves by one count.
+  // the place of that run, so every survivor moves by one count. Both counts
+  // are taken straight from the compare flags, which keeps the merge
+  // decision out of the adder trees.
   logic [RANK_W-1:0] order_new [NIV];
   logic [NIV-1:0]    target;
+  logic [RANK_W-1:0] removed_count;
+
+  assign removed_count = RANK_W'(in_order ? take_count : merge_count);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NIV; i++) begin
       automatic logic [RANK_W-1:0] order = list[i].order;
       automatic logic              after = order >= RANK_W'(below_count);
-      if (in_order)      order_new[i] <= order - RANK_W'(removed_count);
+      if (in_order)      order_new[i] <= order - removed_count;
       else if (!after)   order_new[i] <= order;
-      else if (merged)   order_new[i] <= order - RANK_W'(removed_count) + 1'b1;
+      else if (merged)   order_new[i] <= order - removed_count + 1'b1;
       else if (inserted) order_new[i] <= order + 1'b1;
       else               order_new[i] <= order;
     end
