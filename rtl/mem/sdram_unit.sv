@@ -178,7 +178,12 @@ module sdram_unit
   gray_sync #(.WIDTH(QUEUE_W)) wq_released_sync (
     .clk(eng_clk), .rst(eng_queue_rst), .gray(wq_released_gray), .binary(wq_released_eng));
 
-  assign write_level = 12'(wq_shadow - wq_released_eng);
+  // The level is taken at the pointer width and widened afterwards, since a
+  // difference taken at 12 bits reads thousands once the pointer wraps.
+  logic [QUEUE_W-1:0] write_waiting;
+
+  assign write_waiting = wq_shadow - wq_released_eng;
+  assign write_level   = 12'(write_waiting);
 
   // DRAIN INTAKE
   // The stamp counts every entry enqueued before the drain. An entry that ends
@@ -1315,9 +1320,13 @@ module sdram_unit
       .clk(host_clk), .rst(host_queue_rst), .target(delivered[g]), .gray(delivered_gray[g]));
   end
 
+  logic [QUEUE_W-1:0] read_waiting;
+
+  assign read_waiting = rq_available - rq_released;
+
   always_ff @(posedge host_clk)
     if (host_queue_rst) read_level <= '0;
-    else                read_level <= 12'(rq_available - rq_released);
+    else                read_level <= 12'(read_waiting);
 
 `ifndef SYNTHESIS
   // CHECKS

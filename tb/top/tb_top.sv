@@ -713,6 +713,164 @@ module tb_top;
     $fwrite(tb_file, "link up %0d retrains %0d\n", status[0], status[31:16]);
   endtask
 
+  // STAGE RATES
+  // Counted from the release of the traffic, for each stage between the port
+  // FIFOs and the host link. The figures are written when the first dropped
+  // frame is counted and again at the end, so the stage that saturates first
+  // shows.
+  longint mover_busy [2]        = '{0, 0};      // eng_clk cycles on a verdict
+  longint mover_stream [2]      = '{0, 0};      // cycles in STREAM
+  longint mover_credit [2]      = '{0, 0};      // cycles a word waits for output credit
+  longint mover_reads [2]       = '{0, 0};      // port FIFO words read
+  longint mover_verdicts [2]    = '{0, 0};
+  longint mover_ring_verdicts [2] = '{0, 0};
+  longint queue_most [2]        = '{0, 0};      // verdicts waiting, highest
+  longint write_full [2]        = '{0, 0};      // ring word held by a full write queue
+  longint write_other [2]       = '{0, 0};      // held by an entry of the other mover
+  longint record_on_ring [2]    = '{0, 0};      // record header waits behind refused ring words
+  longint eng_cycles            = 0;
+  longint write_level_sum       = 0;
+  longint write_level_most      = 0;
+  longint sdram_cycles          = 0;
+  longint sdram_activates       = 0;
+  longint sdram_precharges      = 0;
+  longint sdram_writes          = 0;
+  longint sdram_reads           = 0;
+  longint sdram_refreshes       = 0;
+  longint sdram_write_waiting   = 0;            // IDLE with an entry queued
+  longint sdram_backlog         = 0;            // cycles with half the write queue waiting
+  longint sdram_backlog_writes  = 0;            // WRITE commands in them
+  longint sdram_entries         = 0;            // write entries executed
+  longint host_cycles           = 0;
+  longint intake_words          = 0;            // words to the framer
+  longint intake_starved        = 0;            // body word awaited from a mover
+  longint intake_blocked [2]    = '{0, 0};      // mover header held behind another record
+  bit     refusal_seen          = 1'b0;
+
+  // Mover states by value: 0 FETCH, 6 PLAN, 7 HEADER0, 8 HEADER1, 9 STREAM.
+  // Intake emit state 4 is EMIT_BODY, controller state 4 is IDLE.
+  for (genvar group = 0; group < 2; group++) begin : g_rate
+    always @(posedge eng_clk)
+      if (traffic_released && !dut.eng_rst) begin
+        longint waiting;
+        if (dut.g_group[group].mover.state != 4'd0) mover_busy[group]++;
+        if (dut.g_group[group].mover.state == 4'd9) mover_stream[group]++;
+        if (dut.g_group[group].mover.state inside {4'd7, 4'd8, 4'd9} &&
+            !dut.g_group[group].mover.issue)
+          mover_credit[group]++;
+        if (dut.g_group[group].mover.fifo_read_enable != '0) mover_reads[group]++;
+        if (dut.g_group[group].mover.state == 4'd6) begin
+          mover_verdicts[group]++;
+          if (dut.g_group[group].mover.moves_ring) mover_ring_verdicts[group]++;
+        end
+        waiting = longint'(10'(dut.g_group[group].mover.vq_write - dut.g_group[group].mover.vq_done));
+        if (waiting > queue_most[group]) queue_most[group] = waiting;
+        if (dut.write_valid[group] && !dut.write_ready[group]) begin
+          if (!dut.sdram.write_space) write_full[group]++;
+          else                        write_other[group]++;
+        end
+        if (dut.g_group[group].mover.state inside {4'd7, 4'd8} && dut.write_valid[group] &&
+            !dut.write_ready[group])
+          record_on_ring[group]++;
+      end
+
+    always @(posedge dut.host_clk)
+      if (traffic_released && !dut.host_rst && dut.link.intake.header_count[group] == 2'd2 &&
+          dut.link.intake.body_source != '0 && !dut.link.intake.body_source[group])
+        intake_blocked[group]++;
+  end
+
+  always @(posedge eng_clk)
+    if (traffic_released && !dut.eng_rst) begin
+      eng_cycles++;
+      write_level_sum += longint'(dut.write_level);
+      if (longint'(dut.write_level) > write_level_most) write_level_most = longint'(dut.write_level);
+    end
+
+  always @(posedge dut.sdram_clk)
+    if (traffic_released && !dut.sdram_rst) begin
+      sdram_cycles++;
+      case (dut.sdram.pin_command)
+        4'b0011: sdram_activates++;
+        4'b0010: sdram_precharges++;
+        4'b0100: sdram_writes++;
+        4'b0101: sdram_reads++;
+        4'b0001: sdram_refreshes++;
+        default: ;
+      endcase
+      if (dut.sdram.control == 4'd4 && dut.sdram.head_valid) sdram_write_waiting++;
+      if (10'(dut.sdram.wq_available - dut.sdram.wq_released) >= 10'd256) begin
+        sdram_backlog++;
+        if (dut.sdram.pin_command == 4'b0100) sdram_backlog_writes++;
+      end
+      if (dut.sdram.access_go && dut.sdram.op_write && dut.sdram.op_last) sdram_entries++;
+    end
+
+  always @(posedge dut.host_clk)
+    if (traffic_released && !dut.host_rst) begin
+      host_cycles++;
+      if (dut.link.framed_valid && dut.link.framed_ready) intake_words++;
+      if (dut.link.intake.emit == 3'd4 && !dut.link.intake.body_valid) intake_starved++;
+    end
+
+  // QUEUE LEVELS
+  // The level register never reads more words than a queue holds. Each level
+  // is reported once, when it first goes beyond.
+  bit [1:0] level_reported = '0;
+
+  always @(posedge eng_clk)
+    if (!dut.eng_rst && !level_reported[0] && dut.write_level > 12'd512) begin
+      level_reported[0] = 1'b1;
+      error($sformatf("write_level reads %0d, the write queue holds 512 words", dut.write_level));
+    end
+
+  always @(posedge dut.host_clk)
+    if (!dut.host_rst && !level_reported[1] && dut.read_level > 12'd512) begin
+      level_reported[1] = 1'b1;
+      error($sformatf("read_level reads %0d, the read queue holds 512 words", dut.read_level));
+    end
+
+  task automatic write_stage_rates(input string moment);
+    $fwrite(tb_file, "rates %s at %0d eng %0d sdram %0d host %0d\n", moment, $time, eng_cycles,
+            sdram_cycles, host_cycles);
+    for (int group = 0; group < 2; group++)
+      $fwrite(tb_file, "rates %s mover %0d busy %0d stream %0d credit %0d reads %0d verdicts %0d ring %0d queue_most %0d records %0d record_held %0d writes %0d write_held %0d full %0d other %0d record_on_ring %0d blocked %0d\n",
+              moment, group, mover_busy[group], mover_stream[group], mover_credit[group],
+              mover_reads[group], mover_verdicts[group], mover_ring_verdicts[group],
+              queue_most[group], record_moved[group], record_held[group], write_moved[group],
+              write_held[group], write_full[group], write_other[group], record_on_ring[group],
+              intake_blocked[group]);
+    $fwrite(tb_file, "rates %s queue level_sum %0d level_most %0d\n", moment, write_level_sum,
+            write_level_most);
+    $fwrite(tb_file, "rates %s controller activate %0d precharge %0d write %0d read %0d refresh %0d write_waiting %0d entries %0d backlog %0d backlog_writes %0d\n",
+            moment, sdram_activates, sdram_precharges, sdram_writes, sdram_reads, sdram_refreshes,
+            sdram_write_waiting, sdram_entries, sdram_backlog, sdram_backlog_writes);
+    $fwrite(tb_file, "rates %s intake words %0d starved %0d replay_held %0d\n", moment,
+            intake_words, intake_starved, replay_held);
+  endtask
+
+  // With +rate_window=N the figures are also written every N us.
+  initial begin
+    longint window_us;
+    if ($value$plusargs("rate_window=%d", window_us)) begin
+      wait (traffic_released);
+      forever begin
+        #(window_us * 1_000_000);
+        write_stage_rates("window");
+      end
+    end
+  end
+
+  always @(posedge eng_clk)
+    if (!refusal_seen && traffic_released) begin
+      longint dropped = 0;
+      for (int port = 0; port < 8; port++) dropped += longint'(dut.rx_dropped[port]);
+      if (dropped != 0) begin
+        refusal_seen = 1'b1;
+        write_stage_rates("refusal");
+      end
+    end
+
   initial begin
     longint when;
     #10;
@@ -731,6 +889,7 @@ module tb_top;
       $fwrite(tb_file, "mover %0d records %0d held %0d writes %0d held %0d\n", group,
               record_moved[group], record_held[group], write_moved[group], write_held[group]);
     $fwrite(tb_file, "replay words %0d held %0d\n", replay_moved, replay_held);
+    write_stage_rates("end");
     $fwrite(tb_file, "end %0d errors %0d\n", $time, errors);
     g_phy[0].phy.close_log();
     g_phy[1].phy.close_log();
