@@ -41,8 +41,8 @@ Findings on the first plan
      - ``make full-rate``: scenarios ``full_rate`` and ``full_rate_60`` of eight
        ports with 15% out of order, SDRAM use and delivered-pointer order against the
        model (runs/full_rate_storage.md, runs/full_rate_wan.md).
-     - passes at 60% of line rate, fails at line rate because frames are refused at
-       the MAC (known issues)
+     - passes at 60% of line rate. At line rate one frame (storage) or two (WAN)
+       are refused at the MAC while eight ports drain at once (known issues)
    * - R2
      - A drain of [2,460, 3,920) reached the controller while the ring write of those
        bytes still waited behind 3 KB of other writes, and stale bytes went to the host
@@ -64,8 +64,8 @@ Findings on the first plan
      - ``make full-rate``: scenarios ``full_rate_drains`` and ``full_rate_drains_60``,
        four ports draining 14.6 KB holes at once, no MAC refusal counted on in-order
        ports.
-     - passes at 60% of line rate, fails at line rate on the record path and write
-       queue, not on the drains (known issues)
+     - passes at line rate and at 60% in both variants, after the record crossings
+       moved to block RAM (runs/line_rate.md)
    * - R4
      - Out-of-order minimum-size segments of two connections 672 ns apart on one port.
        The second ACK started 2,052 ns after its segment, and an urgent request that met

@@ -25,23 +25,27 @@ Missed targets
 * **The storage variant does not route.** At c7dd53e it needs 70,146 LUT4 sites
   (83%, against the estimate of 52,500) and 174 EBRs. Three attempts have not
   produced a routed placement: router1 on f27e466 still had 150,000 overused
-  wires after two hours (runs/full_size_f27e466.md), router2 on 2637863 came
-  down to 87,700 and then diverged (runs/full_size_c7dd53e.md), and floorplan
-  regions made the static placer's spreading stall (runs/floorplan_trial.md).
-  The placements that finished were estimated at 51.7 MHz (eng_clk) to 71.0 MHz
-  (tx_clk), far below every target. The limit is the fill: packing adds
-  route-through LUTs, and the static placer and router2 both stall with about
-  90% of the slices' LUTs in use. By unit: ports 31,200 (estimate 26,400 for
+  wires after two hours (runs/full_size_f27e466.md), router2 came down to
+  87,700 on 2637863 and to 66,900 on c7dd53e and then diverged both times
+  (runs/full_size_c7dd53e.md), and floorplan regions made the static placer's
+  spreading stall (runs/floorplan_trial.md). The placements that finished were
+  estimated far below every target, eng_clk at 37.0 MHz and host_clk at
+  59.4 MHz on c7dd53e. The limit is the fill: packing adds route-through LUTs,
+  and the static placer and router2 both stall with 87% to 90% of the slices'
+  LUTs in use. By unit: ports 31,200 (estimate 26,400 for
   MACs, parsers and ACK builders), engines 21,800 (20,600), host link 6,700 and
   register bus 600 (2,500 together), movers and SDRAM unit 5,900 (3,000). The
   ports carry the eight-entry ACK scheduler, whose request table alone is
   about 500 LUT sites of distributed RAM a port.
-* **Line rate on all eight ports is not reached.** From 49 us into line-rate
-  traffic every port refuses frames at the MAC, because the movers wait on the
-  record path and on the SDRAM write queue (runs/full_rate_storage.md). At 60%
-  of line rate nothing is refused. A 512-word record crossing for each mover
-  did not remove the refusals, and the cause of the write-queue hold has not
-  been found.
+* **Line rate on all eight ports is not reached in every run.** Each mover's
+  record path carried 90 M words/s against 120.3 M needed, so every port
+  refused frames from 49 us into line-rate traffic (runs/line_rate.md). With
+  the block-RAM record crossings, full_rate_drains passes at line rate in the
+  storage and WAN variants, and full_rate still refuses one frame on port 7
+  in the storage variant (at 3.29 ms) and two in the WAN variant, while up to
+  eight ports drain at once and the intake runs at 129 M words/s. Each record
+  pays the intake's gap after a choice, its preparing cycle and its header
+  words, which takes the rest of the link's margin at that peak.
 * **Clocks of the whole design are not met.** The only completed full route,
   run ``pnr-trial-storage`` (runs/pnr_trial_storage.md, an uncommitted tree of
   about 56,000 LUT sites), met every receive clock but reached tx_clk 105.5 of
@@ -74,9 +78,8 @@ Failing tests
 tests/known_misses.txt lists the failing scenarios, and the testbench reports
 them as known misses and fails if one of them passes.
 
-* full_rate and full_rate_drains (``make full-rate``, outside CI) fail in both
-  variants: every port refuses frames at the MAC from 49 us into line-rate
-  traffic (see Missed targets).
+* full_rate (``make full-rate``, outside CI) refuses one frame at line rate in
+  the storage variant and two in the WAN variant (see Missed targets).
 * latency_three does not show the expected wire-limit miss: the third ACK left
   875 ns (storage) after its segment. Why the scenario's run does not reach the
   arithmetic's worst case has not been found. It is reported as a known miss

@@ -1282,6 +1282,12 @@ Minimum-size exceptions, 11.9 M/s x ten words, framed      122.9         82%
 Full-size exceptions, 650,190/s x 192 words, framed        128.9         86%
 =========================================================  ============  ========
 
+A mover writes one word an eng_clk cycle, 90 M words/s, and the intake streams one
+record at a time, so a record that streams while its mover writes it leaves at 90 M
+words/s, below the load. Each mover's crossing into host_clk therefore holds 512 words
+in block RAM, more than two full-size records. While one mover's record streams, the
+other mover keeps writing its next records, and those then leave at the link's rate.
+
 The replay buffer holds 1,024 words, 6.8 us of link time at full rate. A frame leaves
 it when the host acknowledges it, so at full rate the time from a frame's last word to
 its acknowledgment reaching us must stay below (1,024 - 64) words / 150 MHz = 6.4 us.
@@ -1325,13 +1331,15 @@ Verdict queues               2 x 512 x 72                               4       
 SDRAM write and read queues  2 x 512 x 72                               4        4
 Host link replay buffer      1,024 x 72                                 4        4
 Host link return queue       128 x 42 in two 512 x 36                   2        2
-Total of 208                                                            174      114
+Host link record crossings   2 x 512 x 72                               4        4
+Total of 208                                                            178      118
 ===========================  =========================================  =======  =====
 
 The starting estimate for the storage variant was 144 EBRs. It assumed one hash slot
 per connection, which cannot hold 2,048 connections in a 4-way table, and had no
-verdict queue. Doubling the hash slots adds 24, the verdict queues add 4 and the
-return queue 2. The storage variant needs 174 of 208 and the WAN variant 114. The estimate put the WAN
+verdict queue. Doubling the hash slots adds 24, the verdict queues add 4, the
+return queue 2 and the record crossings 4. The storage variant needs 178 of 208 and
+the WAN variant 118. The estimate put the WAN
 variant about 40 below the storage variant, and it is 60 below because its hash tables
 shrink with the connection count.
 

@@ -201,7 +201,7 @@ connections, 15% of them out of order.
      - four ports fill 14.6 KB holes in the same slots while two write to their rings
        and two stay in order
      - R3, R4
-     - 60% passes, line rate a listed miss
+     - both pass
 
 Murphi runs
 -----------

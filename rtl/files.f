@@ -34,6 +34,7 @@ rtl/mem/mem_ram.sv
 rtl/mem/mover.sv
 rtl/mem/sdram_unit.sv
 rtl/link/host_link.sv
+rtl/link/link_record_fifo.sv
 rtl/link/link_intake.sv
 rtl/link/link_lanes_rx.sv
 rtl/link/link_lanes_tx.sv

@@ -23,6 +23,9 @@ start_step pytest python3 -m pytest -q tests refmodel/tests
 start_step lint-storage make lint VARIANT=storage
 start_step lint-wan make lint VARIANT=wan
 
+# HOST LINK RECORD FIFO
+start_step link-fifo make test-link-fifo
+
 # ENGINE AGAINST THE REFERENCE MODEL
 start_step engine-storage make -C tb/engine VARIANT=storage test
 start_step engine-wan make -C tb/engine VARIANT=wan test

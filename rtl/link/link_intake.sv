@@ -65,7 +65,10 @@ module link_intake
     assign fifo_in_word[m]  = {closing, closing || record_word[m][65], !closing && record_word[m][64],
                                record_word[m][63:0]};
 
-    async_fifo #(.WIDTH(67), .DEPTH_LOG2(4)) crossing (
+    // Each mover's crossing holds more than two whole records, so one mover
+    // keeps writing while the other's record streams, and the framer then
+    // reads the buffered record at host_clk rate.
+    link_record_fifo crossing (
       .wr_clk(eng_clk), .wr_rst(link_rst_eng),
       .wr_valid(fifo_in_valid[m]), .wr_ready(fifo_in_ready[m]), .wr_data(fifo_in_word[m]),
       .rd_clk(host_clk), .rd_rst(link_rst),

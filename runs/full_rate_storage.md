@@ -115,16 +115,16 @@ At 60% of line rate no frame is refused, every drain finishes, every delivered-p
 record matches the model, and four ports drain 14.6 KB holes at once while two others
 write to their rings with no refusal on the in-order ports.
 
-## A deeper record crossing does not remove the refusals
+## A block-RAM record crossing
 
-We tried one fix on a working tree afterwards: each mover's 16-word crossing into
-host_clk replaced by a 512-word block-RAM FIFO, so that one mover's record can be
-buffered whole while the other's streams. The CI scenarios still passed in both
-variants, but full_rate still refused 8 to 14 frames a port and full_rate_drains 15 to
-17. In full_rate the movers then waited 5,098 and 5,987 eng_clk cycles on the record
-path and 20,409 and 20,511 cycles on the SDRAM write queue, so the write queue is the
-larger hold. The change was not kept, and the cause of the write-queue hold has not
-been found.
+A first try at a deeper crossing, a 512-word block-RAM FIFO on a working tree, kept
+the refusals. Its read side fetched only while fewer than three words were queued or
+in flight through the RAM, so it delivered two words in three host_clk cycles, 100 M
+words/s, below the 120 M that the load needs. The stage counters of runs/line_rate.md
+then showed that the record path, not the SDRAM write queue, limits the line-rate runs.
+A crossing that reads two words ahead into an eight-word queue and delivers one word a
+cycle was committed afterwards (link_record_fifo, runs/line_rate.md). With it,
+full_rate_drains passes at line rate and full_rate refuses one frame.
 
 ## Planted faults
 

@@ -134,3 +134,12 @@ it applies).
 - The SDRAM check bounds the average over the run. Windows of 100 us above 2.8 Gb/s are
   reported and do not fail, because the budget is an average.
 - Drain times are taken from the host's commit times, so they include the link.
+
+## With the block-RAM record crossing
+
+After the record crossing of each mover became a 512-word block-RAM FIFO
+(link_record_fifo, runs/line_rate.md), `make full-rate VARIANT=wan TOP_TB_JOBS=2`
+gave: full_rate_drains passes every check at line rate, and full_rate refuses two
+frames on port 7. Those two holes never fill, so the out-of-order share of full_rate
+rose to 17.1% of 3,198 segments and its SDRAM traffic to 2.348 Gb/s (83.9% of
+2.8). The longest ACK latency was 956.7 ns, and drains ran on seven ports at once.
