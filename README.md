@@ -48,8 +48,8 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 
 Test figures come from the CI run of commit aa932c9 (runs/tests_aa932c9.md),
 resources and placement from commit c7dd53e (runs/full_size_c7dd53e.md), and
-the full-rate figures from `make full-rate` on commit ade1ffe with the
-testbench of 470e42c (runs/full_rate_storage.md, runs/full_rate_wan.md). The full
+the full-rate figures from `make full-rate` on the RTL of commit b081c98
+(runs/line_rate.md, runs/full_rate_storage.md, runs/full_rate_wan.md). The full
 list of what is open, with reasons, is doc/known_issues.rst.
 
 Met:
@@ -65,10 +65,11 @@ Met:
   the reference model, among them a reset of every clock domain alone with the
   engine's walk over every connection, R2, R4 with one and two urgent ACKs,
   R5, R8 and three second-review cases.
-- At 60% of line rate on all eight ports with 15% out of order, every ACK
-  frame, record, delivered-pointer record and SDRAM write matches the model,
-  no frame is refused, four ports drain 14.6 KB holes at once, and no ACK
-  leaves later than 960 ns after its segment (R1, R3, R4 histogram).
+- At line rate on all eight ports with 15% out of order and four ports
+  draining 14.6 KB holes at once, and at 60% of line rate, every ACK frame,
+  record, delivered-pointer record and SDRAM write matches the model, no frame
+  is refused, SDRAM traffic stays within 2.8 Gb/s, and no ACK leaves later
+  than 960 ns after its segment (R1 at 60%, R3, R4 histogram).
 - Both Murphi models pass within five minutes a run, and each of their twelve
   fault settings fails with its own error (runs/model.md).
 - All three planted faults are caught by the CI checks (tests/mutations.tsv).
@@ -84,9 +85,10 @@ Open:
   of 52,500) and has not routed: router1, router2 and floorplan regions have
   each stalled at that fill, and the finished placements were estimated at
   52 to 71 MHz on clocks of 90 to 150 MHz.
-- At line rate on all eight ports the ports refuse frames at the MAC, because
-  the movers wait on the record path and the SDRAM write queue (full_rate and
-  full_rate_drains are listed misses).
+- At line rate on all eight ports with eight ports draining at once, port 7
+  refuses one frame (storage) or two (WAN) at the MAC, because the record
+  intake runs out of margin at that peak (full_rate is a listed miss,
+  runs/line_rate.md).
 - Out of context, the host link's host_clk domain misses the third in hand,
   and the group engine has not been timed alone since its interval list
   changed (runs/engine_ooc.md, runs/shell_luts.md).
