@@ -178,3 +178,21 @@ forwarding choice and the encoders (about 6,300 sites together), the SACK
 selector (about 1,400), the rank counting (about 1,500) and the per-entry
 comparators. These engines have not been placed and routed out of context since
 the change, so the Fmax figures above are those of the shifter design.
+
+## After the list was kept by index
+
+`make -f rtl/engine/engine.mk engine-ooc VARIANT=... SEED=n` on clean worktrees,
+nextpnr-ecp5 0.11.1 with the default router:
+
+| Commit | Variant | Seed | Fmax (MHz) | Worst path |
+|---|---|---|---|---|
+| aa932c9 | storage | 1 | 128.57, met | lookup `table_match` to the connection match, 7.03 ns of logic and routing to `match_conn` |
+| aa932c9 | WAN | 1 | 114.48, missed | `merge[3]` through the merge decision into the removed-entry count, 8.73 ns (6.72 ns routing) |
+| 72a8e5c | WAN | 1 | 132.96, met | lookup `table_match` to `hit_conn`, 7.52 ns (5.36 ns routing) |
+| 72a8e5c | WAN | 2 | 109.11, missed | `request_kind` to the interval RAM's output capture, 9.16 ns (7.51 ns routing); its placement was estimated at 82.8 MHz |
+
+Commit 72a8e5c counts the taken and merged entries apart, straight from the compare
+flags, which took the merge decision out of the adder trees and moved the WAN worst
+path of seed 1 back to the lookup. Seed 2 placed badly and missed on a path that is
+three quarters routing, so the WAN engine meets 120 MHz on one seed of two, as before
+the change.

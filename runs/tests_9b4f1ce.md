@@ -1,20 +1,23 @@
-# CI checks of commit aa932c9
+# CI checks of commit 9b4f1ce
 
-We ran `.ci/run` on a fresh clone of commit aa932c9 with an empty HOME and
+We ran `.ci/run` on a fresh clone of commit 9b4f1ce with an empty HOME and
 CI=true, as CI does. It passed in about 15 minutes, with every check side by
-side (the longest, packing the WAN variant, took 889 s).
+side (the longest, packing the WAN variant, took 856 s). An earlier run on
+commit aa932c9, before the record crossings and the testbench of the host
+link's record FIFO, passed with the same counts less that testbench.
 
 | Check | Result | Time (s) |
 |---|---|---|
-| pytest (tests, refmodel/tests) | 141 passed | 46 |
-| lint, storage and WAN | no errors (warnings counted by class) | 20, 40 |
-| engine cases, storage | 13 passed, 0 failed | 87 |
-| engine cases, WAN | 13 passed, 0 failed | 153 |
-| top-level scenarios, storage | 20 passed, 0 listed misses | 253 |
-| top-level scenarios, WAN | 20 passed, 0 listed misses | 294 |
-| synthesis and packing, storage | passed | 697 |
-| synthesis and packing, WAN | passed | 889 |
-| planted faults M1 to M3 | 3 caught, 0 not caught | 841 |
+| pytest (tests, refmodel/tests) | 141 passed | 29 |
+| lint, storage and WAN | no errors (warnings counted by class) | 12, 25 |
+| record FIFO testbench | 20,000 words in order | 21 |
+| engine cases, storage | 13 passed, 0 failed | 55 |
+| engine cases, WAN | 13 passed, 0 failed | 104 |
+| top-level scenarios, storage | 20 passed, 0 listed misses | 178 |
+| top-level scenarios, WAN | 20 passed, 0 listed misses | 225 |
+| synthesis and packing, storage | passed | 656 |
+| synthesis and packing, WAN | passed | 856 |
+| planted faults M1 to M3 | 3 caught, 0 not caught | 842 |
 
 Compared with the run of 34ea38c, the engine has a thirteenth case
 (entry_index), reset_eng passes in both variants now that the engine walks
