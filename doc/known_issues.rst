@@ -51,10 +51,10 @@ Missed targets
   about 56,000 LUT sites), met every receive clock but reached tx_clk 105.5 of
   125 MHz, sdram_clk 114.3 of 125, host_clk 112.9 of 150 and eng_clk 61.6 of
   90 MHz.
-* **Units that miss their out-of-context target.** Before the interval list
-  was kept by index, the WAN group engine met 120 MHz on one routed seed of two
-  (111.3 and 127.2 MHz) and the storage engine on its one routed seed
-  (runs/engine_ooc.md); neither has been routed out of context since. The host
+* **Units that miss their out-of-context target.** The WAN group engine meets
+  120 MHz on one routed seed of two at 72a8e5c (133.0 and 109.1 MHz, the second
+  on a path that is three quarters routing); the storage engine met it on its
+  one routed seed at aa932c9 (128.6 MHz, runs/engine_ooc.md). The host
   link's host_clk domain reaches 174.9 to 185.3 MHz against 200, limited by the
   write-side full check of the shared gray FIFO and the intake's free-entry
   search (runs/shell_luts.md); it clears the 150 MHz clock itself.

@@ -46,7 +46,7 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 
 ## Status
 
-Test figures come from the CI run of commit aa932c9 (runs/tests_aa932c9.md),
+Test figures come from the CI run of commit 9b4f1ce (runs/tests_9b4f1ce.md),
 resources and placement from commit c7dd53e (runs/full_size_c7dd53e.md), and
 the full-rate figures from `make full-rate` on the RTL of commit b081c98
 (runs/line_rate.md, runs/full_rate_storage.md, runs/full_rate_wan.md). The full
@@ -89,9 +89,9 @@ Open:
   refuses one frame (storage) or two (WAN) at the MAC, because the record
   intake runs out of margin at that peak (full_rate is a listed miss,
   runs/line_rate.md).
-- Out of context, the host link's host_clk domain misses the third in hand,
-  and the group engine has not been timed alone since its interval list
-  changed (runs/engine_ooc.md, runs/shell_luts.md).
+- Out of context, the WAN group engine meets 120 MHz on one seed of two
+  (133.0 and 109.1 MHz), and the host link's host_clk domain misses the third
+  in hand (runs/engine_ooc.md, runs/shell_luts.md).
 - Not built yet: coverage, the netlist smoke test, the four-state run, RGMII
   and link timing budgets, RFC 7323 timestamp checks. The crossing-bound check
   exists (tools/crossing_check.py) but has no routed committed state to read.
