@@ -72,8 +72,10 @@ later segment of that connection goes to its ring until the ring is full. In ful
 connections that had lost a frame, and these bursts filled the write queue. The movers
 then waited 11,648 and 11,813 eng_clk cycles on a full write queue and 7,239 and 7,320
 on the other mover's entry. The 20,409 and 20,511 cycles of the block-RAM experiment in
-that run record would fit this pattern if they also came after its first drops. Its RTL and
-logs were not kept, so we could not tell, nor why it kept its drops.
+that run record would fit this pattern if they also came after its first drops. Its logs
+were not kept. It kept its drops because its read side delivered only two words in three
+host_clk cycles (the run record Full-rate runs, storage variant, section A block-RAM
+record crossing).
 
 The other suspects are small:
 
