@@ -19,6 +19,7 @@ export TMPDIR := /tmp
 
 include tb/engine/engine_tb.mk
 include tb/top/top_tb.mk
+include tb/top/coverage.mk
 include tb/link/link_tb.mk
 
 # One variant of the top-level testbench with the CI scenario set

@@ -88,8 +88,13 @@ them as known misses and fails if one of them passes.
 Parts not built or not run
 --------------------------
 
-* Line coverage of the testbench (target 90%), the smoke test on the
-  synthesized netlist, and the four-state Icarus run of the whole top level.
+* The smoke test on the synthesized netlist and the four-state Icarus run of
+  the whole top level.
+* Line coverage (``make coverage``, runs/coverage_storage.md) reaches 94.7% in
+  both variants, but Verilator counts procedural lines only: 329 of the 357
+  continuous assignments in rtl/ are not measured, no toggle or expression
+  coverage was run, and instances of one module are merged. The host link's
+  lane training sweep (50%) and the lookup stash (83.5%) are the least covered.
 * The crossing-bound check (tools/crossing_check.py, run by flow/pnr.sh) has
   been run only on the report of the trial route, since no committed state has
   finished routing. It reads the one path that nextpnr reports for each pair of

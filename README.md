@@ -40,6 +40,7 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 | `make pnr VARIANT=storage SEED=1` | full place and route with the real LPF, then the bitstream (`FLOORPLAN=1` adds the shell regions) |
 | `make full` | both variants synthesized and routed on four seeds each, for a release |
 | `make full-rate VARIANT=storage` | the full-rate runs of eight ports, outside CI (about 15 minutes) |
+| `make coverage VARIANT=storage` | line coverage of the twenty scenarios, outside CI |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 
 `build/` holds every generated file and is never committed.
@@ -92,6 +93,8 @@ Open:
 - Out of context, the WAN group engine meets 120 MHz on one seed of two
   (133.0 and 109.1 MHz), and the host link's host_clk domain misses the third
   in hand (runs/engine_ooc.md, runs/shell_luts.md).
-- Not built yet: coverage, the netlist smoke test, the four-state run, RGMII
+- Line coverage of the twenty scenarios is 94.7% in both variants, counting
+  procedural lines only (runs/coverage_storage.md).
+- Not built yet: the netlist smoke test, the four-state run, RGMII
   and link timing budgets, RFC 7323 timestamp checks. The crossing-bound check
   exists (tools/crossing_check.py) but has no routed committed state to read.
