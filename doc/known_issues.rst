@@ -88,8 +88,13 @@ them as known misses and fails if one of them passes.
 Parts not built or not run
 --------------------------
 
-* The smoke test on the synthesized netlist and the four-state Icarus run of
-  the whole top level.
+* The smoke test on the synthesized netlist has not run. ``make netlist-smoke``
+  synthesizes the storage variant with the trace nets exposed as ports and
+  builds the testbench on the netlist, but Verilator's C++ build of the flat
+  netlist would take more than 2.5 hours on four cores and was stopped
+  (runs/netlist_smoke.md). Its PDPW16KD and TRELLIS_IO models have not been
+  run on their own.
+* The four-state Icarus run of the whole top level.
 * Line coverage (``make coverage``, runs/coverage_storage.md) reaches 94.7% in
   both variants, but Verilator counts procedural lines only: 329 of the 357
   continuous assignments in rtl/ are not measured, no toggle or expression

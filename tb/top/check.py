@@ -862,6 +862,8 @@ def check_testbench(meta, lines, report):
             report.note("testbench", f"traffic started {int(words[3]) / 1e6:.1f} us later than "
                                      f"planned, since the setup took longer, and every later "
                                      f"time moved with it")
+        elif words[0] == "skipped":
+            report.note("testbench", "not checked in this build: " + " ".join(words[1:]))
         elif words[0] == "end":
             ended = True
     if not ended:

@@ -184,6 +184,11 @@ module tb_top;
     if (record_file == 0 || write_file == 0 || read_file == 0 || tb_file == 0 ||
         trace_file[0] == 0 || trace_file[1] == 0)
       $fatal(1, "tb_top: cannot open the logs in %s", run_dir);
+`ifdef TOE_NETLIST
+    $fwrite(tb_file, "skipped reset rules, first access after a release, domain reset marks\n");
+    $fwrite(tb_file, "skipped counters, status and ECC counts against the internal counters\n");
+    $fwrite(tb_file, "skipped queue levels, stage rates and throughput counts\n");
+`endif
     $fwrite(record_file, "# host records in commit order\n");
     $fwrite(write_file, "# SDRAM writes as the part takes them\n");
     $fwrite(read_file, "# SDRAM reads as the part takes them\n");
@@ -192,6 +197,26 @@ module tb_top;
   // ENGINE TRACE
   // Summaries and events are queued as the engines take them, and each trace
   // pulse pairs the oldest one of its port or event queue with the slot.
+`ifdef TOE_NETLIST
+  // The netlist carries the trace as extra outputs of toe_top. Synthesis
+  // flattens an unpacked array with element 0 in the most significant bits.
+  `define TRACE_VALID(group)    dut.trace_valid[group]
+  `define TRACE_KIND(group)     dut.trace_kind[2 * (1 - (group)) +: 2]
+  `define TRACE_PORT(group)     dut.trace_port[2 * (1 - (group)) +: 2]
+  `define TRACE_CONN(group)     dut.trace_conn[11 * (1 - (group)) +: 11]
+  `define TRACE_ACK_FULL(group) dut.trace_ack_full[group]
+  `define SUMMARY(port)         summary_t'(dut.summary[$bits(summary_t) * (7 - (port)) +: $bits(summary_t)])
+  `define EVENT_IN(group)       event_t'(dut.event_in[$bits(event_t) * (1 - (group)) +: $bits(event_t)])
+`else
+  `define TRACE_VALID(group)    dut.g_group[group].engine.trace_valid
+  `define TRACE_KIND(group)     dut.g_group[group].engine.trace_kind
+  `define TRACE_PORT(group)     dut.g_group[group].engine.trace_port
+  `define TRACE_CONN(group)     dut.g_group[group].engine.trace_conn
+  `define TRACE_ACK_FULL(group) dut.g_group[group].engine.trace_ack_full
+  `define SUMMARY(port)         dut.summary[port]
+  `define EVENT_IN(group)       dut.event_in[group]
+`endif
+
   summary_t summary_queue [8][$];
   event_t   event_queue [2][$];
 
@@ -203,19 +228,19 @@ module tb_top;
       end else begin
         for (int port = 0; port < 4; port++)
           if (dut.summary_valid[4 * group + port] && dut.summary_ready[4 * group + port])
-            summary_queue[4 * group + port].push_back(dut.summary[4 * group + port]);
+            summary_queue[4 * group + port].push_back(`SUMMARY(4 * group + port));
         if (dut.event_valid[group] && dut.event_ready[group])
-          event_queue[group].push_back(dut.event_in[group]);
+          event_queue[group].push_back(`EVENT_IN(group));
       end
 
-      if (dut.g_group[group].engine.trace_valid) begin
+      if (`TRACE_VALID(group)) begin
         logic [1:0]  port;
         logic [10:0] conn;
         logic        full;
-        port = dut.g_group[group].engine.trace_port;
-        conn = dut.g_group[group].engine.trace_conn;
-        full = dut.g_group[group].engine.trace_ack_full;
-        case (dut.g_group[group].engine.trace_kind)
+        port = `TRACE_PORT(group);
+        conn = `TRACE_CONN(group);
+        full = `TRACE_ACK_FULL(group);
+        case (`TRACE_KIND(group))
           2'd0:
             if (summary_queue[4 * group + port].size() == 0)
               error($sformatf("group %0d: trace of a segment on port %0d that was never taken",
@@ -292,6 +317,7 @@ module tb_top;
     end
   end
 
+`ifndef TOE_NETLIST
   // THROUGHPUT
   // Words each mover hands on and cycles in which the next queue holds one
   // back, and host_clk cycles in which the replay buffer holds the framer back.
@@ -392,6 +418,7 @@ module tb_top;
 
   initial
     for (int domain = 0; domain < 5; domain++) since_release[domain] = -1;
+`endif
 
   // REGISTER PORT
   // Register operations run one after another on the QSPI master, each no
@@ -679,40 +706,51 @@ module tb_top;
 
     words = '{32'h1};
     register_write(ADDR_SNAPSHOT, words);
+`ifndef TOE_NETLIST
     for (int port = 0; port < 8; port++)
       internal[port] = '{dut.rx_frames[port], dut.rx_dropped[port], dut.rx_bad_fcs[port],
                          dut.rx_bad_sum[port], dut.tx_acks[port]};
     ecc_internal = '{dut.ecc_corrected[0], dut.ecc_failed[0], dut.ecc_corrected[1], dut.ecc_failed[1]};
+`endif
 
     // The status is live, so it is compared only when it held still during the read.
+`ifndef TOE_NETLIST
     live = {dut.retrain_count, dut.port_up, 7'h0, dut.link_up};
+`endif
     qspi.read_words(ADDR_STATUS, 1, words);
     status = words[0];
     log_words("regread status", ADDR_STATUS, words);
+`ifndef TOE_NETLIST
     if (live == {dut.retrain_count, dut.port_up, 7'h0, dut.link_up} && status !== live)
       error($sformatf("status reads %08h, the status is %08h", status, live));
+`endif
 
     for (int port = 0; port < 8; port++) begin
       qspi.read_words(ADDR_COUNTER + 16'(8 * port), 5, words);
       log_words("regread counters", ADDR_COUNTER + 16'(8 * port), words);
       $fwrite(tb_file, "counters %0d frames %0d dropped %0d bad_fcs %0d bad_sum %0d acks %0d up %0d\n",
               port, words[0], words[1], words[2], words[3], words[4], status[8 + port]);
+`ifndef TOE_NETLIST
       for (int counter = 0; counter < 5; counter++)
         if (words[counter] !== internal[port][counter])
           error($sformatf("counter %0d of port %0d reads %0d, the counter holds %0d", counter, port,
                           words[counter], internal[port][counter]));
+`endif
     end
 
     qspi.read_words(ADDR_ECC, 3, words);
     log_words("regread ecc", ADDR_ECC, words);
     $fwrite(tb_file, "ecc %0d %0d %0d %0d\n", words[0][15:0], words[0][31:16], words[1][15:0],
             words[1][31:16]);
+`ifndef TOE_NETLIST
     if ({words[0][15:0], words[0][31:16], words[1][15:0], words[1][31:16]} !==
         {ecc_internal[0], ecc_internal[1], ecc_internal[2], ecc_internal[3]})
       error("the ECC counters read differ from the counters");
+`endif
     $fwrite(tb_file, "link up %0d retrains %0d\n", status[0], status[31:16]);
   endtask
 
+`ifndef TOE_NETLIST
   // STAGE RATES
   // Counted from the release of the traffic, for each stage between the port
   // FIFOs and the host link. The figures are written when the first dropped
@@ -870,6 +908,7 @@ module tb_top;
         write_stage_rates("refusal");
       end
     end
+`endif
 
   initial begin
     longint when;
@@ -885,11 +924,13 @@ module tb_top;
             host.records_data, host.records_drain, host.records_delivered, host.records_other,
             host.records_aborted, host.bytes_consumed);
     $fwrite(tb_file, "sdram errors %0d writes %0d reads %0d\n", sdram.errors, sdram.writes, sdram.reads);
+`ifndef TOE_NETLIST
     for (int group = 0; group < 2; group++)
       $fwrite(tb_file, "mover %0d records %0d held %0d writes %0d held %0d\n", group,
               record_moved[group], record_held[group], write_moved[group], write_held[group]);
     $fwrite(tb_file, "replay words %0d held %0d\n", replay_moved, replay_held);
     write_stage_rates("end");
+`endif
     $fwrite(tb_file, "end %0d errors %0d\n", $time, errors);
     g_phy[0].phy.close_log();
     g_phy[1].phy.close_log();

@@ -95,6 +95,8 @@ Open:
   in hand (runs/engine_ooc.md, runs/shell_luts.md).
 - Line coverage of the twenty scenarios is 94.7% in both variants, counting
   procedural lines only (runs/coverage_storage.md).
-- Not built yet: the netlist smoke test, the four-state run, RGMII
+- The netlist smoke test (`make netlist-smoke`) has not run: the C++ build of
+  the flat netlist takes hours (runs/netlist_smoke.md).
+- Not built yet: the four-state run, RGMII
   and link timing budgets, RFC 7323 timestamp checks. The crossing-bound check
   exists (tools/crossing_check.py) but has no routed committed state to read.
