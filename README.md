@@ -47,7 +47,7 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 
 ## Status
 
-Test figures come from the CI run of commit 9b4f1ce (runs/tests_9b4f1ce.md),
+Test figures come from the CI run of commit dddd136 (runs/tests_dddd136.md),
 resources and placement from commit c7dd53e (runs/full_size_c7dd53e.md), and
 the full-rate figures from `make full-rate` on the RTL of commit b081c98
 (runs/line_rate.md, runs/full_rate_storage.md, runs/full_rate_wan.md). The full
