@@ -18,13 +18,14 @@ fi
 # A timing failure ends nextpnr with an error after routing; the summary is
 # still written and the script returns the failure at the end. router2 runs
 # on several threads and cut the overused wires of the storage netlist far
-# faster than router1.
+# faster than router1. Its congestion maps, one per pass, show where the
+# overused wires are.
 status=0
 PLACEMENT_CSV=$out/cells.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --lpf constr/toe.lpf \
   --json build/$variant/toe_top.json \
   --placer static --seed "$seed" "${regions[@]}" \
-  --router router2 --threads "${PNR_THREADS:-4}" \
+  --router router2 --threads "${PNR_THREADS:-4}" --router2-heatmap "$out/congestion" \
   --report "$out/report.json" --detailed-timing-report \
   --pre-route flow/placement_dump.py \
   --textcfg "$out/toe_top.config" \

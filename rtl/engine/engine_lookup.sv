@@ -156,7 +156,9 @@ module engine_lookup
       assign address = tuple_read_valid ? {tuple_read_bucket, tuple_read_way}
                                         : {(t == 0 ? bucket0 : bucket1), read_way};
 
-      engine_ram #(.WIDTH(SLOT_W), .DEPTH(BUCKETS * WAYS)) ram (
+      // A request reads way 1 in the cycle the request before it writes its
+      // slot, so this RAM keeps the old word on a collision.
+      engine_ram #(.WIDTH(SLOT_W), .DEPTH(BUCKETS * WAYS), .READ_FIRST(1'b1)) ram (
         .clk,
         .write_enable (init_write || (table_write && write_table == 1'(t))),
         .write_address(init_write ? init_address : {write_bucket, write_way}),

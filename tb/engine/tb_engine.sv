@@ -136,11 +136,11 @@ module tb_engine;
   task automatic plant_flip(input logic [CONN_W-1:0] conn, input logic [7:0] word,
                             input logic [63:0] mask);
     if (word < 2)
-      dut.state.context_ram.memory[conn][72*word +: 64] <=
-        dut.state.context_ram.memory[conn][72*word +: 64] ^ mask;
+      dut.state.context_ram.g_apart.memory[conn][72*word +: 64] <=
+        dut.state.context_ram.g_apart.memory[conn][72*word +: 64] ^ mask;
     else
-      dut.state.interval_ram.memory[conn][72*(word-2) +: 64] <=
-        dut.state.interval_ram.memory[conn][72*(word-2) +: 64] ^ mask;
+      dut.state.interval_ram.g_apart.memory[conn][72*(word-2) +: 64] <=
+        dut.state.interval_ram.g_apart.memory[conn][72*(word-2) +: 64] ^ mask;
     $fwrite(trace_file, "ecc c%0d %0h %0h %h\n", cycle, conn, word, mask);
   endtask
 
