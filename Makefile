@@ -22,6 +22,7 @@ include tb/engine/engine_tb.mk
 include tb/top/top_tb.mk
 include tb/top/coverage.mk
 include tb/link/link_tb.mk
+include tb/regs/regs_tb.mk
 
 # One variant of the top-level testbench with the CI scenario set
 test-top-variant:

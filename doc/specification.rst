@@ -1066,6 +1066,15 @@ together when the snapshot register is written. The outcome of an install or rem
 reaches the host as a REC_EVENT record on the link, in verdict order, not through a
 register.
 
+The ports count in nine bits, which wrap, and the register bus keeps the whole count
+of each of the 40 port counters in a block RAM. A walk visits one counter a cycle and adds how far its low bits have moved since
+the last visit. A port counter steps by at most 7 a cycle, so the 280 steps of one
+round of the walk cannot wrap nine bits. A snapshot captures the low bits of every
+counter in its cycle, and the walk writes the snapshot words into a second block RAM
+by the 42nd cycle after it. The first counter word read after a snapshot is driven at
+least eight SCK edges later, 48 eng_clk cycles at 15 MHz, and is read from the RAM
+three cycles before that, so it is always complete.
+
 Resets and faults
 -----------------
 
@@ -1332,14 +1341,15 @@ SDRAM write and read queues  2 x 512 x 72                               4       
 Host link replay buffer      1,024 x 72                                 4        4
 Host link return queue       128 x 42 in two 512 x 36                   2        2
 Host link record crossings   2 x 512 x 72                               4        4
-Total of 208                                                            178      118
+Register bus counters        2 x 40 x 32, one 512 x 36 each             2        2
+Total of 208                                                            180      120
 ===========================  =========================================  =======  =====
 
 The starting estimate for the storage variant was 144 EBRs. It assumed one hash slot
 per connection, which cannot hold 2,048 connections in a 4-way table, and had no
 verdict queue. Doubling the hash slots adds 24, the verdict queues add 4, the
-return queue 2 and the record crossings 4. The storage variant needs 178 of 208 and
-the WAN variant 118. The estimate put the WAN
+return queue 2, the record crossings 4 and the counter totals and snapshot of the
+register bus 2. The storage variant needs 180 of 208 and the WAN variant 120. The estimate put the WAN
 variant about 40 below the storage variant, and it is 60 below because its hash tables
 shrink with the connection count.
 

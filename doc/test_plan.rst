@@ -333,8 +333,10 @@ Tests not written yet
 * A scenario that holds one mover while the other runs, for both traces of S2.
 * A removal with an ACK request of the index still waiting (S5).
 * A FIN sent through the control path followed by the peer's pure ACKs (S3).
-* Register access through the QSPI master model: every register, a snapshot, each
-  reset pulse, and a debug read during traffic.
+* Register access through the QSPI master model at the top level: every register,
+  each reset pulse, and a debug read during traffic. The register bus testbench
+  (``make test-regs``) checks counter snapshots, the MAC and event words and the
+  reset pulses of the unit alone.
 * More connections than scheduler entries on one port, for displacement, ack_full and
   the sweep.
 * Link faults not yet scripted: a sequence gap, a missing acknowledgment, and loss of

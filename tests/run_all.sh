@@ -26,6 +26,9 @@ start_step lint-wan make lint VARIANT=wan
 # HOST LINK RECORD FIFO
 start_step link-fifo make test-link-fifo
 
+# REGISTER BUS
+start_step regs make test-regs
+
 # ENGINE AGAINST THE REFERENCE MODEL
 start_step engine-storage make -C tb/engine VARIANT=storage test
 start_step engine-wan make -C tb/engine VARIANT=wan test

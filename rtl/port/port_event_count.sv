@@ -4,7 +4,7 @@ module port_event_count import port_pkg::*; (
   input  logic        source_event,
   input  logic        clk,
   input  logic        rst,
-  output logic [31:0] count
+  output logic [8:0]  count       // wraps, the register bus keeps the whole count
 );
 
   // The source side is never reset, so a reset of either domain alone
@@ -33,7 +33,7 @@ module port_event_count import port_pkg::*; (
   always_ff @(posedge clk) begin
     gray_seen <= gray_at_destination;
     if (rst) count <= '0;
-    else     count <= count + 32'(step);
+    else     count <= count + 9'(step);
   end
 
 endmodule

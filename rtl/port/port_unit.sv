@@ -35,11 +35,11 @@ module port_unit import toe_pkg::*; #(
   input  logic [71:0]  control_word,
 
   output logic         port_up,
-  output logic [31:0]  rx_frames,
-  output logic [31:0]  rx_dropped,
-  output logic [31:0]  rx_bad_fcs,
-  output logic [31:0]  rx_bad_sum,
-  output logic [31:0]  tx_acks
+  output logic [8:0]   rx_frames,
+  output logic [8:0]   rx_dropped,
+  output logic [8:0]   rx_bad_fcs,
+  output logic [8:0]   rx_bad_sum,
+  output logic [8:0]   tx_acks
 );
 
   // RECEIVE CLOCK AND RESET

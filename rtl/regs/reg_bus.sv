@@ -29,11 +29,11 @@ module reg_bus
 
   // status and counters
   input  logic [PORTS-1:0]    port_up,
-  input  logic [31:0]         rx_frames [PORTS],
-  input  logic [31:0]         rx_dropped [PORTS],
-  input  logic [31:0]         rx_bad_fcs [PORTS],
-  input  logic [31:0]         rx_bad_sum [PORTS],
-  input  logic [31:0]         tx_acks [PORTS],
+  input  logic [8:0]          rx_frames [PORTS],      // low bits of the port counters
+  input  logic [8:0]          rx_dropped [PORTS],
+  input  logic [8:0]          rx_bad_fcs [PORTS],
+  input  logic [8:0]          rx_bad_sum [PORTS],
+  input  logic [8:0]          tx_acks [PORTS],
   input  logic [15:0]         ecc_corrected [2],
   input  logic [15:0]         ecc_failed [2],
   input  logic                link_up,
@@ -95,10 +95,10 @@ module reg_bus
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] shift_out;
   logic [31:0] read_word;          // register at address, two cycles behind it
-  logic        region_valid;
   logic        write_strobe;
   logic [31:0] write_word;
   logic [15:0] write_address;
+  logic        write_written;        // write_address is a MAC or event staging word
 
   always_ff @(posedge clk) begin
     write_strobe <= 1'b0;
@@ -135,6 +135,8 @@ module reg_bus
             write_strobe  <= 1'b1;
             write_word    <= {shift_in[27:0], io_sync};
             write_address <= address;
+            write_written <= address[15:4] == ADDR_MAC[15:4] ||
+                             (address[15:4] == ADDR_EVENT[15:4] && address[3:0] < 4'(EVENT_WORDS));
             address       <= address + 1'b1;
             nibble_count  <= '0;
           end
@@ -173,7 +175,8 @@ module reg_bus
   logic [15:0] events_issued;
   logic        snapshot;
   logic [15:0] snapshots;
-  logic [4:0]  reset_count [PORTS + 5];
+  logic [4:0]  reset_count;
+  logic [PORTS+4:0] reset_running;
   logic        read_result_valid;
   logic        read_result_group;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -189,18 +192,21 @@ module reg_bus
     if (rst) begin
       for (int port = 0; port < PORTS; port++) local_mac[port] <= '0;
       for (int k = 0; k < EVENT_WORDS; k++) event_stage[k] <= '0;
-      for (int k = 0; k < PORTS + 5; k++) reset_count[k] <= '0;
+      reset_count   <= '0;
+      reset_running <= '0;
       event_pending <= '0;
       events_issued <= '0;
       snapshots     <= '0;
     end else begin
       if (write_strobe) begin
         for (int port = 0; port < PORTS; port++) begin
-          if (write_address == ADDR_MAC + 16'(2 * port)) local_mac[port][47:32] <= write_word[15:0];
-          if (write_address == ADDR_MAC + 16'(2 * port + 1)) local_mac[port][31:0] <= write_word;
+          if (write_written && write_address[5:0] == ADDR_MAC[5:0] + 6'(2 * port))
+            local_mac[port][47:32] <= write_word[15:0];
+          if (write_written && write_address[5:0] == ADDR_MAC[5:0] + 6'(2 * port + 1))
+            local_mac[port][31:0] <= write_word;
         end
         for (int k = 0; k < EVENT_WORDS; k++)
-          if (write_address == ADDR_EVENT + 16'(k)) event_stage[k] <= write_word;
+          if (write_written && write_address[5:0] == ADDR_EVENT[5:0] + 6'(k)) event_stage[k] <= write_word;
         if (write_address == ADDR_SNAPSHOT) begin
           snapshot  <= 1'b1;
           snapshots <= snapshots + 1'b1;
@@ -210,24 +216,34 @@ module reg_bus
           event_pending[write_word[1]] <= 1'b1;
           events_issued <= events_issued + 1'b1;
         end
-        if (write_address == ADDR_RESET)
-          for (int k = 0; k < PORTS + 5; k++)
-            if (write_word[k]) reset_count[k] <= 5'(RESET_CYCLES);
       end
 
       for (int g = 0; g < 2; g++)
         if (event_valid[g] && event_ready[g]) event_pending[g] <= 1'b0;
 
-      for (int k = 0; k < PORTS + 5; k++)
-        if (reset_count[k] != '0 && !(write_strobe && write_address == ADDR_RESET && write_word[k]))
-          reset_count[k] <= reset_count[k] - 1'b1;
+      // The pulses share one count. Two writes of the reset register are at
+      // least 16 cycles apart, eight SCK edges of two cycles or more, so a
+      // new write finds the pulses of the last one ending in this cycle.
+      if (write_strobe && write_address == ADDR_RESET && write_word[PORTS+4:0] != '0) begin
+        reset_count   <= 5'(RESET_CYCLES);
+        reset_running <= write_word[PORTS+4:0];
+      end else if (reset_count != '0) begin
+        reset_count <= reset_count - 1'b1;
+      end
     end
   end
 
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && write_strobe && write_address == ADDR_RESET && write_word[PORTS+4:0] != '0 &&
+        reset_count > 5'd1)
+      $error("reg_bus: reset register written while its last pulses run");
+`endif
+
   // A reset pulse of eng_clk also resets this unit, which ends the pulse.
   always_comb begin
-    for (int port = 0; port < PORTS; port++) rx_soft_reset[port] = reset_count[port] != '0;
-    for (int k = 0; k < 5; k++) soft_reset[k] = reset_count[PORTS + k] != '0;
+    for (int port = 0; port < PORTS; port++) rx_soft_reset[port] = reset_running[port] && reset_count != '0;
+    for (int k = 0; k < 5; k++) soft_reset[k] = reset_running[PORTS + k] && reset_count != '0;
   end
 
   for (genvar g = 0; g < 2; g++) begin : event_port
@@ -235,21 +251,107 @@ module reg_bus
     assign event_out[g]   = event_t'(event_bits[EVENT_BITS-1:0]);
   end
 
-  // COUNTER SNAPSHOT
-  // All counters are copied in the same cycle, so one snapshot is consistent.
-  logic [31:0] counter_copy [PORTS][5];
+  // COUNTERS
+  // The whole count of each port counter is kept here in block RAM, and only
+  // the low nine bits of the counter in the port are used, so synthesis trims
+  // the rest. A walk visits one counter a cycle and adds what its low bits have
+  // moved since the last visit. A port counter steps by at most 7 a cycle and
+  // is visited every 40 cycles, so nine bits cannot wrap in between.
+  localparam int COUNTERS = 5 * PORTS;
+
+  logic [8:0] count_low [COUNTERS];
+
+  always_comb
+    for (int port = 0; port < PORTS; port++) begin
+      count_low[5 * port]     = rx_frames[port];
+      count_low[5 * port + 1] = rx_dropped[port];
+      count_low[5 * port + 2] = rx_bad_fcs[port];
+      count_low[5 * port + 3] = rx_bad_sum[port];
+      count_low[5 * port + 4] = tx_acks[port];
+    end
+
+  // The walk and the snapshot flags are never reset, so a reset in the middle
+  // of a snapshot neither stretches a gap between two visits nor loses a word.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0]          walk_port = '0, walk_counter = '0;
+  logic [COUNTERS-1:0] walk_ring = COUNTERS'(1) << (COUNTERS - 1);   // one visit behind
+  logic [COUNTERS-1:0] snapshot_due = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [COUNTERS-1:0] counted;             // counted since the last reset
+  logic [8:0]          snapshot_low [COUNTERS];
+  logic [5:0]          walk_address, read_address, sample_address, visit_address;
+  logic [31:0]         total_read, total_old, total_base, snapshot_base, total_new, snapshot_new;
+  logic [8:0]          live_low, captured_low, visit_live, visit_low, live_step, snapshot_step;
+  logic                visit_counted, sample_due, visit_due;
+
+  assign walk_address = {walk_port, walk_counter};
+
+  always_ff @(posedge clk) begin
+    walk_counter <= walk_counter == 3'd4 ? 3'd0 : walk_counter + 1'b1;
+    if (walk_counter == 3'd4) walk_port <= walk_port + 1'b1;
+    walk_ring <= {walk_ring[COUNTERS-2:0], walk_ring[COUNTERS-1]};
+  end
+
+  // VISIT
+  // The total read for a counter and its low bits are sampled in the same
+  // cycle, and the new total is written two cycles later, long before the
+  // walk reads it again.
+  always_comb begin
+    live_low     = '0;
+    captured_low = '0;
+    for (int k = 0; k < COUNTERS; k++) begin
+      live_low     |= count_low[k] & {9{walk_ring[k]}};
+      captured_low |= snapshot_low[k] & {9{walk_ring[k]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_address   <= walk_address;
+    sample_address <= read_address;
+    total_old      <= total_read;
+    visit_live     <= live_low;
+    visit_low      <= captured_low;
+    visit_counted  <= |(counted & walk_ring);
+    sample_due     <= |(snapshot_due & walk_ring);
+
+    // the steps since the last visit, added in the next cycle
+    visit_address <= sample_address;
+    visit_due     <= sample_due;
+    total_base    <= visit_counted ? total_old : 32'h0;
+    snapshot_base <= total_old;
+    live_step     <= visit_live - (visit_counted ? total_old[8:0] : 9'h0);
+    snapshot_step <= visit_low - total_old[8:0];
+
+    if (rst) counted <= '0;
+    else     counted <= counted | walk_ring;
+
+    if (snapshot) snapshot_due <= '1;
+    else          snapshot_due <= snapshot_due & ~walk_ring;
+
+    if (snapshot)
+      for (int k = 0; k < COUNTERS; k++) snapshot_low[k] <= count_low[k];
+  end
+
+  assign total_new    = total_base + 32'(live_step);
+  assign snapshot_new = snapshot_base + 32'(snapshot_step);
+
+  (* ram_style = "block", no_rw_check *) logic [31:0] total_ram [64];
+  (* ram_style = "block", no_rw_check *) logic [31:0] snapshot_ram [64];
+  logic [31:0] snapshot_read;
+
+  always_ff @(posedge clk) begin
+    total_read <= total_ram[walk_address];
+    total_ram[visit_address] <= total_new;
+    if (visit_due) snapshot_ram[visit_address] <= snapshot_new;
+    snapshot_read <= snapshot_ram[address[5:0]];
+  end
+
+  // ECC counts and queue levels are copied in the snapshot cycle.
   logic [31:0] ecc_copy [2];
   logic [31:0] level_copy;
 
   always_ff @(posedge clk) begin
     if (snapshot) begin
-      for (int port = 0; port < PORTS; port++) begin
-        counter_copy[port][0] <= rx_frames[port];
-        counter_copy[port][1] <= rx_dropped[port];
-        counter_copy[port][2] <= rx_bad_fcs[port];
-        counter_copy[port][3] <= rx_bad_sum[port];
-        counter_copy[port][4] <= tx_acks[port];
-      end
       for (int g = 0; g < 2; g++) ecc_copy[g] <= {ecc_failed[g], ecc_corrected[g]};
       level_copy <= {4'h0, read_level, 4'h0, write_level};
     end
@@ -271,58 +373,114 @@ module reg_bus
     end
   end
 
+  // WRITTEN WORDS
+  // The MAC and event staging words are also kept in distributed RAM, which
+  // the read multiplexer takes as one word. The RAM is not cleared by a reset,
+  // so a word reads zero until it has been written since.
+  logic [31:0] written_ram [32];     // MAC words at 0 to 15, event words from 16
+  logic [31:0] written_valid;
+  logic        written_hit;
+  logic [4:0]  written_index;
+  logic [31:0] written_word;
+
+  assign written_hit   = address[15:4] == ADDR_MAC[15:4] ||
+                         (address[15:4] == ADDR_EVENT[15:4] && address[3:0] < 4'(EVENT_WORDS));
+  assign written_index = {address[5], address[3:0]};
+
+  always_ff @(posedge clk)
+    if (write_strobe && write_written)
+      written_ram[{write_address[5], write_address[3:0]}] <=
+        write_address[5] || write_address[0] ? write_word : {16'h0, write_word[15:0]};
+
+  always_ff @(posedge clk)
+    if (rst)                                written_valid <= '0;
+    else if (write_strobe && write_written) written_valid[{write_address[5], write_address[3:0]}] <= 1'b1;
+
   // READ MULTIPLEXER
-  // Two registered steps, a word for each region and then the region. The
-  // address is stable for two SCK periods before its word is loaded, so the
-  // delay is free.
-  logic [31:0] control_word, counter_word, ecc_word, result_word;
-  logic [1:0]  region;
+  // The live words are formed from the address into a register, and so are the
+  // written words from their RAM. The ECC and level copies and the debug read
+  // result change rarely. They are picked through a registered one-hot select
+  // and an AND-OR tree, about half the LUTs of a multiplexer by address, and
+  // are therefore sampled one cycle later than a live word.
+  localparam int ECC_BASE    = 0;
+  localparam int RESULT_BASE = ECC_BASE + 3;
+  localparam int HELD_WORDS  = RESULT_BASE + 4 + 2 * NIV;
 
-  always_ff @(posedge clk) begin
-    control_word <= '0;
-    case (address[5:0])
-      ADDR_ID[5:0]:         control_word <= {24'h544F_45, 7'h0, WAN};
-      ADDR_STATUS[5:0]:     control_word <= {retrain_count, PORTS'(port_up), 7'h0, link_up};
-      ADDR_RESET[5:0]:      control_word <= {19'h0, soft_reset, rx_soft_reset};
-      ADDR_SNAPSHOT[5:0]:   control_word <= {16'h0, snapshots};
-      ADDR_EVENT_GO[5:0]:   control_word <= {events_issued, 14'h0, event_pending};
-      ADDR_READ_STATE[5:0]: control_word <= {16'h0, 8'(NIV), 6'h0, read_result_group, read_result_valid};
-      default: ;
-    endcase
-    if (address[5:4] == 2'b01)
-      control_word <= address[0] ? local_mac[address[3:1]][31:0] : {16'h0, local_mac[address[3:1]][47:32]};
-    if (address[5:4] == 2'b10 && address[3:0] < 4'(EVENT_WORDS))
-      control_word <= event_stage[address[3:0]];
+  logic [31:0]           held_word [HELD_WORDS];
+  logic [15:0]           held_address [HELD_WORDS];
+  logic [HELD_WORDS-1:0] held_select;
+  logic [31:0]           held_data, live_word;
+  logic                  counter_hit;
 
-    counter_word <= address[2:0] < 3'd5 ? counter_copy[address[5:3]][address[2:0]] : '0;
-
-    case (address[1:0])
-      ADDR_ECC[1:0], ADDR_ECC[1:0] + 2'd1: ecc_word <= ecc_copy[address[0]];
-      ADDR_SDRAM[1:0]:                     ecc_word <= level_copy;
-      default:                             ecc_word <= '0;
-    endcase
-
-    result_word <= '0;
-    if (address[5:2] == ADDR_CONTEXT[5:2])
-      result_word <= result_context[32*address[1:0] +: 32];
-    else if (address[5:0] >= ADDR_INTERVAL[5:0] && address[5:0] < ADDR_INTERVAL[5:0] + 6'(2 * NIV))
-      result_word <= result_intervals[(address[5:0] - ADDR_INTERVAL[5:0]) >> 1][32*address[0] +: 32];
-
-    region <= 2'd0;
-    if (address[15:6] == ADDR_COUNTER[15:6])    region <= 2'd1;
-    else if (address[15:6] == ADDR_ECC[15:6])   region <= 2'd2;
-    else if (address[15:6] == ADDR_CONTEXT[15:6]) region <= 2'd3;
-    region_valid <= address[15:6] == ADDR_ID[15:6] || address[15:6] == ADDR_COUNTER[15:6] ||
-                    address[15:6] == ADDR_ECC[15:6] || address[15:6] == ADDR_CONTEXT[15:6];
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      held_word[ECC_BASE + g]    = ecc_copy[g];
+      held_address[ECC_BASE + g] = ADDR_ECC + 16'(g);
+    end
+    held_word[ECC_BASE + 2]    = level_copy;
+    held_address[ECC_BASE + 2] = ADDR_SDRAM;
+    for (int k = 0; k < 4; k++) begin
+      held_word[RESULT_BASE + k]    = result_context[32*k +: 32];
+      held_address[RESULT_BASE + k] = ADDR_CONTEXT + 16'(k);
+    end
+    for (int k = 0; k < 2 * NIV; k++) begin
+      held_word[RESULT_BASE + 4 + k]    = result_intervals[k / 2][32*(k % 2) +: 32];
+      held_address[RESULT_BASE + 4 + k] = ADDR_INTERVAL + 16'(k);
+    end
   end
 
   always_ff @(posedge clk) begin
-    case (region)
-      2'd0:    read_word <= region_valid ? control_word : '0;
-      2'd1:    read_word <= counter_word;
-      2'd2:    read_word <= address[5:2] == 4'h0 ? ecc_word : '0;
-      default: read_word <= result_word;
-    endcase
+    for (int k = 0; k < HELD_WORDS; k++) held_select[k] <= address == held_address[k];
+
+    written_word <= written_hit && written_valid[written_index] ? written_ram[written_index] : '0;
+    counter_hit  <= address[15:6] == ADDR_COUNTER[15:6] && address[2:0] < 3'd5;
+
+    live_word <= '0;
+    if (address[15:3] == '0)
+      case (address[2:0])
+        ADDR_ID[2:0]:         live_word <= {24'h544F_45, 7'h0, WAN};
+        ADDR_STATUS[2:0]:     live_word <= {retrain_count, PORTS'(port_up), 7'h0, link_up};
+        ADDR_RESET[2:0]:      live_word <= {19'h0, soft_reset, rx_soft_reset};
+        ADDR_SNAPSHOT[2:0]:   live_word <= {16'h0, snapshots};
+        ADDR_EVENT_GO[2:0]:   live_word <= {events_issued, 14'h0, event_pending};
+        ADDR_READ_STATE[2:0]: live_word <= {16'h0, 8'(NIV), 6'h0, read_result_group, read_result_valid};
+        default: ;
+      endcase
   end
+
+  always_comb begin
+    held_data = '0;
+    for (int k = 0; k < HELD_WORDS; k++) held_data |= held_word[k] & {32{held_select[k]}};
+  end
+
+  // The snapshot word leaves its EBR 4.3 ns after the clock and passes one
+  // more register, which is safe because it holds still from the end of the
+  // walk to the next snapshot, and the address for longer than three cycles.
+  logic [31:0] counter_word;
+
+  always_ff @(posedge clk) begin
+    counter_word <= counter_hit ? snapshot_read : '0;
+    read_word    <= live_word | written_word | counter_word | held_data;
+  end
+
+`ifndef SYNTHESIS
+  // A counter word is stale if the snapshot was still being written when it
+  // was read. The QSPI framing leaves more than the 42 cycles that the walk
+  // takes between a snapshot and the first counter word read after it.
+  logic [1:0] snapshot_seen;
+  logic       snapshot_busy, stale_word, counter_stale;
+
+  always @(posedge clk) begin
+    snapshot_seen <= {snapshot_seen[0], snapshot_due != '0};
+    snapshot_busy <= snapshot_due != '0 || snapshot_seen != '0;
+    stale_word    <= counter_hit && snapshot_busy;
+    counter_stale <= stale_word;
+    if (snapshot && snapshot_due != '0)
+      $error("reg_bus: snapshot taken before the last one was written");
+    if (!cs_n_sync && sck_rise && counter_stale &&
+        ((bus == BUS_DUMMY && nibble_count == 4'd1) || (bus == BUS_READ && nibble_count == 4'd7)))
+      $error("reg_bus: counter word read while the snapshot was being written");
+  end
+`endif
 
 endmodule

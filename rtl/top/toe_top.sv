@@ -124,8 +124,8 @@ module toe_top import toe_pkg::*; (
   ack_request_t     ack_request [2];
   logic [PORTS-1:0] control_valid, control_ready;
   logic [PORTS-1:0] port_up;
-  logic [31:0]      rx_frames [PORTS], rx_dropped [PORTS], rx_bad_fcs [PORTS];
-  logic [31:0]      rx_bad_sum [PORTS], tx_acks [PORTS];
+  logic [8:0]       rx_frames [PORTS], rx_dropped [PORTS], rx_bad_fcs [PORTS];
+  logic [8:0]       rx_bad_sum [PORTS], tx_acks [PORTS];
 
   logic         host_control_valid, host_control_ready;
   logic [2:0]   host_control_port;

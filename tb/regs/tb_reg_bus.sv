@@ -1,0 +1,204 @@
+// Register bus alone: counter snapshots, written words and reset pulses against a model.
+`timescale 1ps / 1ps
+
+module tb_reg_bus;
+  import toe_pkg::*;
+
+`ifdef TB_FAST_SCK
+  localparam longint SCK_HALF_PS = 11_111;     // one eng_clk cycle, outside the specification
+`else
+  localparam longint SCK_HALF_PS = 33_334;
+`endif
+  localparam int ROUNDS = 120;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+
+  always #5_555 clk = !clk;
+
+  // PORT COUNTERS
+  // Each counter steps by 0 to 7 a cycle, the most a port counter can, in
+  // bursts of full rate and quiet spells, and restarts from zero on a reset.
+  logic [31:0] model [PORTS][5];
+  logic [31:0] reference [PORTS][5];
+  int          burst_cycles = 0;
+  bit          full_rate = 1'b0;
+
+  initial
+    for (int port = 0; port < PORTS; port++)
+      for (int c = 0; c < 5; c++) model[port][c] = '0;
+
+  always @(posedge clk) begin
+    if (burst_cycles == 0) begin
+      burst_cycles <= $urandom_range(2000, 50);
+      full_rate    <= $urandom_range(1, 0) == 1;
+    end else begin
+      burst_cycles <= burst_cycles - 1;
+    end
+    for (int port = 0; port < PORTS; port++)
+      for (int c = 0; c < 5; c++)
+        if (rst) model[port][c] <= '0;
+        else     model[port][c] <= model[port][c] + 32'(full_rate ? 7 - $urandom_range(1, 0)
+                                                               : $urandom_range(7, 0) == 0);
+    if (dut.snapshot) reference <= model;
+  end
+
+  logic [8:0] frames_low [PORTS], dropped_low [PORTS], bad_fcs_low [PORTS];
+  logic [8:0] bad_sum_low [PORTS], acks_low [PORTS];
+
+  always_comb
+    for (int port = 0; port < PORTS; port++) begin
+      frames_low[port]  = model[port][0][8:0];
+      dropped_low[port] = model[port][1][8:0];
+      bad_fcs_low[port] = model[port][2][8:0];
+      bad_sum_low[port] = model[port][3][8:0];
+      acks_low[port]    = model[port][4][8:0];
+    end
+
+  // DEVICE
+  logic                qspi_sck, qspi_cs_n;
+  wire  [3:0]          qspi_io;
+  logic [3:0]          io_out, io_oe;
+  logic [1:0]          event_valid;
+  event_t              event_out [2];
+  context_t            read_context [2];
+  interval_t [NIV-1:0] read_intervals [2];
+  logic [47:0]         local_mac [PORTS];
+  logic [4:0]          soft_reset;
+  logic [PORTS-1:0]    rx_soft_reset;
+  logic [15:0]         ecc_count [2];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign qspi_io[lane] = io_oe[lane] ? io_out[lane] : 1'bz;
+  end
+
+  assign read_context   = '{default: '0};
+  assign read_intervals = '{default: '0};
+  assign ecc_count      = '{default: '0};
+
+  qspi_master_model #(.HALF_PERIOD_PS(SCK_HALF_PS)) qspi (
+    .sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
+
+  reg_bus dut (
+    .clk, .rst,
+    .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out(io_out), .qspi_io_oe(io_oe),
+    .event_valid, .event_ready(2'b00), .event_out,
+    .read_valid(2'b00), .read_context, .read_intervals,
+    .local_mac, .soft_reset, .rx_soft_reset,
+    .port_up('0),
+    .rx_frames(frames_low), .rx_dropped(dropped_low), .rx_bad_fcs(bad_fcs_low),
+    .rx_bad_sum(bad_sum_low), .tx_acks(acks_low),
+    .ecc_corrected(ecc_count), .ecc_failed(ecc_count),
+    .link_up(1'b0), .retrain_count('0), .write_level('0), .read_level('0)
+  );
+
+  // RESET PULSES
+  // Every bit of the reset register must run for exactly 16 cycles.
+  logic [12:0] pulse_bits;
+  int          pulse_length [13];
+  int          errors = 0;
+  int          pulses_checked = 0;
+
+  assign pulse_bits = {soft_reset, rx_soft_reset};
+
+  always @(posedge clk)
+    for (int k = 0; k < 13; k++)
+      if (pulse_bits[k]) begin
+        pulse_length[k] <= pulse_length[k] + 1;
+      end else begin
+        if (pulse_length[k] != 0 && pulse_length[k] != 16) begin
+          $display("ERROR: reset bit %0d ran %0d cycles", k, pulse_length[k]);
+          errors++;
+        end
+        if (pulse_length[k] != 0) pulses_checked++;
+        pulse_length[k] <= 0;
+      end
+
+  // SEQUENCE
+  logic [31:0] words [$];
+  logic [31:0] written [32];
+  bit          written_since_reset [32];
+  int          counters_checked = 0;
+
+  task automatic check_word(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected) begin
+      $display("ERROR: %s reads %08h, expected %08h", what, seen, expected);
+      errors++;
+    end
+  endtask
+
+  task automatic engine_reset();
+    @(posedge clk) rst <= 1'b1;
+    repeat ($urandom_range(40, 1)) @(posedge clk);
+    rst <= 1'b0;
+    for (int k = 0; k < 32; k++) written_since_reset[k] = 1'b0;
+  endtask
+
+  initial begin
+    for (int k = 0; k < 13; k++) pulse_length[k] = 0;
+    for (int k = 0; k < 32; k++) written_since_reset[k] = 1'b0;
+    repeat (20) @(posedge clk);
+    rst <= 1'b0;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      repeat ($urandom_range(3000, 1)) @(posedge clk);
+
+      // snapshot and every counter
+      words = '{32'h1};
+      qspi.write_words(16'h0003, words);
+      for (int port = 0; port < PORTS; port++) begin
+        qspi.read_words(16'h0040 + 16'(8 * port), 8, words);
+        for (int c = 0; c < 8; c++)
+          check_word($sformatf("counter %0d of port %0d", c, port), words[c],
+                     c < 5 ? reference[port][c] : 32'h0);
+        counters_checked += 5;
+      end
+
+      // MAC and event words, written and read back
+      if (round % 3 == 0) begin
+        int first, count;
+        first = $urandom_range(24, 0);
+        count = $urandom_range(25 - first, 1);
+        words.delete();
+        for (int k = 0; k < count; k++) words.push_back($urandom);
+        qspi.write_words(first < 16 ? 16'h0010 + 16'(first) : 16'h0020 + 16'(first - 16), words);
+        for (int k = 0; k < count; k++) begin
+          int index;
+          index = first + k;
+          if (index < 25) begin
+            written[index] = index < 16 && index % 2 == 0 ? {16'h0, words[k][15:0]} : words[k];
+            written_since_reset[index] = 1'b1;
+          end
+        end
+      end
+      qspi.read_words(16'h0010, 16, words);
+      for (int k = 0; k < 16; k++)
+        check_word($sformatf("MAC word %0d", k), words[k], written_since_reset[k] ? written[k] : '0);
+      qspi.read_words(16'h0020, 10, words);
+      for (int k = 0; k < 10; k++)
+        check_word($sformatf("event word %0d", k), words[k],
+                   k < 9 && written_since_reset[16 + k] ? written[16 + k] : '0);
+      for (int port = 0; port < PORTS; port++)
+        if (local_mac[port] !== {written_since_reset[2 * port] ? written[2 * port][15:0] : 16'h0,
+                                 written_since_reset[2 * port + 1] ? written[2 * port + 1] : 32'h0}) begin
+          $display("ERROR: local_mac of port %0d is %012h", port, local_mac[port]);
+          errors++;
+        end
+
+      // reset pulses of the ports and the other domains except eng_clk
+      if (round % 4 == 1) begin
+        words = '{32'(($urandom & 32'h1BFF) | 32'h1)};
+        qspi.write_words(16'h0002, words);
+      end
+
+      if (round % 5 == 2 && round % 4 != 1) engine_reset();
+    end
+
+    repeat (100) @(posedge clk);
+    $display("%s: %0d counter words, %0d reset pulses, %0d errors, last snapshot of rx_frames 0 %0d",
+             errors == 0 && counters_checked > 0 && pulses_checked > 0 ? "PASS" : "FAIL",
+             counters_checked, pulses_checked, errors, reference[0][0]);
+    $finish;
+  end
+
+endmodule

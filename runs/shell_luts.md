@@ -209,3 +209,209 @@ it needed on `mem_ram` (see above).
   would need one or two EBRs for a small saving.
 - **Figures at the top level.** We did not synthesize the whole design. It flattens
   the units, so its count by unit differs from the figures above.
+
+## Second cut: register bus and port counters
+
+After the first cut the storage variant still packed to about 68,900 LUT4 sites, so
+we went through the register bus, which the first cut had left alone, and the port
+event counters that feed it. The other shell units were looked at again (below) and
+not changed. Figures are LUT sites and flops as counted by `tools/unit_usage.py`,
+with the same flow as above, before (the committed RTL) and after.
+
+### Results
+
+Each unit synthesized alone:
+
+| Unit | Variant | LUT sites before | after | FFs before | after | EBR before | after |
+|---|---|---|---|---|---|---|---|
+| reg_bus | storage | 2,994 | 1,998 | 2,852 | 2,159 | 0 | 2 |
+| reg_bus | WAN | 4,402 | 3,294 | 3,620 | 2,951 | 0 | 2 |
+| one port event counter, low nine bits loaded | both | 43 | 21 | 46 | 24 | 0 | 0 |
+
+There are 40 port event counters, so the ports lose about 880 LUT sites and 880
+flops in both variants once the upper bits of their counts have no load. The
+counter row comes from one `port_event_count` synthesized under a wrapper that
+uses either all 32 bits or only bits 8:0 of its count (16 against 5 CCU2C).
+
+This time we also synthesized the whole storage design, before and after the
+changes of all but the last row below, with the synthesis step of `make synth`
+(`flow/synth.tcl`, run name `full-storage`, output in scratch folders). The whole design goes from 65,085 to 63,218 LUT sites (1,867
+fewer), from 54,417 to 52,844 flops (1,573 fewer, which is the unit figures exactly:
+693 in the register bus and 880 in the ports) and from 178 to 180 EBRs. In the cells
+of the stat report, LUT4 go from 48,199 to 47,152, CCU2C from 5,351 to 4,909 and
+DPR16X4 from 1,546 to 1,562. Counted as nextpnr counts a distributed RAM, the fill
+falls by 1,835 LUT4. The design is flattened, and a LUT is counted under the
+shortest net name it drives, so the count by hierarchy is not reliable here. Ports,
+register bus and top together go from 32,154 to 30,705, but the host link, whose
+RTL did not change, goes from 6,981 to 6,650 and the clock unit from 133 to 54,
+while the engines and SDRAM unit move by less than 20 each. The totals are the
+figures to use. The WAN variant was not synthesized whole.
+
+Commands (`build/shell3` is scratch):
+
+```
+make -f rtl/link/link.mk build/shell3/s/reg_bus-netlist.json LINK_OUT=build/shell3/s
+make -f rtl/link/link.mk build/shell3/w/reg_bus-netlist.json LINK_OUT=build/shell3/w LINK_VARIANT=wan
+python3 tools/unit_usage.py build/shell3/s/reg_bus-netlist.json
+```
+
+### Changes
+
+Each row was measured on the register bus alone in the storage variant, against
+the step before it.
+
+| Change | LUT sites saved | Flops | EBR |
+|---|---|---|---|
+| Held words read through a registered one-hot select and an AND-OR tree | 300 | -26 | 0 |
+| MAC and event staging words read from a distributed-RAM copy | 370 | +27 | 0 |
+| Port counter totals and snapshot kept in block RAM, nine bits from each port | 135, and about 880 in the ports | -769, and about 880 in the ports | +2 |
+| One count for all software reset pulses | 145 | -47 | 0 |
+| Timing repairs of the above (walk sum over two cycles, write region flag, counter word register) | 29 | +122 | 0 |
+| MAC and event write enables taken from the write region flag | 17 | 0 | 0 |
+
+In the WAN variant the first two rows save 368 and 365 sites and the whole change
+1,108, since the 32 interval words of its debug read result are read through the
+same tree.
+
+- **Read multiplexer.** The counter snapshot, ECC counts, queue levels and debug
+  read result were read by address through multiplexers of up to 40 words a bit.
+  Their one-hot select is now registered from the address, and each word enters an
+  AND-OR tree, so a LUT takes two words. The live words (id, status, reset,
+  snapshot count, event_go, read_state) are still formed from the address into a
+  register, as before. A read word still holds the register as it was two cycles
+  before it is loaded, except the debug read result, which is now sampled one
+  cycle later. It changes only when a debug read completes, which the host itself
+  starts.
+- **Written words.** The MAC and event staging words must stay in flops, since the
+  ports and the event multiplexers take them in parallel. A copy of each written
+  word goes into a 32 x 32 distributed RAM (16 DPR16X4), which the read takes as
+  one word. A valid bit a word, cleared by reset, makes a word read zero until it
+  has been written since the last reset, as the flops do. The write region is
+  decided when the write address is loaded.
+- **Counters.** The 40 port counters of 32 bits were copied into 1,280 snapshot
+  flops and read through a 40-word multiplexer. The register bus now keeps their
+  totals itself in a 64 x 32 block RAM and takes only bits 8:0 of each port
+  counter. The measurement above let synthesis trim the rest of the counter in
+  the port; the committed `port_event_count` is nine bits wide itself. A walk visits
+  one counter a cycle, reads its total and adds the distance its low bits moved
+  since the last visit. A `port_event_count` steps by at most 7 a cycle and is
+  visited every 40 cycles, so 280 steps cannot wrap nine bits. A snapshot captures
+  the low bits of all 40 counters in its cycle (360 flops) and marks them due. The
+  walk writes each due word into a second 64 x 32 block RAM from its last total
+  and the captured bits, which gives the count at the snapshot cycle, by 42 cycles
+  after the snapshot. The first counter word of a read is taken from that RAM at
+  least 45 cycles after the snapshot, since eight SCK edges at 15 MHz are 48
+  eng_clk cycles and the RAM is read three cycles before the word is loaded. After
+  an eng_clk reset a counter's first visit takes its low bits as the whole count,
+  which is exact because the port counter restarted from zero within the last 40
+  cycles. The walk and the due flags are not reset, so a reset during a snapshot
+  neither loses a word nor stretches a gap between visits.
+- **Reset pulses.** Each of the 13 reset bits had its own five-bit count. Two
+  writes of the reset register are at least 16 cycles apart (a word is eight SCK
+  edges, at least two cycles each), so a write finds the pulses of the last write
+  in their final cycle at the latest. One count and a register of the bits
+  written give the same pulses. A simulation check reports a write that comes
+  while the count is above one.
+- **Timing repairs.** The first netlist of these changes routed at 134.2 MHz on
+  seed 1, with the snapshot RAM output (4.26 ns after the clock) merged four LUTs
+  deep into the read tree. The snapshot word now passes one more register before
+  the read word. It holds still from the end of the walk to the next snapshot,
+  and the address for at least four cycles before its word is loaded, so this
+  shows at no port. Forcing the word into the last LUT with `keep` instead cost
+  157 sites in the WAN variant. The walk sum was split over two cycles, and the
+  write region flag removed a five-LUT path into the enables of the valid bits.
+
+The three simulation checks in `reg_bus` (a snapshot before the last one is
+written, a counter word read while the snapshot is written, and a reset write
+while pulses run) and the counter comparison of the new testbench were each seen
+to fail on a bad input (section Verification).
+
+EBRs: the storage variant goes from 178 to 180 of 208 and the WAN variant from
+118 to 120. The Block RAM table of the specification lists them.
+
+### Out-of-context timing
+
+The register bus alone, storage variant, seeds 1 and 2 side by side, with the
+command of the unit record:
+
+```
+make -f rtl/link/link.mk build/shell3/s/reg_bus-seed1.json LINK_OUT=build/shell3/s LINK_SEED=1
+```
+
+| Clock | Constraint | Seed 1 before | after | Seed 2 before | after |
+|---|---|---|---|---|---|
+| reg_bus `clk` | 120 | 170.4 | 179.9 | 151.5 | 187.3 |
+
+The "before" figures are those of the unit record, which were not routed again.
+In the WAN variant (`LINK_VARIANT=wan`) the final register bus reaches 181.4 MHz on
+seed 1, against 146.7 MHz recorded, and 174.5 MHz on seed 2, which has no record.
+
+The storage runs on the way there, seeds 1 and 2, in MHz:
+
+| Form | Seed 1 | Seed 2 | Worst path on seed 1 |
+|---|---|---|---|
+| first netlist | 134.2 | 139.8 | snapshot RAM output, four LUTs deep in the read tree |
+| snapshot word kept in the last LUT | 167.3 | 156.7 | walk sum into the total RAM write data |
+| walk sum over two cycles | 168.3 | 178.9 | write address decode into the valid-bit enables, five LUTs |
+| write region flag | 181.0 | 177.0 | |
+| counter word register instead of `keep` | 176.8 | 191.4 | |
+| write enables from the write region flag (final) | 179.9 | 187.3 | |
+
+### Verification
+
+- New testbench of the register bus alone, `make test-regs` (`tb/regs/`). It drives
+  the 40 counter inputs from 32-bit model counters that step by 0 to 7 a cycle, in
+  bursts at the full 6 to 7 a cycle and quiet spells, and takes 120 snapshots with
+  every counter read back through the QSPI master model and compared with the
+  model counters of the snapshot cycle. It also writes and reads back MAC and
+  event words, checks `local_mac`, resets eng_clk every few rounds, and measures
+  every software reset pulse (16 cycles). Result: `PASS: 4800 counter words, 181
+  reset pulses, 0 errors, last snapshot of rx_frames 0 122511`. Between eng_clk
+  resets the counts pass 100,000, so the low bits wrap hundreds of times.
+- Seen to fail, on copies made in the scratch folder: with the snapshot word
+  summed from the live instead of the captured bits, 4,341 errors; with the step
+  taken in eight bits instead of nine, 4,560 errors (the full-rate bursts move 280
+  a round); built with `TB_FAST_SCK` (SCK at 45 MHz, outside the specification),
+  the stale-word check stops the run at the first counter read after a snapshot;
+  with `snapshot_due` forced to all ones at a second snapshot, and with the reset
+  count forced to 9 at a reset write, the two other checks stop the run.
+- Top-level testbench, the 20 CI scenarios, both variants, on the final RTL: 20
+  passed in each, no `reg_bus` message in any `sim.log`. The counters read at the
+  end of a run are compared with the counters in the ports. No CI scenario counts
+  past 50, so the top level does not reach the wrap of the nine bits, which the
+  unit testbench covers. Command, with the RTL copied to a scratch folder:
+
+  ```
+  make -f tb/top/top_tb.mk VARIANT=storage TOP_TB_JOBS=2 TOP_TB_RTL_DIR=<copy>/rtl TOP_TB_BUILD=<build> test-top-build
+  python3 tb/top/run.py storage <build> smoke out_of_order ... control_frames
+  ```
+
+- `make lint VARIANT=storage`: no errors and the same warning counts as before
+  (10 UNUSEDSIGNAL, 5 TIMESCALEMOD, 4 PINCONNECTEMPTY, 1 PROCASSINIT,
+  1 SYNCASYNCNET). `make lint VARIANT=wan` gives the same list as before, with 11
+  UNUSEDSIGNAL.
+- `make test-link-fifo`: `PASS: 20000 words in order`, as before (the host link
+  was not changed).
+
+### Looked at and not changed
+
+- **Debug read result.** In the WAN variant the result of a debug read is 1,152
+  bits, loaded through a 2:1 group multiplexer (1,152 LUTs) and read through the
+  tree (about 770 at two words a LUT). Keeping a copy a group would drop the multiplexer but add 1,152
+  flops and 36 words to the tree, about 380 sites saved for 1,152 flops, with the
+  WAN variant at 83% of its flops. We left it.
+- **Walk inputs.** The live and captured low bits are picked by two 40-word AND-OR
+  trees of nine bits (about 490 sites). Fewer bits would need a faster walk, and
+  a shift register of the captured bits costs a LUT a bit.
+- **Counters in the ports.** The port counters keep their nine-bit adders and
+  gray crossings. Counting in the register bus straight from the crossings would
+  save those as well, but needs a change of the port unit, which this cut left
+  alone.
+- **Host link, SDRAM unit and movers.** We found nothing new that keeps the ports
+  cycle-exact without lengthening a `host_clk` path, which still misses 200 MHz.
+  The intake's largest parts are the per-source lookups (about 400 sites), the
+  header copy (230) and three 32-bit end sums (96 sites and 96 flops). A single
+  sum after the choice would put a multiplexer and a 32-bit carry chain into one
+  `host_clk` cycle. The transmitter's 72-bit CRC (about 650 sites) and the return
+  layer's 48-bit CRC are XOR networks at full width. In the SDRAM unit the drain
+  table and the read-return shifter are as described above.
