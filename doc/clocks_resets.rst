@@ -198,7 +198,9 @@ Crossing                    Content                                      Synchro
 rx_clk[n] to eng_clk        frame FIFO, pointer published at frame end   gray-pointer FIFO      3 eng_clk cycles (33 ns)
 rx_clk[n] to eng_clk        clock activity flag                          toggle, two flops      port down after 1 us without a
                                                                                                 toggle
-eng_clk to tx_clk           ACK requests, host control frames            gray-pointer FIFO      10 tx_clk cycles to frame start
+eng_clk to tx_clk           ACK requests (held fields and the crossing   handshake, held data   10 tx_clk cycles to frame start
+                            register)
+eng_clk to tx_clk           host control frames                          gray-pointer FIFO      10 tx_clk cycles to frame start
 eng_clk to sdram_clk        write queue, drain commands                  gray-pointer FIFO      3 sdram_clk cycles
 sdram_clk to host_clk       read data of drains, completions             gray-pointer FIFO      3 host_clk cycles
 eng_clk to host_clk         records                                      gray-pointer FIFO      3 host_clk cycles

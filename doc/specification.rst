@@ -726,6 +726,14 @@ is placed as follows.
   moves in the cycle in which a request arrives or in the next. An entry in the
   crossing register has left the table, so a newer request of its connection makes a
   new entry.
+* The table keeps an entry in two rows of its 16 x 256-bit distributed RAM, the fields
+  ahead of the SACK blocks and the blocks, written in the cycle after the search and
+  in the next. A move takes two cycles. The first row is read into a register of the
+  scheduler, which then holds still until the transmit side has taken the request,
+  and the blocks pass through the crossing register with the port and urgency. The
+  held row reaches tx_clk as held data behind the crossing register's handshake. Two
+  requests in consecutive cycles would lose a row, which the engine's one request a
+  slot rules out and a simulation check reports.
 * The transmit side starts a frame only after the previous frame and its gap have
   ended. It sends an urgent request first, then a host control frame that is queued
   whole, then a non-urgent request.

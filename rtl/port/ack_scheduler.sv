@@ -18,19 +18,22 @@ module ack_scheduler import toe_pkg::*; #(
 );
 
   localparam int INDEX_W = $clog2(ENTRIES);
-  localparam int BODY_W  = $bits(ack_request_t) - 14;   // peer_mac to the last SACK block
+  localparam int SACK_W  = SACK_MAX * $bits(sack_block_t);
+  localparam int HEAD_W  = $bits(ack_request_t) - 14 - SACK_W;   // peer_mac to blocks
+  localparam int ROW_W   = SACK_W;
 
   // TABLE
   // The search keeps conn, urgent and valid in flops. The requests without
-  // port and urgent sit in a 16-deep distributed RAM with an asynchronous
-  // read, so the connection that leaves comes from the RAM too. Bit
-  // ENTRIES * i + j of older is set when entry i came in, or turned urgent,
-  // before entry j.
+  // port and urgent sit in a 16 x 256 distributed RAM with an asynchronous
+  // read, two rows an entry: the head (conn, addresses, numbers, window and
+  // block count) at row 2i and the SACK blocks at row 2i + 1. Each row is
+  // written and read in its own cycle. Bit ENTRIES * i + j of older is set
+  // when entry i came in, or turned urgent, before entry j.
   logic [ENTRIES-1:0]         valid, urgent;
   logic [10:0]                conn [ENTRIES];
   logic [ENTRIES*ENTRIES-1:0] older;
-  logic [10 + BODY_W:0]       requests [16];
-  logic [10 + BODY_W:0]       request_out;
+  logic [ROW_W-1:0]           requests [2*ENTRIES];
+  logic [ROW_W-1:0]           row_out;
   logic [1:0]                 port;
 
   function automatic logic [ENTRIES-1:0] oldest(
@@ -76,20 +79,19 @@ module ack_scheduler import toe_pkg::*; #(
   assign plain_set     = valid & ~urgent;
   assign oldest_urgent = oldest(urgent_set, older);
   assign oldest_plain  = oldest(plain_set, older);
+  assign pick_index    = encode(pick);
+  assign victim_index  = encode(victim);
 
   // A request placed into an empty table is chosen at once, which saves a
   // cycle on the lone urgent ACK.
   always_ff @(posedge clk) begin
     victim       <= plain_set != '0 ? oldest_plain : oldest_urgent;
-    victim_index <= encode(plain_set != '0 ? oldest_plain : oldest_urgent);
     if (arrival && valid == '0) begin
       pick        <= placed;
-      pick_index  <= placed_index;
       pick_urgent <= !rst && request_urgent;
       pick_plain  <= !rst && !request_urgent;
     end else begin
       pick        <= urgent_set != '0 ? oldest_urgent : oldest_plain;
-      pick_index  <= encode(urgent_set != '0 ? oldest_urgent : oldest_plain);
       pick_urgent <= !rst && urgent_set != '0;
       pick_plain  <= !rst && urgent_set == '0 && plain_set != '0;
     end
@@ -101,16 +103,37 @@ module ack_scheduler import toe_pkg::*; #(
   // moves only when the transmit side is idle, so until then it can still
   // be replaced or displaced. No entry leaves while a request is being
   // placed, which keeps the two apart at the cost of a cycle or two.
-  logic               handoff;
-  logic [ENTRIES-1:0] leaving;
+  // A move takes two cycles. The head row is read into head_held while the
+  // crossing register is free, and the SACK row goes through the crossing
+  // register in the next cycle, unless a request has come in meanwhile.
+  // head_held then stays still until the crossing register is free again,
+  // so it reaches tx_clk as the crossing register does.
+  logic               handoff, preparing, prepared_urgent;
+  logic [ENTRIES-1:0] leaving, prepared;
+  logic [INDEX_W-1:0] prepared_index;
+  logic [ROW_W-1:0]   head_held;
+  logic               prepare;
 
-  assign handoff_valid = !ack_valid && !arrival && (pick_urgent || (pick_plain && transmit_wants));
+  assign prepare = !ack_valid && !arrival && !preparing && handoff_ready &&
+                   (pick_urgent || (pick_plain && transmit_wants));
+
+  always_ff @(posedge clk) begin
+    preparing <= !rst && prepare;
+    if (prepare) begin
+      prepared        <= pick;
+      prepared_index  <= pick_index;
+      prepared_urgent <= (pick & urgent) != '0;
+      head_held       <= row_out;
+    end
+  end
+
+  assign handoff_valid = preparing && !ack_valid && (prepared_urgent || transmit_wants);
   assign handoff       = handoff_valid && handoff_ready;
-  assign leaving       = handoff ? pick : '0;
+  assign leaving       = handoff ? prepared : '0;
 
-  assign request_out     = requests[4'(pick_index)];
-  assign handoff_request = {port, request_out[10 + BODY_W -: 11], (pick & urgent) != '0,
-                            request_out[BODY_W-1:0]};
+  assign row_out         = requests[{preparing ? prepared_index : pick_index, preparing}];
+  assign handoff_request = {port, head_held[HEAD_W + 10 -: 11], prepared_urgent,
+                            head_held[HEAD_W-1:0], row_out};
 
   // PLACEMENT
   // A request replaces the entry of its own connection, and the entry stays
@@ -123,10 +146,10 @@ module ack_scheduler import toe_pkg::*; #(
   // cycle later, so a request sees the one before it only if it comes two
   // cycles or more later, as the engine's one request a slot gives.
   logic [ENTRIES-1:0]   keep, free, claim, target;
-  logic                 kept, full, replace;
+  logic                 kept, full, replace, second_row;
   logic [10:0]          request_conn;
-  logic [10 + BODY_W:0] request_body;
-  logic [INDEX_W-1:0]   claim_index;
+  logic [ROW_W-1:0]     request_head, request_sack;
+  logic [INDEX_W-1:0]   claim_index, second_index;
 
   always_comb
     for (int i = 0; i < ENTRIES; i++)
@@ -145,16 +168,23 @@ module ack_scheduler import toe_pkg::*; #(
     replace        <= kept;
     request_urgent <= ack_request.urgent;
     request_conn   <= ack_request.conn;
+    second_row     <= arrival;
+    second_index   <= placed_index;
     if (ack_valid) begin
       port         <= ack_request.port;
-      request_body <= {ack_request.conn, BODY_W'(ack_request)};
+      request_head <= ROW_W'({ack_request.conn, HEAD_W'(ack_request >> SACK_W)});
+      request_sack <= ack_request.sack;
     end
   end
 
   assign target = arrival ? placed : '0;
 
+  // The head row is written with the table and the SACK row a cycle later.
+  // A hand-off reads the head row no earlier than that second cycle and the
+  // SACK row a cycle after it, so each row is read after its write.
   always_ff @(posedge clk)
-    if (arrival) requests[4'(placed_index)] <= request_body;
+    if (second_row)   requests[{second_index, 1'b1}] <= request_sack;
+    else if (arrival) requests[{placed_index, 1'b0}] <= request_head;
 
   // A new or newly urgent entry becomes the youngest
   always_ff @(posedge clk)
@@ -183,5 +213,12 @@ module ack_scheduler import toe_pkg::*; #(
                                (arrival && request_urgent);
 
   assign ack_full = rst || crossing_hold || (valid | target) == '1;
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge clk)
+    if (!rst && arrival && second_row)
+      $fatal(1, "ack_scheduler: requests in consecutive cycles, a SACK row is lost");
+`endif
 
 endmodule

@@ -132,11 +132,27 @@ module port_unit import toe_pkg::*; #(
     .handoff_valid, .handoff_ready, .handoff_request,
     .urgent_waiting);
 
-  handshake_reg #(.WIDTH($bits(ack_request_t))) request_crossing (
+  // The scheduler holds the fields ahead of the SACK blocks still from the
+  // cycle before a hand-off until the crossing register is free again, so
+  // only port, urgent and the blocks pass through the crossing register.
+  logic [1:0]                 crossed_port;
+  logic                       crossed_urgent;
+  sack_block_t [SACK_MAX-1:0] crossed_sack;
+
+  handshake_reg #(.WIDTH(3 + $bits(crossed_sack))) request_crossing (
     .src_clk(eng_clk), .src_rst(eng_hold),
-    .src_valid(handoff_valid), .src_ready(handoff_ready), .src_data(handoff_request),
+    .src_valid(handoff_valid), .src_ready(handoff_ready),
+    .src_data({handoff_request.port, handoff_request.urgent, handoff_request.sack}),
     .dst_clk(tx_clk), .dst_rst(tx_hold),
-    .dst_valid(request_valid), .dst_ready(request_taken), .dst_data(request));
+    .dst_valid(request_valid), .dst_ready(request_taken),
+    .dst_data({crossed_port, crossed_urgent, crossed_sack}));
+
+  always_comb begin
+    request        = handoff_request;
+    request.port   = crossed_port;
+    request.urgent = crossed_urgent;
+    request.sack   = crossed_sack;
+  end
 
   sync_bits want_sync (.clk(eng_clk), .d(transmit_wants), .q(transmit_wants_at_eng));
 
