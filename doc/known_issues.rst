@@ -18,10 +18,16 @@ Missed targets
   them, the SACK selector, rank counting and per-entry comparators most of the
   rest (runs/engine_ooc.md). The first attempt, entries kept at their index so
   that the compaction shifter goes, cut the variant from 97,873 sites (117%,
-  f27e466) to 90,317. The next attempts planned are entries held as offsets
-  from rcv_nxt (39 instead of 58 data bits an entry, which narrows every
-  decoder, encoder and multiplexer), and an interval datapath of eight lanes
-  used twice in the slot.
+  f27e466) to 90,317. The second, four SECDED decoders and encoders shared
+  by the sixteen entries over four cycles, with the lookup reading two ways a
+  cycle, shared way comparators and the neighbor table in block RAM, cut one
+  WAN engine alone from 19,605 to 16,520 LUT sites in the synthesis count
+  (runs/engine_ecc_share.md). The whole variant has not been built since.
+  Taking 2 x 3,085 sites off the 90,496 packed at dddd136 leaves about 84,300,
+  still the whole device. The next attempts planned are entries held as
+  offsets from rcv_nxt (39 instead of 58 data bits an entry, which narrows
+  every decoder, encoder and multiplexer), and an interval datapath of eight
+  lanes used twice in the slot.
 * **The storage variant does not route.** At c7dd53e it needs 70,146 LUT4 sites
   (83%, against the estimate of 52,500) and 174 EBRs. Three attempts have not
   produced a routed placement: router1 on f27e466 still had 150,000 overused
@@ -51,10 +57,11 @@ Missed targets
   about 56,000 LUT sites), met every receive clock but reached tx_clk 105.5 of
   125 MHz, sdram_clk 114.3 of 125, host_clk 112.9 of 150 and eng_clk 61.6 of
   90 MHz.
-* **Units that miss their out-of-context target.** The WAN group engine meets
-  120 MHz on one routed seed of two at 72a8e5c (133.0 and 109.1 MHz, the second
-  on a path that is three quarters routing); the storage engine met it on its
-  one routed seed at aa932c9 (128.6 MHz, runs/engine_ooc.md). The host
+* **Units that miss their out-of-context target.** The WAN group engine met
+  120 MHz on one routed seed of two at 72a8e5c (133.0 and 109.1 MHz) and meets
+  it on both seeds with the shared SECDED decoders (128.4 and 132.5 MHz,
+  runs/engine_ecc_share.md). The storage engine met it on its one routed seed
+  at aa932c9 (128.6 MHz, runs/engine_ooc.md) and was not placed again. The host
   link's host_clk domain reaches 174.9 to 185.3 MHz against 200, limited by the
   write-side full check of the shared gray FIFO and the intake's free-entry
   search (runs/shell_luts.md); it clears the 150 MHz clock itself.
@@ -64,12 +71,15 @@ Missed targets
   the two variants do not share one placement of the shell.
 * **Receive latency is above the latency table.** The port takes 85 to 96 ns
   from the last FCS nibble to the header summary against 65 ns in the table
-  (runs/port_ooc.md), which takes most of the margin of the two-ACK case.
+  (runs/port_ooc.md), which takes most of the margin of the two-ACK case. In
+  the WAN variant, whose ACK request leaves one cycle later since the
+  interval list is read over four cycles, the second of two ACKs then comes
+  to 2,000 ns and keeps no margin.
 * **The 2 us ACK bound fails for a run of three or more out-of-order
   minimum-size segments of different connections on one port.** This is a
   limit of the wire (specification, section Budgets). An install or remove
   served just ahead of an out-of-order segment also delays its ACK by one slot,
-  2,058 ns for the second of two ACKs in the storage variant and 2,011 ns for a
+  2,058 ns for the second of two ACKs in the storage variant and 2,022 ns for a
   single ACK in the WAN variant.
 
 Failing tests

@@ -260,8 +260,8 @@ Each group has two hash tables, each of BUCKETS buckets of four ways, and an
 eight-entry stash. A slot holds the 96-bit four-tuple {src_ip, dst_ip, src_port,
 dst_port} as a received segment carries it (so the source is the peer), the 11-bit
 connection index and a valid bit, 108 bits in all. The tables have no check bits. The
-storage variant reads a whole 432-bit bucket in one cycle. The WAN tables keep one way
-a row and read the four ways over both RAM ports in two cycles.
+storage variant reads a whole 432-bit bucket in one cycle. The WAN tables keep the even
+and the odd ways in two RAMs, two ways a row, and read the four ways in two cycles.
 
 A segment is looked up in bucket hash0[BUCKET_W-1:0] of table 0, bucket
 hash1[BUCKET_W-1:0] of table 1 and the stash at once. A slot matches when it is valid
@@ -292,18 +292,29 @@ before request n has written them. The forwarding rule is:
   data, or the result must stay in its register until every request that read before
   the landing has made its forwarding decision.
 
-In this engine a result's write lands before the request after next reads the RAM, so
-one write-back register suffices. It holds the newest result until the next request
-has made its forwarding decision. Two segments of one connection in consecutive slots
-therefore do not stall. The update stage finishes within one slot (12 cycles).
+In this engine every read of a request comes before the first write of the request
+ahead of it, and the last write of a result lands before the request after next reads
+the RAM, so one write-back register suffices. It holds the newest result until the
+next request has made its forwarding decision. Reads and writes fall in different
+cycles of the slot, so no read meets a write of the same row. Two segments of one
+connection in consecutive slots therefore do not stall. The update stage finishes
+within one slot (12 cycles).
 
-==============================  =======  ====
+The WAN variant reads its interval list four entries a cycle over four cycles and
+writes it back the same way, so it needs four SECDED decoders and encoders for the
+list instead of sixteen. The storage variant reads and writes a whole list at once.
+Cycles are counted from the grant, and a write lands at the end of its cycle.
+
+==============================  =======  ========
 eng_clk cycles after the grant  Storage  WAN
-==============================  =======  ====
-Update starts                   10       13
-Verdict and trace               19       22
-ACK request                     20       23
-==============================  =======  ====
+==============================  =======  ========
+Context and interval list read  6        7 to 10
+Update starts                   10       14
+Verdict and trace               19       23
+Context written                 19       23
+Interval list written           19       25 to 28
+ACK request                     20       24
+==============================  =======  ========
 
 Context
 ~~~~~~~
@@ -548,8 +559,10 @@ Out-of-order interval unit
 --------------------------
 
 Each connection has NIV interval entries, each one 64-bit word with eight SECDED
-check bits. The storage variant keeps four entries (288 bits) and the WAN variant
-sixteen (1,152 bits) in one RAM row, and a whole list is read in one cycle.
+check bits. The storage variant keeps the four entries (288 bits) in one RAM row and
+reads a whole list in one cycle. The WAN variant keeps its sixteen entries in four rows
+of four, row {conn, group} holding entries 4 x group to 4 x group + 3, and reads or
+writes one row a cycle.
 
 =======  ======  ==================================================
 Bits     Field   Meaning
@@ -1220,16 +1233,16 @@ Step                                                       Cycles             St
 FCS and checksum verdict, frame commit                     4 rx               32       32
 Pointer crossing to eng_clk                                3 eng              33       33
 Arbiter wait, three ports and one event slot               48 eng             533      533
-Lookup, state read, update, ACK request                    20 or 23 eng       222      256
+Lookup, state read, update, ACK request                    20 or 24 eng       222      267
 Request crossing to tx_clk and frame start                 10 tx              80       80
 Wire busy with one maximal frame, 98 + 20 bytes            118 B              944      944
-Total T, nothing else urgent on the port                                      1,844    1,878
-Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                     1,924    1,958
+Total T, nothing else urgent on the port                                      1,844    1,889
+Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                     1,924    1,969
 =========================================================  =================  =======  =====
 
 The second line follows from the first. Segments X and Y of two connections end 672 ns
 apart on one port. X's ACK starts T after X and carries one block because Y's request
-waits (it reached the scheduler at most 672 + 820 = 1,492 ns after X ended, 1,525 ns in
+waits (it reached the scheduler at most 672 + 820 = 1,492 ns after X ended, 1,537 ns in
 the WAN variant). It takes 752 ns, so Y's ACK starts T + 752 - 672 = T + 80 ns after Y
 ended.
 
@@ -1242,8 +1255,8 @@ Frames              w      k = 2    k = 3    k = 4    k = 5
 ==================  =====  =======  =======  =======  =======
 Storage, tagged     752    1,924    2,004    2,084    2,164
 Storage, untagged   720    1,892    1,940    1,988    2,036
-WAN, tagged         752    1,958    2,038    2,118    2,198
-WAN, untagged       720    1,926    1,974    2,022    2,070
+WAN, tagged         752    1,969    2,049    2,129    2,209
+WAN, untagged       720    1,937    1,985    2,033    2,081
 ==================  =====  =======  =======  =======  =======
 
 So the 2 us bound holds for one and two urgent ACKs per port in both variants. It fails
@@ -1256,8 +1269,8 @@ belong to one connection, whose requests merge.
 An install or remove among the requests ahead adds one slot (133 ns), because the slot
 after it serves no queue. In the storage variant a single urgent ACK then takes 1,978
 ns, and the second of two takes 2,058 ns, which misses the bound by 58 ns. In the WAN
-variant a single urgent ACK takes 2,011 ns, which misses it by 11 ns, and the second
-2,091 ns. This is a known issue of the arbiter's rule.
+variant a single urgent ACK takes 2,022 ns, which misses it by 22 ns, and the second
+2,102 ns. This is a known issue of the arbiter's rule.
 
 SDRAM
 ~~~~~
@@ -1337,29 +1350,32 @@ Delivered-pointer tracker  8 a group        connections with unfinished drains, 
 Block RAM
 ~~~~~~~~~
 
-===========================  =========================================  =======  =====
-RAM                          Organisation                               Storage  WAN
-===========================  =========================================  =======  =====
-Port receive FIFOs           8 x 512 x 72                               16       16
-Hash tables                  2 x 2 x 512 x 432, WAN 2 x 2 x 512 x 108   48       12
-Context                      2 x 2,048 x 144, WAN 2 x 512 x 144         32       8
-Interval lists               2 x 2,048 x 288, WAN 2 x 512 x 1,152       64       64
-Verdict queues               2 x 512 x 72                               4        4
-SDRAM write and read queues  2 x 512 x 72                               4        4
-Host link replay buffer      1,024 x 72                                 4        4
-Host link return queue       128 x 42 in two 512 x 36                   2        2
-Host link record crossings   2 x 512 x 72                               4        4
-Register bus counters        2 x 40 x 32, one 512 x 36 each             2        2
-Total of 208                                                            180      120
-===========================  =========================================  =======  =====
+===========================  =============================================  =======  =====
+RAM                          Organisation                                   Storage  WAN
+===========================  =============================================  =======  =====
+Port receive FIFOs           8 x 512 x 72                                   16       16
+Hash tables                  2 x 2 x 512 x 432, WAN 2 x 2 x 2 x 256 x 108   48       24
+Context                      2 x 2,048 x 144, WAN 2 x 512 x 144             32       8
+Interval lists               2 x 2,048 x 288, WAN 2 x 2,048 x 288           64       64
+Neighbor tables              2 x 32 x 65 in 512 x 36                        4        4
+Verdict queues               2 x 512 x 72                                   4        4
+SDRAM write and read queues  2 x 512 x 72                                   4        4
+Host link replay buffer      1,024 x 72                                     4        4
+Host link return queue       128 x 42 in two 512 x 36                       2        2
+Host link record crossings   2 x 512 x 72                                   4        4
+Register bus counters        2 x 40 x 32, one 512 x 36 each                 2        2
+Total of 208                                                                184      136
+===========================  =============================================  =======  =====
 
 The starting estimate for the storage variant was 144 EBRs. It assumed one hash slot
 per connection, which cannot hold 2,048 connections in a 4-way table, and had no
 verdict queue. Doubling the hash slots adds 24, the verdict queues add 4, the
-return queue 2, the record crossings 4 and the counter totals and snapshot of the
-register bus 2. The storage variant needs 180 of 208 and the WAN variant 120. The estimate put the WAN
-variant about 40 below the storage variant, and it is 60 below because its hash tables
-shrink with the connection count.
+return queue 2, the record crossings 4, the counter totals and snapshot of the
+register bus 2, and the neighbor tables, moved out of distributed RAM to save LUTs,
+4. The storage variant needs 184 of 208 and the WAN variant 136. The estimate put the
+WAN variant about 40 below the storage variant, and it is 48 below because its hash tables shrink with the connection count. The WAN
+hash tables keep even and odd ways in separate RAMs so that a lookup reads two ways
+a cycle, and each of the four RAMs of a group fills half of its three EBRs.
 
 Known issues
 ------------

@@ -10,14 +10,14 @@ module engine_intervals
   input  logic [31:0]               rcv_nxt,
 
   // steady from step 3, offsets from rcv_nxt
-  input  logic [10:0]               keep_length,
   input  logic [RING_W:0]           kept_start,
   input  logic [RING_W:0]           kept_end,
+  input  logic [RING_W:0]           kept_last,      // kept_end - 1
   input  logic                      in_order,
   input  logic                      out_of_order,   // kept range within the ring reach
   input  logic                      clear,          // new list empty, steady from step 2
 
-  // decision, steady from step 5
+  // decision, steady from step 5, drain_end from step 6
   output logic                      took,           // entries taken off by an in-order segment
   output logic                      drain_valid,
   output logic [RING_W:0]           drain_end,      // offset of the drained entry's end
@@ -42,64 +42,72 @@ module engine_intervals
 
   // OFFSETS AND RANK ORDER
   // Entries always lie within the ring reach of rcv_nxt, so offsets are
-  // taken modulo twice the ring size.
+  // taken modulo twice the ring size. An entry starts less than the ring
+  // size beyond rcv_nxt, so the top bit of its start offset is zero.
   logic [OFF_W-1:0] start_offset [NIV];
   logic [OFF_W-1:0] end_offset   [NIV];
+  logic [NIV-1:0]   rank_below   [NIV];   // [i][k], k < i: entry k ranks before entry i
   logic [NIV-1:0]   ranked_ahead [NIV];   // [i][k]: entry k ranks before entry i
   logic [NIV-1:0]   farthest;             // entry with the greatest start of a full list
 
   // The list and the segment's offsets are steady through the update, so
   // the unit's registers load every cycle and settle a step after their
-  // inputs. Only the SACK selectors follow the step strobes.
+  // inputs. Only the two selectors, their picks and the registers they load
+  // follow the step strobes.
   always_ff @(posedge clk)
     for (int i = 0; i < NIV; i++) begin
-      start_offset[i] <= list[i].start[OFF_W-1:0] - rcv_nxt[OFF_W-1:0];
+      automatic logic [RING_W-1:0] start_low = list[i].start[RING_W-1:0] - rcv_nxt[RING_W-1:0];
+      start_offset[i] <= OFF_W'(start_low);
       end_offset[i]   <= start_offset[i] + list[i].length[OFF_W-1:0];
       farthest[i]     <= valid[i] && list[i].order == 4'(NIV - 1);
-      for (int k = 0; k < NIV; k++)
-        ranked_ahead[i][k] <= valid[k] && list[k].rank < list[i].rank;
+      rank_below[i]   <= '0;
+      for (int k = 0; k < i; k++)
+        rank_below[i][k] <= list[k].rank < list[i].rank;
     end
 
+  // Valid entries hold distinct ranks, so only one triangle of the rank
+  // compare is built and the other is its complement. The result is used
+  // only where both entries survive.
+  always_comb
+    for (int i = 0; i < NIV; i++)
+      for (int k = 0; k < NIV; k++)
+        ranked_ahead[i][k] = k < i ? rank_below[i][k] : k > i && !rank_below[k][i];
+
   // COMPARE
-  // An in-order segment compares against keep_length and an out-of-order one
-  // against the kept end, so those two share one pair of comparators.
-  logic [NIV-1:0]   take;
+  // An in-order segment has kept_start zero and kept_end equal to
+  // keep_length, so its merging entries are the ones taken. The entry that
+  // drains passes keep_length, and out of order the entry that ends the
+  // merged range reaches kept_end. The compare against kept_last counts an
+  // entry ending at kept_end too, which gives the same merged end and a
+  // covering entry without another comparator.
+  logic [NIV-1:0]   merge;
   logic [NIV-1:0]   drain;
   logic [NIV-1:0]   below;
-  logic [NIV-1:0]   starts_before;
-  logic [NIV-1:0]   ends_after;
+  logic [NIV-1:0]   starts_early;         // start at or before kept_start
   logic [NIV-1:0]   covers;
-  logic [NIV-1:0]   merge;
-  logic [OFF_W-1:0] bound;
+  logic [OFF_W-1:0] end_bound;
 
-  assign bound = in_order ? OFF_W'(keep_length) : kept_end;
+  assign end_bound = in_order ? kept_end : kept_last;
 
+  // Every compare is written as a less-than, which yosys maps to a bare
+  // carry chain. Its less-or-equal and greater-than take a dozen more LUTs
+  // each.
   always_ff @(posedge clk)
     for (int i = 0; i < NIV; i++) begin
-      automatic logic start_within = start_offset[i] <= bound;
-      automatic logic end_beyond   = end_offset[i] > bound;
-      automatic logic start_before = start_offset[i] < kept_start;
-      automatic logic start_equal  = start_offset[i] == kept_start;
-      automatic logic end_equal    = end_offset[i] == kept_end;
-      take[i]          <= valid[i] && start_within;
+      automatic logic start_within = !(kept_end < start_offset[i]);
+      automatic logic end_beyond   = end_bound < end_offset[i];
+      automatic logic end_before   = end_offset[i] < kept_start;
+      automatic logic start_by     = !(kept_start < start_offset[i]);
+      merge[i]         <= valid[i] && start_within && !end_before;
       drain[i]         <= valid[i] && start_within && end_beyond;
-      below[i]         <= valid[i] && end_offset[i] < kept_start;
-      starts_before[i] <= start_before;
-      ends_after[i]    <= end_beyond;
-      covers[i]        <= valid[i] && (start_before || start_equal) && (end_beyond || end_equal);
-      merge[i]         <= valid[i] && start_within && !(end_offset[i] < kept_start);
+      below[i]         <= valid[i] && end_before;
+      starts_early[i]  <= start_by;
+      covers[i]        <= valid[i] && start_by && end_beyond;
     end
 
   // DECISION
   // Entries stay at their index. Entries that are taken, merged or evicted
-  // are cleared, and a new entry goes to the lowest free index. Only one
-  // merging entry can start before the new range and only one can end after
-  // it, because entries never touch, so the merged bounds are one-hot picks.
-  logic [NIV-1:0]   head;
-  logic [NIV-1:0]   tail;
-  logic [OFF_W-1:0] head_start;
-  logic [OFF_W-1:0] tail_end;
-  logic [OFF_W-1:0] drained_end;
+  // are cleared, and a new entry goes to the lowest free index.
   logic             full;
   logic             room;
   logic             decide_merged;
@@ -107,75 +115,83 @@ module engine_intervals
   logic [NIV-1:0]   decide_removed;
 
   always_comb begin
-    head        = merge & starts_before;
-    tail        = merge & ends_after;
-    head_start  = '0;
-    tail_end    = '0;
-    drained_end = '0;
-    for (int i = 0; i < NIV; i++) begin
-      head_start  = head_start | ({OFF_W{head[i]}} & start_offset[i]);
-      tail_end    = tail_end | ({OFF_W{tail[i]}} & end_offset[i]);
-      drained_end = drained_end | ({OFF_W{drain[i]}} & end_offset[i]);
-    end
-
     full            = valid == '1;
     room            = !(|(farthest & below));
     decide_merged   = out_of_order && |merge;
     decide_inserted = out_of_order && !(|merge) && (!full || room);
 
     for (int i = 0; i < NIV; i++)
-      decide_removed[i] = in_order ? take[i]
+      decide_removed[i] = in_order ? merge[i]
                         : decide_merged ? merge[i]
-                        : decide_inserted && full && farthest[i];
+                        : decide_inserted && farthest[i];
   end
 
   logic [NIV-1:0]     survive;
   logic               has_new;
   logic [COUNT_W-1:0] below_count;
-  logic [COUNT_W-1:0] take_count;
-  logic [COUNT_W-1:0] merge_count;
-  logic [OFF_W-1:0]   new_start_offset;
+  logic [RANK_W-1:0]  merge_count;          // 16 wraps to 0, and then no entry survives
+  logic [OFF_W-1:0]   new_start_offset;     // from step 6
   logic [OFF_W-1:0]   new_end_offset;
 
   always_ff @(posedge clk) begin
-    took             <= in_order && |take;
-    drain_valid      <= in_order && |drain;
-    drain_end        <= drained_end;
-    covered          <= out_of_order && |covers;
-    merged           <= decide_merged;
-    inserted         <= decide_inserted;
-    survive          <= valid & ~decide_removed;
-    has_new          <= decide_merged || decide_inserted;
-    below_count      <= COUNT_W'($countones(below));
-    take_count       <= COUNT_W'($countones(take));
-    merge_count      <= COUNT_W'($countones(merge));
-    new_start_offset <= |head ? head_start : kept_start;
-    new_end_offset   <= |tail ? tail_end : kept_end;
+    took        <= in_order && |merge;
+    drain_valid <= in_order && |drain;
+    covered     <= out_of_order && |covers;
+    merged      <= decide_merged;
+    inserted    <= decide_inserted;
+    survive     <= valid & ~decide_removed;
+    has_new     <= decide_merged || decide_inserted;
+    below_count <= COUNT_W'($countones(below));
+    merge_count <= RANK_W'($countones(merge));
   end
 
   // ORDER AND FREE INDEX
   // Taken entries are the first ones in order, merged entries a run that
   // starts after the entries below the new range, and the new entry takes
-  // the place of that run, so every survivor moves by one count. Both counts
-  // are taken straight from the compare flags, which keeps the merge
-  // decision out of the adder trees.
+  // the place of that run, so every survivor that is not below the new range
+  // moves by one count, the same for all.
   logic [RANK_W-1:0] order_new [NIV];
   logic [NIV-1:0]    target;
-  logic [RANK_W-1:0] removed_count;
+  logic [NIV-1:0]    target_next;
+  logic [NIV-1:0]    keep;
+  logic [RANK_W-1:0] order_shift;
 
-  assign removed_count = RANK_W'(in_order ? take_count : merge_count);
+  always_comb begin
+    if (in_order)      order_shift = -merge_count;
+    else if (merged)   order_shift = RANK_W'(1) - merge_count;
+    else if (inserted) order_shift = RANK_W'(1);
+    else               order_shift = '0;
+
+    // A cleared list keeps neither survivors nor a new entry, so the valid,
+    // rank and order fields need no further choice in the new list.
+    keep        = clear ? '0 : survive;
+    target_next = has_new && !clear ? ~survive & (survive + 1'b1) : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NIV; i++)
+      if (keep[i])             order_new[i] <= below[i] ? list[i].order : list[i].order + order_shift;
+      else if (target_next[i]) order_new[i] <= RANK_W'(below_count);
+      else                     order_new[i] <= '0;
+    target <= target_next;
+  end
+
+  // SURVIVORS
+  // The surviving entries and rcv_nxt are copied into local registers, which
+  // keeps the long route from the state register out of the final choice and
+  // the SACK edges.
+  logic [31:0]    held_start  [NIV];
+  logic [16:0]    held_length [NIV];
+  logic [NIV-1:0] held;
+  logic [31:0]    held_rcv_nxt;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NIV; i++) begin
-      automatic logic [RANK_W-1:0] order = list[i].order;
-      automatic logic              after = order >= RANK_W'(below_count);
-      if (in_order)      order_new[i] <= order - removed_count;
-      else if (!after)   order_new[i] <= order;
-      else if (merged)   order_new[i] <= order - removed_count + 1'b1;
-      else if (inserted) order_new[i] <= order + 1'b1;
-      else               order_new[i] <= order;
+      held_start[i]  <= list[i].start;
+      held_length[i] <= list[i].length;
+      held[i]        <= keep[i];
     end
-    target <= has_new ? (~survive & (survive + 1'b1)) : '0;
+    held_rcv_nxt <= rcv_nxt;
   end
 
   // RANKS
@@ -187,80 +203,113 @@ module engine_intervals
   logic [RANK_W-1:0]  ahead_low  [NIV];
   logic [RANK_W-1:0]  ahead_high [NIV];
   logic [RANK_W-1:0]  rank_new   [NIV];
-  logic [NIV-1:0]     sack_pick  [SACK_MAX];   // [b][i]: entry i takes rank b
-  interval_t          new_entry;
+  logic [31:0]        new_start;
+  logic [16:0]        new_length;
   logic [COUNT_W-1:0] count_new;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NIV; i++) begin
       ahead_low[i]  <= RANK_W'($countones(ranked_ahead[i][HALF-1:0] & survive[HALF-1:0]));
       ahead_high[i] <= RANK_W'($countones(ranked_ahead[i][NIV-1:HALF] & survive[NIV-1:HALF]));
-      rank_new[i]   <= survive[i] ? ahead_low[i] + ahead_high[i] + RANK_W'(has_new) : '0;
-      for (int b = 0; b < SACK_MAX; b++)
-        sack_pick[b][i] <= survive[i] && ahead_low[i] + ahead_high[i] + RANK_W'(has_new) == RANK_W'(b);
+      rank_new[i]   <= keep[i] ? ahead_low[i] + ahead_high[i] + RANK_W'(has_new) : '0;
     end
-    new_entry        <= '0;
-    new_entry.start  <= rcv_nxt + 32'(new_start_offset);
-    new_entry.length <= 17'(new_end_offset - new_start_offset);
-    new_entry.order  <= RANK_W'(below_count);
-    new_entry.valid  <= 1'b1;
+    new_start        <= held_rcv_nxt + 32'(new_start_offset);
+    new_length       <= 17'(new_end_offset - new_start_offset);
     count_new        <= COUNT_W'($countones(survive));
   end
 
-  // SURVIVORS
-  // The surviving entries are copied into a local register, which keeps the
-  // long route from the state register out of the final choice.
-  interval_t kept [NIV];
+  // SELECTORS
+  // Two selectors take the offsets of one entry each. In step 5 the first
+  // takes the merged bounds, the start of the merging entry that starts at
+  // or before kept_start and the end of the one that reaches kept_end. Only
+  // one entry can do each, because entries never touch. In steps 7 and 8 the
+  // selectors take the SACK blocks of ranks 0 and 1 and then of ranks 2 and
+  // 3. The picks of ranks 0 and 1 come from the two halves of the count, a
+  // step before the new ranks settle. A cleared list has zero ranks, and no
+  // ACK is made for it.
+  logic [NIV-1:0]   start_pick;             // first selector, start offset
+  logic [NIV-1:0]   end_pick;               // first selector, end offset
+  logic [NIV-1:0]   second_pick;
+  logic [OFF_W-1:0] first_start;
+  logic [OFF_W-1:0] first_end;
+  logic [OFF_W-1:0] second_start;
+  logic [OFF_W-1:0] second_end;
+  logic             pick_new;
 
   always_ff @(posedge clk)
     for (int i = 0; i < NIV; i++) begin
-      kept[i]        <= '0;
-      kept[i].start  <= list[i].start;
-      kept[i].length <= list[i].length;
-      kept[i].valid  <= survive[i];
+      automatic logic low_none  = ahead_low[i] == '0;
+      automatic logic high_none = ahead_high[i] == '0;
+      automatic logic none      = low_none && high_none;
+      automatic logic one       = low_none && ahead_high[i] == RANK_W'(1)
+                               || high_none && ahead_low[i] == RANK_W'(1);
+      if (step[4]) begin
+        start_pick[i] <= merge[i] && starts_early[i];
+        end_pick[i]   <= drain[i];
+      end else if (step[7]) begin
+        start_pick[i] <= rank_new[i] == RANK_W'(2);
+        end_pick[i]   <= rank_new[i] == RANK_W'(2);
+      end else begin
+        start_pick[i] <= survive[i] && !has_new && none;
+        end_pick[i]   <= survive[i] && !has_new && none;
+      end
+      second_pick[i] <= step[7] ? rank_new[i] == RANK_W'(3)
+                                : survive[i] && (has_new ? none : one);
     end
 
-  // SACK CHOICE
-  // Two selectors take ranks 0 and 1 in step 7 and ranks 2 and 3 in step 8.
-  logic [31:0] sack_left   [SACK_MAX];
-  logic [16:0] sack_length [SACK_MAX];
+  always_comb begin
+    pick_new     = step[7] && has_new;
+    first_start  = {OFF_W{pick_new}} & new_start_offset;
+    first_end    = {OFF_W{pick_new}} & new_end_offset;
+    second_start = '0;
+    second_end   = '0;
+    for (int i = 0; i < NIV; i++) begin
+      first_start  = first_start | ({OFF_W{start_pick[i]}} & start_offset[i]);
+      first_end    = first_end | ({OFF_W{end_pick[i]}} & end_offset[i]);
+      second_start = second_start | ({OFF_W{second_pick[i]}} & start_offset[i]);
+      second_end   = second_end | ({OFF_W{second_pick[i]}} & end_offset[i]);
+    end
+  end
+
+  // MERGED BOUNDS
+  always_ff @(posedge clk)
+    if (step[5]) begin
+      new_start_offset <= |(merge & starts_early) ? first_start : kept_start;
+      new_end_offset   <= |drain ? first_end : kept_end;
+      drain_end        <= first_end;
+    end
+
+  // SACK BLOCKS
+  // The block edges are added to rcv_nxt at the output.
+  logic [OFF_W-1:0] sack_start [SACK_MAX];
+  logic [OFF_W-1:0] sack_end   [SACK_MAX];
 
   always_ff @(posedge clk)
     if (step[7] || step[8]) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        automatic logic        pick_new = lane == 0 && step[7] && has_new;
-        automatic logic [31:0] left     = {32{pick_new}} & new_entry.start;
-        automatic logic [16:0] length   = {17{pick_new}} & new_entry.length;
-        for (int i = 0; i < NIV; i++) begin
-          automatic logic pick = step[8] ? sack_pick[2 + lane][i] : sack_pick[lane][i];
-          left   = left | ({32{pick}} & list[i].start);
-          length = length | ({17{pick}} & list[i].length);
-        end
-        sack_left[{step[8], 1'(lane)}]   <= left;
-        sack_length[{step[8], 1'(lane)}] <= length;
-      end
+      sack_start[{step[8], 1'b0}] <= first_start;
+      sack_end[{step[8], 1'b0}]   <= first_end;
+      sack_start[{step[8], 1'b1}] <= second_start;
+      sack_end[{step[8], 1'b1}]   <= second_end;
     end
 
   always_ff @(posedge clk) begin
     automatic logic [COUNT_W-1:0] total = count_new + COUNT_W'(has_new);
-    blocks <= total > COUNT_W'(SACK_MAX) ? 3'(SACK_MAX) : 3'(total);
+    blocks <= COUNT_W'(SACK_MAX) < total ? 3'(SACK_MAX) : 3'(total);
   end
 
   // NEW LIST
   always_comb begin
     for (int j = 0; j < NIV; j++) begin
-      new_list[j] = '0;
-      if (target[j]) begin
-        new_list[j] = new_entry;
-      end else if (kept[j].valid) begin
-        new_list[j]       = kept[j];
-        new_list[j].rank  = rank_new[j];
-        new_list[j].order = order_new[j];
-      end
-      if (clear) new_list[j] = '0;
+      new_list[j]        = '0;
+      new_list[j].start  = target[j] ? new_start : held[j] ? held_start[j] : '0;
+      new_list[j].length = target[j] ? new_length : held[j] ? held_length[j] : '0;
+      new_list[j].rank   = rank_new[j];
+      new_list[j].order  = order_new[j];
+      new_list[j].valid  = target[j] || held[j];
     end
     for (int b = 0; b < SACK_MAX; b++)
-      sack[b] = 3'(b) < blocks ? '{left: sack_left[b], right: sack_left[b] + 32'(sack_length[b])}
+      sack[b] = 3'(b) < blocks ? '{left:  held_rcv_nxt + 32'(sack_start[b]),
+                                   right: held_rcv_nxt + 32'(sack_end[b])}
                                : '0;
   end
 

@@ -90,7 +90,7 @@ module engine_lookup
 
   // HASH TABLE RAMS
   // Storage keeps one RAM a way, read as a whole bucket in one cycle. WAN keeps
-  // a way a row and reads the four ways over four cycles.
+  // two ways a row and reads the four ways over two cycles.
   logic [BUCKET_W-1:0] write_bucket;
   logic [1:0]          write_way;
   logic                write_table;
@@ -142,33 +142,39 @@ module engine_lookup
         for (int t = 0; t < 2; t++)
           for (int w = 0; w < WAYS; w++) way_data[t][w] <= ram_out[t][w];
   end else begin : g_way_rows
-    logic [1:0] read_way;
+    // Even and odd ways sit in two RAMs, so that a slot write touches one way
+    // and a row of both gives two ways a cycle.
+    localparam int PAIRS  = WAYS / 2;
+    localparam int PAIR_W = $clog2(PAIRS);
+
+    logic [PAIR_W-1:0] read_pair;
 
     always_comb begin
-      read_way = '0;
+      read_pair = '0;
       for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
-        if (read_step[cycle]) read_way = 2'(cycle);
+        if (read_step[cycle]) read_pair = PAIR_W'(cycle);
     end
 
     for (genvar t = 0; t < 2; t++) begin : g_table
-      logic [BUCKET_W+1:0] address;
+      logic [BUCKET_W:0] address;
 
-      assign address = tuple_read_valid ? {tuple_read_bucket, tuple_read_way}
-                                        : {(t == 0 ? bucket0 : bucket1), read_way};
+      assign address = tuple_read_valid ? {tuple_read_bucket, tuple_read_way[1]}
+                                        : {(t == 0 ? bucket0 : bucket1), read_pair};
 
-      // A request reads way 1 in the cycle the request before it writes its
-      // slot, so this RAM keeps the old word on a collision.
-      engine_ram #(.WIDTH(SLOT_W), .DEPTH(BUCKETS * WAYS), .READ_FIRST(1'b1)) ram (
-        .clk,
-        .write_enable (init_write || (table_write && write_table == 1'(t))),
-        .write_address(init_write ? init_address : {write_bucket, write_way}),
-        .write_data   (write_word),
-        .read_enable  ((|read_step) || tuple_read_valid),
-        .read_address (address),
-        .read_data    (ram_out[t][0])
-      );
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        engine_ram #(.WIDTH(SLOT_W), .DEPTH(BUCKETS * PAIRS)) ram (
+          .clk,
+          .write_enable (init_write || (table_write && write_table == 1'(t)
+                                        && write_way[0] == 1'(half))),
+          .write_address(init_write ? init_address[BUCKET_W:0] : {write_bucket, write_way[1]}),
+          .write_data   (write_word),
+          .read_enable  ((|read_step) || tuple_read_valid),
+          .read_address (address),
+          .read_data    (ram_out[t][half])
+        );
+      end
 
-      for (genvar w = 1; w < WAYS; w++) begin : g_unused
+      for (genvar w = 2; w < WAYS; w++) begin : g_unused
         assign ram_out[t][w] = '0;
       end
     end
@@ -176,7 +182,10 @@ module engine_lookup
     always_ff @(posedge clk)
       for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
         if (load_step[cycle])
-          for (int t = 0; t < 2; t++) way_data[t][cycle] <= ram_out[t][0];
+          for (int t = 0; t < 2; t++) begin
+            way_data[t][2*cycle]     <= ram_out[t][0];
+            way_data[t][2*cycle + 1] <= ram_out[t][1];
+          end
   end
 
   // STASH
@@ -195,18 +204,45 @@ module engine_lookup
   logic [2*WAYS-1:0] way_valid;
   logic [STASH-1:0]  stash_valid;
 
+  if (!WAN) begin : g_bucket_compare
+    always_ff @(posedge clk)
+      if (compare_step)
+        for (int t = 0; t < 2; t++)
+          for (int w = 0; w < WAYS; w++) begin
+            table_match[t*WAYS + w] <= way_data[t][w].valid && way_data[t][w].tuple == held_tuple;
+            way_valid[t*WAYS + w]   <= way_data[t][w].valid;
+          end
+  end else begin : g_pair_compare
+    // Each row is compared in the cycle after it is loaded, so four
+    // comparators serve both tables. The last row is compared in the
+    // compare step itself.
+    slot_t                    pair_data [2][2];
+    logic [LOOKUP_CYCLES-1:0] pair_step;
+
+    assign pair_step = {compare_step, load_step[LOOKUP_CYCLES-1:1]};
+
+    always_ff @(posedge clk) begin
+      if (|load_step)
+        for (int t = 0; t < 2; t++)
+          for (int half = 0; half < 2; half++) pair_data[t][half] <= ram_out[t][half];
+
+      for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
+        if (pair_step[cycle])
+          for (int t = 0; t < 2; t++)
+            for (int half = 0; half < 2; half++) begin
+              table_match[t*WAYS + 2*cycle + half] <= pair_data[t][half].valid
+                                                      && pair_data[t][half].tuple == held_tuple;
+              way_valid[t*WAYS + 2*cycle + half]   <= pair_data[t][half].valid;
+            end
+    end
+  end
+
   always_ff @(posedge clk)
-    if (compare_step) begin
-      for (int t = 0; t < 2; t++)
-        for (int w = 0; w < WAYS; w++) begin
-          table_match[t*WAYS + w] <= way_data[t][w].valid && way_data[t][w].tuple == held_tuple;
-          way_valid[t*WAYS + w]   <= way_data[t][w].valid;
-        end
+    if (compare_step)
       for (int entry = 0; entry < STASH; entry++) begin
         stash_match[entry] <= stash[entry].valid && stash[entry].tuple == held_tuple;
         stash_valid[entry] <= stash[entry].valid;
       end
-    end
 
   // ENCODE
   // Ways match in the order table 0 ways 0 to 3, table 1, then the stash.
@@ -272,7 +308,7 @@ module engine_lookup
   // TUPLE READ
   // The block RAM output is slow, so the chosen table is registered as read
   // and the way and stash are chosen a cycle later.
-  localparam int READ_WAYS = WAN ? 1 : WAYS;
+  localparam int READ_WAYS = WAN ? 2 : WAYS;
 
   logic  tuple_read_q;
   logic  tuple_ready_q;
@@ -291,7 +327,7 @@ module engine_lookup
       for (int w = 0; w < READ_WAYS; w++) tuple_ways[w] <= ram_out[tuple_table_q][w];
     if (tuple_ready_q)
       tuple_read_data <= tuple_stash_q ? stash[tuple_entry_q]
-                                       : tuple_ways[WAN ? 0 : int'(tuple_way_q)];
+                                       : tuple_ways[WAN ? int'(tuple_way_q[0]) : int'(tuple_way_q)];
   end
 
 endmodule

@@ -277,6 +277,7 @@ module engine_receive
   logic [10:0]       keep_length;
   logic [OFF_W-1:0]  kept_start;
   logic [OFF_W-1:0]  kept_end;
+  logic [OFF_W-1:0]  kept_last;         // kept_end - 1
   logic              accept_raw;
   logic              kept_any;
 
@@ -299,6 +300,7 @@ module engine_receive
     keep_length   <= 11'(kept_end_full - kept_start_full);
     kept_start    <= kept_start_full[OFF_W-1:0];
     kept_end      <= kept_end_full[OFF_W-1:0];
+    kept_last     <= kept_end_full[OFF_W-1:0] - 1'b1;
   end
 
   // INTERVAL LIST
@@ -318,9 +320,9 @@ module engine_receive
     .step,
     .list        (current_list),
     .rcv_nxt,
-    .keep_length,
     .kept_start,
     .kept_end,
+    .kept_last,
     .in_order,
     .out_of_order(beyond && !ring_overflow),
     .clear       (mode_clear),

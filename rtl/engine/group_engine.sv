@@ -48,19 +48,38 @@ module group_engine
 
   // SLOT SCHEDULE
   // Cycles count from the grant, and a request is granted every twelve
-  // cycles. The update of each request runs for one slot from UPDATE_START,
-  // so the next request's update starts on its result. The tuple read of a
-  // credit or sweep takes the hash RAM read port in a cycle of the slot that
-  // no lookup uses (the last cycle in storage, the seventh in WAN).
-  localparam int LOOKUP_CYCLES = WAN ? 4 : 1;
-  localparam int HASH_CYCLE    = 1;
-  localparam int READ_CYCLE    = 2;
-  localparam int COMPARE_CYCLE = READ_CYCLE + LOOKUP_CYCLES + 1;
-  localparam int ENCODE_CYCLE  = COMPARE_CYCLE + 1;
-  localparam int STATE_CYCLE   = ENCODE_CYCLE + 1;
-  localparam int UPDATE_START  = STATE_CYCLE + 4;
-  localparam int TUPLE_STEP    = WAN ? 5 : 1;
-  localparam int TOKENS        = UPDATE_START + SLOT_CYCLES;
+  // cycles. The WAN lookup reads two ways a cycle. The WAN interval list is
+  // read four entries a cycle over INTERVAL_STEPS cycles from STATE_CYCLE,
+  // each group three cycles from RAM to correction, and written back one
+  // group a cycle from step 11 of the update, after the context in step 9.
+  // The update of each request runs for one slot from UPDATE_START, so the
+  // next request's update starts on its result. The tuple read of a credit
+  // or sweep takes the hash RAM read port in a cycle of the slot that no
+  // lookup uses (the last cycle in storage, the eighth in WAN).
+  //
+  // Forwarding in WAN, with R = STATE_CYCLE and S = INTERVAL_STEPS: request n
+  // reads in cycles R to R+S-1, writes its context in R+S+12 and its list in
+  // R+S+14 to R+2S+13. Request n+1 reads in R+12 to R+S+11, before any of
+  // those writes, so it takes n's result from the write-back register,
+  // deciding in R+S+13 and loading in R+S+14, which are steps 10 and 11 of
+  // n's update, while that register holds. Request n+2 reads from R+24,
+  // after n's last write for S up to 5. Reads fall in slot cycles R to R+S-1,
+  // the context write in R+S and the list writes in R+S+2 to R+2S+1 (modulo
+  // 12), so no read meets a write for S up to 5 either. Storage writes the
+  // whole list with the context, in R+13.
+  localparam int LOOKUP_CYCLES  = WAN ? 2 : 1;
+  localparam int INTERVAL_STEPS = WAN ? 4 : 1;
+  localparam int HASH_CYCLE     = 1;
+  localparam int READ_CYCLE     = 2;
+  localparam int COMPARE_CYCLE  = READ_CYCLE + LOOKUP_CYCLES + 1;
+  localparam int ENCODE_CYCLE   = COMPARE_CYCLE + 1;
+  localparam int STATE_CYCLE    = ENCODE_CYCLE + 1;
+  localparam int CORRECT_CYCLE  = STATE_CYCLE + 3;                    // first group
+  localparam int FORWARD_CYCLE  = STATE_CYCLE + INTERVAL_STEPS + 1;
+  localparam int UPDATE_START   = STATE_CYCLE + INTERVAL_STEPS + 3;
+  localparam int HOLD_CYCLE     = SLOT_CYCLES;                        // last cycle of the request register
+  localparam int TUPLE_STEP     = WAN ? 5 : 1;
+  localparam int TOKENS         = UPDATE_START + SLOT_CYCLES;
 
   // INITIALISATION
   // Every hash row is cleared after reset, and no queue is served until the
@@ -262,12 +281,12 @@ module group_engine
 
   assign state_conn = request_kind == 2'd0 ? lookup_conn[CONN_W-1:0] : request_conn;
 
-  engine_state state (
+  engine_state #(.STEPS(INTERVAL_STEPS)) state (
     .clk,
-    .read_step      (token[STATE_CYCLE]),
+    .read_step      (token[STATE_CYCLE +: INTERVAL_STEPS]),
     .read_conn      (state_conn),
-    .syndrome_step  (token[STATE_CYCLE + 2]),
-    .correct_step   (token[STATE_CYCLE + 3]),
+    .forward_step   (token[FORWARD_CYCLE]),
+    .correct_step   (token[CORRECT_CYCLE +: INTERVAL_STEPS]),
     .ram_context,
     .ram_intervals,
     .ram_single,
@@ -284,61 +303,78 @@ module group_engine
   assign read_intervals = ram_intervals;
 
   // UPDATE REQUEST
-  // The request moves into these registers as its update starts, because the
-  // next grant reloads the request register during this request's last read.
-  logic [1:0]          update_kind;
-  walk_pass_e          update_walk;
-  logic [1:0]          update_port;
-  logic [CONN_W-1:0]   update_conn;
-  summary_t            update_summary;
-  logic [31:0]         update_seq_end;
-  logic [31:0]         update_seq_last;
-  event_t              update_event;
-  logic                update_hit;
-  logic [1:0]          update_place_kind;
-  logic [1:0]          update_place_way;
-  logic [2:0]          update_place_entry;
-  logic [BUCKET_W-1:0] update_bucket0;
-  logic [BUCKET_W-1:0] update_bucket1;
+  // The request moves into these registers as its update starts. The next
+  // grant reloads the request register in the last cycle of the slot, so in
+  // WAN, where the update starts later, the request waits in a held copy.
+  typedef struct packed {
+    logic [1:0]          kind;
+    walk_pass_e          walk;
+    logic [1:0]          port;
+    logic [CONN_W-1:0]   conn;
+    summary_t            summary;
+    logic [31:0]         seq_end;
+    logic [31:0]         seq_last;
+    event_t              event_in;
+    logic                hit;
+    logic [1:0]          place_kind;
+    logic [1:0]          place_way;
+    logic [2:0]          place_entry;
+    logic [BUCKET_W-1:0] bucket0;
+    logic [BUCKET_W-1:0] bucket1;
+  } update_t;
 
-  always_ff @(posedge clk)
-    if (token[UPDATE_START - 1]) begin
-      update_kind        <= request_kind;
-      update_walk        <= request_walk;
-      update_port        <= request_port;
-      update_conn        <= state_conn;
-      update_summary     <= request_summary;
-      update_seq_end     <= request_summary.seq + 32'(request_summary.payload_length);
-      update_seq_last    <= request_summary.seq + 32'(request_summary.payload_length) +
-                            32'(request_summary.tcp_flags[FLAG_FIN]) - 32'd1;
-      update_event       <= request_event;
-      update_hit         <= lookup_hit;
-      update_place_kind  <= place_kind;
-      update_place_way   <= place_way;
-      update_place_entry <= place_entry;
-      update_bucket0     <= bucket0;
-      update_bucket1     <= bucket1;
+  update_t request_update;
+  update_t update;
+
+  always_comb begin
+    request_update.kind        = request_kind;
+    request_update.walk        = request_walk;
+    request_update.port        = request_port;
+    request_update.conn        = state_conn;
+    request_update.summary     = request_summary;
+    request_update.seq_end     = request_summary.seq + 32'(request_summary.payload_length);
+    request_update.seq_last    = request_summary.seq + 32'(request_summary.payload_length) +
+                                 32'(request_summary.tcp_flags[FLAG_FIN]) - 32'd1;
+    request_update.event_in    = request_event;
+    request_update.hit         = lookup_hit;
+    request_update.place_kind  = place_kind;
+    request_update.place_way   = place_way;
+    request_update.place_entry = place_entry;
+    request_update.bucket0     = bucket0;
+    request_update.bucket1     = bucket1;
+  end
+
+  if (UPDATE_START - 1 > HOLD_CYCLE) begin : g_request_hold
+    update_t held;
+
+    always_ff @(posedge clk) begin
+      if (token[HOLD_CYCLE])       held   <= request_update;
+      if (token[UPDATE_START - 1]) update <= held;
     end
+  end else begin : g_request_direct
+    always_ff @(posedge clk)
+      if (token[UPDATE_START - 1]) update <= request_update;
+  end
 
   engine_receive #(.TUPLE_STEP(TUPLE_STEP)) receive (
     .clk,
     .rst,
     .init               (init_active),
     .step               (token[UPDATE_START +: SLOT_CYCLES]),
-    .request_kind       (update_kind),
-    .request_walk       (update_walk),
-    .request_port       (update_port),
-    .request_conn       (update_conn),
-    .request_summary    (update_summary),
-    .request_seq_end    (update_seq_end),
-    .request_seq_last   (update_seq_last),
-    .request_event      (update_event),
-    .lookup_hit         (update_hit),
-    .place_kind         (update_place_kind),
-    .place_way          (update_place_way),
-    .place_entry        (update_place_entry),
-    .place_bucket0      (update_bucket0),
-    .place_bucket1      (update_bucket1),
+    .request_kind       (update.kind),
+    .request_walk       (update.walk),
+    .request_port       (update.port),
+    .request_conn       (update.conn),
+    .request_summary    (update.summary),
+    .request_seq_end    (update.seq_end),
+    .request_seq_last   (update.seq_last),
+    .request_event      (update.event_in),
+    .lookup_hit         (update.hit),
+    .place_kind         (update.place_kind),
+    .place_way          (update.place_way),
+    .place_entry        (update.place_entry),
+    .place_bucket0      (update.bucket0),
+    .place_bucket1      (update.bucket1),
     .current            (ram_context),
     .current_list       (ram_intervals),
     .ram_single,

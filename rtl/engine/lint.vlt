@@ -21,6 +21,9 @@ lint_off -rule UNUSEDSIGNAL -file "*/engine_lookup.sv" -match "*'slot_write_slot
 lint_off -rule UNUSEDSIGNAL -file "*/engine_lookup.sv" -match "*'tuple_read_slot'*"
 lint_off -rule UNUSEDSIGNAL -file "*/group_engine.sv" -match "*'lookup_conn'*"
 
+// the WAN hash tables have half as many rows as connections, so the clearing walk writes each row twice
+lint_off -rule UNUSEDSIGNAL -file "*/engine_lookup.sv" -match "*'init_address'*"
+
 // the interval unit sees the whole step vector and uses some of its steps
 lint_off -rule UNUSEDSIGNAL -file "*/engine_intervals.sv" -match "*'step'*"
 

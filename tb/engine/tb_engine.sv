@@ -135,12 +135,16 @@ module tb_engine;
   // follow the RTL hierarchy.
   task automatic plant_flip(input logic [CONN_W-1:0] conn, input logic [7:0] word,
                             input logic [63:0] mask);
+    // The interval RAM keeps a group of entries a row, at row {conn, group}.
+    automatic int lanes = $bits(dut.state.interval_store) / 72;
+    automatic int entry = int'(word) - 2;
+    automatic int row   = int'(conn) * (NIV / lanes) + entry / lanes;
     if (word < 2)
       dut.state.context_ram.g_apart.memory[conn][72*word +: 64] <=
         dut.state.context_ram.g_apart.memory[conn][72*word +: 64] ^ mask;
     else
-      dut.state.interval_ram.g_apart.memory[conn][72*(word-2) +: 64] <=
-        dut.state.interval_ram.g_apart.memory[conn][72*(word-2) +: 64] ^ mask;
+      dut.state.interval_ram.g_apart.memory[row][72*(entry % lanes) +: 64] <=
+        dut.state.interval_ram.g_apart.memory[row][72*(entry % lanes) +: 64] ^ mask;
     $fwrite(trace_file, "ecc c%0d %0h %0h %h\n", cycle, conn, word, mask);
   endtask
 

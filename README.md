@@ -90,9 +90,9 @@ Open:
   refuses one frame (storage) or two (WAN) at the MAC, because the record
   intake runs out of margin at that peak (full_rate is a listed miss,
   runs/line_rate.md).
-- Out of context, the WAN group engine meets 120 MHz on one seed of two
-  (133.0 and 109.1 MHz), and the host link's host_clk domain misses the third
-  in hand (runs/engine_ooc.md, runs/shell_luts.md).
+- Out of context, the WAN group engine meets 120 MHz on both seeds run
+  (128.4 and 132.5 MHz), and the host link's host_clk domain misses the third
+  in hand (runs/engine_ecc_share.md, runs/shell_luts.md).
 - Line coverage of the twenty scenarios is 94.7% in both variants, counting
   procedural lines only (runs/coverage_storage.md).
 - The netlist smoke test (`make netlist-smoke`) has not run: the C++ build of
