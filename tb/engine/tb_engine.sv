@@ -140,11 +140,11 @@ module tb_engine;
     automatic int entry = int'(word) - 2;
     automatic int row   = int'(conn) * (NIV / lanes) + entry / lanes;
     if (word < 2)
-      dut.state.context_ram.g_apart.memory[conn][72*word +: 64] <=
-        dut.state.context_ram.g_apart.memory[conn][72*word +: 64] ^ mask;
+      dut.state.context_ram.memory[conn][72*word +: 64] <=
+        dut.state.context_ram.memory[conn][72*word +: 64] ^ mask;
     else
-      dut.state.interval_ram.g_apart.memory[row][72*(entry % lanes) +: 64] <=
-        dut.state.interval_ram.g_apart.memory[row][72*(entry % lanes) +: 64] ^ mask;
+      dut.state.interval_ram.memory[row][72*(entry % lanes) +: 64] <=
+        dut.state.interval_ram.memory[row][72*(entry % lanes) +: 64] ^ mask;
     $fwrite(trace_file, "ecc c%0d %0h %0h %h\n", cycle, conn, word, mask);
   endtask
 

@@ -17,10 +17,12 @@ sweep, in cycle 11, and written in cycle 0. The WAN hash tables read their four
 ways in cycles 2 to 5 and are written in cycle 3, so a request reads way 1 in the
 cycle in which the request before it writes its slot.
 
-`engine_ram` therefore has a `READ_FIRST` parameter. Without it (the default) the
-memory carries `no_rw_check`, and the simulation stops with `$fatal` when one
-address is read and written in one cycle. The WAN hash tables set it and keep the
-old-word read and yosys's emulation.
+`engine_ram` therefore had a `READ_FIRST` parameter at 80c8bbe. Without it (the
+default) the memory carries `no_rw_check`, and the simulation stops with `$fatal`
+when one address is read and written in one cycle. The WAN hash tables set it and
+kept the old-word read and yosys's emulation. Commit 614348d reads the WAN ways in
+cycles 2 and 3 and writes the slot in cycle 4, so every engine RAM now carries
+`no_rw_check` and the parameter is gone.
 
 ## Results
 
