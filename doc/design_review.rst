@@ -228,3 +228,59 @@ specification that now settles it.
        written
 
 The traces are in ``tests/cases/model_cex/``.
+
+Review of the WAN interval schedule
+-----------------------------------
+
+The architecture read a WAN connection's sixteen interval entries in one cycle from
+a 1,152-bit row. Commit 614348d reads, corrects, encodes and writes them four a cycle
+over four cycles, reads the hash ways two a cycle, and moves the neighbor table to
+block RAM. The change was reviewed against the requirements and the architecture by
+working back-to-back requests of one connection (two and three deep, and C, D, C),
+corrected and uncorrectable errors while the next request reads, an install, credit
+and sweep in one slot, an eng_clk reset during the write-back, and every same-cycle
+read and write of one RAM address through the schedule cycle by cycle, and by
+recomputing the slot, ACK and EBR budgets. No case gave wrong data, a lost update or
+a stall. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - W1
+     - The engine cases plant bit flips only in stored words 0 to 3, all in the first
+       word group of the WAN list. With the single-error count of groups 1 and 2
+       zeroed in a copy of the RTL, every committed case still passed.
+     - test gap
+     - A case with single and double flips in entries 4 to 15, each followed by
+       back-to-back segments and a credit. With the same fault it reports
+       ecc_corrected 0x2 against 0x6.
+     - ``tests/cases/engine/ecc_word_groups.case`` (WAN only), passes
+   * - W2
+     - The run records of the two engine changes each measured their own change. The
+       committed engine, with both, is 13,634 LUT sites in WAN, not 16,520, and the
+       storage interval RAM takes 30 EBRs a group, not 32.
+     - documents
+     - The specification's Block RAM table, the known issues and the full-size record
+       give the synthesis of the committed state.
+     - runs/full_size_ff0286f.md
+   * - W3
+     - The WAN interval RAM keeps the six spare bits of each entry, which now pass
+       through the flops of the group write path, so it takes 32 EBRs a group where
+       the storage RAM of the same shape takes 30.
+     - resource
+     - None yet. WAN uses 136 of 208 EBRs.
+     - runs/full_size_ff0286f.md
+   * - W4
+     - The EV_NEIGHBOR write of the neighbor table meets its every-cycle read. The
+       undefined word reaches only that event's own ACK request fields, which are not
+       used, and the table is read again in the next cycle.
+     - none
+     - None needed. The engine RAMs' collision assertion does not cover this table,
+       which is not an engine_ram.
+     - by reading only

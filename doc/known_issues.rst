@@ -10,39 +10,30 @@ arithmetic in the specification, section Budgets.
 Missed targets
 --------------
 
-* **The WAN variant does not fit the device.** At commit c7dd53e it needs
-  90,317 LUT4 sites of 83,640 (107%) after packing (runs/full_size_c7dd53e.md),
-  and nextpnr cannot place it. Each WAN group engine takes about 20,900 LUT
-  sites against 11,000 for a storage engine. The sixteen SECDED decoders, the
-  forwarding choice and the encoders of the interval list take about 6,300 of
-  them, the SACK selector, rank counting and per-entry comparators most of the
-  rest (runs/engine_ooc.md). The first attempt, entries kept at their index so
-  that the compaction shifter goes, cut the variant from 97,873 sites (117%,
-  f27e466) to 90,317. The second, four SECDED decoders and encoders shared
-  by the sixteen entries over four cycles, with the lookup reading two ways a
-  cycle, shared way comparators and the neighbor table in block RAM, cut one
-  WAN engine alone from 19,605 to 16,520 LUT sites in the synthesis count
-  (runs/engine_ecc_share.md). The whole variant has not been built since.
-  Taking 2 x 3,085 sites off the 90,496 packed at dddd136 leaves about 84,300,
-  still the whole device. The next attempts planned are entries held as
-  offsets from rcv_nxt (39 instead of 58 data bits an entry, which narrows
-  every decoder, encoder and multiplexer), and an interval datapath of eight
-  lanes used twice in the slot.
-* **The storage variant does not route.** At c7dd53e it needs 70,146 LUT4 sites
-  (83%, against the estimate of 52,500) and 174 EBRs. Three attempts have not
-  produced a routed placement: router1 on f27e466 still had 150,000 overused
-  wires after two hours (runs/full_size_f27e466.md), router2 came down to
-  87,700 on 2637863 and to 66,900 on c7dd53e and then diverged both times
-  (runs/full_size_c7dd53e.md), and floorplan regions made the static placer's
-  spreading stall (runs/floorplan_trial.md). The placements that finished were
-  estimated far below every target, eng_clk at 37.0 MHz and host_clk at
-  59.4 MHz on c7dd53e. The limit is the fill: packing adds route-through LUTs,
-  and the static placer and router2 both stall with 87% to 90% of the slices'
-  LUTs in use. By unit: ports 31,200 (estimate 26,400 for
-  MACs, parsers and ACK builders), engines 21,800 (20,600), host link 6,700 and
-  register bus 600 (2,500 together), movers and SDRAM unit 5,900 (3,000). The
-  ports carry the eight-entry ACK scheduler, whose request table alone is
-  about 500 LUT sites of distributed RAM a port.
+* **Neither variant has routed.** The WAN variant did not fit the device until
+  ff0286f: it needed 97,873 LUT4 sites (117%, f27e466), then 90,317 (107%,
+  c7dd53e) with the interval list kept by index. Three further cuts, the engine
+  RAMs without read-first emulation (runs/engine_ram_collisions.md), the
+  interval SECDED decoders and encoders shared over four cycles
+  (runs/engine_ecc_share.md) and a smaller interval unit
+  (runs/engine_interval_luts.md), bring it to 76,966 TRELLIS_COMB (92%) after
+  packing at ff0286f, where it is being placed (runs/full_size_ff0286f.md). The
+  storage variant has not routed in nine runs on five states: router1 on
+  f27e466 (150,000 overused wires after two hours), router2 on 2637863 and
+  c7dd53e (least 87,726 and 66,857), floorplan regions (legalisation stalled),
+  the heap placer (no legal place for a flip-flop), and at 85%, 83% and 81% of
+  the slices' LUTs (runs/full_size_fill.md, runs/full_size_ff0286f.md), where
+  router2's least overuse fell to 47,023, 38,858 and 38,569 wires and then
+  rose. At 81% the congestion gathers over the lookup of both engines, whose
+  storage form compares a whole bucket of eight slots and the eight stash
+  slots with the tuple in one cycle, and over the ACK schedulers and builders.
+  The wide buses from the engines to the edge ports (the 511-bit ACK request
+  alone takes a tenth of the wirelength) add to it. Since c7dd53e the storage
+  variant lost about 6,000 packed LUT sites (ports 31,200 to about 29,000 in
+  the synthesis count, engines 21,800 to 21,300, register bus 600 to 1,600
+  with the counters moved into it). The next attempts are the storage bucket
+  compared over two cycles with four comparators, as in WAN, and the ACK
+  request and debug read buses narrowed to a few words a cycle.
 * **Line rate on all eight ports is not reached in every run.** Each mover's
   record path carried 90 M words/s against 120.3 M needed, so every port
   refused frames from 49 us into line-rate traffic (runs/line_rate.md). With
@@ -58,10 +49,14 @@ Missed targets
   125 MHz, sdram_clk 114.3 of 125, host_clk 112.9 of 150 and eng_clk 61.6 of
   90 MHz.
 * **Units that miss their out-of-context target.** The WAN group engine met
-  120 MHz on one routed seed of two at 72a8e5c (133.0 and 109.1 MHz) and meets
-  it on both seeds with the shared SECDED decoders (128.4 and 132.5 MHz,
-  runs/engine_ecc_share.md). The storage engine met it on its one routed seed
-  at aa932c9 (128.6 MHz, runs/engine_ooc.md) and was not placed again. The host
+  120 MHz on both seeds with the shared SECDED decoders alone (128.4 and
+  132.5 MHz, runs/engine_ecc_share.md) and on four seeds with the smaller
+  interval unit alone (127.6 to 132.1 MHz, runs/engine_interval_luts.md); the
+  engine of ff0286f, which has both, is given in runs/engine_ooc.md. The
+  storage engine met it on its one routed seed at aa932c9 (128.6 MHz,
+  runs/engine_ooc.md). The port unit misses rgmii_rxc (166 MHz out of context) on seed 2 of
+  four with the two-row ACK table (159.5 MHz), on receive paths of the parser
+  and frame store that the change did not touch (runs/port_luts.md). The host
   link's host_clk domain reaches 174.9 to 185.3 MHz against 200, limited by the
   write-side full check of the shared gray FIFO and the intake's free-entry
   search (runs/shell_luts.md); it clears the 150 MHz clock itself.
@@ -124,6 +119,25 @@ Parts not built or not run
 
 Weaknesses
 ----------
+
+* The register bus counts on a thin margin between a counter snapshot and its
+  first read: the walk writes the snapshot by the 42nd eng_clk cycle, and the
+  first word is read from the RAM 45 cycles after the snapshot at the fastest
+  SCK of 15 MHz. A simulation check reports a violation. Its walk and snapshot
+  flags take their first values from configuration, not from a reset.
+* The interval unit relies on the list being as specified (distinct ranks and
+  orders from 0, entries that never touch, all within the ring reach). A list
+  corrupted beyond what SECDED corrects can now give other ranks, orders or
+  SACK blocks than the unit did before ff0286f. The boundary cases written
+  while the unit was rewritten are not committed.
+* The engine RAMs read without the old-word emulation, on the slot schedule's
+  guarantee that no RAM is read and written at one address in one cycle. A
+  simulation assertion covers what the tests reach, and the argument must be
+  redone when a step moves (runs/engine_ram_collisions.md).
+* The ACK scheduler's first row reaches tx_clk as held data behind the crossing
+  register's handshake, and two requests in consecutive cycles would lose a
+  row. The engine's one request a slot rules that out, and a simulation check
+  stops the run if it happens.
 
 * A non-urgent ACK displaced from a full scheduler table is lost without
   setting ack_owed, so RFC 9293's 500 ms bound is not guaranteed for it.

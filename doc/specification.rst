@@ -1356,7 +1356,7 @@ RAM                          Organisation                                   Stor
 Port receive FIFOs           8 x 512 x 72                                   16       16
 Hash tables                  2 x 2 x 512 x 432, WAN 2 x 2 x 2 x 256 x 108   48       24
 Context                      2 x 2,048 x 144, WAN 2 x 512 x 144             32       8
-Interval lists               2 x 2,048 x 288, WAN 2 x 2,048 x 288           64       64
+Interval lists               2 x 2,048 x 288, WAN 2 x 2,048 x 288           60       64
 Neighbor tables              2 x 32 x 65 in 512 x 36                        4        4
 Verdict queues               2 x 512 x 72                                   4        4
 SDRAM write and read queues  2 x 512 x 72                                   4        4
@@ -1364,7 +1364,7 @@ Host link replay buffer      1,024 x 72                                     4   
 Host link return queue       128 x 42 in two 512 x 36                       2        2
 Host link record crossings   2 x 512 x 72                                   4        4
 Register bus counters        2 x 40 x 32, one 512 x 36 each                 2        2
-Total of 208                                                                184      136
+Total of 208                                                                180      136
 ===========================  =============================================  =======  =====
 
 The starting estimate for the storage variant was 144 EBRs. It assumed one hash slot
@@ -1372,8 +1372,11 @@ per connection, which cannot hold 2,048 connections in a 4-way table, and had no
 verdict queue. Doubling the hash slots adds 24, the verdict queues add 4, the
 return queue 2, the record crossings 4, the counter totals and snapshot of the
 register bus 2, and the neighbor tables, moved out of distributed RAM to save LUTs,
-4. The storage variant needs 184 of 208 and the WAN variant 136. The estimate put the
-WAN variant about 40 below the storage variant, and it is 48 below because its hash tables shrink with the connection count. The WAN
+4. The storage list keeps 260 of its 288 bits (four entries of 65), which yosys
+packs into 30 EBRs of 2,048 x 9 a group. The storage variant needs 180 of 208 and
+the WAN variant 136 (synthesis of ff0286f). The estimate put the WAN variant about
+40 below the storage variant, and it is 44 below because its hash tables shrink with
+the connection count. The WAN
 hash tables keep even and odd ways in separate RAMs so that a lookup reads two ways
 a cycle, and each of the four RAMs of a group fills half of its three EBRs.
 

@@ -18,6 +18,7 @@ decimal or 0x hexadecimal.
     ackfull MASK             ack_full of ports 3..0 from the release time on
     almostfull 0|1
     ecc NAME word=W bits=B[,B]       flip data bits of stored word W in the RAM
+    variant storage|wan      the case runs in that variant only
 
 conn only names a connection. off and edge=+N count from the connection's
 initial RCV.NXT, window=N puts the initial right edge N bytes beyond it.
@@ -187,7 +188,12 @@ class Case:
                 return connection
             return {"index": number(options.pop("index"))}
 
-        if command == "conn":
+        if command == "variant":
+            if positional[0] not in ("storage", "wan"):
+                raise CaseError(f"unknown variant {positional[0]}")
+            if positional[0] != self.variant.name:
+                raise CaseError(f"case for the {positional[0]} variant only")
+        elif command == "conn":
             self.conn(positional[0], options)
         elif command == "at":
             self.time = number(positional[0])

@@ -1,5 +1,6 @@
 """Usage: python3 tb/engine/run_cases.py VARIANT BUILD CASE..."""
 import os
+import re
 import subprocess
 import sys
 
@@ -23,8 +24,20 @@ def last_lines(path, count=8):
         return [line.rstrip() for line in handle.readlines()[-count:]]
 
 
+def case_variant(case):
+    with open(case) as handle:
+        for line in handle:
+            match = re.match(r"\s*variant\s+(\w+)", line)
+            if match:
+                return match.group(1)
+    return None
+
+
 def run_case(variant, build, case):
     name = os.path.basename(case)[:-len(".case")]
+    only = case_variant(case)
+    if only is not None and only != variant:
+        return name, f"not applicable ({only} only)", []
     directory = os.path.join(build, "cases", name)
     os.makedirs(directory, exist_ok=True)
     trace = os.path.join(directory, "trace.txt")
@@ -62,9 +75,11 @@ def main(argv):
     print(f"\n| case ({variant}) | result |\n|---|---|")
     for name, verdict in results:
         print(f"| {name} | {verdict} |")
-    failed = sum(verdict != "PASS" for _, verdict in results)
-    print(f"{len(results) - failed} passed, {failed} failed")
-    return 1 if failed or not results else 0
+    skipped = sum(verdict.startswith("not applicable") for _, verdict in results)
+    passed = sum(verdict == "PASS" for _, verdict in results)
+    failed = len(results) - passed - skipped
+    print(f"{passed} passed, {failed} failed, {skipped} not applicable")
+    return 1 if failed or not passed else 0
 
 
 if __name__ == "__main__":

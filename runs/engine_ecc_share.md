@@ -105,8 +105,8 @@ from, which has the `no_rw_check` RAM model and is not a commit.
 By unit in WAN (LUT sites, before and after): state 5,611 and 2,900, lookup
 3,209 and 2,993, receive 9,684 and 9,600, top level 1,076 and 966. The neighbor
 table is named in the receive unit, and the rest of its difference is synthesis
-noise, as the interval unit did not change. The last two runs differ by 163
-sites for 288 added flip-flops, and most of that is the same noise in the
+noise, as the interval unit did not change in this work. The last two runs
+differ by 163 sites for 261 added flip-flops, and most of that is the same noise in the
 receive unit (9,423 and 9,600). The WAN engine is 3,085 sites (15.7%) smaller.
 It has 1,260 more flip-flops, mostly the list copy, the output registers of the
 groups and the request hold, and 8 more EBRs, 6 for the split hash tables and 2
@@ -171,9 +171,10 @@ again, its only change being the neighbor table.
 | yosys `read_slang` and `hierarchy` of `group_engine` | both | elaborates |
 
 The engine testbench plants bit flips straight into the state RAMs, so its
-`plant_flip` task now addresses row {conn, group} and lane. In simulation the RAM
-model returns the inverted word when a row is read in the cycle it is written,
-so a same-cycle collision would show against the reference model.
+`plant_flip` task now addresses row {conn, group} and lane. This work ran with a
+temporary RAM model that returned the inverted word when a row was read in the
+cycle it was written. The committed model stops the simulation with `$fatal`
+instead (runs/engine_ram_collisions.md), and the engine cases pass with it.
 The top-level generator takes the WAN latency bounds from the specification
 (1,889 and 1,969 ns).
 
@@ -197,6 +198,10 @@ warning in WAN, of the kind the reset walk flag already has.
   assumption that a write landing in a slot lands before that slot's read.
 - The whole design was not synthesized or placed in either variant.
 - Hold time is not reported by the out-of-context runs.
-- No copy with a read meeting a write of its row was run, so the inverted-word
-  RAM model was not itself seen to catch a collision in this work.
+- No copy with a read meeting a write of its row was run in this work. The
+  committed collision assertion was seen to fail on such a copy before it
+  (runs/engine_ram_collisions.md).
+- The figures above are of this change alone. The committed engine also has the
+  smaller interval unit of runs/engine_interval_luts.md, and its synthesis is in
+  runs/full_size_ff0286f.md and runs/engine_ooc.md.
 - The four-state (Icarus) run and the planted-fault flow were not run.
