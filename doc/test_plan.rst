@@ -54,6 +54,11 @@ Three of the cases are written by ``tests/cases/engine/make_cases.py``.
        the ring reach
      - interval unit
      - landed, result in runs/
+   * - ``ecc_word_groups.case``
+     - WAN only: single and double flips in entries 4 to 15, the three later word
+       groups of the list, each followed by back-to-back segments and a credit
+     - SECDED over the shared decoders, W1
+     - landed, passes (WAN); not applicable in storage
    * - ``entry_index.case``
      - an entry merged away from the middle of the list and its index reused, eviction
        of the farthest entry away from the last index, a duplicate that moves to a
