@@ -84,7 +84,8 @@ next EBR row. A group box shares its sites with the shell regions inside it.
 Counting the shell cells at their own fill, group A has 28,428 LUT sites left
 for 13,209 cells (46%) and group B 19,827 for 13,089 (66%), before the
 overlap of the two group boxes in columns 54 to 73 is taken into account.
-Each group needs 70 EBRs and its box holds 124 (group A) or 116 (group B).
+Each group needed 70 EBRs in that netlist (72 in the storage variant and 50 in
+WAN at ff0286f), and its box holds 124 (group A) or 116 (group B).
 
 Status
 ------

@@ -48,15 +48,12 @@ Missed targets
   about 56,000 LUT sites), met every receive clock but reached tx_clk 105.5 of
   125 MHz, sdram_clk 114.3 of 125, host_clk 112.9 of 150 and eng_clk 61.6 of
   90 MHz.
-* **Units that miss their out-of-context target.** The WAN group engine met
-  120 MHz on both seeds with the shared SECDED decoders alone (128.4 and
-  132.5 MHz, runs/engine_ecc_share.md) and on four seeds with the smaller
-  interval unit alone (127.6 to 132.1 MHz, runs/engine_interval_luts.md); the
-  engine of ff0286f, which has both, is given in runs/engine_ooc.md. The
-  storage engine met it on its one routed seed at aa932c9 (128.6 MHz,
-  runs/engine_ooc.md). The port unit misses rgmii_rxc (166 MHz out of context) on seed 2 of
-  four with the two-row ACK table (159.5 MHz), on receive paths of the parser
-  and frame store that the change did not touch (runs/port_luts.md). The host
+* **Units that miss their out-of-context target.** The group engines of ff0286f
+  meet 120 MHz on every seed run (WAN 137.7 and 133.2 MHz, storage 135.0 MHz on
+  its one seed, runs/engine_ooc.md). The port unit misses rgmii_rxc (166 MHz
+  out of context) on seed 2 of four with the two-row ACK table (159.5 MHz), on
+  receive paths of the parser and frame store that the change did not touch
+  (runs/port_luts.md). The host
   link's host_clk domain reaches 174.9 to 185.3 MHz against 200, limited by the
   write-side full check of the shared gray FIFO and the intake's free-entry
   search (runs/shell_luts.md); it clears the 150 MHz clock itself.

@@ -47,11 +47,12 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 
 ## Status
 
-Test figures come from the CI run of commit dddd136 (runs/tests_dddd136.md),
-resources and placement from commit c7dd53e (runs/full_size_c7dd53e.md), and
-the full-rate figures from `make full-rate` on the RTL of commit b081c98
-(runs/line_rate.md, runs/full_rate_storage.md, runs/full_rate_wan.md). The full
-list of what is open, with reasons, is doc/known_issues.rst.
+Test figures come from the CI run of commit d6bb7b9 (runs/tests_d6bb7b9.md),
+resources and placement from commit ff0286f (runs/full_size_ff0286f.md,
+runs/full_size_fill.md), and the full-rate figures from `make full-rate` on the
+RTL of commit b081c98 (runs/line_rate.md, runs/full_rate_storage.md,
+runs/full_rate_wan.md). The full list of what is open, with reasons, is
+doc/known_issues.rst.
 
 Met:
 
@@ -74,25 +75,29 @@ Met:
 - Both Murphi models pass within five minutes a run, and each of their twelve
   fault settings fails with its own error (runs/model.md).
 - All three planted faults are caught by the CI checks (tests/mutations.tsv).
-- Out of context, the port unit, mover, SDRAM unit and register bus meet their
-  clocks with a third in hand (runs/port_ooc.md, runs/mem_ooc.md,
-  runs/link_ooc.md, runs/shell_luts.md).
+- Out of context, the mover, SDRAM unit and register bus meet their clocks
+  with a third in hand, and the port unit on three seeds of four
+  (runs/port_luts.md, runs/mem_ooc.md, runs/link_ooc.md, runs/shell_luts.md).
+- The register bus testbench (`make test-regs`, in CI) checks the counter
+  totals and snapshots past the nine-bit wrap of the port counters.
 
 Open:
 
-- The WAN variant needs 107% of the device's LUT sites (90,317 of 83,640) and
-  cannot be placed.
-- The storage variant needs 83% of the LUT sites (70,146 against an estimate
-  of 52,500) and has not routed: router1, router2 and floorplan regions have
-  each stalled at that fill, and the finished placements were estimated at
-  52 to 71 MHz on clocks of 90 to 150 MHz.
+- Neither variant has routed. The storage variant packs to 81% of the slices'
+  LUTs (67,409 TRELLIS_COMB, 180 EBRs) and router2 stops improving at about
+  38,600 overused wires, with the congestion over the engines' one-cycle bucket
+  compare and the ACK path of the ports. The WAN variant fits since ff0286f
+  (76,966 TRELLIS_COMB, 92%) and its placement is recorded in
+  runs/full_size_ff0286f.md. The placer estimates no clock near its target
+  (eng_clk about 59 MHz against 90, host_clk 71 to 82 against 150).
 - At line rate on all eight ports with eight ports draining at once, port 7
   refuses one frame (storage) or two (WAN) at the MAC, because the record
   intake runs out of margin at that peak (full_rate is a listed miss,
   runs/line_rate.md).
-- Out of context, the WAN group engine meets 120 MHz on both seeds run
-  (128.4 and 132.5 MHz), and the host link's host_clk domain misses the third
-  in hand (runs/engine_ecc_share.md, runs/shell_luts.md).
+- Out of context, the port unit misses rgmii_rxc on one seed of four
+  (runs/port_luts.md), and the host link's host_clk domain misses the third in
+  hand (runs/shell_luts.md). Both group engines meet 120 MHz on every seed
+  run (runs/engine_ooc.md).
 - Line coverage of the twenty scenarios is 94.7% in both variants, counting
   procedural lines only (runs/coverage_storage.md).
 - The netlist smoke test (`make netlist-smoke`) has not run: the C++ build of

@@ -196,3 +196,27 @@ flags, which took the merge decision out of the adder trees and moved the WAN wo
 path of seed 1 back to the lookup. Seed 2 placed badly and missed on a path that is
 three quarters routing, so the WAN engine meets 120 MHz on one seed of two, as before
 the change.
+
+## Commit ff0286f, both engine changes together
+
+The shared SECDED decoders (614348d) and the smaller interval unit (ff0286f) were
+each timed on their own (runs/engine_ecc_share.md, runs/engine_interval_luts.md).
+The engine with both was synthesized alone (`make -f rtl/engine/engine.mk
+engine-synth`, the RTL of ff0286f) and placed and routed out of context at
+120 MHz with the same nextpnr options as `engine-ooc`, seeds side by side:
+
+| Variant | LUT4 | CCU2C | FF | EBR | LUT sites |
+|---|---|---|---|---|---|
+| storage | 8,163 | 683 | 7,126 | 72 | 9,529 |
+| WAN | 11,010 | 1,312 | 12,790 | 50 | 13,634 |
+
+| Variant | Seed | Estimate after placement (MHz) | Routed Fmax (MHz) | Worst path |
+|---|---|---|---|---|
+| WAN | 1 | 122.84 | 137.65, met | `writeback_context` to the context RAM's write data, 7.26 ns (5.48 ns routing) |
+| WAN | 2 | 118.93 | 133.24, met | lookup `table_match` to `hit_conn`, 7.51 ns (5.35 ns routing) |
+| storage | 1 | 121.89 | 134.99, met | `writeback_intervals` through the SECDED encoder to the interval RAM's write data (1.65 ns logic, 5.75 ns routing) |
+
+A separate review of the WAN schedule routed the same RTL on seeds 1 and 2 and
+got the same two figures. The WAN engine is 7,441 LUT sites smaller than at
+314d64c (21,075), the storage engine 1,919 (11,448), and both meet 120 MHz on
+every seed run. Only the storage engine's first seed was run.
