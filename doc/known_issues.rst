@@ -17,8 +17,10 @@ Missed targets
   interval SECDED decoders and encoders shared over four cycles
   (runs/engine_ecc_share.md) and a smaller interval unit
   (runs/engine_interval_luts.md), bring it to 76,966 TRELLIS_COMB (92%) after
-  packing at ff0286f, where it is being placed (runs/full_size_ff0286f.md). The
-  storage variant has not routed in nine runs on five states: router1 on
+  packing at ff0286f, where the static placer's strict legalisation did not
+  finish in 95 minutes (seed 1) or 15 minutes (seed 2)
+  (runs/full_size_ff0286f.md). The
+  storage variant has routed in none of its runs: router1 on
   f27e466 (150,000 overused wires after two hours), router2 on 2637863 and
   c7dd53e (least 87,726 and 66,857), floorplan regions (legalisation stalled),
   the heap placer (no legal place for a flip-flop), and at 85%, 83% and 81% of

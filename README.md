@@ -35,6 +35,7 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 | Command | What it does |
 |---|---|
 | `make lint VARIANT=storage` | Verilator lint of the whole design |
+| `make test-regs` | register bus testbench (counters, snapshots, reset pulses) |
 | `make synth VARIANT=wan` | yosys synthesis into `build/wan/` |
 | `make pack VARIANT=storage` | synthesis and nextpnr packing for the device |
 | `make pnr VARIANT=storage SEED=1` | full place and route with the real LPF, then the bitstream (`FLOORPLAN=1` adds the shell regions) |
@@ -87,8 +88,8 @@ Open:
   LUTs (67,409 TRELLIS_COMB, 180 EBRs) and router2 stops improving at about
   38,600 overused wires, with the congestion over the engines' one-cycle bucket
   compare and the ACK path of the ports. The WAN variant fits since ff0286f
-  (76,966 TRELLIS_COMB, 92%) and its placement is recorded in
-  runs/full_size_ff0286f.md. The placer estimates no clock near its target
+  (76,966 TRELLIS_COMB, 92%), but the placer's strict legalisation did not
+  finish on two seeds (runs/full_size_ff0286f.md). The placer estimates no clock near its target
   (eng_clk about 59 MHz against 90, host_clk 71 to 82 against 150).
 - At line rate on all eight ports with eight ports draining at once, port 7
   refuses one frame (storage) or two (WAN) at the MAC, because the record

@@ -5,8 +5,8 @@ We synthesized and packed both variants of ff0286f (`make synth`, then
 storage variant on seeds 1 and 2 and the WAN variant on seed 1, side by side,
 with `bash flow/pnr.sh <variant> <seed>` and three router threads each
 (nextpnr-ecp5 0.11.1, static placer, router2, the committed LPF, no allow-fail
-option, no floorplan regions). Neither storage seed routed. The WAN variant now
-fits the device and is placed; its outcome is given below.
+option, no floorplan regions), and started WAN seed 2 an hour later. Neither
+storage seed routed, and neither WAN seed finished placement.
 
 ## Resources after packing
 
@@ -73,13 +73,22 @@ shared comparators (runs/engine_ecc_share.md).
 Colours: red group engine A, orange group engine B, blue ports, purple movers,
 green SDRAM unit, teal host link, grey register bus.
 
-## WAN, seed 1
+## WAN, seeds 1 and 2
 
-The WAN variant was still in strict legalisation of 94,197 cells after 30
-minutes when this record was written; the outcome is added below when known.
+The WAN variant fits the device now, but neither seed finished placement. The
+static placer's spreading ended, as in the storage runs, with 10% of the LUT
+positions doubly claimed, and its wirelength before strict legalisation was
+579 k (seed 1) and 549 k (seed 2). Strict legalisation of the 94,197 cells then
+ran for about 95 minutes on seed 1 and 15 minutes on seed 2 (started later)
+without ending, and both runs were stopped. nextpnr prints nothing during that
+step, so how far it had come is not known. With 92% of the LUT positions in use
+the legaliser has few free sites to move cells into. The storage runs, started
+with WAN seed 1 at 81%, were routing within about 20 minutes of their start. No placement picture exists for the WAN variant,
+since the placement is dumped only before routing.
 
 ## What failed and what limits it
 
+- WAN does not finish strict legalisation at 92% of the LUT positions.
 - Storage does not route on either seed. The limit has moved from the fill in
   general to the lookup's bucket compare, with the wide buses between the edge
   ports and the engines behind it (runs/full_size_fill.md).
