@@ -62,8 +62,9 @@ Met:
 - The pin plan passes tools/check_pins.py against the device database, and
   nextpnr places every receive clock on a dedicated clock input
   (runs/pin_check.md).
-- The group engine matches the reference model on all thirteen engine cases
-  in both variants (tb/engine).
+- The group engine matches the reference model on its thirteen engine cases
+  in both variants, and on a fourteenth, with bit flips in every word group of
+  the list, in the WAN variant (tb/engine).
 - The top-level testbench passes all twenty scenarios in each variant against
   the reference model, among them a reset of every clock domain alone with the
   engine's walk over every connection, R2, R4 with one and two urgent ACKs,
@@ -89,8 +90,9 @@ Open:
   38,600 overused wires, with the congestion over the engines' one-cycle bucket
   compare and the ACK path of the ports. The WAN variant fits since ff0286f
   (76,966 TRELLIS_COMB, 92%), but the placer's strict legalisation did not
-  finish on two seeds (runs/full_size_ff0286f.md). The placer estimates no clock near its target
-  (eng_clk about 59 MHz against 90, host_clk 71 to 82 against 150).
+  finish on two seeds (runs/full_size_ff0286f.md). The placer estimates no
+  clock near its target (eng_clk about 59 MHz against 90, host_clk 71 to 82
+  against 150).
 - At line rate on all eight ports with eight ports draining at once, port 7
   refuses one frame (storage) or two (WAN) at the MAC, because the record
   intake runs out of margin at that peak (full_rate is a listed miss,
