@@ -68,6 +68,23 @@ Without timing weight the placer cut the wirelength by about 8% and the least
 overuse by 2,500 wires, which is not enough at this fill. The heap placer fails
 before routing.
 
+## Synthesis options tried
+
+Three yosys mappings were tried on the group engine alone of 80c8bbe, against
+the flow's `synth_ecp5 -nowidelut` (abc9):
+
+| Mapping | Storage engine LUT4 | WAN engine LUT4 | Out of context, seed 1 |
+|---|---|---|---|
+| abc9, `-nowidelut` (the flow) | 8,902 | 17,152 | met (runs/engine_ooc.md) |
+| abc9 with wide LUTs (no `-nowidelut`) | | 17,656 and 2,881 PFUMX | not run |
+| abc9 `-dff` | | | stopped after 20 minutes in ABC |
+| `abc -lut 4` in place of abc9 | 8,284 | 16,185 | 113.2 and 96.8 MHz, both missed |
+
+The older mapper saves 5% to 7% of the engine's LUTs but misses 120 MHz by far,
+so the flow keeps abc9 without wide LUTs. A 96-bit equality compare alone maps
+to 126 LUT4s with abc9 and 108 with `abc -lut 4`, against 64 for the plain
+two-bits-a-LUT form, which neither finds.
+
 ## Wiring
 
 Placement seed 1 of e63ff6b was read back against the netlist
