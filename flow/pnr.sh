@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 variant=$1
 seed=$2
-out=build/$variant/pnr-seed$seed
+out=build/$variant/pnr-seed$seed${RUN_TAG:-}
 mkdir -p "$out"
 
 # FLOORPLAN
@@ -24,7 +24,7 @@ status=0
 PLACEMENT_CSV=$out/cells.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --lpf constr/toe.lpf \
   --json build/$variant/toe_top.json \
-  --placer static --seed "$seed" "${regions[@]}" \
+  ${PLACER_ARGS:---placer static} --seed "$seed" "${regions[@]}" \
   --router router2 --threads "${PNR_THREADS:-4}" --router2-heatmap "$out/congestion" \
   --report "$out/report.json" --detailed-timing-report \
   --pre-route flow/placement_dump.py \
