@@ -73,7 +73,7 @@ Findings on the first plan
      - serious, partly a wire limit
      - Urgent requests displace non-urgent entries and never wait for the sweep. An ACK
        that starts while another urgent one waits carries one SACK block, which gives
-       1,924 ns (1,969 ns WAN). Three tagged such segments in a row cannot meet 2 us,
+       1,935 ns (1,969 ns WAN). Three tagged such segments in a row cannot meet 2 us,
        because a one-block ACK needs more wire time than a minimum-size segment, and
        this stays a known issue.
      - Scenarios ``tests/cases/top/latency_one.txt``, ``latency_two.txt`` and

@@ -259,9 +259,10 @@ Connection lookup
 Each group has two hash tables, each of BUCKETS buckets of four ways, and an
 eight-entry stash. A slot holds the 96-bit four-tuple {src_ip, dst_ip, src_port,
 dst_port} as a received segment carries it (so the source is the peer), the 11-bit
-connection index and a valid bit, 108 bits in all. The tables have no check bits. The
-storage variant reads a whole 432-bit bucket in one cycle. The WAN tables keep the even
-and the odd ways in two RAMs, two ways a row, and read the four ways in two cycles.
+connection index and a valid bit, 108 bits in all. The tables have no check bits. Each
+table keeps the even and the odd ways in two RAMs, two ways a row, and the four ways
+are read in two cycles, each row compared in the cycle after it is loaded, so four
+comparators serve both tables.
 
 A segment is looked up in bucket hash0[BUCKET_W-1:0] of table 0, bucket
 hash1[BUCKET_W-1:0] of table 1 and the stash at once. A slot matches when it is valid
@@ -308,12 +309,12 @@ Cycles are counted from the grant, and a write lands at the end of its cycle.
 ==============================  =======  ========
 eng_clk cycles after the grant  Storage  WAN
 ==============================  =======  ========
-Context and interval list read  6        7 to 10
-Update starts                   10       14
-Verdict and trace               19       23
-Context written                 19       23
-Interval list written           19       25 to 28
-ACK request                     20       24
+Context and interval list read  7        7 to 10
+Update starts                   11       14
+Verdict and trace               20       23
+Context written                 20       23
+Interval list written           20       25 to 28
+ACK request                     21       24
 ==============================  =======  ========
 
 Context
@@ -1233,16 +1234,16 @@ Step                                                       Cycles             St
 FCS and checksum verdict, frame commit                     4 rx               32       32
 Pointer crossing to eng_clk                                3 eng              33       33
 Arbiter wait, three ports and one event slot               48 eng             533      533
-Lookup, state read, update, ACK request                    20 or 24 eng       222      267
+Lookup, state read, update, ACK request                    21 or 24 eng       233      267
 Request crossing to tx_clk and frame start                 10 tx              80       80
 Wire busy with one maximal frame, 98 + 20 bytes            118 B              944      944
-Total T, nothing else urgent on the port                                      1,844    1,889
-Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                     1,924    1,969
+Total T, nothing else urgent on the port                                      1,855    1,889
+Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                     1,935    1,969
 =========================================================  =================  =======  =====
 
 The second line follows from the first. Segments X and Y of two connections end 672 ns
 apart on one port. X's ACK starts T after X and carries one block because Y's request
-waits (it reached the scheduler at most 672 + 820 = 1,492 ns after X ended, 1,537 ns in
+waits (it reached the scheduler at most 672 + 831 = 1,503 ns after X ended, 1,537 ns in
 the WAN variant). It takes 752 ns, so Y's ACK starts T + 752 - 672 = T + 80 ns after Y
 ended.
 
@@ -1253,8 +1254,8 @@ ACK. The k-th segment of the run is acknowledged after T + (k - 1)(w - 672) ns.
 ==================  =====  =======  =======  =======  =======
 Frames              w      k = 2    k = 3    k = 4    k = 5
 ==================  =====  =======  =======  =======  =======
-Storage, tagged     752    1,924    2,004    2,084    2,164
-Storage, untagged   720    1,892    1,940    1,988    2,036
+Storage, tagged     752    1,935    2,015    2,095    2,175
+Storage, untagged   720    1,903    1,951    1,999    2,047
 WAN, tagged         752    1,969    2,049    2,129    2,209
 WAN, untagged       720    1,937    1,985    2,033    2,081
 ==================  =====  =======  =======  =======  =======
@@ -1354,7 +1355,7 @@ Block RAM
 RAM                          Organisation                                   Storage  WAN
 ===========================  =============================================  =======  =====
 Port receive FIFOs           8 x 512 x 72                                   16       16
-Hash tables                  2 x 2 x 512 x 432, WAN 2 x 2 x 2 x 256 x 108   48       24
+Hash tables                  2 x 2 x 2 x 1,024 x 108, WAN 256 x 108         48       24
 Context                      2 x 2,048 x 144, WAN 2 x 512 x 144             32       8
 Interval lists               2 x 2,048 x 288, WAN 2 x 2,048 x 288           60       64
 Neighbor tables              2 x 32 x 65 in 512 x 36                        4        4

@@ -2,12 +2,12 @@
 module engine_lookup
   import toe_pkg::*;
 #(
-  parameter int LOOKUP_CYCLES = 1
+  parameter int LOOKUP_CYCLES = WAYS / 2
 ) (
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     init_write,
-  input  logic [8:0]               init_address,
+  input  logic [BUCKET_W:0]        init_address,
 
   // request, steady from the hash step to the encode step
   input  logic [95:0]              tuple,         // {src_ip, dst_ip, src_port, dst_port}
@@ -89,8 +89,9 @@ module engine_lookup
     end
 
   // HASH TABLE RAMS
-  // Storage keeps one RAM a way, read as a whole bucket in one cycle. WAN keeps
-  // two ways a row and reads the four ways over two cycles.
+  // Even and odd ways sit in two RAMs, so that a slot write touches one way
+  // and a row of both gives two ways a cycle. The four ways are read over two
+  // cycles.
   logic [BUCKET_W-1:0] write_bucket;
   logic [1:0]          write_way;
   logic                write_table;
@@ -109,84 +110,50 @@ module engine_lookup
   assign tuple_read_bucket = tuple_read_slot[2 +: BUCKET_W];
   assign tuple_read_way    = tuple_read_slot[1:0];
 
-  slot_t way_data [2][WAYS];    // bucket contents of the request
-  slot_t ram_out  [2][WAYS];    // every way in storage, way 0 in WAN
-  logic  [1:0] tuple_way_q;
-  logic        tuple_table_q;
-  logic        tuple_stash_q;
-  logic [2:0]  tuple_entry_q;
+  localparam int PAIRS  = WAYS / 2;
+  localparam int PAIR_W = $clog2(PAIRS);
 
-  if (!WAN) begin : g_bucket_rows
-    for (genvar t = 0; t < 2; t++) begin : g_table
-      for (genvar w = 0; w < WAYS; w++) begin : g_way
-        logic                enable;
-        logic [BUCKET_W-1:0] address;
+  slot_t             way_data [2][WAYS];   // bucket contents of the request
+  slot_t             ram_out  [2][2];      // even and odd way of a row
+  logic              tuple_half_q;
+  logic              tuple_table_q;
+  logic              tuple_stash_q;
+  logic [2:0]        tuple_entry_q;
+  logic [PAIR_W-1:0] read_pair;
 
-        assign enable  = init_write || (table_write && write_table == 1'(t) && write_way == 2'(w));
-        assign address = tuple_read_valid ? tuple_read_bucket : (t == 0 ? bucket0 : bucket1);
-
-        engine_ram #(.WIDTH(SLOT_W), .DEPTH(BUCKETS)) ram (
-          .clk,
-          .write_enable (enable),
-          .write_address(init_write ? init_address[BUCKET_W-1:0] : write_bucket),
-          .write_data   (write_word),
-          .read_enable  (read_step[0] || tuple_read_valid),
-          .read_address (address),
-          .read_data    (ram_out[t][w])
-        );
-      end
-    end
-
-    always_ff @(posedge clk)
-      if (load_step[0])
-        for (int t = 0; t < 2; t++)
-          for (int w = 0; w < WAYS; w++) way_data[t][w] <= ram_out[t][w];
-  end else begin : g_way_rows
-    // Even and odd ways sit in two RAMs, so that a slot write touches one way
-    // and a row of both gives two ways a cycle.
-    localparam int PAIRS  = WAYS / 2;
-    localparam int PAIR_W = $clog2(PAIRS);
-
-    logic [PAIR_W-1:0] read_pair;
-
-    always_comb begin
-      read_pair = '0;
-      for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
-        if (read_step[cycle]) read_pair = PAIR_W'(cycle);
-    end
-
-    for (genvar t = 0; t < 2; t++) begin : g_table
-      logic [BUCKET_W:0] address;
-
-      assign address = tuple_read_valid ? {tuple_read_bucket, tuple_read_way[1]}
-                                        : {(t == 0 ? bucket0 : bucket1), read_pair};
-
-      for (genvar half = 0; half < 2; half++) begin : g_half
-        engine_ram #(.WIDTH(SLOT_W), .DEPTH(BUCKETS * PAIRS)) ram (
-          .clk,
-          .write_enable (init_write || (table_write && write_table == 1'(t)
-                                        && write_way[0] == 1'(half))),
-          .write_address(init_write ? init_address[BUCKET_W:0] : {write_bucket, write_way[1]}),
-          .write_data   (write_word),
-          .read_enable  ((|read_step) || tuple_read_valid),
-          .read_address (address),
-          .read_data    (ram_out[t][half])
-        );
-      end
-
-      for (genvar w = 2; w < WAYS; w++) begin : g_unused
-        assign ram_out[t][w] = '0;
-      end
-    end
-
-    always_ff @(posedge clk)
-      for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
-        if (load_step[cycle])
-          for (int t = 0; t < 2; t++) begin
-            way_data[t][2*cycle]     <= ram_out[t][0];
-            way_data[t][2*cycle + 1] <= ram_out[t][1];
-          end
+  always_comb begin
+    read_pair = '0;
+    for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
+      if (read_step[cycle]) read_pair = PAIR_W'(cycle);
   end
+
+  for (genvar t = 0; t < 2; t++) begin : g_table
+    logic [BUCKET_W:0] address;
+
+    assign address = tuple_read_valid ? {tuple_read_bucket, tuple_read_way[1]}
+                                      : {(t == 0 ? bucket0 : bucket1), read_pair};
+
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      engine_ram #(.WIDTH(SLOT_W), .DEPTH(BUCKETS * PAIRS)) ram (
+        .clk,
+        .write_enable (init_write || (table_write && write_table == 1'(t)
+                                      && write_way[0] == 1'(half))),
+        .write_address(init_write ? init_address : {write_bucket, write_way[1]}),
+        .write_data   (write_word),
+        .read_enable  ((|read_step) || tuple_read_valid),
+        .read_address (address),
+        .read_data    (ram_out[t][half])
+      );
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
+      if (load_step[cycle])
+        for (int t = 0; t < 2; t++) begin
+          way_data[t][2*cycle]     <= ram_out[t][0];
+          way_data[t][2*cycle + 1] <= ram_out[t][1];
+        end
 
   // STASH
   slot_t stash [STASH];
@@ -204,37 +171,27 @@ module engine_lookup
   logic [2*WAYS-1:0] way_valid;
   logic [STASH-1:0]  stash_valid;
 
-  if (!WAN) begin : g_bucket_compare
-    always_ff @(posedge clk)
-      if (compare_step)
+  // Each row is compared in the cycle after it is loaded, so four
+  // comparators serve both tables. The last row is compared in the compare
+  // step itself.
+  slot_t                    pair_data [2][2];
+  logic [LOOKUP_CYCLES-1:0] pair_step;
+
+  assign pair_step = {compare_step, load_step[LOOKUP_CYCLES-1:1]};
+
+  always_ff @(posedge clk) begin
+    if (|load_step)
+      for (int t = 0; t < 2; t++)
+        for (int half = 0; half < 2; half++) pair_data[t][half] <= ram_out[t][half];
+
+    for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
+      if (pair_step[cycle])
         for (int t = 0; t < 2; t++)
-          for (int w = 0; w < WAYS; w++) begin
-            table_match[t*WAYS + w] <= way_data[t][w].valid && way_data[t][w].tuple == held_tuple;
-            way_valid[t*WAYS + w]   <= way_data[t][w].valid;
+          for (int half = 0; half < 2; half++) begin
+            table_match[t*WAYS + 2*cycle + half] <= pair_data[t][half].valid
+                                                    && pair_data[t][half].tuple == held_tuple;
+            way_valid[t*WAYS + 2*cycle + half]   <= pair_data[t][half].valid;
           end
-  end else begin : g_pair_compare
-    // Each row is compared in the cycle after it is loaded, so four
-    // comparators serve both tables. The last row is compared in the
-    // compare step itself.
-    slot_t                    pair_data [2][2];
-    logic [LOOKUP_CYCLES-1:0] pair_step;
-
-    assign pair_step = {compare_step, load_step[LOOKUP_CYCLES-1:1]};
-
-    always_ff @(posedge clk) begin
-      if (|load_step)
-        for (int t = 0; t < 2; t++)
-          for (int half = 0; half < 2; half++) pair_data[t][half] <= ram_out[t][half];
-
-      for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
-        if (pair_step[cycle])
-          for (int t = 0; t < 2; t++)
-            for (int half = 0; half < 2; half++) begin
-              table_match[t*WAYS + 2*cycle + half] <= pair_data[t][half].valid
-                                                      && pair_data[t][half].tuple == held_tuple;
-              way_valid[t*WAYS + 2*cycle + half]   <= pair_data[t][half].valid;
-            end
-    end
   end
 
   always_ff @(posedge clk)
@@ -308,26 +265,24 @@ module engine_lookup
   // TUPLE READ
   // The block RAM output is slow, so the chosen table is registered as read
   // and the way and stash are chosen a cycle later.
-  localparam int READ_WAYS = WAN ? 2 : WAYS;
-
   logic  tuple_read_q;
   logic  tuple_ready_q;
-  slot_t tuple_ways [READ_WAYS];
+  slot_t tuple_ways [2];
 
   always_ff @(posedge clk) begin
     tuple_read_q  <= tuple_read_valid;
     tuple_ready_q <= tuple_read_q;
     if (tuple_read_valid) begin
-      tuple_way_q   <= tuple_read_way;
+      tuple_half_q  <= tuple_read_way[0];
       tuple_table_q <= tuple_read_table;
       tuple_stash_q <= tuple_read_stash;
       tuple_entry_q <= tuple_read_slot[2:0];
     end
     if (tuple_read_q)
-      for (int w = 0; w < READ_WAYS; w++) tuple_ways[w] <= ram_out[tuple_table_q][w];
+      for (int half = 0; half < 2; half++) tuple_ways[half] <= ram_out[tuple_table_q][half];
     if (tuple_ready_q)
       tuple_read_data <= tuple_stash_q ? stash[tuple_entry_q]
-                                       : tuple_ways[WAN ? int'(tuple_way_q[0]) : int'(tuple_way_q)];
+                                       : tuple_ways[tuple_half_q];
   end
 
 endmodule

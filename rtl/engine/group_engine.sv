@@ -48,14 +48,14 @@ module group_engine
 
   // SLOT SCHEDULE
   // Cycles count from the grant, and a request is granted every twelve
-  // cycles. The WAN lookup reads two ways a cycle. The WAN interval list is
+  // cycles. The lookup reads two ways a cycle. The WAN interval list is
   // read four entries a cycle over INTERVAL_STEPS cycles from STATE_CYCLE,
   // each group three cycles from RAM to correction, and written back one
   // group a cycle from step 11 of the update, after the context in step 9.
   // The update of each request runs for one slot from UPDATE_START, so the
   // next request's update starts on its result. The tuple read of a credit
   // or sweep takes the hash RAM read port in a cycle of the slot that no
-  // lookup uses (the last cycle in storage, the eighth in WAN).
+  // lookup uses (the first cycle in storage, the eighth in WAN).
   //
   // Forwarding in WAN, with R = STATE_CYCLE and S = INTERVAL_STEPS: request n
   // reads in cycles R to R+S-1, writes its context in R+S+12 and its list in
@@ -67,7 +67,7 @@ module group_engine
   // the context write in R+S and the list writes in R+S+2 to R+2S+1 (modulo
   // 12), so no read meets a write for S up to 5 either. Storage writes the
   // whole list with the context, in R+13.
-  localparam int LOOKUP_CYCLES  = WAN ? 2 : 1;
+  localparam int LOOKUP_CYCLES  = WAYS / 2;
   localparam int INTERVAL_STEPS = WAN ? 4 : 1;
   localparam int HASH_CYCLE     = 1;
   localparam int READ_CYCLE     = 2;
@@ -84,7 +84,7 @@ module group_engine
   // INITIALISATION
   // Every hash row is cleared after reset, and no queue is served until the
   // clearing and the reset walk below are done.
-  localparam int INIT_W = CONN_W;   // covers the 512 hash rows too
+  localparam int INIT_W = CONN_W;   // covers the hash rows too
 
   logic              init_active;
   logic [INIT_W-1:0] init_address;
@@ -239,7 +239,7 @@ module group_engine
     .clk,
     .rst,
     .init_write      (init_active),
-    .init_address    (init_address[8:0]),
+    .init_address    (init_address[BUCKET_W:0]),
     .tuple,
     .install_tuple,
     .hash0           (request_summary.hash0),
