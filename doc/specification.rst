@@ -705,8 +705,12 @@ ACK scheduler
 
 Each port has a scheduler in eng_clk with a table of eight entries, at most one per
 connection, and a crossing register that hands one request at a time to tx_clk.
-Requests come from the engine (ack_valid, ack_request), at most one a slot. A request
-is placed as follows.
+Requests come from the engine, at most one a slot, as two 256-bit words on a bus
+shared by the group's four ports: with ack_valid the head word (conn in bits 251:241
+and the fields from peer_mac to blocks in bits 240:0, in the order of the table above),
+and in the next cycle the SACK word (bits 255:0 of the request). The urgent bit comes
+beside the head word, and the port is the one whose ack_valid is set. A request is
+placed as follows.
 
 .. list-table::
    :header-rows: 1

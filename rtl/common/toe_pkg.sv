@@ -192,6 +192,17 @@ package toe_pkg;
     sack_block_t [SACK_MAX-1:0] sack; // sack[0] is sent first
   } ack_request_t;
 
+  // A request goes to its port as two words in consecutive cycles, the head
+  // (conn and the fields from peer_mac to blocks) and then the SACK blocks.
+  localparam int ACK_WORD_W = SACK_MAX * $bits(sack_block_t);
+  localparam int ACK_HEAD_W = $bits(ack_request_t) - 14 - ACK_WORD_W;   // peer_mac to blocks
+
+  typedef logic [ACK_WORD_W-1:0] ack_word_t;
+
+  function automatic ack_word_t ack_head_word(input ack_request_t request);
+    return ACK_WORD_W'({request.conn, ACK_HEAD_W'(request >> ACK_WORD_W)});
+  endfunction
+
   // EVENTS
   typedef enum logic [2:0] {
     EV_INSTALL    = 3'd0,

@@ -1,13 +1,15 @@
 // Pending ACK requests of one port, one per connection, and their hand-off to the transmit side.
 module ack_scheduler import toe_pkg::*; #(
-  parameter int ENTRIES = 8
+  parameter int         ENTRIES    = 8,
+  parameter logic [1:0] GROUP_PORT = '0    // this port's place in its group
 ) (
   input  logic         clk,            // eng_clk
   input  logic         rst,
   input  logic         crossing_hold,  // transmit side or its crossing in reset
 
-  input  logic         ack_valid,
-  input  ack_request_t ack_request,
+  input  logic         ack_valid,      // head word now, SACK word next cycle
+  input  ack_word_t    ack_word,
+  input  logic         ack_urgent,
   output logic         ack_full,
 
   input  logic         transmit_wants, // transmit side idle, from tx_clk
@@ -18,9 +20,8 @@ module ack_scheduler import toe_pkg::*; #(
 );
 
   localparam int INDEX_W = $clog2(ENTRIES);
-  localparam int SACK_W  = SACK_MAX * $bits(sack_block_t);
-  localparam int HEAD_W  = $bits(ack_request_t) - 14 - SACK_W;   // peer_mac to blocks
-  localparam int ROW_W   = SACK_W;
+  localparam int HEAD_W  = ACK_HEAD_W;
+  localparam int ROW_W   = ACK_WORD_W;
 
   // TABLE
   // The search keeps conn, urgent and valid in flops. The requests without
@@ -34,7 +35,6 @@ module ack_scheduler import toe_pkg::*; #(
   logic [ENTRIES*ENTRIES-1:0] older;
   logic [ROW_W-1:0]           requests [2*ENTRIES];
   logic [ROW_W-1:0]           row_out;
-  logic [1:0]                 port;
 
   function automatic logic [ENTRIES-1:0] oldest(
       input logic [ENTRIES-1:0] members, input logic [ENTRIES*ENTRIES-1:0] order);
@@ -132,7 +132,7 @@ module ack_scheduler import toe_pkg::*; #(
   assign leaving       = handoff ? prepared : '0;
 
   assign row_out         = requests[{preparing ? prepared_index : pick_index, preparing}];
-  assign handoff_request = {port, head_held[HEAD_W + 10 -: 11], prepared_urgent,
+  assign handoff_request = {GROUP_PORT, head_held[HEAD_W + 10 -: 11], prepared_urgent,
                             head_held[HEAD_W-1:0], row_out};
 
   // PLACEMENT
@@ -147,13 +147,15 @@ module ack_scheduler import toe_pkg::*; #(
   // cycles or more later, as the engine's one request a slot gives.
   logic [ENTRIES-1:0]   keep, free, claim, target;
   logic                 kept, full, replace, second_row;
-  logic [10:0]          request_conn;
-  logic [ROW_W-1:0]     request_head, request_sack;
+  logic [10:0]          request_conn, word_conn;
+  logic [ROW_W-1:0]     request_row;
   logic [INDEX_W-1:0]   claim_index, second_index;
+
+  assign word_conn = ack_word[HEAD_W +: 11];
 
   always_comb
     for (int i = 0; i < ENTRIES; i++)
-      keep[i] = valid[i] && conn[i] == ack_request.conn;
+      keep[i] = valid[i] && conn[i] == word_conn;
 
   assign full         = valid == '1;
   assign free         = first(~valid);
@@ -166,25 +168,22 @@ module ack_scheduler import toe_pkg::*; #(
     placed         <= kept ? keep : claim;
     placed_index   <= kept ? encode(keep) : claim_index;
     replace        <= kept;
-    request_urgent <= ack_request.urgent;
-    request_conn   <= ack_request.conn;
+    request_urgent <= ack_urgent;
+    request_conn   <= word_conn;
     second_row     <= arrival;
     second_index   <= placed_index;
-    if (ack_valid) begin
-      port         <= ack_request.port;
-      request_head <= ROW_W'({ack_request.conn, HEAD_W'(ack_request >> SACK_W)});
-      request_sack <= ack_request.sack;
-    end
+    if (ack_valid || arrival) request_row <= ack_word;
   end
 
   assign target = arrival ? placed : '0;
 
-  // The head row is written with the table and the SACK row a cycle later.
-  // A hand-off reads the head row no earlier than that second cycle and the
-  // SACK row a cycle after it, so each row is read after its write.
+  // The head row is written with the table and the SACK row a cycle later,
+  // each from the word register a cycle after it came. A hand-off reads the
+  // head row no earlier than that second cycle and the SACK row a cycle
+  // after it, so each row is read after its write.
   always_ff @(posedge clk)
-    if (second_row)   requests[{second_index, 1'b1}] <= request_sack;
-    else if (arrival) requests[{placed_index, 1'b0}] <= request_head;
+    if (arrival || second_row)
+      requests[{second_row ? second_index : placed_index, second_row}] <= request_row;
 
   // A new or newly urgent entry becomes the youngest
   always_ff @(posedge clk)
@@ -209,7 +208,7 @@ module ack_scheduler import toe_pkg::*; #(
   // requests, so one is left whenever one stays or one is being placed.
   always_ff @(posedge clk)
     if (rst) urgent_waiting <= 1'b0;
-    else     urgent_waiting <= (urgent_set & ~leaving) != '0 || (ack_valid && ack_request.urgent) ||
+    else     urgent_waiting <= (urgent_set & ~leaving) != '0 || (ack_valid && ack_urgent) ||
                                (arrival && request_urgent);
 
   assign ack_full = rst || crossing_hold || (valid | target) == '1;

@@ -1,8 +1,6 @@
 // One RGMII port: receive MAC, parser and frame store, ACK scheduler and transmit MAC.
 module port_unit import toe_pkg::*; #(
-  /* verilator lint_off UNUSEDPARAM */
   parameter int PORT = 0,
-  /* verilator lint_on UNUSEDPARAM */
   parameter int LOSS_CYCLES = 90             // 1 us of eng_clk
 ) (
   input  logic         rgmii_rxc,
@@ -27,8 +25,9 @@ module port_unit import toe_pkg::*; #(
   output logic [71:0]  fifo_read_data,
   input  logic [9:0]   release_pointer,
 
-  input  logic         ack_valid,
-  input  ack_request_t ack_request,
+  input  logic         ack_valid,         // head word now, SACK word next cycle
+  input  ack_word_t    ack_word,
+  input  logic         ack_urgent,
   output logic         ack_full,
   input  logic         control_valid,
   output logic         control_ready,
@@ -124,10 +123,10 @@ module port_unit import toe_pkg::*; #(
     .eng_clk, .eng_rst, .eng_hold,
     .tx_clk, .tx_rst, .tx_hold);
 
-  ack_scheduler scheduler (
+  ack_scheduler #(.GROUP_PORT(2'(PORT % GROUP_PORTS))) scheduler (
     .clk(eng_clk), .rst(eng_rst),
     .crossing_hold(eng_hold),
-    .ack_valid, .ack_request, .ack_full,
+    .ack_valid, .ack_word, .ack_urgent, .ack_full,
     .transmit_wants(transmit_wants_at_eng),
     .handoff_valid, .handoff_ready, .handoff_request,
     .urgent_waiting);

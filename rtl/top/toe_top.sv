@@ -122,6 +122,8 @@ module toe_top import toe_pkg::*; (
   logic [9:0]       release_pointer [PORTS];
   logic [PORTS-1:0] ack_valid, ack_full;
   ack_request_t     ack_request [2];
+  ack_word_t        ack_word [2];
+  logic [1:0]       ack_urgent;
   logic [PORTS-1:0] control_valid, control_ready;
   logic [PORTS-1:0] port_up;
   logic [8:0]       rx_frames [PORTS], rx_dropped [PORTS], rx_bad_fcs [PORTS];
@@ -151,7 +153,8 @@ module toe_top import toe_pkg::*; (
       .fifo_read_data(fifo_read_data[port]),
       .release_pointer(release_pointer[port]),
       .ack_valid(ack_valid[port]),
-      .ack_request(ack_request[port / GROUP_PORTS]),
+      .ack_word(ack_word[port / GROUP_PORTS]),
+      .ack_urgent(ack_urgent[port / GROUP_PORTS]),
       .ack_full(ack_full[port]),
       .control_valid(control_valid[port]),
       .control_ready(control_ready[port]),
@@ -243,6 +246,20 @@ module toe_top import toe_pkg::*; (
       .ecc_corrected(ecc_corrected[group]),
       .ecc_failed(ecc_failed[group])
     );
+
+    // ACK REQUEST WORDS
+    // The ports take the head with ack_valid and the SACK blocks a cycle
+    // later, which halves the bus that runs from each engine to its ports.
+    logic      ack_second;
+    ack_word_t ack_sack;
+
+    always_ff @(posedge eng_clk) begin
+      ack_second <= ack_valid[BASE +: GROUP_PORTS] != '0;
+      if (ack_valid[BASE +: GROUP_PORTS] != '0) ack_sack <= ack_request[group].sack;
+    end
+
+    assign ack_word[group]   = ack_second ? ack_sack : ack_head_word(ack_request[group]);
+    assign ack_urgent[group] = ack_request[group].urgent;
 
     mover #(.GROUP(group)) mover (
       .clk(eng_clk), .rst(eng_rst), .base_rst,
