@@ -156,7 +156,11 @@ module engine_lookup
         end
 
   // STASH
-  slot_t stash [STASH];
+  // The entries are flops for the compare. A copy in distributed RAM serves
+  // the tuple read, and it is cleared with the hash rows, as the flops are by
+  // the reset.
+  slot_t stash      [STASH];
+  slot_t stash_copy [STASH];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -164,6 +168,10 @@ module engine_lookup
     end else if (slot_write_valid && slot_write_stash) begin
       stash[slot_write_slot[2:0]] <= slot_write_data;
     end
+
+  always_ff @(posedge clk)
+    if (init_write || (slot_write_valid && slot_write_stash))
+      stash_copy[init_write ? init_address[2:0] : slot_write_slot[2:0]] <= write_word;
 
   // COMPARE
   logic [2*WAYS-1:0] table_match;
@@ -194,12 +202,27 @@ module engine_lookup
           end
   end
 
+  // Each row's cycle also compares a share of the stash, entries 0 to 3 with
+  // the first row and 4 to 7 with the second, so four comparators serve the
+  // stash as well.
+  localparam int STASH_SHARE = STASH / LOOKUP_CYCLES;
+
+  slot_t stash_pick [STASH_SHARE];
+
+  always_comb
+    for (int k = 0; k < STASH_SHARE; k++) begin
+      stash_pick[k] = stash[k];
+      for (int cycle = 1; cycle < LOOKUP_CYCLES; cycle++)
+        if (pair_step[cycle]) stash_pick[k] = stash[cycle*STASH_SHARE + k];
+    end
+
   always_ff @(posedge clk)
-    if (compare_step)
-      for (int entry = 0; entry < STASH; entry++) begin
-        stash_match[entry] <= stash[entry].valid && stash[entry].tuple == held_tuple;
-        stash_valid[entry] <= stash[entry].valid;
-      end
+    for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
+      if (pair_step[cycle])
+        for (int k = 0; k < STASH_SHARE; k++) begin
+          stash_match[cycle*STASH_SHARE + k] <= stash_pick[k].valid && stash_pick[k].tuple == held_tuple;
+          stash_valid[cycle*STASH_SHARE + k] <= stash_pick[k].valid;
+        end
 
   // ENCODE
   // Ways match in the order table 0 ways 0 to 3, table 1, then the stash.
@@ -281,7 +304,7 @@ module engine_lookup
     if (tuple_read_q)
       for (int half = 0; half < 2; half++) tuple_ways[half] <= ram_out[tuple_table_q][half];
     if (tuple_ready_q)
-      tuple_read_data <= tuple_stash_q ? stash[tuple_entry_q]
+      tuple_read_data <= tuple_stash_q ? stash_copy[tuple_entry_q]
                                        : tuple_ways[tuple_half_q];
   end
 

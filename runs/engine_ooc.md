@@ -220,3 +220,26 @@ A separate review of the WAN schedule routed the same RTL on seeds 1 and 2 and
 got the same two figures. The WAN engine is 7,441 LUT sites smaller than at
 314d64c (21,075), the storage engine 1,919 (11,448), and both meet 120 MHz on
 every seed run. Only the storage engine's first seed was run.
+
+## Two-cycle storage lookup and the shared stash compare
+
+The storage lookup now reads and compares its buckets over two cycles with four
+comparators, as the WAN lookup does, and both variants compare the stash four
+entries a cycle in the same two cycles, with the tuple read served from a copy of
+the stash in distributed RAM. Each engine was synthesized alone
+(`make -f rtl/engine/engine.mk engine-ooc VARIANT=<v> SEED=1 ENGINE_BUILD=<dir>`),
+first with the two-cycle bucket compare only (run `eng-s`), then with the stash
+change as well (runs `eng-s2`, `eng-w2`). LUT sites are counted from the netlist
+with `tools/unit_usage.py --top group_engine`, TRELLIS_COMB and FF after packing
+by nextpnr.
+
+| Run | Variant | Lookup LUT sites | Engine TRELLIS_COMB | FF | Routed Fmax, seed 1 (MHz) |
+|---|---|---|---|---|---|
+| full design, ff0286f | storage | 3,848 (one-cycle bucket) | | | |
+| eng-s | storage | 3,095 | 9,093 | 6,547 | 136.18, met |
+| eng-s2 | storage | 2,544 | 8,565 | 6,547 | 135.45, met |
+| full design, ff0286f | WAN | 2,975 | | | |
+| eng-w2 | WAN | 2,386 | 13,654 | 12,790 | 128.11, met |
+
+The placer estimated 127.3 MHz (eng-s2) and 111.4 MHz (eng-w2) before routing.
+Only seed 1 was run for each.
