@@ -78,7 +78,8 @@ Group A     2 2 73 93        13,130      13,209     48,960     see below
 Group B     54 2 124 93      12,917      13,089     48,280     see below
 =========== ================ =========== ========== ========== =====
 
-The register bus is sized by its 2,820 flip-flops, which fill 84% of its box.
+The register bus was sized by its 2,820 flip-flops, which filled 84% of its box. It
+has about 1,830 since the debug read result moved into a holder beside each engine.
 Ports 5 and 6 are emptier than the target because each must reach down to the
 next EBR row. A group box shares its sites with the shell regions inside it.
 Counting the shell cells at their own fill, group A has 28,428 LUT sites left

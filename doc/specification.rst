@@ -1092,6 +1092,23 @@ together when the snapshot register is written. The outcome of an install or rem
 reaches the host as a REC_EVENT record on the link, in verdict order, not through a
 register.
 
+The result of an EV_READ is kept beside the engine of its group, in a read result unit
+that loads the context and interval list when the engine reports the read and keeps
+them through an eng_clk reset. The register bus keeps only the group that reported
+last (group 0 when both report in one cycle) and whether a result has arrived since its
+own last reset. For an address in the read_context or read_intervals range, the bus
+sends both units a word index, context words first and then two words an interval
+entry. Each unit returns the indexed word from a register, and zero outside the range.
+The unit's word register takes the place of the bus's read register, so the word of
+the group that reported last joins the read data after that register. A result word is
+therefore sampled one cycle later than a live register, like the ECC and level copies.
+The select and index pass a second register in each unit, so that the wire from the
+bus drives one flop a bit, and the address reaches the word in three cycles. A word
+is taken two SCK rising edges or more after its address is set, which is at least 12
+eng_clk cycles at 15 MHz and four even with SCK at half of eng_clk, so the added cycle
+is hidden. Only 32 bits a group cross from the engines to the register bus, in place
+of the whole result of 384 bits (storage) or 1,152 bits (WAN).
+
 The ports count in nine bits, which wrap, and the register bus keeps the whole count
 of each of the 40 port counters in a block RAM. A walk visits one counter a cycle and adds how far its low bits have moved since
 the last visit. A port counter steps by at most 7 a cycle, so the 280 steps of one

@@ -340,8 +340,8 @@ Tests not written yet
 * A FIN sent through the control path followed by the peer's pure ACKs (S3).
 * Register access through the QSPI master model at the top level: every register,
   each reset pulse, and a debug read during traffic. The register bus testbench
-  (``make test-regs``) checks counter snapshots, the MAC and event words and the
-  reset pulses of the unit alone.
+  (``make test-regs``) checks counter snapshots, the MAC and event words, the
+  reset pulses and the debug read words of the unit with its two result holders.
 * More connections than scheduler entries on one port, for displacement, ack_full and
   the sweep.
 * Link faults not yet scripted: a sequence gap, a missing acknowledgment, and loss of

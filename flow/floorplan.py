@@ -32,7 +32,8 @@ units = {}
 for index in range(8):
     units["port%d" % index] = ["g_port[%d].unit." % index]
 for index in range(2):
-    units["group%d" % index] = ["g_group[%d].engine." % index, "g_group[%d].mover." % index]
+    units["group%d" % index] = ["g_group[%d].engine." % index, "g_group[%d].mover." % index,
+                                "g_group[%d].result." % index]
 units["sdram"] = ["sdram."]
 units["registers"] = ["registers."]
 # The lane serializers sit in the I/O cells of both sides, so their few fabric

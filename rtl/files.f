@@ -42,6 +42,7 @@ rtl/link/link_replay.sv
 rtl/link/link_return.sv
 rtl/link/link_skid.sv
 rtl/link/link_transmit.sv
+rtl/regs/read_result.sv
 rtl/regs/reg_bus.sv
 rtl/top/toe_clocks.sv
 rtl/top/event_mux.sv

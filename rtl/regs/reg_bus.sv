@@ -17,10 +17,11 @@ module reg_bus
   input  logic [1:0]          event_ready,
   output event_t              event_out [2],
 
-  // debug read results
+  // debug read results, held in each group
   input  logic [1:0]          read_valid,
-  input  context_t            read_context [2],
-  input  interval_t [NIV-1:0] read_intervals [2],
+  output logic                result_select,
+  output logic [$clog2(4 + 2 * NIV)-1:0] result_index,  // context words, then interval words
+  input  logic [31:0]         result_word [2],
 
   // configuration
   output logic [47:0]         local_mac [PORTS],
@@ -94,7 +95,8 @@ module reg_bus
   logic [31:0] shift_in;             // the top nibble is shifted out unused
   /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0] shift_out;
-  logic [31:0] read_word;          // register at address, two cycles behind it
+  logic [31:0] read_word;            // register at address, two cycles behind it
+  logic [31:0] read_data;            // read_word with the debug read result word
   logic        write_strobe;
   logic [31:0] write_word;
   logic [15:0] write_address;
@@ -145,8 +147,8 @@ module reg_bus
         // by the master at the next rising edge.
         BUS_DUMMY:
           if (nibble_count == 4'd1) begin
-            shift_out    <= {read_word[27:0], 4'h0};
-            qspi_io_out  <= read_word[31:28];
+            shift_out    <= {read_data[27:0], 4'h0};
+            qspi_io_out  <= read_data[31:28];
             qspi_io_oe   <= 4'hF;
             address      <= address + 1'b1;
             nibble_count <= '0;
@@ -155,8 +157,8 @@ module reg_bus
 
         BUS_READ:
           if (nibble_count == 4'd7) begin
-            shift_out    <= {read_word[27:0], 4'h0};
-            qspi_io_out  <= read_word[31:28];
+            shift_out    <= {read_data[27:0], 4'h0};
+            qspi_io_out  <= read_data[31:28];
             address      <= address + 1'b1;
             nibble_count <= '0;
           end else begin
@@ -358,18 +360,14 @@ module reg_bus
   end
 
   // DEBUG READ RESULT
-  // The last result of either group is held until the next one arrives.
-  context_t            result_context;
-  interval_t [NIV-1:0] result_intervals;
-
+  // Each group keeps its own last result beside its engine, and the group
+  // that reported last is the one read. Group 0 wins a tie.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_result_valid <= 1'b0;
     end else if (read_valid != '0) begin
       read_result_valid <= 1'b1;
       read_result_group <= read_valid[1] && !read_valid[0];
-      result_context    <= read_valid[0] ? read_context[0] : read_context[1];
-      result_intervals  <= read_valid[0] ? read_intervals[0] : read_intervals[1];
     end
   end
 
@@ -398,39 +396,33 @@ module reg_bus
 
   // READ MULTIPLEXER
   // The live words are formed from the address into a register, and so are the
-  // written words from their RAM. The ECC and level copies and the debug read
-  // result change rarely. They are picked through a registered one-hot select
-  // and an AND-OR tree, about half the LUTs of a multiplexer by address, and
-  // are therefore sampled one cycle later than a live word.
-  localparam int ECC_BASE    = 0;
-  localparam int RESULT_BASE = ECC_BASE + 3;
-  localparam int HELD_WORDS  = RESULT_BASE + 4 + 2 * NIV;
+  // written words from their RAM. The ECC and level copies change rarely. They
+  // are picked through a registered one-hot select and an AND-OR tree, and are
+  // therefore sampled one cycle later than a live word.
+  localparam int HELD_WORDS = 3;
 
   logic [31:0]           held_word [HELD_WORDS];
   logic [15:0]           held_address [HELD_WORDS];
   logic [HELD_WORDS-1:0] held_select;
   logic [31:0]           held_data, live_word;
+  logic                  result_group;     // read_result_group a cycle later
   logic                  counter_hit;
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      held_word[ECC_BASE + g]    = ecc_copy[g];
-      held_address[ECC_BASE + g] = ADDR_ECC + 16'(g);
+      held_word[g]    = ecc_copy[g];
+      held_address[g] = ADDR_ECC + 16'(g);
     end
-    held_word[ECC_BASE + 2]    = level_copy;
-    held_address[ECC_BASE + 2] = ADDR_SDRAM;
-    for (int k = 0; k < 4; k++) begin
-      held_word[RESULT_BASE + k]    = result_context[32*k +: 32];
-      held_address[RESULT_BASE + k] = ADDR_CONTEXT + 16'(k);
-    end
-    for (int k = 0; k < 2 * NIV; k++) begin
-      held_word[RESULT_BASE + 4 + k]    = result_intervals[k / 2][32*(k % 2) +: 32];
-      held_address[RESULT_BASE + 4 + k] = ADDR_INTERVAL + 16'(k);
-    end
+    held_word[2]    = level_copy;
+    held_address[2] = ADDR_SDRAM;
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < HELD_WORDS; k++) held_select[k] <= address == held_address[k];
+
+    result_select <= address >= ADDR_CONTEXT && address < ADDR_INTERVAL + 16'(2 * NIV);
+    result_index  <= address[$bits(result_index)-1:0] - ADDR_CONTEXT[$bits(result_index)-1:0];
+    result_group  <= read_result_group;
 
     written_word <= written_hit && written_valid[written_index] ? written_ram[written_index] : '0;
     counter_hit  <= address[15:6] == ADDR_COUNTER[15:6] && address[2:0] < 3'd5;
@@ -462,6 +454,11 @@ module reg_bus
     counter_word <= counter_hit ? snapshot_read : '0;
     read_word    <= live_word | written_word | counter_word | held_data;
   end
+
+  // The result words bypass read_word. The word register of each group stands
+  // in the place of read_word, so a result word is sampled in the same cycle as
+  // a held word.
+  assign read_data = read_word | (result_group ? result_word[1] : result_word[0]);
 
 `ifndef SYNTHESIS
   // A counter word is stale if the snapshot was still being written when it

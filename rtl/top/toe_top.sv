@@ -185,6 +185,9 @@ module toe_top import toe_pkg::*; (
   logic [1:0]   read_valid;
   context_t     read_context [2];
   interval_t [NIV-1:0] read_intervals [2];
+  logic         result_select;
+  logic [$clog2(4 + 2 * NIV)-1:0] result_index;
+  logic [31:0]  result_word [2];
   logic [1:0]   record_valid, record_ready;
   logic [71:0]  record_word [2];
   logic [1:0]   write_valid, write_ready;
@@ -284,6 +287,18 @@ module toe_top import toe_pkg::*; (
       .release_ready(release_ready[group]),
       .release_conn(release_conn[group])
     );
+
+    // The result is kept here so that only one word a group crosses to the
+    // register bus.
+    read_result result (
+      .clk(eng_clk), .rst(eng_rst),
+      .read_valid(read_valid[group]),
+      .read_context(read_context[group]),
+      .read_intervals(read_intervals[group]),
+      .word_select(result_select),
+      .word_index(result_index),
+      .word(result_word[group])
+    );
   end
 
   assign credit_ready = |credit_ready_group;
@@ -340,7 +355,7 @@ module toe_top import toe_pkg::*; (
     .event_valid(register_event_valid),
     .event_ready(register_event_ready),
     .event_out(register_event),
-    .read_valid, .read_context, .read_intervals,
+    .read_valid, .result_select, .result_index, .result_word,
     .local_mac, .soft_reset, .rx_soft_reset,
     .port_up, .rx_frames, .rx_dropped, .rx_bad_fcs, .rx_bad_sum, .tx_acks,
     .ecc_corrected, .ecc_failed, .link_up, .retrain_count,

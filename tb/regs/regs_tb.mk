@@ -1,6 +1,6 @@
 # Register bus alone; included from the top Makefile.
 REGS_TB_BUILD   := build/tb_regs
-REGS_TB_SOURCES := rtl/common/toe_pkg.sv rtl/common/sync_bits.sv rtl/regs/reg_bus.sv \
+REGS_TB_SOURCES := rtl/common/toe_pkg.sv rtl/common/sync_bits.sv rtl/regs/read_result.sv rtl/regs/reg_bus.sv \
                    tb/models/qspi_master_model.sv tb/regs/tb_reg_bus.sv
 
 .PHONY: test-regs

@@ -1,4 +1,4 @@
-// Register bus alone: counter snapshots, written words and reset pulses against a model.
+// Register bus alone: counter snapshots, written words, reset pulses and debug reads against a model.
 `timescale 1ps / 1ps
 
 module tb_reg_bus;
@@ -61,8 +61,12 @@ module tb_reg_bus;
   logic [3:0]          io_out, io_oe;
   logic [1:0]          event_valid;
   event_t              event_out [2];
+  logic [1:0]          read_valid = '0;
   context_t            read_context [2];
   interval_t [NIV-1:0] read_intervals [2];
+  logic                result_select;
+  logic [$clog2(4 + 2 * NIV)-1:0] result_index;
+  logic [31:0]         result_word [2];
   logic [47:0]         local_mac [PORTS];
   logic [4:0]          soft_reset;
   logic [PORTS-1:0]    rx_soft_reset;
@@ -72,9 +76,7 @@ module tb_reg_bus;
     assign qspi_io[lane] = io_oe[lane] ? io_out[lane] : 1'bz;
   end
 
-  assign read_context   = '{default: '0};
-  assign read_intervals = '{default: '0};
-  assign ecc_count      = '{default: '0};
+  assign ecc_count = '{default: '0};
 
   qspi_master_model #(.HALF_PERIOD_PS(SCK_HALF_PS)) qspi (
     .sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
@@ -83,7 +85,7 @@ module tb_reg_bus;
     .clk, .rst,
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out(io_out), .qspi_io_oe(io_oe),
     .event_valid, .event_ready(2'b00), .event_out,
-    .read_valid(2'b00), .read_context, .read_intervals,
+    .read_valid, .result_select, .result_index, .result_word,
     .local_mac, .soft_reset, .rx_soft_reset,
     .port_up('0),
     .rx_frames(frames_low), .rx_dropped(dropped_low), .rx_bad_fcs(bad_fcs_low),
@@ -91,6 +93,18 @@ module tb_reg_bus;
     .ecc_corrected(ecc_count), .ecc_failed(ecc_count),
     .link_up(1'b0), .retrain_count('0), .write_level('0), .read_level('0)
   );
+
+  for (genvar g = 0; g < 2; g++) begin : g_result
+    read_result result (
+      .clk, .rst,
+      .read_valid(read_valid[g]),
+      .read_context(read_context[g]),
+      .read_intervals(read_intervals[g]),
+      .word_select(result_select),
+      .word_index(result_index),
+      .word(result_word[g])
+    );
+  end
 
   // RESET PULSES
   // Every bit of the reset register must run for exactly 16 cycles.
@@ -119,6 +133,52 @@ module tb_reg_bus;
   logic [31:0] written [32];
   bit          written_since_reset [32];
   int          counters_checked = 0;
+  int          reads_checked = 0;
+
+  // DEBUG READS
+  // Both groups offer new contents before and after each report, in which one
+  // group or both take theirs. The last reporter is read back.
+  localparam int RESULT_WORDS = 4 + 2 * NIV;
+
+  logic [31:0] result_model [2][RESULT_WORDS];
+  bit          result_valid = 1'b0;
+  bit          result_group;
+
+  task automatic offer_results();
+    for (int g = 0; g < 2; g++) begin
+      read_context[g] = {$urandom, $urandom, $urandom, $urandom};
+      for (int i = 0; i < NIV; i++) read_intervals[g][i] = {$urandom, $urandom};
+    end
+  endtask
+
+  // The offers change at the falling edge, clear of the sampling edge.
+  task automatic report_result(input logic [1:0] groups);
+    @(negedge clk);
+    offer_results();
+    read_valid = groups;
+    for (int g = 0; g < 2; g++)
+      if (groups[g]) begin
+        for (int k = 0; k < 4; k++) result_model[g][k] = read_context[g][32*k +: 32];
+        for (int k = 0; k < 2 * NIV; k++)
+          result_model[g][4 + k] = read_intervals[g][k / 2][32*(k % 2) +: 32];
+      end
+    result_valid = 1'b1;
+    result_group = !groups[0];
+    @(negedge clk);
+    read_valid = '0;
+    offer_results();
+  endtask
+
+  task automatic check_result();
+    qspi.read_words(16'h0005, 1, words);
+    check_word("read_state", words[0], {16'h0, 8'(NIV), 6'h0, result_group, result_valid});
+    // one word past the result reads zero
+    qspi.read_words(16'h0100, RESULT_WORDS + 1, words);
+    for (int k = 0; k <= RESULT_WORDS; k++)
+      check_word($sformatf("result word %0d of group %0d", k, result_group), words[k],
+                 k < RESULT_WORDS ? result_model[result_group][k] : 32'h0);
+    reads_checked++;
+  endtask
 
   task automatic check_word(input string what, input logic [31:0] seen, input logic [31:0] expected);
     if (seen !== expected) begin
@@ -132,11 +192,13 @@ module tb_reg_bus;
     repeat ($urandom_range(40, 1)) @(posedge clk);
     rst <= 1'b0;
     for (int k = 0; k < 32; k++) written_since_reset[k] = 1'b0;
+    result_valid = 1'b0;
   endtask
 
   initial begin
     for (int k = 0; k < 13; k++) pulse_length[k] = 0;
     for (int k = 0; k < 32; k++) written_since_reset[k] = 1'b0;
+    offer_results();
     repeat (20) @(posedge clk);
     rst <= 1'b0;
 
@@ -185,6 +247,10 @@ module tb_reg_bus;
           errors++;
         end
 
+      // debug read of one group or both, or only a read back after a reset
+      if (round % 2 == 0) report_result(2'($urandom_range(3, 1)));
+      check_result();
+
       // reset pulses of the ports and the other domains except eng_clk
       if (round % 4 == 1) begin
         words = '{32'(($urandom & 32'h1BFF) | 32'h1)};
@@ -195,9 +261,9 @@ module tb_reg_bus;
     end
 
     repeat (100) @(posedge clk);
-    $display("%s: %0d counter words, %0d reset pulses, %0d errors, last snapshot of rx_frames 0 %0d",
-             errors == 0 && counters_checked > 0 && pulses_checked > 0 ? "PASS" : "FAIL",
-             counters_checked, pulses_checked, errors, reference[0][0]);
+    $display("%s: %0d counter words, %0d reset pulses, %0d debug reads, %0d errors, last snapshot of rx_frames 0 %0d",
+             errors == 0 && counters_checked > 0 && pulses_checked > 0 && reads_checked > 0 ? "PASS" : "FAIL",
+             counters_checked, pulses_checked, reads_checked, errors, reference[0][0]);
     $finish;
   end
 
