@@ -24,7 +24,7 @@ such a record shows it.
 Engine cases
 ------------
 
-Three of the cases are written by ``tests/cases/engine/make_cases.py``.
+Four of the cases are written by ``tests/cases/engine/make_cases.py``.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,12 @@ Three of the cases are written by ``tests/cases/engine/make_cases.py``.
        freed entries, a read of every connection
      - lookup, slot code
      - landed, result in runs/
+   * - ``stash_tuples.case``
+     - credits with window updates and ack-owed sweeps of five stash-held and two
+       table-held connections, two stash entries freed and filled again, one under a
+       new index and one under the removed index, a credit on a removed index
+     - EV_CREDIT, sweep, ACK addresses from the slot
+     - landed
 
 Top-level scenarios
 -------------------

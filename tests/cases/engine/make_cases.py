@@ -91,6 +91,54 @@ def stash_case():
     return lines
 
 
+# ACKS FROM STASH TUPLES
+# Credits and sweep steps address their ACKs from the tuple read back from the
+# hash slot. An out-of-order segment always makes an urgent ACK, so the sweep
+# is fed by in-order segments and credits while ack_full holds their ACKs back.
+# The out-of-order range sent earlier puts a SACK block into the swept ACK.
+def stash_tuples_case():
+    local_ip = ip_value("10.60.0.1")
+    peers = colliding_peers("storage", ip_value("10.60.0.2"), 21000, local_ip, 870, 15)
+    lines = ["# Credits and ack-owed sweeps of connections held in the stash and in the tables"]
+    for index, (peer_ip, peer_port) in enumerate(peers):
+        connection = 451 if index == 14 else 440 + index
+        tag = " vlan=0x0345" if index == 10 else ""
+        lines.append(f"conn t{index} index={connection} port={index % 4} "
+                     f"peer={dotted(peer_ip)}:{peer_port} local=10.60.0.1:870 "
+                     f"rcv={0x10000000 * index + 7000 * index:#x} window=30000 "
+                     f"shift={index % 3} neighbor={index + 1}{tag}")
+    lines += ["", "# Eight tuples fill both buckets, t8 to t12 take stash entries 0 to 4",
+              "at 100"]
+    lines += [f"neighbor {index + 1} mac=02:60:00:00:{index:02x}:01"
+              + (" vlan=0x0345" if index == 10 else "") for index in range(15)]
+    lines += [f"install t{index}" for index in range(13)]
+    held = [0, 1, 8, 9, 10, 11, 12]
+
+    lines += ["", "# Out-of-order ranges, then credits sent at once", "at 800"]
+    lines += [f"seg t{index} off=1000 len=100" for index in held]
+    lines += [f"credit t{index} edge=+{32000 + index} snd={0x5000 + index:#x} update=1"
+              for index in held]
+
+    lines += ["", "# Free stash entries 1 and 3 and refill them, t14 under the index of t11",
+              "at 1400", "remove t9", "credit t9 edge=+40000 snd=0x6009 update=1",
+              "remove t11", "wait 200", "release t9", "release t11", "wait 100",
+              "install t13", "credit t13 edge=+32013 snd=0x600d update=1",
+              "install t14", "credit t14 edge=+32014 snd=0x600e update=1",
+              "", "at 2000"]
+    held = [0, 1, 8, 10, 12, 13, 14]
+    lines += [f"credit t{index} edge=+{33000 + index} snd={0x7000 + index:#x} update=1"
+              for index in held]
+
+    lines += ["", "# ACKs held back by ack_full on every port, then sent by the sweep",
+              "at 2400", "ackfull 0xf", "wait 50"]
+    lines += [f"seg t{index} off=0 len=100" for index in held]
+    lines += [f"credit t{index} edge=+{34000 + index} snd={0x8000 + index:#x} update=1"
+              for index in held[::2]]
+    lines += ["wait 400", "ackfull 0", "wait 26000"]
+    lines += [f"read t{index}" for index in range(14)]
+    return lines
+
+
 # RANDOM TRAFFIC
 # The senders retransmit from what a storage-variant model in front of them
 # has acknowledged, as a TCP sender would from the ACKs it gets back. The
@@ -242,6 +290,7 @@ def main(argv):
     seed = int(argv[1]) if len(argv) > 1 else 1
     write("evict_full_list.case", evict_case())
     write("stash_overflow.case", stash_case())
+    write("stash_tuples.case", stash_tuples_case())
     write("random.case", random_case(seed))
     return 0
 
