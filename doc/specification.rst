@@ -262,7 +262,10 @@ dst_port} as a received segment carries it (so the source is the peer), the 11-b
 connection index and a valid bit, 108 bits in all. The tables have no check bits. Each
 table keeps the even and the odd ways in two RAMs, two ways a row, and the four ways
 are read in two cycles, each row compared in the cycle after it is loaded, so four
-comparators serve both tables.
+comparators serve both tables. The stash keeps its valid bits and indexes in flops
+and its tuples in distributed RAM, in two copies that are compared two entries a
+cycle over the four cycles from the first row read, and in a third copy, with the
+whole slot, for the tuple read of a credit or sweep.
 
 A segment is looked up in bucket hash0[BUCKET_W-1:0] of table 0, bucket
 hash1[BUCKET_W-1:0] of table 1 and the stash at once. A slot matches when it is valid

@@ -18,6 +18,7 @@ module engine_lookup
   input  logic                     hash_step,
   input  logic [LOOKUP_CYCLES-1:0] read_step,
   input  logic [LOOKUP_CYCLES-1:0] load_step,
+  input  logic [STASH/2-1:0]       stash_step,    // a cycle ahead of each stash compare
   input  logic                     compare_step,
   input  logic                     encode_step,
 
@@ -156,22 +157,35 @@ module engine_lookup
         end
 
   // STASH
-  // The entries are flops for the compare. A copy in distributed RAM serves
-  // the tuple read, and it is cleared with the hash rows, as the flops are by
-  // the reset.
-  slot_t stash      [STASH];
-  slot_t stash_copy [STASH];
+  // The valid bits and indexes are flops. The tuples sit in distributed RAM,
+  // in two copies that the compare reads an entry pair a cycle from, and in
+  // a third, with the whole slot, for the tuple read. The copies are cleared
+  // with the hash rows, as the flops are by the reset.
+  logic [STASH-1:0] stash_live;
+  logic [10:0]      stash_conn    [STASH];
+  logic [95:0]      stash_even    [STASH];
+  logic [95:0]      stash_odd     [STASH];
+  slot_t            stash_copy    [STASH];
+  logic             stash_write;
+  logic [2:0]       stash_address;
+
+  assign stash_write   = init_write || (slot_write_valid && slot_write_stash);
+  assign stash_address = init_write ? init_address[2:0] : slot_write_slot[2:0];
 
   always_ff @(posedge clk)
     if (rst) begin
-      for (int entry = 0; entry < STASH; entry++) stash[entry] <= '0;
+      stash_live <= '0;
     end else if (slot_write_valid && slot_write_stash) begin
-      stash[slot_write_slot[2:0]] <= slot_write_data;
+      stash_live[slot_write_slot[2:0]] <= slot_write_data[SLOT_W-1];
+      stash_conn[slot_write_slot[2:0]] <= slot_write_data[SLOT_W-2 -: 11];
     end
 
   always_ff @(posedge clk)
-    if (init_write || (slot_write_valid && slot_write_stash))
-      stash_copy[init_write ? init_address[2:0] : slot_write_slot[2:0]] <= write_word;
+    if (stash_write) begin
+      stash_even[stash_address] <= write_word[95:0];
+      stash_odd[stash_address]  <= write_word[95:0];
+      stash_copy[stash_address] <= write_word;
+    end
 
   // COMPARE
   logic [2*WAYS-1:0] table_match;
@@ -202,26 +216,28 @@ module engine_lookup
           end
   end
 
-  // Each row's cycle also compares a share of the stash, entries 0 to 3 with
-  // the first row and 4 to 7 with the second, so four comparators serve the
-  // stash as well.
-  localparam int STASH_SHARE = STASH / LOOKUP_CYCLES;
+  // The stash is compared two entries a cycle over the four cycles from the
+  // read step, against the tuple held since the hash step. The pair address
+  // is registered, so the RAM read starts at a flop.
+  logic [STASH/2-1:0] stash_compare;
+  logic [1:0]         stash_pair;
+  logic [95:0]        stash_read [2];
 
-  slot_t stash_pick [STASH_SHARE];
+  always_ff @(posedge clk) begin
+    stash_compare <= stash_step;
+    for (int step = 0; step < STASH / 2; step++)
+      if (stash_step[step]) stash_pair <= 2'(step);
+  end
 
-  always_comb
-    for (int k = 0; k < STASH_SHARE; k++) begin
-      stash_pick[k] = stash[k];
-      for (int cycle = 1; cycle < LOOKUP_CYCLES; cycle++)
-        if (pair_step[cycle]) stash_pick[k] = stash[cycle*STASH_SHARE + k];
-    end
+  assign stash_read[0] = stash_even[{stash_pair, 1'b0}];
+  assign stash_read[1] = stash_odd[{stash_pair, 1'b1}];
 
   always_ff @(posedge clk)
-    for (int cycle = 0; cycle < LOOKUP_CYCLES; cycle++)
-      if (pair_step[cycle])
-        for (int k = 0; k < STASH_SHARE; k++) begin
-          stash_match[cycle*STASH_SHARE + k] <= stash_pick[k].valid && stash_pick[k].tuple == held_tuple;
-          stash_valid[cycle*STASH_SHARE + k] <= stash_pick[k].valid;
+    for (int step = 0; step < STASH / 2; step++)
+      if (stash_compare[step])
+        for (int half = 0; half < 2; half++) begin
+          stash_match[2*step + half] <= stash_live[2*step + half] && stash_read[half] == held_tuple;
+          stash_valid[2*step + half] <= stash_live[2*step + half];
         end
 
   // ENCODE
@@ -249,7 +265,7 @@ module engine_lookup
       for (int w = 0; w < WAYS; w++)
         match_conn = match_conn | ({11{first_hit[t*WAYS + w]}} & way_data[t][w].conn);
     for (int entry = 0; entry < STASH; entry++)
-      match_conn = match_conn | ({11{first_hit[2*WAYS + entry]}} & stash[entry].conn);
+      match_conn = match_conn | ({11{first_hit[2*WAYS + entry]}} & stash_conn[entry]);
 
     free_count0 = '0;
     free_count1 = '0;

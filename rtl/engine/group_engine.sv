@@ -81,6 +81,13 @@ module group_engine
   localparam int TUPLE_STEP     = WAN ? 5 : 1;
   localparam int TOKENS         = UPDATE_START + SLOT_CYCLES;
 
+  // The stash is compared two entries a cycle from the read step, a cycle
+  // after the hash step that starts its address, and its last pair must be
+  // done in the compare step.
+  if (HASH_CYCLE + 1 != READ_CYCLE || READ_CYCLE + STASH / 2 - 1 != COMPARE_CYCLE) begin : g_stash_schedule
+    $error("group_engine: the stash compare does not end in the compare step");
+  end
+
   // INITIALISATION
   // Every hash row is cleared after reset, and no queue is served until the
   // clearing and the reset walk below are done.
@@ -248,6 +255,7 @@ module group_engine
     .hash_step       (token[HASH_CYCLE]),
     .read_step       (token[READ_CYCLE +: LOOKUP_CYCLES]),
     .load_step       (token[READ_CYCLE + 1 +: LOOKUP_CYCLES]),
+    .stash_step      (token[HASH_CYCLE +: STASH / 2]),
     .compare_step    (token[COMPARE_CYCLE]),
     .encode_step     (token[ENCODE_CYCLE]),
     .hit             (lookup_hit),
