@@ -243,3 +243,24 @@ by nextpnr.
 
 The placer estimated 127.3 MHz (eng-s2) and 111.4 MHz (eng-w2) before routing.
 Only seed 1 was run for each.
+
+## Stash tuples in distributed RAM only
+
+Commit 02a1512 keeps the stash tuples in two distributed-RAM copies that are
+compared two entries a cycle over four cycles, plus a third copy for the tuple
+read, with only the valid bits and indexes in flops. Same commands as above.
+Runs `eng-s3` and `eng-w3` read the RAMs from a pair address decoded from the
+slot tokens; runs `eng-s4` and `eng-w4` from a registered pair address, as
+committed.
+
+| Run | Variant | Lookup LUT sites | Engine TRELLIS_COMB | FF | Routed Fmax, seed 1 (MHz) |
+|---|---|---|---|---|---|
+| eng-s3 | storage | 2,094 | 8,194 | 5,779 | 135.76, met |
+| eng-w3 | WAN | 1,986 | 13,363 | 12,022 | 117.54, missed |
+| eng-s4 | storage | 2,099 | 8,228 | 5,785 | 128.16, met |
+| eng-w4 | WAN | 1,962 | 13,329 | 12,028 | 137.36, met |
+
+The worst path of eng-w3 ran from a slot token through the pair decode into
+the address of 24 RAM cells and through the 96-bit compare (8.51 ns, 1.39 ns
+and 1.17 ns of it the first two routes). The registered address removes the
+decode and the first route from that path.
