@@ -1387,9 +1387,10 @@ Verdict queues               2 x 512 x 72                                   4   
 SDRAM write and read queues  2 x 512 x 72                                   4        4
 Host link replay buffer      1,024 x 72                                     4        4
 Host link return queue       128 x 42 in two 512 x 36                       2        2
+Host link frame table        64 x 11 in 512 x 36                            1        1
 Host link record crossings   2 x 512 x 72                                   4        4
 Register bus counters        2 x 40 x 32, one 512 x 36 each                 2        2
-Total of 208                                                                180      136
+Total of 208                                                                181      137
 ===========================  =============================================  =======  =====
 
 The starting estimate for the storage variant was 144 EBRs. It assumed one hash slot

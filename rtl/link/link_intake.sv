@@ -77,27 +77,25 @@ module link_intake
   end
 
   // SOURCES
-  // Each source enters through a skid register, so the header stages and
-  // the selection start from flops.
+  // Each source is presented from flops, so the header stages and the
+  // selection start from them. The crossings end in an output register of
+  // their own, and the drain path enters through a skid register.
   logic [SOURCES-1:0] source_valid, source_ready;
   logic [66:0]        source_word [SOURCES];
-  logic [SOURCES-1:0] input_valid, input_ready;
-  logic [66:0]        input_word [SOURCES];
+  logic               drain_ready;
 
-  assign input_valid        = {drain_record_valid && !host_rst, fifo_out_valid};
-  assign input_word[0]      = fifo_out_word[0];
-  assign input_word[1]      = fifo_out_word[1];
-  assign input_word[DRAIN]  = {1'b0, drain_record_word[65:0]};
-  assign fifo_out_ready     = input_ready[1:0];
-  assign drain_record_ready = input_ready[DRAIN] && !host_rst;
+  assign source_valid[1:0]  = fifo_out_valid;
+  assign source_word[0]     = fifo_out_word[0];
+  assign source_word[1]     = fifo_out_word[1];
+  assign fifo_out_ready     = source_ready[1:0];
+  assign drain_record_ready = drain_ready && !host_rst;
 
-  for (genvar s = 0; s < SOURCES; s++) begin : entry
-    link_skid #(.WIDTH(67)) stage (
-      .clk(host_clk), .rst(link_rst),
-      .in_valid(input_valid[s]), .in_ready(input_ready[s]), .in_data(input_word[s]),
-      .out_valid(source_valid[s]), .out_ready(source_ready[s]), .out_data(source_word[s])
-    );
-  end
+  link_skid #(.WIDTH(67)) drain_stage (
+    .clk(host_clk), .rst(link_rst),
+    .in_valid(drain_record_valid && !host_rst), .in_ready(drain_ready),
+    .in_data({1'b0, drain_record_word[65:0]}),
+    .out_valid(source_valid[DRAIN]), .out_ready(source_ready[DRAIN]), .out_data(source_word[DRAIN])
+  );
 
   // HEADER STAGES
   // Both header words of a record are held before it is chosen, because the

@@ -327,8 +327,18 @@ module link_lanes_rx
     word_valid <= !host_rst && word_due[2];
   end
 
+  // Each lane gathers its symbol a nibble a cycle at the offset's bit
+  // position, so only four bits pass the select. The offset is held for
+  // several strobes before the lanes are aligned, so the nibbles gathered
+  // before a valid word are all at the current offset.
   for (genvar lane = 0; lane < 3; lane++) begin : extract
-    logic take;
+    logic        take;
+    logic [3:0]  aligned_nibble;
+    logic [11:0] aligned_history;
+
+    assign aligned_nibble = history[lane][5'(12 + lane_offset[lane][1:0]) +: 4];
+
+    always_ff @(posedge host_clk) aligned_history <= {aligned_nibble, aligned_history[11:4]};
 
     always_comb
       case (lane_offset[lane][3:2])
@@ -339,7 +349,7 @@ module link_lanes_rx
       endcase
 
     always_ff @(posedge host_clk)
-      if (take) word[16*lane +: 16] <= history[lane][5'(lane_offset[lane][1:0]) +: 16];
+      if (take) word[16*lane +: 16] <= {aligned_nibble, aligned_history};
   end
 
 endmodule

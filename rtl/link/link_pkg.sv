@@ -98,15 +98,8 @@ package link_pkg;
     return result;
   endfunction
 
-  // A forward ACK word carries the CRC of itself with the CRC field zero.
-  function automatic logic [71:0] forward_ack_word(input logic [15:0] ack, input logic [15:0] limit);
-    logic [71:0] word;
-    word = {FWD_ACK, ack, limit, 32'h0};
-    word[31:0] = ~crc72(CRC_PRESET, word);
-    return word;
-  endfunction
-
-  // A return ACK word carries the low half of the same CRC.
+  // A return ACK word carries the low half of the CRC of itself with the
+  // check field zero.
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [15:0] ret_ack_check(input logic [47:0] word);
     logic [31:0] crc;

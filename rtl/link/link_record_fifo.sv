@@ -1,4 +1,4 @@
-// Block-RAM record FIFO from eng_clk to host_clk, read ahead into a short output queue.
+// Block-RAM record FIFO from eng_clk to host_clk, read ahead into a short queue and an output register.
 module link_record_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst,
@@ -35,10 +35,12 @@ module link_record_fifo (
 
   // READ SIDE
   // Words are fetched ahead into the output queue, counting the two in flight
-  // through the RAM, so the queue never refuses one.
+  // through the RAM, so the queue never holds more than six.
   logic [POINTER_W-1:0] written_at_read, fetch_pointer, released;
   logic                 fetch, fetched, arriving;
-  logic [71:0]          ram_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0]          ram_data;        // five bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]           queue_level;
   logic                 pop;
 
@@ -72,21 +74,48 @@ module link_record_fifo (
   gray_pointer #(.WIDTH(POINTER_W)) released_code (
     .clk(rd_clk), .rst(rd_rst), .target(released), .gray(released_gray));
 
-  logic queue_room;
+  // OUTPUT QUEUE AND REGISTER
+  // The output register keeps a spare place, as a skid register does, but
+  // the spare word is read again from the queue. The fetch limit keeps the
+  // queue at six words or fewer, so the place behind the read pointer is not
+  // written while the spare is held, and only the read address steps back.
+  logic [66:0] queue [8];
+  logic [3:0]  queue_write, queue_read;
+  logic        queue_valid;
+  logic        spare_valid;
+
+  assign queue_level = queue_write - queue_read;
+  assign queue_valid = !rd_rst && queue_level != '0;
+  assign pop         = queue_valid && !spare_valid;
+
+  always_ff @(posedge rd_clk) begin
+    if (arriving) queue[queue_write[2:0]] <= ram_data[66:0];
+    if (!rd_valid || rd_ready) rd_data <= queue[queue_read[2:0] - 3'(spare_valid)];
+  end
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+      rd_valid    <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (arriving) queue_write <= queue_write + 1'b1;
+      if (pop)      queue_read  <= queue_read + 1'b1;
+
+      if (!rd_valid || rd_ready) begin
+        rd_valid    <= spare_valid || queue_valid;
+        spare_valid <= 1'b0;
+      end else if (queue_valid) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
 
 `ifndef SYNTHESIS
   always @(posedge rd_clk)
-    if (!rd_rst && arriving && !queue_room)
-      $error("link_record_fifo: fetched word arrived at a full queue");
+    if (!rd_rst && arriving && queue_level > 4'd6)
+      $error("link_record_fifo: fetched word arrived at a queue of seven or more");
 `endif
-
-  sync_fifo #(.WIDTH(67), .DEPTH_LOG2(3)) output_queue (
-    .clk(rd_clk), .rst(rd_rst),
-    .wr_valid(arriving), .wr_ready(queue_room), .wr_data(ram_data[66:0]),
-    .rd_valid, .rd_ready, .rd_data,
-    .level(queue_level)
-  );
-
-  assign pop = rd_valid && rd_ready;
 
 endmodule

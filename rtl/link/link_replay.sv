@@ -75,8 +75,12 @@ module link_replay
 
   // FRAME TABLE
   // End address of each frame by sequence number, so an acknowledgment moves
-  // the ack pointer without walking the buffer.
-  logic [REPLAY_AW:0] frame_end [FRAME_TABLE];
+  // the ack pointer without walking the buffer. Its read is registered, so
+  // it is placed in a block RAM. The end taken by an acknowledgment belongs
+  // to a frame already sent, and fewer than FRAME_TABLE frames are open, so
+  // that read never meets the write of its own address and no collision
+  // logic is needed.
+  (* ram_style = "block", no_rw_check *) logic [REPLAY_AW:0] frame_end [FRAME_TABLE];
 
   // FRAMER
   logic [REPLAY_AW:0] write_pointer;
@@ -217,5 +221,15 @@ module link_replay
       ack_seq     <= ack_seq_next;
     end
   end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  // The frame table has no collision logic, so a frame end that an
+  // acknowledgment uses must not be written in the cycle it is read.
+  always_ff @(posedge clk)
+    if (!link_rst && close && ack_valid && ack_seq_in != ack_seq &&
+        next_seq[TABLE_AW-1:0] == acked_last[TABLE_AW-1:0])
+      $fatal(1, "link_replay: a frame end is read for an acknowledgment while it is written");
+`endif
 
 endmodule

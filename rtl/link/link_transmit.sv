@@ -252,6 +252,7 @@ module link_transmit
   logic [31:0] crc;
 
   assign head_length = prefetch_word[15:8];
+  assign ack_word    = {FWD_ACK, return_expect, return_limit, 32'h0};
   assign head_word   = {prefetch_word[71:48], return_expect, return_limit, prefetch_word[15:0]};
   // Both conditions are registered. A waiting head leaves the FIFO only by
   // its own pop, and a skip repeated in the next cycle loads the same
@@ -282,13 +283,10 @@ module link_transmit
 
   always_ff @(posedge clk) train_word <= {18{train_nibble}};
 
-  always_ff @(posedge clk) begin
-    ack_word <= forward_ack_word(return_expect, return_limit);
-  end
-
   // The formatter picks each word two cycles before it leaves. The word's
   // share of the CRC is found in the middle stage, so the running CRC only
-  // adds its own share in the last one.
+  // adds its own share in the last one. An ACK word takes the same path, and
+  // its CRC field is filled in the last stage.
   typedef enum logic [1:0] { KIND_ACK, KIND_HEAD, KIND_BODY, KIND_TAIL } kind_e;
 
   kind_e       pick_kind, middle_kind;
@@ -299,6 +297,7 @@ module link_transmit
     if (host_rst || state != ST_UP) begin
       format    <= FMT_IDLE;
       pick_kind <= KIND_ACK;
+      pick_word <= ack_word;
     end else begin
       case (format)
         FMT_IDLE:
@@ -309,6 +308,7 @@ module link_transmit
             format    <= FMT_BODY;
           end else begin
             pick_kind <= KIND_ACK;
+            pick_word <= ack_word;
           end
         FMT_BODY: begin
           pick_kind <= KIND_BODY;
@@ -358,7 +358,7 @@ module link_transmit
             crc     <= crc72(crc, '0) ^ middle_crc;
           end
           KIND_TAIL: tx_word <= {FWD_TAIL, 32'h0, ~crc};
-          default:   tx_word <= ack_word;
+          default:   tx_word <= {middle_word[71:32], ~(crc72(CRC_PRESET, '0) ^ middle_crc)};
         endcase
       end
     end

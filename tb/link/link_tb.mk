@@ -2,7 +2,8 @@
 LINK_TB_BUILD   := build/tb_link
 LINK_TB_SOURCES := tb/models/ecp5_prims_sim.sv rtl/common/sync_bits.sv rtl/common/sync_fifo.sv \
                    rtl/mem/mem_ram.sv rtl/mem/gray_pointer.sv rtl/mem/gray_sync.sv \
-                   rtl/link/link_record_fifo.sv tb/link/tb_link_record_fifo.sv
+                   rtl/link/link_skid.sv rtl/link/link_record_fifo.sv \
+                   tb/link/link_record_fifo_reference.sv tb/link/tb_link_record_fifo.sv
 
 .PHONY: test-link-fifo
 

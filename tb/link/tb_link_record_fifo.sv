@@ -14,6 +14,40 @@ module tb_link_record_fifo;
 
   link_record_fifo dut (.*);
 
+  // REFERENCE
+  // The plain queue with a skid register behind it must match the merged
+  // output register in every cycle.
+  logic             reference_wr_ready, queue_valid, queue_ready, reference_valid;
+  logic [WIDTH-1:0] queue_data, reference_data;
+  int               read_mismatches = 0, write_mismatches = 0;
+  int               spare_cycles = 0;
+
+  link_record_fifo_reference reference (
+    .wr_clk, .wr_rst, .wr_valid, .wr_ready(reference_wr_ready), .wr_data,
+    .rd_clk, .rd_rst, .rd_valid(queue_valid), .rd_ready(queue_ready), .rd_data(queue_data)
+  );
+
+  link_skid #(.WIDTH(WIDTH)) reference_skid (
+    .clk(rd_clk), .rst(rd_rst),
+    .in_valid(queue_valid), .in_ready(queue_ready), .in_data(queue_data),
+    .out_valid(reference_valid), .out_ready(rd_ready), .out_data(reference_data)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    if (dut.spare_valid) spare_cycles <= spare_cycles + 1;
+    if (rd_valid !== reference_valid || (rd_valid && rd_data !== reference_data)) begin
+      read_mismatches <= read_mismatches + 1;
+      if (read_mismatches < 5) $display("read cycle differs from the reference: valid %b %b, data %h %h",
+                                   rd_valid, reference_valid, rd_data, reference_data);
+    end
+  end
+
+  always_ff @(posedge wr_clk)
+    if (!wr_rst && wr_ready !== reference_wr_ready) begin
+      write_mismatches <= write_mismatches + 1;
+      if (write_mismatches < 5) $display("write ready differs from the reference");
+    end
+
   function automatic logic [WIDTH-1:0] word_of(input int index);
     return {3'(index * 7), 32'(index * 32'h9E3779B9), 32'(index)};
   endfunction
@@ -67,7 +101,13 @@ module tb_link_record_fifo;
       $display("FAIL: the FIFO never filled, so the full case was not exercised");
       errors = errors + 1;
     end
-    if (errors == 0) $display("PASS: %0d words in order, FIFO full in %0d write cycles", WORDS, full_seen);
+    if (read_mismatches + write_mismatches != 0 || spare_cycles == 0) begin
+      $display("FAIL: %0d read and %0d write cycles differ from the reference, spare held %0d cycles",
+               read_mismatches, write_mismatches, spare_cycles);
+      errors = errors + 1;
+    end
+    if (errors == 0) $display("PASS: %0d words in order, FIFO full in %0d write cycles, reference matched, spare held %0d cycles",
+                              WORDS, full_seen, spare_cycles);
     else             $display("FAIL: %0d errors", errors);
     $finish;
   end

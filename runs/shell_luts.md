@@ -415,3 +415,190 @@ The storage runs on the way there, seeds 1 and 2, in MHz:
   `host_clk` cycle. The transmitter's 72-bit CRC (about 650 sites) and the return
   layer's 48-bit CRC are XOR networks at full width. In the SDRAM unit the drain
   table and the read-return shifter are as described above.
+
+## Third cut: host link
+
+The host link still took about 6,600 LUT sites in the whole storage design, so we
+went through its parts once more. The method is that of the first cut: the unit is
+synthesized alone in the storage variant and counted with `tools/unit_usage.py`,
+and a part we changed is also synthesized alone as top module, which keeps the
+mapping noise of the rest of the unit out of its figure.
+
+### Results
+
+The host link alone, storage variant, before (the committed RTL) and after, by the
+first level of hierarchy:
+
+| Part | LUT sites before | after | FFs before | after |
+|---|---|---|---|---|
+| record intake (`intake`) | 2,543 | 2,388 | 2,123 | 1,983 |
+| return link layer (`return_layer`) | 1,307 | 1,189 | 932 | 933 |
+| transmitter (`transmit`) | 1,196 | 1,235 | 456 | 392 |
+| return lanes (`lanes_rx`) | 398 | 343 | 286 | 313 |
+| framer and replay (`replay`) | 295 | 210 | 204 | 193 |
+| forward lanes (`lanes_tx`) | 41 | 41 | 183 | 183 |
+| host_link itself and status crossings | 298 | 297 | 463 | 462 |
+| host_link | 6,078 | 5,703 | 4,647 | 4,459 |
+
+A LUT is counted under the shortest net name it drives. The CRC of the forward ACK
+word was driven from `return_expect` and `return_limit`, so its LUTs were counted
+in the return link layer, whose RTL did not change. Its fall of 118 sites belongs
+to the transmitter change, and the transmitter's own rise is the wider pick
+register that replaces it. The block RAMs go from 4 DP16KD and 6 PDPW16KD to 5
+DP16KD and 6 PDPW16KD. The distributed RAMs go from 114 to 102 TRELLIS_DPR16X4.
+nextpnr counts 5,907 LUT4 for the changed unit out of context (seed 1).
+
+The changed parts synthesized alone as top module:
+
+| Part | LUT sites before | after | FFs before | after |
+|---|---|---|---|---|
+| `link_intake` | 2,570 | 2,450 | 2,192 | 2,052 |
+| `link_transmit` | 1,305 | 1,215 | 586 | 522 |
+| `link_lanes_rx` | 406 | 341 | 336 | 363 |
+| `link_replay` | 338 | 254 | 314 | 303 |
+
+Commands (`build/lut` is scratch; the parts alone used the same yosys script with
+`--top` and `-top` set to the part):
+
+```
+make -f rtl/link/link.mk build/lut/after3/host_link-netlist.json LINK_OUT=build/lut/after3
+python3 tools/unit_usage.py build/lut/after3/host_link-netlist.json --depth 1
+```
+
+In the WAN variant (`LINK_VARIANT=wan`) the changed host link gives the same cell
+counts. The committed one was not synthesized in the WAN variant for this cut.
+With the frame table, the storage variant uses 181 of 208 block RAMs and the WAN
+variant 121. The Block RAM table of the specification does not list the frame
+table yet.
+
+### Changes
+
+| Change | Part | LUT sites saved | Flops | EBR |
+|---|---|---|---|---|
+| Record crossings end in an output register that reads its spare word again from the queue, instead of a skid register behind the queue | intake | 120 | -140 | 0 |
+| Frame table of the replay buffer in a block RAM | replay | 84 | -11 | +1 |
+| ACK words take the CRC path of frame words | transmit | 90 | -64 | 0 |
+| Return symbols gathered a nibble a cycle at the bit offset | lanes_rx | 65 | +27 | 0 |
+
+Each row is taken from the part synthesized alone.
+
+- **Record crossings.** Each mover's crossing ended in an eight-word queue in
+  distributed RAM, followed in the intake by a skid register of 67 bits with its
+  2:1 multiplexer. The crossing now ends in an output register that behaves as
+  that skid register, but the spare word is read again from the queue, one place
+  behind the read pointer. The fetch limit keeps the queue at six words or fewer,
+  so that place is never written while the spare is held, and only the 3-bit read
+  address steps back by one. The queue, its pops and so the released pointer
+  change in the same cycles as before, so `record_ready` is unchanged as well. The
+  drain path keeps its skid register.
+- **Frame table.** The 64 x 11 table of frame ends was read into a register, so it
+  maps onto one DP16KD without changing its timing. An acknowledgment reads the end
+  of a frame already sent, and fewer than 64 frames are open, so the read never
+  meets the write of its own address. The RAM is therefore marked `no_rw_check`,
+  without which yosys added 29 flops and 13 LUT sites of collision logic.
+- **ACK words.** The forward ACK word had its own CRC network, from `return_expect`
+  and `return_limit` into a 72-bit register. The pick stage now loads the ACK word
+  with a zero CRC field, the middle stage finds its CRC share like any other word,
+  and the last stage fills the field from the preset and that share, as for a head
+  word. An ACK word therefore carries the expected sequence number and the return
+  limit of one `host_clk` cycle earlier than before (6.7 ns), the same age as in a
+  head word. Both numbers only move forward, so the host sees the same values a
+  cycle later.
+  This is the one change that shows at a port of the unit (`link_tx_p`).
+- **Return symbols.** Each lane picked its 16-bit symbol from the 32-bit history
+  with a 4-way select by the low two bits of its offset. It now passes only the
+  nibble at that bit position through the select each cycle and keeps the last
+  three such nibbles, so the symbol is formed from the four newest ones. The words
+  are those of before whenever the offset has been unchanged for the three cycles
+  before the word is taken. The offset is set only in the phase search, and the
+  lanes are aligned only after it has held over several strobes, so every valid
+  word is the same. Words taken while the offset changes are never valid.
+
+Tried and dropped:
+- Searching the training patterns only at offsets 12 to 15 and taking the lower
+  offsets from those results one to three cycles late (the history moves by a
+  nibble a cycle) gave 52 LUT sites more and 36 flops more than the search at all
+  sixteen offsets, which yosys already shares well.
+
+### Out-of-context timing
+
+Seeds 1 and 2, side by side, with the command of the unit record:
+
+```
+make -f rtl/link/link.mk build/lut/after3/host_link-seed1.json LINK_OUT=build/lut/after3 LINK_SEED=1
+```
+
+The "recorded" figures are those of the unit record, the "first cut" figures
+those of the first cut above. The committed RTL was not routed again. All
+figures are MHz.
+
+| Clock | Constraint | Seed 1 recorded | first cut | after | Seed 2 recorded | first cut | after |
+|---|---|---|---|---|---|---|---|
+| `host_clk` | 200 | 175.8 | 181.4 | 185.7 | 178.1 | 185.3 | 186.6 |
+| `host_clk_l` | 200 | 313.9 | 290.9 | 308.2 | 281.0 | 321.5 | 314.2 |
+| `eng_clk` | 120 | 195.5 | 190.1 | 240.3 | 180.0 | 186.7 | 227.8 |
+
+`host_clk` still misses 200 MHz, as before, and is faster than both earlier
+records on both seeds. On seed 1 its worst path is the unchanged intake lookup,
+from a registered compare through the free-entry check into `eligible_held`
+(5.39 ns). On seed 2 it runs from the transmitter state through the format
+decision into the pick register (5.36 ns), which now has the ACK word as a third
+input. `eng_clk` is faster on both seeds. `host_clk_l`, which holds only the
+unchanged left-lane crossing, is 1.8% below the unit record on seed 1 (308.2
+against 313.9 MHz) and above it on seed 2, and meets 200 MHz on both. nextpnr
+reports 5,907 LUT4 and 4,459 flops for the unit on both seeds, and 11 block RAMs.
+
+### Verification
+
+- `make test-link-fifo`: `PASS: 20000 words in order, FIFO full in 477 write
+  cycles, reference matched, spare held 8734 cycles`. The record FIFO testbench
+  now also runs the committed form of the crossing, kept as
+  `tb/link/link_record_fifo_reference.sv` with a `link_skid` behind it, on the same
+  inputs. It compares the read outputs in every `rd_clk` cycle and the write ready
+  in every `wr_clk` cycle, and fails if the spare place is never used.
+- Seen to fail, on copies in the scratch folder: with the read address not stepped
+  back for the spare word, 1,719 read cycles differed and the run failed. With the
+  fetch limit raised from six to nine words, the new check in `link_record_fifo`
+  (a word arriving at a queue of seven or more) stopped the run at 33.5 us.
+- Top-level testbench, the 20 CI scenarios, on the final RTL:
+  `TOP_TB_JOBS=2 make test-top-variant VARIANT=storage` gave 20 passed, 0 failed,
+  and `TOP_TB_JOBS=2 make test-top-variant VARIANT=wan` gave 20 passed, 0 failed. No `sim.log` holds an RTL error message. An
+  earlier storage build with only the ACK change (and the dropped pattern search)
+  passed all 20 as well.
+- Ten storage scenarios (smoke, remove_reuse, credit_corrupted, stall_retrain,
+  reset_host, reset_host_l, reset_tx, reset_rx, drift, control_frames) were also
+  run on the committed RTL (`TOP_TB_RTL_DIR` set to a copy). The host model's
+  summary line (frames accepted and duplicated, retrains, records by kind, bytes
+  consumed) and the link status line are the same in every one of them, with
+  and without the changes.
+- `make lint VARIANT=storage`: no errors and the warning counts of the second cut
+  (10 UNUSEDSIGNAL, 5 TIMESCALEMOD, 4 PINCONNECTEMPTY, 1 SYNCASYNCNET,
+  1 PROCASSINIT).
+
+What these runs do not show:
+- The frame table and the ACK path have no unit testbench. They rest on the
+  top-level scenarios, in which the host model checks every forward frame and ACK
+  word.
+- The CI scenarios never train the return lanes to an offset of 8 or more, so the
+  symbol gathering is exercised only at the offsets the scenarios reach.
+- The claim that no frame-table read meets its own write is argued above and not
+  checked in simulation.
+
+### Looked at and not changed
+
+- **Intake lookups** (about 400 sites). Each mover compares its header with the
+  eight entries of its own partition, and the drain path with the eight of the
+  partition its connection selects. The compares are registered and already
+  shared as far as the partitions allow.
+- **Emission** (about 350 sites for the stage word and the output skid register).
+  Merging the two header copies into one register, shifted on the first word,
+  would move a multiplexer input from the stage word to the copy. We expect it to
+  save the 64 flops and few LUTs, and did not try it.
+- **Credit and control crossings** (152 bits x 16 words in distributed RAM). Their
+  first-word fall-through read sets the timing at `credit_valid` and
+  `control_valid`, so a block RAM would change those ports.
+- **Control-byte accumulator** (about 230 sites). Loading five bytes at any of
+  eight byte offsets needs a select of up to five bytes for each accumulator bit.
+- **CRC networks.** The transmitter's word share (about 320 sites) and running CRC
+  (about 300) and the return layer's word shares (about 250) and running CRC
+  (about 170) are at full width.
