@@ -20,48 +20,36 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
   output logic [7:0]   tx_data
 );
 
-  localparam int MIN_BODY = 60;          // frame without FCS, padded up to this
+  localparam int MIN_BODY  = 60;         // frame without FCS, padded up to this
+  localparam int HEAD_LAST = 30;         // head token bit of offset 26, the first word byte
 
   // FRAME LAYOUT
   // Offsets count from the destination MAC with the 802.1Q tag taken out,
   // so the IPv4 header starts at 14 whether or not a tag is sent. From
   // offset 26 every byte comes from one of 32 words, two bytes a word.
-  // The lengths and both sum constants depend only on the block count, so
-  // they are tables: IPv4 total length, TCP data offset, option length, the
-  // TCP pseudo-header part (total length - 20 + 6) and the IPv4 header part
-  // (0x4500 + 0x4000 + 0x4006 + total length).
+  // The lengths and both sum constants depend only on the block count and
+  // the tag, so they are tables: IPv4 total length, TCP data offset, option
+  // length, the TCP pseudo-header part (total length - 20 + 6), the IPv4
+  // header part (0x4500 + 0x4000 + 0x4006 + total length) and the last body
+  // byte.
   typedef struct packed {
     logic [15:0] total_length;
     logic [3:0]  data_offset;
     logic [7:0]  option_length;
     logic [16:0] tcp_constant;
     logic [16:0] ip_constant;
-    logic [6:0]  body_last;        // last byte before padding, without a tag
+    logic [6:0]  body_last;        // last byte before padding
   } layout_t;
 
-  function automatic layout_t layout_of(input logic [2:0] blocks);
+  function automatic layout_t layout_of(input logic [2:0] blocks, input logic with_tag);
     case (blocks)
-      3'd0:    return '{16'd40, 4'd5,  8'd2,  17'd26, 17'h0C52E, 7'd53};
-      3'd1:    return '{16'd52, 4'd8,  8'd10, 17'd38, 17'h0C53A, 7'd65};
-      3'd2:    return '{16'd60, 4'd10, 8'd18, 17'd46, 17'h0C542, 7'd73};
-      3'd3:    return '{16'd68, 4'd12, 8'd26, 17'd54, 17'h0C54A, 7'd81};
-      default: return '{16'd76, 4'd14, 8'd34, 17'd62, 17'h0C552, 7'd89};
+      3'd0:    return '{16'd40, 4'd5,  8'd2,  17'd26, 17'h0C52E, with_tag ? 7'd57 : 7'd53};
+      3'd1:    return '{16'd52, 4'd8,  8'd10, 17'd38, 17'h0C53A, with_tag ? 7'd69 : 7'd65};
+      3'd2:    return '{16'd60, 4'd10, 8'd18, 17'd46, 17'h0C542, with_tag ? 7'd77 : 7'd73};
+      3'd3:    return '{16'd68, 4'd12, 8'd26, 17'd54, 17'h0C54A, with_tag ? 7'd85 : 7'd81};
+      default: return '{16'd76, 4'd14, 8'd34, 17'd62, 17'h0C552, with_tag ? 7'd93 : 7'd89};
     endcase
   endfunction
-
-  // Destination and source MAC, then the tag
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [7:0] address_byte(input ack_request_t ack, input logic [47:0] own_mac,
-                                              input logic [6:0] position);
-    logic [95:0] addresses;
-    addresses = {ack.peer_mac, own_mac};
-    if (position < 7'd12) return addresses[8'd95 - {position[3:0], 3'b000} -: 8];
-    if (position == 7'd12) return 8'h81;
-    if (position == 7'd14) return ack.vlan_tci[15:8];
-    if (position == 7'd15) return ack.vlan_tci[7:0];
-    return 8'h00;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // STATE
   typedef enum logic [2:0] {IDLE, PREAMBLE, BODY, PAD, FCS, GAP} state_e;
@@ -98,7 +86,7 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
 
   always_ff @(posedge clk) begin
     start_blocks <= frame_blocks;
-    start_layout <= layout_of(frame_blocks);
+    start_layout <= layout_of(frame_blocks, request.vlan);
   end
 
   always_ff @(posedge clk) begin
@@ -117,7 +105,9 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
   // FRAME WORDS
   // The request is copied when its frame starts, so the crossing register
   // can take the next one while this frame is sent.
-  ack_request_t      current;
+  /* verilator lint_off UNUSEDSIGNAL */
+  ack_request_t      current;        // port, conn, urgent, vlan and blocks are not sent
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [31:0][15:0] words;
   logic [15:0]       tcp_checksum, ip_checksum;
 
@@ -150,25 +140,31 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
   // one a cycle, skipping the checksum and urgent words. Two zero words then
   // fold the carries back in, so both checksums are ready well before their
   // bytes leave. The token is then set again to fetch the words as sent.
-  logic        pass_active, take_tcp, take_ip, last_selected, fetch_advance;
+  logic        pass_active, take_tcp, before_last, last_selected, fetch_advance;
+  logic        select_first, select_clear;
   logic [1:0]  fold;
   logic [31:0] select, next_select;
   logic [2:0]  pass_blocks;
-  logic [6:0]  offset;              // position with the tag taken out
-  logic [6:0]  fetch_position;      // next position, for the address bytes
-  logic        in_address;          // destination, source and tag bytes
   logic        in_words;            // offset 26 onward, bytes from the words
   logic [15:0] word_selected, word;
-  logic [7:0]  address;
+  logic [15:0] ip_word;             // the word during the address words, else zero
   logic [16:0] tcp_sum, ip_sum;     // bit 16 is the deferred end-around carry
+  logic [HEAD_LAST:0] head_select;  // token of the head bytes
 
-  assign last_selected = pass_blocks == 0 ? select[11] : select[5'd15 + 5'({pass_blocks, 2'b00})];
+  // The last summed word is known a cycle ahead, so the token's clear is
+  // driven from a flop.
+  assign before_last = pass_blocks == 0 ? select[10] : select[5'd14 + 5'({pass_blocks, 2'b00})];
 
   // The word for offsets 26 + 2k and 27 + 2k is loaded at the two bytes
   // before, so the token is set at offset 24 and moves on every even offset.
   // With four blocks and no tag, the second fold step is the last cycle
   // before that first fetch, so the pass must not grow.
-  assign fetch_advance = state == BODY && in_words && !offset[0];
+  assign fetch_advance = state == BODY && in_words && !position[0];
+
+  // Written as a clear and a shift, which map onto the reset and enable of
+  // the flops.
+  assign select_first = start_ack || !pass_active && state == BODY && head_select[HEAD_LAST-1];
+  assign select_clear = select_first || pass_active && last_selected;
 
   always_comb begin
     next_select     = select << 1;
@@ -185,81 +181,106 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
   always_ff @(posedge clk) begin
     if (|fold) word <= '0;
     else       word <= word_selected;
-    address  <= address_byte(current, local_mac, fetch_position);
-    take_tcp <= pass_active || |fold;
-    take_ip  <= pass_active && |select[3:0];
-    fold     <= {fold[0], pass_active && last_selected};
+
+    // The IPv4 sum takes a copy of the word that the flops clear outside the
+    // address words, which saves a gate in front of its adder.
+    if (pass_active && |select[3:0]) ip_word <= word_selected;
+    else                             ip_word <= '0;
+
+    take_tcp      <= pass_active || |fold;
+    fold          <= {fold[0], pass_active && last_selected};
+    last_selected <= pass_active && before_last;
 
     if (start_ack) begin
-      select      <= 32'd1;
       pass_active <= 1'b1;
       pass_blocks <= start_blocks;
       tcp_sum     <= start_layout.tcp_constant;
       ip_sum      <= start_layout.ip_constant;
     end else if (pass_active && last_selected) begin
-      select      <= '0;
       pass_active <= 1'b0;
-    end else if (pass_active || fetch_advance) begin
-      select <= next_select;
-    end else if (state == BODY && offset == 7'd24) begin
-      select <= 32'd1;
     end
+
+    if (select_clear)                      select <= {31'd0, select_first};
+    else if (pass_active || fetch_advance) select <= next_select;
 
     if (take_tcp) begin
       tcp_sum <= 17'(tcp_sum[15:0]) + 17'(word) + 17'(tcp_sum[16]);
-      ip_sum  <= 17'(ip_sum[15:0]) + (take_ip ? 17'(word) : 17'd0) + 17'(ip_sum[16]);
+      ip_sum  <= 17'(ip_sum[15:0]) + 17'(ip_word) + 17'(ip_sum[16]);
     end
 
     if (rst) begin
-      pass_active <= 1'b0;
-      take_tcp    <= 1'b0;
-      fold        <= '0;
+      pass_active   <= 1'b0;
+      take_tcp      <= 1'b0;
+      fold          <= '0;
+      last_selected <= 1'b0;
     end
   end
 
   assign tcp_checksum = ~tcp_sum[15:0];
   assign ip_checksum  = ~ip_sum[15:0];
 
+  // HEAD BYTES
+  // The bytes before the IPv4 addresses are fetched a cycle early by a
+  // second one-hot token, which steps every body byte. Its bits 12 to 15 are
+  // the tag and are stepped over when none is sent, so bit k + 4 stands for
+  // offset k from 12 on. The IPv4 checksum is complete a few cycles after the
+  // pass starts.
+  logic [8*HEAD_LAST-1:0] head_bytes;     // byte 0 in the top bits
+  logic [7:0]             head_selected, head_byte;
+
+  assign head_bytes = {current.peer_mac, local_mac, 8'h81, 8'h00, current.vlan_tci,
+                       8'h08, 8'h00, 8'h45, 8'h00, total_length, 16'h0000,
+                       8'h40, 8'h00, 8'h40, 8'h06, ip_checksum};
+
+  always_ff @(posedge clk) begin
+    if (state == PREAMBLE && position != 7'd7) begin
+      head_select <= (HEAD_LAST+1)'(1);
+    end else begin
+      head_select     <= head_select << 1;
+      head_select[12] <= head_select[11] && vlan;
+      head_select[16] <= head_select[15] || head_select[11] && !vlan;
+    end
+  end
+
+  always_comb begin
+    head_selected = '0;
+    for (int index = 0; index < HEAD_LAST; index++)
+      if (head_select[index])
+        head_selected = head_selected | head_bytes[8*(HEAD_LAST-1-index) +: 8];
+  end
+
+  always_ff @(posedge clk) head_byte <= head_selected;
+
   // BODY BYTES
-  // The EtherType and IPv4 header bytes are looked up a cycle ahead, from the
-  // next offset, which keeps the table off the path to the output byte. The
-  // IPv4 checksum is complete a few cycles after the pass starts.
-  logic [7:0]  ack_byte, control_byte, header_byte;
-  logic [4:0]  header_offset;       // offset + 1, low bits
+  logic [7:0]  ack_byte, control_byte;
   logic [63:0] control_bytes;
+  logic [7:0]  control_select;      // one-hot byte of control_bytes, zero for an ACK
   logic        control_last;
   logic [2:0]  control_count;       // valid bytes of the last word, 0 for 8
   logic        body_end;
 
+  assign ack_byte = !in_words ? head_byte : position[0] ? word[7:0] : word[15:8];
+
+  // The byte of a control frame is chosen by a ring that turns every body
+  // byte. It is cleared in the preamble of an ACK, so the two byte sources
+  // can simply be ORed.
   always_ff @(posedge clk) begin
-    case (header_offset)
-      5'd12:   header_byte <= 8'h08;
-      5'd14:   header_byte <= 8'h45;
-      5'd16:   header_byte <= total_length[15:8];
-      5'd17:   header_byte <= total_length[7:0];
-      5'd20:   header_byte <= 8'h40;
-      5'd22:   header_byte <= 8'h40;
-      5'd23:   header_byte <= 8'h06;
-      5'd24:   header_byte <= ip_checksum[15:8];
-      5'd25:   header_byte <= ip_checksum[7:0];
-      default: header_byte <= 8'h00;
-    endcase
+    if (state == PREAMBLE) control_select <= {7'd0, from_control};
+    else if (state == BODY) control_select <= {control_select[6:0], control_select[7]};
   end
 
   always_comb begin
-    if (in_address)     ack_byte = address;
-    else if (!in_words) ack_byte = header_byte;
-    else                ack_byte = offset[0] ? word[7:0] : word[15:8];
+    control_byte = '0;
+    for (int index = 0; index < 8; index++)
+      if (control_select[index]) control_byte = control_byte | control_bytes[8*index +: 8];
   end
 
-  assign control_byte = control_bytes[8*position[2:0] +: 8];
   assign body_end = from_control ? control_last && position[2:0] == control_count - 3'd1
                                  : position == body_last;
 
   // SEQUENCE
   slot_e       slot;
   logic [7:0]  slot_byte;
-  logic [1:0]  fcs_index;
   logic [31:0] crc;
 
   always_ff @(posedge clk) begin
@@ -291,7 +312,7 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
             total_length  <= start_layout.total_length;
             data_offset   <= start_layout.data_offset;
             option_length <= start_layout.option_length;
-            body_last     <= start_layout.body_last + (request.vlan ? 7'd4 : 7'd0);
+            body_last     <= start_layout.body_last;
           end
           if (start_control) begin
             from_control  <= 1'b1;
@@ -307,27 +328,15 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
         PREAMBLE: begin
           slot_byte     <= position == 7'd7 ? 8'hD5 : 8'h55;
           position      <= position == 7'd7 ? 7'd0 : position + 1'b1;
-          offset        <= vlan ? -7'd4 : 7'd0;
-          header_offset <= vlan ? -5'd3 : 5'd1;
-          in_address    <= 1'b1;
           in_words      <= 1'b0;
-          if (position == 7'd7) begin
-            state          <= BODY;
-            fetch_position <= 7'd1;
-          end else begin
-            fetch_position <= 7'd0;
-          end
+          if (position == 7'd7) state <= BODY;
         end
 
         BODY: begin
           slot           <= SLOT_DATA;
-          slot_byte      <= from_control ? control_byte : ack_byte;
+          slot_byte      <= control_byte | (from_control ? 8'h00 : ack_byte);
           position       <= position + 1'b1;
-          offset         <= offset + 1'b1;
-          header_offset  <= header_offset + 1'b1;
-          fetch_position <= fetch_position + 1'b1;
-          if (position == (vlan ? 7'd15 : 7'd11)) in_address <= 1'b0;
-          if (offset == 7'd25)                    in_words   <= 1'b1;
+          if (head_select[HEAD_LAST]) in_words <= 1'b1;
           if (from_control && position[2:0] == 3'd7 && !control_last) begin
             control_pop   <= 1'b1;
             control_bytes <= control_word[63:0];
@@ -351,7 +360,6 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
 
         FCS: begin
           slot      <= SLOT_FCS;
-          fcs_index <= position[1:0];
           position  <= position == 7'd3 ? 7'd0 : position + 1'b1;
           if (position == 7'd3) state <= GAP;
         end
@@ -368,12 +376,15 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
   end
 
   // FCS AND OUTPUT
+  // The FCS leaves from the low byte while the register shifts right a byte
+  // a step.
   always_ff @(posedge clk) begin
     if (slot == SLOT_PLAIN)     crc <= CRC_PRESET;
     else if (slot == SLOT_DATA) crc <= crc32_byte(crc, slot_byte);
+    else if (slot == SLOT_FCS)  crc <= crc >> 8;
 
     tx_en   <= !rst && slot != SLOT_IDLE;
-    tx_data <= slot == SLOT_FCS ? ~crc[8*fcs_index +: 8] : slot_byte;
+    tx_data <= slot == SLOT_FCS ? ~crc[7:0] : slot_byte;
   end
 
 endmodule
