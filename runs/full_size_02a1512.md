@@ -37,7 +37,10 @@ wires are spread over the short and medium wires (V02 5,112, H02 4,736, H06
 no longer sets the limit; the engine area as a whole does.
 
 Seed 3 was left to run past its turn, to learn whether router2 recovers after
-the overuse rises; seeds 1, 2 and 4 were stopped.
+the overuse rises. It did not: after its least of 15,644 at pass 10 the overuse
+rose at every pass, 15,728, 16,191, 16,797, 17,297, 18,633, 20,436, 22,191 and
+23,997 at pass 18, and the run was stopped. Seeds 1, 2 and 4 were stopped
+earlier.
 
 Placer estimates in MHz:
 
