@@ -1,0 +1,54 @@
+# Full-size runs of commit eb0e3fb
+
+Commit eb0e3fb adds to 02a1512 the host link cut (a67cd2f) and the ACK frame
+head built from one-hot tokens (eb0e3fb), and reads the stash from a
+registered pair address. We synthesized and packed both variants and placed
+and routed the storage variant on seeds 1 and 2 as before, and on seeds 3 and 4
+without timing weight in the placer (`PLACER_ARGS="--placer static
+--no-tmdriv"`), since every placer estimate of eng_clk lies 30 to 40% below its
+target and an earlier run without timing weight had cut the wirelength by 8%
+(runs/full_size_fill.md). Run folders carry the tag `-r4`. Two more storage
+runs used the floorplan regions (`FLOORPLAN=1`, tag `-fp`), and the WAN variant
+was started on seeds 1 and 2. No run routed.
+
+## Resources after packing
+
+| Resource | Storage eb0e3fb | Storage 8b7c0a0 | WAN eb0e3fb | WAN 8b7c0a0 |
+|---|---|---|---|---|
+| Total LUT4s before packing | 57,355 (68%) | 59,766 | 68,510 (81%) | 70,931 |
+| TRELLIS_COMB after packing | 60,457 (72%) | 63,032 | 72,232 (86%) | 74,809 |
+| TRELLIS_FF | 48,932 (58%) | 50,443 | 62,974 (75%) | 64,485 |
+| DP16KD | 181 | 180 | 137 | 136 |
+| TRELLIS_RAMW | 1,138 | 1,054 | | 1,054 |
+
+## Storage, seeds 1 to 4
+
+| Seed | Placer | Wirelength before routing | router2 overused wires by pass | Least |
+|---|---|---|---|---|
+| 1 | timing-driven | 595 k | 93,734, 60,989, 42,453, 32,744, 27,589, 25,039, 23,356, 22,572, 22,548, 22,973 | 22,548 (9) |
+| 2 | timing-driven | 572 k | 92,846, 59,940, 42,066, 31,664, 26,454, 23,766, 21,825, 20,971, 20,952, 21,088, 21,382 | 20,952 (9) |
+| 3 | no timing weight | 515 k | 90,723, 53,150, 34,263, 25,041, 20,839, 18,609, 17,775, 17,470, 17,494, 18,263, 19,803 | 17,470 (8) |
+| 4 | no timing weight | 536 k | 91,635, 53,952, 35,194, 26,009, 21,730, 19,689, 18,474, 18,360, 18,400, 19,503, 20,779 | 18,360 (8) |
+
+Without timing weight the wirelength fell by 7 to 10% and the overuse fell
+faster, but every seed again rose after its least, and the least overuse of
+this netlist (17,470) is above that of 8b7c0a0 (14,762) although the fill fell
+from 75% to 72%. Over the four netlists of this session the fill fell from 81%
+to 72% while the least overuse went 23,138, 14,762, 15,498 and 17,470, so below
+about 76% the fill no longer sets it. The hottest blocks of seed 3, pass 8,
+still hold a group's lookup (120 to 620 cells of a block), now beside the ACK
+schedulers and builders of ports 2 and 6, which the placer drew in towards it.
+
+Placer estimates in MHz. Without timing weight eng_clk fell to 41 to 44 MHz:
+
+| Seed | eng_clk (90) | tx_clk (125) | sdram_clk (125) | host_clk (150) | slowest rgmii_rxc (125) |
+|---|---|---|---|---|---|
+| 1 | 56.0 | 116.7 | 74.7 | 100.4 | 81.3 |
+| 2 | 58.3 | 115.1 | 75.6 | 96.3 | 92.7 |
+| 3 | 40.9 | 95.5 | 95.8 | 70.3 | 91.5 |
+| 4 | 43.6 | 82.7 | 117.0 | 69.1 | 87.6 |
+
+![Storage eb0e3fb seed 3 placement](full_size_eb0e3fb_storage_placement.png)
+
+Colours: red group engine A, orange group engine B, blue ports, purple movers,
+green SDRAM unit, teal host link, grey register bus.
