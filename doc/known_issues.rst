@@ -12,30 +12,27 @@ Missed targets
 
 * **Neither variant has routed.** The WAN variant did not fit the device until
   ff0286f: it needed 97,873 LUT4 sites (117%, f27e466), then 90,317 (107%,
-  c7dd53e) with the interval list kept by index. Three further cuts, the engine
-  RAMs without read-first emulation (runs/engine_ram_collisions.md), the
-  interval SECDED decoders and encoders shared over four cycles
-  (runs/engine_ecc_share.md) and a smaller interval unit
-  (runs/engine_interval_luts.md), bring it to 76,966 TRELLIS_COMB (92%) after
-  packing at ff0286f, where the static placer's strict legalisation did not
-  finish in 95 minutes (seed 1) or 15 minutes (seed 2)
-  (runs/full_size_ff0286f.md). The
-  storage variant has routed in none of its runs: router1 on
-  f27e466 (150,000 overused wires after two hours), router2 on 2637863 and
-  c7dd53e (least 87,726 and 66,857), floorplan regions (legalisation stalled),
-  the heap placer (no legal place for a flip-flop), and at 85%, 83% and 81% of
-  the slices' LUTs (runs/full_size_fill.md, runs/full_size_ff0286f.md), where
-  router2's least overuse fell to 47,023, 38,858 and 38,569 wires and then
-  rose. At 81% the congestion gathers over the lookup of both engines, whose
-  storage form compares a whole bucket of eight slots and the eight stash
-  slots with the tuple in one cycle, and over the ACK schedulers and builders.
-  The wide buses from the engines to the edge ports (the 511-bit ACK request
-  alone takes a tenth of the wirelength) add to it. Since c7dd53e the storage
-  variant lost about 6,000 packed LUT sites (ports 31,200 to about 29,000 in
-  the synthesis count, engines 21,800 to 21,300, register bus 600 to 1,600
-  with the counters moved into it). The next attempts are the storage bucket
-  compared over two cycles with four comparators, as in WAN, and the ACK
-  request and debug read buses narrowed to a few words a cycle.
+  c7dd53e). It packs to 72,232 TRELLIS_COMB (86%) at eb0e3fb, but no placement
+  of it has finished: the static placer's strict legalisation ran for 56
+  minutes at 90% without ending (runs/full_size_54fbb45.md), and the heap
+  placer either found no legal place for a flip-flop or, without an attempt
+  limit, did not finish its first legalisation in 43 minutes
+  (runs/full_size_8b7c0a0.md). The storage variant has routed in none of its
+  runs. This session took it from 81% to 72% of the slices' LUTs (the
+  two-cycle bucket compare, the word-wide ACK bus, the stash in distributed
+  RAM, the host link and ACK builder cuts) and router2's least overuse from
+  38,569 to 14,762 wires (8b7c0a0), but not lower: the next two netlists, at
+  74% and 72%, reached 15,498 and 17,470, and every seed of all seventeen runs
+  rose again after its least, one of them for eight passes to 23,997
+  (runs/full_size_54fbb45.md, runs/full_size_8b7c0a0.md,
+  runs/full_size_02a1512.md, runs/full_size_eb0e3fb.md). A heap placement with
+  a density limit of 0.8 and placements without timing weight did not do
+  better. In every run a group's lookup sits in the hottest blocks, next to
+  its receive and state units or the ports' ACK schedulers and builders, and
+  the overuse is spread over the short and medium wires. Below about 76% the
+  fill no longer sets the limit. What does has not been found; the wide buses
+  that converge on each engine (four port summaries, the ACK words to four
+  ports, the frame-store reads of the movers) are the next suspects.
 * **Line rate on all eight ports is not reached in every run.** Each mover's
   record path carried 90 M words/s against 120.3 M needed, so every port
   refused frames from 49 us into line-rate traffic (runs/line_rate.md). With
@@ -49,16 +46,22 @@ Missed targets
   run ``pnr-trial-storage`` (runs/pnr_trial_storage.md, an uncommitted tree of
   about 56,000 LUT sites), met every receive clock but reached tx_clk 105.5 of
   125 MHz, sdram_clk 114.3 of 125, host_clk 112.9 of 150 and eng_clk 61.6 of
-  90 MHz.
-* **Units that miss their out-of-context target.** The group engines of ff0286f
-  meet 120 MHz on every seed run (WAN 137.7 and 133.2 MHz, storage 135.0 MHz on
-  its one seed, runs/engine_ooc.md). The port unit misses rgmii_rxc (166 MHz
-  out of context) on seed 2 of four with the two-row ACK table (159.5 MHz), on
-  receive paths of the parser and frame store that the change did not touch
-  (runs/port_luts.md). The host
-  link's host_clk domain reaches 174.9 to 185.3 MHz against 200, limited by the
-  write-side full check of the shared gray FIFO and the intake's free-entry
-  search (runs/shell_luts.md); it clears the 150 MHz clock itself.
+  90 MHz. The placer's estimates of this session's storage runs put eng_clk at
+  41 to 65 MHz while both engines meet 120 MHz alone, so the slow eng_clk paths
+  run between units, but nextpnr reports no paths before routing. One round
+  trip across the device is known from the RTL, not from a report: a port's
+  summary_valid flop feeds the engine's arbiter, whose summary_ready goes back
+  to the port's take logic in the same cycle.
+* **Units that miss their out-of-context target.** Both group engines meet
+  120 MHz on their one seed with the stash in distributed RAM (storage 128.2,
+  WAN 137.4 MHz, runs/engine_ooc.md); the form before its registered pair
+  address missed in WAN (117.5 MHz). The port unit meets every clock on seeds 1
+  and 2 with the word-wide ACK bus and the token-built ACK head
+  (runs/ack_transmit_luts.md); seed 2 of four missed rgmii_rxc before
+  (159.5 MHz, runs/port_luts.md), and seeds 3 and 4 were not rerun. The host
+  link's host_clk domain reaches 185.7 and 186.6 MHz against 200 on seeds 1 and
+  2, limited on seed 2 by the transmitter's pick register
+  (runs/shell_luts.md); it clears the 150 MHz clock itself.
 * **The shell is not fixed in place.** flow/floorplan.py sets regions for the
   shell (doc/floorplan.rst), but with them the static placer did not finish
   legalisation on the storage netlist, so ``flow/pnr.sh`` leaves them off and
@@ -180,3 +183,15 @@ Weaknesses
   class in build/<variant>/lint.txt by ``make lint``); errors fail the lint.
 * The first planted-fault row (a moved constraint) was applied once by hand to
   see that the pin check catches it before the table was committed.
+* No top-level scenario sends an untagged four-block ACK whose IPv4 header sum
+  carries. A wrong checksum byte in that case passed all twenty storage
+  scenarios during the ACK builder rework and was caught only by a scratch
+  lockstep testbench that is not in the repository (runs/ack_transmit_luts.md).
+* The host link's frame table, ACK word path and return lanes were reworked
+  without a unit testbench and rest on the top-level scenarios. The frame
+  table has no collision logic, and its simulation check covers only what the
+  scenarios reach. No scenario trains a lane offset of eight or more.
+* The reset copies in toe_top are declared with keep on the signal, which a
+  small synthesis test showed yosys still merges into one flop, so the reset
+  fan-out may not be split as intended. The result holders of the debug read
+  put keep on the process instead.

@@ -35,7 +35,7 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 | Command | What it does |
 |---|---|
 | `make lint VARIANT=storage` | Verilator lint of the whole design |
-| `make test-regs` | register bus testbench (counters, snapshots, reset pulses) |
+| `make test-regs` | register bus testbench (counters, snapshots, reset pulses, debug reads) |
 | `make synth VARIANT=wan` | yosys synthesis into `build/wan/` |
 | `make pack VARIANT=storage` | synthesis and nextpnr packing for the device |
 | `make pnr VARIANT=storage SEED=1` | full place and route with the real LPF, then the bitstream (`FLOORPLAN=1` adds the shell regions) |
@@ -48,11 +48,12 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 
 ## Status
 
-Test figures come from the CI run of commit d6bb7b9 (runs/tests_d6bb7b9.md),
-resources and placement from commit ff0286f (runs/full_size_ff0286f.md,
-runs/full_size_fill.md), and the full-rate figures from `make full-rate` on the
-RTL of commit b081c98 (runs/line_rate.md, runs/full_rate_storage.md,
-runs/full_rate_wan.md). The full list of what is open, with reasons, is
+Test figures come from the CI run of commit a24d2f5 (runs/tests_a24d2f5.md),
+resources and placement from commit eb0e3fb (runs/full_size_eb0e3fb.md and the
+runs before it), and the full-rate figures from `make full-rate` on the RTL of
+commit b081c98 (runs/line_rate.md, runs/full_rate_storage.md,
+runs/full_rate_wan.md), which were not rerun after the lookup, ACK bus, host
+link and ACK builder changes. The full list of what is open, with reasons, is
 doc/known_issues.rst.
 
 Met:
@@ -62,8 +63,8 @@ Met:
 - The pin plan passes tools/check_pins.py against the device database, and
   nextpnr places every receive clock on a dedicated clock input
   (runs/pin_check.md).
-- The group engine matches the reference model on its thirteen engine cases
-  in both variants, and on a fourteenth, with bit flips in every word group of
+- The group engine matches the reference model on its fourteen engine cases
+  in both variants, and on a fifteenth, with bit flips in every word group of
   the list, in the WAN variant (tb/engine).
 - The top-level testbench passes all twenty scenarios in each variant against
   the reference model, among them a reset of every clock domain alone with the
@@ -71,40 +72,44 @@ Met:
   R5, R8 and three second-review cases.
 - At line rate on all eight ports with 15% out of order and four ports
   draining 14.6 KB holes at once, and at 60% of line rate, every ACK frame,
-  record, delivered-pointer record and SDRAM write matches the model, no frame
-  is refused, SDRAM traffic stays within 2.8 Gb/s, and no ACK leaves later
-  than 960 ns after its segment (R1 at 60%, R3, R4 histogram).
+  record, delivered-pointer record and SDRAM write matched the model at
+  b081c98, no frame was refused, SDRAM traffic stayed within 2.8 Gb/s, and no
+  ACK left later than 960 ns after its segment (R1 at 60%, R3, R4 histogram).
 - Both Murphi models pass within five minutes a run, and each of their twelve
   fault settings fails with its own error (runs/model.md).
 - All three planted faults are caught by the CI checks (tests/mutations.tsv).
-- Out of context, the mover, SDRAM unit and register bus meet their clocks
-  with a third in hand, and the port unit on three seeds of four
-  (runs/port_luts.md, runs/mem_ooc.md, runs/link_ooc.md, runs/shell_luts.md).
+- Out of context, both group engines meet 120 MHz on their seed run (storage
+  128.2 MHz, WAN 137.4 MHz, runs/engine_ooc.md), the port unit meets every
+  clock on seeds 1 and 2 (runs/ack_transmit_luts.md), and the mover, SDRAM
+  unit and register bus meet their clocks with a third in hand
+  (runs/mem_ooc.md, runs/link_ooc.md, runs/shell_luts.md).
 - The register bus testbench (`make test-regs`, in CI) checks the counter
-  totals and snapshots past the nine-bit wrap of the port counters.
+  totals and snapshots past the nine-bit wrap of the port counters, and the
+  debug read words.
 
 Open:
 
-- Neither variant has routed. The storage variant packs to 81% of the slices'
-  LUTs (67,409 TRELLIS_COMB, 180 EBRs) and router2 stops improving at about
-  38,600 overused wires, with the congestion over the engines' one-cycle bucket
-  compare and the ACK path of the ports. The WAN variant fits since ff0286f
-  (76,966 TRELLIS_COMB, 92%), but the placer's strict legalisation did not
-  finish on two seeds (runs/full_size_ff0286f.md). The placer estimates no
-  clock near its target (eng_clk about 59 MHz against 90, host_clk 71 to 82
-  against 150).
+- Neither variant has routed. The storage variant packs to 72% of the slices'
+  LUTs (60,457 TRELLIS_COMB, 181 EBRs). Over seventeen storage runs of four
+  netlists (81% down to 72%) router2's least overuse was 14,762 wires at best
+  (runs/full_size_8b7c0a0.md), and on every seed it rose again after its
+  least. The congestion gathers over the engine area, with a group's lookup
+  in every hottest block. The WAN variant packs to 86% (72,232
+  TRELLIS_COMB) and no placement of it has finished legalisation. The placer
+  estimates no clock near its target (eng_clk 41 to 65 MHz against 90,
+  host_clk 69 to 100 against 150).
 - At line rate on all eight ports with eight ports draining at once, port 7
-  refuses one frame (storage) or two (WAN) at the MAC, because the record
-  intake runs out of margin at that peak (full_rate is a listed miss,
+  refused one frame (storage) or two (WAN) at the MAC at b081c98, because the
+  record intake runs out of margin at that peak (full_rate is a listed miss,
   runs/line_rate.md).
-- Out of context, the port unit misses rgmii_rxc on one seed of four
-  (runs/port_luts.md), and the host link's host_clk domain misses the third in
-  hand (runs/shell_luts.md). Both group engines meet 120 MHz on every seed
-  run (runs/engine_ooc.md).
+- Out of context, the host link's host_clk domain misses the third in hand
+  (185.7 and 186.6 MHz against 200, runs/shell_luts.md), and the port unit's
+  seeds 3 and 4 were not rerun after the ACK changes.
 - Line coverage of the twenty scenarios is 94.7% in both variants, counting
-  procedural lines only (runs/coverage_storage.md).
+  procedural lines only (runs/coverage_storage.md), measured before this
+  session's changes.
 - The netlist smoke test (`make netlist-smoke`) has not run: the C++ build of
   the flat netlist takes hours (runs/netlist_smoke.md).
-- Not built yet: the four-state run, RGMII
-  and link timing budgets, RFC 7323 timestamp checks. The crossing-bound check
-  exists (tools/crossing_check.py) but has no routed committed state to read.
+- Not built yet: the four-state run, RGMII and link timing budgets, RFC 7323
+  timestamp checks. The crossing-bound check exists (tools/crossing_check.py)
+  but has no routed committed state to read.
