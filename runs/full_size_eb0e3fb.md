@@ -52,3 +52,39 @@ Placer estimates in MHz. Without timing weight eng_clk fell to 41 to 44 MHz:
 
 Colours: red group engine A, orange group engine B, blue ports, purple movers,
 green SDRAM unit, teal host link, grey register bus.
+
+## Wirelength by net
+
+The half-perimeter of every net of the eb0e3fb netlist, placed as in seed 3,
+was summed by net name (bus indexes folded) with a scratch script that reads
+the yosys netlist and the placement dump; 6,272 packed cells whose names differ
+from the netlist are left out, and the total is 438,903. The largest groups:
+
+| Nets | Count | Half-perimeter | Share |
+|---|---|---|---|
+| `ack_word`, engine to the four ports of its group | 512 | 23,564 | 5.4% |
+| lookup `ram_out`, hash RAM outputs to the row and tuple registers | 864 | 16,564 | 3.8% |
+| engine `writeback_intervals` | 456 | 14,258 | 3.2% |
+| port `request`, scheduler hand-off to the transmit side | 4,008 | 12,549 | 2.9% |
+| `fifo_read_data`, frame stores to the movers | 512 | 11,726 | 2.7% |
+| lookup `write_word`, slot writes to the hash RAMs and stash copies | 216 | 11,101 | 2.5% |
+| engine `update` | 990 | 8,509 | 1.9% |
+| interval RAM outputs | 528 | 7,752 | 1.8% |
+| engine `writeback_context` | 256 | 7,668 | 1.7% |
+| `install_tuple`, event tuple to the CRC and tuple choice | 192 | 7,619 | 1.7% |
+
+The lookup's RAM nets are long for their count (19 and 51 tiles a net): each
+group's 24 hash EBRs, split into 18-bit slices, lie along the EBR rows with the
+context and interval RAMs of the same group (about 74 EBRs a group, 181 of 208
+in all), and every slot bit is written to four of them. The lookup logic sits
+where those nets meet. A shorter spread of the hash RAMs, or fewer and wider
+ones, and the ACK words registered near each port pair are the next changes
+this suggests; neither was tried.
+
+## Floorplan regions and WAN
+
+Two storage seeds with the floorplan regions (`FLOORPLAN=1`, boxes filled to
+85%) entered strict legalisation of 71,095 cells. The WAN seeds of this
+netlist were stopped after 21 minutes of strict legalisation by a command meant
+for the storage seeds, and were started again (tag `-r4b`).
+
