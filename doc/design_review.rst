@@ -73,7 +73,7 @@ Findings on the first plan
      - serious, partly a wire limit
      - Urgent requests displace non-urgent entries and never wait for the sweep. An ACK
        that starts while another urgent one waits carries one SACK block, which gives
-       1,935 ns (1,969 ns WAN). Three tagged such segments in a row cannot meet 2 us,
+       1,936 ns (1,969 ns WAN). Three tagged such segments in a row cannot meet 2 us,
        because a one-block ACK needs more wire time than a minimum-size segment, and
        this stays a known issue.
      - Scenarios ``tests/cases/top/latency_one.txt``, ``latency_two.txt`` and
@@ -284,3 +284,68 @@ a stall. The faults found:
      - None needed. The engine RAMs' collision assertion does not cover this table,
        which is not an engine_ram.
      - by reading only
+
+Review of the lookup and ACK request path
+-----------------------------------------
+
+The architecture read a whole 432-bit storage bucket in one cycle and gave 20
+eng_clk cycles from grant to ACK request. Commits 6aba851 to 02a1512 read the
+storage buckets over two cycles with four comparators as in WAN (21 cycles to
+the ACK request), keep the stash tuples in distributed RAM compared two entries a
+cycle, send each ACK request to the ports as two 256-bit words, and hold each
+group's debug read result beside its engine. The change was reviewed against the
+requirements and the architecture by working, cycle by cycle in both variants,
+an install into the stash followed by segments, a remove and reinstall of a stash
+entry with credits, an install and a remove in consecutive slots, tuple reads
+against slot and stash writes, the first requests after an eng_clk reset and the
+hash row clearing, ACK requests in consecutive slots and during a crossing reset,
+and a debug read while the other group reports, and by recomputing the ACK
+latency, EBR and distributed RAM budgets. No case gave wrong data, a lost update
+or a stall. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - L1
+     - The ACK scheduler section placed conn in bits 251:241 of the head word. The
+       request is 514 bits, so the head fields take bits 243:0 and conn 254:244, as
+       the scheduler reads them.
+     - documents
+     - Specification corrected.
+     - by reading only
+   * - L2
+     - The figures with an install or remove ahead still used 20 cycles. With 21 the
+       storage single ACK takes 1,989 ns and the second of two 2,069 ns.
+     - latency, documents
+     - Specification and known issues corrected. The miss itself was listed before.
+     - by arithmetic
+   * - L3
+     - With exact sums (72 eng_clk cycles are 800 ns) the storage T is 1,856 ns, and the
+       fourth untagged ACK of a run lands exactly on 2,000 ns, not at 1,999. With the
+       measured receive latency it is 20 to 31 ns above the bound.
+     - latency, documents
+     - The latency table now gives exact totals and the run table the fourth
+       untagged storage ACK as failing. The top-level latency checks use 1,856 and
+       1,936 ns. A limit of the wire, listed.
+     - latency_one, latency_two
+   * - L4
+     - No engine case looked up stash entries 5 and 6. With their match forced low in
+       a copy of the RTL, every committed case passed in both variants.
+     - test gap
+     - stash_overflow now sends a segment to every stash entry. With the same fault it
+       fails the compare in the storage variant.
+     - ``tests/cases/engine/stash_overflow.case``, passes
+   * - L5
+     - The storage variant does not need the idle slot after an install or remove,
+       since its slot write lands in cycle 13 and the next lookup reads from 14. With
+       the hold kept for WAN only, the storage engine cases passed, and a case with a
+       hitting segment in the slot right after an install passed too.
+     - latency
+     - Not adopted yet; the idle slot costs one slot of ACK latency (L2).
+     - known issues

@@ -69,15 +69,20 @@ Missed targets
 * **Receive latency is above the latency table.** The port takes 85 to 96 ns
   from the last FCS nibble to the header summary against 65 ns in the table
   (runs/port_ooc.md), which takes most of the margin of the two-ACK case. In
-  the WAN variant, whose ACK request leaves one cycle later since the
-  interval list is read over four cycles, the second of two ACKs then comes
-  to 2,000 ns and keeps no margin.
+  the WAN variant, whose ACK request leaves three cycles later than the
+  storage variant's (24 against 21) since the interval list is read over four
+  cycles, the second of two ACKs then comes to 2,000 ns and keeps no margin.
+  With it the fourth untagged ACK of a run in the storage variant, exactly on
+  the bound by the table, comes 20 to 31 ns above it.
 * **The 2 us ACK bound fails for a run of three or more out-of-order
   minimum-size segments of different connections on one port.** This is a
   limit of the wire (specification, section Budgets). An install or remove
   served just ahead of an out-of-order segment also delays its ACK by one slot,
-  2,058 ns for the second of two ACKs in the storage variant and 2,022 ns for a
-  single ACK in the WAN variant.
+  2,069 ns for the second of two ACKs in the storage variant and 2,022 ns for a
+  single ACK in the WAN variant. The storage variant would not need that idle
+  slot, since its slot write lands before the next lookup reads; only the
+  WAN variant does. Holding only in WAN was tried on the engine cases by a
+  review and not adopted yet.
 
 Failing tests
 -------------

@@ -264,8 +264,8 @@ table keeps the even and the odd ways in two RAMs, two ways a row, and the four 
 are read in two cycles, each row compared in the cycle after it is loaded, so four
 comparators serve both tables. The stash keeps its valid bits and indexes in flops
 and its tuples in distributed RAM, in two copies that are compared two entries a
-cycle over the four cycles from the first row read, and in a third copy, with the
-whole slot, for the tuple read of a credit or sweep.
+cycle over the four cycles from the first row read, and in a third copy for the tuple
+read of a credit or sweep.
 
 A segment is looked up in bucket hash0[BUCKET_W-1:0] of table 0, bucket
 hash1[BUCKET_W-1:0] of table 1 and the stash at once. A slot matches when it is valid
@@ -709,8 +709,8 @@ ACK scheduler
 Each port has a scheduler in eng_clk with a table of eight entries, at most one per
 connection, and a crossing register that hands one request at a time to tx_clk.
 Requests come from the engine, at most one a slot, as two 256-bit words on a bus
-shared by the group's four ports: with ack_valid the head word (conn in bits 251:241
-and the fields from peer_mac to blocks in bits 240:0, in the order of the table above),
+shared by the group's four ports: with ack_valid the head word (conn in bits 254:244
+and the fields from peer_mac to blocks in bits 243:0, in the order of the table above),
 and in the next cycle the SACK word (bits 255:0 of the request). The urgent bit comes
 beside the head word, and the port is the one whose ack_valid is set. A request is
 placed as follows.
@@ -1261,13 +1261,16 @@ Arbiter wait, three ports and one event slot               48 eng             53
 Lookup, state read, update, ACK request                    21 or 24 eng       233      267
 Request crossing to tx_clk and frame start                 10 tx              80       80
 Wire busy with one maximal frame, 98 + 20 bytes            118 B              944      944
-Total T, nothing else urgent on the port                                      1,855    1,889
-Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                     1,935    1,969
+Total T, nothing else urgent on the port                                      1,856    1,889
+Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                     1,936    1,969
 =========================================================  =================  =======  =====
+
+The eng_clk rows are rounded. Together they are 72 cycles (800 ns) in the storage
+variant and 75 cycles (833 ns) in the WAN variant, and the totals use those sums.
 
 The second line follows from the first. Segments X and Y of two connections end 672 ns
 apart on one port. X's ACK starts T after X and carries one block because Y's request
-waits (it reached the scheduler at most 672 + 831 = 1,503 ns after X ended, 1,537 ns in
+waits (it reached the scheduler at most 672 + 832 = 1,504 ns after X ended, 1,537 ns in
 the WAN variant). It takes 752 ns, so Y's ACK starts T + 752 - 672 = T + 80 ns after Y
 ended.
 
@@ -1278,22 +1281,23 @@ ACK. The k-th segment of the run is acknowledged after T + (k - 1)(w - 672) ns.
 ==================  =====  =======  =======  =======  =======
 Frames              w      k = 2    k = 3    k = 4    k = 5
 ==================  =====  =======  =======  =======  =======
-Storage, tagged     752    1,935    2,015    2,095    2,175
-Storage, untagged   720    1,903    1,951    1,999    2,047
+Storage, tagged     752    1,936    2,016    2,096    2,176
+Storage, untagged   720    1,904    1,952    2,000    2,048
 WAN, tagged         752    1,969    2,049    2,129    2,209
 WAN, untagged       720    1,937    1,985    2,033    2,081
 ==================  =====  =======  =======  =======  =======
 
 So the 2 us bound holds for one and two urgent ACKs per port in both variants. It fails
-from the third tagged segment of such a run, and from the fifth untagged one (storage)
-or the fourth (WAN), and a sustained run has no bound. This is a limit of the wire. A
+from the third tagged segment of such a run and from the fourth untagged one, and a
+sustained run has no bound. The fourth untagged ACK of the storage variant lands
+exactly on the bound, and above it with the port's measured receive latency. This is a limit of the wire. A
 one-block SACK ACK needs more wire time than a minimum-size segment. No scheduling
 removes it, and it stands as a known issue. Out-of-order runs after a loss usually
 belong to one connection, whose requests merge.
 
 An install or remove among the requests ahead adds one slot (133 ns), because the slot
-after it serves no queue. In the storage variant a single urgent ACK then takes 1,978
-ns, and the second of two takes 2,058 ns, which misses the bound by 58 ns. In the WAN
+after it serves no queue. In the storage variant a single urgent ACK then takes 1,989
+ns, and the second of two takes 2,069 ns, which misses the bound by 69 ns. In the WAN
 variant a single urgent ACK takes 2,022 ns, which misses it by 22 ns, and the second
 2,102 ns. This is a known issue of the arbiter's rule.
 
@@ -1399,8 +1403,9 @@ verdict queue. Doubling the hash slots adds 24, the verdict queues add 4, the
 return queue 2, the record crossings 4, the counter totals and snapshot of the
 register bus 2, and the neighbor tables, moved out of distributed RAM to save LUTs,
 4. The storage list keeps 260 of its 288 bits (four entries of 65), which yosys
-packs into 30 EBRs of 2,048 x 9 a group. The storage variant needs 180 of 208 and
-the WAN variant 136 (synthesis of ff0286f). The estimate put the WAN variant about
+packs into 30 EBRs of 2,048 x 9 a group. The storage variant needs 181 of 208 and
+the WAN variant 137 (synthesis of eb0e3fb), one more each since the host link's frame
+table moved into block RAM. The estimate put the WAN variant about
 40 below the storage variant, and it is 44 below because its hash tables shrink with
 the connection count. The WAN
 hash tables keep even and odd ways in separate RAMs so that a lookup reads two ways

@@ -94,7 +94,7 @@ START_MARGIN_US = 2.0
 
 # Latency bounds for one and two urgent ACKs on a port, from the
 # specification, section Budgets, ACK latency.
-LATENCY_BOUNDS = {"storage": {"one": 1855, "two": 1935}, "wan": {"one": 1889, "two": 1969}}
+LATENCY_BOUNDS = {"storage": {"one": 1856, "two": 1936}, "wan": {"one": 1889, "two": 1969}}
 
 # The SDRAM controller waits 100 us after power-up, so ring writes and drains
 # of a short scenario still execute before the end.

@@ -81,7 +81,7 @@ def stash_case():
                      f"rcv={1000 * index} window=20000")
     lines += ["", "at 100"] + [f"install s{index}" for index in range(17)]
     lines += ["", "at 800"]
-    lines += [f"seg s{index} off=0 len=100" for index in (0, 7, 8, 15, 16)]
+    lines += [f"seg s{index} off=0 len=100" for index in (0, 7, *range(8, 16), 16)]
     lines += ["", "# Free a stash entry and a way, then install into them", "at 1200",
               "remove s9", "remove s2", "wait 100", "release s9", "release s2",
               "wait 100", "install s16", "install s9", "install s2 index=420",
