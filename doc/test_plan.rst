@@ -100,8 +100,8 @@ Four of the cases are written by ``tests/cases/engine/make_cases.py``.
      - EV_CREDIT, S3
      - landed, result in runs/
    * - ``stash_overflow.case``
-     - seventeen tuples on one pair of buckets, the stash, a refusal, installs into
-       freed entries, a read of every connection
+     - seventeen tuples on one pair of buckets, the stash, a refusal, a segment to
+       every stash entry, installs into freed entries, a read of every connection
      - lookup, slot code
      - landed, result in runs/
    * - ``stash_tuples.case``
