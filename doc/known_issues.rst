@@ -26,8 +26,11 @@ Missed targets
   rose again after its least, one of them for eight passes to 23,997
   (runs/full_size_54fbb45.md, runs/full_size_8b7c0a0.md,
   runs/full_size_02a1512.md, runs/full_size_eb0e3fb.md). A heap placement with
-  a density limit of 0.8 and placements without timing weight did not do
-  better. In every run a group's lookup sits in the hottest blocks, next to
+  a density limit of 0.8 did not do better. router2's alternate weights on
+  placements without timing weight kept the overuse falling, to 9,386 wires
+  after 65 passes, where it levelled off; on timing-driven placements they
+  stayed above 15,700. The WAN static placements at 86% did not leave strict
+  legalisation in 70 minutes. In every run a group's lookup sits in the hottest blocks, next to
   its receive and state units or the ports' ACK schedulers and builders, and
   the overuse is spread over the short and medium wires. Below about 76% the
   fill no longer sets the limit. What does has not been found; the wide buses

@@ -90,14 +90,15 @@ Met:
 Open:
 
 - Neither variant has routed. The storage variant packs to 72% of the slices'
-  LUTs (60,457 TRELLIS_COMB, 181 EBRs). Over seventeen storage runs of four
-  netlists (81% down to 72%) router2's least overuse was 14,762 wires at best
-  (runs/full_size_8b7c0a0.md), and on every seed it rose again after its
-  least. The congestion gathers over the engine area, with a group's lookup
-  in every hottest block. The WAN variant packs to 86% (72,232
-  TRELLIS_COMB) and no placement of it has finished legalisation. The placer
-  estimates no clock near its target (eng_clk 41 to 65 MHz against 90,
-  host_clk 69 to 100 against 150).
+  LUTs (60,457 TRELLIS_COMB, 181 EBRs). With router2's default weights every
+  seed of four netlists (81% down to 72%) rose again after its least (14,762
+  wires at best, runs/full_size_8b7c0a0.md); with its alternate weights and a
+  placement without timing weight the overuse kept falling to 9,386 wires and
+  then levelled off (runs/full_size_eb0e3fb.md). The congestion gathers over
+  the engine area, with a group's lookup in every hottest block. The WAN
+  variant packs to 86% (72,232 TRELLIS_COMB) and no placement of it has
+  finished legalisation. The placer estimates no clock near its target
+  (eng_clk 40 to 65 MHz against 90, host_clk 69 to 100 against 150).
 - At line rate on all eight ports with eight ports draining at once, port 7
   refused one frame (storage) or two (WAN) at the MAC at b081c98, because the
   record intake runs out of margin at that peak (full_rate is a listed miss,

@@ -9,7 +9,8 @@ without timing weight in the placer (`PLACER_ARGS="--placer static
 target and an earlier run without timing weight had cut the wirelength by 8%
 (runs/full_size_fill.md). Run folders carry the tag `-r4`. Two more storage
 runs used the floorplan regions (`FLOORPLAN=1`, tag `-fp`), and the WAN variant
-was started on seeds 1 and 2. No run routed.
+was started on seeds 1 and 2. Four more storage runs used router2's alternate
+weights (`ROUTER_ARGS=--router2-alt-weights`, tag `-alt`). No run routed.
 
 ## Resources after packing
 
@@ -53,6 +54,35 @@ Placer estimates in MHz. Without timing weight eng_clk fell to 41 to 44 MHz:
 Colours: red group engine A, orange group engine B, blue ports, purple movers,
 green SDRAM unit, teal host link, grey register bus.
 
+## Storage with router2's alternate weights
+
+With the default weights every seed of this session fell to a least and then
+rose. We routed the same netlist again with `--router2-alt-weights`, on the two
+placements without timing weight (seeds 3 and 5) and on two timing-driven ones
+(seeds 1 and 2). Seed 3 is the placement of the `-r4` run above, since the
+placer is deterministic for a seed, so the two runs differ only in the router.
+
+| Seed | Placer | Wirelength | Overused wires, first passes | Least (pass) | Last (passes run) |
+|---|---|---|---|---|---|
+| 3 | no timing weight | 515 k | 52,560, 38,302, 30,271, 25,931 | 10,633 (49) | 10,953 (56) |
+| 5 | no timing weight | 519 k | 52,928, 38,357, 30,084, 25,236 | 9,386 (65) | 9,818 (72) |
+| 1 | timing-driven | 595 k | 58,766, 47,918, 40,879, 36,334 | 18,322 (32) | 18,422 (35) |
+| 2 | timing-driven | 572 k | 57,492, 46,686, 39,372, 34,789 | 15,738 (41) | 15,828 (42) |
+
+The alternate weights did not turn back upwards: on seed 3 they went on falling
+from 17,470, where the default weights had turned, to 10,633, and seed 5 reached
+9,386, the least of any run so far. After about 50 passes both wandered within a
+few hundred wires and were stopped after 56 and 72 passes; the timing-driven
+placements stayed far above. At pass 72 of seed 5 the overuse was still spread
+over the short and medium wires (local 2,408, V02 2,234, H06 1,358, H02 1,239),
+and its hottest blocks held a group's lookup beside the ACK schedulers and
+builders of ports 2 and 5.
+
+![Storage eb0e3fb seed 5 placement, no timing weight](full_size_eb0e3fb_alt_storage_placement.png)
+
+Placer estimates of seed 5: eng_clk 39.6, tx_clk 92.7, sdram_clk 103.5, host_clk
+74.7 MHz, slowest receive clock 92.0 MHz.
+
 ## Wirelength by net
 
 The half-perimeter of every net of the eb0e3fb netlist, placed as in seed 3,
@@ -84,7 +114,11 @@ this suggests; neither was tried.
 ## Floorplan regions and WAN
 
 Two storage seeds with the floorplan regions (`FLOORPLAN=1`, boxes filled to
-85%) entered strict legalisation of 71,095 cells. The WAN seeds of this
+85%) entered strict legalisation of 71,095 cells about ten minutes after their
+start and had not left it 44 minutes later, when both were stopped. At 72% the
+regions still stall legalisation, as they did at 83% (runs/floorplan_trial.md). The WAN seeds of this
 netlist were stopped after 21 minutes of strict legalisation by a command meant
-for the storage seeds, and were started again (tag `-r4b`).
+for the storage seeds, and were started again (tag `-r4b`). At 86% of the LUT
+positions both entered strict legalisation of 88,581 cells about eight minutes
+after their start and had not left it 70 minutes later, when they were stopped.
 
