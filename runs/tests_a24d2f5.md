@@ -34,3 +34,14 @@ later than at d6bb7b9:
 | latency_two, second of two | 560 and 624 ns | 592 and 656 ns | 1,935 and 1,969 ns |
 | latency_three, third of three | 899 ns | 931 ns | 2,000 ns, the expected miss did not occur |
 | stall_retrain, during the stall and the retrain | 473 and 537 ns | 505 and 569 ns | 1,855 and 1,889 ns |
+
+## Rerun at commit 41530ab
+
+After the review fixes (the extended stash_overflow case and the storage
+latency bounds of 1,856 and 1,936 ns) we ran `.ci/run` again the same way on a
+fresh clone of commit 41530ab, with the machine otherwise idle. It passed 12 of
+12 checks in about 14 minutes: engine cases 14 passed and 1 not applicable
+(storage) and 15 passed (WAN), 20 top-level scenarios with no listed miss in
+each variant, packing to 60,457 TRELLIS_COMB and 181 EBRs (storage) and 72,232
+and 137 (WAN), and 3 of 3 planted faults caught. The latencies are those of the
+table above.
