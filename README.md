@@ -48,13 +48,13 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 
 ## Status
 
-Test figures come from the CI runs of commits a24d2f5 and 41530ab (runs/tests_a24d2f5.md),
-resources and placement from commit eb0e3fb (runs/full_size_eb0e3fb.md and the
-runs before it), and the full-rate figures from `make full-rate` on the RTL of
-commit b081c98 (runs/line_rate.md, runs/full_rate_storage.md,
-runs/full_rate_wan.md), which were not rerun after the lookup, ACK bus, host
-link and ACK builder changes. The full list of what is open, with reasons, is
-doc/known_issues.rst.
+Test figures come from the CI runs of commits a24d2f5 and 41530ab
+(runs/tests_a24d2f5.md), resources and placement from commit eb0e3fb
+(runs/full_size_eb0e3fb.md and the runs before it), and the full-rate figures
+from `make full-rate` on the RTL of commit b081c98 (runs/line_rate.md,
+runs/full_rate_storage.md, runs/full_rate_wan.md), which were not rerun after
+the lookup, ACK bus, host link and ACK builder changes. The full list of what is
+open, with reasons, is doc/known_issues.rst.
 
 Met:
 
