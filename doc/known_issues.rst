@@ -52,9 +52,10 @@ Missed targets
   90 MHz. The placer's estimates of this session's storage runs put eng_clk at
   41 to 65 MHz while both engines meet 120 MHz alone, so the slow eng_clk paths
   run between units, but nextpnr reports no paths before routing. One round
-  trip across the device is known from the RTL, not from a report: a port's
-  summary_valid flop feeds the engine's arbiter, whose summary_ready goes back
-  to the port's take logic in the same cycle.
+  trip across the device was known from the RTL, not from a report: a port's
+  summary_valid flop fed the engine's arbiter, whose summary_ready went back
+  to the port's take logic in the same cycle. The arbiter now registers
+  summary_ready, and no full-size placement has been timed since.
 * **Units that miss their out-of-context target.** Both group engines meet
   120 MHz on their one seed with the stash in distributed RAM (storage 128.2,
   WAN 137.4 MHz, runs/engine_ooc.md); the form before its registered pair

@@ -241,7 +241,9 @@ nothing to offer. A slot in which no source has a request runs one step of the
 ack-owed sweep on the next connection index, wrapping at CONNS. The slot after an
 install or remove serves no queue and runs a sweep step, so that the next lookup reads
 the hash tables after the slot has been written. After a reset the round robin starts at
-port 0 and the sweep at index 0. An event with op EV_SWEEP or an unknown op takes a
+port 0 and the sweep at index 0. A port summary is taken (summary_ready) in the cycle
+after the grant, and the engine captures the summary in the grant cycle, so the port
+keeps it on show for that one cycle more. An event with op EV_SWEEP or an unknown op takes a
 slot and a trace pulse and does nothing else.
 
 The engine reports each request it accepts, segment, event or sweep step, on its trace

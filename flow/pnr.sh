@@ -25,7 +25,7 @@ PLACEMENT_CSV=$out/cells.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --lpf constr/toe.lpf \
   --json build/$variant/toe_top.json \
   ${PLACER_ARGS:---placer static} --seed "$seed" "${regions[@]}" \
-  --router router2 --threads "${PNR_THREADS:-4}" --router2-heatmap "$out/congestion" ${ROUTER_ARGS:-} \
+  --router "${ROUTER:-router2}" --threads "${PNR_THREADS:-4}" --router2-heatmap "$out/congestion" ${ROUTER_ARGS:-} \
   --report "$out/report.json" --detailed-timing-report \
   --pre-route flow/placement_dump.py \
   --textcfg "$out/toe_top.config" \

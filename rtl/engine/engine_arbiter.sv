@@ -66,9 +66,16 @@ module engine_arbiter
   assign grant_port  = pick_held[1:0];
   assign event_ready = serve && pick_held == 3'(GROUP_PORTS);
 
-  always_comb
+  // The port takes its summary in the cycle after the grant, so that no path
+  // runs from a port to the arbiter and back in one cycle. The summary stays
+  // on show until then, and the next grant is a slot away.
+  logic [GROUP_PORTS-1:0] ready_held;
+
+  always_ff @(posedge clk)
     for (int port = 0; port < GROUP_PORTS; port++)
-      summary_ready[port] = serve && pick_held == 3'(port);
+      ready_held[port] <= !rst && serve && pick_held == 3'(port);
+
+  assign summary_ready = rst ? '0 : ready_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
