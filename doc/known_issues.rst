@@ -192,10 +192,12 @@ Weaknesses
   class in build/<variant>/lint.txt by ``make lint``); errors fail the lint.
 * The first planted-fault row (a moved constraint) was applied once by hand to
   see that the pin check catches it before the table was committed.
-* No top-level scenario sends an untagged four-block ACK whose IPv4 header sum
-  carries. A wrong checksum byte in that case passed all twenty storage
-  scenarios during the ACK builder rework and was caught only by a scratch
-  lockstep testbench that is not in the repository (runs/ack_transmit_luts.md).
+* The ACK builder has no unit testbench, and the lockstep testbench that found
+  a wrong IPv4 checksum byte during its rework is not in the repository
+  (runs/ack_transmit_luts.md). Carrying IPv4 header sums reach the builder only
+  in ``ack_sum_carry``, whose connections are all untagged, so no scenario
+  sends a tagged ACK whose IPv4 header sum carries. No scenario aims at a TCP
+  checksum that folds to 0xFFFF.
 * The host link's frame table, ACK word path and return lanes were reworked
   without a unit testbench and rest on the top-level scenarios. The frame
   table has no collision logic, and its simulation check covers only what the

@@ -114,7 +114,7 @@ Four of the cases are written by ``tests/cases/engine/make_cases.py``.
 Top-level scenarios
 -------------------
 
-All twenty run in each variant. Each also checks the ``expect`` lines at its end, and a
+All twenty-one run in each variant. Each also checks the ``expect`` lines at its end, and a
 ``latency`` line checks the time from the last RXD byte of the named segment to the
 first TXD preamble byte of its ACK.
 
@@ -178,6 +178,12 @@ first TXD preamble byte of its ACK.
      - host control frames of 14, 60 and 98 bytes while ACKs wait on the same ports
      - transmit order
      - landed, result in runs/
+   * - ``ack_sum_carry.txt``
+     - four holes on six untagged connections, whose addresses make the IPv4 header
+       sum of the four-block ACK carry once, twice and three times, carry again when
+       the carry is added back, and fold to 0xFFFF with and without a carry
+     - IPv4 checksum of the ACK builder
+     - landed, result in runs/
    * - ``reset_rx.txt``, ``reset_tx.txt``, ``reset_sdram.txt``, ``reset_eng.txt``,
        ``reset_host.txt``, ``reset_host_l.txt``
      - a reset of that domain alone in mid-traffic with traffic waiting when it ends,
@@ -186,6 +192,14 @@ first TXD preamble byte of its ACK.
        the MAC while it runs
      - R6, port loss
      - landed, result in runs/
+
+The bytes of every ACK frame are compared with the model, but a checksum fault shows
+only in the sums that a scenario produces. In an ACK of a given length every IPv4 header
+word but the addresses is fixed, so the connection's addresses decide whether the header
+sum carries. ``ack_sum_carry.txt`` therefore also states, with ``option
+ip_sum_carry``, ``ip_sum_multiple_carry``, ``ip_sum_refold`` and ``ip_sum_all_ones``,
+how many of its untagged four-block ACK frames must reach each kind of sum, and the
+checker counts them on the wire and fails the scenario when a count falls short.
 
 Full-rate runs
 --------------

@@ -1,9 +1,9 @@
 """Usage: python3 tb/top/check.py [--plant FAULT] RUNDIR
 
 FAULT is one of ack, record, drain, pointer, write, latency, trace, missing,
-empty, read, and of line_rate, share, refusal, sdram_bytes, sdram_rate, histogram,
-concurrency for a full-rate run, and is put into the expected data, the logs or a
-threshold before the comparison.
+empty, read, header_sum, and of line_rate, share, refusal, sdram_bytes, sdram_rate,
+histogram, concurrency for a full-rate run, and is put into the expected data, the
+logs or a threshold before the comparison.
 """
 import json
 import os
@@ -24,8 +24,8 @@ KIND_NAMES = {1: "REC_DATA", 2: "REC_DRAIN", 3: "REC_EXCEPTION", 4: "REC_EVENT",
               5: "REC_PEER", 6: "REC_DELIVERED"}
 REPEAT_WINDOW = 256       # bytes a repeated SDRAM write may reach back
 PLANTS = ("ack", "record", "drain", "pointer", "write", "latency", "trace", "missing", "empty",
-          "read", "line_rate", "share", "refusal", "sdram_bytes", "sdram_rate", "histogram",
-          "concurrency")
+          "read", "header_sum", "line_rate", "share", "refusal", "sdram_bytes", "sdram_rate",
+          "histogram", "concurrency")
 plant = None
 
 
@@ -519,6 +519,66 @@ def check_latency(meta, expected, received, covered, report):
             report.note(area, text)
 
 
+# IPV4 HEADER SUMS OF ACK FRAMES
+# The check of the frames above compares every byte, but only for the sums that
+# a scenario happens to produce. A scenario that asks for these counts fails
+# when its untagged four-block ACKs no longer reach the sums it was written
+# for, for example after its addresses change.
+HEADER_SUM_OPTIONS = {
+    "ip_sum_carry": "carries out of 16 bits",
+    "ip_sum_multiple_carry": "carries two or more out of 16 bits",
+    "ip_sum_refold": "carries again when the carry is added back",
+    "ip_sum_all_ones": "folds to 0xffff",
+}
+FOUR_BLOCK_OFFSET = 14          # TCP data offset with four SACK blocks
+
+
+def header_sum_classes(stored):
+    """Classes of the IPv4 header sum of an untagged four-block ACK, else None."""
+    if stored is None or len(stored) < 54 or stored[12:14] != b"\x08\x00" or \
+            stored[14] != 0x45 or stored[46] >> 4 != FOUR_BLOCK_OFFSET:
+        return None
+    header = stored[14:24] + (b"" if plant == "header_sum" else stored[26:34])
+    total = sum(int.from_bytes(header[k:k + 2], "big") for k in range(0, len(header), 2))
+    once = (total & 0xFFFF) + (total >> 16)
+    folded = (once & 0xFFFF) + (once >> 16)
+    classes = set()
+    if total >> 16:
+        classes.add("ip_sum_carry")
+    if total >> 17:
+        classes.add("ip_sum_multiple_carry")
+    if once >> 16:
+        classes.add("ip_sum_refold")
+    if folded == 0xFFFF:
+        classes.add("ip_sum_all_ones")
+    return classes
+
+
+def check_header_sums(meta, transmitted, report):
+    wanted = {name: meta["options"][name] for name in HEADER_SUM_OPTIONS
+              if name in meta["options"]}
+    if not wanted:
+        return
+    counts = {name: 0 for name in HEADER_SUM_OPTIONS}
+    frames_counted = 0
+    for port in range(8):
+        for frame in transmitted[port]:
+            classes = header_sum_classes(frames.receive(frame["data"]))
+            if classes is None:
+                continue
+            frames_counted += 1
+            for name in classes:
+                counts[name] += 1
+    area = "IPv4 header sums"
+    report.note(area, f"{frames_counted} untagged four-block ACK frames, whose header sum " +
+                ", ".join(f"{text} in {counts[name]}" for name, text in HEADER_SUM_OPTIONS.items()))
+    for name, least in wanted.items():
+        if counts[name] < least:
+            report.fail(area, f"the header sum {HEADER_SUM_OPTIONS[name]} in {counts[name]} "
+                              f"untagged four-block ACK frames, the scenario asks for at least "
+                              f"{least}")
+
+
 # SDRAM WRITES
 def check_writes(meta, expected, writes, report):
     allow_repeat = meta["options"].get("repeat_writes", 0)
@@ -566,7 +626,7 @@ SHARE_TOLERANCE = 1.0            # percentage points either side of the scenario
 ACK_BOUND_NS = 2000
 HISTOGRAM_STEP_NS = 250
 PEAK_WINDOW_PS = 100_000_000
-FULL_RATE_PLANTS = PLANTS[10:]
+FULL_RATE_PLANTS = PLANTS[11:]
 
 
 def read_sdram_reads(path):
@@ -908,6 +968,7 @@ def check(run):
     check_final_pointers(meta, engines, pointer, report)
     covered = check_acks(meta, expected, transmitted, tx_resets, report)
     check_latency(meta, expected, received, covered, report)
+    check_header_sums(meta, transmitted, report)
     check_writes(meta, expected, writes, report)
     check_reads(meta, expected, testbench_lines, report)
     if meta["options"].get("full_rate"):

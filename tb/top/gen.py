@@ -30,9 +30,12 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
     latency ID max=one|two|NS [blocks=N] [known_miss=1]
     expect retrain | expect credit NAME | expect link_up
     option KEY=VALUE              check options (repeat_writes=1, refusals=1, port_reset=1,
-                                  counters=0, final_pointer=0, and for a full-rate run
-                                  full_rate=1, load=PERCENT, ooo_share=PERCENT,
-                                  in_order_ports=MASK, drain_ports=N)
+                                  counters=0, final_pointer=0, the least numbers of
+                                  untagged four-block ACKs by IPv4 header sum
+                                  ip_sum_carry=N, ip_sum_multiple_carry=N,
+                                  ip_sum_refold=N, ip_sum_all_ones=N, and for a
+                                  full-rate run full_rate=1, load=PERCENT,
+                                  ooo_share=PERCENT, in_order_ports=MASK, drain_ports=N)
 
 off and edge=+N count from the connection's initial RCV.NXT, and off=ring+N or
 ring-N counts from the ring size of the variant; window=N puts the initial right

@@ -50,7 +50,8 @@ def run_one(variant, build, scenario):
 # Each fault is planted into a run that has the data it needs.
 PLANTS = (("smoke", "ack"), ("smoke", "record"), ("smoke", "pointer"), ("smoke", "trace"),
           ("smoke", "missing"), ("smoke", "empty"), ("latency_one", "latency"),
-          ("latency_one", "write"), ("out_of_order", "drain"), ("out_of_order", "read"))
+          ("latency_one", "write"), ("out_of_order", "drain"), ("out_of_order", "read"),
+          ("ack_sum_carry", "header_sum"))
 
 
 def failures(run, plant=None):

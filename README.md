@@ -41,7 +41,7 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 | `make pnr VARIANT=storage SEED=1` | full place and route with the real LPF, then the bitstream (`FLOORPLAN=1` adds the shell regions) |
 | `make full` | both variants synthesized and routed on four seeds each, for a release |
 | `make full-rate VARIANT=storage` | the full-rate runs of eight ports, outside CI (about 15 minutes) |
-| `make coverage VARIANT=storage` | line coverage of the twenty scenarios, outside CI |
+| `make coverage VARIANT=storage` | line coverage of the twenty-one CI scenarios, outside CI |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 
 `build/` holds every generated file and is never committed.
@@ -66,10 +66,11 @@ Met:
 - The group engine matches the reference model on its fourteen engine cases
   in both variants, and on a fifteenth, with bit flips in every word group of
   the list, in the WAN variant (tb/engine).
-- The top-level testbench passes all twenty scenarios in each variant against
-  the reference model, among them a reset of every clock domain alone with the
-  engine's walk over every connection, R2, R4 with one and two urgent ACKs,
-  R5, R8 and three second-review cases.
+- The top-level testbench passes all twenty-one scenarios in each variant
+  against the reference model, among them a reset of every clock domain alone
+  with the engine's walk over every connection, R2, R4 with one and two urgent
+  ACKs, R5, R8, three second-review cases and untagged four-block ACKs whose
+  IPv4 header sum carries (runs/top_tb_checks.md).
 - At line rate on all eight ports with 15% out of order and four ports
   draining 14.6 KB holes at once, and at 60% of line rate, every ACK frame,
   record, delivered-pointer record and SDRAM write matched the model at

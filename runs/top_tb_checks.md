@@ -157,3 +157,73 @@ EVC_REMOVED no longer reproduce.
 - The setup estimate assumes the engine takes its first event 24 us (storage) or 7 us (WAN)
   after power-up. A power-up walk of the length the specification gives for an eng_clk
   reset would shift the storage runs, which the runs then report.
+
+## Untagged four-block ACKs whose IPv4 header sum carries
+
+No scenario had sent an untagged ACK with four SACK blocks whose IPv4 header sum carries
+out of 16 bits, and a builder fault in exactly that case had passed the twenty storage
+scenarios. In such an ACK every header word but the addresses is fixed (0x4500, 0x004c,
+0x0000, 0x4000, 0x4006, together 0xc552), so `ack_sum_carry` gives six untagged
+connections, each on its own port, addresses that bring the sum to the values below. The
+sums were computed on frames built by the reference model (`refmodel.ackframe.ack_frame`).
+Each connection gets four holes and then five segments (the fourth range, two duplicates
+and two extensions) that are each answered with a four-block ACK, and the holes are then
+filled.
+
+| Connection | Port | Local | Peer | Header sum | Folded | Checksum |
+|---|---|---|---|---|---|---|
+| once | 0 | 192.168.1.10 | 10.1.0.2 | 0x19107 | 0x9108 | 0x6ef7 |
+| ones | 1 | 192.168.1.10 | 10.3.110.247 | 0x1fffe | 0xffff | 0x0000 |
+| refold | 2 | 192.168.1.10 | 10.3.110.248 | 0x1ffff | 0x0001 | 0xfffe |
+| twice | 4 | 192.168.1.10 | 172.16.204.234 | 0x2fffe | 0x0001 | 0xfffe |
+| thrice | 5 | 192.168.250.10 | 192.168.191.80 | 0x3fffc | 0xffff | 0x0000 |
+| plain | 7 | 10.0.0.1 | 10.2.38.170 | 0x0ffff | 0xffff | 0x0000 |
+
+The frame comparison already fails on a wrong checksum byte, but only for sums that a run
+produces. The scenario therefore names, in `option` lines, how many untagged four-block
+ACK frames must have a sum that carries (25), carries two or more (10), carries again when
+the carry is added back (10) and folds to 0xffff (15), and the checker counts them on the
+wire. Both variants reached exactly these counts:
+
+    check: note: IPv4 header sums: 30 untagged four-block ACK frames, whose header sum
+    carries out of 16 bits in 25, carries two or more out of 16 bits in 10, carries again
+    when the carry is added back in 10, folds to 0xffff in 15
+
+### Runs
+
+On 04ad60e with the new scenario and the checker change uncommitted, in a build folder
+that no other run used:
+
+| Command | Result |
+|---|---|
+| `TOP_TB_JOBS=2 make test-top-variant VARIANT=storage` | 21 passed, 0 failed, about 4 min with the build |
+| `TOP_TB_JOBS=2 make test-top-variant VARIANT=wan` | 21 passed, 0 failed, 324 s with the build |
+| `python3 tb/top/run.py --plants storage build/tb_top/storage`, and wan | 11 of 11 plants caught in each |
+
+The checker's messages were reworded after these runs, and `tb/top/check.py` and the
+plants were run again on the same 42 run folders with the same outcome.
+
+A scan of the transmitted frames of the storage runs found no carrying IPv4 header sum
+in any of the 925 ACK frames of the other twenty scenarios, tagged or not. In
+`ack_sum_carry`, 60 of its 72 ACK frames carry, among them ACKs of zero to three blocks.
+
+### Seen failing
+
+| Fault | Command | Result |
+|---|---|---|
+| End-around carry of the IPv4 sum dropped in a copy of the RTL (`ip_sum <= 17'(ip_sum[15:0]) + 17'(ip_word);` in `build/tb_carry/rtl/port/ack_transmit.sv`) | `make -f tb/top/top_tb.mk VARIANT=storage TOP_TB_JOBS=2 TOP_TB_RTL_DIR=$PWD/build/tb_carry/rtl TOP_TB_BUILD=$PWD/build/tb_carry/storage test-top-build`, then `TOP_TB_JOBS=2 python3 tb/top/run.py storage build/tb_carry/storage` with the 21 CI scenarios | `ack_sum_carry` fails and the other twenty pass (20 passed, 1 failed). The first ACK of ports 0, 1, 2, 4 and 5 "answers no request of the model", since its IPv4 checksum is wrong, and port 7 (no carry) matches. |
+| Addresses of a copy of the scenario moved to 10.0.0.1 and 10.2.0.2 | `tb/top/gen.py`, `Vtb_top` of `build/tb_top/storage` and `tb/top/check.py` on `build/tb_carry/moved/` | every comparison passes and the four counts fail, the first with `the header sum carries out of 16 bits in 0 untagged four-block ACK frames, the scenario asks for at least 25` |
+| Plant `header_sum` (the addresses left out of every counted sum) | `python3 tb/top/run.py --plants storage build/tb_top/storage`, and wan | caught in both variants with the same failure line |
+
+A second copy of the RTL folded the deferred carry with a 16-bit add in the cycles after
+the address words, which would lose a carry that is added to 0xffff. It passed
+`ack_sum_carry` and `out_of_order`. The fault is equivalent in this builder: it adds each
+word together with the carry of the add before, and a running sum of 0xffff with a carry
+pending can only follow from the same state and a word of 0xffff, which its start value
+rules out. The refold connections therefore guard a builder that sums the whole header
+before it folds, not the present one.
+
+### Not checked
+
+- Tagged ACKs with a carrying IPv4 header sum, and TCP checksums that fold to 0xffff.
+- The end-around carry fault was run in the storage variant only.
