@@ -241,6 +241,15 @@ host_clk_l  host_rst_l   base_rst, PLL_HL unlocked, left edge clock not in RUN, 
 rx_clk[n]   in the MAC   base_rst, port down from the pair sequencer
 =========== ============ ===================================================================
 
+The synchronizer output of tx_clk, eng_clk and host_clk is copied at the top level,
+one flop for each unit that spans the die, so that no single net runs from the
+synchronizer to every flop of the domain. tx_rst has a copy for each port, host_rst
+one for the host link and one for the SDRAM unit, and eng_rst one for each port, each
+group engine, each group's event queue with its mover and debug read result, the SDRAM
+unit, the host link and the register bus. A copy is set by its source at once and
+cleared on the first clock edge after the source falls, so every unit of a domain
+leaves reset in the same cycle, one cycle after the synchronizer.
+
 The receive synchronizers sit in the MAC beside their ports and take
 ``base_rst`` from ``toe_clocks``. The logic on sdram_clk_rd and sdram_clk_pin
 holds no state and needs no reset.

@@ -202,7 +202,3 @@ Weaknesses
   without a unit testbench and rest on the top-level scenarios. The frame
   table has no collision logic, and its simulation check covers only what the
   scenarios reach. No scenario trains a lane offset of eight or more.
-* The reset copies in toe_top are declared with keep on the signal, which a
-  small synthesis test showed yosys still merges into one flop, so the reset
-  fan-out may not be split as intended. The result holders of the debug read
-  put keep on the process instead.

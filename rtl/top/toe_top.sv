@@ -81,30 +81,54 @@ module toe_top import toe_pkg::*; (
   // One copy of a reset for each unit that spans the die, so the synchronizer
   // drives a few short nets instead of one net to every flop. A copy asserts
   // with its source, so no unit accepts a transfer in the first cycle of a
-  // reset, and releases one cycle later. keep stops the copies from being
-  // merged back into one.
+  // reset, and releases one cycle later. keep goes on each process, since
+  // yosys merged equal flops that had keep only on their signals.
   logic [PORTS-1:0] tx_rst_port;
   logic             host_rst_link, host_rst_sdram;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_tx_reset
-    (* keep *) logic copy;
-    always_ff @(posedge tx_clk or posedge tx_rst)
+    logic copy;
+
+    (* keep *) always_ff @(posedge tx_clk or posedge tx_rst)
       if (tx_rst) copy <= 1'b1;
       else        copy <= 1'b0;
+
     assign tx_rst_port[port] = copy;
   end
 
-  (* keep *) logic host_rst_link_copy, host_rst_sdram_copy;
-  always_ff @(posedge host_clk or posedge host_rst)
-    if (host_rst) begin
-      host_rst_link_copy  <= 1'b1;
-      host_rst_sdram_copy <= 1'b1;
-    end else begin
-      host_rst_link_copy  <= 1'b0;
-      host_rst_sdram_copy <= 1'b0;
-    end
+  logic host_rst_link_copy, host_rst_sdram_copy;
+
+  (* keep *) always_ff @(posedge host_clk or posedge host_rst)
+    if (host_rst) host_rst_link_copy <= 1'b1;
+    else          host_rst_link_copy <= 1'b0;
+
+  (* keep *) always_ff @(posedge host_clk or posedge host_rst)
+    if (host_rst) host_rst_sdram_copy <= 1'b1;
+    else          host_rst_sdram_copy <= 1'b0;
+
   assign host_rst_link  = host_rst_link_copy;
   assign host_rst_sdram = host_rst_sdram_copy;
+
+  // eng_rst spans every unit, so each unit gets a copy in the same way. The
+  // copies release together, so every eng_clk unit leaves reset in the same
+  // cycle.
+  localparam int ENG_GROUP = PORTS;        // engine of group g at ENG_GROUP + g
+  localparam int ENG_MOVER = PORTS + 2;    // events, mover and result of group g
+  localparam int ENG_SDRAM = PORTS + 4;
+  localparam int ENG_LINK  = PORTS + 5;
+  localparam int ENG_REGS  = PORTS + 6;
+
+  logic [ENG_REGS:0] eng_rst_unit;
+
+  for (genvar unit = 0; unit <= ENG_REGS; unit++) begin : g_eng_reset
+    logic copy;
+
+    (* keep *) always_ff @(posedge eng_clk or posedge eng_rst)
+      if (eng_rst) copy <= 1'b1;
+      else         copy <= 1'b0;
+
+    assign eng_rst_unit[unit] = copy;
+  end
 
   // The PHYs are strapped for RGMII with internal delays, so the management
   // interface stays idle (MDIO is left undriven) and the PHYs are reset at
@@ -142,7 +166,7 @@ module toe_top import toe_pkg::*; (
       .rgmii_tx_ctl(rgmii_tx_ctl[port]),
       .rgmii_txd(rgmii_txd[4*port +: 4]),
       .tx_clk, .tx_rst(tx_rst_port[port]),
-      .eng_clk, .eng_rst,
+      .eng_clk, .eng_rst(eng_rst_unit[port]),
       .rx_soft_reset(rx_soft_reset[port]),
       .local_mac(local_mac[port]),
       .summary_valid(summary_valid[port]),
@@ -208,7 +232,7 @@ module toe_top import toe_pkg::*; (
     localparam int BASE = group * GROUP_PORTS;
 
     event_mux #(.GROUP(group)) events (
-      .clk(eng_clk), .rst(eng_rst),
+      .clk(eng_clk), .rst(eng_rst_unit[ENG_MOVER + group]),
       .register_valid(register_event_valid[group]),
       .register_ready(register_event_ready[group]),
       .register_event(register_event[group]),
@@ -224,7 +248,7 @@ module toe_top import toe_pkg::*; (
     );
 
     group_engine #(.GROUP(group)) engine (
-      .clk(eng_clk), .rst(eng_rst),
+      .clk(eng_clk), .rst(eng_rst_unit[ENG_GROUP + group]),
       .summary_valid(summary_valid[BASE +: GROUP_PORTS]),
       .summary(summary[BASE +: GROUP_PORTS]),
       .summary_ready(summary_ready[BASE +: GROUP_PORTS]),
@@ -265,7 +289,7 @@ module toe_top import toe_pkg::*; (
     assign ack_urgent[group] = ack_request[group].urgent;
 
     mover #(.GROUP(group)) mover (
-      .clk(eng_clk), .rst(eng_rst), .base_rst,
+      .clk(eng_clk), .rst(eng_rst_unit[ENG_MOVER + group]), .base_rst,
       .verdict_valid(verdict_valid[group]),
       .verdict(verdict[group]),
       .verdict_almost_full(verdict_almost_full[group]),
@@ -291,7 +315,7 @@ module toe_top import toe_pkg::*; (
     // The result is kept here so that only one word a group crosses to the
     // register bus.
     read_result result (
-      .clk(eng_clk), .rst(eng_rst),
+      .clk(eng_clk), .rst(eng_rst_unit[ENG_MOVER + group]),
       .read_valid(read_valid[group]),
       .read_context(read_context[group]),
       .read_intervals(read_intervals[group]),
@@ -310,7 +334,7 @@ module toe_top import toe_pkg::*; (
   logic [15:0]  writes_done;
 
   sdram_unit sdram (
-    .eng_clk, .eng_rst, .base_rst,
+    .eng_clk, .eng_rst(eng_rst_unit[ENG_SDRAM]), .base_rst,
     .write_valid, .write_ready, .write_word,
     .drain_valid, .drain_ready, .drain, .drain_idle,
     .sdram_clk, .sdram_rst, .sdram_clk_pin, .sdram_clk_rd,
@@ -327,7 +351,7 @@ module toe_top import toe_pkg::*; (
 
   // Lanes 0 to 3 leave on the left side, as the pin plan places them.
   host_link #(.LEFT_LANES(18'h0_000F)) link (
-    .eng_clk, .eng_rst,
+    .eng_clk, .eng_rst(eng_rst_unit[ENG_LINK]),
     .record_valid, .record_ready, .record_word,
     .host_clk, .host_rst(host_rst_link), .host_eclk, .host_clk_l, .host_rst_l, .host_eclk_l,
     .drain_record_valid, .drain_record_ready, .drain_record_word,
@@ -349,7 +373,7 @@ module toe_top import toe_pkg::*; (
   end
 
   reg_bus registers (
-    .clk(eng_clk), .rst(eng_rst),
+    .clk(eng_clk), .rst(eng_rst_unit[ENG_REGS]),
     .qspi_sck, .qspi_cs_n,
     .qspi_io_in(qspi_in), .qspi_io_out(qspi_out), .qspi_io_oe(qspi_oe),
     .event_valid(register_event_valid),
