@@ -16,7 +16,7 @@ SOURCES := $(shell cat rtl/files.f)
 export TMPDIR := /tmp
 
 .PHONY: test lint synth pack pnr model full clean test-top-variant test-engine-storage check-pins \
-        netlist-smoke
+        netlist-smoke test-link
 
 include tb/engine/engine_tb.mk
 include tb/top/top_tb.mk
@@ -28,6 +28,10 @@ include tb/regs/regs_tb.mk
 test-top-variant:
 	$(MAKE) -f tb/top/top_tb.mk VARIANT=$(VARIANT) test-top-build
 	python3 tb/top/run.py $(VARIANT) build/tb_top/$(VARIANT) $(TOP_TB_CI)
+
+# Host link units alone: the record FIFO, the return lanes, and the forward
+# frames with the frame table
+test-link: test-link-fifo test-link-lanes test-link-frames
 
 # Fast check used by the planted faults in the engine
 test-engine-storage:

@@ -198,7 +198,19 @@ Weaknesses
   in ``ack_sum_carry``, whose connections are all untagged, so no scenario
   sends a tagged ACK whose IPv4 header sum carries. No scenario aims at a TCP
   checksum that folds to 0xFFFF.
-* The host link's frame table, ACK word path and return lanes were reworked
-  without a unit testbench and rest on the top-level scenarios. The frame
-  table has no collision logic, and its simulation check covers only what the
-  scenarios reach. No scenario trains a lane offset of eight or more.
+* The host link testbenches (``make test-link``, runs/link_unit_tb.md) do not
+  drive an acknowledgment outside the sent range, a gap in the return
+  sequence, resets of host_clk, host_clk_l or eng_clk, lane skews beyond four
+  bits or a second left-lane latency, and do not check the close rules of a
+  frame. The specification gives no outcome for a frame that closes in the
+  cycle an acknowledgment reads the frame table (it occurs 804 times in the
+  frames run, and every result at the ports is checked).
+* The host ASIC model deletes a return frame from its replay when our
+  acknowledgment of it arrives, also while it is sending that frame again, and
+  ends the frame early. The link retrains on the short frame, as it must; the
+  unit testbenches count these retrains apart, and the top-level scenarios use
+  the same model.
+* Verilator evaluates the right side of ``x <= #d y`` when the delay ends, so
+  the host send clock of the top-level testbench, made with a 2,100 ps delay,
+  follows the edge clock by 433 ps and not by the intended phase (seen in a
+  scratch test of the same statement).

@@ -201,6 +201,36 @@ ip_sum_carry``, ``ip_sum_multiple_carry``, ``ip_sum_refold`` and ``ip_sum_all_on
 how many of its untagged four-block ACK frames must reach each kind of sum, and the
 checker counts them on the wire and fails the scenario when a count falls short.
 
+Host link units
+---------------
+
+``make test-link`` runs the record FIFO testbench and two testbenches of the whole host
+link, which drive and check it at its ports with the host ASIC model at the far end of
+the lanes. Their results are in runs/link_unit_tb.md.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 16 14
+
+   * - Testbench
+     - Drives
+     - Covers
+     - Status
+   * - ``tb_link_return_lanes.sv`` (``make test-link-lanes``)
+     - retrains in mid-traffic by lane shifts, lane drops with a full delay sweep and
+       corrupted words, until every word phase and every lane skew of up to four bits
+       against each offset of lane 0 has trained (lane offsets 0 to 11); every credit
+       and control frame once and in order
+     - training, return direction, R5
+     - passes
+   * - ``tb_link_frames.sv`` (``make test-link-frames``)
+     - records of every kind from both movers and the drain path; every forward word
+       checked against a model of the frame, ACK word and record formats and of the
+       delivered-pointer tracker; 63 frames unacknowledged, a full replay buffer, eight
+       drains a group, resends after a timeout and after corrupted words
+     - replay, frame table, delivered pointer
+     - passes; the ``+held_headers`` case found a record intake fault, fixed
+
 Full-rate runs
 --------------
 

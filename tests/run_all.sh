@@ -23,8 +23,8 @@ start_step pytest python3 -m pytest -q tests refmodel/tests
 start_step lint-storage make lint VARIANT=storage
 start_step lint-wan make lint VARIANT=wan
 
-# HOST LINK RECORD FIFO
-start_step link-fifo make test-link-fifo
+# HOST LINK UNITS
+start_step link make test-link
 
 # REGISTER BUS
 start_step regs make test-regs

@@ -36,6 +36,7 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 |---|---|
 | `make lint VARIANT=storage` | Verilator lint of the whole design |
 | `make test-regs` | register bus testbench (counters, snapshots, reset pulses, debug reads) |
+| `make test-link` | host link testbenches: record FIFO, return lanes at every offset, forward frames and ACK words |
 | `make synth VARIANT=wan` | yosys synthesis into `build/wan/` |
 | `make pack VARIANT=storage` | synthesis and nextpnr packing for the device |
 | `make pnr VARIANT=storage SEED=1` | full place and route with the real LPF, then the bitstream (`FLOORPLAN=1` adds the shell regions) |
@@ -87,6 +88,10 @@ Met:
 - The register bus testbench (`make test-regs`, in CI) checks the counter
   totals and snapshots past the nine-bit wrap of the port counters, and the
   debug read words.
+- The host link testbenches (`make test-link`, in CI) train the return lanes
+  at every offset up to eleven bits and check every credit, control frame,
+  forward frame and ACK word against a model of the specification; they found
+  a record intake fault, now fixed (runs/link_unit_tb.md).
 
 Open:
 

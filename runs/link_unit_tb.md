@@ -1,0 +1,118 @@
+# Host link unit testbenches
+
+Two self-checking Verilator testbenches drive `host_link` alone at its ports, with
+`tb/models/host_asic_model.sv` at the far end of the lanes and the ECP5 DDR, delay and
+divider models of `tb/models/`. Both are built with Verilator 5.046
+(`--binary --timing -O2`) and run by `make test-link`, which also runs the record FIFO
+testbench. Each build takes about 35 s on two cores and each run 5 to 10 s.
+
+- `tb/link/tb_link_return_lanes.sv` (`make test-link-lanes`) delays each return lane
+  by its own whole bits and fraction of a bit and retrains the link in mid-traffic,
+  until lane 0 has trained at each of its word offsets 4 to 7 and lanes 1 and 2 have
+  trained at every skew of -4 to +4 bits against each of them (offsets 0 to 11), and
+  every word phase of 0 to 15 bits has been trained. A retrain is forced by shifting
+  the lanes, by a 3 us lane drop with new fractions (a full delay sweep), by a
+  corrupted return word or by a corrupted forward word, each some time after the end of
+  a return frame. Every credit and control frame given to the host model must leave
+  the credit and control ports once, in order and unchanged, and 400 forward records
+  must reach the host in order. A retrain without a disturbance fails the run.
+- `tb/link/tb_link_frames.sv` (`make test-link-frames`) drives both mover ports and
+  the drain port with records of every kind, deserializes the forward lanes itself
+  and checks every word against a model written from the specification: training
+  words, ACK words with their CRC and return fields, frame heads, bodies and tails with
+  the CRC, frame numbers, the 63-frame limit, resent frames equal to their first
+  send, whole records in the order of each source, the delivered bit of each REC_DATA,
+  each REC_DELIVERED and its pointer, eight tracker entries a group, drains only after
+  their REC_DATA, and at most 1,024 words unacknowledged. The host model checks payload
+  bytes and the delivered pointer.
+
+The trained offsets and a few events (a frame close in the cycle an acknowledgment
+reads the frame table, a repeated return frame discarded) are read from inside the
+link for coverage only. Every check is made at the ports.
+
+## Results, default seed
+
+| Run | Outcome | Figures |
+|---|---|---|
+| `make test-link-lanes` | pass | 53 steps, 81 retrains: 74 forced (7 lane drops, 46 lane shifts, 21 corrupted words) and 7 after a return frame that the host model cut short (below), longest 38.7 us; 2,487 credits and 432 control frames once each in order; 3 return frames repeated after acceptance and discarded |
+| `make test-link-frames`, full sequence | pass | 3,297 frames (1,942 of 62 words, 27 resent), 25,243 ACK words, 4,927 records, 540 REC_DELIVERED, 63 frames and 1,022 words unacknowledged at most, 8 drains a group, 804 frame closes in the cycle of a table read, 5 planned retrains |
+| `make test-link-frames`, `+held_headers` | fail on the intake before its fix, pass after it | 2 corrupted records before the fix |
+
+Seeds 2 and 3 (`+verilator+seed+N` on the built binaries) pass in both testbenches,
+the lanes testbench taking 69 and 79 steps. An earlier form of the frames testbench, with
+other random draws in its small-frame phase, failed on seed 3 by the intake fault below
+(`source 0 record a02f564e00610831` with two words for a length of 6), which is how it
+was found.
+
+## Intake fault: a source chosen again after a held header
+
+A record of header words only (REC_EVENT, REC_PEER) is chosen, and the framer then
+holds the intake's output for more than five cycles while the header leaves (63
+frames unacknowledged or the replay buffer full). In the cycle after its second header
+word leaves, the registered `waiting` flag of that source still shows a complete
+header, the five quiet cycles after the choice are over, and no other source waits, so
+the same source is chosen again. Its header stage then holds the next record's word 0,
+if any, with the old word 1 and end flag. The record leaves cut or with a wrong word 1,
+and the following words of the mover are dropped as words outside a record. From the
+seed 3 trace of `link_intake` (mover 0 alone, times in ps, one line a host_clk cycle):
+
+```
+328220784 emit HEADER1  count0 2  waiting 001  chosen_recently 00000  stage_ready 1
+328227451 emit IDLE     count0 0  waiting 001  chosen_recently 00000  choose 1 choice 0
+328234117 emit PREPARE  word0 a02f564e00610831  word1 0001000000000000 (the event's)  ends 1
+```
+
+`+held_headers` reproduced it on every run: mover 0 alone sends header-only records
+back to back while acknowledgments are held for 7 us, three times. The fix in
+`link_intake.sv` qualifies each registered waiting flag with the present header
+count, so a source whose header has just left is not chosen on the stale flag.
+With it, `make test-link` passes all three testbenches and the `+held_headers`
+case on the default seed.
+
+## Planted faults
+
+Each fault was put in a scratch copy of `rtl/` under `build/tb_link_unit/<fault>/`
+and the same testbench built from it with
+`make <target> LINK_UNIT_RTL_DIR=build/tb_link_unit/<fault> LINK_UNIT_BUILD=build/tb_link_unit/<fault>/build`.
+
+| Fault | Change | Target | Outcome |
+|---|---|---|---|
+| fault_lanes | `link_lanes_rx.sv`, a lane offset of 8 to 11 takes its symbol from `strobe_delayed[1]` in place of `[2]` | test-link-lanes | fail: the first setting puts lane 2 at offset 9, as in the passing run, and the link is not up after 600 us |
+| fault_expect | `link_return.sv`, the expected return number also rises on a repeated frame | test-link-lanes | fail: control frame 39 arrives on the wrong port with other bytes, 3,204 errors |
+| fault_table | `link_replay.sv`, an acknowledgment reads the frame end of `ack_seq_in` in place of `ack_seq_in - 1` | test-link-frames | fail: frame 936 leaves with 1,037 words unacknowledged, then the resend after the first timeout starts inside a frame (body words outside a frame), 4,647 retrains, 129,764 errors |
+
+A fault that let a repeated return frame count as in order (`frame_in_order`) passed
+the lanes testbench, because such a frame is still not kept (`frame_keep`). It is
+equivalent at the ports for well-formed frames, and fault_expect was drawn in its
+place.
+
+## Found in the models and tools
+
+- The host ASIC model deletes a return frame from its replay when our acknowledgment
+  of it arrives, also while it is sending that frame again after a retrain, and then
+  ends the frame early with a tail. We retrain on the short frame, as the
+  specification requires. Both testbenches count these retrains apart (7 in the
+  default lanes run), so they are not failed as retrains without a cause. The
+  top-level scenarios use the same model.
+- Verilator 5.046 mixes up the elements of an unpacked array of queues
+  (`int q [3][$]`): a push to one element appears in another. The testbenches keep one
+  queue a source.
+- Verilator evaluates the right side of `x <= #d y` when the delay ends, not when the
+  assignment is made, so the lane delays use a forked assignment of a value taken
+  mid-bit. The top-level testbench makes its host send clock this way with a delay of
+  2,100 ps, more than half a period, so that clock follows the edge clock by 433 ps
+  (seen in a scratch test of the same statement, not in the top-level run).
+
+## Not checked
+
+- The specification does not say what happens when a frame closes in the cycle an
+  acknowledgment reads the frame table. The case occurs (804 times) and every
+  consequence at the ports is checked, but no outcome is stated to check it against.
+- The close rules of a frame (62 words, four idle input cycles, no room) are not
+  checked, since the input timing is not seen at the framer. Only the 62-word limit is.
+- An acknowledgment outside the sent range, a return sequence gap, an eng_clk reset
+  with an aborted record, host_clk and host_clk_l resets, and skews beyond four bits
+  were not driven. The left lanes keep one latency (9 bits behind lane 4) in every run.
+- A resend is checked to repeat its frames exactly and to skip none, but not to start
+  at the oldest unacknowledged frame rather than earlier, since the time an
+  acknowledgment takes to reach the skip logic is not specified.
