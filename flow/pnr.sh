@@ -23,7 +23,7 @@ fi
 status=0
 PLACEMENT_CSV=$out/cells.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --lpf constr/toe.lpf \
-  --json build/$variant/toe_top.json \
+  --json "${NETLIST:-build/$variant/toe_top.json}" \
   ${PLACER_ARGS:---placer static} --seed "$seed" "${regions[@]}" \
   --router "${ROUTER:-router2}" --threads "${PNR_THREADS:-4}" --router2-heatmap "$out/congestion" ${ROUTER_ARGS:-} \
   --report "$out/report.json" --detailed-timing-report \
