@@ -247,8 +247,10 @@ synchronizer to every flop of the domain. tx_rst has a copy for each port, host_
 one for the host link and one for the SDRAM unit, and eng_rst one for each port, each
 group engine, each group's event queue with its mover and debug read result, the SDRAM
 unit, the host link and the register bus. A copy is set by its source at once and
-cleared on the first clock edge after the source falls, so every unit of a domain
-leaves reset in the same cycle, one cycle after the synchronizer.
+cleared on the first clock edge after the source falls, so every eng_clk unit and
+every port's tx_clk side leaves reset in the same cycle, one cycle after the
+synchronizer. The host link copies its host_rst once more for its own parts, which
+therefore leave reset a host_clk cycle after the SDRAM unit's host side.
 
 The receive synchronizers sit in the MAC beside their ports and take
 ``base_rst`` from ``toe_clocks``. The logic on sdram_clk_rd and sdram_clk_pin

@@ -349,3 +349,114 @@ or a stall. The faults found:
      - latency
      - Not adopted yet; the idle slot costs one slot of ACK latency (L2).
      - known issues
+
+Review of the summary handshake, eng_clk reset copies and record intake choice
+-------------------------------------------------------------------------------
+
+Commit 44047a2 registers the arbiter's summary_ready, so a port takes its summary in
+the cycle after the grant while the engine captures it in the grant cycle. Commit
+a19845f gives each eng_clk unit its own copy of eng_rst, set asynchronously with the
+synchronizer and cleared on the first edge after it falls, and moves keep onto the
+process of every reset copy. Commit 7dcbfbf makes the record intake choose a source
+only while its present header count is 2 as well as its registered waiting flag. The
+three changes were reviewed by working these cases cycle by cycle:
+
+* a grant, its take and the next grant of the same port in both variants, with the
+  next summary offered early (read ahead) and late (five words fetched), and the walk,
+  sweep and install hold slots;
+* an eng_clk reset that reaches the engine or the port in the grant cycle, in the take
+  cycle and at the release, and every check in the engine and top-level testbenches
+  that reads summary_ready or the trace;
+* each eng_clk interface between two units with their own copies (summaries, ACK
+  requests and ack_full, verdicts, events, credits, releases, debug results, SDRAM
+  writes and drains, records and host control frames), the crossings that use eng_rst
+  (crossing_reset, control_queue, the SDRAM unit beside eng_queue_rst, the host link
+  clear and the intake close), and a write of the eng_clk bit of the reset register;
+* a header-only record chosen while the framer holds the output, the cycles after its
+  second header word leaves, a new header of the same source back to back, an undo and
+  a link state reset.
+
+No case gave a summary lost, taken twice or taken in reset, or a header chosen twice
+or starved. ``make test-link-frames`` and ``make -C tb/engine VARIANT=storage test``
+(and wan) were run on commit 7dcbfbf for this review and pass (14 storage and 15 WAN
+engine cases), but their logs are not kept in runs/. The top-level scenarios and a
+full-size placement were not run. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - H1
+     - None found. A port granted in cycle T shows its summary until the take at
+       T+1, goes idle at T+2 and fetches its next summary, which is offered at T+8 at
+       the earliest, while the next slot starts at T+12, so the round robin never sees
+       one summary twice. An eng_clk reset seen in T+1 by either side stops the take
+       (summary_ready is gated by the engine's copy, take by the port's), the engine
+       drops the request it captured, and the summary is offered again after the
+       reset. Both testbenches count a take on valid and ready, and the engine traces
+       a segment only at the end of its update, so no check assumes the take in the
+       grant cycle.
+     - none
+     - None needed. The reset in T+1 now leaves the summary untaken, which narrows
+       the listed case of a summary taken and not verdicted.
+     - engine cases in both variants, run and passing
+   * - H2
+     - None found at the release. Every copy clears on the same edge, and nextpnr
+       times the path from the synchronizer to each copy's LSR as a register input.
+       The queue resets of the mover and the SDRAM unit, which come from base_rst, now
+       release a cycle ahead of the unit copies, the same state as an eng_clk reset
+       alone, and the overlap that the host link needs for its clear only grows. A
+       reset register write with the eng_clk bit still resets the register bus and so
+       ends its own pulse, with eng_rst high for about four cycles and the copies for
+       one more. The same construct in a scratch module keeps 15 separate copy flops
+       after ``synth_ecp5 -nowidelut``.
+     - none
+     - None needed.
+     - by reading, and the scratch synthesis
+   * - H3
+     - The copies assert through their asynchronous set, so the edge at which each
+       unit takes its reset is not timed, and two units can take it on different
+       edges. For a reset register write at edge k the path runs from the register
+       bus through the synchronizer's set and the copy's set to the unit, each hop
+       timed only as if launched by a clock. Say the mover's copy arrives before
+       k+1 and the host link's after it, while the mover offers the last word of a
+       record. At k+1 the link stores the word and closes the record, but the mover
+       is in reset and does not commit the verdict. After the release the mover
+       restarts at that verdict and the host receives the record twice. The single
+       eng_rst net had the same race, and the copies add one asynchronous stage to
+       it.
+     - low, not introduced by the change
+     - Proposed: set the unit copies on the eng_clk edge (a clocked copy of eng_rst
+       without asynchronous set), so every unit takes its reset on one timed edge,
+       and let the testbench reset rules read the copies. While PLL_ENG is unlocked
+       with its output stopped the units then stay frozen instead of reset until the
+       clock returns. Otherwise list the race as a known issue.
+     - none, since a zero-delay simulation takes every copy on one edge
+   * - H4
+     - The clock and reset plan says that every unit of a domain leaves reset
+       in the same cycle. Inside the host link, host_rst_intake and the other copies
+       of host_rst are clocked from the link's copy and release one host_clk cycle
+       after the SDRAM unit's host side. The drain record port is refused while
+       either copy is set, so no transfer is lost.
+     - documents
+     - The sentence should hold for eng_clk and tx_clk only, or name the host link's
+       second stage.
+     - by reading only
+   * - H5
+     - None found. A choice in cycle X changes its tracker entry at the end of X+2,
+       the match follows in X+4, the held eligibility in X+5 and the registered
+       waiting flags in X+6, the first cycle the five quiet cycles allow, so the
+       quiet rule holds unchanged. After a chosen header leaves, the present count
+       masks the stale flag, and a new header of the same source is complete two
+       cycles later at the earliest, when its age keeps the flag low until it has
+       settled. The added term is false only while a source holds no complete
+       header, so the round robin order and the undo hold are unchanged.
+     - none
+     - None needed. The waiting flag is no longer a flop, and the host link has not
+       been timed with the change.
+     - ``make test-link-frames`` with ``+held_headers``, run and passing

@@ -198,6 +198,21 @@ Weaknesses
   in ``ack_sum_carry``, whose connections are all untagged, so no scenario
   sends a tagged ACK whose IPv4 header sum carries. No scenario aims at a TCP
   checksum that folds to 0xFFFF.
+* A reset reaches the units of a domain through asynchronous sets (the
+  synchronizer's and then each unit's copy), so the edge on which each unit
+  takes it is not timed, and two units can take it on different edges. A
+  mover in reset one edge before the host link could then leave a record
+  stored by the link but not verdicted, and send it again after the release
+  (review case H3, doc/design_review.rst). The single eng_rst net had the
+  same race. A clocked copy would take every unit on one edge, but would leave
+  the units frozen rather than reset while PLL_ENG is unlocked.
+* The software reset requests leave the register bus from logic
+  (``reset_running && reset_count != 0``), not from a register as the clock
+  and reset plan asks, a write that includes the eng_clk bit cuts the other
+  domains' pulses to about a cycle, and an eng_clk software reset also clears
+  local_mac (found in review, not changed).
+* The record intake's choice now passes through the present header count, and
+  the host link has not been timed out of context since.
 * The host link testbenches (``make test-link``, runs/link_unit_tb.md) do not
   drive an acknowledgment outside the sent range, a gap in the return
   sequence, resets of host_clk, host_clk_l or eng_clk, lane skews beyond four
