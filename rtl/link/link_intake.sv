@@ -264,19 +264,15 @@ module link_intake
   logic        choose;
 
   // round robin, the source after the last one chosen first
-  logic [SOURCES-1:0] waiting_held;
   logic [SOURCES-1:0] waiting;
 
+  // The flag drops with the header's last word and with a link reset, both of
+  // which empty the stage in the same edge, so a source is never chosen again
+  // on a header that has left.
   always_ff @(posedge host_clk)
     for (int s = 0; s < SOURCES; s++)
-      waiting_held[s] <= eligible_held[s] && header_count[s] == 2'd2 && header_age[s] == 2'd3;
-
-  // The flag is a cycle old, so in the cycle after a held header leaves it
-  // still shows that header. The present count keeps the source from being
-  // chosen again on it.
-  always_comb
-    for (int s = 0; s < SOURCES; s++)
-      waiting[s] = waiting_held[s] && header_count[s] == 2'd2;
+      waiting[s] <= eligible_held[s] && header_count[s] == 2'd2 && header_age[s] == 2'd3 &&
+                    !link_rst && !(header_source[s] && stage_ready);
 
   always_comb begin
     choice_valid = |waiting;
