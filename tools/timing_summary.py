@@ -4,7 +4,7 @@ import json
 import re
 import sys
 
-FMAX_LINE = re.compile(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
+FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
 HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "EHXPLLL",
              "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "ECLKSYNCB", "CLKDIVF", "DELAYF"]
@@ -45,6 +45,12 @@ def main():
     clocks = FMAX_LINE.findall(post_route)
     if not clocks:
         fail("no post-route clock figures in the log")
+
+    # Every clock of the report must have its line in the log and no more.
+    logged = {name for name, _, _, _ in clocks}
+    if logged != set(report["fmax"]) or len(clocks) != len(logged):
+        fail(f"post-route clocks of the log {sorted(logged)} differ from the report's "
+             f"{sorted(report['fmax'])}")
     holds = [int(count) for count in HOLD_LINE.findall(post_route)]
 
     print(f"## {args.variant}, seed {args.seed}\n")
@@ -52,7 +58,8 @@ def main():
     print("|---|---|---|---|")
     failed = False
     for name, achieved, verdict, target in clocks:
-        print(f"| {name} | {float(target):.1f} | {float(achieved):.1f} | {'met' if verdict == 'PASS' else 'missed'} |")
+        short = name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+        print(f"| {short} | {float(target):.1f} | {float(achieved):.1f} | {'met' if verdict == 'PASS' else 'missed'} |")
         failed |= verdict != "PASS"
     hold_count = sum(holds)
     print(f"\nHold: {hold_count} violations reported after routing.\n")
