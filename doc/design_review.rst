@@ -457,6 +457,9 @@ full-size placement were not run. The findings:
        settled. The added term is false only while a source holds no complete
        header, so the round robin order and the undo hold are unchanged.
      - none
-     - None needed. The waiting flag is no longer a flop, and the host link has not
-       been timed with the change.
-     - ``make test-link-frames`` with ``+held_headers``, run and passing
+     - None needed. The waiting flag was no longer a flop; dd012f4 made it one
+       again, falling in the edge that empties the stage on the header's last
+       word or a link reset, which gives the same choice in every cycle (argued
+       from the count's next value, not reviewed again).
+     - ``make test-link-frames`` with ``+held_headers``, run and passing on both
+       forms

@@ -10,32 +10,40 @@ arithmetic in the specification, section Budgets.
 Missed targets
 --------------
 
-* **Neither variant has routed.** The WAN variant did not fit the device until
-  ff0286f: it needed 97,873 LUT4 sites (117%, f27e466), then 90,317 (107%,
-  c7dd53e). It packs to 72,232 TRELLIS_COMB (86%) at eb0e3fb, but no placement
-  of it has finished: the static placer's strict legalisation ran for 56
-  minutes at 90% without ending (runs/full_size_54fbb45.md), and the heap
-  placer either found no legal place for a flip-flop or, without an attempt
-  limit, did not finish its first legalisation in 43 minutes
-  (runs/full_size_8b7c0a0.md). The storage variant has routed in none of its
-  runs. This session took it from 81% to 72% of the slices' LUTs (the
-  two-cycle bucket compare, the word-wide ACK bus, the stash in distributed
-  RAM, the host link and ACK builder cuts) and router2's least overuse from
-  38,569 to 14,762 wires (8b7c0a0), but not lower: the next two netlists, at
-  74% and 72%, reached 15,498 and 17,470, and every seed of all seventeen runs
-  rose again after its least, one of them for eight passes to 23,997
-  (runs/full_size_54fbb45.md, runs/full_size_8b7c0a0.md,
-  runs/full_size_02a1512.md, runs/full_size_eb0e3fb.md). A heap placement with
-  a density limit of 0.8 did not do better. router2's alternate weights on
-  placements without timing weight kept the overuse falling, to 9,386 wires
-  after 65 passes, where it levelled off; on timing-driven placements they
-  stayed above 15,700. The WAN static placements at 86% did not leave strict
-  legalisation in 70 minutes. In every run a group's lookup sits in the hottest blocks, next to
-  its receive and state units or the ports' ACK schedulers and builders, and
-  the overuse is spread over the short and medium wires. Below about 76% the
-  fill no longer sets the limit. What does has not been found; the wide buses
-  that converge on each engine (four port summaries, the ACK words to four
-  ports, the frame-store reads of the movers) are the next suspects.
+* **The WAN variant has not been placed.** It did not fit the device until
+  ff0286f (117% of the LUT sites at f27e466, 107% at c7dd53e) and packs to
+  72,232 TRELLIS_COMB (86%) and 63,005 flip-flops (75%) at eb0e3fb. No placer
+  reached a legal placement (runs/wan_placement_eb0e3fb.md and the records
+  before it): the static placer's strict legalisation ran for 56 to 76 minutes
+  on five runs without ending, the heap placer found no legal place for a
+  flip-flop or did not finish its first legalisation, and the annealing
+  placer's random initial placement stopped at 101,000 of 136,481 cells.
+  Turning the sync resets of groups under eight flip-flops into logic cut the
+  (clock, LSR) groups from 661 to 273 and did not help. The flip-flops alone
+  need at least 79% of the logic tiles, against 62% in the storage variant,
+  which placed at 87% of the LUT positions with 7,000 fewer flip-flops. The
+  WAN variant must shrink in LUT positions and flip-flops together; the ACK
+  schedulers' request tables (3,072 LUT positions) and the debug read holders
+  are the largest candidates, and neither was tried.
+* **The storage variant has routed once, and misses its clocks.** The
+  netlist of eb0e3fb routed on seed 5 with the static placer without timing
+  weight and router1 (7,506 s of routing, runs/full_size_route_eb0e3fb.md):
+  eng_clk 53.5 of 90 MHz, host_clk 98.0 of 150, tx_clk 118.0 of 125,
+  rgmii_rxc[0], [3] and [7] 120.5, 118.4 and 120.8 of 125; sdram_clk (134.7),
+  host_clk_l and the other receive clocks meet theirs. The crossing from
+  eng_clk to sdram_clk is 8.32 ns against its 8.00 ns bound. router2 had not
+  routed it in 27 runs: its least overuse fell from 38,569 wires at 81% of the
+  slices' LUTs to 9,386 at 72% with its alternate weights and then levelled
+  off on the static and the heap placer alike (runs/full_size_eb0e3fb.md). A
+  timing-driven placement takes router1 longer (seeds 1 and 2 still had
+  37,280 and 21,375 arcs to route after two hours), and every worst path of
+  the routed run is mostly wire: eng_rst and a chain from the SDRAM unit's
+  hold through the event queue and the arbiter into a port and a mover for
+  eng_clk, a reset crossing the device inside the host link for host_clk, a
+  port's transmit logic spread over 55 columns for tx_clk, and a frame store
+  EBR 35 rows from its port for rgmii_rxc[3]. The eng_rst copies and the
+  registered summary_ready of later commits shorten the first, and a route of
+  a later netlist has not finished.
 * **Line rate on all eight ports is not reached in every run.** Each mover's
   record path carried 90 M words/s against 120.3 M needed, so every port
   refused frames from 49 us into line-rate traffic (runs/line_rate.md). With
@@ -45,27 +53,15 @@ Missed targets
   eight ports drain at once and the intake runs at 129 M words/s. Each record
   pays the intake's gap after a choice, its preparing cycle and its header
   words, which takes the rest of the link's margin at that peak.
-* **Clocks of the whole design are not met.** The only completed full route,
-  run ``pnr-trial-storage`` (runs/pnr_trial_storage.md, an uncommitted tree of
-  about 56,000 LUT sites), met every receive clock but reached tx_clk 105.5 of
-  125 MHz, sdram_clk 114.3 of 125, host_clk 112.9 of 150 and eng_clk 61.6 of
-  90 MHz. The placer's estimates of this session's storage runs put eng_clk at
-  41 to 65 MHz while both engines meet 120 MHz alone, so the slow eng_clk paths
-  run between units, but nextpnr reports no paths before routing. One round
-  trip across the device was known from the RTL, not from a report: a port's
-  summary_valid flop fed the engine's arbiter, whose summary_ready went back
-  to the port's take logic in the same cycle. The arbiter now registers
-  summary_ready, and no full-size placement has been timed since.
 * **Units that miss their out-of-context target.** Both group engines meet
   120 MHz on their one seed with the stash in distributed RAM (storage 128.2,
   WAN 137.4 MHz, runs/engine_ooc.md); the form before its registered pair
-  address missed in WAN (117.5 MHz). The port unit meets every clock on seeds 1
-  and 2 with the word-wide ACK bus and the token-built ACK head
-  (runs/ack_transmit_luts.md); seed 2 of four missed rgmii_rxc before
-  (159.5 MHz, runs/port_luts.md), and seeds 3 and 4 were not rerun. The host
-  link's host_clk domain reaches 185.7 and 186.6 MHz against 200 on seeds 1 and
-  2, limited on seed 2 by the transmitter's pick register
-  (runs/shell_luts.md); it clears the 150 MHz clock itself.
+  address missed in WAN (117.5 MHz). The port unit meets every clock on all
+  four seeds with the word-wide ACK bus and the token-built ACK head
+  (runs/ack_transmit_luts.md, runs/port_ooc.md). The host link's host_clk
+  domain reaches 168.8 and 182.0 MHz against 200 on seeds 1 and 2 at dd012f4,
+  limited on seed 1 by the record FIFO's fetch into its RAM enable
+  (runs/link_ooc.md); it clears the 150 MHz clock itself.
 * **The shell is not fixed in place.** flow/floorplan.py sets regions for the
   shell (doc/floorplan.rst), but with them the static placer did not finish
   legalisation on the storage netlist, so ``flow/pnr.sh`` leaves them off and
@@ -211,8 +207,6 @@ Weaknesses
   and reset plan asks, a write that includes the eng_clk bit cuts the other
   domains' pulses to about a cycle, and an eng_clk software reset also clears
   local_mac (found in review, not changed).
-* The record intake's choice now passes through the present header count, and
-  the host link has not been timed out of context since.
 * The host link testbenches (``make test-link``, runs/link_unit_tb.md) do not
   drive an acknowledgment outside the sent range, a gap in the return
   sequence, resets of host_clk, host_clk_l or eng_clk, lane skews beyond four

@@ -50,8 +50,10 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 ## Status
 
 Test figures come from the CI runs of commits a24d2f5 and 41530ab
-(runs/tests_a24d2f5.md), resources and placement from commit eb0e3fb
-(runs/full_size_eb0e3fb.md and the runs before it), and the full-rate figures
+(runs/tests_a24d2f5.md), resources, placement and the one route from the
+netlist of commit eb0e3fb (runs/full_size_route_eb0e3fb.md,
+runs/wan_placement_eb0e3fb.md and the runs before them), out-of-context
+figures from the records they name, and the full-rate figures
 from `make full-rate` on the RTL of commit b081c98 (runs/line_rate.md,
 runs/full_rate_storage.md, runs/full_rate_wan.md), which were not rerun after
 the lookup, ACK bus, host link and ACK builder changes. The full list of what is
@@ -82,7 +84,8 @@ Met:
 - All three planted faults are caught by the CI checks (tests/mutations.tsv).
 - Out of context, both group engines meet 120 MHz on their seed run (storage
   128.2 MHz, WAN 137.4 MHz, runs/engine_ooc.md), the port unit meets every
-  clock on seeds 1 and 2 (runs/ack_transmit_luts.md), and the mover, SDRAM
+  clock on all four seeds (runs/ack_transmit_luts.md, runs/port_ooc.md), and
+  the mover, SDRAM
   unit and register bus meet their clocks with a third in hand
   (runs/mem_ooc.md, runs/link_ooc.md, runs/shell_luts.md).
 - The register bus testbench (`make test-regs`, in CI) checks the counter
@@ -95,28 +98,29 @@ Met:
 
 Open:
 
-- Neither variant has routed. The storage variant packs to 72% of the slices'
-  LUTs (60,457 TRELLIS_COMB, 181 EBRs). With router2's default weights every
-  seed of four netlists (81% down to 72%) rose again after its least (14,762
-  wires at best, runs/full_size_8b7c0a0.md); with its alternate weights and a
-  placement without timing weight the overuse kept falling to 9,386 wires and
-  then levelled off (runs/full_size_eb0e3fb.md). The congestion gathers over
-  the engine area, with a group's lookup in every hottest block. The WAN
-  variant packs to 86% (72,232 TRELLIS_COMB) and no placement of it has
-  finished legalisation. The placer estimates no clock near its target
-  (eng_clk 40 to 65 MHz against 90, host_clk 69 to 100 against 150).
+- The storage variant has routed once (netlist of eb0e3fb, seed 5, static
+  placer without timing weight, router1; runs/full_size_route_eb0e3fb.md) and
+  misses eng_clk (53.5 of 90 MHz), host_clk (98.0 of 150), tx_clk (118.0 of
+  125) and three receive clocks (118.4 to 120.8 of 125); sdram_clk, host_clk_l
+  and five receive clocks meet theirs, and one crossing (eng_clk to sdram_clk,
+  8.32 against 8.00 ns) is over its bound. It packs to 72% of the slices' LUTs
+  (60,457 TRELLIS_COMB, 181 EBRs). router2 never routed it: its overuse
+  levelled off near 9,400 wires (runs/full_size_eb0e3fb.md).
+- The WAN variant has no legal placement. It packs to 86% (72,232
+  TRELLIS_COMB) with 63,005 flip-flops, and the static, heap and annealing
+  placers all stalled in legalisation (runs/wan_placement_eb0e3fb.md), so it
+  has not been routed.
 - At line rate on all eight ports with eight ports draining at once, port 7
   refused one frame (storage) or two (WAN) at the MAC at b081c98, because the
   record intake runs out of margin at that peak (full_rate is a listed miss,
   runs/line_rate.md).
 - Out of context, the host link's host_clk domain misses the third in hand
-  (185.7 and 186.6 MHz against 200, runs/shell_luts.md), and the port unit's
-  seeds 3 and 4 were not rerun after the ACK changes.
+  (168.8 and 182.0 MHz against 200, runs/link_ooc.md).
 - Line coverage of the twenty scenarios is 94.7% in both variants, counting
   procedural lines only (runs/coverage_storage.md), measured before this
   session's changes.
 - The netlist smoke test (`make netlist-smoke`) has not run: the C++ build of
   the flat netlist takes hours (runs/netlist_smoke.md).
 - Not built yet: the four-state run, RGMII and link timing budgets, RFC 7323
-  timestamp checks. The crossing-bound check exists (tools/crossing_check.py)
-  but has no routed committed state to read.
+  timestamp checks. The crossing-bound check (tools/crossing_check.py) has read
+  one routed committed state.

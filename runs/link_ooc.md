@@ -128,3 +128,21 @@ consistent snapshot.
 - Crossings between `host_clk`, `host_clk_l` and `eng_clk` are reported by nextpnr as
   separate clock pairs; their routed delays were not collected.
 - Hold times (out-of-context runs report setup only).
+
+## Record intake choice, dd012f4
+
+The intake fix of 7dcbfbf put the present header count in front of the choice.
+Out of context (`make -k -f rtl/link/link.mk link-ooc LINK_SEED=1`, and 2) the
+choice became host_clk's worst path on seed 2, header_count through the choice
+into update_slot (5.86 ns, 170.6 MHz; seed 1 186.3 MHz). With the waiting flags
+registered again and dropped in the edge that empties the stage (dd012f4):
+
+| Seed | host_clk (200 MHz) | host_clk_l (200 MHz) | eng_clk (120 MHz) |
+|---|---|---|---|
+| 1 | 168.8 | 293.6 | 206.7 |
+| 2 | 182.0 | 286.7 | 246.5 |
+
+The worst host_clk path of seed 1 is now the record FIFO's fetch into the
+enable of its crossing RAM (5.92 ns), the limit found before; the choice is
+not on it. host_clk still misses the third in hand and meets its 150 MHz
+clock.
