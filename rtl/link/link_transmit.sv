@@ -58,7 +58,12 @@ module link_transmit
   logic [15:0] sent_high;
 
   // STATE
+  // left_reset comes from the left side's synchronizer across the device, so
+  // it takes one more flop here.
   logic train_expired;
+  logic left_reset_held;
+
+  always_ff @(posedge clk) left_reset_held <= left_reset;
 
   always_ff @(posedge clk) train_expired <= train_timer == 17'(TRAIN_LIMIT - 1);
 
@@ -67,7 +72,7 @@ module link_transmit
        (rx_normal_word && locked_received != 4'd0));
 
   assign retrain = state == ST_UP &&
-      (rx_error || !rx_aligned || timeout || bad_ack || left_reset || rx_search_word ||
+      (rx_error || !rx_aligned || timeout || bad_ack || left_reset_held || rx_search_word ||
        (rx_locked_word && seen_normal));
 
   assign receive_enable = state != ST_ALIGN;
