@@ -116,9 +116,9 @@ Open:
   runs/line_rate.md).
 - Out of context, the host link's host_clk domain misses the third in hand
   (168.8 and 182.0 MHz against 200, runs/link_ooc.md).
-- Line coverage of the twenty scenarios is 94.7% in both variants, counting
-  procedural lines only (runs/coverage_storage.md), measured before this
-  session's changes.
+- Line coverage of the twenty-one scenarios is 95.0% in the storage variant
+  at dd012f4, counting procedural lines only (runs/coverage_storage.md); the
+  WAN variant was last measured at 94.7% before the lookup and ACK changes.
 - The netlist smoke test (`make netlist-smoke`) has not run: the C++ build of
   the flat netlist takes hours (runs/netlist_smoke.md).
 - Not built yet: the four-state run, RGMII and link timing budgets, RFC 7323

@@ -136,3 +136,11 @@ run leaves no `coverage.dat`, because `verilator_coverage --write` stops with
 - The cut-file check depends on verilator_coverage writing the sources sorted by path, which
   was observed here and is not documented by the tool. A file cut inside the points of
   tb_top.sv is not caught, but it changes no RTL figure.
+
+## Rerun on dd012f4
+
+`COVERAGE_JOBS=3 make coverage VARIANT=storage` on the RTL of commit dd012f4
+(the intake fix, the eng_rst copies, the registered summary_ready and the
+twenty-one scenarios with ack_sum_carry) gave 95.0% of 3,244 RTL lines
+(3,081 hit) against 90%, with all twenty-one scenarios passing. The WAN variant
+was not measured.
