@@ -1098,8 +1098,11 @@ reaches the host as a REC_EVENT record on the link, in verdict order, not throug
 register.
 
 The result of an EV_READ is kept beside the engine of its group, in a read result unit
-that loads the context and interval list when the engine reports the read and keeps
-them through an eng_clk reset. The register bus keeps only the group that reported
+and keeps there through an eng_clk reset. The engine holds the state it read from the
+first step of the update until it reports the read in step 9, and the unit copies it
+meanwhile, four words a cycle, into the half of a distributed RAM that is not shown. The
+report makes that half the one shown, so a reset during the copy leaves the last whole
+result. The register bus keeps only the group that reported
 last (group 0 when both report in one cycle) and whether a result has arrived since its
 own last reset. For an address in the read_context or read_intervals range, the bus
 sends both units a word index, context words first and then two words an interval

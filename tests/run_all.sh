@@ -27,7 +27,8 @@ start_step lint-wan make lint VARIANT=wan
 start_step link make test-link
 
 # REGISTER BUS
-start_step regs make test-regs
+start_step regs-storage make test-regs VARIANT=storage
+start_step regs-wan make test-regs VARIANT=wan
 
 # ENGINE AGAINST THE REFERENCE MODEL
 start_step engine-storage make -C tb/engine VARIANT=storage test

@@ -6,7 +6,6 @@ module engine_receive
 ) (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   init,             // RAM clear, write-back held at zero
   input  logic [SLOT_CYCLES-1:0] step,
 
   // request, steady through the update
@@ -54,6 +53,7 @@ module engine_receive
   output verdict_t               verdict,
   output logic [GROUP_PORTS-1:0] ack_valid,
   output ack_request_t           ack_request,
+  output logic                   read_start,        // EV_READ, state steady from here to read_valid
   output logic                   read_valid,
   output logic                   trace_valid,
   output logic [1:0]             trace_kind,
@@ -233,6 +233,7 @@ module engine_receive
   end
 
   assign tuple_read_valid = step[TUPLE_STEP];
+  assign read_start       = step[0] && is_read;
   assign tuple_read_stash = current.slot_stash;
   assign tuple_read_slot  = current.slot;
 
@@ -615,14 +616,12 @@ module engine_receive
     end
 
   // WRITE-BACK REGISTER
-  // It holds this request's result from step 9 until the next request has
-  // taken its forwarding decision and its correction register (step 11).
+  // It takes this request's result in step 8 and holds it for a whole slot,
+  // past the next request's forwarding decision (step 11) and the last group
+  // of the WAN list write (step 14). It has no reset, so a list write that a
+  // reset interrupts still finishes with one request's list.
   always_ff @(posedge clk)
-    if (init) begin
-      writeback_conn      <= '0;
-      writeback_context   <= '0;
-      writeback_intervals <= '0;
-    end else begin
+    if (step[8]) begin
       writeback_conn      <= request_conn;
       writeback_context   <= next_context;
       writeback_intervals <= new_list;

@@ -32,12 +32,11 @@ module engine_state
   localparam int ROW_W   = CONN_W + GROUP_W;
 
   // WRITE SIDE
-  // In WAN the list is copied at the write step and written one group a
-  // cycle, so the write-back register may move on and a reset in the middle
-  // of the sequence still leaves a whole list. Each group leaves through its
-  // own register, which is cleared outside its cycle, so the encoders take a
-  // plain OR of the four. The encoded group is registered once more, because
-  // the encoder and the route to the RAM do not fit one cycle.
+  // In WAN the list is written one group a cycle from the write-back
+  // register, which holds it for the whole slot. Each group leaves through
+  // its own register, which is cleared outside its cycle, so the encoders
+  // take a plain OR of the four. The encoded group is registered once more,
+  // because the encoder and the route to the RAM do not fit one cycle.
   logic [2*72-1:0]     context_store;
   logic                list_write;
   logic [ROW_W-1:0]    write_row;
@@ -49,24 +48,17 @@ module engine_state
   end
 
   if (STEPS > 1) begin : g_write_sequence
-    logic [STEPS:0]            write_group = '0;   // one-hot, group leaving its register
-    logic [CONN_W-1:0]         held_conn;
-    interval_t [NIV-LANES-1:0] held_groups;        // groups 1 and up
-    interval_t [LANES-1:0]     group_out [STEPS];
-    interval_t [LANES-1:0]     write_lanes;
-    logic [LANES*72-1:0]       encoded;
-    logic [GROUP_W-1:0]        write_index;
+    logic [STEPS:0]        write_group = '0;   // one-hot, group leaving its register
+    interval_t [LANES-1:0] group_out [STEPS];
+    interval_t [LANES-1:0] write_lanes;
+    logic [LANES*72-1:0]   encoded;
+    logic [GROUP_W-1:0]    write_index;
 
     always_ff @(posedge clk) begin
       write_group <= {write_group[STEPS-1:0], write_step};
-      if (write_step) begin
-        held_conn   <= write_conn;
-        held_groups <= write_intervals[NIV-1:LANES];
-      end
-
       group_out[0] <= write_step ? write_intervals[LANES-1:0] : '0;
       for (int group = 1; group < STEPS; group++)
-        group_out[group] <= write_group[group-1] ? held_groups[LANES*(group-1) +: LANES] : '0;
+        group_out[group] <= write_group[group-1] ? write_intervals[LANES*group +: LANES] : '0;
     end
 
     always_comb begin
@@ -88,7 +80,7 @@ module engine_state
     always_ff @(posedge clk) interval_store <= encoded;
 
     assign list_write = |write_group[STEPS:1];
-    assign write_row  = {held_conn, write_index};
+    assign write_row  = {write_conn, write_index};
   end else begin : g_write_once
     for (genvar lane = 0; lane < LANES; lane++) begin : g_encode
       assign interval_store[72*lane +: 72] = {secded_encode(write_intervals[lane]),

@@ -26,6 +26,7 @@ module group_engine
   input  logic [GROUP_PORTS-1:0] ack_full,
 
   // debug read
+  output logic                   read_start,
   output logic                   read_valid,
   output context_t               read_context,
   output interval_t [NIV-1:0]    read_intervals,
@@ -367,7 +368,6 @@ module group_engine
   engine_receive #(.TUPLE_STEP(TUPLE_STEP)) receive (
     .clk,
     .rst,
-    .init               (init_active),
     .step               (token[UPDATE_START +: SLOT_CYCLES]),
     .request_kind       (update.kind),
     .request_walk       (update.walk),
@@ -405,6 +405,7 @@ module group_engine
     .verdict,
     .ack_valid,
     .ack_request,
+    .read_start,
     .read_valid,
     .trace_valid,
     .trace_kind,

@@ -206,6 +206,7 @@ module toe_top import toe_pkg::*; (
   credit_t      credit;
   logic [1:0]   verdict_valid, verdict_almost_full;
   verdict_t     verdict [2];
+  logic [1:0]   read_start;
   logic [1:0]   read_valid;
   context_t     read_context [2];
   interval_t [NIV-1:0] read_intervals [2];
@@ -261,6 +262,7 @@ module toe_top import toe_pkg::*; (
       .ack_valid(ack_valid[BASE +: GROUP_PORTS]),
       .ack_request(ack_request[group]),
       .ack_full(ack_full[BASE +: GROUP_PORTS]),
+      .read_start(read_start[group]),
       .read_valid(read_valid[group]),
       .read_context(read_context[group]),
       .read_intervals(read_intervals[group]),
@@ -316,6 +318,7 @@ module toe_top import toe_pkg::*; (
     // register bus.
     read_result result (
       .clk(eng_clk), .rst(eng_rst_unit[ENG_MOVER + group]),
+      .read_start(read_start[group]),
       .read_valid(read_valid[group]),
       .read_context(read_context[group]),
       .read_intervals(read_intervals[group]),

@@ -30,7 +30,7 @@ module tb_engine;
   logic [3:0]          ack_valid;
   logic [3:0]          ack_full = 4'd0;
   ack_request_t        ack_request;
-  logic                read_valid;
+  logic                read_start, read_valid;
   context_t            read_context;
   interval_t [NIV-1:0] read_intervals;
   logic                trace_valid;
@@ -45,7 +45,7 @@ module tb_engine;
     .event_valid, .event_in, .event_ready,
     .verdict_valid, .verdict, .verdict_almost_full,
     .ack_valid, .ack_request, .ack_full,
-    .read_valid, .read_context, .read_intervals,
+    .read_start, .read_valid, .read_context, .read_intervals,
     .trace_valid, .trace_kind, .trace_port, .trace_conn, .trace_ack_full,
     .ecc_corrected, .ecc_failed
   );
@@ -159,6 +159,12 @@ module tb_engine;
   int unsigned quiet = 0;
   logic [HISTORY-1:0][3:0] ack_full_history = '0;
 
+  // A debug read's state must hold from read_start to read_valid, because the
+  // read result unit copies it a row a cycle in between.
+  logic                read_open = 1'b0;
+  context_t            read_context_start;
+  interval_t [NIV-1:0] read_intervals_start;
+
   always @(posedge clk) begin
     logic [3:0] popped;
     logic [CONTROL_ITEM_W-1:0] control;
@@ -224,6 +230,21 @@ module tb_engine;
     end
     if (read_valid)
       $fwrite(actual_file, "read c%0d %h %h\n", cycle, read_context, read_intervals);
+
+    if (read_start) begin
+      if (read_open) error("read_start while a read is open");
+      read_open            <= 1'b1;
+      read_context_start   <= read_context;
+      read_intervals_start <= read_intervals;
+    end else if (read_open && (read_context != read_context_start ||
+                               read_intervals != read_intervals_start)) begin
+      error("read state changed between read_start and read_valid");
+    end
+    if (read_valid) begin
+      if (!read_open) error("read_valid without read_start");
+      read_open <= 1'b0;
+    end
+    if (rst) read_open <= 1'b0;
 
     // Controls
     // A flip is written to the trace after any request traced in the same cycle.

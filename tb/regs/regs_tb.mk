@@ -1,5 +1,5 @@
 # Register bus alone; included from the top Makefile.
-REGS_TB_BUILD   := build/tb_regs
+REGS_TB_BUILD   := build/tb_regs/$(VARIANT)
 REGS_TB_SOURCES := rtl/common/toe_pkg.sv rtl/common/sync_bits.sv rtl/regs/read_result.sv rtl/regs/reg_bus.sv \
                    tb/models/qspi_master_model.sv tb/regs/tb_reg_bus.sv
 
@@ -12,6 +12,6 @@ test-regs: $(REGS_TB_BUILD)/Vtb_reg_bus
 
 $(REGS_TB_BUILD)/Vtb_reg_bus: $(REGS_TB_SOURCES)
 	mkdir -p $(REGS_TB_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps $(VL_DEFINES) \
 	  --top-module tb_reg_bus $(REGS_TB_SOURCES) --Mdir $(REGS_TB_BUILD)/obj \
-	  -o ../Vtb_reg_bus > $(REGS_TB_BUILD)/build.log 2>&1 || { tail -20 $(REGS_TB_BUILD)/build.log; exit 1; }
+	  -o $(abspath $(REGS_TB_BUILD))/Vtb_reg_bus > $(REGS_TB_BUILD)/build.log 2>&1 || { tail -20 $(REGS_TB_BUILD)/build.log; exit 1; }

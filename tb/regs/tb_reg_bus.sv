@@ -61,6 +61,7 @@ module tb_reg_bus;
   logic [3:0]          io_out, io_oe;
   logic [1:0]          event_valid;
   event_t              event_out [2];
+  logic [1:0]          read_start = '0;
   logic [1:0]          read_valid = '0;
   context_t            read_context [2];
   interval_t [NIV-1:0] read_intervals [2];
@@ -97,6 +98,7 @@ module tb_reg_bus;
   for (genvar g = 0; g < 2; g++) begin : g_result
     read_result result (
       .clk, .rst,
+      .read_start(read_start[g]),
       .read_valid(read_valid[g]),
       .read_context(read_context[g]),
       .read_intervals(read_intervals[g]),
@@ -134,6 +136,7 @@ module tb_reg_bus;
   bit          written_since_reset [32];
   int          counters_checked = 0;
   int          reads_checked = 0;
+  int          interrupted = 0;
 
   // DEBUG READS
   // Both groups offer new contents before and after each report, in which one
@@ -151,10 +154,20 @@ module tb_reg_bus;
     end
   endtask
 
-  // The offers change at the falling edge, clear of the sampling edge.
-  task automatic report_result(input logic [1:0] groups);
+  // The offers change at the falling edge, clear of the sampling edge. As
+  // from the engine, the state holds from read_start until read_valid, nine
+  // cycles later, and changes on either side.
+  task automatic start_read(input logic [1:0] groups);
     @(negedge clk);
     offer_results();
+    read_start = groups;
+    @(negedge clk);
+    read_start = '0;
+  endtask
+
+  task automatic report_result(input logic [1:0] groups);
+    start_read(groups);
+    repeat (8) @(negedge clk);
     read_valid = groups;
     for (int g = 0; g < 2; g++)
       if (groups[g]) begin
@@ -167,6 +180,13 @@ module tb_reg_bus;
     @(negedge clk);
     read_valid = '0;
     offer_results();
+  endtask
+
+  // A reset in the middle of the copy must leave the last whole result.
+  task automatic interrupt_result(input logic [1:0] groups);
+    start_read(groups);
+    repeat ($urandom_range(7, 0)) @(negedge clk);
+    interrupted++;
   endtask
 
   task automatic check_result();
@@ -257,13 +277,17 @@ module tb_reg_bus;
         qspi.write_words(16'h0002, words);
       end
 
-      if (round % 5 == 2 && round % 4 != 1) engine_reset();
+      if (round % 5 == 2 && round % 4 != 1) begin
+        if (round % 10 == 2) interrupt_result(2'($urandom_range(3, 1)));
+        engine_reset();
+      end
     end
 
     repeat (100) @(posedge clk);
-    $display("%s: %0d counter words, %0d reset pulses, %0d debug reads, %0d errors, last snapshot of rx_frames 0 %0d",
-             errors == 0 && counters_checked > 0 && pulses_checked > 0 && reads_checked > 0 ? "PASS" : "FAIL",
-             counters_checked, pulses_checked, reads_checked, errors, reference[0][0]);
+    $display("%s: %0d counter words, %0d reset pulses, %0d debug reads, %0d interrupted, %0d errors, last snapshot of rx_frames 0 %0d",
+             errors == 0 && counters_checked > 0 && pulses_checked > 0 && reads_checked > 0 &&
+             interrupted > 0 ? "PASS" : "FAIL",
+             counters_checked, pulses_checked, reads_checked, interrupted, errors, reference[0][0]);
     $finish;
   end
 
