@@ -10,8 +10,8 @@ arithmetic in the specification, section Budgets.
 Missed targets
 --------------
 
-* **The WAN variant has not been placed.** It did not fit the device until
-  ff0286f (117% of the LUT sites at f27e466, 107% at c7dd53e) and packs to
+* **The WAN variant has placed once and has not been routed.** It did not
+  fit the device until ff0286f (117% of the LUT sites at f27e466, 107% at c7dd53e) and packed to
   72,232 TRELLIS_COMB (86%) and 63,005 flip-flops (75%) at eb0e3fb. No placer
   reached a legal placement (runs/wan_placement_eb0e3fb.md and the records
   before it): the static placer's strict legalisation ran for 56 to 76 minutes
@@ -21,29 +21,30 @@ Missed targets
   Turning the sync resets of groups under eight flip-flops into logic cut the
   (clock, LSR) groups from 661 to 273 and did not help. The flip-flops alone
   need at least 79% of the logic tiles, against 62% in the storage variant,
-  which placed at 87% of the LUT positions with 7,000 fewer flip-flops. The
-  WAN variant must shrink in LUT positions and flip-flops together; the ACK
-  schedulers' request tables (3,072 LUT positions) and the debug read holders
-  are the largest candidates, and neither was tried.
-* **The storage variant has routed once, and misses its clocks.** The
-  netlist of eb0e3fb routed on seed 5 with the static placer without timing
-  weight and router1 (7,506 s of routing, runs/full_size_route_eb0e3fb.md):
-  eng_clk 53.5 of 90 MHz, host_clk 98.0 of 150, tx_clk 118.0 of 125,
-  rgmii_rxc[0], [3] and [7] 120.5, 118.4 and 120.8 of 125; sdram_clk (134.7),
-  host_clk_l and the other receive clocks meet theirs. The crossing from
-  eng_clk to sdram_clk is 8.32 ns against its 8.00 ns bound. router2 had not
-  routed it in 27 runs: its least overuse fell from 38,569 wires at 81% of the
-  slices' LUTs to 9,386 at 72% with its alternate weights and then levelled
-  off on the static and the heap placer alike (runs/full_size_eb0e3fb.md). A
-  timing-driven placement takes router1 longer (seeds 1 and 2 still had
-  37,280 and 21,375 arcs to route after two hours), and every worst path of
-  the routed run is mostly wire: eng_rst and a chain from the SDRAM unit's
-  hold through the event queue and the arbiter into a port and a mover for
-  eng_clk, a reset crossing the device inside the host link for host_clk, a
-  port's transmit logic spread over 55 columns for tx_clk, and a frame store
-  EBR 35 rows from its port for rgmii_rxc[3]. The eng_rst copies and the
-  registered summary_ready of later commits shorten the first, and a route of
-  a later netlist has not finished.
+  which placed at 87% of the LUT positions with 7,000 fewer flip-flops. At
+  3675e5f the write-back register holds the WAN list for the list write, and
+  the debug read result sits in distributed RAM, which leaves 59,391
+  flip-flops for about 900 more LUT positions, and that netlist placed on
+  seed 1 (static placer without timing weight, 87% of the LUT positions,
+  estimates of 36.0 MHz for eng_clk before routing, runs/wan_flops_3675e5f.md).
+  Its route was stopped unfinished. The ACK schedulers' request tables
+  (3,072 LUT positions) are the largest candidate left, and were not tried.
+* **The storage variant routes, and misses its clocks.** The netlist of
+  9c900d2 routed on seeds 5, 3, 1 and 2 with the static placer without timing
+  weight and router1, in 49 to 64 minutes of routing each
+  (runs/full_size_route_9c900d2.md). Every seed misses eng_clk (63.6 to 69.4
+  of 90 MHz), host_clk (93.5 to 102.8 of 150) and tx_clk (109.2 to 118.3 of
+  125), and one or two receive clocks (101.0 to 123.1 of 125); hold is clean.
+  The crossing from eng_clk to host_clk is over its 6.67 ns bound on every
+  seed, because the software reset request reaches the host_clk reset
+  synchronizer through logic and not from a flop. The worst paths are a
+  combinational event path from the mover, the credit crossing and the
+  register bus through the arbiter and back to each source's ready (eng_clk),
+  the intake's output register to the replay buffer 54 columns away and back
+  (host_clk), port 0's transmit spread over 34 columns (tx_clk), and a gray
+  decode chain of nine LUTs in the port FIFO (receive clocks). The fixes that
+  they call for are listed in that record and not yet made. No timing-driven
+  placement of this netlist was routed.
 * **Line rate on all eight ports is not reached in every run.** Each mover's
   record path carried 90 M words/s against 120.3 M needed, so every port
   refused frames from 49 us into line-rate traffic (runs/line_rate.md). With

@@ -1097,8 +1097,8 @@ together when the snapshot register is written. The outcome of an install or rem
 reaches the host as a REC_EVENT record on the link, in verdict order, not through a
 register.
 
-The result of an EV_READ is kept beside the engine of its group, in a read result unit
-and keeps there through an eng_clk reset. The engine holds the state it read from the
+The result of an EV_READ is kept beside the engine of its group, in a read result unit,
+and stays there through an eng_clk reset. The engine holds the state it read from the
 first step of the update until it reports the read in step 9, and the unit copies it
 meanwhile, four words a cycle, into the half of a distributed RAM that is not shown. The
 report makes that half the one shown, so a reset during the copy leaves the last whole

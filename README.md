@@ -35,7 +35,7 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 | Command | What it does |
 |---|---|
 | `make lint VARIANT=storage` | Verilator lint of the whole design |
-| `make test-regs` | register bus testbench (counters, snapshots, reset pulses, debug reads) |
+| `make test-regs VARIANT=wan` | register bus testbench (counters, snapshots, reset pulses, debug reads) |
 | `make test-link` | host link testbenches: record FIFO, return lanes at every offset, forward frames and ACK words |
 | `make synth VARIANT=wan` | yosys synthesis into `build/wan/` |
 | `make pack VARIANT=storage` | synthesis and nextpnr packing for the device |
@@ -49,14 +49,15 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 
 ## Status
 
-Test figures come from the CI runs of commits a24d2f5 and 41530ab
-(runs/tests_a24d2f5.md), resources, placement and the one route from the
-netlist of commit eb0e3fb (runs/full_size_route_eb0e3fb.md,
-runs/wan_placement_eb0e3fb.md and the runs before them), out-of-context
-figures from the records they name, and the full-rate figures
-from `make full-rate` on the RTL of commit b081c98 (runs/line_rate.md,
-runs/full_rate_storage.md, runs/full_rate_wan.md), which were not rerun after
-the lookup, ACK bus, host link and ACK builder changes. The full list of what is
+Test figures come from the CI run of commit 3675e5f on a fresh clone
+(runs/tests_3675e5f.md), the storage routes from the netlist of commit
+9c900d2 (runs/full_size_route_9c900d2.md), the WAN placement runs from the
+netlists of eb0e3fb and 3675e5f (runs/wan_placement_eb0e3fb.md,
+runs/wan_flops_3675e5f.md), out-of-context figures from the records they
+name, and the full-rate figures from `make full-rate` on the RTL of commit
+b081c98 (runs/line_rate.md, runs/full_rate_storage.md, runs/full_rate_wan.md),
+which were not rerun after the lookup, ACK bus, host link and ACK builder
+changes. The full list of what is
 open, with reasons, is doc/known_issues.rst.
 
 Met:
@@ -88,9 +89,10 @@ Met:
   the mover, SDRAM
   unit and register bus meet their clocks with a third in hand
   (runs/mem_ooc.md, runs/link_ooc.md, runs/shell_luts.md).
-- The register bus testbench (`make test-regs`, in CI) checks the counter
-  totals and snapshots past the nine-bit wrap of the port counters, and the
-  debug read words.
+- The register bus testbench (`make test-regs`, in CI for both variants)
+  checks the counter totals and snapshots past the nine-bit wrap of the port
+  counters, and the debug read words, with resets that interrupt the copy of
+  a result.
 - The host link testbenches (`make test-link`, in CI) train the return lanes
   at every offset up to eleven bits and check every credit, control frame,
   forward frame and ACK word against a model of the specification; they found
@@ -98,18 +100,25 @@ Met:
 
 Open:
 
-- The storage variant has routed once (netlist of eb0e3fb, seed 5, static
-  placer without timing weight, router1; runs/full_size_route_eb0e3fb.md) and
-  misses eng_clk (53.5 of 90 MHz), host_clk (98.0 of 150), tx_clk (118.0 of
-  125) and three receive clocks (118.4 to 120.8 of 125); sdram_clk, host_clk_l
-  and five receive clocks meet theirs, and one crossing (eng_clk to sdram_clk,
-  8.32 against 8.00 ns) is over its bound. It packs to 72% of the slices' LUTs
-  (60,457 TRELLIS_COMB, 181 EBRs). router2 never routed it: its overuse
-  levelled off near 9,400 wires (runs/full_size_eb0e3fb.md).
-- The WAN variant has no legal placement. It packs to 86% (72,232
-  TRELLIS_COMB) with 63,005 flip-flops, and the static, heap and annealing
-  placers all stalled in legalisation (runs/wan_placement_eb0e3fb.md), so it
-  has not been routed.
+- The storage variant routes on every seed run, and misses its clocks. The
+  netlist of 9c900d2 (the RTL of d338795) routed on seeds 5, 3, 1 and 2 with
+  the static placer without timing weight and router1, in 49 to 64 minutes
+  of routing each (runs/full_size_route_9c900d2.md). Every seed misses eng_clk
+  (63.6 to 69.4 of 90 MHz), host_clk (93.5 to 102.8 of 150) and tx_clk (109.2
+  to 118.3 of 125), and one or two receive clocks (101.0 to 123.1 of 125);
+  hold is clean, and the crossing from eng_clk to host_clk is over its 6.67 ns
+  bound on every seed. It packs to 60,715 TRELLIS_COMB (73%) and 181 EBRs.
+  The worst paths and the fixes they call for are listed in that record; the
+  fixes are not yet made.
+- The WAN variant has placed once and has not been routed. At eb0e3fb it
+  packed to 86% (72,232 TRELLIS_COMB) with 63,005 flip-flops, and the static,
+  heap and annealing placers all stalled in legalisation
+  (runs/wan_placement_eb0e3fb.md). The netlist of 3675e5f has 59,391
+  flip-flops (3,702 fewer, for about 900 more LUT positions) and placed on
+  seed 1 with the static placer without timing weight, at 87% of the LUT
+  positions, with estimates of 36.0 MHz for eng_clk and 51.4 for host_clk
+  before routing (runs/wan_flops_3675e5f.md). Its route was stopped
+  unfinished.
 - At line rate on all eight ports with eight ports draining at once, port 7
   refused one frame (storage) or two (WAN) at the MAC at b081c98, because the
   record intake runs out of margin at that peak (full_rate is a listed miss,

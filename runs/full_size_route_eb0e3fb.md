@@ -80,9 +80,9 @@ is mostly routing:
 | Seed | Placer | Router | Outcome |
 |---|---|---|---|
 | 5 | static, no timing weight | router1 | routed, above |
-| 3 | static, no timing weight | router1 | 7,501 arcs left after 7,704 s, still running when recorded |
-| 1 | static, timing-driven | router1 | 37,314 arcs left after 7,388 s, still running when recorded |
-| 2 | static, timing-driven | router1 | 21,375 arcs left after 7,381 s, still running when recorded |
+| 3 | static, no timing weight | router1 | routed in 8,768 s: rgmii_rxc[6] 114.4 MHz missed and the other receive clocks met, tx_clk 123.9, sdram_clk 133.1, host_clk_l 232.4, host_clk 99.6, eng_clk 53.2, hold clean; crossing eng_clk to host_clk_l 7.69 ns against 6.67 missed |
+| 1 | static, timing-driven | router1 | 37,314 arcs left after 7,388 s, stopped |
+| 2 | static, timing-driven | router1 | 21,375 arcs left after 7,381 s, stopped |
 | 1 | heap, density 0.75, no timing weight | router2, alternate weights | stopped after 66 passes at 9,892 overused wires |
 | 2 | heap, density 0.75, no timing weight | router2, alternate weights | stopped after 64 passes at 9,839 overused wires |
 
