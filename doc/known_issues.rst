@@ -203,11 +203,10 @@ Weaknesses
   (review case H3, doc/design_review.rst). The single eng_rst net had the
   same race. A clocked copy would take every unit on one edge, but would leave
   the units frozen rather than reset while PLL_ENG is unlocked.
-* The software reset requests leave the register bus from logic
-  (``reset_running && reset_count != 0``), not from a register as the clock
-  and reset plan asks, a write that includes the eng_clk bit cuts the other
-  domains' pulses to about a cycle, and an eng_clk software reset also clears
-  local_mac (found in review, not changed).
+* A write of the reset register that includes the eng_clk bit cuts the
+  other domains' pulses to about a cycle, and an eng_clk software reset also
+  clears local_mac (found in review, not changed). Each request now leaves
+  the register bus from a flop of its own, as the clock and reset plan asks.
 * The host link testbenches (``make test-link``, runs/link_unit_tb.md) do not
   drive an acknowledgment outside the sent range, a gap in the return
   sequence, resets of host_clk, host_clk_l or eng_clk, lane skews beyond four

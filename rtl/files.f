@@ -7,6 +7,7 @@ rtl/common/handshake_reg.sv
 rtl/common/reset_sync.sv
 rtl/common/sync_bits.sv
 rtl/common/sync_fifo.sv
+rtl/common/skid_reg.sv
 rtl/port/ack_scheduler.sv
 rtl/port/ack_transmit.sv
 rtl/port/control_queue.sv
@@ -40,7 +41,6 @@ rtl/link/link_lanes_rx.sv
 rtl/link/link_lanes_tx.sv
 rtl/link/link_replay.sv
 rtl/link/link_return.sv
-rtl/link/link_skid.sv
 rtl/link/link_transmit.sv
 rtl/regs/read_result.sv
 rtl/regs/reg_bus.sv

@@ -25,10 +25,10 @@ module async_fifo #(
   endfunction
 
   function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] gray);
+    // One reduction per bit: a tree each, not a chain through every bit.
     logic [DEPTH_LOG2:0] binary;
-    binary[DEPTH_LOG2] = gray[DEPTH_LOG2];
-    for (int index = DEPTH_LOG2 - 1; index >= 0; index--)
-      binary[index] = binary[index+1] ^ gray[index];
+    for (int index = 0; index <= DEPTH_LOG2; index++)
+      binary[index] = ^(gray >> index);
     return binary;
   endfunction
 

@@ -3,7 +3,7 @@
 
 LINK_SOURCES := rtl/common/toe_pkg.sv rtl/link/link_pkg.sv rtl/common/sync_bits.sv \
   rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/mem/mem_ram.sv rtl/mem/gray_pointer.sv \
-  rtl/mem/gray_sync.sv rtl/link/link_skid.sv rtl/link/link_record_fifo.sv \
+  rtl/mem/gray_sync.sv rtl/common/skid_reg.sv rtl/link/link_record_fifo.sv \
   rtl/link/link_intake.sv \
   rtl/link/link_replay.sv rtl/link/link_transmit.sv rtl/link/link_lanes_rx.sv \
   rtl/link/link_lanes_tx.sv rtl/link/link_return.sv rtl/link/host_link.sv

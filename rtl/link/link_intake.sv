@@ -90,7 +90,7 @@ module link_intake
   assign fifo_out_ready     = source_ready[1:0];
   assign drain_record_ready = drain_ready && !host_rst;
 
-  link_skid #(.WIDTH(67)) drain_stage (
+  skid_reg #(.WIDTH(67)) drain_stage (
     .clk(host_clk), .rst(link_rst),
     .in_valid(drain_record_valid && !host_rst), .in_ready(drain_ready),
     .in_data({1'b0, drain_record_word[65:0]}),
@@ -543,7 +543,7 @@ module link_intake
 
   // OUTPUT REGISTER
   // A skid register keeps the framer's ready out of the selection logic.
-  link_skid #(.WIDTH(67)) output_stage (
+  skid_reg #(.WIDTH(67)) output_stage (
     .clk(host_clk), .rst(link_rst),
     .in_valid(stage_valid && !host_rst), .in_ready(output_ready), .in_data(stage_word),
     .out_valid(out_valid), .out_ready(out_ready), .out_data(out_word)

@@ -22,11 +22,12 @@ package port_pkg;
     return binary ^ (binary >> 1);
   endfunction
 
+  // Each bit is its own reduction of the bits above it, so synthesis builds
+  // a tree per bit rather than one chain through every bit.
   function automatic logic [15:0] from_gray(input logic [15:0] gray);
     logic [15:0] binary;
-    binary[15] = gray[15];
-    for (int index = 14; index >= 0; index--)
-      binary[index] = binary[index+1] ^ gray[index];
+    for (int index = 0; index < 16; index++)
+      binary[index] = ^(gray >> index);
     return binary;
   endfunction
 

@@ -243,9 +243,17 @@ module reg_bus
 `endif
 
   // A reset pulse of eng_clk also resets this unit, which ends the pulse.
-  always_comb begin
-    for (int port = 0; port < PORTS; port++) rx_soft_reset[port] = reset_running[port] && reset_count != '0;
-    for (int k = 0; k < 5; k++) soft_reset[k] = reset_running[PORTS + k] && reset_count != '0;
+  // Each request leaves a flop of its own, one cycle behind the count, so the
+  // reset synchronizers of the other clocks see a single register and no
+  // logic in this clock.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rx_soft_reset <= '0;
+      soft_reset    <= '0;
+    end else begin
+      for (int port = 0; port < PORTS; port++) rx_soft_reset[port] <= reset_running[port] && reset_count != '0;
+      for (int k = 0; k < 5; k++) soft_reset[k] <= reset_running[PORTS + k] && reset_count != '0;
+    end
   end
 
   for (genvar g = 0; g < 2; g++) begin : event_port

@@ -43,15 +43,29 @@ module event_mux import toe_pkg::*; #(
     release_event.conn = release_conn;
   end
 
+  // HOLDING STAGE
+  // The chosen event waits in a two-entry register stage, so the engine's
+  // ready reaches only that stage and each source's ready is one flop gated
+  // by the choice. The stage takes one event a cycle, as before.
+  logic   take_ready, chosen_valid, held_valid;
+  event_t chosen;
+
   always_comb begin
-    event_valid = !rst && (release_valid || credit_ours || register_valid);
-    if (release_valid)    event_out = release_event;
-    else if (credit_ours) event_out = credit_event;
-    else                  event_out = register_event;
+    chosen_valid = !rst && (release_valid || credit_ours || register_valid);
+    if (release_valid)    chosen = release_event;
+    else if (credit_ours) chosen = credit_event;
+    else                  chosen = register_event;
   end
 
-  assign release_ready  = !rst && event_ready;
-  assign credit_ready   = !rst && event_ready && !release_valid && credit_ours;
-  assign register_ready = !rst && event_ready && !release_valid && !credit_ours;
+  skid_reg #(.WIDTH($bits(event_t))) holding (
+    .clk, .rst,
+    .in_valid(chosen_valid), .in_ready(take_ready), .in_data(chosen),
+    .out_valid(held_valid), .out_ready(event_ready), .out_data(event_out)
+  );
+
+  assign event_valid    = !rst && held_valid;
+  assign release_ready  = !rst && take_ready;
+  assign credit_ready   = !rst && take_ready && !release_valid && credit_ours;
+  assign register_ready = !rst && take_ready && !release_valid && !credit_ours;
 
 endmodule

@@ -5,7 +5,7 @@
 LINK_TB_BUILD   := build/tb_link
 LINK_TB_SOURCES := tb/models/ecp5_prims_sim.sv rtl/common/sync_bits.sv rtl/common/sync_fifo.sv \
                    rtl/mem/mem_ram.sv rtl/mem/gray_pointer.sv rtl/mem/gray_sync.sv \
-                   rtl/link/link_skid.sv rtl/link/link_record_fifo.sv \
+                   rtl/common/skid_reg.sv rtl/link/link_record_fifo.sv \
                    tb/link/link_record_fifo_reference.sv tb/link/tb_link_record_fifo.sv
 
 .PHONY: test-link-fifo
@@ -29,7 +29,7 @@ LINK_UNIT_RTL_DIR ?= .
 LINK_UNIT_RTL     := $(addprefix $(LINK_UNIT_RTL_DIR)/, \
                      rtl/common/toe_pkg.sv rtl/link/link_pkg.sv rtl/common/sync_bits.sv \
                      rtl/common/async_fifo.sv rtl/common/sync_fifo.sv rtl/mem/mem_ram.sv \
-                     rtl/mem/gray_pointer.sv rtl/mem/gray_sync.sv rtl/link/link_skid.sv \
+                     rtl/mem/gray_pointer.sv rtl/mem/gray_sync.sv rtl/common/skid_reg.sv \
                      rtl/link/link_record_fifo.sv rtl/link/link_intake.sv rtl/link/link_replay.sv \
                      rtl/link/link_transmit.sv rtl/link/link_lanes_rx.sv rtl/link/link_lanes_tx.sv \
                      rtl/link/link_return.sv rtl/link/host_link.sv)

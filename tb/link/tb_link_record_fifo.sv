@@ -27,7 +27,7 @@ module tb_link_record_fifo;
     .rd_clk, .rd_rst, .rd_valid(queue_valid), .rd_ready(queue_ready), .rd_data(queue_data)
   );
 
-  link_skid #(.WIDTH(WIDTH)) reference_skid (
+  skid_reg #(.WIDTH(WIDTH)) reference_skid (
     .clk(rd_clk), .rst(rd_rst),
     .in_valid(queue_valid), .in_ready(queue_ready), .in_data(queue_data),
     .out_valid(reference_valid), .out_ready(rd_ready), .out_data(reference_data)

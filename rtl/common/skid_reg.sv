@@ -1,5 +1,5 @@
 // Two-entry register stage whose outputs and ready all come from flops.
-module link_skid #(
+module skid_reg #(
   parameter int WIDTH = 67
 ) (
   input  logic             clk,
