@@ -12,7 +12,9 @@ module reset_sync #(
   logic [STAGES-1:0] chain = '1;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk or posedge arst)
+  // Kept, so that synthesis does not merge the synchronizers of one reset
+  // and clock in different units into one flop far from most of its loads.
+  (* keep *) always_ff @(posedge clk or posedge arst)
     if (arst) chain <= '1;
     else      chain <= {chain[STAGES-2:0], 1'b0};
 

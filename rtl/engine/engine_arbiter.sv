@@ -26,7 +26,10 @@ module engine_arbiter
   logic [2:0]        pick;
   logic              found;
 
-  assign eligible = {event_valid && !verdict_almost_full, summary_valid};
+  // A release is served while the verdict queue is almost full, because the
+  // mover drains no verdict until its release is taken. It adds at most one
+  // EVC_FAILED record.
+  assign eligible = {event_valid && (!verdict_almost_full || event_op == EV_RELEASE), summary_valid};
 
   // ROUND ROBIN
   // The queues are rotated so that the one after the last served is first,

@@ -74,20 +74,23 @@ module host_link
   // One copy a unit of the link state reset and of host_rst, since both reach
   // most of the host_clk registers. The copies of host_rst act a cycle late
   // inside, while the drain port is refused at once from host_rst itself.
-  (* keep *) logic link_rst_intake, link_rst_replay, link_rst_return, link_rst_transmit;
-  /* verilator lint_on SYNCASYNCNET */
-  (* keep *) logic host_rst_intake, host_rst_return, host_rst_transmit, host_rst_lanes;
+  // The keep sits on the flops themselves, because yosys merged equal flops
+  // that had keep only on their signals.
+  logic [3:0] link_rst_copy, host_rst_copy;
 
-  always_ff @(posedge host_clk) begin
-    link_rst_intake   <= link_rst;
-    link_rst_replay   <= link_rst;
-    link_rst_return   <= link_rst;
-    link_rst_transmit <= link_rst;
-    host_rst_intake   <= host_rst;
-    host_rst_return   <= host_rst;
-    host_rst_transmit <= host_rst;
-    host_rst_lanes    <= host_rst;
+  for (genvar unit = 0; unit < 4; unit++) begin : g_reset_copy
+    (* keep *) always_ff @(posedge host_clk) begin
+      link_rst_copy[unit] <= link_rst;
+      host_rst_copy[unit] <= host_rst;
+    end
   end
+
+  logic link_rst_intake, link_rst_replay, link_rst_return, link_rst_transmit;
+  /* verilator lint_on SYNCASYNCNET */
+  logic host_rst_intake, host_rst_return, host_rst_transmit, host_rst_lanes;
+
+  assign {link_rst_transmit, link_rst_return, link_rst_replay, link_rst_intake} = link_rst_copy;
+  assign {host_rst_lanes, host_rst_transmit, host_rst_return, host_rst_intake} = host_rst_copy;
 
   // RECORD INTAKE
   logic        framed_valid, framed_ready;

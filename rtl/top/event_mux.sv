@@ -22,50 +22,69 @@ module event_mux import toe_pkg::*; #(
   output event_t      event_out
 );
 
-  // SOURCE SELECT
-  // Releases go first because an index cannot be reused until its release
-  // lands. A credit for the other group is not ours and stays unserved.
-  logic credit_ours;
-  event_t credit_event, release_event;
+  // HOLDING REGISTERS
+  // A release and a credit of this group each wait in a register of their
+  // own, and the register bus holds its event in its staging flops, so every
+  // event on offer comes from a flop and each source's ready is a flop or a
+  // short term of one. A credit for the other group is not ours and stays
+  // unserved.
+  logic        release_held, credit_held;
+  logic [10:0] held_release_conn;
+  credit_t     held_credit;
+  logic        credit_ours;
+  logic        take_release, take_credit;
 
-  assign credit_ours = credit_valid && credit.cid[CID_W-1] == GROUP;
+  assign credit_ours   = credit_valid && credit.cid[CID_W-1] == GROUP;
+  assign release_ready = !rst && !release_held;
+  assign credit_ready  = !rst && !credit_held && credit_ours;
+  assign take_release  = event_ready && release_held;
+  assign take_credit   = event_ready && !release_held && credit_held;
+
+  always_ff @(posedge clk) begin
+    if (release_valid && release_ready) held_release_conn <= release_conn;
+    if (credit_ours && credit_ready)    held_credit <= credit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_held <= 1'b0;
+      credit_held  <= 1'b0;
+    end else begin
+      if (release_valid && release_ready) release_held <= 1'b1;
+      else if (take_release)              release_held <= 1'b0;
+      if (credit_ours && credit_ready)    credit_held <= 1'b1;
+      else if (take_credit)               credit_held <= 1'b0;
+    end
+  end
+
+  // EVENT SELECT
+  // Releases go first. The mover stops its whole verdict stream until its
+  // release is taken, and the engine serves a release even while the verdict
+  // queue is almost full, so a release is never queued behind another event.
+  // A held release therefore replaces the event on offer, which the engine
+  // allows because it captures the event in the cycle that it takes it.
+  event_t credit_event, release_event;
 
   always_comb begin
     credit_event = '0;
     credit_event.op = EV_CREDIT;
-    credit_event.conn = credit.cid[10:0];
-    credit_event.window_edge = credit.window_edge;
-    credit_event.snd_nxt = credit.snd_nxt;
-    credit_event.window_update = credit.window_update;
+    credit_event.conn = held_credit.cid[10:0];
+    credit_event.window_edge = held_credit.window_edge;
+    credit_event.snd_nxt = held_credit.snd_nxt;
+    credit_event.window_update = held_credit.window_update;
 
     release_event = '0;
     release_event.op = EV_RELEASE;
-    release_event.conn = release_conn;
+    release_event.conn = held_release_conn;
   end
-
-  // HOLDING STAGE
-  // The chosen event waits in a two-entry register stage, so the engine's
-  // ready reaches only that stage and each source's ready is one flop gated
-  // by the choice. The stage takes one event a cycle, as before.
-  logic   take_ready, chosen_valid, held_valid;
-  event_t chosen;
 
   always_comb begin
-    chosen_valid = !rst && (release_valid || credit_ours || register_valid);
-    if (release_valid)    chosen = release_event;
-    else if (credit_ours) chosen = credit_event;
-    else                  chosen = register_event;
+    event_valid = !rst && (release_held || credit_held || register_valid);
+    if (release_held)     event_out = release_event;
+    else if (credit_held) event_out = credit_event;
+    else                  event_out = register_event;
   end
 
-  skid_reg #(.WIDTH($bits(event_t))) holding (
-    .clk, .rst,
-    .in_valid(chosen_valid), .in_ready(take_ready), .in_data(chosen),
-    .out_valid(held_valid), .out_ready(event_ready), .out_data(event_out)
-  );
-
-  assign event_valid    = !rst && held_valid;
-  assign release_ready  = !rst && take_ready;
-  assign credit_ready   = !rst && take_ready && !release_valid && credit_ours;
-  assign register_ready = !rst && take_ready && !release_valid && !credit_ours;
+  assign register_ready = !rst && event_ready && !release_held && !credit_held;
 
 endmodule

@@ -109,6 +109,14 @@ module toe_top import toe_pkg::*; (
   assign host_rst_link  = host_rst_link_copy;
   assign host_rst_sdram = host_rst_sdram_copy;
 
+  // sdram_clk has one unit, which the synchronizer in the clock block is far
+  // from.
+  logic sdram_rst_unit;
+
+  (* keep *) always_ff @(posedge sdram_clk or posedge sdram_rst)
+    if (sdram_rst) sdram_rst_unit <= 1'b1;
+    else           sdram_rst_unit <= 1'b0;
+
   // eng_rst spans every unit, so each unit gets a copy in the same way. The
   // copies release together, so every eng_clk unit leaves reset in the same
   // cycle.
@@ -340,7 +348,7 @@ module toe_top import toe_pkg::*; (
     .eng_clk, .eng_rst(eng_rst_unit[ENG_SDRAM]), .base_rst,
     .write_valid, .write_ready, .write_word,
     .drain_valid, .drain_ready, .drain, .drain_idle,
-    .sdram_clk, .sdram_rst, .sdram_clk_pin, .sdram_clk_rd,
+    .sdram_clk, .sdram_rst(sdram_rst_unit), .sdram_clk_pin, .sdram_clk_rd,
     .host_clk, .host_rst(host_rst_sdram),
     .drain_record_valid, .drain_record_ready, .drain_record_word,
     .sdram_clk_o, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
