@@ -16,16 +16,17 @@ fi
 
 # PLACE AND ROUTE
 # A timing failure ends nextpnr with an error after routing; the summary is
-# still written and the script returns the failure at the end. router2 runs
-# on several threads and cut the overused wires of the storage netlist far
-# faster than router1. Its congestion maps, one per pass, show where the
-# overused wires are.
+# still written and the script returns the failure at the end. The static
+# placer with its timing weight and router1 on one thread gave the best
+# storage routes. router2 (ROUTER=router2) let overuse grow on the WAN
+# netlist, and without timing weight the placer split units across the die.
+# --router2-heatmap writes congestion maps only under router2.
 status=0
 PLACEMENT_CSV=$out/cells.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --lpf constr/toe.lpf \
   --json "${NETLIST:-build/$variant/toe_top.json}" \
   ${PLACER_ARGS:---placer static} --seed "$seed" "${regions[@]}" \
-  --router "${ROUTER:-router2}" --threads "${PNR_THREADS:-4}" --router2-heatmap "$out/congestion" ${ROUTER_ARGS:-} \
+  --router "${ROUTER:-router1}" --threads "${PNR_THREADS:-1}" --router2-heatmap "$out/congestion" ${ROUTER_ARGS:-} \
   --report "$out/report.json" --detailed-timing-report \
   --pre-route flow/placement_dump.py \
   --textcfg "$out/toe_top.config" \

@@ -30,6 +30,9 @@ start_step link make test-link
 start_step regs-storage make test-regs VARIANT=storage
 start_step regs-wan make test-regs VARIANT=wan
 
+# EVENT MULTIPLEXER
+start_step events make test-events
+
 # ENGINE AGAINST THE REFERENCE MODEL
 start_step engine-storage make -C tb/engine VARIANT=storage test
 start_step engine-wan make -C tb/engine VARIANT=wan test
