@@ -113,20 +113,26 @@ Parts not built or not run
   continuous assignments in rtl/ are not measured, no toggle or expression
   coverage was run, and instances of one module are merged. The host link's
   lane training sweep (50%) and the lookup stash (83.5%) are the least covered.
-* The crossing-bound check (tools/crossing_check.py, run by flow/pnr.sh) has
-  been run only on the report of the trial route, since no committed state has
-  finished routing. It reads the one path that nextpnr reports for each pair of
-  clocks and takes it to be the longest of that pair, which was not checked
-  against a full path listing.
+* The crossing-bound check (tools/crossing_check.py, run by flow/pnr.sh)
+  reads the one path that nextpnr reports for each pair of clocks and takes it
+  to be the longest of that pair, which was not checked against a full path
+  listing. It has run on every storage route since 9c900d2.
 * Timing budgets of the external interfaces exist for the SDRAM (clock plan)
   only. RGMII and the host link lanes have none yet.
-* Four-seed runs of both variants, the bitstream of a routed design, and hold
-  figures of a committed state.
+* A route of the WAN variant, and the bitstream of a routed design, since no
+  route has met every clock.
 * RFC 7323 timestamp checks, planned after the release.
 * The MDIO management interface is left idle, since the PHYs are strapped.
 
 Weaknesses
 ----------
+
+* The engine serves EV_RELEASE while the verdict queue is almost full, so that
+  a removal reached while the queue is nearly full cannot stop the group. The
+  stop was found by reading, and neither it nor the fix has a scenario. A
+  register event can wait without bound behind releases and credits that keep
+  coming, which the source order allows. The unit testbench checks the gap
+  beside one paced source only (runs/event_mux_tb.md).
 
 * The register bus counts on a thin margin between a counter snapshot and its
   first read: the walk writes the snapshot by the 42nd eng_clk cycle, and the

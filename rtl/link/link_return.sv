@@ -457,14 +457,25 @@ module link_return
 
   assign credit = credit_t'(credit_bits);
 
-  logic [74:0] control_bits;
+  logic [74:0] control_bits, control_crossed;
+  logic        control_crossed_valid, control_crossed_ready, control_stage_valid;
 
   async_fifo #(.WIDTH(75), .DEPTH_LOG2(4)) control_crossing (
     .wr_clk(clk), .wr_rst(link_rst),
     .wr_valid(control_held), .wr_ready(control_push_ready), .wr_data(control_out),
     .rd_clk(eng_clk), .rd_rst(link_rst_eng),
-    .rd_valid(control_valid), .rd_ready(control_ready), .rd_data(control_bits)
+    .rd_valid(control_crossed_valid), .rd_ready(control_crossed_ready), .rd_data(control_crossed)
   );
+
+  // The ports that take control words sit across the die, so a register
+  // stage keeps their ready out of the crossing's read logic.
+  skid_reg #(.WIDTH(75)) control_stage (
+    .clk(eng_clk), .rst(link_rst_eng),
+    .in_valid(control_crossed_valid), .in_ready(control_crossed_ready), .in_data(control_crossed),
+    .out_valid(control_stage_valid), .out_ready(control_ready), .out_data(control_bits)
+  );
+
+  assign control_valid = control_stage_valid && !link_rst_eng;
 
   assign control_port = control_bits[74:72];
   assign control_word = control_bits[71:0];

@@ -93,8 +93,20 @@ module sdram_unit
   reset_sync host_queue_reset  (.clk(host_clk),  .arst(base_rst), .rst(host_queue_rst));
 
   assign eng_hold   = eng_rst || eng_queue_rst;
-  assign sdram_hold = sdram_rst || sdram_queue_rst;
-  assign host_hold  = host_rst || host_queue_rst;
+
+  // sdram_hold gates most of the controller and queue logic, so it is a flop
+  // of its own beside that logic, set with either reset and released a cycle
+  // after both. Nothing moves in that cycle, since every request waits for
+  // the hold.
+  logic sdram_hold_set;
+
+  assign sdram_hold_set = sdram_rst || sdram_queue_rst;
+
+  (* keep *) always_ff @(posedge sdram_clk or posedge sdram_hold_set)
+    if (sdram_hold_set) sdram_hold <= 1'b1;
+    else                sdram_hold <= 1'b0;
+
+  assign host_hold = host_rst || host_queue_rst;
 
   // CROSSING CODES
   // Gray codes published by one domain and synchronized in another.
