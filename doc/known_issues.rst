@@ -129,7 +129,10 @@ Weaknesses
 
 * The engine serves EV_RELEASE while the verdict queue is almost full, so that
   a removal reached while the queue is nearly full cannot stop the group. The
-  stop was found by reading, and neither it nor the fix has a scenario. A
+  engine model shows the stop without the rule (fault_release_held,
+  runs/model.md), but no top-level scenario carries the directed case
+  (tests/cases/model_cex/release_held_almost_full.txt), and the model leaves out
+  the event multiplexer's release register. A
   register event can wait without bound behind releases and credits that keep
   coming, which the source order allows. The unit testbench checks the gap
   beside one paced source only (runs/event_mux_tb.md).

@@ -633,8 +633,9 @@ engine sees them, so they are never acknowledged.
 The four FIFOs hold at most 4 x 39 = 156 frames, and a frame makes at most two entries
 (an EXC_ECC exception and its EVC_FAILED record), 312 in all. verdict_almost_full is
 asserted while 192 or more entries are in use, and it holds off new events, including
-the walk after an eng_clk reset, except EV_RELEASE. The mover drains no verdict while it
-waits for its release to be taken, so a held release would never be served. At most two
+the walk after an eng_clk reset, except EV_RELEASE. A release waits in a register of its
+own in the event queue, and a mover with a second release to hand over while the first
+still waits drains no verdict, so a release held by the queue level could stop the group. At most two
 events are in the pipeline when it rises, and one release can follow them with an
 EVC_FAILED record, so the queue holds at most 312 + 192 + 2 + 1 = 507 entries.
 

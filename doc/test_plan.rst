@@ -281,8 +281,10 @@ the table names the testbench case that carries it.
      - order, no loss or repeat, credit equal after quiescence, liveness
      -
      - passes
-   * - engine_queues, engine_pipeline, engine_reuse, engine_reuse_shared
-     - forwarded state, drained bytes, delivered pointer, removal, liveness
+   * - engine_queues, engine_pipeline, engine_reuse, engine_reuse_shared,
+       engine_reuse_almost_full
+     - forwarded state, drained bytes, delivered pointer, removal, release under the
+       almost-full hold, liveness
      -
      - passes
    * - fault_credit_unsequenced
@@ -308,6 +310,10 @@ the table names the testbench case that carries it.
      - passes
    * - fault_engine_drain_exempt
      - deadlock, ``engine_queued_drain_two_groups.txt``
+     - none
+     - passes
+   * - fault_release_held
+     - deadlock, ``release_held_almost_full.txt``
      - none
      - passes
    * - fault_drain_no_wait
@@ -345,7 +351,10 @@ The models are cut to sizes that finish within five minutes, and they leave out:
   SECDED errors, exceptions and credits. Drains are not split into bursts, the tracker
   is not limited to eight entries, the ACK scheduler is one pending bit a connection,
   and a removal is modelled only after the whole old stream was accepted (FIN), not
-  with data still in the ring (RST).
+  with data still in the ring (RST). Every frame makes one verdict entry, so the
+  almost-full threshold is scaled to the port FIFO depth, and the only events are
+  remove, install and release. The mover waits for the engine to take its release,
+  without the event multiplexer's release register.
 
 The models check the rules, not the RTL. The directed tests carry the rules to the RTL.
 

@@ -18,6 +18,11 @@ const
   READ_SLOTS: 2;
   RECORD_SLOTS: 2;           -- mover to host link, per group
   DRAIN_SLOTS: 1;            -- SDRAM to host link
+
+  -- The design asserts verdict_almost_full at 192 of 512 entries, which frames
+  -- of one entry each cannot reach alone. Here every frame makes one entry, so
+  -- the threshold is the FIFO depth of the reuse runs, to be reachable at all.
+  VQ_ALMOST: 2;              -- verdict queue entries that hold off events
   TOTAL_UNITS: 8;
 
   -- Rule switches, true in the design. Each false setting is a known fault,
@@ -28,6 +33,7 @@ const
   DRAIN_WAITS: true;         -- a drain read waits for the writes ahead of it
   DELIVERED_OVER_DIRECT: true; -- a finished drain releases the direct records behind it
   REMOVE_WHEN_IDLE: true;    -- removal waits for the drains of its group and its ACK request
+  RELEASE_PASSES_ALMOST_FULL: true; -- EV_RELEASE is served while the verdict queue is almost full
 
   -- Drain queueing. 2 is the design: the mover queues a drain behind the
   -- earlier ring writes of its group and stamps it with the global write
@@ -165,6 +171,8 @@ var
   -- MOVERS
   verdicts: array [Group] of array [VerdictIndex] of Verdict;
   verdict_count: array [Group] of VerdictCount;
+  release_pending: array [Group] of boolean;   -- EV_RELEASE sent, not yet taken
+  release_conn: array [Group] of Conn;
 
   -- SDRAM
   writes: array [WriteIndex] of RingWrite;
@@ -256,6 +264,11 @@ begin
   assert verdict_count[g] <= PORT_FRAMES "verdict queue overrun";
   verdicts[g][verdict_count[g]] := verdict;
   verdict_count[g] := verdict_count[g] + 1;
+end;
+
+function almost_full(g: Group): boolean;
+begin
+  return verdict_count[g] >= VQ_ALMOST;
 end;
 
 function in_pipeline(c: Conn): boolean;
@@ -424,7 +437,7 @@ begin
   return forall g: Group do
            port_count[g] = 0 & frames_held[g] = 0 & verdict_count[g] = 0
            & !read_stage[g].valid & !younger[g].valid & !older[g].valid
-           & record_count[g] = 0
+           & record_count[g] = 0 & !release_pending[g]
          end
        & write_count = 0 & read_count = 0 & drained_count = 0
        & forall c: Conn do !ack_pending[c] end;
@@ -465,6 +478,8 @@ begin
     older[g].valid := false;
     undefine verdicts[g];
     verdict_count[g] := 0;
+    release_pending[g] := false;
+    undefine release_conn[g];
     undefine records[g];
     record_count[g] := 0;
   end;
@@ -555,10 +570,13 @@ end;
 -- CONNECTION REMOVAL AND REUSE
 -- The host removes connection 0 once the engine has accepted all of it and
 -- installs a new connection at the same index once it has seen the removal.
--- The events take idle slots of the arbiter.
+-- The events take idle slots of the arbiter, which holds them off while the
+-- verdict queue of the group is almost full. An install refused while the
+-- index is still removing is sent again, so it is modelled as a wait.
 rule "host removes connection"
   REUSE & install[0] = ACTIVE & generation[0] = 0
   & golden[0].next = length_of(0, 0) & !in_pipeline(0)
+  & !almost_full(group_of(0))
 ==>
 var marker: Verdict;
 begin
@@ -578,11 +596,25 @@ end;
 
 rule "host installs connection"
   REUSE & install[0] = FREE & host_generation[0] = 1 & generation[0] = 0
+  & !almost_full(group_of(0))
 ==>
 begin
   install[0] := ACTIVE;
   generation[0] := 1;
   clear_context(0);
+end;
+
+-- The mover's release has a register of its own ahead of the host's events,
+-- so a held install or remove never blocks it.
+ruleset g: Group do
+  rule "engine takes release"
+    release_pending[g] & (RELEASE_PASSES_ALMOST_FULL | !almost_full(g))
+  ==>
+  begin
+    install[release_conn[g]] := FREE;
+    release_pending[g] := false;
+    undefine release_conn[g];
+  end;
 end;
 
 ruleset c: Conn do
@@ -601,11 +633,12 @@ end;
 -- A mover takes its verdicts in order and stalls while the queue it needs is
 -- full. A payload leaves the port FIFO when its verdict is done. A removal
 -- marker waits for the drains of its group and the ACK request of its index,
--- then goes to the host behind the last record of the old connection and
--- frees the index.
+-- then goes to the host behind the last record of the old connection, and the
+-- mover sends EV_RELEASE. It takes no further verdict until the engine has
+-- taken the release, which frees the index.
 ruleset g: Group do
   rule "mover takes verdict"
-    verdict_count[g] > 0
+    verdict_count[g] > 0 & !release_pending[g]
     & (verdicts[g][0].action != TO_HOST | record_count[g] < RECORD_SLOTS)
     & (verdicts[g][0].action != TO_RING | write_count < WRITE_SLOTS)
     & (verdicts[g][0].action != TO_HOST | isundefined(verdicts[g][0].drain_end)
@@ -660,7 +693,8 @@ ruleset g: Group do
       records[g][record_count[g]].generation := verdict.generation;
       records[g][record_count[g]].removed := true;
       record_count[g] := record_count[g] + 1;
-      install[verdict.conn] := FREE;
+      release_pending[g] := true;
+      release_conn[g] := verdict.conn;
     end;
   end;
 end;

@@ -19,6 +19,7 @@ model-design:
 	$(MODEL_RUN) engine_pipeline $(ENGINE) pass $(PIPELINE)
 	$(MODEL_RUN) engine_reuse $(ENGINE) pass $(REUSE_GROUP)
 	$(MODEL_RUN) engine_reuse_shared $(ENGINE) pass LENGTH_2=2 REUSE=true
+	$(MODEL_RUN) engine_reuse_almost_full $(ENGINE) pass VQ_ALMOST=1 $(REUSE_GROUP)
 
 # Each known fault must be caught with its own error. The liveness fault keeps
 # three threads to stay well inside the time limit.
@@ -29,6 +30,7 @@ model-faults:
 	$(FAULT_RUN) fault_delivered_pointer $(ENGINE) deadlock DELIVERED_OVER_DIRECT=false
 	$(FAULT_RUN) fault_engine_drain $(ENGINE) deadlock DRAIN_RULE=0 READ_SLOTS=3
 	$(FAULT_RUN) fault_engine_drain_exempt $(ENGINE) deadlock DRAIN_RULE=1 READ_SLOTS=3
+	$(FAULT_RUN) fault_release_held $(ENGINE) deadlock RELEASE_PASSES_ALMOST_FULL=false $(REUSE_GROUP)
 	$(FAULT_RUN) fault_drain_no_wait $(ENGINE) 'drain returned stale ring bytes' DRAIN_WAITS=false
 	$(FAULT_RUN) fault_no_forwarding $(ENGINE) 'update stage used a stale context' FORWARDING=false $(PIPELINE)
 	$(FAULT_RUN) fault_oldest_first $(ENGINE) 'update stage used a stale context' NEWEST_FIRST=false $(PIPELINE)

@@ -19,13 +19,14 @@ fault, which keeps three to stay inside the time limit.
 
 Run `make model`, every run passing:
 
-| Run | Settings | States | Rules fired | Time |
-|---|---|---|---|---|
-| host_link | as committed | 8,273,297 | 44,355,136 | 138 s |
-| engine_queues | as committed | 492,914 | 2,373,923 | 26 s |
-| engine_pipeline | LENGTH_0=4 LENGTH_1=3 LENGTH_2=0 PORT_FRAMES=3 | 998,541 | 3,981,869 | 48 s |
-| engine_reuse | LENGTH_1=2 LENGTH_2=0 REUSE=true | 81,630 | 317,517 | 4 s |
-| engine_reuse_shared | LENGTH_2=2 REUSE=true | 210,410 | 1,022,791 | 9 s |
+| Run | Settings | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| host_link | as committed | 8,273,297 | 44,355,136 | 137 s | pass |
+| engine_queues | as committed | 492,914 | 2,373,923 | 27 s | pass |
+| engine_pipeline | LENGTH_0=4 LENGTH_1=3 LENGTH_2=0 PORT_FRAMES=3 | 998,541 | 3,981,869 | 61 s | pass |
+| engine_reuse | LENGTH_1=2 LENGTH_2=0 REUSE=true | 81,595 | 316,621 | 3 s | pass |
+| engine_reuse_shared | LENGTH_2=2 REUSE=true | 210,655 | 1,022,903 | 9 s | pass |
+| engine_reuse_almost_full | VQ_ALMOST=1, reuse sizes | 79,043 | 304,713 | 3 s | pass |
 
 The host link model has 7 forward frames, a replay buffer of 3 frames and
 sequence numbers modulo 6. The return direction has a one-frame window, 2 control
@@ -33,27 +34,66 @@ frames and 2 credit updates. The engine runs share one source: engine_queues has
 connection 0 of group A (2 units) and connection 2 of group B (4 units) on the
 shared SDRAM queues, engine_pipeline has two connections of group A (4 and 3
 units) on one pipeline, and the reuse runs remove connection 0 and install a new
-one of 2 units at its index.
+one of 2 units at its index. In engine_reuse connection 1 (2 units) shares group A
+with the removed connection, and engine_reuse_almost_full is the same run with a
+lower almost-full threshold.
+
+## Verdict queue almost full and the release
+
+The engine model holds the events of a group off while its verdict queue has
+VQ_ALMOST or more entries, and the mover that has sent EV_RELEASE for a removed
+index takes no further verdict until the engine has taken the release. Only
+then is the index free for an install. RELEASE_PASSES_ALMOST_FULL (true in the
+design) lets the release through the hold. When it is false, the hold applies to
+the release as well, as it did before the rule was added to the specification.
+The events in the model are the host's remove and install and the mover's
+release.
+
+The specification asserts verdict_almost_full at 192 of 512 entries (the mover's
+RTL at 480, a listed known issue). The port
+FIFOs hold 156 frames, so the threshold is reached only when frames make two
+entries (an EXC_ECC exception and its record) or event records pile up. The
+model has neither, and every frame makes exactly one entry, so its threshold has
+to be at or below the FIFO depth to be reached at all. We set VQ_ALMOST = 2,
+which equals PORT_FRAMES in the reuse runs, so the hold is on only while both
+FIFO frames wait as verdicts. As in the design, the hold is then a state near
+the top of what the queue can reach. engine_reuse_almost_full sets VQ_ALMOST = 1 and
+holds events whenever any verdict waits.
+
+engine_reuse and engine_reuse_almost_full reach the case that matters: the queue almost full
+while the mover waits for its release. A run by hand with a cover property
+added ("verdict queue almost full while a release waits") reported it hit 80
+times in engine_reuse and 394 times in engine_reuse_almost_full, and never in
+engine_reuse_shared, where group A has no other connection to fill the queue.
+The cover is not in the committed model, because rumur counts a cover that is
+never hit as an error and the other runs cannot reach it. The fault run
+fault_release_held shows the same thing, since every state it reaches is also
+reached by engine_reuse.
 
 ## Fault runs
 
-| Run | Setting | Error reported | States | Time |
-|---|---|---|---|---|
-| fault_credit_unsequenced | RETURN_REPLAY=false | invariant "credit equal after quiescence" | 58 | 0 s |
-| fault_sequence_modulus | SEQ_MOD=3 | frame delivered out of order or twice | 151,610 | 2 s |
-| fault_no_resend | RESEND_FROM_OLDEST=false | liveness "every frame delivered and the credit seen" | 3,592,356 | 125 s |
-| fault_delivered_pointer | DELIVERED_OVER_DIRECT=false | deadlock | 496,354 | 17 s |
-| fault_engine_drain | DRAIN_RULE=0 READ_SLOTS=3 | deadlock | 760,098 | 24 s |
-| fault_engine_drain_exempt | DRAIN_RULE=1 READ_SLOTS=3 | deadlock | 1,008,916 | 34 s |
-| fault_drain_no_wait | DRAIN_WAITS=false | drain returned stale ring bytes | 4,186 | 0 s |
-| fault_no_forwarding | FORWARDING=false, pipeline sizes | update stage used a stale context | 636 | 0 s |
-| fault_oldest_first | NEWEST_FIRST=false, pipeline sizes | update stage used a stale context | 2,854 | 0 s |
-| fault_read_before_land | LAND_BEFORE_READ=false, pipeline sizes | update stage used a stale context | 2,947 | 0 s |
-| fault_early_removal | REMOVE_WHEN_IDLE=false, reuse sizes | payload of a removed connection reached the host | 7,402 | 0 s |
-| fault_early_removal_ack | same | ACK of a removed connection sent after its index was freed | 7,402 | 0 s |
+| Run | Setting | Error reported | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|---|
+| fault_credit_unsequenced | RETURN_REPLAY=false | invariant "credit equal after quiescence" | 58 | 86 | 0 s | pass |
+| fault_sequence_modulus | SEQ_MOD=3 | frame delivered out of order or twice | 151,610 | 603,261 | 1 s | pass |
+| fault_no_resend | RESEND_FROM_OLDEST=false | liveness "every frame delivered and the credit seen" | 3,592,356 | 18,737,768 | 129 s | pass |
+| fault_delivered_pointer | DELIVERED_OVER_DIRECT=false | deadlock | 496,354 | 2,385,146 | 13 s | pass |
+| fault_engine_drain | DRAIN_RULE=0 READ_SLOTS=3 | deadlock | 760,098 | 3,490,924 | 20 s | pass |
+| fault_engine_drain_exempt | DRAIN_RULE=1 READ_SLOTS=3 | deadlock | 1,008,916 | 4,885,400 | 31 s | pass |
+| fault_release_held | RELEASE_PASSES_ALMOST_FULL=false, reuse sizes | deadlock | 33,486 | 128,868 | 1 s | pass |
+| fault_drain_no_wait | DRAIN_WAITS=false | drain returned stale ring bytes | 4,186 | 10,154 | 0 s | pass |
+| fault_no_forwarding | FORWARDING=false, pipeline sizes | update stage used a stale context | 636 | 940 | 0 s | pass |
+| fault_oldest_first | NEWEST_FIRST=false, pipeline sizes | update stage used a stale context | 2,854 | 4,959 | 0 s | pass |
+| fault_read_before_land | LAND_BEFORE_READ=false, pipeline sizes | update stage used a stale context | 2,947 | 5,080 | 0 s | pass |
+| fault_early_removal | REMOVE_WHEN_IDLE=false, reuse sizes | payload of a removed connection reached the host | 7,387 | 20,690 | 0 s | pass |
+| fault_early_removal_ack | same | ACK of a removed connection sent after its index was freed | 7,387 | 20,690 | 0 s | pass |
 
-The state count of a failing run is the count when it stopped. The whole target
-took about eight minutes, including the C compiles.
+A fault run passes when the model fails with the error listed. The state count
+of a failing run is the count when it stopped. The whole target took ten
+minutes, including the C compiles. The reuse runs moved by a few hundred states
+from the previous record (engine_reuse 81,630, engine_reuse_shared 210,410, the
+early-removal faults 7,402), because the release is now a step of its own and the
+host's remove and install wait out the almost-full hold.
 
 ## Counterexamples
 
@@ -100,6 +140,26 @@ D3 (conn 2, unit 3). W2 maps onto the ring bytes of D2 and waits for it, D2 wait
 behind D1, D1 waits for W1, and W1 waits behind W2. The fix lets the mover queue
 the drain behind the earlier ring writes of its group, stamped with the global
 write count.
+
+**Release held while the verdict queue is almost full.** With
+RELEASE_PASSES_ALMOST_FULL=false the run stops after 22 steps. Connection 0
+sends its two units, both are accepted, its ACK is sent and the mover passes
+unit 0 to the host. With unit 0 of connection 1 in the pipeline, the host
+removes connection 0 while the queue holds one entry (unit 1 of connection 0),
+and the marker enters behind it. The mover takes unit 1, connection 1 sends
+unit 1, and both verdicts of connection 1 enter the queue behind the marker. The
+mover reports the removal and sends the release:
+
+    Rule "mover takes verdict", g: 0 fired.
+    verdict_count[0]:2
+    release_pending[0]:true
+    release_conn[0]:0
+
+The host link then commits the removal record, so the host waits for index 0 to
+be freed. The two verdicts of connection 1 keep the queue at the threshold, the
+release is held, and the mover takes no verdict while it waits for the release.
+Nothing else can move, and rumur reports a deadlock. Serving the release through
+the hold fixes it.
 
 **Drain without the write wait (finding R2).** Connection 0 sends unit 1 out of
 order and unit 0 fills the hole. The mover queues the write and the drain, and the
@@ -160,5 +220,20 @@ then.
   into bursts, the host link tracker is not limited to eight entries, and removal
   is modelled only after the whole old stream was accepted (FIN), not with data
   still in the ring (RST).
+- The almost-full threshold is reached by frames alone, at VQ_ALMOST = 2 and 1
+  against the design's 192 of 512. EXC_ECC exceptions, EVC_INSTALLED records,
+  credits, register reads and the walk after an eng_clk reset are not in the
+  model, so the only events held are the host's remove and install. The
+  arbiter's round robin and the merge order of the event queue are not modelled
+  either. The release and the host's events are free to interleave.
+- The model's mover waits until the engine takes its release, as the
+  specification states it. In the RTL the event multiplexer keeps one release
+  in a register of its own, and the mover waits only while that register is
+  occupied. A run by hand with such a register added to the model passed at the
+  reuse sizes even with RELEASE_PASSES_ALMOST_FULL=false (82,708 states, 4 s),
+  because with one removal a run the register is always free. In the RTL the
+  fault shown above therefore needs a second removal in the group while the
+  first release is still held, which the model does not reach. The directed
+  test for it has two removals.
 - The models check the rules, not the RTL. The directed tests in
   `tests/cases/model_cex/` carry them to the testbench.
