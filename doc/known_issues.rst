@@ -10,41 +10,36 @@ arithmetic in the specification, section Budgets.
 Missed targets
 --------------
 
-* **The WAN variant has placed once and has not been routed.** It did not
-  fit the device until ff0286f (117% of the LUT sites at f27e466, 107% at c7dd53e) and packed to
-  72,232 TRELLIS_COMB (86%) and 63,005 flip-flops (75%) at eb0e3fb. No placer
-  reached a legal placement (runs/wan_placement_eb0e3fb.md and the records
-  before it): the static placer's strict legalisation ran for 56 to 76 minutes
-  on five runs without ending, the heap placer found no legal place for a
-  flip-flop or did not finish its first legalisation, and the annealing
-  placer's random initial placement stopped at 101,000 of 136,481 cells.
-  Turning the sync resets of groups under eight flip-flops into logic cut the
-  (clock, LSR) groups from 661 to 273 and did not help. The flip-flops alone
-  need at least 79% of the logic tiles, against 62% in the storage variant,
-  which placed at 87% of the LUT positions with 7,000 fewer flip-flops. At
-  3675e5f the write-back register holds the WAN list for the list write, and
-  the debug read result sits in distributed RAM, which leaves 59,391
-  flip-flops for about 900 more LUT positions, and that netlist placed on
-  seed 1 (static placer without timing weight, 87% of the LUT positions,
-  estimates of 36.0 MHz for eng_clk before routing, runs/wan_flops_3675e5f.md).
-  Its route was stopped unfinished. The ACK schedulers' request tables
-  (3,072 LUT positions) are the largest candidate left, and were not tried.
-* **The storage variant routes, and misses its clocks.** The netlist of
-  9c900d2 routed on seeds 5, 3, 1 and 2 with the static placer without timing
-  weight and router1, in 49 to 64 minutes of routing each
-  (runs/full_size_route_9c900d2.md). Every seed misses eng_clk (63.6 to 69.4
-  of 90 MHz), host_clk (93.5 to 102.8 of 150) and tx_clk (109.2 to 118.3 of
-  125), and one or two receive clocks (101.0 to 123.1 of 125); hold is clean.
-  The crossing from eng_clk to host_clk is over its 6.67 ns bound on every
-  seed, because the software reset request reaches the host_clk reset
-  synchronizer through logic and not from a flop. The worst paths are a
-  combinational event path from the mover, the credit crossing and the
-  register bus through the arbiter and back to each source's ready (eng_clk),
-  the intake's output register to the replay buffer 54 columns away and back
-  (host_clk), port 0's transmit spread over 34 columns (tx_clk), and a gray
-  decode chain of nine LUTs in the port FIFO (receive clocks). The fixes that
-  they call for are listed in that record and not yet made. No timing-driven
-  placement of this netlist was routed.
+* **The WAN variant has not been routed.** It did not fit the device until
+  ff0286f (117% of the LUT sites at f27e466, 107% at c7dd53e), and at eb0e3fb
+  no placer reached a legal placement (runs/wan_placement_eb0e3fb.md). From
+  3675e5f, where the write-back register holds the WAN list for the list write
+  and the debug read result sits in distributed RAM (59,391 flip-flops), the
+  static placer reaches a legal placement on most seeds, and at 6dde65f the
+  netlist packs to 73,817 TRELLIS_COMB (88%) and 59,636 flip-flops (71%).
+  Neither router finishes (runs/wan_route_6dde65f.md): router1 had 155,908 of
+  344,471 arcs left after two hours on 3675e5f seed 1 and was slowing, and
+  router2 brought the overused wires down to 71,181 in four iterations and then
+  let them grow to 108,659 by the eleventh, and with its alternate weights held
+  them near 76,000 from the ninth iteration on (6dde65f seed 7). The nets of the
+  two group engines hold 52% of the overused wires. The static placer's strict
+  legalisation did not end within an hour on two of six seeds. The engines'
+  interval logic (and the ACK schedulers' request tables, 3,072 LUT positions)
+  are the candidates to shrink or spread, and were not tried.
+* **The storage variant meets every clock on one seed only.** The netlist of
+  5a8594a met every clock, setup and hold, on seed 3 with the flow's defaults
+  (eng_clk 102.8 of 90 MHz, host_clk 150.7 of 150, sdram_clk 154.1 of 125),
+  and ecppack wrote its bitstream (runs/full_size_route_5a8594a.md).
+  Seed 1 met every clock but host_clk (132.7 MHz), and seeds 2 and 5 were
+  stopped unrouted to land the results. A release needs the committed seed and at least one of three
+  others to meet every clock. host_clk has the least margin: 6.64 ns against
+  6.67 on seed 3, 132.7 MHz on seed 1 and 125.7 to 143.2 MHz on the four
+  seeds of 6dde65f, limited by the replay buffer's take logic spread over 50 columns, the intake's
+  source choice over seven LUTs and the return layer's credit check
+  (runs/full_size_route_6dde65f.md). A port's receive reset synchronizer can
+  land far from its MAC (rgmii_rxc[2] at 122.1 MHz on 6dde65f seed 5), and is
+  left as it is, since its latency is part of the rule that a frame cut by a
+  stopped receive clock never commits.
 * **Line rate on all eight ports is not reached in every run.** Each mover's
   record path carried 90 M words/s against 120.3 M needed, so every port
   refused frames from 49 us into line-rate traffic (runs/line_rate.md). With
@@ -119,8 +114,7 @@ Parts not built or not run
   listing. It has run on every storage route since 9c900d2.
 * Timing budgets of the external interfaces exist for the SDRAM (clock plan)
   only. RGMII and the host link lanes have none yet.
-* A route of the WAN variant, and the bitstream of a routed design, since no
-  route has met every clock.
+* A route of the WAN variant (see Missed targets).
 * RFC 7323 timestamp checks, planned after the release.
 * The MDIO management interface is left idle, since the PHYs are strapped.
 

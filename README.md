@@ -50,16 +50,16 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 
 ## Status
 
-Test figures come from the CI run of commit 3675e5f on a fresh clone
-(runs/tests_3675e5f.md), the storage routes from the netlist of commit
-9c900d2 (runs/full_size_route_9c900d2.md), the WAN placement runs from the
-netlists of eb0e3fb and 3675e5f (runs/wan_placement_eb0e3fb.md,
-runs/wan_flops_3675e5f.md), out-of-context figures from the records they
+Test figures come from the CI run of commit 03b14c5 on a fresh clone
+(runs/tests_03b14c5.md), the storage routes from the netlists of commits
+a2bf72e, 6dde65f and 5a8594a (runs/full_size_route_a2bf72e.md,
+runs/full_size_route_6dde65f.md, runs/full_size_route_5a8594a.md), the WAN
+place and route attempts from the netlists of 3675e5f and 6dde65f
+(runs/wan_route_6dde65f.md), out-of-context figures from the records they
 name, and the full-rate figures from `make full-rate` on the RTL of commit
 b081c98 (runs/line_rate.md, runs/full_rate_storage.md, runs/full_rate_wan.md),
 which were not rerun after the lookup, ACK bus, host link and ACK builder
-changes. The full list of what is
-open, with reasons, is doc/known_issues.rst.
+changes. The full list of what is open, with reasons, is doc/known_issues.rst.
 
 Met:
 
@@ -99,27 +99,29 @@ Met:
   forward frame and ACK word against a model of the specification; they found
   a record intake fault, now fixed (runs/link_unit_tb.md).
 
+- The event multiplexer testbench (`make test-events`, in CI) checks the
+  source order, the shared credit source of both groups, resets and the
+  register handshake, and fails on each of four planted faults
+  (runs/event_mux_tb.md).
+
 Open:
 
-- The storage variant routes on every seed run, and misses its clocks. The
-  netlist of 9c900d2 (the RTL of d338795) routed on seeds 5, 3, 1 and 2 with
-  the static placer without timing weight and router1, in 49 to 64 minutes
-  of routing each (runs/full_size_route_9c900d2.md). Every seed misses eng_clk
-  (63.6 to 69.4 of 90 MHz), host_clk (93.5 to 102.8 of 150) and tx_clk (109.2
-  to 118.3 of 125), and one or two receive clocks (101.0 to 123.1 of 125);
-  hold is clean, and the crossing from eng_clk to host_clk is over its 6.67 ns
-  bound on every seed. It packs to 60,715 TRELLIS_COMB (73%) and 181 EBRs.
-  The worst paths and the fixes they call for are listed in that record; the
-  fixes are not yet made.
-- The WAN variant has placed once and has not been routed. At eb0e3fb it
-  packed to 86% (72,232 TRELLIS_COMB) with 63,005 flip-flops, and the static,
-  heap and annealing placers all stalled in legalisation
-  (runs/wan_placement_eb0e3fb.md). The netlist of 3675e5f has 59,391
-  flip-flops (3,702 fewer, for about 900 more LUT positions) and placed on
-  seed 1 with the static placer without timing weight, at 87% of the LUT
-  positions, with estimates of 36.0 MHz for eng_clk and 51.4 for host_clk
-  before routing (runs/wan_flops_3675e5f.md). Its route was stopped
-  unfinished.
+- The storage variant meets every clock on one seed. The netlist of 5a8594a
+  met every clock, setup and hold, on seed 3 with the flow's defaults
+  (eng_clk 102.8 of 90 MHz, host_clk 150.7 of 150, sdram_clk 154.1 of 125),
+  and its bitstream packs; seed 1 met every clock but host_clk (132.7 of 150);
+  seeds 2 and 5 were stopped unrouted (runs/full_size_route_5a8594a.md). Hold
+  is clean and the crossing check passes on both routed seeds. A release needs
+  a second seed to meet every clock, and host_clk, limited by the intake's
+  source choice and the replay buffer's take logic, has the least margin
+  (runs/full_size_route_6dde65f.md). It packs to 61,361 TRELLIS_COMB (73%),
+  48,689 flip-flops and 181 EBRs.
+- The WAN variant has not been routed. It packs to 73,817 TRELLIS_COMB (88%)
+  and 59,636 flip-flops at 6dde65f and places legally on most seeds, but
+  router1 slows to a few thousand arcs an hour with about 150,000 left, and
+  router2's overuse stops falling near 71,000 to 76,000 wires, half of it on
+  the group engines' nets (runs/wan_route_6dde65f.md). The engines' interval
+  logic is the congestion to cut.
 - At line rate on all eight ports with eight ports draining at once, port 7
   refused one frame (storage) or two (WAN) at the MAC at b081c98, because the
   record intake runs out of margin at that peak (full_rate is a listed miss,
