@@ -25,7 +25,7 @@ module engine_intervals
   output logic                      merged,
   output logic                      inserted,
 
-  // new list valid in step 8, SACK blocks in step 9
+  // new list valid in step 8, SACK blocks in step 9, those from blocks on unused
   output interval_t [NIV-1:0]       new_list,
   output logic [2:0]                blocks,
   output sack_block_t [SACK_MAX-1:0] sack
@@ -280,16 +280,14 @@ module engine_intervals
     end
 
   // SACK BLOCKS
-  // The block edges are added to rcv_nxt at the output.
-  logic [OFF_W-1:0] sack_start [SACK_MAX];
-  logic [OFF_W-1:0] sack_end   [SACK_MAX];
-
+  // Each selector's edges are added to rcv_nxt as they are taken, so four
+  // adders serve the four blocks over the two steps.
   always_ff @(posedge clk)
     if (step[7] || step[8]) begin
-      sack_start[{step[8], 1'b0}] <= first_start;
-      sack_end[{step[8], 1'b0}]   <= first_end;
-      sack_start[{step[8], 1'b1}] <= second_start;
-      sack_end[{step[8], 1'b1}]   <= second_end;
+      sack[{step[8], 1'b0}] <= '{left:  held_rcv_nxt + 32'(first_start),
+                                 right: held_rcv_nxt + 32'(first_end)};
+      sack[{step[8], 1'b1}] <= '{left:  held_rcv_nxt + 32'(second_start),
+                                 right: held_rcv_nxt + 32'(second_end)};
     end
 
   always_ff @(posedge clk) begin
@@ -307,10 +305,6 @@ module engine_intervals
       new_list[j].order  = order_new[j];
       new_list[j].valid  = target[j] || held[j];
     end
-    for (int b = 0; b < SACK_MAX; b++)
-      sack[b] = 3'(b) < blocks ? '{left:  held_rcv_nxt + 32'(sack_start[b]),
-                                   right: held_rcv_nxt + 32'(sack_end[b])}
-                               : '0;
   end
 
 endmodule

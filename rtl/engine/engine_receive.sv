@@ -653,7 +653,8 @@ module engine_receive
     ack_request.ack    <= rcv_final;
     ack_request.window <= ack_window;
     ack_request.blocks <= blocks;
-    ack_request.sack   <= sack;
+    for (int block = 0; block < SACK_MAX; block++)
+      ack_request.sack[block] <= 3'(block) < blocks ? sack[block] : '0;
   end
 
 endmodule

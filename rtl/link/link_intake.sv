@@ -177,9 +177,11 @@ module link_intake
 
   // registered, and as current as the registered lookup
   logic [SLOTS-1:0] free_onehot [2];
+  logic [SLOTS-1:0] full_entry [2];         // outstanding count at its limit
 
   always_ff @(posedge host_clk) begin
     for (int g = 0; g < 2; g++) begin
+      for (int k = 0; k < SLOTS; k++) full_entry[g][k] <= &slots[g][k].outstanding;
       free_any[g]    <= 1'b0;
       free_slot[g]   <= '0;
       free_onehot[g] <= '0;
@@ -207,13 +209,10 @@ module link_intake
       header[s]    = {header_word1[s], header_word0[s]};
       partition[s] = s == DRAIN ? header[s].cid[11] : 1'(s);
       hit[s]       = |match[s];
+      hit_full[s]  = |(match[s] & full_entry[partition[s]]);
       hit_slot[s]  = '0;
-      hit_full[s]  = 1'b0;
       for (int k = 0; k < SLOTS; k++)
-        if (match[s][k]) begin
-          hit_slot[s] = SLOT_W'(k);
-          hit_full[s] = &slots[partition[s]][k].outstanding;
-        end
+        if (match[s][k]) hit_slot[s] = SLOT_W'(k);
     end
 
     for (int s = 0; s < 2; s++)

@@ -25,15 +25,14 @@ module ack_scheduler import toe_pkg::*; #(
 
   // TABLE
   // The search keeps conn, urgent and valid in flops. The requests without
-  // port and urgent sit in a 16 x 256 distributed RAM with an asynchronous
-  // read, two rows an entry: the head (conn, addresses, numbers, window and
-  // block count) at row 2i and the SACK blocks at row 2i + 1. Each row is
-  // written and read in its own cycle. Bit ENTRIES * i + j of older is set
-  // when entry i came in, or turned urgent, before entry j.
+  // port and urgent sit in a 16 x 256 RAM, two rows an entry: the head
+  // (conn, addresses, numbers, window and block count) at row 2i and the
+  // SACK blocks at row 2i + 1. Each row is written and read in its own
+  // cycle. Bit ENTRIES * i + j of older is set when entry i came in, or
+  // turned urgent, before entry j.
   logic [ENTRIES-1:0]         valid, urgent;
   logic [10:0]                conn [ENTRIES];
   logic [ENTRIES*ENTRIES-1:0] older;
-  logic [ROW_W-1:0]           requests [2*ENTRIES];
   logic [ROW_W-1:0]           row_out;
 
   function automatic logic [ENTRIES-1:0] oldest(
@@ -84,14 +83,19 @@ module ack_scheduler import toe_pkg::*; #(
 
   // A request placed into an empty table is chosen at once, which saves a
   // cycle on the lone urgent ACK.
+  logic [ENTRIES-1:0] pick_next;
+
+  assign pick_next = arrival && valid == '0 ? placed
+                   : urgent_set != '0       ? oldest_urgent
+                   :                          oldest_plain;
+
   always_ff @(posedge clk) begin
-    victim       <= plain_set != '0 ? oldest_plain : oldest_urgent;
+    victim <= plain_set != '0 ? oldest_plain : oldest_urgent;
+    pick   <= pick_next;
     if (arrival && valid == '0) begin
-      pick        <= placed;
       pick_urgent <= !rst && request_urgent;
       pick_plain  <= !rst && !request_urgent;
     end else begin
-      pick        <= urgent_set != '0 ? oldest_urgent : oldest_plain;
       pick_urgent <= !rst && urgent_set != '0;
       pick_plain  <= !rst && urgent_set == '0 && plain_set != '0;
     end
@@ -107,14 +111,17 @@ module ack_scheduler import toe_pkg::*; #(
   // crossing register is free, and the SACK row goes through the crossing
   // register in the next cycle, unless a request has come in meanwhile.
   // head_held then stays still until the crossing register is free again,
-  // so it reaches tx_clk as the crossing register does.
+  // so it reaches tx_clk as the crossing register does. No move starts in
+  // the cycle after a head row is written, because a block RAM table shows
+  // that row only a cycle later.
   logic               handoff, preparing, prepared_urgent;
   logic [ENTRIES-1:0] leaving, prepared;
   logic [INDEX_W-1:0] prepared_index;
   logic [ROW_W-1:0]   head_held;
   logic               prepare;
+  logic               second_row;
 
-  assign prepare = !ack_valid && !arrival && !preparing && handoff_ready &&
+  assign prepare = !ack_valid && !arrival && !second_row && !preparing && handoff_ready &&
                    (pick_urgent || (pick_plain && transmit_wants));
 
   always_ff @(posedge clk) begin
@@ -131,7 +138,6 @@ module ack_scheduler import toe_pkg::*; #(
   assign handoff       = handoff_valid && handoff_ready;
   assign leaving       = handoff ? prepared : '0;
 
-  assign row_out         = requests[{preparing ? prepared_index : pick_index, preparing}];
   assign handoff_request = {GROUP_PORT, head_held[HEAD_W + 10 -: 11], prepared_urgent,
                             head_held[HEAD_W-1:0], row_out};
 
@@ -146,7 +152,7 @@ module ack_scheduler import toe_pkg::*; #(
   // cycle later, so a request sees the one before it only if it comes two
   // cycles or more later, as the engine's one request a slot gives.
   logic [ENTRIES-1:0]   keep, free, claim, target;
-  logic                 kept, full, replace, second_row;
+  logic                 kept, full, replace;
   logic [10:0]          request_conn, word_conn;
   logic [ROW_W-1:0]     request_row;
   logic [INDEX_W-1:0]   claim_index, second_index;
@@ -177,13 +183,36 @@ module ack_scheduler import toe_pkg::*; #(
 
   assign target = arrival ? placed : '0;
 
+  // REQUEST RAM
   // The head row is written with the table and the SACK row a cycle later,
   // each from the word register a cycle after it came. A hand-off reads the
-  // head row no earlier than that second cycle and the SACK row a cycle
-  // after it, so each row is read after its write.
-  always_ff @(posedge clk)
-    if (arrival || second_row)
-      requests[{second_row ? second_index : placed_index, second_row}] <= request_row;
+  // head row two cycles after its write at the earliest and the SACK row a
+  // cycle after that. WAN has the block RAMs to spare and keeps the table in
+  // one, read at the row the read registers will hold in the next cycle.
+  // Storage keeps it in distributed RAM with an asynchronous read.
+  logic               write_enable;
+  logic [INDEX_W:0]   write_row, read_row, read_row_next;
+
+  assign write_enable  = arrival || second_row;
+  assign write_row     = {second_row ? second_index : placed_index, second_row};
+  assign read_row      = {preparing ? prepared_index : pick_index, preparing};
+  assign read_row_next = !rst && prepare ? {pick_index, 1'b1} : {encode(pick_next), 1'b0};
+
+  if (WAN) begin : g_block_table
+    (* ram_style = "block", no_rw_check *) logic [ROW_W-1:0] requests [2*ENTRIES];
+
+    always_ff @(posedge clk)
+      if (write_enable) requests[write_row] <= request_row;
+
+    always_ff @(posedge clk) row_out <= requests[read_row_next];
+  end else begin : g_distributed_table
+    logic [ROW_W-1:0] requests [2*ENTRIES];
+
+    always_ff @(posedge clk)
+      if (write_enable) requests[write_row] <= request_row;
+
+    assign row_out = requests[read_row];
+  end
 
   // A new or newly urgent entry becomes the youngest
   always_ff @(posedge clk)
@@ -215,9 +244,25 @@ module ack_scheduler import toe_pkg::*; #(
 
 `ifndef SYNTHESIS
   // CHECKS
-  always_ff @(posedge clk)
+  // A row is used only after the edge that wrote it, as both tables need,
+  // and the registered read row is the one the read registers hold.
+  logic             wrote;
+  logic [INDEX_W:0] written_row, registered_row;
+
+  always_ff @(posedge clk) begin
+    wrote          <= write_enable;
+    written_row    <= write_row;
+    registered_row <= read_row_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst && arrival && second_row)
       $fatal(1, "ack_scheduler: requests in consecutive cycles, a SACK row is lost");
+    if (!rst && (prepare || handoff) && wrote && written_row == read_row)
+      $fatal(1, "ack_scheduler: row %0d used in the cycle after its write", read_row);
+    if (!rst && (prepare || handoff) && registered_row != read_row)
+      $fatal(1, "ack_scheduler: read row %0d registered, %0d held", registered_row, read_row);
+  end
 `endif
 
 endmodule
