@@ -749,12 +749,14 @@ placed as follows.
 * The oldest urgent entry moves into the crossing register as soon as that is free and
   waits there for the frame on the wire. A non-urgent entry moves only while the
   transmit side is idle, so until then it can still be replaced or displaced. No entry
-  moves in the cycle in which a request arrives or in the next. An entry in the
+  moves in the cycle in which a request arrives or in the two after it. An entry in the
   crossing register has left the table, so a newer request of its connection makes a
   new entry.
-* The table keeps an entry in two rows of its 16 x 256-bit distributed RAM, the fields
-  ahead of the SACK blocks and the blocks, written in the cycle after the search and
-  in the next. A move takes two cycles. The first row is read into a register of the
+* The table keeps an entry in two rows of its 16 x 256-bit RAM, the fields ahead of
+  the SACK blocks and the blocks, written in the cycle after the search and in the
+  next. Storage keeps the table in distributed RAM. WAN keeps it in eight block RAMs,
+  which return a row written at an edge only from the next edge on. A move takes two
+  cycles. The first row is read into a register of the
   scheduler, which then holds still until the transmit side has taken the request,
   and the blocks pass through the crossing register with the port and urgency. The
   held row reaches tx_clk as held data behind the crossing register's handshake. Two
