@@ -155,9 +155,6 @@ Weaknesses
 * A tx_clk reset drops the request held in the crossing register.
 * A removal completes when the group's drains are committed, without waiting
   for ACK requests of the index still in the port schedulers.
-* The mover raises verdict_almost_full at 480 of 512 entries, where the
-  specification derives 192, so events queued while the mover stalls can leave
-  too little room for the verdicts of frames already stored.
 * The engine's forwarding keeps one write-back register for every update in
   flight, which is enough only because the slot schedule is fixed. No
   assertion or proof covers that rule yet; the engine cases for back-to-back

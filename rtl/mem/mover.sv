@@ -38,7 +38,7 @@ module mover
 
   localparam int VQ_AW       = 9;
   localparam int VQ_DEPTH    = 1 << VQ_AW;
-  localparam int VQ_MARGIN   = 32;                // verdicts the engine may still have in flight
+  localparam int VQ_EVENTS   = 192;               // level that holds off new events
   localparam int OUT_LOG2    = 3;
   localparam int OUT_DEPTH   = 1 << OUT_LOG2;
   localparam int RING_WORD_W = RING_W - 3;        // 64-bit words of a ring
@@ -79,7 +79,7 @@ module mover
       verdict_almost_full <= 1'b1;
     end else begin
       if (verdict_valid) vq_write <= vq_write + 1'b1;
-      verdict_almost_full <= (vq_write - vq_done) >= (VQ_AW + 1)'(VQ_DEPTH - VQ_MARGIN);
+      verdict_almost_full <= (vq_write - vq_done) >= (VQ_AW + 1)'(VQ_EVENTS);
     end
   end
 
