@@ -124,12 +124,14 @@ Weaknesses
 * The engine serves EV_RELEASE while the verdict queue is almost full, so that
   a removal reached while the queue is nearly full cannot stop the group. The
   engine model shows the stop without the rule (fault_release_held,
-  runs/model.md), but no top-level scenario carries the directed case
-  (tests/cases/model_cex/release_held_almost_full.txt), and the model leaves out
-  the event multiplexer's release register. A
-  register event can wait without bound behind releases and credits that keep
-  coming, which the source order allows. The unit testbench checks the gap
-  beside one paced source only (runs/event_mux_tb.md).
+  runs/model.md), and the top-level scenario release_almost_full carries the
+  directed case in both variants and fails on the design without the rule
+  (runs/release_almost_full.md). The scenario runs group 0 only and reaches 206
+  queued entries, not the 507 of the bound, and the model leaves out the event
+  multiplexer's release register. A register event can wait without bound
+  behind releases and credits that keep coming, which the source order allows.
+  The unit testbench checks the gap beside one paced source only
+  (runs/event_mux_tb.md).
 
 * The register bus counts on a thin margin between a counter snapshot and its
   first read: the walk writes the snapshot by the 42nd eng_clk cycle, and the
@@ -152,6 +154,14 @@ Weaknesses
 
 * A non-urgent ACK displaced from a full scheduler table is lost without
   setting ack_owed, so RFC 9293's 500 ms bound is not guaranteed for it.
+* The ACK scheduler testbench keeps two listed misses (runs/scheduler_tb.md).
+  urgent_waiting is a flop and rises in the cycle after an urgent head word,
+  where the testbench reads "an urgent request is arriving" as the head word's
+  own cycle. An urgent request that meets a full table two cycles after a
+  request that placed a new entry displaces that new entry instead of the
+  oldest, because the displacement choice is a cycle older than the table. The
+  engine's one request a slot keeps requests twelve cycles apart, so the design
+  never meets the second case.
 * A tx_clk reset drops the request held in the crossing register.
 * A removal completes when the group's drains are committed, without waiting
   for ACK requests of the index still in the port schedulers.

@@ -33,6 +33,9 @@ start_step regs-wan make test-regs VARIANT=wan
 # EVENT MULTIPLEXER
 start_step events make test-events
 
+# ACK SCHEDULER
+start_step scheduler make test-scheduler
+
 # ENGINE AGAINST THE REFERENCE MODEL
 start_step engine-storage make -C tb/engine VARIANT=storage test
 start_step engine-wan make -C tb/engine VARIANT=wan test

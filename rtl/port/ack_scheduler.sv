@@ -150,7 +150,8 @@ module ack_scheduler import toe_pkg::*; #(
   // and one that comes anyway is placed as an urgent one would be. The
   // search runs in the cycle the request comes and the table is written a
   // cycle later, so a request sees the one before it only if it comes two
-  // cycles or more later, as the engine's one request a slot gives.
+  // cycles or more later, and the displacement choice sees it only from three
+  // cycles on. The engine's one request a slot gives both.
   logic [ENTRIES-1:0]   keep, free, claim, target;
   logic                 kept, full, replace;
   logic [10:0]          request_conn, word_conn;

@@ -16,7 +16,8 @@ from refmodel import frames                                   # noqa: E402
 from refmodel.ackframe import ack_frame                       # noqa: E402
 from refmodel.engine import GroupEngine                       # noqa: E402
 from refmodel.fields import (SUMMARY, EVENT, VERDICT, RECORD_HEADER, MASK32,  # noqa: E402
-                             EV_CREDIT, REC_DATA, REC_DRAIN, REC_DELIVERED, ACT_RING)
+                             EV_CREDIT, EV_INSTALL, EV_RELEASE, EVC_INSTALLED, EVC_REMOVED,
+                             REC_DATA, REC_DRAIN, REC_EVENT, REC_DELIVERED, ACT_RING)
 from refmodel.records import (Record, Rings, DeliveredPointer, mover,  # noqa: E402
                               CONN_BITS)
 
@@ -852,6 +853,127 @@ def check_expectations(meta, traces, testbench_lines, report):
             report.fail("expectation", "the host link is not up at the end of the run")
 
 
+# VERDICT QUEUE HOLD
+# The testbench logs the edges of verdict_almost_full, each event the engine
+# takes and each release the mover hands over, all with the verdict queue level.
+HOLD_KINDS = ("almost_full", "removed", "release", "installed")
+
+
+def hold_log(lines):
+    edges, events, releases, held = [[], []], [[], []], [[], []], [None, None]
+    for words in (line.split() for line in lines):
+        if words[0] == "almost_full":
+            edges[int(words[1])].append((words[2], int(words[3]), int(words[5]), int(words[7])))
+        elif words[0] == "engine_event":
+            events[int(words[1])].append(dict(time=int(words[2]), op=int(words[4]),
+                                              conn=int(words[6]), flag=int(words[8]),
+                                              level=int(words[10])))
+        elif words[0] == "release_out":
+            releases[int(words[1])].append(dict(time=int(words[2]), conn=int(words[4]),
+                                                flag=int(words[6]), level=int(words[8])))
+        elif words[0] == "events_held":
+            held[int(words[1])] = int(words[3])
+    return edges, events, releases, held
+
+
+def event_records(records, cid, code):
+    times = []
+    for time, words in records:
+        header = RECORD_HEADER.unpack(words[0] | (words[1] << 64))
+        if header["kind"] == REC_EVENT and header["cid"] == cid and header["info"] == code:
+            times.append(time)
+    return times
+
+
+def check_hold(meta, traces, records, lines, report):
+    items = [item for item in meta["expectations"] if item["kind"] in HOLD_KINDS]
+    if not items:
+        return
+    area = "verdict queue hold"
+    start = int(next((line.split()[1] for line in lines if line.startswith("start ")), "0"))
+    edges, events, releases, held = hold_log(lines)
+    for item in items:
+        group = item["group"]
+        # Periods in which the flag was asserted, from the start of traffic
+        periods, rise = [], None
+        for kind, time, level, most in edges[group]:
+            if time < start:
+                continue
+            if kind == "rise":
+                rise = (time, level)
+            elif rise is not None:
+                periods.append((rise, (time, level), most))
+                rise = None
+        if item["kind"] == "almost_full":
+            if rise is not None:
+                report.fail(area, f"verdict_almost_full of group {group} rose at "
+                                  f"{rise[0] / 1e6:.2f} us with {rise[1]} entries in use and "
+                                  f"was still asserted at the end of the run")
+            elif not periods:
+                report.fail(area, f"verdict_almost_full of group {group} did not rise and fall "
+                                  f"during the traffic" + ("" if edges[group] else
+                                                           " (no edges logged)"))
+            if not periods:
+                continue
+            for (rise_at, rise_level), (fall_at, fall_level), most in periods:
+                report.note(area, f"group {group} verdict_almost_full rose at "
+                                  f"{rise_at / 1e6:.2f} us with {rise_level} entries in use, "
+                                  f"fell at {fall_at / 1e6:.2f} us with {fall_level}, {most} "
+                                  f"entries at most")
+            if held[group] is None:
+                report.fail(area, f"no count of held events for group {group}")
+            elif held[group] == 0:
+                report.fail(area, f"no event of group {group} was held by verdict_almost_full")
+            else:
+                report.note(area, f"group {group} events held off for {held[group]} cycles")
+        elif item["kind"] == "removed":
+            if not event_records(records, item["cid"], EVC_REMOVED):
+                report.fail(area, f"no EVC_REMOVED record of {item['name']} (cid "
+                                  f"{item['cid']:#05x}) reached the host")
+        elif item["kind"] == "release":
+            taken = [event for event in events[group]
+                     if event["op"] == EV_RELEASE and event["conn"] == item["index"]]
+            handed = [release for release in releases[group] if release["conn"] == item["index"]]
+            if not taken:
+                report.fail(area, f"the engine took no EV_RELEASE of {item['name']} (index "
+                                  f"{item['index']})")
+                continue
+            first = taken[0]
+            text = (f"EV_RELEASE of {item['name']} handed over at "
+                    f"{handed[0]['time'] / 1e6:.3f} us with {handed[0]['level']} entries, "
+                    if handed else f"EV_RELEASE of {item['name']} ")
+            text += (f"taken at {first['time'] / 1e6:.3f} us with {first['level']} entries, "
+                     f"verdict_almost_full {'asserted' if first['flag'] else 'low'}")
+            if first["flag"]:
+                report.note(area, text)
+            else:
+                report.fail(area, text + ", so the release was never offered against the flag")
+        elif item["kind"] == "installed":
+            installs = [(int(tag[1:]), EVENT.unpack(value))
+                        for kind, tag, _, _, _, value in traces[group] if kind == "evt"]
+            installs = [time for time, event in installs
+                        if event["op"] == EV_INSTALL and event["conn"] == item["index"]
+                        and event["peer_port"] == item["peer_port"]]
+            removed = event_records(records, item["cid"], EVC_REMOVED)
+            installed = [time for time in event_records(records, item["cid"], EVC_INSTALLED)
+                         if removed and time > removed[0]]
+            falls = [fall_at for _, (fall_at, _), _ in periods]
+            if not installs:
+                report.fail(area, f"the install of {item['name']} never reached the engine")
+            elif not falls or installs[0] < falls[0]:
+                report.fail(area, f"the install of {item['name']} was taken before "
+                                  f"verdict_almost_full of group {group} fell")
+            elif not removed or installs[0] < removed[0]:
+                report.fail(area, f"the install of {item['name']} was taken before the "
+                                  f"EVC_REMOVED record of index {item['index']} reached the host")
+            elif not installed:
+                report.fail(area, f"no EVC_INSTALLED record of {item['name']} followed the "
+                                  f"EVC_REMOVED record of index {item['index']}")
+            else:
+                report.note(area, f"{item['name']} taken at {installs[0] / 1e6:.2f} us, its "
+                                  f"EVC_INSTALLED record at {installed[0] / 1e6:.2f} us")
+
+
 # DEBUG READS
 # Each debug read result taken over the register port is compared with the
 # model's EV_READ result of the same group, in trace order.
@@ -953,7 +1075,8 @@ def check(run):
         transmitted.append(tx)
     records, aborts = read_records(os.path.join(run, "records.txt"))
     writes = read_writes(os.path.join(run, "sdram_writes.txt"))
-    testbench_lines = read_lines(os.path.join(run, "tb.txt"))
+    # An error that quotes a command line ends in that line's newline.
+    testbench_lines = [line for line in read_lines(os.path.join(run, "tb.txt")) if line.strip()]
     check_testbench(meta, testbench_lines, report)
     check_expectations(meta, traces, testbench_lines, report)
     tx_resets = []
@@ -964,6 +1087,7 @@ def check(run):
             tx_resets[-1][1] = int(words[2]) + 100_000
     tx_resets = [(start, end if end is not None else 1 << 62) for start, end in tx_resets]
 
+    check_hold(meta, traces, records, testbench_lines, report)
     pointer = check_records(meta, expected, records, report)
     check_final_pointers(meta, engines, pointer, report)
     covered = check_acks(meta, expected, transmitted, tx_resets, report)

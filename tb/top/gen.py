@@ -15,7 +15,7 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
     install NAME | remove NAME | read NAME    events through the register port
     credit NAME edge=N|+N [snd=N] [update=1]
     seg NAME off=N [len=L] [flags=AF] [win=W] [ack=N] [gap=B] [fcs=bad] [er=K]
-             [kind=bad_ip_sum|bad_tcp_sum] [cut=BYTES stop=T] [id=ID]
+             [kind=bad_ip_sum|bad_tcp_sum] [cut=BYTES stop=T] [id=ID] [count=N]
     run NAME off=N len=L mss=M [gap=B]        consecutive segments
     frame port=P kind=K [fcs=bad] [len=L] [id=ID]
           K: arp ipv6 udp ip_options fragment truncated unknown runt long syn
@@ -29,6 +29,13 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
     control port=P len=L          host control frame of L bytes
     latency ID max=one|two|NS [blocks=N] [known_miss=1]
     expect retrain | expect credit NAME | expect link_up
+    expect almost_full group=G    verdict_almost_full of group G rises, holds an event
+                                  and falls again
+    expect removed NAME | expect release NAME | expect installed NAME
+                                  EVC_REMOVED of NAME reaches the host, EV_RELEASE of
+                                  NAME is taken while verdict_almost_full is asserted,
+                                  NAME's install is taken after the flag falls and
+                                  gets EVC_INSTALLED after the index's EVC_REMOVED
     option KEY=VALUE              check options (repeat_writes=1, refusals=1, port_reset=1,
                                   counters=0, final_pointer=0, the least numbers of
                                   untagged four-block ACKs by IPv4 header sum
@@ -40,7 +47,8 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
 off and edge=+N count from the connection's initial RCV.NXT, and off=ring+N or
 ring-N counts from the ring size of the variant; window=N puts the initial right
 edge N bytes beyond it. flags are letters of A F S R P U. A latency bound of one
-or two is the variant's bound for one or two urgent ACKs on a port.
+or two is the variant's bound for one or two urgent ACKs on a port. seg with
+count=N sends N copies of the segment back to back.
 
 Register operations run one after another over QSPI. The local MAC addresses
 and the installs ahead of the first other statement are the setup, and traffic
@@ -449,7 +457,11 @@ class Scenario:
         elif keyword == "credit":
             self.credit(plain[0], options)
         elif keyword == "seg":
-            self.seg(plain[0], options)
+            count = number(options.pop("count", "1"))
+            if count > 1 and "id" in options:
+                raise ScenarioError("a segment sent more than once takes no id")
+            for _ in range(count):
+                self.seg(plain[0], dict(options))
         elif keyword == "run":
             self.run(plain[0], options)
         elif keyword == "frame":
@@ -490,9 +502,12 @@ class Scenario:
                                      known_miss=number(options.pop("known_miss", "0"))))
         elif keyword == "expect":
             item = dict(kind=plain[0])
-            if plain[0] == "credit":
+            if plain[0] in ("credit", "removed", "release", "installed"):
                 connection = self.connection(plain[1])
-                item.update(group=connection["group"], index=connection["index"])
+                item.update(name=plain[1], group=connection["group"], index=connection["index"],
+                            cid=connection["cid"], peer_port=connection["peer_port"])
+            elif plain[0] == "almost_full":
+                item.update(group=number(options.pop("group")))
             elif plain[0] not in ("retrain", "link_up"):
                 raise ScenarioError(f"unknown expectation {plain[0]}")
             self.expectations.append(item)

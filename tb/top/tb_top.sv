@@ -869,6 +869,49 @@ module tb_top;
       error($sformatf("read_level reads %0d, the read queue holds 512 words", dut.read_level));
     end
 
+  // VERDICT QUEUE HOLD
+  // Edges of verdict_almost_full, every event the engine takes and every
+  // release the mover hands over, each with the entries in use. Only
+  // EV_RELEASE may be taken while the flag is asserted.
+  logic       almost_full_before [2] = '{1'b1, 1'b1};
+  longint     almost_full_most [2] = '{0, 0};   // entries in use, highest while asserted
+  longint     events_held [2] = '{0, 0};        // cycles a held event was on offer
+
+  for (genvar group = 0; group < 2; group++) begin : g_hold
+    always @(posedge eng_clk)
+      if (dut.eng_rst) begin
+        almost_full_before[group] <= 1'b1;
+      end else begin
+        longint level;
+        level = longint'(10'(dut.g_group[group].mover.vq_write - dut.g_group[group].mover.vq_done));
+        if (dut.verdict_almost_full[group] &&
+            (!almost_full_before[group] || level > almost_full_most[group]))
+          almost_full_most[group] = level;
+        if (dut.verdict_almost_full[group] != almost_full_before[group])
+          $fwrite(tb_file, "almost_full %0d %s %0d level %0d most %0d\n", group,
+                  dut.verdict_almost_full[group] ? "rise" : "fall", $time, level,
+                  almost_full_most[group]);
+        almost_full_before[group] <= dut.verdict_almost_full[group];
+
+        if (dut.event_valid[group] && dut.verdict_almost_full[group] &&
+            dut.event_in[group].op != EV_RELEASE)
+          events_held[group]++;
+
+        if (dut.event_valid[group] && dut.event_ready[group]) begin
+          $fwrite(tb_file, "engine_event %0d %0d op %0d conn %0d almost_full %0d level %0d\n",
+                  group, $time, dut.event_in[group].op, dut.event_in[group].conn,
+                  dut.verdict_almost_full[group], level);
+          if (dut.verdict_almost_full[group] && dut.event_in[group].op != EV_RELEASE)
+            error($sformatf("group %0d took event op %0d while verdict_almost_full was asserted",
+                            group, dut.event_in[group].op));
+        end
+
+        if (dut.release_valid[group] && dut.release_ready[group])
+          $fwrite(tb_file, "release_out %0d %0d conn %0d almost_full %0d level %0d\n", group,
+                  $time, dut.release_conn[group], dut.verdict_almost_full[group], level);
+      end
+  end
+
   task automatic write_stage_rates(input string moment);
     $fwrite(tb_file, "rates %s at %0d eng %0d sdram %0d host %0d\n", moment, $time, eng_cycles,
             sdram_cycles, host_cycles);
@@ -930,6 +973,8 @@ module tb_top;
       $fwrite(tb_file, "mover %0d records %0d held %0d writes %0d held %0d\n", group,
               record_moved[group], record_held[group], write_moved[group], write_held[group]);
     $fwrite(tb_file, "replay words %0d held %0d\n", replay_moved, replay_held);
+    for (int group = 0; group < 2; group++)
+      $fwrite(tb_file, "events_held %0d cycles %0d\n", group, events_held[group]);
     write_stage_rates("end");
 `endif
     $fwrite(tb_file, "end %0d errors %0d\n", $time, errors);
