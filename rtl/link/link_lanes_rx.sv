@@ -3,7 +3,7 @@ module link_lanes_rx
   import link_pkg::*;
 #(
   parameter int TAPS         = 128,
-  parameter int SETTLE       = 8,               // host_clk cycles after a delay step
+  parameter int SETTLE       = 9,               // host_clk cycles after a delay step
   parameter int CHECKS       = 8,               // symbols compared at each tap
   parameter int EYE_MIN      = 8,               // taps of the narrowest usable eye
   parameter int PHASE_TRIES  = 64               // symbols to find the word phase
@@ -53,21 +53,27 @@ module link_lanes_rx
 
   // PATTERN SEARCH
   // A symbol window h[o +: 16] is searched for either training pattern. The
-  // two patterns have sixteen distinct rotations and share none.
-  logic [2:0] found;
-  logic [3:0] offset [3];
-  logic [3:0] offset_q [3];
-  logic [2:0] found_q;
+  // two patterns have sixteen distinct rotations and share none. The compare
+  // of each window is registered before the lowest hit is encoded, so the
+  // results of a strobe cycle are ready two cycles later.
+  logic [15:0] hit [3];
+  logic [2:0]  found;
+  logic [3:0]  offset [3];
+  logic [3:0]  offset_q [3];
+  logic [2:0]  found_q;
+
+  always_ff @(posedge host_clk)
+    for (int lane = 0; lane < 3; lane++)
+      for (int o = 0; o < 16; o++)
+        hit[lane][o] <= history[lane][o +: 16] == RET_TRAIN_SEARCH ||
+                        history[lane][o +: 16] == RET_TRAIN_LOCKED;
 
   always_comb begin
     for (int lane = 0; lane < 3; lane++) begin
-      found[lane]  = 1'b0;
+      found[lane]  = |hit[lane];
       offset[lane] = '0;
       for (int o = 15; o >= 0; o--)
-        if (history[lane][o +: 16] == RET_TRAIN_SEARCH || history[lane][o +: 16] == RET_TRAIN_LOCKED) begin
-          found[lane]  = 1'b1;
-          offset[lane] = 4'(o);
-        end
+        if (hit[lane][o]) offset[lane] = 4'(o);
     end
   end
 
@@ -80,6 +86,7 @@ module link_lanes_rx
   logic [1:0] phase;
   logic       slip;
   logic       strobe;
+  logic       strobe_hit;                        // window compares of the strobe cycle are ready
   logic       strobe_q;                          // search results of the strobe cycle are ready
 
   assign strobe = phase == 2'd3;
@@ -87,7 +94,8 @@ module link_lanes_rx
   always_ff @(posedge host_clk) begin
     if (host_rst)  phase <= '0;
     else if (!slip) phase <= phase + 1'b1;
-    strobe_q <= strobe && !slip;
+    strobe_hit <= strobe && !slip;
+    strobe_q   <= strobe_hit;
   end
 
   // TRAINING
