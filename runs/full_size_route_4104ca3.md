@@ -12,7 +12,7 @@ Seeds 1 and 3 routed (router1 6,647 s and 7,114 s, on a machine running ten
 placements at once), hold is clean on both and the crossing check passes on
 both (37 paths). Neither met every clock. Seed 4 was stopped after 10,666 s
 with 21,124 arcs left and seed 2, which had to be started again after 50
-minutes, after 7,605 s with 21,606 left, to give the runs of c1a58eb the
+minutes by a mistaken stop, after 7,605 s with 21,606 left, to give the runs of c1a58eb the
 machine. They have no figures.
 
 ## Clocks after routing (MHz)
