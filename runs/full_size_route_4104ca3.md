@@ -10,10 +10,10 @@ with the flow's defaults on seeds 1 to 4, side by side with the WAN runs:
 
 Seeds 1 and 3 routed (router1 6,647 s and 7,114 s, on a machine running ten
 placements at once), hold is clean on both and the crossing check passes on
-both (37 paths). Neither met every clock. Seed 4 was stopped after 10,666 s
-with 21,124 arcs left and seed 2, which had to be started again after 50
-minutes by a mistaken stop, after 7,605 s with 21,606 left, to give the runs of c1a58eb the
-machine. They have no figures.
+both (37 paths). Neither met every clock. Seed 2 was stopped by mistake after 50
+minutes and started again. We stopped it after 7,605 s of routing with 21,606
+arcs left, and seed 4 after 10,666 s with 21,124 left, to give the runs of
+c1a58eb the machine. They have no figures.
 
 ## Clocks after routing (MHz)
 
