@@ -12,34 +12,39 @@ Missed targets
 
 * **The WAN variant has not been routed.** It did not fit the device until
   ff0286f (117% of the LUT sites at f27e466, 107% at c7dd53e), and at eb0e3fb
-  no placer reached a legal placement (runs/wan_placement_eb0e3fb.md). From
-  3675e5f, where the write-back register holds the WAN list for the list write
-  and the debug read result sits in distributed RAM (59,391 flip-flops), the
-  static placer reaches a legal placement on most seeds, and at 6dde65f the
-  netlist packs to 73,817 TRELLIS_COMB (88%) and 59,636 flip-flops (71%).
-  Neither router finishes (runs/wan_route_6dde65f.md): router1 had 155,908 of
-  344,471 arcs left after two hours on 3675e5f seed 1 and was slowing, and
-  router2 brought the overused wires down to 71,181 in four iterations and then
-  let them grow to 108,659 by the eleventh, and with its alternate weights held
-  them near 76,000 from the ninth iteration on (6dde65f seed 7). The nets of the
-  two group engines hold 52% of the overused wires. The static placer's strict
-  legalisation did not end within an hour on two of six seeds. The engines'
-  interval logic (and the ACK schedulers' request tables, 3,072 LUT positions)
-  are the candidates to shrink or spread, and were not tried.
-* **The storage variant meets every clock on one seed only.** The netlist of
-  5a8594a met every clock, setup and hold, on seed 3 with the flow's defaults
-  (eng_clk 102.8 of 90 MHz, host_clk 150.7 of 150, sdram_clk 154.1 of 125),
-  and ecppack wrote its bitstream (runs/full_size_route_5a8594a.md).
-  Seed 1 met every clock but host_clk (132.7 MHz), and seeds 2 and 5 were
-  stopped unrouted to land the results. A release needs the committed seed and at least one of three
-  others to meet every clock. host_clk has the least margin: 6.64 ns against
-  6.67 on seed 3, 132.7 MHz on seed 1 and 125.7 to 143.2 MHz on the four
-  seeds of 6dde65f, limited by the replay buffer's take logic spread over 50 columns, the intake's
-  source choice over seven LUTs and the return layer's credit check
-  (runs/full_size_route_6dde65f.md). A port's receive reset synchronizer can
-  land far from its MAC (rgmii_rxc[2] at 122.1 MHz on 6dde65f seed 5), and is
-  left as it is, since its latency is part of the rule that a frame cut by a
-  stopped receive clock never commits.
+  no placer reached a legal placement (runs/wan_placement_eb0e3fb.md). At
+  6dde65f it packs to 73,817 TRELLIS_COMB (88%) and 59,636 flip-flops (71%),
+  and the static placer legalised two of the four seeds we waited for, but
+  neither router finished (runs/wan_route_6dde65f.md): router1 slowed to a few
+  thousand arcs an hour with about 150,000 left, and router2's overused wires
+  stopped falling near 71,000 to 76,000, half of them on the two group engines'
+  nets. From 4104ca3 the eight ACK schedulers' request tables sit in block RAM
+  in the WAN variant (70,470 TRELLIS_COMB, 84%, and 201 of 208 EBRs), which
+  raised the wirelength before legalisation by a fifth. The static placer's
+  strict legalisation did not end on any of six seeds of 4104ca3 in 35 to 95
+  minutes, nor on two seeds of the same RTL with distributed tables in 90
+  minutes (runs/wan_route_4104ca3.md). This is the third well-founded attempt
+  (logic cut to 88%, timing-driven placement with both routers, request tables
+  moved to block RAM) that has missed. The best figure is a legal placement at
+  88% with router1 at 155,908 of 344,471 arcs left after two hours. What limits
+  it is the group engines' logic density: they need a large cut, or a placer
+  that legalises at this fill.
+* **The storage variant meets every clock on one seed only.** Seed 3 of
+  c1a58eb met every clock, setup and hold (eng_clk 98.0 of 90 MHz, host_clk
+  152.6 of 150, sdram_clk 156.6 of 125), and its bitstream packs, as seed 3 of
+  5a8594a did before. On c1a58eb, seed 4 missed host_clk by 0.1 MHz (149.9),
+  seed 2 missed host_clk (134.0) and seed 1, the committed seed, missed
+  rgmii_rxc[4] (111.7), so the release rule (the committed seed and at least
+  one of three others) is not met (runs/full_size_route_c1a58eb.md). The
+  return lanes' pattern search, the worst host_clk path of both routed seeds
+  of 4104ca3, and the intake's source choice are registered now. host_clk is
+  limited by the return layer: its link reset copy 4.45 ns of wire from its
+  loads, its queue RAM's 4.26 ns clock-to-out, and its byte count's carry
+  chain. A port's receive reset synchronizer can land far from its MAC
+  (rgmii_rxc[4] at 111.7 MHz on c1a58eb seed 1 and 124.6 on 4104ca3 seed 1).
+  It is left as it is, since its latency is part of the rule that a frame cut
+  by a stopped receive clock never commits, and a copy beside each MAC has to
+  keep that rule.
 * **Line rate on all eight ports is not reached in every run.** Each mover's
   record path carried 90 M words/s against 120.3 M needed, so every port
   refused frames from 49 us into line-rate traffic (runs/line_rate.md). With

@@ -37,29 +37,32 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 | `make lint VARIANT=storage` | Verilator lint of the whole design |
 | `make test-regs VARIANT=wan` | register bus testbench (counters, snapshots, reset pulses, debug reads) |
 | `make test-events` | event multiplexer testbench (source order, shared credits, resets, register handshake) |
+| `make test-scheduler` | ACK scheduler testbench in both variants (placement, displacement, hand-off order and content) |
 | `make test-link` | host link testbenches: record FIFO, return lanes at every offset, forward frames and ACK words |
 | `make synth VARIANT=wan` | yosys synthesis into `build/wan/` |
 | `make pack VARIANT=storage` | synthesis and nextpnr packing for the device |
 | `make pnr VARIANT=storage SEED=1` | full place and route with the real LPF, then the bitstream (`FLOORPLAN=1` adds the shell regions) |
 | `make full` | both variants synthesized and routed on four seeds each, for a release |
 | `make full-rate VARIANT=storage` | the full-rate runs of eight ports, outside CI (about 15 minutes) |
-| `make coverage VARIANT=storage` | line coverage of the twenty-one CI scenarios, outside CI |
+| `make coverage VARIANT=storage` | line coverage of the CI scenarios, outside CI |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 
 `build/` holds every generated file and is never committed.
 
 ## Status
 
-Test figures come from the CI run of commit 03b14c5 on a fresh clone
-(runs/tests_03b14c5.md), the storage routes from the netlists of commits
-a2bf72e, 6dde65f and 5a8594a (runs/full_size_route_a2bf72e.md,
-runs/full_size_route_6dde65f.md, runs/full_size_route_5a8594a.md), the WAN
-place and route attempts from the netlists of 3675e5f and 6dde65f
-(runs/wan_route_6dde65f.md), out-of-context figures from the records they
+Test figures come from the CI run of commit 4439fa4 on a fresh clone
+(runs/tests_4439fa4.md), which holds the RTL of c1a58eb. The storage routes
+come from the netlists of c1a58eb, 4104ca3 and 5a8594a
+(runs/full_size_route_c1a58eb.md, runs/full_size_route_4104ca3.md,
+runs/full_size_route_5a8594a.md), the WAN place and route attempts from the
+netlists of 4104ca3 and 6dde65f (runs/wan_route_4104ca3.md,
+runs/wan_route_6dde65f.md), out-of-context figures from the records they
 name, and the full-rate figures from `make full-rate` on the RTL of commit
 b081c98 (runs/line_rate.md, runs/full_rate_storage.md, runs/full_rate_wan.md),
-which were not rerun after the lookup, ACK bus, host link and ACK builder
-changes. The full list of what is open, with reasons, is doc/known_issues.rst.
+which were not rerun after the lookup, ACK bus, host link, ACK builder and
+ACK scheduler changes. The full list of what is open, with reasons, is
+doc/known_issues.rst.
 
 Met:
 
@@ -71,11 +74,18 @@ Met:
 - The group engine matches the reference model on its fourteen engine cases
   in both variants, and on a fifteenth, with bit flips in every word group of
   the list, in the WAN variant (tb/engine).
-- The top-level testbench passes all twenty-one scenarios in each variant
+- The top-level testbench passes all twenty-two scenarios in each variant
   against the reference model, among them a reset of every clock domain alone
   with the engine's walk over every connection, R2, R4 with one and two urgent
-  ACKs, R5, R8, three second-review cases and untagged four-block ACKs whose
-  IPv4 header sum carries (runs/top_tb_checks.md).
+  ACKs, R5, R8, three second-review cases, untagged four-block ACKs whose
+  IPv4 header sum carries, and two removals whose releases must pass a verdict
+  queue held above 192 entries (runs/top_tb_checks.md,
+  runs/release_almost_full.md).
+- The storage variant met every clock, setup and hold, on seed 3 of c1a58eb
+  (eng_clk 98.0 of 90 MHz, host_clk 152.6 of 150, sdram_clk 156.6 of 125,
+  tx_clk 156.6 of 125, every receive clock 139.4 MHz or more), the crossing
+  check passes on it and its bitstream packs (runs/full_size_route_c1a58eb.md).
+  It packs to 61,018 TRELLIS_COMB (73%), 49,029 flip-flops and 181 EBRs.
 - At line rate on all eight ports with 15% out of order and four ports
   draining 14.6 KB holes at once, and at 60% of line rate, every ACK frame,
   record, delivered-pointer record and SDRAM write matched the model at
@@ -87,41 +97,40 @@ Met:
 - Out of context, both group engines meet 120 MHz on their seed run (storage
   128.2 MHz, WAN 137.4 MHz, runs/engine_ooc.md), the port unit meets every
   clock on all four seeds (runs/ack_transmit_luts.md, runs/port_ooc.md), and
-  the mover, SDRAM
-  unit and register bus meet their clocks with a third in hand
-  (runs/mem_ooc.md, runs/link_ooc.md, runs/shell_luts.md).
-- The register bus testbench (`make test-regs`, in CI for both variants)
-  checks the counter totals and snapshots past the nine-bit wrap of the port
-  counters, and the debug read words, with resets that interrupt the copy of
-  a result.
-- The host link testbenches (`make test-link`, in CI) train the return lanes
-  at every offset up to eleven bits and check every credit, control frame,
-  forward frame and ACK word against a model of the specification; they found
-  a record intake fault, now fixed (runs/link_unit_tb.md).
-
-- The event multiplexer testbench (`make test-events`, in CI) checks the
-  source order, the shared credit source of both groups, resets and the
-  register handshake, and fails on each of four planted faults
-  (runs/event_mux_tb.md).
+  the mover, SDRAM unit and register bus meet their clocks with a third in
+  hand (runs/mem_ooc.md, runs/link_ooc.md, runs/shell_luts.md).
+- Unit testbenches in CI: the register bus (counter totals and snapshots past
+  the nine-bit wrap, debug reads interrupted by resets), the host link
+  (return lanes trained at every offset, every credit, control frame, forward
+  frame and ACK word against a model of the specification,
+  runs/link_unit_tb.md), the event multiplexer (source order, shared credits,
+  resets, four planted faults caught, runs/event_mux_tb.md) and the ACK
+  scheduler (placement, displacement, hand-off order and content in both
+  variants, four planted faults caught, runs/scheduler_tb.md).
 
 Open:
 
-- The storage variant meets every clock on one seed. The netlist of 5a8594a
-  met every clock, setup and hold, on seed 3 with the flow's defaults
-  (eng_clk 102.8 of 90 MHz, host_clk 150.7 of 150, sdram_clk 154.1 of 125),
-  and its bitstream packs; seed 1 met every clock but host_clk (132.7 of 150);
-  seeds 2 and 5 were stopped unrouted (runs/full_size_route_5a8594a.md). Hold
-  is clean and the crossing check passes on both routed seeds. A release needs
-  a second seed to meet every clock, and host_clk, limited by the intake's
-  source choice and the replay buffer's take logic, has the least margin
-  (runs/full_size_route_6dde65f.md). It packs to 61,361 TRELLIS_COMB (73%),
-  48,689 flip-flops and 181 EBRs.
-- The WAN variant has not been routed. It packs to 73,817 TRELLIS_COMB (88%)
-  and 59,636 flip-flops at 6dde65f and places legally on most seeds, but
-  router1 slows to a few thousand arcs an hour with about 150,000 left, and
-  router2's overuse stops falling near 71,000 to 76,000 wires, half of it on
-  the group engines' nets (runs/wan_route_6dde65f.md). The engines' interval
-  logic is the congestion to cut.
+- The storage variant meets every clock on one seed of four, and a release
+  needs the committed seed and one other. On c1a58eb, seed 3 met every clock,
+  seed 4 missed host_clk by 0.1 MHz (149.9), seed 2 missed host_clk (134.0)
+  and seed 1, the committed seed, missed rgmii_rxc[4] (111.7), with hold clean
+  and the crossing check passing on all four (runs/full_size_route_c1a58eb.md).
+  host_clk's limits are now all in the return layer (its reset copy, its queue
+  RAM output and its byte count), and port 4's receive reset synchronizer lands
+  far from its MAC on two of eight recent seeds.
+- The WAN variant has not been routed. Its ACK request tables now sit in
+  block RAM, which brings it to 70,470 TRELLIS_COMB (84%) and 201 of 208 EBRs
+  at 4104ca3, but the static placer's strict legalisation did not end on any
+  of six seeds, nor on two seeds of the same RTL with distributed tables
+  (runs/wan_route_4104ca3.md). At 6dde65f (88%) it placed legally on some
+  seeds, and router1 slowed to a few thousand arcs an hour with about 150,000
+  left, while router2's overuse stopped falling near 71,000 to 76,000 wires,
+  half of it on the group engines' nets (runs/wan_route_6dde65f.md). Three
+  different attempts have missed; the engines need a large cut.
+- The ACK scheduler testbench keeps two listed misses: urgent_waiting rises a
+  cycle after an urgent head word, and requests two cycles apart can displace
+  the wrong entry, which the engine's one request a slot rules out
+  (runs/scheduler_tb.md).
 - At line rate on all eight ports with eight ports draining at once, port 7
   refused one frame (storage) or two (WAN) at the MAC at b081c98, because the
   record intake runs out of margin at that peak (full_rate is a listed miss,
@@ -135,4 +144,4 @@ Open:
   the flat netlist takes hours (runs/netlist_smoke.md).
 - Not built yet: the four-state run, RGMII and link timing budgets, RFC 7323
   timestamp checks. The crossing-bound check (tools/crossing_check.py) has read
-  one routed committed state.
+  the routed committed states named above.
