@@ -97,8 +97,6 @@ module host_link
   // RECORD INTAKE
   logic        framed_valid, framed_ready;
   logic [66:0] framed_word;
-  logic        intake_valid, intake_ready;
-  logic [66:0] intake_word;
   logic        drain_ready_inner;
 
   assign drain_record_ready = drain_ready_inner && !host_rst;
@@ -109,15 +107,7 @@ module host_link
     .host_clk(host_clk), .host_rst(host_rst_intake), .link_rst(link_rst_intake),
     .drain_record_valid(drain_record_valid && !host_rst), .drain_record_ready(drain_ready_inner),
     .drain_record_word(drain_record_word),
-    .out_valid(intake_valid), .out_ready(intake_ready), .out_word(intake_word)
-  );
-
-  // A second register stage between the intake and the replay buffer, so
-  // each carries only a flop-to-flop path across the distance between them.
-  skid_reg #(.WIDTH(67)) replay_stage (
-    .clk(host_clk), .rst(link_rst_replay),
-    .in_valid(intake_valid), .in_ready(intake_ready), .in_data(intake_word),
-    .out_valid(framed_valid), .out_ready(framed_ready), .out_data(framed_word)
+    .out_valid(framed_valid), .out_ready(framed_ready), .out_word(framed_word)
   );
 
   // FRAMER AND REPLAY BUFFER

@@ -311,6 +311,7 @@ module link_intake
   // next burst is looked up while the body ahead of it still streams. A
   // second header waits at the input until the first is chosen.
   logic        drain_valid, drain_take, drain_start, drain_write, drain_in_ready;
+  logic        drain_accept;                     // drain_take without the valid
   logic [65:0] drain_word;
   logic [1:0]  drain_position;                   // 0 header word 0, 1 header word 1, 2 body
   logic        header_full;                      // a whole header waits to be chosen
@@ -327,7 +328,7 @@ module link_intake
     .clk(host_clk), .rst(link_rst),
     .in_valid(drain_record_valid && !host_rst), .in_ready(drain_in_ready),
     .in_data(drain_record_word[65:0]),
-    .out_valid(drain_valid), .out_ready(drain_take),
+    .out_valid(drain_valid), .out_ready(drain_accept),
     .out_data(drain_word)
   );
 
@@ -338,19 +339,25 @@ module link_intake
   logic [65:0] drain_queue [16];                 // [65] last, [64] first, [63:0] data
   logic [3:0]  queue_write, queue_read;
   logic [4:0]  queue_level;
+  logic [4:0]  queue_level_up, queue_level_down;
   logic        queue_room, queue_fill;
+  logic        queue_any;                        // queue_level is not zero
   logic [65:0] drain_head;
   logic        drain_head_valid, drain_pop;
   logic        drain_head_ends;                  // the head is valid and the last word of its record
 
-  assign queue_fill = queue_level != 5'd0 && (!drain_head_valid || drain_pop);
+  // Both neighbours of the level are formed from the register alone, so the
+  // write only selects one and no carry chain follows the input's decision.
+  assign queue_level_up   = queue_level + 1'b1;
+  assign queue_level_down = queue_level - 1'b1;
+  assign queue_fill       = queue_any && (!drain_head_valid || drain_pop);
   assign drain_pop  = (word_select[WORD_DRAIN] || word_select[WORD_DRAIN_DUE]) && stage_ready && drain_head_valid;
 
   // Words outside a record are taken and dropped. A delivered bit that the
   // drain path sets is cleared.
   assign drain_start = drain_word[64] && !drain_word[65];
-  assign drain_take  = !host_rst && drain_valid && queue_room &&
-                       !(drain_position == 2'd0 && drain_start && header_full);
+  assign drain_accept = !host_rst && queue_room && !(drain_position == 2'd0 && drain_start && header_full);
+  assign drain_take   = drain_valid && drain_accept;
   assign drain_write = drain_take && (drain_position != 2'd0 || drain_start);
 
   always_ff @(posedge host_clk) begin
@@ -365,6 +372,7 @@ module link_intake
       queue_write      <= '0;
       queue_read       <= '0;
       queue_level      <= '0;
+      queue_any        <= 1'b0;
       queue_room       <= 1'b0;
       drain_head_valid <= 1'b0;
       drain_head_ends  <= 1'b0;
@@ -373,7 +381,17 @@ module link_intake
     end else begin
       if (drain_write) queue_write <= queue_write + 1'b1;
       if (queue_fill)  queue_read  <= queue_read + 1'b1;
-      queue_level      <= queue_level + 5'(drain_write) - 5'(queue_fill);
+      case ({drain_write, queue_fill})
+        2'b10: begin
+          queue_level <= queue_level_up;
+          queue_any   <= 1'b1;
+        end
+        2'b01: begin
+          queue_level <= queue_level_down;
+          queue_any   <= queue_level != 5'd1;
+        end
+        default: ;
+      endcase
       queue_room       <= queue_level < 5'd15;
       drain_head_valid <= queue_fill || (drain_head_valid && !drain_pop);
       if (queue_fill)     drain_head_ends <= drain_queue[queue_read][65];
@@ -445,6 +463,7 @@ module link_intake
   // after a choice still describe the record chosen, so nothing is picked
   // in it.
   logic [SOURCES-1:0] pick;
+  logic [SOURCES-1:0] went;                      // go of the cycle before
   logic               chose;                     // a choice in the cycle before
 
   always_comb begin
@@ -455,23 +474,26 @@ module link_intake
     choose      = |go;
   end
 
+  // The turn flags follow the choice a cycle late, from its registered go.
+  // Nothing is picked in the cycle after a choice, so no pick sees the old
+  // values.
   always_ff @(posedge host_clk) begin
     if (link_rst) begin
       last_mover <= 1'b0;
       mover_run  <= 2'd0;
       drain_turn <= 1'b0;
       chose      <= 1'b0;
+      went       <= '0;
     end else begin
       chose <= choose;
-      if (slot_free) begin
-        if (pick[0] || pick[1]) last_mover <= pick[1];
-        if (pick[DRAIN]) begin
-          mover_run  <= 2'd0;
-          drain_turn <= 1'b0;
-        end else if (pick[0] || pick[1]) begin
-          mover_run  <= drain_turn ? 2'd3 : mover_run + 1'b1;
-          drain_turn <= mover_run >= 2'd2;
-        end
+      went  <= go;
+      if (went[0] || went[1]) last_mover <= went[1];
+      if (went[DRAIN]) begin
+        mover_run  <= 2'd0;
+        drain_turn <= 1'b0;
+      end else if (went[0] || went[1]) begin
+        mover_run  <= drain_turn ? 2'd3 : mover_run + 1'b1;
+        drain_turn <= mover_run >= 2'd2;
       end
     end
   end
@@ -632,15 +654,25 @@ module link_intake
       word_select <= '0;
     end else if (slot_free) begin
       word_select <= {2'b00, go[DRAIN] && offer_pointer, go[DRAIN] && !offer_pointer, go[1], go[0]};
-    end else if (stage_take) begin
-      if (word_select[WORD_DRAIN_DUE] && drain_head[65]) word_select <= 6'(1) << WORD_DELIVERED0;
-      if (word_select[WORD_DELIVERED0])                  word_select <= 6'(1) << WORD_DELIVERED1;
+    end else if (stage_ready) begin
+      // Under these two selects the word on offer is the drain head or a
+      // REC_DELIVERED word, so the take needs only the head's valid and not
+      // the whole stage_valid.
+      if (word_select[WORD_DRAIN_DUE] && drain_head_valid && drain_head[65])
+        word_select <= 6'(1) << WORD_DELIVERED0;
+      if (word_select[WORD_DELIVERED0])
+        word_select <= 6'(1) << WORD_DELIVERED1;
     end
 
     if (slot_free) current_delivered <= pick[0] && offer_delivered[0] || pick[1] && offer_delivered[1];
   end
 
 `ifndef SYNTHESIS
+  // The drain queue's flag is kept beside its level and must agree with it.
+  always @(posedge host_clk)
+    if (!link_rst && queue_any != (queue_level != 5'd0))
+      $error("link_intake: the drain queue's flag disagrees with its level");
+
   // A mover record is chosen only once it is whole, so its words never run out.
   always @(posedge host_clk)
     if (!link_rst && (word_select[WORD_MOVER0] && !fifo_out_valid[0] || word_select[WORD_MOVER1] && !fifo_out_valid[1]))

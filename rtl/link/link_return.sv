@@ -381,23 +381,28 @@ module link_return
   // logic of its original, so the two always agree. The reset stays out of
   // the address too. From the second cycle of a reset copy_read is zero and
   // copy_waiting low, so the address is zero well before the first entry.
-  logic                copy_step, copy_take_due, copy_valid, copy_waiting;
-  logic [QUEUE_LOG2:0] copy_read;
-  logic                copy_load;
+  // The address after a load is kept in its own register, so the load only
+  // selects between two registers and no carry chain follows it.
+  logic                  copy_step, copy_take_due, copy_valid, copy_waiting;
+  logic [QUEUE_LOG2:0]   copy_read;
+  logic [QUEUE_LOG2-1:0] copy_read_after;        // copy_read + 1
+  logic                  copy_load;
 
   assign copy_load       = (!copy_valid || (copy_step && copy_take_due)) && copy_waiting;
-  assign queue_read_next = copy_read[QUEUE_LOG2-1:0] + QUEUE_LOG2'(copy_load);
+  assign queue_read_next = copy_load ? copy_read_after : copy_read[QUEUE_LOG2-1:0];
 
   (* keep *) always_ff @(posedge clk) begin
     copy_step     <= !link_rst_unpack && !copy_step;
     copy_take_due <= entry_take_now;
     copy_waiting  <= !link_rst_unpack && copy_read != queue_commit;
     if (link_rst_unpack) begin
-      copy_valid <= 1'b0;
-      copy_read  <= '0;
+      copy_valid      <= 1'b0;
+      copy_read       <= '0;
+      copy_read_after <= QUEUE_LOG2'(1);
     end else if (copy_load) begin   // the same as queue_load outside a reset
-      copy_valid <= 1'b1;
-      copy_read  <= copy_read + 1'b1;
+      copy_valid      <= 1'b1;
+      copy_read       <= copy_read + 1'b1;
+      copy_read_after <= copy_read_after + 1'b1;
     end else if (copy_step && copy_take_due) begin
       copy_valid <= 1'b0;
     end
@@ -568,6 +573,7 @@ module link_return
     if (link_rst_unpack) unpack_reset_seen <= 1'b1;
     if (unpack_reset_seen && !link_rst_unpack &&
         (copy_read != queue_read || copy_valid != entry_valid || copy_step != step ||
+         copy_read_after != copy_read[QUEUE_LOG2-1:0] + 1'b1 ||
          copy_waiting != queue_waiting || copy_take_due != entry_take_due))
       $error("link_return: read address copies differ from the head's flops");
     if (take && taken)

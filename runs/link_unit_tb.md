@@ -148,3 +148,120 @@ link at 189.6 MHz (storage, seed 1), against the 200 MHz target; the link's wors
 path is now the replay buffer's unregistered RAM output. The intake needs 1,980
 LUT4, 2,249 flip-flops and 8 EBRs (both 512-word crossings and both summary
 stores).
+
+## host_clk paths of the framer, return queue and drain queue
+
+The storage routes of c4a8f17 missed host_clk (150 MHz) on three of four seeds, each
+time inside the host link and each time on a different path:
+
+| Seed | host_clk (MHz) | Worst path |
+|---|---|---|
+| 1 | 127.3 | replay stage `out_valid` through the framer's `take_body` into the load enable of the stage's 67 data flops, 7.1 ns of it routing |
+| 2 | 135.5 | `copy_load` through the carry chain of `queue_read_next` into the address of the return queue EBR |
+| 3 | 146.8 | `drain_position` through `queue_room` and `drain_write` into the carry chain of the drain queue's `queue_level` |
+| 4 | 155.5 | met |
+
+Out of context the link was limited by the replay buffer's EBR read without its
+output register (4.26 ns from the clock to the data) and, once that was registered,
+by the frame table read in the same way. Each of the routed paths is a decision that
+fans out through a LUT or two into a wide enable or a carry chain, so we moved the
+decisions ahead of the fanout.
+
+- The stage in front of the framer now sits in `link_replay`. A frame that closes
+  while a word waits is either full or out of room, so the framer's ready does not
+  need the stage's valid, and it is registered a cycle ahead from the next values of
+  `frame_open`, `body_full` and the room flags. The stage's load (`!stage_valid ||
+  ready`) is registered the same way in four copies with `keep`, one for each quarter
+  of the word, so every load enable comes straight from a flop. A `body_last` flag
+  beside `body_count` keeps the count's compare out of the ready.
+- The room flags are now the sign of one subtraction, the write pointer less the
+  release pointer with the reserve already added as the release pointer is
+  registered. They are taken a cycle before the framer reads them and are exactly as
+  old as before, so the reserve of five words still holds.
+- The replay buffer is two 512 x 72 `mem_ram` halves with the EBR output register in
+  place of the first fabric stage. The halves are chosen behind the output registers
+  by four copies of the delayed address bit. A read still returns its word two cycles
+  after the address.
+- The frame table (64 x 11) is distributed RAM. The end of frame s is kept in slot
+  s + 1, so an acknowledgment addresses the table with its own low bits and no
+  subtraction. This frees the EBR that held the table.
+- The return queue's next read address selects between `copy_read` and a register
+  that holds `copy_read + 1`, so no carry chain follows `copy_load`.
+- In the intake, the drain queue's level loads one of its registered neighbours, and
+  `queue_fill` reads a registered `queue_any` flag in place of a compare of the
+  level. The drain stage's ready no longer contains its own valid, the REC_DELIVERED
+  steps of `word_select` take `stage_ready` with the drain head's valid in place of
+  `stage_take`, and the turn flags of the choice (`last_mover`, `mover_run`,
+  `drain_turn`) follow a choice a cycle later from the registered go. Nothing is
+  picked in the cycle after a choice, so no pick sees the older flags.
+
+No cycle changes at the link's ports or in its records. `make test-link` gives the
+same figures before and after the change: 2,498 frames (2,112 of 62 words, 22
+resent), 9,306 ACK words, 4,829 records and 562 frame closes in the cycle of a table
+read in the frames testbench, 30 frames and 900 records with `+held_headers`, 103
+retrains with 3,405 credits and 596 control frames in the lanes testbench, and 2,792
+records (137,471 words) in the intake testbench. The six fault cases and the record
+FIFO testbench pass. An earlier form of this change, before the last three timing
+edits, was synthesized in the whole storage design (`make synth VARIANT=storage`),
+which gave 162 DP16KD and 22 PDPW16KD without an error. `make test-top-variant
+VARIANT=storage` passed all 33 scenarios on a tree with the final form.
+
+### Out of context, before and after
+
+Run `link-ooc storage seed N`, host_clk at 200 MHz, on the link RTL of c4a8f17 and on
+this change with the other sources the same. Each seed was placed and routed alone
+with `make -f rtl/link/link.mk link-ooc-synth` and
+`make -f rtl/link/link.mk build/link/ooc-storage/host_link-seedN.json LINK_SEED=N`.
+
+| Seed | host_clk before (MHz) | host_clk after (MHz) | host_clk_l after | eng_clk after |
+|---|---|---|---|---|
+| 1 | 189.6 | 187.1 | 278.6 | 201.3 |
+| 2 | 175.8 | 166.4 | 304.2 | 195.8 |
+| 3 | 165.1 | 176.1 | 284.1 | 179.4 |
+| 4 | 172.4 | 175.9 | 303.9 | 193.5 |
+
+host_clk still misses 200 MHz on every seed, and the table does not show a clear
+gain. The figure of one seed moves by more than 20 MHz between netlists that differ
+in a few LUTs. Five intermediate netlists of this change gave 172.3 to 199.2 MHz,
+with lowest seeds of 176.6, 184.8, 183.2, 178.5 and 172.3 MHz (the first two with a
+later state of the common sources). What the change does show is where the limit
+sits. None of the paths that limited c4a8f17 (the stage load enable, the return
+queue address, the drain level, the replay buffer and frame table reads) is the
+worst path on any seed of the last netlist:
+
+| Seed | Worst path after the change | ns |
+|---|---|---|
+| 1 | transmitter `state` through the skip and the prefetch reset into the prefetch read pointer | 5.35 |
+| 2 | intake `mover[0]` lookup (`match`) through the offer into `offer_entry` | 6.01 |
+| 3 | intake `mover[0]` lookup (`match`) through the offer into `ready` | 5.68 |
+| 4 | transmitter prefetch write pointer through `wr_valid` into `head_waiting` | 5.69 |
+
+On the intermediate netlists the worst paths were of the same kinds: the intake's
+lookup and choice (`slot_free` and `go` into `entry_valid` and the operation
+registers, 5.2 to 5.6 ns), the drain input (`drain_position` through `drain_write`,
+5.4 to 5.5 ns), and the transmitter's CRC (`pick_word` into `middle_crc`, 5.3 to 5.7
+ns) and prefetch. The intake lookup and the transmitter are not changed here.
+
+From the seed 1 logs, the link grows from 6,260 to 6,471 LUT4s and falls from 4,940
+to 4,905 flops and from 15 to 14 EBRs. The LUTs go to the half select of the replay
+buffer (72), the distributed frame table and its read multiplexer, and the copies.
+
+### Checks added
+
+Each new simulation check fired on a planted fault in a scratch copy of `rtl/`
+under `build/tb_link_unit/<fault>/`, built with `LINK_UNIT_RTL_DIR` as above:
+
+| Fault | Change | Target | Outcome |
+|---|---|---|---|
+| fault_stage_load | `link_replay.sv`, the stage loads take `!stage_valid_next` alone | test-link-frames | fail: "the registered ready or stage load differs from the framer state" at 1.18 us, just after the link came up |
+| fault_room | `link_replay.sv`, the body reserve added to the release pointer is `REPLAY_WORDS - 3` | test-link-frames | fail: "a room flag differs from the words held" at 238.4 us (the flags differ only at 1,020 words held) |
+| fault_read_after | `link_return.sv`, `copy_read_after` reset to 0 in place of 1 | test-link-lanes | fail: "read address copies differ from the head's flops" at 347 ns |
+| fault_queue_any | `link_intake.sv`, `queue_any` stays set when the last word leaves the queue | test-link-intake | fail: "the drain queue's flag disagrees with its level" at 937.9 us |
+
+### Not checked
+
+- The full-design routes were not run with this change, so the seeds of the routed
+  design are not known. Only the out-of-context link was placed and routed, and the
+  full design was synthesized but not packed.
+- The WAN variant was not run. Its host link netlist was the same as the storage
+  variant's before.
