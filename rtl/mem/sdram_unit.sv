@@ -461,6 +461,7 @@ module sdram_unit
   logic [RING_WORD_W:0]    span_near [TABLE];
   logic [TABLE-1:0]        overlap;              // stage 3
   logic                    write_ok;
+  logic                    write_held;           // head checked and waiting for a drain
 
   always_ff @(posedge sdram_clk) begin
     /* verilator lint_off UNUSEDSIGNAL */
@@ -498,6 +499,10 @@ module sdram_unit
   always_ff @(posedge sdram_clk)
     write_ok <= !sdram_hold && head_valid && head_checked && !write_start &&
                 ahead_ok[CHECK_STAGES-1] && overlap == '0;
+
+  always_ff @(posedge sdram_clk)
+    write_held <= !sdram_hold && head_valid && head_checked && !write_start &&
+                  !(ahead_ok[CHECK_STAGES-1] && overlap == '0);
 
   // BURST PLANNING
   // The drain at plan_slot is cut into bursts that end on a 512-byte boundary
@@ -749,12 +754,42 @@ module sdram_unit
 
   choice_e choice;
 
+  // WRITE PRIORITY
+  // Writes and bursts take turns until half the write queue waits. Writes then
+  // go first, up to WRITE_RUN entries between bursts, because a full write
+  // queue stalls the movers and fills the port FIFOs, while a late burst only
+  // delays delivery. The next entry is checked only after the last word of the
+  // one before has left the staging FIFO, so a burst must also wait out those
+  // few cycles. It goes at once when the checked entry waits for a drain.
+  localparam int WRITE_FIRST_LEVEL = 256;  // words
+  localparam int WRITE_RUN         = 8;    // entries
+
+  logic       write_first;
+  logic       write_urgent;
+  logic [3:0] writes_in_row;               // write entries since the last burst
+
+  assign write_urgent = write_first && writes_in_row != 4'(WRITE_RUN);
+
   always_ff @(posedge sdram_clk) begin
-    if (sdram_hold)                                   choice <= CHOOSE_NONE;
-    else if (refresh_due)                             choice <= CHOOSE_REFRESH;
-    else if (write_ok && (prefer_write || !read_ok))  choice <= CHOOSE_WRITE;
-    else if (read_ok)                                 choice <= CHOOSE_READ;
-    else                                              choice <= CHOOSE_NONE;
+    write_first <= !sdram_hold &&
+                   QUEUE_W'(wq_available - wq_released) >= QUEUE_W'(WRITE_FIRST_LEVEL);
+    if (sdram_hold || read_start)
+      writes_in_row <= '0;
+    else if (write_start && writes_in_row != 4'(WRITE_RUN))
+      writes_in_row <= writes_in_row + 1'b1;
+  end
+
+  always_ff @(posedge sdram_clk) begin
+    if (sdram_hold)
+      choice <= CHOOSE_NONE;
+    else if (refresh_due)
+      choice <= CHOOSE_REFRESH;
+    else if (write_ok && (prefer_write || !read_ok || write_urgent))
+      choice <= CHOOSE_WRITE;
+    else if (read_ok && (!write_urgent || write_held))
+      choice <= CHOOSE_READ;
+    else
+      choice <= CHOOSE_NONE;
   end
 
   assign write_start = in_idle && delay_zero && choice == CHOOSE_WRITE;
@@ -1371,6 +1406,32 @@ module sdram_unit
         (return_slot != burst_out.slot || return_bytes != burst_out.bytes))
       $error("sdram_unit: burst fields not ready for the first returned word");
   end
+
+  // BURST WAIT
+  // A burst that may start waits at most for the access in progress, WRITE_RUN
+  // write entries and one refresh. The run stops at once when it waits longer,
+  // because an $error alone leaves the exit status of the simulation clean.
+  localparam int ENTRY_LONGEST   = 1 + T_RAS + 1 + T_RP + 1 + T_RCD + 2 * WRITE_WORDS_MAX + 8;
+  localparam int REFRESH_LONGEST = T_RAS + 1 + T_RP + T_RFC + 1;
+  localparam int BURST_WAIT_MAX  = LONGEST_ACCESS + WRITE_RUN * ENTRY_LONGEST + REFRESH_LONGEST;
+
+  int burst_wait;
+  int burst_wait_most;
+
+  always_ff @(posedge sdram_clk) begin
+    if (sdram_hold || !read_ok || read_start) burst_wait <= 0;
+    else                                      burst_wait <= burst_wait + 1;
+
+    if (sdram_queue_rst)                   burst_wait_most <= 0;
+    else if (burst_wait > burst_wait_most) burst_wait_most <= burst_wait;
+
+    if (!sdram_hold && burst_wait > BURST_WAIT_MAX)
+      $fatal(1, "sdram_unit: a burst waited more than %0d sdram_clk cycles to start",
+             BURST_WAIT_MAX);
+  end
+
+  final $display("sdram_unit: longest burst wait %0d of %0d sdram_clk cycles", burst_wait_most,
+                 BURST_WAIT_MAX);
 
 `endif
 
