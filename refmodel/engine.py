@@ -4,7 +4,7 @@ from .fields import (VERDICT, CONTEXT, INTERVAL, ACK_REQUEST, EVENT, SACK_MAX, M
                      CLS_TCP, CLS_EXCEPTION,
                      FLAG_FIN, FLAG_SYN, FLAG_RST, FLAG_ACK, FLAG_URG,
                      ACT_DROP, ACT_HOST, ACT_RING, ACT_EXCEPTION,
-                     EXC_NOT_TCP, EXC_UNKNOWN, EXC_CONTROL, EXC_FAILED, EXC_ECC,
+                     EXC_NOT_TCP, EXC_UNKNOWN, EXC_CONTROL, EXC_FAILED, EXC_ECC, EXC_HASH,
                      EVC_INSTALLED, EVC_STASH_FULL, EVC_REMOVED, EVC_FAILED, EVC_BUSY,
                      EV_INSTALL, EV_REMOVE, EV_CREDIT, EV_READ, EV_NEIGHBOR, EV_SWEEP,
                      EV_RELEASE, seq_lt, seq_le)
@@ -22,6 +22,11 @@ class Variant:
     niv: int
     buckets: int
     ring_w: int
+    check_w: int
+
+    @property
+    def conn_w(self):
+        return self.conns.bit_length() - 1
 
     @property
     def ring(self):
@@ -33,9 +38,50 @@ class Variant:
 
 
 VARIANTS = {
-    "storage": Variant("storage", conns=2048, niv=4, buckets=512, ring_w=14),
-    "wan": Variant("wan", conns=512, niv=16, buckets=128, ring_w=16),
+    "storage": Variant("storage", conns=2048, niv=4, buckets=512, ring_w=14, check_w=8),
+    "wan": Variant("wan", conns=512, niv=16, buckets=128, ring_w=16, check_w=2),
 }
+
+
+# HASH SLOTS
+# A stored table slot is the tuple from bit 0, the low conn_w bits of the
+# index, the valid bit and check_w check bits. Check bit i is the XOR of the
+# data bits j with j mod check_w = i.
+def tuple_buckets(variant, key):
+    mask = variant.buckets - 1
+    crc = tuple_crc(*key)
+    return crc & 0xFFF & mask, (crc >> 16) & 0xFFF & mask
+
+
+def slot_check(variant, data):
+    code = 0
+    for index in range(96 + variant.conn_w + 1):
+        if data >> index & 1:
+            code ^= 1 << (index % variant.check_w)
+    return code
+
+
+def slot_width(variant):
+    return 96 + variant.conn_w + 1 + variant.check_w
+
+
+def slot_word(variant, slot):
+    if slot is None:
+        return 0
+    (src_ip, dst_ip, src_port, dst_port), conn = slot
+    data = ((src_ip << 64) | (dst_ip << 32) | (src_port << 16) | dst_port
+            | (conn & (variant.conns - 1)) << 96 | 1 << (96 + variant.conn_w))
+    return data | slot_check(variant, data) << (97 + variant.conn_w)
+
+
+def slot_fields(variant, word):
+    """(failing, valid, key, conn) of a stored slot word."""
+    data_w = 97 + variant.conn_w
+    data = word & ((1 << data_w) - 1)
+    failing = slot_check(variant, data) != word >> data_w
+    bits = data & ((1 << 96) - 1)
+    key = (bits >> 64, (bits >> 32) & MASK32, (bits >> 16) & 0xFFFF, bits & 0xFFFF)
+    return failing, data >> (96 + variant.conn_w) & 1, key, (data >> 96) & (variant.conns - 1)
 
 
 @dataclass
@@ -75,10 +121,12 @@ class GroupEngine:
         self.intervals = [[] for _ in range(size.conns)]
         self.tables = [[[None] * WAYS for _ in range(size.buckets)] for _ in range(2)]
         self.stash = [None] * STASH
+        self.slot_flips = {}
         self.neighbors = [{"peer_mac": 0, "vlan": 0, "vlan_tci": 0} for _ in range(NEIGHBORS)]
         self.ecc_faults = {}
         self.ecc_corrected = 0
         self.ecc_failed = 0
+        self.hash_failed = 0
 
     # PACKED VIEWS
     def context_word(self, conn):
@@ -134,27 +182,43 @@ class GroupEngine:
         mask = self.variant.buckets - 1
         return crc & 0xFFF & mask, (crc >> 16) & 0xFFF & mask
 
+    def inject_hash(self, slot_code, bit):
+        """Flip one stored bit of a table slot, kept until the slot is written again."""
+        position = self._slot_position(slot_code)
+        self.slot_flips[position] = self.slot_flips.get(position, 0) ^ (1 << bit)
+
+    def _slot_position(self, code):
+        return (code >> 11) & 1, (code >> 2) & (self.variant.buckets - 1), code & 3
+
+    def _table_slot(self, table, bucket, way):
+        """(failing, valid, key, conn) of a table slot as the lookup reads it."""
+        word = slot_word(self.variant, self.tables[table][bucket][way])
+        return slot_fields(self.variant, word ^ self.slot_flips.get((table, bucket, way), 0))
+
+    def _write_slot(self, table, bucket, way, slot):
+        self.tables[table][bucket][way] = slot
+        self.slot_flips.pop((table, bucket, way), None)
+
+    def _taken(self, table, bucket, way):
+        failing, valid, _, _ = self._table_slot(table, bucket, way)
+        return failing or valid
+
     def _find(self, key, bucket0, bucket1):
+        """(conn or None, whether a table slot read fails its check)."""
+        failed = False
         for table, bucket in ((0, bucket0), (1, bucket1)):
-            for slot in self.tables[table][bucket]:
-                if slot is not None and slot[0] == key:
-                    return slot[1]
+            for way in range(WAYS):
+                failing, valid, stored, conn = self._table_slot(table, bucket, way)
+                failed = failed or failing
+                if valid and not failing and stored == key:
+                    return conn, failed
         for slot in self.stash:
             if slot is not None and slot[0] == key:
-                return slot[1]
-        return None
+                return slot[1], failed
+        return None, failed
 
     def _slot_code(self, table, bucket, way):
         return (table << 11) | (bucket << 2) | way
-
-    def _slot_entry(self, context):
-        code = context["slot"]
-        if context["slot_stash"]:
-            return self.stash, code & (STASH - 1)
-        way = code & 3
-        bucket = (code >> 2) & (self.variant.buckets - 1)
-        table = (code >> 11) & 1
-        return self.tables[table][bucket], way
 
     # WINDOW AND ACK
     @staticmethod
@@ -189,8 +253,10 @@ class GroupEngine:
 
     def _stored_addresses(self, conn):
         context = self.contexts[conn]
-        slots, way = self._slot_entry(context)
-        key = slots[way][0]
+        if context["slot_stash"]:
+            key = self.stash[context["slot"] & (STASH - 1)][0]
+        else:
+            _, _, key, _ = self._table_slot(*self._slot_position(context["slot"]))
         src_ip, dst_ip, src_port, dst_port = key
         neighbor = self.neighbors[context["neighbor"]]
         return dict(peer_mac=neighbor["peer_mac"], vlan=neighbor["vlan"],
@@ -244,8 +310,11 @@ class GroupEngine:
         if summary["frame_class"] != CLS_TCP:
             return emit(ACT_DROP)
         key = (summary["src_ip"], summary["dst_ip"], summary["src_port"], summary["dst_port"])
-        conn = self._find(key, summary["hash0"] & (self.variant.buckets - 1),
-                          summary["hash1"] & (self.variant.buckets - 1))
+        conn, failed = self._find(key, summary["hash0"] & (self.variant.buckets - 1),
+                                  summary["hash1"] & (self.variant.buckets - 1))
+        if conn is None and failed:
+            self.hash_failed += 1
+            return emit(ACT_EXCEPTION, reason=EXC_HASH)
         if conn is None:
             return emit(ACT_EXCEPTION, reason=EXC_UNKNOWN)
         verdict["conn"] = conn
@@ -293,7 +362,7 @@ class GroupEngine:
             acceptable = window > 0 and (first < window or last < window)
         if not acceptable:
             reply(True)
-            return emit(ACT_DROP)
+            return emit(ACT_DROP, peer_record=1)
 
         # Payload kept
         distance = signed32(seq - rcv_nxt)
@@ -302,19 +371,14 @@ class GroupEngine:
         keep_length = max(kept_end - kept_start, 0)
         trim_front = kept_start - distance if keep_length else 0
 
-        if payload_length == 0:
-            if fin and distance == 0:
+        # Pure ACK, or a FIN at rcv_nxt with nothing to keep
+        if keep_length == 0:
+            if fin and (seq + payload_length) & MASK32 == rcv_nxt:
                 context["rcv_nxt"] = (rcv_nxt + 1) & MASK32
                 context["fin_seen"] = 1
                 reply(True)
                 return emit(ACT_HOST, fin=1)
             return emit(ACT_HOST)
-
-        if keep_length == 0:
-            # Only the FIN was inside the window and it is not taken, so the
-            # segment is a plain duplicate.
-            reply(True)
-            return emit(ACT_DROP)
 
         entries = self.intervals[conn]
         if kept_start == 0:
@@ -338,8 +402,7 @@ class GroupEngine:
                     rcv_nxt = end
             else:
                 remaining.append(entry)
-        fin_taken = (fin and keep_length == payload_length and trim_front == 0
-                     and rcv_nxt == (seq + payload_length) & MASK32)
+        fin_taken = fin and rcv_nxt == (seq + payload_length) & MASK32
         if fin_taken:
             rcv_nxt = (rcv_nxt + 1) & MASK32
             context["fin_seen"] = 1
@@ -353,7 +416,7 @@ class GroupEngine:
                       trim_front, keep_length):
         if kept_end > self.variant.ring:
             reply(True)
-            return emit(ACT_DROP)
+            return emit(ACT_DROP, peer_record=1)
 
         spans = [(self._offset(entry["start"], rcv_nxt),
                   self._offset(entry["start"], rcv_nxt) + entry["length"], entry)
@@ -362,7 +425,7 @@ class GroupEngine:
             if start <= kept_start and kept_end <= end:
                 self._store_list(conn, list(entries), newest=entry)
                 reply(True)
-                return emit(ACT_DROP)
+                return emit(ACT_DROP, peer_record=1)
 
         merged = [(start, end, entry) for start, end, entry in spans
                   if start <= kept_end and kept_start <= end]
@@ -374,13 +437,13 @@ class GroupEngine:
             farthest_start, _, farthest = max(spans, key=lambda span: span[0])
             if farthest_start <= kept_start:
                 reply(True)
-                return emit(ACT_DROP)
+                return emit(ACT_DROP, peer_record=1)
             remaining.remove(farthest)
         newest = {"start": (rcv_nxt + new_start) & MASK32, "length": new_end - new_start,
                   "rank": 0}
         self._store_list(conn, remaining + [newest], newest=newest)
         reply(True)
-        return emit(ACT_RING, trim_front=trim_front, keep_length=keep_length)
+        return emit(ACT_RING, peer_record=1, trim_front=trim_front, keep_length=keep_length)
 
     # EVENTS
     def event(self, event, ack_full=0):
@@ -424,24 +487,25 @@ class GroupEngine:
         context = self.contexts[conn]
         key = (event["peer_ip"], event["local_ip"], event["peer_port"], event["local_port"])
         bucket0, bucket1 = self._buckets(tuple_crc(*key))
-        if context["valid"] or context["removing"] or self._find(key, bucket0, bucket1) is not None:
+        present = self._find(key, bucket0, bucket1)[0] is not None
+        if context["valid"] or context["removing"] or present:
             return self._record(result, conn, EVC_BUSY)
 
-        used0 = sum(slot is not None for slot in self.tables[0][bucket0])
-        used1 = sum(slot is not None for slot in self.tables[1][bucket1])
-        if min(used0, used1) < WAYS:
-            table, bucket = (0, bucket0) if used0 <= used1 else (1, bucket1)
-            slots = self.tables[table][bucket]
-            way = slots.index(None)
+        # A slot that fails its check counts as taken.
+        free0 = [way for way in range(WAYS) if not self._taken(0, bucket0, way)]
+        free1 = [way for way in range(WAYS) if not self._taken(1, bucket1, way)]
+        if free0 or free1:
+            table, bucket, way = ((0, bucket0, free0[0]) if len(free0) >= len(free1)
+                                  else (1, bucket1, free1[0]))
+            self._write_slot(table, bucket, way, (key, conn))
             slot_code, in_stash = self._slot_code(table, bucket, way), 0
         elif None in self.stash:
-            slots = self.stash
-            way = slots.index(None)
+            way = self.stash.index(None)
+            self.stash[way] = (key, conn)
             slot_code, in_stash = way, 1
         else:
             return self._record(result, conn, EVC_STASH_FULL)
 
-        slots[way] = (key, conn)
         self.contexts[conn] = dict(new_context(), valid=1, rcv_nxt=event["rcv_nxt"],
                                    snd_nxt=event["snd_nxt"], window_edge=event["window_edge"],
                                    window_shift=event["window_shift"], port=event["port"],
@@ -454,8 +518,10 @@ class GroupEngine:
         context = self.contexts[conn]
         if not context["valid"]:
             return self._record(result, conn, EVC_BUSY)
-        slots, way = self._slot_entry(context)
-        slots[way] = None
+        if context["slot_stash"]:
+            self.stash[context["slot"] & (STASH - 1)] = None
+        else:
+            self._write_slot(*self._slot_position(context["slot"]), None)
         context["valid"] = 0
         context["removing"] = 1
         self.intervals[conn] = []
@@ -505,22 +571,25 @@ class GroupEngine:
         size = self.variant
         self.tables = [[[None] * WAYS for _ in range(size.buckets)] for _ in range(2)]
         self.stash = [None] * STASH
+        self.slot_flips = {}
         self.neighbors = [{"peer_mac": 0, "vlan": 0, "vlan_tci": 0} for _ in range(NEIGHBORS)]
         self.ecc_corrected = 0
         self.ecc_failed = 0
+        self.hash_failed = 0
         return result
 
-    def sweep(self, conn, ack_full=0):
+    def sweep(self, conn, ack_full=0, owed=0):
+        """One sweep step, or with owed set an owed step, which acts as if ack_owed were set."""
         conn = self._index(conn)
         result = Result()
         if self._read_state(conn) is not None:
             self._record(result, conn, EVC_FAILED)
             return self._finish(result, conn)
         context = self.contexts[conn]
-        if context["valid"] and not context["failed"] and context["ack_owed"]:
+        if context["valid"] and not context["failed"] and (context["ack_owed"] or owed):
             result.ack_port = context["port"]
-            if not ack_full:
-                self._ack(result, conn, context["port"], False, 0, self._stored_addresses(conn))
+            self._ack(result, conn, context["port"], False, ack_full,
+                      self._stored_addresses(conn))
         return self._finish(result, conn)
 
 

@@ -50,7 +50,7 @@ SUMMARY = Layout("summary_t", [
 
 # ENGINE
 VERDICT = Layout("verdict_t", [
-    ("spare", 2), ("event_record", 1), ("event_code", 4), ("drain_length", 16),
+    ("spare", 1), ("peer_record", 1), ("event_record", 1), ("event_code", 4), ("drain_length", 16),
     ("keep_length", 11), ("trim_front", 11), ("conn", 11), ("reason", 3),
     ("fin", 1), ("action", 2), ("port", 2),
 ])
@@ -104,7 +104,7 @@ FLAG_FIN, FLAG_SYN, FLAG_RST, FLAG_PSH, FLAG_ACK, FLAG_URG = (1 << bit for bit i
 
 ACT_DROP, ACT_HOST, ACT_RING, ACT_EXCEPTION = 0, 1, 2, 3
 
-EXC_NONE, EXC_NOT_TCP, EXC_UNKNOWN, EXC_CONTROL, EXC_FAILED, EXC_ECC = range(6)
+EXC_NONE, EXC_NOT_TCP, EXC_UNKNOWN, EXC_CONTROL, EXC_FAILED, EXC_ECC, EXC_HASH = range(7)
 
 (EVC_INSTALLED, EVC_STASH_FULL, EVC_REMOVED, EVC_FAILED, EVC_FIN, EVC_CONTEXT,
  EVC_BUSY) = range(1, 8)

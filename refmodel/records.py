@@ -103,12 +103,18 @@ def mover(variant, group, verdict, summary=None, frame=b""):
             output.drains.append({"cid": connection, "write_stamp": 0,
                                   "seq": (seq + verdict["keep_length"]) & MASK32,
                                   "length": verdict["drain_length"]})
-    elif action == ACT_HOST:
-        output.records.append(Record(record_header(
-            REC_PEER, port=port, fin=verdict["fin"], cid=connection, seq=summary["seq"],
-            peer_ack=summary["ack"], peer_window=summary["window"])))
-    elif action == ACT_RING:
+        return output
+
+    if action == ACT_RING:
         output.ring_writes.extend(ring_writes(variant, group, verdict["conn"], seq, kept))
+    if action in (ACT_HOST, ACT_RING) or verdict["peer_record"]:
+        # A FIN after payload received before is at the end of that payload.
+        seq = summary["seq"]
+        if verdict["fin"]:
+            seq = (seq + summary["payload_length"]) & MASK32
+        output.records.append(Record(record_header(
+            REC_PEER, port=port, fin=verdict["fin"], cid=connection, seq=seq,
+            peer_ack=summary["ack"], peer_window=summary["window"])))
     return output
 
 

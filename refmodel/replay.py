@@ -8,12 +8,14 @@ line, with numbers in hexadecimal without prefix:
     variant storage|wan
     seg TAG PORT ACK_FULL CONN SUMMARY     summary_t, 80 digits
     evt TAG PORT ACK_FULL CONN EVENT       event_t, 71 digits
-    swp TAG PORT ACK_FULL CONN             one ack-owed sweep step
+    swp TAG PORT ACK_FULL CONN OWED        one ack-owed sweep step, OWED 1 for an owed step
     ecc TAG CONN WORD MASK                 data bits MASK of stored word WORD flipped
+    hash TAG SLOT BIT                      bit BIT of the table slot with code SLOT flipped
 
 TAG is free text without blanks (the testbench writes its cycle, c123).
-PORT, ACK_FULL and CONN are trace_port, trace_ack_full and trace_conn; the
-segment's port and the sweep's CONN are inputs, the other values are checked.
+PORT, ACK_FULL, CONN and OWED are trace_port, trace_ack_full, trace_conn and
+trace_owed. The segment's port and the sweep's CONN and OWED are inputs, the
+other values are checked.
 WORD counts the stored words of a connection, 0 and 1 for the context and 2 on
 for the interval entries.
 Blank lines and lines starting with # are skipped, and any other line is an
@@ -26,7 +28,7 @@ with the index of the request that made it (r0 is the first request):
     ack rN MASK REQUEST                    ack_valid bit mask, ack_request_t, 129 digits
     read rN CONTEXT INTERVALS              context_t, 32 digits, interval_t [NIV-1:0]
     port rN PORT                           port whose ack_full decided request N
-    counters rN CORRECTED FAILED           ECC counters after the last request
+    counters rN CORRECTED FAILED HASH      ECC and hash_failed counters after the last request
 """
 import sys
 
@@ -55,9 +57,12 @@ def read_trace(path):
                 elif words[0] == "evt" and len(words) == 6:
                     requests.append(("evt", words[1], int(words[2], 16), int(words[3], 16),
                                      int(words[4], 16), int(words[5], 16)))
-                elif words[0] == "swp" and len(words) == 5:
+                elif words[0] == "swp" and len(words) == 6 and words[5] in ("0", "1"):
                     requests.append(("swp", words[1], int(words[2], 16), int(words[3], 16),
-                                     int(words[4], 16), None))
+                                     int(words[4], 16), int(words[5])))
+                elif words[0] == "hash" and len(words) == 4:
+                    requests.append(("hash", words[1], None, None, None,
+                                     (int(words[2], 16), int(words[3], 16))))
                 elif words[0] == "ecc" and len(words) == 5:
                     requests.append(("ecc", words[1], None, None, int(words[2], 16),
                                      (int(words[3], 16), int(words[4], 16))))
@@ -85,8 +90,11 @@ def replay(variant, requests):
         elif kind == "ecc":
             engine.inject_ecc(conn, *value)
             continue
+        elif kind == "hash":
+            engine.inject_hash(*value)
+            continue
         else:
-            result = engine.sweep(conn, ack_full)
+            result = engine.sweep(conn, ack_full, value)
         for verdict in result.verdicts:
             lines.append(f"verdict r{index} {verdict:0{VERDICT.hex_digits()}x}")
         for request in result.acks:
@@ -97,7 +105,8 @@ def replay(variant, requests):
         for context, intervals in result.reads:
             lines.append(f"read r{index} {context:0{CONTEXT.hex_digits()}x} "
                          f"{intervals:0{niv * INTERVAL.hex_digits()}x}")
-    lines.append(f"counters r{index} {engine.ecc_corrected:x} {engine.ecc_failed:x}")
+    lines.append(f"counters r{index} {engine.ecc_corrected:x} {engine.ecc_failed:x} "
+                 f"{engine.hash_failed:x}")
     return lines
 
 

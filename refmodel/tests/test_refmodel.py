@@ -473,13 +473,13 @@ def test_fin_rules():
     assert verdict(result)["drain_length"] == 100 and verdict(result)["fin"] == 0
     assert connection.rcv_offset() == 600
     result = connection.send(500, 100, FLAG_ACK | FLAG_FIN)
-    assert verdict(result)["action"] == ACT_DROP and connection.rcv_offset() == 600
-    result = connection.send(600, 0, FLAG_ACK | FLAG_FIN)
     assert verdict(result)["action"] == ACT_HOST and verdict(result)["fin"] == 1
+    assert verdict(result)["keep_length"] == 0 and verdict(result)["trim_front"] == 0
     assert result.acks[0]["urgent"] == 1 and result.acks[0]["ack"] == connection.rcv + 601
     assert connection.context()["fin_seen"] == 1
     result = connection.send(600, 0, FLAG_ACK | FLAG_FIN)
-    assert verdict(result)["action"] == ACT_DROP
+    assert verdict(result)["action"] == ACT_DROP and verdict(result)["peer_record"] == 1
+    assert connection.rcv_offset() == 601
 
 
 def test_fin_with_in_order_payload():
@@ -490,13 +490,13 @@ def test_fin_with_in_order_payload():
     assert connection.rcv_offset() == 101
 
 
-def test_fin_beyond_a_trimmed_front_is_ignored():
+def test_fin_beyond_a_trimmed_front():
     engine = GroupEngine("storage")
     connection = Connection(engine)
     connection.send(0, 100)
     result = connection.send(50, 100, FLAG_ACK | FLAG_FIN)
-    assert verdict(result)["fin"] == 0 and verdict(result)["trim_front"] == 50
-    assert connection.rcv_offset() == 150 and result.acks[0]["urgent"] == 0
+    assert verdict(result)["fin"] == 1 and verdict(result)["trim_front"] == 50
+    assert connection.rcv_offset() == 151 and result.acks[0]["urgent"] == 1
 
 
 # ACK-OWED, CREDITS AND SWEEP
@@ -513,6 +513,21 @@ def test_ack_owed_and_sweep():
     connection.send(0, 100, ack_full=1)
     result = connection.send(300, 100, ack_full=1)
     assert result.acks[0]["urgent"] == 1 and connection.context()["ack_owed"] == 0
+
+
+def test_owed_step():
+    engine = GroupEngine("storage")
+    connection = Connection(engine)
+    connection.send(0, 100)
+    assert connection.context()["ack_owed"] == 0 and engine.sweep(connection.conn).acks == []
+    result = engine.sweep(connection.conn, ack_full=0, owed=1)
+    assert result.acks[0]["ack"] == connection.rcv + 100 and result.acks[0]["urgent"] == 0
+    result = engine.sweep(connection.conn, ack_full=1, owed=1)
+    assert result.acks == [] and result.ack_port == 1
+    assert connection.context()["ack_owed"] == 1
+    assert engine.sweep(connection.conn, ack_full=0).acks[0]["port"] == 1
+    assert connection.context()["ack_owed"] == 0
+    assert engine.sweep(connection.conn + 1, ack_full=0, owed=1).acks == []
 
 
 def test_credit_and_neighbor():
@@ -739,8 +754,11 @@ def test_records_and_delivered_pointer():
             for record in rings.drain_records(drain):
                 committed += link.commit(record)
     kinds = [record.header["kind"] for record in committed]
-    assert kinds == [REC_DATA, REC_DRAIN, REC_DRAIN, REC_DELIVERED]
-    data, first, second, delivered = committed
+    assert kinds == [REC_PEER, REC_DATA, REC_DRAIN, REC_DRAIN, REC_DELIVERED]
+    peer, data, first, second, delivered = committed
+    assert (peer.header["seq"], peer.header["length"], peer.header["fin"]) == \
+        (connection.rcv + 100, 0, 0)
+    assert peer.payload == b""
     assert data.header["spare"] == 1 and data.header["info"] == 700
     assert data.header["cid"] == (1 << 11) | 33 and data.header["port"] == 5
     assert (first.header["seq"], first.header["length"], first.header["info"]) == (1100, 436, 0)
@@ -832,10 +850,12 @@ def test_replay_round_trip(tmp_path):
     trace.write_text("variant wan\n"
                      f"evt c1 1 0 5 {engine_events[0]:071x}\n"
                      f"seg c2 1 0 5 {frames.pack_summary(summary):080x}\n"
-                     "swp c3 0 0 6\n")
+                     "swp c3 0 0 6 0\n")
     expected = tmp_path / "expected.txt"
     assert replay.main(["replay", str(trace), str(expected)]) == 0
     lines = expected.read_text().split()
     assert lines[0:2] == ["verdict", "r0"] and "ack" in lines
     trace.write_text("variant wan\nseg c2 1 0 5\n")
+    assert replay.main(["replay", str(trace), str(expected)]) == 1
+    trace.write_text("variant wan\nswp c3 0 0 6\n")
     assert replay.main(["replay", str(trace), str(expected)]) == 1

@@ -97,7 +97,8 @@ package toe_pkg;
     EXC_UNKNOWN   = 3'd2,   // no installed connection
     EXC_CONTROL   = 3'd3,   // SYN, RST or URG on an installed connection
     EXC_FAILED    = 3'd4,   // connection marked failed
-    EXC_ECC       = 3'd5    // double-bit error in this segment's state
+    EXC_ECC       = 3'd5,   // double-bit error in this segment's state
+    EXC_HASH      = 3'd6    // no match, and a slot read had a check error
   } exception_e;
 
   typedef enum logic [3:0] {
@@ -117,7 +118,8 @@ package toe_pkg;
   // ring bytes [seq + trim_front + keep_length, + drain_length) are drained
   // behind it.
   typedef struct packed {
-    logic [1:0]        spare;
+    logic              spare;
+    logic              peer_record;  // REC_PEER for a ring write or a drop
     logic              event_record; // no frame; an event record for conn
     event_code_e       event_code;
     logic [15:0]       drain_length;

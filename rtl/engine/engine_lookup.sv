@@ -25,6 +25,7 @@ module engine_lookup
   // result, held from the encode step until the next request's
   output logic                     hit,
   output logic [10:0]              hit_conn,
+  output logic                     hash_error,    // no match, and a slot read fails its check
   output logic [1:0]               place_kind,    // 0 table 0, 1 table 1, 2 stash, 3 no room
   output logic [1:0]               place_way,
   output logic [2:0]               place_entry,
@@ -42,14 +43,38 @@ module engine_lookup
   output logic [107:0]             tuple_read_data
 );
 
-  // A slot is {valid, conn, tuple}.
-  localparam int SLOT_W = 108;
+  // SLOT FORMAT
+  // The update writes and reads a slot as {valid, conn, tuple} with all 11
+  // index bits. The RAM keeps the low CONN_W bits of the index and puts the
+  // check bits above the valid bit. Check bit i is the XOR of the data bits j
+  // with j mod CHECK_W = i, so a slot of zeros is consistent.
+  localparam int CHECK_W = WAN ? 2 : 8;
+  localparam int DATA_W  = 96 + CONN_W + 1;
+  localparam int SLOT_W  = DATA_W + CHECK_W;
 
   typedef struct packed {
     logic        valid;
     logic [10:0] conn;
     logic [95:0] tuple;
+  } entry_t;
+
+  typedef struct packed {
+    logic [CHECK_W-1:0] check;
+    logic               valid;
+    logic [CONN_W-1:0]  conn;
+    logic [95:0]        tuple;
   } slot_t;
+
+  function automatic logic [CHECK_W-1:0] check_code(input logic [DATA_W-1:0] data);
+    logic [CHECK_W-1:0] code;
+    code = '0;
+    for (int index = 0; index < DATA_W; index++) code[index % CHECK_W] ^= data[index];
+    return code;
+  endfunction
+
+  function automatic logic check_fails(input slot_t slot);
+    return check_code({slot.valid, slot.conn, slot.tuple}) != slot.check;
+  endfunction
 
   // BUCKET CHOICE
   // The CRC is affine in the tuple bits, so it is built as one XOR tree per
@@ -93,6 +118,8 @@ module engine_lookup
   // Even and odd ways sit in two RAMs, so that a slot write touches one way
   // and a row of both gives two ways a cycle. The four ways are read over two
   // cycles.
+  entry_t              write_entry;
+  slot_t               slot_write_word;
   logic [BUCKET_W-1:0] write_bucket;
   logic [1:0]          write_way;
   logic                write_table;
@@ -102,11 +129,18 @@ module engine_lookup
   logic [1:0]          tuple_read_way;
   logic [BUCKET_W-1:0] tuple_read_bucket;
 
+  assign write_entry             = slot_write_data;
+  assign slot_write_word.tuple   = write_entry.tuple;
+  assign slot_write_word.conn    = write_entry.conn[CONN_W-1:0];
+  assign slot_write_word.valid   = write_entry.valid;
+  assign slot_write_word.check   = check_code({write_entry.valid, write_entry.conn[CONN_W-1:0],
+                                               write_entry.tuple});
+
   assign write_table       = slot_write_slot[11];
   assign write_bucket      = slot_write_slot[2 +: BUCKET_W];
   assign write_way         = slot_write_slot[1:0];
   assign table_write       = slot_write_valid && !slot_write_stash;
-  assign write_word        = init_write ? '0 : slot_write_data;
+  assign write_word        = init_write ? '0 : slot_write_word;
   assign tuple_read_table  = tuple_read_slot[11];
   assign tuple_read_bucket = tuple_read_slot[2 +: BUCKET_W];
   assign tuple_read_way    = tuple_read_slot[1:0];
@@ -165,26 +199,28 @@ module engine_lookup
   logic [10:0]      stash_conn    [STASH];
   logic [95:0]      stash_even    [STASH];
   logic [95:0]      stash_odd     [STASH];
-  slot_t            stash_copy    [STASH];
+  entry_t           stash_copy    [STASH];
   logic             stash_write;
   logic [2:0]       stash_address;
+  entry_t           stash_word;
 
   assign stash_write   = init_write || (slot_write_valid && slot_write_stash);
   assign stash_address = init_write ? init_address[2:0] : slot_write_slot[2:0];
+  assign stash_word    = init_write ? '0 : write_entry;
 
   always_ff @(posedge clk)
     if (rst) begin
       stash_live <= '0;
     end else if (slot_write_valid && slot_write_stash) begin
-      stash_live[slot_write_slot[2:0]] <= slot_write_data[SLOT_W-1];
-      stash_conn[slot_write_slot[2:0]] <= slot_write_data[SLOT_W-2 -: 11];
+      stash_live[slot_write_slot[2:0]] <= write_entry.valid;
+      stash_conn[slot_write_slot[2:0]] <= write_entry.conn;
     end
 
   always_ff @(posedge clk)
     if (stash_write) begin
-      stash_even[stash_address] <= write_word[95:0];
-      stash_odd[stash_address]  <= write_word[95:0];
-      stash_copy[stash_address] <= write_word;
+      stash_even[stash_address] <= stash_word.tuple;
+      stash_odd[stash_address]  <= stash_word.tuple;
+      stash_copy[stash_address] <= stash_word;
     end
 
   // SLOT WRITE OVERLAY
@@ -197,14 +233,11 @@ module engine_lookup
   // before the bucket reads, so the hash step drops it.
   localparam int SOURCES = 2*WAYS + STASH;
 
-  slot_t              write_slot;
   logic               pending;
   logic [SOURCES-1:0] pending_select;    // ways of both tables, then the stash
   logic               pending_live;
   logic               pending_match;
   logic [10:0]        pending_conn;
-
-  assign write_slot = slot_write_data;
 
   always_ff @(posedge clk)
     if (rst || hash_step) pending <= 1'b0;
@@ -219,9 +252,9 @@ module engine_lookup
                                         && write_way == 2'(w);
       for (int entry = 0; entry < STASH; entry++)
         pending_select[2*WAYS + entry] <= slot_write_stash && slot_write_slot[2:0] == 3'(entry);
-      pending_live  <= write_slot.valid;
-      pending_match <= write_slot.valid && write_slot.tuple == held_tuple;
-      pending_conn  <= write_slot.conn;
+      pending_live  <= write_entry.valid;
+      pending_match <= write_entry.valid && write_entry.tuple == held_tuple;
+      pending_conn  <= write_entry.conn;
     end
 
 `ifndef SYNTHESIS
@@ -244,7 +277,8 @@ module engine_lookup
   // COMPARE
   logic [2*WAYS-1:0] table_match;
   logic [STASH-1:0]  stash_match;
-  logic [2*WAYS-1:0] way_valid;
+  logic [2*WAYS-1:0] way_valid;          // taken, valid or failing its check
+  logic [2*WAYS-1:0] way_error;
   logic [STASH-1:0]  stash_valid;
   logic [2*WAYS-1:0] overlay_way;        // way whose index comes from the write
   logic [10:0]       overlay_conn;
@@ -253,7 +287,12 @@ module engine_lookup
   // comparators serve both tables. The last row is compared in the compare
   // step itself.
   slot_t                    pair_data [2][2];
+  logic                     pair_fails [2][2];
   logic [LOOKUP_CYCLES-1:0] pair_step;
+
+  always_comb
+    for (int t = 0; t < 2; t++)
+      for (int half = 0; half < 2; half++) pair_fails[t][half] = check_fails(pair_data[t][half]);
 
   assign pair_step = {compare_step, load_step[LOOKUP_CYCLES-1:1]};
 
@@ -267,8 +306,11 @@ module engine_lookup
         for (int t = 0; t < 2; t++)
           for (int half = 0; half < 2; half++) begin
             table_match[t*WAYS + 2*cycle + half] <= pair_data[t][half].valid
+                                                    && !pair_fails[t][half]
                                                     && pair_data[t][half].tuple == held_tuple;
-            way_valid[t*WAYS + 2*cycle + half]   <= pair_data[t][half].valid;
+            way_valid[t*WAYS + 2*cycle + half]   <= pair_data[t][half].valid
+                                                    || pair_fails[t][half];
+            way_error[t*WAYS + 2*cycle + half]   <= pair_fails[t][half];
           end
 
     if (compare_step && pending)
@@ -276,6 +318,7 @@ module engine_lookup
         if (pending_select[way]) begin
           table_match[way] <= pending_match;
           way_valid[way]   <= pending_live;
+          way_error[way]   <= 1'b0;
         end
   end
 
@@ -344,7 +387,7 @@ module engine_lookup
     for (int t = 0; t < 2; t++)
       for (int w = 0; w < WAYS; w++)
         match_conn = match_conn | ({11{first_hit[t*WAYS + w] && !overlay_way[t*WAYS + w]}}
-                                   & way_data[t][w].conn);
+                                   & 11'(way_data[t][w].conn));
     for (int entry = 0; entry < STASH; entry++)
       match_conn = match_conn | ({11{first_hit[2*WAYS + entry]}} & stash_conn[entry]);
 
@@ -368,6 +411,7 @@ module engine_lookup
   always_ff @(posedge clk)
     if (encode_step) begin
       hit         <= |{table_match, stash_match};
+      hash_error  <= !(|{table_match, stash_match}) && |way_error;
       hit_conn    <= match_conn;
       place_entry <= free_entry;
       if (free_count0 != 0 && free_count0 >= free_count1) begin
@@ -385,9 +429,9 @@ module engine_lookup
   // TUPLE READ
   // The block RAM output is slow, so the chosen table is registered as read
   // and the way and stash are chosen a cycle later.
-  logic  tuple_read_q;
-  logic  tuple_ready_q;
-  slot_t tuple_ways [2];
+  logic   tuple_read_q;
+  logic   tuple_ready_q;
+  entry_t tuple_ways [2];
 
   always_ff @(posedge clk) begin
     tuple_read_q  <= tuple_read_valid;
@@ -399,7 +443,10 @@ module engine_lookup
       tuple_entry_q <= tuple_read_slot[2:0];
     end
     if (tuple_read_q)
-      for (int half = 0; half < 2; half++) tuple_ways[half] <= ram_out[tuple_table_q][half];
+      for (int half = 0; half < 2; half++)
+        tuple_ways[half] <= {ram_out[tuple_table_q][half].valid,
+                             11'(ram_out[tuple_table_q][half].conn),
+                             ram_out[tuple_table_q][half].tuple};
     if (tuple_ready_q)
       tuple_read_data <= tuple_stash_q ? stash_copy[tuple_entry_q]
                                        : tuple_ways[tuple_half_q];

@@ -19,6 +19,7 @@ module engine_receive
   input  logic [31:0]            request_seq_last, // seq + payload_length + FIN - 1
   input  event_t                 request_event,
   input  logic                   lookup_hit,
+  input  logic                   lookup_hash_error, // no match, and a slot read fails its check
   input  logic [1:0]             place_kind,
   input  logic [1:0]             place_way,
   input  logic [2:0]             place_entry,
@@ -316,10 +317,10 @@ module engine_receive
   logic [10:0]       keep_length;
   logic              accept_raw;
   logic              kept_any;
+  logic              kept_to_end;       // the window leaves the payload end alone
 
-  // A segment whose payload is all below rcv_nxt is acceptable only through
-  // its FIN. The FIN is then ignored, and without it the segment is a
-  // duplicate, so it is treated as not acceptable.
+  // A segment whose payload lies wholly below rcv_nxt passes the test only
+  // through a FIN that lands on rcv_nxt, and it keeps nothing.
   always_comb begin
     if (segment_length == '0) accept_raw = window_open ? start_inside : offset_zero;
     else                      accept_raw = window_open && (start_inside || last_inside);
@@ -327,7 +328,8 @@ module engine_receive
   end
 
   always_ff @(posedge clk) begin
-    acceptable    <= accept_raw && (payload == '0 || kept_any);
+    acceptable    <= accept_raw;
+    kept_to_end   <= kept_start_full == '0 && kept_end_full == offset_end;
     in_order      <= path == PATH_CHECK && accept_raw && payload != '0 && kept_any &&
                      kept_start_full == '0;
     beyond        <= path == PATH_CHECK && accept_raw && payload != '0 && kept_any &&
@@ -394,8 +396,9 @@ module engine_receive
   logic        window_after;       // new rcv_nxt before the window edge
   logic [15:0] drain_length;
 
+  // The FIN lands on rcv_nxt unless a drain moves it further.
   always_ff @(posedge clk)
-    fin_whole <= path == PATH_CHECK && fin && acceptable && offset_zero && keep_length == payload;
+    fin_whole <= path == PATH_CHECK && fin && acceptable && kept_to_end;
 
   // The advance of rcv_nxt is registered before it is added, which keeps
   // two carry chains out of one cycle.
@@ -467,7 +470,7 @@ module engine_receive
         end
         PATH_MISS: begin
           result.action = ACT_EXCEPTION;
-          result.reason = EXC_UNKNOWN;
+          result.reason = lookup_hash_error ? EXC_HASH : EXC_UNKNOWN;
           result.conn   = '0;
         end
         PATH_ECC: begin
@@ -485,10 +488,11 @@ module engine_receive
         PATH_NO_ACK: result.action = ACT_DROP;
         default: begin
           if (!acceptable) begin
-            result.action = ACT_DROP;
+            result.action      = ACT_DROP;
+            result.peer_record = 1'b1;
             ack_make_now   = 1'b1;
             ack_urgent_now = 1'b1;
-          end else if (payload == '0) begin
+          end else if (!in_order && !beyond) begin
             result.action = ACT_HOST;
             result.fin    = fin_accept;
             ack_make_now   = fin_accept;
@@ -502,6 +506,7 @@ module engine_receive
             ack_make_now        = 1'b1;
             ack_urgent_now      = took || fin_accept;
           end else begin
+            result.peer_record = 1'b1;
             ack_make_now   = 1'b1;
             ack_urgent_now = 1'b1;
             if (!ring_overflow && !covered && (merged || inserted)) begin

@@ -53,7 +53,8 @@ module group_engine
 
   // counters
   output logic [15:0]            ecc_corrected,
-  output logic [15:0]            ecc_failed
+  output logic [15:0]            ecc_failed,
+  output logic [15:0]            hash_failed
 );
 
   // SLOT SCHEDULE
@@ -195,17 +196,25 @@ module group_engine
   // so. The sweep index is kept here, because an owed step must not advance
   // it.
   logic              displaced;
-  logic [10:0]       displaced_conn;
+  logic [CONN_W-1:0] displaced_conn;
+  logic [10:0]       reported_conn;
   logic              sweep_slot, owed_turn, owed_pending, owed_last;
   logic              pass_armed, pass_active;
   logic [CONN_W-1:0] owed_conn, sweep_next, sweep_conn;
   logic              sweep_owed;
 
+  // The ports' reports are registered here and taken a cycle later. Taken
+  // straight from the ports, they met the sweep grant in the owed register's
+  // enable, a path from the arbiter through the ports and back in one cycle.
   always_comb begin
-    displaced      = ack_displaced != '0;
-    displaced_conn = '0;
+    reported_conn = '0;
     for (int port = 0; port < GROUP_PORTS; port++)
-      displaced_conn = displaced_conn | ack_displaced_conn[port];
+      reported_conn = reported_conn | ack_displaced_conn[port];
+  end
+
+  always_ff @(posedge clk) begin
+    displaced      <= !rst && ack_displaced != '0;
+    displaced_conn <= reported_conn[CONN_W-1:0];
   end
 
   assign sweep_slot = grant && grant_kind == 2'd2 && !walk_active;
@@ -234,13 +243,44 @@ module group_engine
 
       if (displaced && (!owed_pending || sweep_slot && owed_turn)) begin
         owed_pending <= 1'b1;
-        owed_conn    <= displaced_conn[CONN_W-1:0];
+        owed_conn    <= displaced_conn;
       end else if (displaced) begin
         pass_armed   <= 1'b1;
       end else if (sweep_slot && owed_turn) begin
         owed_pending <= 1'b0;
       end
     end
+
+`ifndef SYNTHESIS
+  // OWED CHECK
+  // Every report taken must meet an owed step on its index. A pass-armed
+  // report can wait out the pass in progress and then a whole pass, and owed
+  // register steps can take every other sweep slot of both, which bounds the
+  // wait at four sweep slots an index.
+  localparam int unsigned OWED_LIMIT = 4 * CONNS + 2;   // sweep slots
+
+  int unsigned owed_since [int unsigned];
+  int unsigned sweep_count;
+
+  always @(posedge clk)
+    if (rst) begin
+      owed_since.delete();
+      sweep_count <= 0;
+    end else begin
+      if (sweep_slot) begin
+        if (sweep_owed) owed_since.delete(int'(sweep_conn));
+        foreach (owed_since[index])
+          if (sweep_count - owed_since[index] > OWED_LIMIT)
+            $fatal(1, "group_engine %0d: conn %0d displaced %0d sweep slots ago, no owed step since",
+                   GROUP, index, sweep_count - owed_since[index]);
+        sweep_count <= sweep_count + 1;
+      end
+      /* verilator lint_off BLKSEQ */
+      if (displaced && !owed_since.exists(int'(displaced_conn)))
+        owed_since[int'(displaced_conn)] = sweep_count;
+      /* verilator lint_on BLKSEQ */
+    end
+`endif
 
   // REMOVAL WAIT
   // The mover reports a removal complete only when drain_idle is high, so the
@@ -299,6 +339,7 @@ module group_engine
   logic [95:0]          install_tuple;
   logic [95:0]          tuple;
   logic                 lookup_hit;
+  logic                 lookup_hash_error;
   logic [10:0]          lookup_conn;
   logic [1:0]           place_kind;
   logic [1:0]           place_way;
@@ -338,6 +379,7 @@ module group_engine
     .encode_step     (token[ENCODE_CYCLE]),
     .hit             (lookup_hit),
     .hit_conn        (lookup_conn),
+    .hash_error      (lookup_hash_error),
     .place_kind,
     .place_way,
     .place_entry,
@@ -404,6 +446,7 @@ module group_engine
     logic [31:0]         seq_last;
     event_t              event_in;
     logic                hit;
+    logic                hash_error;
     logic [1:0]          place_kind;
     logic [1:0]          place_way;
     logic [2:0]          place_entry;
@@ -426,6 +469,7 @@ module group_engine
                                  32'(request_summary.tcp_flags[FLAG_FIN]) - 32'd1;
     request_update.event_in    = request_event;
     request_update.hit         = lookup_hit;
+    request_update.hash_error  = lookup_hash_error;
     request_update.place_kind  = place_kind;
     request_update.place_way   = place_way;
     request_update.place_entry = place_entry;
@@ -454,6 +498,7 @@ module group_engine
     .request_seq_last   (update.seq_last),
     .request_event      (update.event_in),
     .lookup_hit         (update.hit),
+    .lookup_hash_error  (update.hash_error),
     .place_kind         (update.place_kind),
     .place_way          (update.place_way),
     .place_entry        (update.place_entry),
@@ -498,5 +543,13 @@ module group_engine
     .ecc_corrected,
     .ecc_failed
   );
+
+  // HASH CHECK COUNTER
+  always_ff @(posedge clk)
+    if (rst)
+      hash_failed <= '0;
+    else if (verdict_valid && !verdict.event_record && verdict.action == ACT_EXCEPTION
+             && verdict.reason == EXC_HASH)
+      hash_failed <= hash_failed + 1'b1;
 
 endmodule

@@ -244,7 +244,7 @@ module mover
 
   // plan of the current verdict
   logic                   plan_ring;
-  logic                   plan_stream;
+  logic                   plan_stream;             // payload words still to move
   logic                   plan_drain;
   logic                   plan_skip;
   logic [2:0]             plan_shift;
@@ -275,6 +275,7 @@ module mover
   logic [11:0]        source_offset;
   logic [10:0]        move_length;
   logic [31:0]        kept_seq;
+  logic [31:0]        fin_seq;                    // a FIN past payload received before
   logic [2:0]         target_lane;
   logic               moves_ring;
   logic [COUNT_W-1:0] output_words;
@@ -287,6 +288,7 @@ module mover
   always_comb begin
     moves_ring    = current.action == ACT_RING;
     kept_seq      = summary.seq + 32'(current.trim_front);
+    fin_seq       = summary.seq + 32'(summary.payload_length);
     if (current.action == ACT_EXCEPTION) begin
       source_offset = '0;
       move_length   = summary.frame_length;
@@ -298,7 +300,7 @@ module mover
     output_words = COUNT_W'((12'(target_lane) + 12'(move_length) + 12'd7) >> 3);
     frame_words  = 10'((summary.frame_length + 11'd7) >> 3);
     frame_end    = frame_base + (FIFO_AW + 1)'(SUMMARY_WORDS) + (FIFO_AW + 1)'(frame_words);
-    want_record  = current.action == ACT_HOST || current.action == ACT_EXCEPTION;
+    want_record  = current.action != ACT_DROP || current.peer_record;
     want_stream  = current.action != ACT_DROP && move_length != 11'd0;
     want_drain   = current.action == ACT_HOST && current.keep_length != 11'd0 &&
                    current.drain_length != 16'd0;
@@ -396,7 +398,7 @@ module mover
           issue_op.to_ring = plan_ring;
           issue_op.shift   = plan_shift;
           issue_address    = stream_address;
-          issue_op.closes = reads_left == COUNT_W'(1);
+          issue_op.closes = reads_left == COUNT_W'(1) && !plan_ring;
           issue_op.owes   = reads_left == COUNT_W'(1) && plan_drain;
           if (plan_ring) begin
             issue_op.last = entry_left == 6'd1;
@@ -433,11 +435,13 @@ module mover
         SUMMARY_ACK:  state <= SUMMARY_WAIT;
         SUMMARY_WAIT: state <= PLAN;
 
+        // A ring write goes ahead of its REC_PEER.
         PLAN:
-          if (record_done)      state <= WAIT_OUTPUT;
-          else if (want_record) state <= HEADER0;
-          else if (want_stream) state <= STREAM;
-          else                  state <= FETCH;
+          if (record_done)                  state <= WAIT_OUTPUT;
+          else if (moves_ring && want_stream) state <= STREAM;
+          else if (want_record)             state <= HEADER0;
+          else if (want_stream)             state <= STREAM;
+          else                              state <= FETCH;
 
         HEADER0:
           if (credit) state <= HEADER1;
@@ -451,7 +455,7 @@ module mover
 
         STREAM:
           if (issue && !needs_header && reads_left == COUNT_W'(1))
-            state <= plan_drain ? WAIT_OUTPUT : FETCH;
+            state <= plan_drain ? WAIT_OUTPUT : plan_ring ? HEADER0 : FETCH;
 
         WAIT_OUTPUT:
           if (pending == '0) state <= is_removal ? RELEASE_OUT : DRAIN_OUT;
@@ -485,7 +489,8 @@ module mover
     case (state)
       PLAN:        complete = !record_done && !want_record && !want_stream;
       HEADER1:     complete = credit && !plan_stream && !is_removal;
-      STREAM:      complete = issue && !needs_header && reads_left == COUNT_W'(1) && !plan_drain;
+      STREAM:      complete = issue && !needs_header && reads_left == COUNT_W'(1) &&
+                             !plan_drain && !plan_ring;
       DRAIN_OUT:   complete = drain_ready;
       RELEASE_OUT: complete = release_ready;
       default: ;
@@ -503,8 +508,10 @@ module mover
       plan_first_lane  <= target_lane;
       plan_last_lanes  <= target_lane + move_length[2:0];
       plan_frame_after <= frame_end;
-      plan_seq         <= current.keep_length != 11'd0 ? kept_seq : summary.seq;
-      plan_length      <= current.keep_length;
+      if (current.keep_length != 11'd0 && !moves_ring) plan_seq <= kept_seq;
+      else if (current.fin)                            plan_seq <= fin_seq;
+      else                                             plan_seq <= summary.seq;
+      plan_length      <= moves_ring ? 11'd0 : current.keep_length;
 
       stream_address   <= frame_base[FIFO_AW-1:0] + FIFO_AW'(SUMMARY_WORDS) +
                           FIFO_AW'(source_offset[11:3]);
@@ -529,6 +536,7 @@ module mover
       end else begin
         stream_address <= stream_address + 1'b1;
         reads_left     <= reads_left - 1'b1;
+        if (reads_left == COUNT_W'(1) && plan_ring) plan_stream <= 1'b0;
         first_read     <= 1'b0;
         if (produces) begin
           outputs_left <= outputs_left - 1'b1;

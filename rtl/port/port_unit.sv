@@ -54,15 +54,18 @@ module port_unit import toe_pkg::*; #(
   // comes two edges after the end and is gated by the reset.
   logic       rx_clk;
   logic       rx_reset_request;
+  // The receive reset holds from configuration, so the MAC never runs on the
+  // first RXC edges before the request has crossed.
   logic       rx_reset_first;
-  logic       rx_rst_mac, rx_rst_parser, rx_rst;
   /* verilator lint_off PROCASSINIT */
+  logic       rx_rst_mac = 1'b1, rx_rst_parser = 1'b1, rx_rst = 1'b1;
   logic [2:0] heartbeat = '0;
   /* verilator lint_on PROCASSINIT */
 
   assign rx_clk = rgmii_rxc;
 
-  sync_bits #(.STAGES(1)) rx_reset_sync (.clk(rx_clk), .d(rx_reset_request), .q(rx_reset_first));
+  sync_bits #(.STAGES(1), .INIT(1'b1)) rx_reset_sync (
+    .clk(rx_clk), .d(rx_reset_request), .q(rx_reset_first));
 
   // The second stage is copied for the MAC, the parser and the store, which
   // are placed apart. Every copy takes the same first stage, so all three

@@ -38,6 +38,7 @@ module reg_bus
   input  logic [8:0]          tx_acks [PORTS],
   input  logic [15:0]         ecc_corrected [2],
   input  logic [15:0]         ecc_failed [2],
+  input  logic [15:0]         hash_failed [2],
   input  logic                link_up,
   input  logic [15:0]         retrain_count,
   input  logic [11:0]         write_level,
@@ -57,6 +58,7 @@ module reg_bus
   localparam logic [15:0] ADDR_COUNTER    = 16'h0040;   // eight words a port
   localparam logic [15:0] ADDR_ECC        = 16'h0080;   // one word a group
   localparam logic [15:0] ADDR_SDRAM      = 16'h0082;
+  localparam logic [15:0] ADDR_HASH       = 16'h0084;   // one word a group
   localparam logic [15:0] ADDR_CONTEXT    = 16'h0100;   // four words
   localparam logic [15:0] ADDR_INTERVAL   = 16'h0104;   // two words an entry
 
@@ -370,13 +372,15 @@ module reg_bus
     snapshot_read <= snapshot_ram[address[5:0]];
   end
 
-  // ECC counts and queue levels are copied in the snapshot cycle.
+  // ECC and hash counts and queue levels are copied in the snapshot cycle.
   logic [31:0] ecc_copy [2];
+  logic [15:0] hash_copy [2];
   logic [31:0] level_copy;
 
   always_ff @(posedge clk) begin
     if (snapshot) begin
       for (int g = 0; g < 2; g++) ecc_copy[g] <= {ecc_failed[g], ecc_corrected[g]};
+      for (int g = 0; g < 2; g++) hash_copy[g] <= hash_failed[g];
       level_copy <= {4'h0, read_level, 4'h0, write_level};
     end
   end
@@ -433,7 +437,7 @@ module reg_bus
   // written words from their RAM. The ECC and level copies change rarely. They
   // are picked through a registered one-hot select and an AND-OR tree, and are
   // therefore sampled one cycle later than a live word.
-  localparam int HELD_WORDS = 3;
+  localparam int HELD_WORDS = 5;
 
   logic [31:0]           held_word [HELD_WORDS];
   logic [15:0]           held_address [HELD_WORDS];
@@ -449,6 +453,10 @@ module reg_bus
     end
     held_word[2]    = level_copy;
     held_address[2] = ADDR_SDRAM;
+    for (int g = 0; g < 2; g++) begin
+      held_word[3 + g]    = {16'h0, hash_copy[g]};
+      held_address[3 + g] = ADDR_HASH + 16'(g);
+    end
   end
 
   always_ff @(posedge clk) begin

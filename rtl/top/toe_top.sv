@@ -210,7 +210,7 @@ module toe_top import toe_pkg::*; (
   logic [1:0]   drain_valid, drain_ready, drain_idle, removal_idle;
   drain_t       drain [2];
   logic [1:0]   release_valid, release_ready;
-  logic [15:0]  ecc_corrected [2], ecc_failed [2];
+  logic [15:0]  ecc_corrected [2], ecc_failed [2], hash_failed [2];
 
   logic [1:0]   trace_valid;
   logic [1:0]   trace_kind [2];
@@ -270,7 +270,8 @@ module toe_top import toe_pkg::*; (
       .trace_ack_full(trace_ack_full[group]),
       .trace_owed(trace_owed[group]),
       .ecc_corrected(ecc_corrected[group]),
-      .ecc_failed(ecc_failed[group])
+      .ecc_failed(ecc_failed[group]),
+      .hash_failed(hash_failed[group])
     );
 
     // ACK REQUEST WORDS
@@ -415,7 +416,7 @@ module toe_top import toe_pkg::*; (
     .read_valid, .result_select, .result_index, .result_word,
     .local_mac, .soft_reset, .rx_soft_reset,
     .port_up, .rx_frames, .rx_dropped, .rx_bad_fcs, .rx_bad_sum, .tx_acks,
-    .ecc_corrected, .ecc_failed, .link_up, .retrain_count,
+    .ecc_corrected, .ecc_failed, .hash_failed, .link_up, .retrain_count,
     .write_level, .read_level(read_level_eng)
   );
 

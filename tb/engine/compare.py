@@ -10,7 +10,8 @@ from refmodel.fields import VERDICT, ACK_REQUEST, CONTEXT, INTERVAL, SUMMARY  # 
 from refmodel.replay import read_trace, TraceError                          # noqa: E402
 
 KINDS = ("verdict", "ack", "read", "counters")
-FIELD_COUNT = {"verdict": 1, "ack": 2, "read": 2, "counters": 2, "port": 1, "grant": 1, "pair": 3}
+FIELD_COUNT = {"verdict": 1, "ack": 2, "read": 2, "counters": 3, "port": 1, "grant": 1, "pair": 3,
+               "displace": 2}
 SLOT_CYCLES = 12
 EVENT_STREAM = 4
 
@@ -24,7 +25,7 @@ class CompareError(Exception):
 
 
 def read_outputs(path):
-    streams = {kind: [] for kind in KINDS + ("port", "grant", "pair")}
+    streams = {kind: [] for kind in KINDS + ("port", "grant", "pair", "displace")}
     errors = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -52,7 +53,7 @@ def field_differences(kind, expected, actual, niv):
     elif kind == "read":
         layouts = [CONTEXT, None]
     else:
-        layouts = [None, None]
+        layouts = [None, None, None]
     differences = []
     for position, (want, got) in enumerate(zip(expected, actual)):
         if want == got:
@@ -68,7 +69,8 @@ def field_differences(kind, expected, actual, niv):
                         differences.append(f"interval[{index}].{name} expected {value:#x} "
                                            f"got {other:#x}")
         elif layout is None:
-            label = {"ack": ["ack_valid"], "counters": ["ecc_corrected", "ecc_failed"]}
+            label = {"ack": ["ack_valid"],
+                     "counters": ["ecc_corrected", "ecc_failed", "hash_failed"]}
             differences.append(f"{label[kind][position]} expected {want:#x} got {got:#x}")
         else:
             want_fields, got_fields = layout.unpack(want), layout.unpack(got)
@@ -93,9 +95,12 @@ def describe_request(requests, index):
                 f"src port {summary['src_port']}")
     if kind == "ecc":
         return f"r{index} bit flip at {tag} conn {conn:#x} word {value[0]} mask {value[1]:#x}"
+    if kind == "hash":
+        return f"r{index} hash slot flip at {tag} slot {value[0]:#x} bit {value[1]}"
     if kind == "evt":
         return f"r{index} event at {tag} ack_full {ack_full}: op {value >> 280} conn {conn:#x}"
-    return f"r{index} sweep at {tag} ack_full {ack_full} conn {conn:#x}"
+    step = "owed step" if value else "sweep step"
+    return f"r{index} {step} at {tag} ack_full {ack_full} conn {conn:#x}"
 
 
 # GRANTS
@@ -111,7 +116,8 @@ def request_grants(requests, logged):
         taken[stream].append(int(tag[1:]))
     used = dict.fromkeys(taken, 0)
     grants = [None] * len(requests)
-    slots = [index for index, request in enumerate(requests) if request[0] != "ecc"]
+    slots = [index for index, request in enumerate(requests)
+             if request[0] not in ("ecc", "hash")]
     problems = []
     for index in slots:
         kind, port = requests[index][0], requests[index][2]
@@ -150,6 +156,82 @@ def request_grants(requests, logged):
     return grants, problems
 
 
+# SWEEP AND OWED STEPS
+# Each traced sweep step is compared with the step that the owed register and
+# the owed pass of the specification (ACK scheduler, Owed ACKs) choose for its
+# grant cycle, given the displacement reports the testbench made. A report
+# pulsed in cycle p is taken in cycle p + 1.
+def expected_sweeps(requests, grants, reports, conns):
+    taken = sorted((int(tag[1:]) + 1, conn) for tag, (_, conn) in reports)
+    steps = []
+    pending = None
+    served_last = armed = active = False
+    position = 0
+    sweep_next = 0
+
+    def take(conn):
+        nonlocal pending, armed
+        if pending is None:
+            pending = conn
+        else:
+            armed = True
+
+    for index, request in enumerate(requests):
+        if request[0] != "swp" or grants[index] is None:
+            continue
+        grant = grants[index]
+        while position < len(taken) and taken[position][0] < grant:
+            take(taken[position][1])
+            position += 1
+        if pending is not None and not served_last:
+            steps.append((index, pending, 1))
+            pending = None
+            served_last = True
+        else:
+            steps.append((index, sweep_next, int(active)))
+            if sweep_next == conns - 1:
+                active, armed = armed, False
+            sweep_next = (sweep_next + 1) % conns
+            served_last = False
+        while position < len(taken) and taken[position][0] == grant:
+            take(taken[position][1])
+            position += 1
+    return steps
+
+
+def check_sweeps(requests, grants, reports, conns):
+    steps = expected_sweeps(requests, grants, reports, conns)
+    wrong = [(index, conn, owed) for index, conn, owed in steps
+             if (requests[index][4], requests[index][5]) != (conn, owed)]
+    if not wrong:
+        return []
+    index, conn, owed = wrong[0]
+    return [f"sweep: {len(wrong)} of {len(steps)} sweep steps differ from the owed register "
+            f"and pass, first {describe_request(requests, index)} granted in cycle "
+            f"{grants[index]} where {'an owed' if owed else 'a'} step on {conn:#x} was due"]
+
+
+# Each displaced index gets an owed step, and when the model finds it valid
+# and not failed there (a port line), an ACK request of the index must leave
+# after the report.
+def check_owed_acks(requests, grants, expected, actual):
+    decided = {int(tag[1:]) for tag, _ in expected["port"]}
+    acks = [(int(tag[1:]), ACK_REQUEST.unpack(value)["conn"]) for tag, (_, value) in actual["ack"]]
+    problems = []
+    for tag, (port, conn) in actual["displace"]:
+        pulse = int(tag[1:])
+        step = next((index for index, request in enumerate(requests)
+                     if request[0] == "swp" and request[4] == conn and request[5]
+                     and grants[index] is not None and grants[index] > pulse + 1), None)
+        if step is None:
+            problems.append(f"owed: no owed step on {conn:#x} after its report from port {port} "
+                            f"in cycle {pulse}")
+        elif step in decided and not any(cycle > pulse and index == conn for cycle, index in acks):
+            problems.append(f"owed: no ACK request of {conn:#x} after its report from port "
+                            f"{port} in cycle {pulse}, owed step r{step}")
+    return problems
+
+
 def compare(trace_path, expected_path, actual_path):
     """Return (passed, report lines, counts)."""
     variant, requests = read_trace(trace_path)
@@ -171,11 +253,8 @@ def compare(trace_path, expected_path, actual_path):
                       f"{grant - lead} cycles after "
                       f"{describe_request(requests, granted.get(lead))}")
 
-    sweeps = [conn for kind, _, _, _, conn, _ in requests if kind == "swp"]
-    for previous, current in zip(sweeps, sweeps[1:]):
-        if current != (previous + 1) % VARIANTS[variant].conns:
-            report.append(f"sweep order: {current:#x} follows {previous:#x}")
-            break
+    report.extend(check_sweeps(requests, grants, actual["displace"], VARIANTS[variant].conns))
+    report.extend(check_owed_acks(requests, grants, expected, actual))
 
     for tag, (port,) in expected["port"]:
         index = int(tag[1:])
@@ -254,7 +333,9 @@ def compare(trace_path, expected_path, actual_path):
         report.append("mismatches by output:")
         report.extend(tally)
     counts = {"requests": len(requests), **{kind: len(expected[kind]) for kind in KINDS[:3]},
-              f"timed at cycle {ack_cycle}": len(timed), "pairs": len(actual["pair"])}
+              f"timed at cycle {ack_cycle}": len(timed), "pairs": len(actual["pair"]),
+              "displacements": len(actual["displace"]),
+              "owed steps": sum(1 for request in requests if request[0] == "swp" and request[5])}
     return not report, report, counts
 
 

@@ -18,6 +18,13 @@ decimal or 0x hexadecimal.
     ackfull MASK             ack_full of ports 3..0 from the release time on
     almostfull 0|1
     ecc NAME word=W bits=B[,B]       flip data bits of stored word W in the RAM
+    hashflip NAME table=T way=W bit=N|index+K|valid|check+K
+                             flip one stored bit of way W of the bucket of
+                             the connection's tuple in hash table T (0 or 1)
+    displace NAME [port=P] | displace index=N port=P
+                             a displacement report of the index from port P
+                             (the connection's port by default), at least a
+                             slot after the one before
     variant storage|wan      the case runs in that variant only
     next STATEMENT           a seg or event paired with the request line before
                              it: released once that request is taken, and it
@@ -30,6 +37,14 @@ plain TCP segment: bad_ip_sum, bad_tcp_sum, ip_options, fragment, udp, ipv6,
 arp, truncated or tcp_options. Stored words 0 and 1 are the context, and word
 2 + i is the interval entry at index i. A flip must be planted while no request
 of the connection is in the pipeline.
+
+A stored hash slot counts its bits from bit 0 of the tuple {peer ip, local ip,
+peer port, local port}. Bits 95:0 are the tuple, followed by the low CONN_W bits
+of the index, the valid bit and the CHECK_W check bits, 116 bits in the storage
+variant and 108 in WAN, and index+K, valid and check+K name a bit in either.
+The model keeps a flipped slot as it is until an install, a remove or the
+reset walk writes it. A hashflip must be planted while no request that reads
+or writes the bucket is in the pipeline.
 """
 import os
 import sys
@@ -37,7 +52,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 
 from refmodel import frames                                   # noqa: E402
-from refmodel.engine import VARIANTS                          # noqa: E402
+from refmodel.engine import VARIANTS, tuple_buckets, slot_width  # noqa: E402
 from refmodel.fields import (EVENT, MASK32, CLS_TCP, CLS_EXCEPTION, CLS_BAD_SUM,  # noqa: E402
                              CLS_MALFORMED, FLAG_ACK, FLAG_FIN, FLAG_SYN, FLAG_RST, FLAG_PSH,
                              FLAG_URG, EV_INSTALL, EV_REMOVE, EV_CREDIT, EV_READ, EV_NEIGHBOR,
@@ -50,6 +65,8 @@ MAX_FRAME = 1518
 CONTROL_ACK_FULL = 1
 CONTROL_ALMOST_FULL = 2
 CONTROL_ECC = 3
+CONTROL_HASH = 4
+CONTROL_DISPLACE = 5
 FLAG_LETTERS = {"A": FLAG_ACK, "F": FLAG_FIN, "S": FLAG_SYN, "R": FLAG_RST, "P": FLAG_PSH,
                 "U": FLAG_URG, "-": 0}
 KIND_CLASS = {"tcp": CLS_TCP, "tcp_options": CLS_TCP, "bad_ip_sum": CLS_BAD_SUM,
@@ -69,6 +86,14 @@ def number(text):
 def endpoint(text):
     address, port = text.rsplit(":", 1)
     return frames.ip_value(address), number(port)
+
+
+def slot_bit(variant, text):
+    name, _, offset = text.partition("+")
+    base = {"index": 96, "valid": 96 + variant.conn_w, "check": 97 + variant.conn_w}
+    if name not in base:
+        return number(text)
+    return base[name] + number(offset or "0")
 
 
 class Case:
@@ -248,6 +273,27 @@ class Case:
                 raise CaseError("word or bits out of range")
             self.controls.append((self.time, 0, CONTROL_ECC,
                                   (mask << 32) | (word << 16) | connection["index"]))
+        elif command == "displace":
+            connection = named()
+            port = number(options.pop("port")) if "port" in options else connection["port"]
+            if not 0 <= port < 4:
+                raise CaseError("port out of range")
+            self.controls.append((self.time, 0, CONTROL_DISPLACE,
+                                  (port << 16) | connection["index"]))
+        elif command == "hashflip":
+            if not positional or positional[0] not in self.connections:
+                raise CaseError("hashflip names a connection")
+            connection = self.connections[positional[0]]
+            table = number(options.pop("table"))
+            way = number(options.pop("way"))
+            bit = slot_bit(self.variant, options.pop("bit"))
+            if table not in (0, 1) or not 0 <= way < 4 or not 0 <= bit < slot_width(self.variant):
+                raise CaseError("table, way or bit out of range")
+            key = (connection["peer_ip"], connection["local_ip"], connection["peer_port"],
+                   connection["local_port"])
+            bucket = tuple_buckets(self.variant, key)[table]
+            slot = (table << 11) | (bucket << 2) | way
+            self.controls.append((self.time, 0, CONTROL_HASH, (bit << 16) | slot))
         else:
             raise CaseError(f"unknown statement {command}")
         if options:

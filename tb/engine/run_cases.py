@@ -51,6 +51,11 @@ def run_case(variant, build, case):
         ("replay", [sys.executable, "-m", "refmodel.replay", trace, expected]),
         ("compare", [sys.executable, os.path.join(HERE, "compare.py"), trace, expected, actual]),
     ]
+    # Expectations written from the specification are checked ahead of the model.
+    written = case[:-len(".case")] + ".expect"
+    if os.path.exists(written):
+        steps.insert(2, ("expectations", [sys.executable, os.path.join(HERE, "expect.py"), case,
+                                          written, trace, actual]))
     for step, command in steps:
         log = os.path.join(directory, f"{step}.log")
         status = run(command, log)

@@ -30,6 +30,8 @@ module tb_engine;
   logic                verdict_almost_full = 1'b0;
   logic [3:0]          ack_valid;
   logic [3:0]          ack_full = 4'd0;
+  logic [3:0]          ack_displaced = 4'd0;
+  logic [10:0]         ack_displaced_conn [4] = '{default: '0};
   ack_request_t        ack_request;
   logic                read_row_valid, read_valid;
   logic [LIST_ROW_W-1:0] read_row_index;
@@ -38,18 +40,18 @@ module tb_engine;
   logic                trace_valid;
   logic [1:0]          trace_kind, trace_port;
   logic [10:0]         trace_conn;
-  logic                trace_ack_full;
-  logic [15:0]         ecc_corrected, ecc_failed;
+  logic                trace_ack_full, trace_owed;
+  logic [15:0]         ecc_corrected, ecc_failed, hash_failed;
 
   group_engine #(.GROUP(GROUP)) dut (
     .clk, .rst,
     .summary_valid, .summary, .summary_ready,
     .event_valid, .event_in, .event_ready,
     .verdict_valid, .verdict, .verdict_almost_full,
-    .ack_valid, .ack_request, .ack_full,
+    .ack_valid, .ack_request, .ack_full, .ack_displaced, .ack_displaced_conn,
     .read_row_valid, .read_row_index, .read_row, .read_context, .read_valid,
-    .trace_valid, .trace_kind, .trace_port, .trace_conn, .trace_ack_full,
-    .ecc_corrected, .ecc_failed
+    .trace_valid, .trace_kind, .trace_port, .trace_conn, .trace_ack_full, .trace_owed,
+    .ecc_corrected, .ecc_failed, .hash_failed
   );
 
   // STIMULUS MEMORIES
@@ -145,8 +147,8 @@ module tb_engine;
   end
 
   // BIT FLIPS
-  // A flip goes straight into the engine's state RAMs, so these two paths
-  // follow the RTL hierarchy.
+  // A flip goes straight into the engine's state and hash RAMs, so these
+  // paths follow the RTL hierarchy.
   task automatic plant_flip(input logic [CONN_W-1:0] conn, input logic [7:0] word,
                             input logic [63:0] mask);
     // The interval RAM keeps a row of entries at {conn, row}.
@@ -160,6 +162,23 @@ module tb_engine;
       dut.state.interval_ram.memory[row][72*(entry % lanes) +: 64] <=
         dut.state.interval_ram.memory[row][72*(entry % lanes) +: 64] ^ mask;
     $fwrite(trace_file, "ecc c%0d %0h %0h %h\n", cycle, conn, word, mask);
+  endtask
+
+  // A hash slot is named by its slot code {table, bucket, way}, and the RAM
+  // keeps the even and odd ways of a bucket in one row of two RAMs.
+  task automatic plant_hash(input logic [11:0] slot, input logic [7:0] bit_index);
+    automatic logic [BUCKET_W:0] row = {slot[2 +: BUCKET_W], slot[1]};
+    case ({slot[11], slot[0]})
+      2'd0: dut.lookup.g_table[0].g_half[0].ram.memory[row][bit_index] <=
+              !dut.lookup.g_table[0].g_half[0].ram.memory[row][bit_index];
+      2'd1: dut.lookup.g_table[0].g_half[1].ram.memory[row][bit_index] <=
+              !dut.lookup.g_table[0].g_half[1].ram.memory[row][bit_index];
+      2'd2: dut.lookup.g_table[1].g_half[0].ram.memory[row][bit_index] <=
+              !dut.lookup.g_table[1].g_half[0].ram.memory[row][bit_index];
+      default: dut.lookup.g_table[1].g_half[1].ram.memory[row][bit_index] <=
+              !dut.lookup.g_table[1].g_half[1].ram.memory[row][bit_index];
+    endcase
+    $fwrite(trace_file, "hash c%0d %0h %0h\n", cycle, slot, bit_index);
   endtask
 
   // GRANTS
@@ -184,6 +203,7 @@ module tb_engine;
   // DRIVE, TRACE AND LOG
   localparam int HISTORY = 4 * SLOT_CYCLES;
   int unsigned quiet = 0;
+  int unsigned displaced_last = 0;
   logic [HISTORY-1:0][3:0] ack_full_history = '0;
 
   // A debug read comes a list row a cycle, in order, with the context at row 0
@@ -250,8 +270,8 @@ module tb_engine;
                     trace_conn, event_items[event_traced][282:0]);
           event_traced <= event_traced + 1;
         end
-        2'd2: $fwrite(trace_file, "swp c%0d %0h %0h %0h\n", cycle, trace_port, trace_ack_full,
-                      trace_conn);
+        2'd2: $fwrite(trace_file, "swp c%0d %0h %0h %0h %0h\n", cycle, trace_port, trace_ack_full,
+                      trace_conn, trace_owed);
         default: error("trace_kind 3");
       endcase
     end
@@ -287,11 +307,25 @@ module tb_engine;
 
     // Controls
     // A flip is written to the trace after any request traced in the same cycle.
+    // A displacement report is a one-cycle pulse, and the ports make at most
+    // one a slot.
+    ack_displaced <= 4'd0;
+    for (int port = 0; port < 4; port++) ack_displaced_conn[port] <= '0;
     control = control_items[control_head];
     if (released(control[CONTROL_ITEM_W-1 -: 4], control[151:132], control[131:100])) begin
       case (control[99:96])
         4'd1: ack_full <= control[3:0];
         4'd2: verdict_almost_full <= control[0];
+        4'd4: plant_hash(control[11:0], control[23:16]);
+        4'd5: begin
+          if (cycle + 1 < displaced_last + SLOT_CYCLES)
+            error($sformatf("displacement reports %0d cycles apart", cycle + 1 - displaced_last));
+          ack_displaced[control[17:16]] <= 1'b1;
+          ack_displaced_conn[control[17:16]] <= control[10:0];
+          displaced_last <= cycle + 1;
+          $fwrite(actual_file, "displace c%0d %0h %0h\n", cycle + 1, control[17:16],
+                  control[10:0]);
+        end
         default: plant_flip(control[CONN_W-1:0], control[23:16], control[95:32]);
       endcase
       control_head <= control_head + 1;
@@ -304,7 +338,8 @@ module tb_engine;
         error($sformatf("time-out: ports taken %0d %0d %0d %0d, traced %0d %0d %0d %0d, events %0d/%0d",
                         port_head[0], port_head[1], port_head[2], port_head[3], port_traced[0],
                         port_traced[1], port_traced[2], port_traced[3], event_head, event_traced));
-      $fwrite(actual_file, "counters c%0d %0h %0h\n", cycle, ecc_corrected, ecc_failed);
+      $fwrite(actual_file, "counters c%0d %0h %0h %0h\n", cycle, ecc_corrected, ecc_failed,
+              hash_failed);
       $fclose(trace_file);
       $fclose(actual_file);
       $display("tb_engine: finished at cycle %0d with %0d testbench errors", cycle, errors);

@@ -45,6 +45,18 @@ module tb_reg_bus;
     if (dut.snapshot) reference <= model;
   end
 
+  // The hash counts are a free-running stamp and its complement, so that a
+  // word read from the wrong group or the wrong snapshot differs.
+  logic [15:0] hash_stamp = '0;
+  logic [15:0] hash_count [2], hash_reference [2];
+
+  assign hash_count = '{hash_stamp, ~hash_stamp};
+
+  always @(posedge clk) begin
+    hash_stamp <= hash_stamp + 16'd1;
+    if (dut.snapshot) hash_reference <= hash_count;
+  end
+
   logic [8:0] frames_low [PORTS], dropped_low [PORTS], bad_fcs_low [PORTS];
   logic [8:0] bad_sum_low [PORTS], acks_low [PORTS];
 
@@ -115,7 +127,7 @@ module tb_reg_bus;
     .port_up('0),
     .rx_frames(frames_low), .rx_dropped(dropped_low), .rx_bad_fcs(bad_fcs_low),
     .rx_bad_sum(bad_sum_low), .tx_acks(acks_low),
-    .ecc_corrected(ecc_count), .ecc_failed(ecc_count),
+    .ecc_corrected(ecc_count), .ecc_failed(ecc_count), .hash_failed(hash_count),
     .link_up(1'b0), .retrain_count('0), .write_level('0), .read_level('0)
   );
 
@@ -342,6 +354,10 @@ module tb_reg_bus;
                      c < 5 ? reference[port][c] : 32'h0);
         counters_checked += 5;
       end
+      qspi.read_words(16'h0084, 2, words);
+      for (int g = 0; g < 2; g++)
+        check_word($sformatf("hash word of group %0d", g), words[g], {16'h0, hash_reference[g]});
+      counters_checked += 2;
 
       // MAC and event words, written and read back
       if (round % 3 == 0) begin

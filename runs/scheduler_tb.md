@@ -190,6 +190,47 @@ that the testbench catches the early read by itself. The storage table reads its
 asynchronously, and fault 1 was not run there. Each fault run took about 7.5 minutes,
 nearly all of it the build at `-j 1`.
 
+## Owed register
+
+`tb/scheduler/tb_owed.sv` drives one `group_engine` (group 0) with no summaries and no
+events, so every slot after the initialisation and the reset walk is a sweep slot, and
+gives it the ports' displacement reports. Reports come at most one a slot, as the
+engine's one request a slot allows, at any offset in the slot, and in stretches that
+are sparse (one in about 2,000 cycles) or dense (about one a slot). The run lasts
+24 x CONNS slots of reports and a drain of 4 x CONNS + 4 slots, with one eng_clk reset
+at half time and a report in the first cycle after it. No connection is installed, so
+every owed step finds an index that is not valid.
+
+| Check | Rule | Source |
+|---|---|---|
+| owed step | every report taken meets an owed step on its index within 4 x CONNS + 2 sweep slots (the engine's own simulation check) | specification, Owed ACKs |
+| serving grant | a report taken in the cycle of a grant that serves the owed register is stored in it | Owed ACKs |
+| no request | no ACK request leaves, since no index is valid | Events, owed step |
+| end of run | no report is left unserved after the drain, and at least 3 reports came in a serving grant, 20 armed a pass and 50 were stored | testbench |
+
+`make test-owed` builds `build/tb_owed/storage/` and `build/tb_owed/wan/` with the same
+Verilator options as the scheduler testbench and runs seeds 1 and 2 of each, and
+`make test-scheduler` runs it after the scheduler. A build took about 30 s at `-j 1`, a
+storage run 4.5 s and a WAN run 1.1 s.
+
+| Variant | Seed | Outcome | Cycles | Reports | In a sweep grant (serving) | Stored | Arming a pass | Owed steps |
+|---|---|---|---|---|---|---|---|---|
+| storage | 1 | pass | 688,176 | 757 | 39 (10) | 409 | 348 | 10,649 |
+| storage | 2 | pass | 688,176 | 697 | 60 (20) | 466 | 231 | 10,706 |
+| WAN | 1 | pass | 172,080 | 187 | 16 (4) | 134 | 53 | 1,670 |
+| WAN | 2 | pass | 172,080 | 132 | 15 (6) | 96 | 36 | 1,120 |
+
+Two faults were planted in copies of `group_engine.sv`, and each failed both seeds:
+
+| Fault | Variant | First failure (seed 1) |
+|---|---|---|
+| a report that finds the register full is dropped (the branch that arms the pass removed) | WAN, storage | `group_engine 0: conn 72 displaced 2051 sweep slots ago, no owed step since` (WAN), `conn 584 displaced 8195 sweep slots ago` (storage) |
+| a report in a grant that serves the register arms a pass instead (`sweep_slot && owed_turn` removed from the store condition) | WAN | `tb_owed: conn 317, taken in a grant that served the register, was not stored` |
+
+The testbench does not check which indices an owed pass visits, the 85 ms and 21 ms
+pass times, or what an owed step does on a valid connection. The second fault was run
+in WAN only.
+
 ## Not checked
 
 - Which free entry a request takes. The entry index is not seen at the ports, so the
