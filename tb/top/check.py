@@ -1,9 +1,10 @@
 """Usage: python3 tb/top/check.py [--plant FAULT] RUNDIR
 
 FAULT is one of ack, record, drain, pointer, write, latency, trace, missing,
-empty, read, header_sum, arbiter, and of line_rate, share, refusal, sdram_bytes, sdram_rate,
-histogram, concurrency, delivery, acked for a full-rate run, and is put into the expected
-data, the logs or a threshold before the comparison.
+empty, read, header_sum, arbiter, owed, displaced, and of line_rate, share, refusal,
+sdram_bytes, sdram_rate, histogram, concurrency, delivery, acked for a full-rate run, and is
+put into the expected data, the logs or a threshold before the comparison. The owed fault
+replays every owed step as a plain sweep step.
 """
 import bisect
 import json
@@ -15,10 +16,12 @@ sys.path.insert(0, ROOT)
 
 from refmodel import frames                                   # noqa: E402
 from refmodel.ackframe import ack_frame                       # noqa: E402
-from refmodel.engine import GroupEngine                       # noqa: E402
+from refmodel.engine import GroupEngine, VARIANTS             # noqa: E402
 from refmodel.fields import (SUMMARY, EVENT, VERDICT, RECORD_HEADER, MASK32,  # noqa: E402
                              EV_CREDIT, EV_INSTALL, EV_RELEASE, EVC_INSTALLED, EVC_REMOVED,
-                             REC_DATA, REC_DRAIN, REC_EVENT, REC_DELIVERED, ACT_RING)
+                             REC_DATA, REC_DRAIN, REC_EXCEPTION, REC_EVENT, REC_DELIVERED,
+                             REC_PEER, ACT_RING, FLAG_ACK, FLAG_FIN, FLAG_SYN, FLAG_RST,
+                             FLAG_URG)
 from refmodel.records import (Record, Rings, DeliveredPointer, mover,  # noqa: E402
                               CONN_BITS)
 
@@ -26,8 +29,8 @@ KIND_NAMES = {1: "REC_DATA", 2: "REC_DRAIN", 3: "REC_EXCEPTION", 4: "REC_EVENT",
               5: "REC_PEER", 6: "REC_DELIVERED"}
 REPEAT_WINDOW = 256       # bytes a repeated SDRAM write may reach back
 PLANTS = ("ack", "record", "drain", "pointer", "write", "latency", "trace", "missing", "empty",
-          "read", "header_sum", "arbiter", "line_rate", "share", "refusal", "sdram_bytes",
-          "sdram_rate", "histogram", "concurrency", "delivery", "acked")
+          "read", "header_sum", "arbiter", "owed", "displaced", "line_rate", "share", "refusal",
+          "sdram_bytes", "sdram_rate", "histogram", "concurrency", "delivery", "acked")
 plant = None
 
 
@@ -76,10 +79,14 @@ def read_trace(path):
             elif words[0] == "evt" and len(words) == 5:
                 requests.append(("evt", words[1], None, int(words[2], 16), int(words[3], 16),
                                  int(words[4], 16)))
-            elif words[0] == "swp" and len(words) == 4:
-                requests.append(("swp", words[1], None, int(words[2], 16), int(words[3], 16), None))
+            elif words[0] == "swp" and len(words) == 5 and words[4] in ("0", "1"):
+                requests.append(("swp", words[1], None, int(words[2], 16), int(words[3], 16),
+                                 int(words[4])))
             elif words[0] == "rst" and len(words) == 2:
                 requests.append(("rst", words[1], None, 0, 0, None))
+            elif words[0] == "hash" and len(words) == 4:
+                requests.append(("hash", words[1], None, 0, 0,
+                                 (int(words[2], 16), int(words[3], 16))))
             else:
                 raise ValueError("unknown line")
         except (ValueError, IndexError) as error:
@@ -192,7 +199,7 @@ def replay(variant, group, requests, matcher, report):
     engine = GroupEngine(variant)
     rings = Rings(variant)
     expected = dict(records=[], writes=[], drains=[], acks=[[] for _ in range(4)], segments=[],
-                    reads=[], engine=engine)
+                    reads=[], owed={}, engine=engine)
     area = f"group {group} replay"
     summary_faults, first_fault = 0, None
 
@@ -235,8 +242,13 @@ def replay(variant, group, requests, matcher, report):
             expected["reads"].extend(result.reads)
             segment = None
         elif kind == "swp":
-            result = engine.sweep(conn, ack_full)
+            result = engine.sweep(conn, ack_full, 0 if plant == "owed" else value)
+            if value:
+                expected["owed"][index] = result.ack_port is not None
             segment = None
+        elif kind == "hash":
+            engine.inject_hash(*value)
+            continue
         else:
             emit(engine.reset_walk().verdicts)
             continue
@@ -810,7 +822,7 @@ SHARE_TOLERANCE = 1.0            # percentage points either side of the scenario
 ACK_BOUND_NS = 2000
 HISTOGRAM_STEP_NS = 250
 PEAK_WINDOW_PS = 100_000_000
-FULL_RATE_PLANTS = PLANTS[12:]
+FULL_RATE_PLANTS = PLANTS[PLANTS.index("line_rate"):]
 
 
 def add_resends(run, meta):
@@ -1276,6 +1288,157 @@ def check_overtake(meta, records, report):
                               "while its bursts waited behind other mover records")
 
 
+# PEER RECORDS
+# These checks follow the record rules of the specification and do not use
+# the model. Every committed TCP segment of an installed connection with ACK
+# set, good sums and none of SYN, RST or URG makes exactly one REC_DATA or
+# REC_PEER, whatever its verdict, and the records of a port come in the
+# order in which its segments arrived.
+PEER_KINDS = (REC_DATA, REC_PEER)
+
+
+def peer_segments(meta):
+    """Per port, the frames that must each make one REC_DATA or REC_PEER."""
+    installed = {}
+    for connection in meta["connections"].values():
+        if connection.get("installed") and not connection.get("removed"):
+            installed[(connection["peer_ip"], connection["local_ip"], connection["peer_port"],
+                       connection["local_port"])] = connection
+    wanted = [[] for _ in range(8)]
+    for identifier, frame in meta["frames"].items():
+        if not frame["good"]:
+            continue
+        summary = frames.parse(bytes.fromhex(frame["stored"]))
+        if summary["frame_class"] != frames.CLS_TCP:
+            continue
+        connection = installed.get((summary["src_ip"], summary["dst_ip"], summary["src_port"],
+                                    summary["dst_port"]))
+        flags = summary["tcp_flags"]
+        if connection is None or not flags & FLAG_ACK or flags & (FLAG_SYN | FLAG_RST | FLAG_URG):
+            continue
+        wanted[frame["port"]].append((identifier, summary, connection))
+    return wanted
+
+
+def peer_record_fault(summary, connection, header):
+    offset = (header["seq"] - summary["seq"]) & MASK32
+    if header["cid"] != connection["cid"]:
+        return f"cid {header['cid']:#05x}, the connection is {connection['cid']:#05x}"
+    if header["peer_ack"] != summary["ack"] or header["peer_window"] != summary["window"]:
+        return (f"peer_ack {header['peer_ack']} peer_window {header['peer_window']}, the "
+                f"segment carries {summary['ack']} and {summary['window']}")
+    # A REC_PEER with fin set points at the FIN, after the payload.
+    fin_offset = summary["payload_length"] if header["fin"] else 0
+    if header["kind"] == REC_PEER and (offset != fin_offset or header["length"]):
+        return f"REC_PEER with seq {header['seq']} and length {header['length']}"
+    if header["kind"] == REC_DATA and (not header["length"]
+                                       or offset + header["length"] > summary["payload_length"]):
+        return (f"REC_DATA of {header['length']} bytes from seq {header['seq']} is not inside "
+                f"the payload")
+    if header["fin"] and not summary["tcp_flags"] & FLAG_FIN:
+        return "fin set, and the segment has no FIN"
+    return None
+
+
+def check_peer_records(meta, records, report):
+    if not meta["options"].get("peer_records"):
+        return
+    area = "peer records"
+    headers = [RECORD_HEADER.unpack(words[0] | (words[1] << 64)) for _, words in records]
+    total = 0
+    for port, segments in enumerate(peer_segments(meta)):
+        got = [header for header in headers
+               if header["kind"] in PEER_KINDS and header["port"] == port]
+        total += len(segments)
+        for number, ((identifier, summary, connection), header) in enumerate(zip(segments, got)):
+            fault = peer_record_fault(summary, connection, header)
+            if fault:
+                report.fail(area, f"port {port} segment {number} of {len(segments)} ({identifier}, "
+                                  f"seq {summary['seq']}, {summary['payload_length']} bytes, "
+                                  f"flags {summary['tcp_flags']:#04x}) against its record "
+                                  f"{describe(Record(header, b''))}: {fault}")
+                break
+        else:
+            if len(got) != len(segments):
+                first = segments[len(got)][0] if len(got) < len(segments) else "none"
+                report.fail(area, f"port {port}: {len(got)} REC_DATA and REC_PEER records for "
+                                  f"{len(segments)} segments, the first without a record "
+                                  f"{first}")
+    report.note(area, f"{total} segments checked for one REC_DATA or REC_PEER each")
+
+
+def exception_tuple(words):
+    """(src_ip, src_port, dst_ip, dst_port) of the frame a REC_EXCEPTION carries."""
+    stored = record_from_words(words).payload
+    try:
+        summary = frames.parse(stored)
+    except (IndexError, ValueError):
+        return None
+    return summary["src_ip"], summary["src_port"], summary["dst_ip"], summary["dst_port"]
+
+
+def check_record_expectations(meta, records, report):
+    headers = [RECORD_HEADER.unpack(words[0] | (words[1] << 64)) for _, words in records]
+    kinds = {"data": (REC_DATA,), "peer": (REC_PEER,), "any": PEER_KINDS}
+    for item in meta["expectations"]:
+        if item["kind"] != "record":
+            continue
+        if item["record_kind"] == "exception":
+            own = (item["peer_ip"], item["peer_port"], item["local_ip"], item["local_port"])
+            matching = [header for header, (_, words) in zip(headers, records)
+                        if header["kind"] == REC_EXCEPTION and exception_tuple(words) == own
+                        and header["info"] == item.get("reason", header["info"])]
+            text = (f"{len(matching)} REC_EXCEPTION records of {item['name']}'s frames" +
+                    (f" with reason {item['reason']}" if "reason" in item else ""))
+            expect_count(report, text, matching, item.get("count"))
+            continue
+        fields = [(field, item[key]) for key, field in (("seq", "seq"), ("fin", "fin"),
+                                                        ("ack", "peer_ack")) if key in item]
+        matching = [header for header in headers
+                    if header["cid"] == item["cid"] and header["kind"] in kinds[item["record_kind"]]
+                    and all(header[field] == value for field, value in fields)]
+        text = f"{len(matching)} records of {item['name']} of kind {item['record_kind']}" + \
+            "".join(f", {field} {value}" for field, value in fields)
+        expect_count(report, text, matching, item.get("count"))
+
+
+def expect_count(report, text, matching, count):
+    if (not matching) if count is None else len(matching) != count:
+        report.fail("expected records", f"{text}, expected "
+                                        f"{'at least one' if count is None else count}")
+    else:
+        report.note("expected records", text)
+
+
+def check_ack_seq(meta, transmitted, lines, report):
+    shift = next((int(line.split()[3]) for line in lines if line.startswith("start ")), 0)
+    for item in meta["expectations"]:
+        if item["kind"] != "ack_seq":
+            continue
+        area = f"ACK seq {item['name']}"
+        controls = [bytes.fromhex(control["frame"]) for control in meta["controls"]
+                    if control["port"] == item["port"]]
+        seen = []
+        for frame in transmitted[item["port"]]:
+            stored = frames.receive(frame["data"])
+            if frame["start"] < 1000 * item["at_ns"] + shift or frame["data"] in controls \
+                    or stored is None:
+                continue
+            summary = frames.parse(stored)
+            if summary["frame_class"] == frames.CLS_TCP and \
+                    (summary["dst_ip"], summary["dst_port"]) == (item["peer_ip"], item["peer_port"]):
+                seen.append((frame["start"], summary["seq"]))
+        wrong = [(start, seq) for start, seq in seen if seq != item["seq"]]
+        if not seen:
+            report.fail(area, f"no ACK frame to the peer after {item['at_ns'] / 1000:g} us")
+        elif wrong:
+            report.fail(area, f"{len(wrong)} of {len(seen)} ACK frames after "
+                              f"{item['at_ns'] / 1000:g} us carry another seq, the first "
+                              f"{wrong[0][1]} at {wrong[0][0]} ps, expected {item['seq']}")
+        else:
+            report.note(area, f"{len(seen)} ACK frames carry seq {item['seq']}")
+
+
 # VERDICT QUEUE HOLD
 # The testbench logs the edges of verdict_almost_full, each event the engine
 # takes and each release the mover hands over, all with the verdict queue level.
@@ -1397,6 +1560,94 @@ def check_hold(meta, traces, records, lines, report):
                                   f"EVC_INSTALLED record at {installed[0] / 1e6:.2f} us")
 
 
+# OWED ACKS
+# Every request displaced from a port's table must get an owed step on its
+# index within 4 CONNS + 2 sweep steps, the longest that a wait for the wrap
+# and a pass take when owed register steps take every other sweep slot. When
+# the model finds the index valid and not failed there, an ACK frame of the
+# connection must leave that port after the report. The first report of a
+# group finds the owed register empty, so its step must be one of the first
+# four sweep steps traced after it: two sweep slots, and two more that a
+# trace pulse can lag behind its grant. The options
+# displaced=N and owed_pass=1 ask that the run reach N reports and an owed pass
+# over every installed index of the group.
+def check_owed(meta, expected, traces, transmitted, lines, report):
+    area = "owed ACKs"
+    reports = []
+    for words in (line.split() for line in lines if line.startswith("displaced ")):
+        try:
+            reports.append((int(words[1]), int(words[2]), int(words[3], 16)))
+        except (ValueError, IndexError) as error:
+            raise CheckError(f"tb.txt: cannot parse '{' '.join(words)}' ({error})")
+    if plant == "displaced" and reports:
+        group, conn = reports[0][1] // 4, reports[0][2]
+        traces = list(traces)
+        traces[group] = [request[:5] + (0,) if request[0] == "swp" and request[4] == conn
+                         else request for request in traces[group]]
+    wanted = meta["options"].get("displaced", 0)
+    if len(reports) < wanted:
+        report.fail(area, f"{len(reports)} displacement reports, the scenario asks for {wanted}")
+    keys = {}
+    for connection in meta["connections"].values():
+        keys.setdefault((connection["group"], connection["index"]), []).append(
+            (connection["peer_ip"], connection["peer_port"], connection["local_ip"],
+             connection["local_port"]))
+
+    reach = 4 * VARIANTS[meta["variant"]].conns + 2
+    first = set()
+    sent = 0
+    for time, port, conn in reports:
+        group = port // 4
+        limit = reach if group in first else 4
+        first.add(group)
+        later = [(index, request) for index, request in enumerate(traces[group])
+                 if request[0] == "swp" and int(request[1][1:]) > time]
+        step = next((position for position, (_, request) in enumerate(later)
+                     if request[4] == conn and request[5]), None)
+        if step is None or step >= limit:
+            report.fail(area, f"no owed step on index {conn:#x} of group {group} within "
+                              f"{limit} sweep steps after its report from port {port} at "
+                              f"{time / 1e6:.3f} us"
+                        + ("" if step is None else f" (one after {step + 1})"))
+            continue
+        step = later[step][0]
+        if not expected[group]["owed"].get(step):
+            continue
+        frames_after = [frame for frame in transmitted[port]
+                        if frame["start"] > time and frame_key(frame["data"])
+                        in keys.get((group, conn), [])]
+        if not frames_after:
+            report.fail(area, f"no ACK frame of index {conn:#x} left port {port} after its "
+                              f"report at {time / 1e6:.3f} us (owed step r{step})")
+        else:
+            sent += 1
+
+    passes = []
+    for group in range(2):
+        sweeps = [(conn, owed) for kind, _, _, _, conn, owed in traces[group] if kind == "swp"]
+        reach = -1
+        for position, (conn, owed) in enumerate(sweeps):
+            if conn == 0 and owed:
+                run = 0
+                while (position + run < len(sweeps) and sweeps[position + run] == (run, 1)):
+                    run += 1
+                reach = max(reach, run - 1)
+        installed = [connection["index"] for connection in meta["connections"].values()
+                     if connection["group"] == group and connection.get("installed")]
+        if reach >= 0:
+            passes.append(group)
+            if installed and reach < max(installed):
+                report.fail(area, f"the owed pass of group {group} ends at index {reach}, "
+                                  f"before the installed index {max(installed)}")
+    if meta["options"].get("owed_pass") and not passes:
+        report.fail(area, "no owed pass ran")
+    owed_steps = sum(1 for trace in traces for request in trace
+                     if request[0] == "swp" and request[5])
+    report.note(area, f"{len(reports)} displacement reports, {sent} answered by an ACK frame "
+                      f"after an owed step, {owed_steps} owed steps, owed pass in groups "
+                      f"{passes or 'none'}")
+
+
 # DEBUG READS
 # Each debug read result taken over the register port is compared with the
 # model's EV_READ result of the same group, in trace order.
@@ -1514,6 +1765,9 @@ def check(run):
 
     check_hold(meta, traces, records, testbench_lines, report)
     check_overtake(meta, records, report)
+    check_peer_records(meta, records, report)
+    check_record_expectations(meta, records, report)
+    check_ack_seq(meta, transmitted, testbench_lines, report)
     pointer = check_records(meta, expected, records, report)
     check_final_pointers(meta, engines, pointer, report)
     covered = check_acks(meta, expected, transmitted, tx_resets, report)
@@ -1524,6 +1778,7 @@ def check(run):
     check_header_sums(meta, transmitted, report)
     check_writes(meta, expected, writes, report)
     check_reads(meta, expected, testbench_lines, report)
+    check_owed(meta, expected, traces, transmitted, testbench_lines, report)
     if meta["options"].get("full_rate"):
         check_full_rate(run, meta, expected, received, covered, writes, records,
                         testbench_lines, report)

@@ -26,7 +26,17 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
     corrupt forward|return words=N
     drop_return frames=N
     return_off for=T
+    hashflip NAME table=T way=W bit=N
+                                  flip bit N of way W of NAME's bucket in hash table T of
+                                  its group, while no segment of the group is in the
+                                  engine (slot bits: tuple from bit 0, index, valid, check)
+    regcheck addr=A value=V [snapshot=0]
+                                  write the snapshot register (unless snapshot=0), then
+                                  read register A and expect V
     control port=P len=L          host control frame of L bytes
+    control NAME [seq=N] [ack=N] [flags=AF] [len=L]
+                                  host control frame holding a TCP segment from NAME's
+                                  local end to its peer (seq defaults to snd, ack to rcv)
     latency ID max=one|two|NS [blocks=N] [known_miss=1|storage|wan] [miss_set=NAME]
              [ahead=event]
     expect retrain | expect credit NAME | expect link_up
@@ -40,7 +50,18 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
     expect overtake NAME          an in-order record of NAME is committed after a filling
                                   record and before its drain ends, with mover records of
                                   other connections ahead of the drain's last record
+    expect record NAME kind=data|peer|any [off=N] [fin=0|1] [ack=N] [count=N]
+                                  REC_DATA or REC_PEER records of NAME with seq at off
+                                  (from the initial RCV.NXT), fin and peer_ack as given
+                                  reach the host, count of them or at least one
+    expect record NAME kind=exception [reason=R] [count=N]
+                                  REC_EXCEPTION records of NAME's frames, found by the
+                                  tuple of the frame they carry, with reason R (not_tcp,
+                                  unknown, control, failed, ecc, hash)
+    expect ack_seq NAME seq=N     every ACK frame to NAME's peer that starts after this
+                                  time carries TCP seq N, and there is one
     option KEY=VALUE              check options (repeat_writes=1, refusals=1, port_reset=1,
+                                  peer_records=1 for one REC_DATA or REC_PEER a segment,
                                   counters=0, final_pointer=0, the least numbers of
                                   untagged four-block ACKs by IPv4 header sum
                                   ip_sum_carry=N, ip_sum_multiple_carry=N,
@@ -48,6 +69,7 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
                                   full-rate run full_rate=1, load=PERCENT,
                                   ooo_share=PERCENT, in_order_ports=MASK, drain_ports=N,
                                   and ack_bound=NS for every out-of-order segment,
+                                  displaced=N and owed_pass=1 for displacement reports,
                                   arbiter_wait_max=N and arbiter_wait_reach=N in
                                   eng_clk cycles for every port summary)
 
@@ -93,6 +115,7 @@ DEFAULT_SETTLE = 40.0
 # the domains (rx_clk of port n is bit n).
 ADDR_ID = 0x0000
 ADDR_RESET = 0x0002
+ADDR_SNAPSHOT = 0x0003
 ADDR_READ_STATE = 0x0005
 ADDR_MAC = 0x0010
 ADDR_EVENT = 0x0020
@@ -117,12 +140,15 @@ START_MARGIN_US = 2.0
 
 # Latency bounds for one and two urgent ACKs on a port, the totals of the
 # table in the specification, section Budgets, ACK latency (ACK request in
-# cycle 19 or 24, 70 or 75 eng_clk cycles in all).
-LATENCY_BOUNDS = {"storage": {"one": 1834, "two": 1914}, "wan": {"one": 1889, "two": 1969}}
+# cycle 19 or 24, 96 ns of measured receive latency and 67 or 72 eng_clk cycles).
+LATENCY_BOUNDS = {"storage": {"one": 1864, "two": 1944}, "wan": {"one": 1920, "two": 2000}}
 
 # The SDRAM controller waits 100 us after power-up, so ring writes and drains
 # of a short scenario still execute before the end.
 MIN_LIMIT = 125.0
+
+# exception_e codes of REC_EXCEPTION
+REASONS = {"not_tcp": 1, "unknown": 2, "control": 3, "failed": 4, "ecc": 5, "hash": 6}
 
 
 def write_us(words):
@@ -318,6 +344,7 @@ class Scenario:
 
     def install(self, name, options):
         connection = self.connection(name)
+        connection["installed"] = True
         group = connection["group"]
         vlan = connection["vlan"]
         neighbor = dict(peer_mac=connection["mac"], vlan=int(vlan is not None),
@@ -335,6 +362,8 @@ class Scenario:
 
     def simple_event(self, op, name):
         connection = self.connection(name)
+        if op == EV_REMOVE:
+            connection["removed"] = True
         self.event(connection["group"], op, dict(conn=connection["index"]))
         if op == EV_READ:
             words = 4 + 2 * self.variant.niv
@@ -441,11 +470,31 @@ class Scenario:
             raise ScenarioError(f"unknown frame kind {kind}")
         return self.add_frame(port, stored, kind, options, committed)
 
-    def control(self, options):
-        port = number(options.pop("port"))
-        length = number(options.pop("len", "60"))
-        data = local_mac(port).to_bytes(6, "big") + (0x0210_0000_E000 | port).to_bytes(6, "big")
-        data += bytes([0x08, 0x06]) + bytes((k * 13 + 1) & 0xFF for k in range(length - 14))
+    def control_segment(self, name, options):
+        connection = self.connection(name)
+        flags = 0
+        for letter in options.pop("flags", "AF"):
+            flags |= FLAG_LETTERS[letter]
+        data = frames.build_segment(
+            connection["mac"], local_mac(connection["port"]), connection["local_ip"],
+            connection["peer_ip"], connection["local_port"], connection["peer_port"],
+            number(options.pop("seq", str(connection["snd"]))) & MASK32,
+            number(options.pop("ack", str(connection["rcv"]))) & MASK32, flags,
+            number(options.pop("win", "8192")), bytes(number(options.pop("len", "0"))),
+            vlan_tci=connection["vlan"])
+        if len(data) > 98:
+            raise ScenarioError(f"control frame of {len(data)} bytes, at most 98 pass the link")
+        return connection["port"], data
+
+    def control(self, options, plain=()):
+        if plain:
+            port, data = self.control_segment(plain[0], options)
+        else:
+            port = number(options.pop("port"))
+            length = number(options.pop("len", "60"))
+            data = local_mac(port).to_bytes(6, "big") + \
+                (0x0210_0000_E000 | port).to_bytes(6, "big")
+            data += bytes([0x08, 0x06]) + bytes((k * 13 + 1) & 0xFF for k in range(length - 14))
         self.controls.append(dict(port=port, frame=control_frame(data).hex(),
                                   at_ns=int(self.time * 1000)))
         self.command(f"control {port} {data.hex()}")
@@ -514,7 +563,21 @@ class Scenario:
         elif keyword == "return_off":
             self.command(f"return_off {int(microseconds(options.pop('for')) * 1000)}")
         elif keyword == "control":
-            self.control(options)
+            self.control(options, plain)
+        elif keyword == "hashflip":
+            connection = self.connection(plain[0])
+            table, way = number(options.pop("table")), number(options.pop("way"))
+            crc = frames.tuple_crc(connection["peer_ip"], connection["local_ip"],
+                                   connection["peer_port"], connection["local_port"])
+            bucket = (crc >> (16 * table)) & (self.variant.buckets - 1)
+            slot = (table << 11) | (bucket << 2) | way
+            self.command(f"hashflip {connection['group']} {slot:x} "
+                         f"{number(options.pop('bit')):x}")
+        elif keyword == "regcheck":
+            if number(options.pop("snapshot", "1")):
+                self.register_write(ADDR_SNAPSHOT, [1])
+            self.register(f"check {{time}} {number(options.pop('addr')):04x} "
+                          f"{number(options.pop('value')):08x}", read_us(1))
         elif keyword == "latency":
             bound = options.pop("max")
             bound = LATENCY_BOUNDS[self.variant.name].get(bound) or number(bound)
@@ -533,6 +596,24 @@ class Scenario:
                 connection = self.connection(plain[1])
                 item.update(name=plain[1], group=connection["group"], index=connection["index"],
                             cid=connection["cid"], peer_port=connection["peer_port"])
+            elif plain[0] in ("record", "ack_seq"):
+                connection = self.connection(plain[1])
+                item.update(name=plain[1], cid=connection["cid"], port=connection["port"],
+                            peer_ip=connection["peer_ip"], peer_port=connection["peer_port"],
+                            at_ns=int(self.time * 1000))
+                if plain[0] == "record":
+                    item["record_kind"] = options.pop("kind", "any")
+                    if item["record_kind"] not in ("data", "peer", "any", "exception"):
+                        raise ScenarioError(f"record kind {item['record_kind']}")
+                    if "reason" in options:
+                        item["reason"] = REASONS[options.pop("reason")]
+                    item.update(local_ip=connection["local_ip"],
+                                local_port=connection["local_port"])
+                for key in ("fin", "ack", "seq", "count"):
+                    if key in options:
+                        item[key] = number(options.pop(key)) & MASK32
+                if "off" in options:
+                    item["seq"] = (connection["rcv"] + number(options.pop("off"))) & MASK32
             elif plain[0] == "almost_full":
                 item.update(group=number(options.pop("group")))
             elif plain[0] not in ("retrain", "link_up"):

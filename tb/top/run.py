@@ -39,6 +39,12 @@ def run_one(variant, build, scenario):
             tail = handle.read().splitlines()[-15:]
         return "FAIL", f"simulation exited with {simulated.returncode}:\n" + "\n".join(tail)
 
+    # Verilator goes on after $error and exits with 0, so the log decides.
+    with open(os.path.join(run, "sim.log")) as handle:
+        errors = [line.rstrip() for line in handle if "%Error" in line]
+    if errors:
+        return "FAIL", f"{len(errors)} simulation errors:\n" + "\n".join(errors[:15])
+
     checked = subprocess.run([sys.executable, os.path.join(ROOT, "tb", "top", "check.py"), run],
                              capture_output=True, text=True)
     with open(os.path.join(run, "check.log"), "w") as handle:
@@ -51,7 +57,8 @@ def run_one(variant, build, scenario):
 PLANTS = (("smoke", "ack"), ("smoke", "record"), ("smoke", "pointer"), ("smoke", "trace"),
           ("smoke", "missing"), ("smoke", "empty"), ("latency_one", "latency"),
           ("latency_one", "write"), ("out_of_order", "drain"), ("out_of_order", "read"),
-          ("ack_sum_carry", "header_sum"), ("arbiter_load", "arbiter"))
+          ("ack_sum_carry", "header_sum"), ("arbiter_load", "arbiter"), ("ack_displaced", "owed"),
+          ("ack_displaced", "displaced"))
 
 
 def failures(run, plant=None):

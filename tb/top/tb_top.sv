@@ -208,6 +208,7 @@ module tb_top;
     $fwrite(tb_file, "skipped reset rules, first access after a release, domain reset marks\n");
     $fwrite(tb_file, "skipped counters, status and ECC counts against the internal counters\n");
     $fwrite(tb_file, "skipped queue levels, stage rates and throughput counts\n");
+    $fwrite(tb_file, "skipped displacement reports of the ACK schedulers\n");
 `endif
     $fwrite(record_file, "# host records in commit order\n");
     $fwrite(write_file, "# SDRAM writes as the part takes them\n");
@@ -225,6 +226,7 @@ module tb_top;
   `define TRACE_PORT(group)     dut.trace_port[2 * (1 - (group)) +: 2]
   `define TRACE_CONN(group)     dut.trace_conn[11 * (1 - (group)) +: 11]
   `define TRACE_ACK_FULL(group) dut.trace_ack_full[group]
+  `define TRACE_OWED(group)     dut.trace_owed[group]
   `define SUMMARY(port)         summary_t'(dut.summary[$bits(summary_t) * (7 - (port)) +: $bits(summary_t)])
   `define EVENT_IN(group)       event_t'(dut.event_in[$bits(event_t) * (1 - (group)) +: $bits(event_t)])
 `else
@@ -233,6 +235,7 @@ module tb_top;
   `define TRACE_PORT(group)     dut.g_group[group].engine.trace_port
   `define TRACE_CONN(group)     dut.g_group[group].engine.trace_conn
   `define TRACE_ACK_FULL(group) dut.g_group[group].engine.trace_ack_full
+  `define TRACE_OWED(group)     dut.g_group[group].engine.trace_owed
   `define SUMMARY(port)         dut.summary[port]
   `define EVENT_IN(group)       dut.event_in[group]
 `endif
@@ -274,13 +277,22 @@ module tb_top;
             else
               $fwrite(trace_file[group], "evt t%0d %0h %0h %h\n", $time, full, conn,
                       event_queue[group].pop_front());
-          2'd2: $fwrite(trace_file[group], "swp t%0d %0h %0h\n", $time, full, conn);
+          2'd2: $fwrite(trace_file[group], "swp t%0d %0h %0h %0h\n", $time, full, conn,
+                        `TRACE_OWED(group));
           // Walk steps after an eng_clk reset are modelled at the rst line
           default: ;
         endcase
       end
     end
   end
+
+  // DISPLACEMENT REPORTS
+`ifndef TOE_NETLIST
+  always @(posedge eng_clk)
+    for (int port = 0; port < 8; port++)
+      if (dut.ack_displaced[port])
+        $fwrite(tb_file, "displaced %0d %0d %0h\n", $time, port, dut.ack_displaced_conn[port]);
+`endif
 
   // An eng_clk reset is marked in both traces, once for each reset.
   logic eng_rst_seen = 1'b0;
@@ -647,12 +659,45 @@ module tb_top;
     commands_read = 1'b1;
   end
 
+  // HASH SLOT FLIPS
+  // A flip lands between two eng_clk edges and is traced for the model. The
+  // RAM keeps the even and odd ways of a bucket in one row of two RAMs.
+  task automatic plant_hash(input int group, input logic [11:0] slot, input logic [7:0] bit_index);
+`ifdef TOE_NETLIST
+    error("hashflip needs the RTL hierarchy of the hash RAMs");
+`else
+    automatic logic [BUCKET_W:0] row = {slot[2 +: BUCKET_W], slot[1]};
+    @(negedge eng_clk);
+    case ({group[0], slot[11], slot[0]})
+      3'd0: dut.g_group[0].engine.lookup.g_table[0].g_half[0].ram.memory[row][bit_index] =
+              !dut.g_group[0].engine.lookup.g_table[0].g_half[0].ram.memory[row][bit_index];
+      3'd1: dut.g_group[0].engine.lookup.g_table[0].g_half[1].ram.memory[row][bit_index] =
+              !dut.g_group[0].engine.lookup.g_table[0].g_half[1].ram.memory[row][bit_index];
+      3'd2: dut.g_group[0].engine.lookup.g_table[1].g_half[0].ram.memory[row][bit_index] =
+              !dut.g_group[0].engine.lookup.g_table[1].g_half[0].ram.memory[row][bit_index];
+      3'd3: dut.g_group[0].engine.lookup.g_table[1].g_half[1].ram.memory[row][bit_index] =
+              !dut.g_group[0].engine.lookup.g_table[1].g_half[1].ram.memory[row][bit_index];
+      3'd4: dut.g_group[1].engine.lookup.g_table[0].g_half[0].ram.memory[row][bit_index] =
+              !dut.g_group[1].engine.lookup.g_table[0].g_half[0].ram.memory[row][bit_index];
+      3'd5: dut.g_group[1].engine.lookup.g_table[0].g_half[1].ram.memory[row][bit_index] =
+              !dut.g_group[1].engine.lookup.g_table[0].g_half[1].ram.memory[row][bit_index];
+      3'd6: dut.g_group[1].engine.lookup.g_table[1].g_half[0].ram.memory[row][bit_index] =
+              !dut.g_group[1].engine.lookup.g_table[1].g_half[0].ram.memory[row][bit_index];
+      default: dut.g_group[1].engine.lookup.g_table[1].g_half[1].ram.memory[row][bit_index] =
+              !dut.g_group[1].engine.lookup.g_table[1].g_half[1].ram.memory[row][bit_index];
+    endcase
+    $fwrite(trace_file[group], "hash t%0d %0h %0h\n", $time, slot, bit_index);
+`endif
+  endtask
+
   // Host-side commands wait for the start of traffic and take its shift.
   initial begin
     int     code, port, count;
     string  line, keyword, word, text;
     longint when, duration;
     logic [76:0] credit_value;
+    logic [11:0] hash_slot;
+    logic [7:0]  hash_bit;
 
     wait (commands_read);
     wait (traffic_released);
@@ -672,6 +717,9 @@ module tb_top;
         code = $sscanf(line, "%s %d %s %d %s", keyword, when, word, port, text);
         for (int index = 0; 2 * index + 1 < text.len(); index++) bytes.push_back(hex_byte(text, index));
         host.send_control(3'(port), bytes);
+      end else if (word == "hashflip") begin
+        code = $sscanf(line, "%s %d %s %d %h %h", keyword, when, word, port, hash_slot, hash_bit);
+        plant_hash(port, hash_slot, hash_bit);
       end else if (word == "hold_host") begin
         code = $sscanf(line, "%s %d %s %d", keyword, when, word, duration);
         fork

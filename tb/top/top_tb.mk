@@ -7,7 +7,8 @@ TOP_TB_CI   := smoke out_of_order bad_frames stall_retrain reset_tx reset_sdram 
                reset_host reset_host_l reset_rx drift latency_one latency_two latency_three \
                hole_fill_held_writes credit_corrupted drain_delivered fin_payload remove_reuse \
                control_frames ack_sum_carry release_almost_full drain_tail latency_one_event \
-               latency_two_event arbiter_load arbiter_turns
+               latency_two_event arbiter_load arbiter_turns fin_partial peer_drops host_fin \
+               ack_displaced hash_check hash_reset
 
 ifeq ($(VARIANT),wan)
   TOP_TB_DEFINES := +define+TOE_WAN

@@ -239,7 +239,7 @@ def latency_three():
                   f"credit f0 edge=+{WINDOW} count=6 every=0.01",
                   f"at {control:.3f}", "control port=3 len=94"]
         items += [f"latency x_{repeat} max=2000", f"latency y_{repeat} max=2000",
-                  f"latency z_{repeat} max=2000 known_miss=wan miss_set=third",
+                  f"latency z_{repeat} max=2000 known_miss=1 miss_set=third",
                   f"latency w_{repeat} max=2000 known_miss=1 miss_set=fourth"]
     return lines + [""] + items + ["", "expect link_up"]
 
