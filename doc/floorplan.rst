@@ -22,24 +22,22 @@ strict legalisation did not end with it.
 Layout
 ------
 
-The script derives the boxes from the pins and the cell counts of the netlist
-it is given, so the table below holds for the storage netlist it was run on.
 Coordinates are nextpnr tile columns (x, 0 at the left edge) and rows (y, 0 at
 the top edge). Logic tiles span columns 2 to 124 and rows 2 to 93, and each
-holds eight LUTs and eight flip-flops. EBRs sit in rows 22, 46, 70 and 82.
+holds eight LUTs and eight flip-flops.
 
 - Every port is placed against the die edge nearest the centroid of its own
   twelve RGMII pins, taken from the constraints file and the pin-to-tile map
   of the device database. Ports 1, 2 and 3 fall on the top edge, port 0 on
   the left and ports 4 to 7 on the right. Ports of one edge follow the order
   of their centroids along it.
-- The right-edge ports share a strip 32 columns wide, and each grows downward
-  until it holds its cells at the target fill, including its two EBRs.
+- The right-edge ports share a strip 36 columns wide, and each grows downward
+  until it holds its cells at the target fill.
 - The host link takes a full-height strip just inside the right-edge ports,
   beside its right lanes, forwarded clock and return lanes.
-- The top-edge ports and the register bus share a strip from row 2 to 33 and
+- The top-edge ports and the register bus share a strip from row 2 to 38 and
   are placed as close to their pin centroids as the host link strip allows.
-- The SDRAM unit grows upward from the lower-left corner in a strip 20
+- The SDRAM unit grows upward from the lower-left corner in a strip 30
   columns wide, next to the DQ, command and clock pins of bank 6. Port 0
   takes the same strip between the top-edge units and the SDRAM unit.
 - Group A (engine and mover of group 0) may use the left half of the die and
@@ -48,64 +46,61 @@ holds eight LUTs and eight flip-flops. EBRs sit in rows 22, 46, 70 and 82.
   whatever the shell leaves and take the EBR rows of their half.
 
 The lane serializer logic of the host link (``link.lanes_tx``), the clock
-block and the reset copies at the top level are left unconstrained. They are
-small (258 LUT sites) and are pulled to the I/O cells and units they feed.
+block and the reset copies at the top level are left unconstrained. So are the
+WAN ports' ACK scheduler tables (eight EBRs a port), because the top-edge port
+boxes do not hold enough EBR sites for them beside the host link strip. A cell
+of a carry chain, wide multiplexer or distributed RAM write cluster goes with
+the unit that most named cells of its cluster belong to, since a cluster whose
+cells are held in different places can never be placed.
 
 Sizes
 -----
 
-We aim at a fill of 85% of the LUT sites in each shell region. The storage
-netlist packs into 75,530 LUT cells, 90% of the 83,640 on the device, so the
-average region cannot be emptier than that, and any room left in the shell is
-taken from the engines. A unit is sized from its packed cell count rather than
-from the netlist count of ``tools/unit_usage.py``, because packing adds
-route-through LUTs that also need a site. The script also checks flip-flops,
-RAM write ports and EBRs, and it stops nextpnr with an error if any unit does
-not fit its box, since the static placer does not finish legalising a cell that
-has no site of its type in its region.
+The shell boxes are grown from fixed packed cell counts in the script, the
+larger of the two variants for each unit on c4a8f17 with the cells of their
+clusters, and not from the netlist being placed. Both variants therefore get
+the same boxes, and the script stops nextpnr with an error if a unit of the
+netlist does not fit its box in any resource. We aim at 70% of the LUT and
+flip-flop sites of each box. The device is 77% full, and the engines may also
+use the room the shell boxes leave.
 
-The figures are from ``tools/unit_usage.py toe_top.json --depth 2`` and from
-the region lines that the script prints, both on the storage netlist of the
-floorplan trial run. Fill is packed LUT cells over the LUT sites of the box.
+=========== ================ ========== ========== =====
+Unit        Box x0 y0 x1 y1  LUT cells  LUT sites  Fill
+                             sized      of box
+=========== ================ ========== ========== =====
+Port 0      2 39 31 64       3,923      5,760      68%
+Port 1      3 2 21 38        3,559      5,168      69%
+Port 2      22 2 40 38       3,599      5,168      70%
+Port 3      41 2 63 38       4,306      6,256      69%
+Port 4      89 2 124 23      3,935      5,760      68%
+Port 5      89 24 124 46     3,598      6,048      59%
+Port 6      89 47 124 70     4,262      6,336      67%
+Port 7      89 71 124 91     3,852      5,760      67%
+Registers   64 2 73 38       1,450      2,720      53%
+SDRAM unit  2 71 31 93       3,560      5,280      67%
+Host link   74 2 88 93       7,070      10,200     69%
+Group A     2 2 73 93        netlist    48,960     see below
+Group B     54 2 124 93      netlist    48,280     see below
+=========== ================ ========== ========== =====
 
-=========== ================ =========== ========== ========== =====
-Unit        Box x0 y0 x1 y1  LUT sites,  LUT cells, LUT sites  Fill
-                             netlist     packed     of box
-=========== ================ =========== ========== ========== =====
-Port 0      2 34 21 65       3,557       3,868      4,640      83%
-Port 1      3 2 21 33        3,545       3,854      4,560      85%
-Port 2      22 2 44 33       4,256       4,570      5,520      83%
-Port 3      45 2 63 33       3,548       3,858      4,560      85%
-Port 4      93 2 124 22      3,568       3,877      4,864      80%
-Port 5      93 23 124 46     3,532       3,843      5,632      68%
-Port 6      93 47 124 70     3,536       3,845      5,632      68%
-Port 7      93 71 124 93     4,272       4,583      5,632      81%
-Registers   64 2 77 33       1,635       1,646      3,360      49%
-SDRAM unit  2 68 21 93       3,085       3,206      3,840      83%
-Host link   78 2 92 93       8,161       8,628      10,200     85%
-Group A     2 2 73 93        13,130      13,209     48,960     see below
-Group B     54 2 124 93      12,917      13,089     48,280     see below
-=========== ================ =========== ========== ========== =====
-
-The register bus was sized by its 2,820 flip-flops, which filled 84% of its box. It
-has about 1,830 since the debug read result moved into a holder beside each engine.
-Ports 5 and 6 are emptier than the target because each must reach down to the
-next EBR row. A group box shares its sites with the shell regions inside it.
-Counting the shell cells at their own fill, group A has 28,428 LUT sites left
-for 13,209 cells (46%) and group B 19,827 for 13,089 (66%), before the
-overlap of the two group boxes in columns 54 to 73 is taken into account.
-Each group needed 70 EBRs in that netlist (72 in the storage variant and 50 in
-WAN at ff0286f), and its box holds 124 (group A) or 116 (group B).
+The boxes are those that the script printed for the storage netlist of c4a8f17
+(runs/floorplan_c4a8f17.md). Ports 5 and 6 are emptier than the target because
+each reaches down to the next EBR row. Counting the shell at its own fill, group
+A has 28,648 LUT sites left for 10,421 packed cells and group B 22,559 for
+10,346 in the storage variant.
 
 Status
 ------
 
-The regions are off by default in ``flow/pnr.sh``. In the first full-size
-trial (run record "Floorplan trial, storage variant") the static placer
-honoured regions on a test design, but on the storage netlist its analytic
-phase ended with three times the wirelength and twice the overlap of the run
-without regions, and strict legalisation had not finished after an hour.
-No clock estimate with regions exists yet, so the layout is not shown to help.
+The regions are off by default in ``flow/pnr.sh``, because no run with them has
+finished placement (runs/floorplan_c4a8f17.md, and runs/floorplan_trial.md
+before it). With regions, both the static and the heap placer end their
+analytic phase with about twice the overlap of a run without them, and the
+static placer's strict legalisation did not end within 25 minutes on either
+variant, while the heap placer gave up on a carry chain of the SDRAM unit.
+Three forms of the regions have now missed (grown from each netlist at 85%,
+fixed at 70%, fixed at 70% with whole clusters), so the shell is not held in
+place and the two variants do not share one placement of it.
 
 Limits of the layout
 --------------------
@@ -114,8 +109,5 @@ Limits of the layout
   spreading over about 55 columns, so no box lies beside all of its pins.
 - Port 3 and the register bus are pushed left of their pins (columns 71 to
   110) by the host link strip.
-- The boxes are derived from the cell counts of one netlist. A unit that grows
-  moves the boxes after it along the same edge, so a change of the shell can
-  move regions between runs even though the pins stay fixed.
-- The WAN variant does not fit the device, so the script has not been run on
-  it.
+- A unit that grows past its fixed count fills its box further, and one that
+  grows past the box stops the run, so the counts must be raised by hand.

@@ -3,7 +3,7 @@ import json
 import os
 import re
 
-FILL = float(os.environ.get("FLOORPLAN_FILL", "0.85"))
+FILL = float(os.environ.get("FLOORPLAN_FILL", "0.70"))
 LPF = os.environ.get("FLOORPLAN_LPF", "constr/toe.lpf")
 IODB = os.environ.get("FLOORPLAN_IODB",
                       "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
@@ -39,19 +39,80 @@ units["registers"] = ["registers."]
 # The lane serializers sit in the I/O cells of both sides, so their few fabric
 # cells are left free to follow them.
 units["link"] = ["link."]
-skipped = ("link.lanes_tx.",)
+# The WAN ACK scheduler tables (8 EBRs a port) are left free as well, because
+# the top-edge port boxes hold too few EBR sites for them beside the host link.
+skipped = ("link.lanes_tx.",) + tuple("g_port[%d].unit.scheduler.g_block_table." % index
+                                      for index in range(8))
+
+def unit_of(name):
+    if name.startswith(skipped):
+        return None
+    for unit, prefixes in units.items():
+        if name.startswith(tuple(prefixes)):
+            return unit
+    return None
+
+
+# CELL CLUSTERS
+# Carry chains, wide multiplexers and distributed RAM write ports are placed as
+# one cluster, whose cells can carry names of different units or none. A
+# cluster with mixed constraints never legalises, so every cell of a cluster
+# takes the unit that most of its named cells belong to.
+LINKS = {"FCO": ("FCI",), "OFX": ("FXA", "FXB"), "WDO0": ("WD",), "WDO1": ("WD",),
+         "WDO2": ("WD",), "WDO3": ("WD",), "WADO0": ("WAD0",), "WADO1": ("WAD1",),
+         "WADO2": ("WAD2",), "WADO3": ("WAD3",), "WCKO": ("WCK",), "WREO": ("WRE",)}
+parent = {}
+
+
+def root(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+
+for name, cell in ctx.cells:
+    for port_name, port in cell.ports:
+        if str(port_name) not in LINKS or port.net is None:
+            continue
+        for user in port.net.users:
+            if str(user.port) in LINKS[str(port_name)]:
+                parent[root(str(user.cell.name))] = root(name)
+
+votes = collections.defaultdict(collections.Counter)
+for name, cell in ctx.cells:
+    unit = unit_of(name)
+    if unit is not None:
+        votes[root(name)][unit] += 1
 
 members = collections.defaultdict(list)
 demand = collections.defaultdict(collections.Counter)
 for name, cell in ctx.cells:
     kind = str(cell.type)
-    if kind not in FABRIC or name.startswith(skipped):
+    if kind not in FABRIC:
         continue
-    for unit, prefixes in units.items():
-        if name.startswith(tuple(prefixes)):
-            members[unit].append(name)
-            demand[unit][kind] += 1
-            break
+    cluster = root(name)
+    unit = votes[cluster].most_common(1)[0][0] if votes.get(cluster) else unit_of(name)
+    if unit is not None:
+        members[unit].append(name)
+        demand[unit][kind] += 1
+
+# SHELL SIZES
+# The shell boxes grow from these packed cell counts, the larger of the two
+# variants' on c4a8f17 with the cells of their clusters, and not from the netlist, so that both variants get the
+# same boxes.
+SIZES = {
+    "port0": {"TRELLIS_COMB": 3923, "TRELLIS_FF": 3391, "TRELLIS_RAMW": 94, "DP16KD": 2},
+    "port1": {"TRELLIS_COMB": 3559, "TRELLIS_FF": 3390, "TRELLIS_RAMW": 94, "DP16KD": 2},
+    "port2": {"TRELLIS_COMB": 3599, "TRELLIS_FF": 3390, "TRELLIS_RAMW": 94, "DP16KD": 2},
+    "port3": {"TRELLIS_COMB": 4306, "TRELLIS_FF": 3391, "TRELLIS_RAMW": 94, "DP16KD": 2},
+    "port4": {"TRELLIS_COMB": 3935, "TRELLIS_FF": 3391, "TRELLIS_RAMW": 94, "DP16KD": 2},
+    "port5": {"TRELLIS_COMB": 3598, "TRELLIS_FF": 3390, "TRELLIS_RAMW": 94, "DP16KD": 2},
+    "port6": {"TRELLIS_COMB": 4262, "TRELLIS_FF": 3390, "TRELLIS_RAMW": 94, "DP16KD": 2},
+    "port7": {"TRELLIS_COMB": 3852, "TRELLIS_FF": 3391, "TRELLIS_RAMW": 94, "DP16KD": 2},
+    "registers": {"TRELLIS_COMB": 1450, "TRELLIS_FF": 1763, "TRELLIS_RAMW": 16, "DP16KD": 2},
+    "sdram": {"TRELLIS_COMB": 3560, "TRELLIS_FF": 2234, "TRELLIS_RAMW": 62, "DP16KD": 4},
+    "link": {"TRELLIS_COMB": 7070, "TRELLIS_FF": 4834, "TRELLIS_RAMW": 115, "DP16KD": 15},
+}
 
 # PIN LOCATIONS
 pio = json.load(open(IODB))["packages"]["CABGA554"]
@@ -87,7 +148,7 @@ def edge(unit):
 # A box grows one column or row at a time away from its edge or along it until
 # it holds the unit at the target fill in every fabric resource it uses.
 def fits(unit, box, fill):
-    return all(sites(kind, box) * fill >= count for kind, count in demand[unit].items())
+    return all(sites(kind, box) * fill >= count for kind, count in SIZES[unit].items())
 
 
 def grow_along(unit, axis, low, high, across, start, fill):
@@ -109,7 +170,7 @@ def grow_along(unit, axis, low, high, across, start, fill):
 regions = {}
 
 # Right edge: a strip of ports beside banks 2 and 3, then the host link inside it
-strip_width = int(os.environ.get("FLOORPLAN_PORT_STRIP", "32"))
+strip_width = int(os.environ.get("FLOORPLAN_PORT_STRIP", "36"))
 port_x0 = right - strip_width + 1
 edge_ports = collections.defaultdict(list)
 for index in range(8):
@@ -127,7 +188,7 @@ while not fits("link", (link_x0, top, link_x1, bottom), FILL):
 regions["link"] = (link_x0, top, link_x1, bottom)
 
 # Top edge: ports of banks 0 and 1 and the register port, in pin order
-strip_depth = int(os.environ.get("FLOORPLAN_TOP_DEPTH", "33"))
+strip_depth = int(os.environ.get("FLOORPLAN_TOP_DEPTH", "38"))
 top_units = sorted(edge_ports["top"] + ["registers"], key=lambda u: centre(u)[0])
 widths = {}
 for unit in top_units:
@@ -144,7 +205,7 @@ if cursor > link_x0:
     raise SystemExit("floorplan: top edge units overrun the host link at column %d" % link_x0)
 
 # Left edge: port 0 at its pins, the SDRAM unit in the lower corner
-left_width = int(os.environ.get("FLOORPLAN_LEFT_WIDTH", "20"))
+left_width = int(os.environ.get("FLOORPLAN_LEFT_WIDTH", "30"))
 sdram_y0 = bottom
 while not fits("sdram", (left, sdram_y0, left + left_width - 1, bottom), FILL):
     sdram_y0 -= 1
@@ -197,3 +258,6 @@ for unit, box in sorted(regions.items()):
 for unit in units:
     if unit not in regions:
         raise SystemExit("floorplan: no region for %s" % unit)
+
+if os.environ.get("FLOORPLAN_CHECK_ONLY") == "1":
+    raise SystemExit("floorplan: boxes checked, placement not run")

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Full-size runs for a release: both variants synthesized, then four seeds each
 # placed and routed side by side, since nextpnr uses one core a run.
+# PNR_TIME_LIMIT bounds each run (see flow/pnr.sh), and a run stopped by it fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 seeds=${SEEDS:-"1 2 3 4"}

@@ -20,7 +20,7 @@ if {$::env(TRACE_PORTS)} {
   expose toe_top/w:eng_rst toe_top/w:summary_valid toe_top/w:summary_ready toe_top/w:summary \
     toe_top/w:event_valid toe_top/w:event_ready toe_top/w:event_in \
     toe_top/w:trace_valid toe_top/w:trace_kind toe_top/w:trace_port toe_top/w:trace_conn \
-    toe_top/w:trace_ack_full
+    toe_top/w:trace_ack_full toe_top/w:trace_owed
 }
 tee -o $out/output_ports.txt select -list toe_top/o:*
 

@@ -22,8 +22,10 @@ fi
 # storage routes. router2 (ROUTER=router2) let overuse grow on the WAN
 # netlist, and without timing weight the placer split units across the die.
 # --router2-heatmap writes congestion maps only under router2.
+# PNR_TIME_LIMIT (a timeout duration such as 2h45m) stops a run that has not
+# finished, which then fails with the last router line in its summary.
 status=0
-PLACEMENT_CSV=$out/cells.csv nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+PLACEMENT_CSV=$out/cells.csv timeout "${PNR_TIME_LIMIT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --lpf constr/toe.lpf \
   --json "${NETLIST:-build/$variant/toe_top.json}" \
   ${PLACER_ARGS:---placer static} --seed "$seed" "${regions[@]}" \
@@ -39,6 +41,14 @@ if [ "$status" -eq 0 ]; then
 fi
 
 # SUMMARY
+if [ "$status" -eq 124 ]; then
+  { echo "## $variant, seed $seed: stopped at the time limit of $PNR_TIME_LIMIT"
+    echo
+    grep -E '^Info: +[0-9]+ \| ' "$out/nextpnr.log" | tail -1 || echo "no router line"
+  } > "$out/summary.md"
+  cat "$out/summary.md"
+  exit 1
+fi
 python3 tools/timing_summary.py --variant "$variant" --seed "$seed" "$out/report.json" "$out/nextpnr.log" > "$out/summary.md" || status=1
 printf '\nClock crossings:\n\n' >> "$out/summary.md"
 python3 tools/crossing_check.py "$out/report.json" >> "$out/summary.md" || status=1
