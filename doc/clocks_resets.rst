@@ -289,7 +289,10 @@ falls to the edge on which every unit's reset falls. The left lanes take
 ``host_rst_l`` in a flop that also holds them while the host_clk side is in
 reset, so they can leave later than the count after a power-on reset. The
 receive domains assert their reset on RXC as well, since a stopped RXC moves
-nothing.
+nothing. Their synchronizer stage and its three copies start set after
+configuration, so the MAC, the parser and the store stay in reset from the
+first RXC edge until the port's hold is released, and no value the I/O cells
+capture before that reaches a counter.
 
 Some holds are released later than the domain reset by design, and the rule
 does not cover them: the crossing holds of each port (``crossing_reset``),

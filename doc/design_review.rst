@@ -191,9 +191,10 @@ specification that now settles it.
        SND.NXT (interface document, Requirements on the host ASIC).
      - none, the models do not carry sequence state
      - ``tests/cases/engine/snd_nxt_from_credit.case``. REC_PEER fields are compared in
-       every scenario with pure ACKs, such as ``tests/cases/top/smoke.txt``. No
-       scenario sends a FIN through the control path.
-     - landed, result in runs/, FIN scenario not written
+       every scenario with pure ACKs, such as ``tests/cases/top/smoke.txt``.
+       ``tests/cases/top/host_fin.txt`` sends the host's FIN as a control frame and
+       checks the peer's ACK of it in a record and the later ACKs' SND.NXT.
+     - landed, result in runs/
    * - S4
      - A FIN on the last data segment arrived ahead of a hole and went to the host as an
        exception with its payload, ahead of the missing bytes and without a SACK. The
@@ -466,6 +467,19 @@ or a stall. The faults found:
      - latency
      - Not adopted yet; the idle slot costs one slot of ACK latency (L2).
      - known issues
+   * - L6
+     - The latency table's first two rows (4 rx and 3 eng cycles, 65 ns) leave out
+       the two edges after the frame end before the commit and the crossing's phase.
+       A port bench measured 85 to 96 ns from the last FCS nibble to the summary,
+       and with it the storage third tagged ACK of latency_three reached 2,016 ns
+       against 1,994 ns by the table.
+     - latency, documents
+     - The table now uses the measured 96 ns. Storage T is 1,864 ns and the second
+       ACK 1,944 ns, WAN 1,920 and 2,000 ns, with no margin left for the WAN second
+       ACK. The run table moves the first failing tagged ACK to the third in both
+       variants, a limit of the wire, listed.
+     - latency_one, latency_two, latency_three with the third ACK marked as the
+       wire limit in both variants
 
 Review of the summary handshake, eng_clk reset copies and record intake choice
 -------------------------------------------------------------------------------

@@ -226,6 +226,12 @@ register that such a reset leaves alone.
      - 27:16 read_level, 11:0 write_level
      - kept
      - snapshot of the words in the SDRAM read and write queues
+   * - 0x0084 + g
+     - hash, group g
+     - RO
+     - 15:0 hash_failed
+     - kept
+     - snapshot
    * - 0x0100 + k, k = 0 to 3
      - read_context
      - RO
@@ -253,6 +259,7 @@ rx_bad_sum     32      committed frames of class CLS_BAD_SUM or CLS_MALFORMED
 tx_acks        32      ACK frames started, control frames not included
 ecc_corrected  16      corrected words of the group's state RAMs
 ecc_failed     16      requests of the group with an uncorrectable word
+hash_failed    16      segments of the group with no match and a hash slot check error
 =============  ======  ==============================================================
 
 A reset pulse asserts the domain's reset at once for 16 eng_clk cycles, and the reset

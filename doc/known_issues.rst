@@ -46,38 +46,49 @@ Missed targets
   intake's drain queue), and eng_clk 89.7 MHz on seed 2, on a path from the
   arbiter's grant through the ports' displacement reports into the owed
   register (runs/full_size_route_c4a8f17.md).
-* **full_rate_drains refuses three frames at line rate** in both variants on
-  c4a8f17, each resent by the sender and taken. Drain reads and ring writes
-  together move 3.15 Gb/s in the 100 us window of the refusals against the
-  SDRAM's usable 2.8 Gb/s, and the mover waits for the write queue
-  (runs/full_rate_c4a8f17.md). full_rate, full_rate_holes, the 60% scenarios
-  and the minimum-size scenario at 1.488 Mpps refuse nothing. The 100 us SDRAM
-  windows of the line-rate runs reach 3.1 to 3.8 Gb/s, which the average
-  budget does not bound.
-* **Units that miss their out-of-context target.** Both group engines meet
-  120 MHz out of context on seeds 1 to 4 (storage 135.6 to 142.1, WAN 125.8
-  to 138.8 MHz, runs/engine_datapath_5acf150.md; not rerun since), and the
-  port unit meets every clock on two seeds after the frame-FIFO register stage.
-  The host link's host_clk domain reaches 189.6 MHz against 200 on seed 1 of
-  the new intake (runs/link_unit_tb.md), limited in the replay buffer's
-  unregistered RAM output; the intake alone reaches 194.4 MHz.
+* **The host link misses its out-of-context target.** Its host_clk domain
+  reaches 187.1, 166.4, 176.1 and 175.9 MHz on seeds 1 to 4 against 200
+  (189.6, 175.8, 165.1 and 172.4 before the registered stage loads, queue
+  flags and read address of this change, runs/link_unit_tb.md). The limits
+  are now the intake's mover lookup into its offer (6.01 ns) and the
+  transmitter's prefetch and CRC, and one seed moves by more than 20 MHz
+  between netlists that differ by a few LUTs. The group engines meet 120 MHz
+  out of context on seeds 1 and 2 with the registered owed report (storage
+  137.1 and 132.7, WAN 134.9 and 134.2 MHz, runs/engine_ooc_owed.md), and the
+  port unit meets every clock on two seeds after the frame-FIFO register
+  stage.
+* **The SDRAM margin at line rate is thin.** With writes served first from 256
+  queued words (specification, SDRAM, Access order) full_rate_drains refuses
+  nothing in either variant, but its write queue still reaches 512 words and a
+  mover waits 2,422 cycles on it, and no port FIFO level is reported, so the
+  margin against a refusal is not known (runs/full_rate_write_priority.md). A
+  ready drain burst can now wait up to 871 sdram_clk cycles (7.0 us), which a
+  simulation check bounds. The 2.41 Gb/s write share assumes full 256-byte
+  entries, and slower drains hold delivered-pointer tracker entries longer,
+  while no scenario puts more than eight connections of a group into drains.
 * **The shell is not fixed in place.** flow/floorplan.py sets regions for the
-  shell (doc/floorplan.rst), but with them the static placer did not finish
-  legalisation on the storage netlist, so ``flow/pnr.sh`` leaves them off and
-  the two variants do not share one placement of the shell.
-* **Receive latency is above the latency table.** The port takes 85 to 96 ns
-  from the last FCS nibble to the header summary against 65 ns in the table
-  (runs/port_ooc.md). The WAN second of two ACKs then comes to 1,992 ns
-  (latency_three), 8 ns inside the bound. In a run of out-of-order
-  minimum-size segments the bound fails one segment earlier than the table's
-  arithmetic: the storage third tagged ACK reached 2,016 ns against 1,994 ns
-  by the table.
+  shell that are now the same in both variants (doc/floorplan.rst), but no run
+  with them has finished placement, so ``flow/pnr.sh`` leaves them off and the
+  two variants do not share one placement of the shell. Three forms have
+  missed: boxes grown from each netlist at 85% fill, fixed boxes at 70%, and
+  fixed boxes with whole carry and RAM clusters. With regions the placers end
+  their analytic phase with about twice the overlap of a run without them,
+  the static placer's strict legalisation did not end in 17 to 25 minutes, and
+  the heap placer gave up on a carry chain of the SDRAM unit
+  (runs/floorplan_c4a8f17.md). The limit is nextpnr's legalisation of cells
+  held in regions.
 * **The 2 us ACK bound fails for a run of three or more out-of-order
   minimum-size segments of different connections on one port.** This is a
-  limit of the wire (specification, section Budgets). latency_three now
-  shows it: WAN third ACKs up to 2,072 ns and fourth up to 2,152 ns, storage
-  fourth up to 2,096 ns. The idle slot after an install or remove is gone,
-  so it no longer adds a slot.
+  limit of the wire (specification, section Budgets). The latency table now
+  takes the receive latency measured in a port bench (96 ns from the last FCS
+  nibble to the summary, against the plan's 65 ns), so the third tagged ACK of
+  such a run fails in both variants by the table's arithmetic (2,024 ns
+  storage, 2,080 ns WAN), and the WAN second ACK of two meets the bound with no
+  margin (2,000 ns by the table). latency_three marks the third and fourth
+  ACKs as the wire limit in both variants and fails unless one of each set
+  exceeds the bound. The receive latency itself was not shortened: offering
+  the summary a cycle earlier needs a 57-bit multiplexer and a combinational
+  clear at the engine port (runs/port_ooc.md).
 * **The worst arbiter wait is 48 cycles, not the architecture's 47.** The
   arbiter registers its choice a cycle before the grant, so a summary that
   first shows in a grant cycle waits for the next slot. arbiter_load reaches
@@ -92,14 +103,8 @@ Failing tests
 tests/known_misses.txt lists the failing scenarios, and the testbench reports
 them as known misses and fails if one of them passes.
 
-* full_rate_drains (``make full-rate``, outside CI) refuses three frames in
-  both variants (see Missed targets).
-* latency_three (storage) is a listed miss: its third ACK reaches 2,016 ns,
-  above the bound, where the table's arithmetic gives 1,994 ns. The gap is
-  the receive latency above. A known-miss latency item now fails unless a
-  marked segment exceeds the bound, so the scenario shows the wire limit in
-  both variants. Listing the whole scenario also hides any other failure in
-  it in the storage variant.
+None at present. The full-rate scenarios and latency_three passed before
+their lines were removed.
 
 Parts not built or not run
 --------------------------
@@ -188,11 +193,14 @@ Weaknesses
   milliseconds can hold an owed ACK longer, as can a host above the event rate
   of the Budgets. An owed pass sends an ACK for every valid connection of the
   group whose port has room, and an owed step on an index that was removed and
-  installed again sends an ACK of the new connection. The reference model and
-  the testbenches do not yet replay owed steps (trace_owed), so a scenario in
-  which a request is displaced would be compared against a model without them.
-  No scenario of the top-level CI set displaces a request in either variant, so
-  owed steps and owed passes are not checked by any committed test.
+  installed again sends an ACK of the new connection. The model replays owed
+  steps from trace_owed. owed_displaced.case checks the index and owed flag of
+  every sweep step against the owed register and owed pass rules, and
+  ack_displaced displaces requests on port 0 and runs the owed register and an
+  owed pass in both variants. At the top level the register's timing is checked
+  only for a group's first report, the scenario reaches reports only while an
+  event flood holds off the sweep slots, and no check looks at which entry is
+  displaced. The netlist run logs no displacement reports.
 * The owed register, the removal comparison and the second clear of the
   crossing sequencer have been synthesized only unit by unit, not packed or
   routed with the whole design, so their share of the WAN LUT-site budget and
@@ -247,11 +255,23 @@ Weaknesses
   and are then refused at the MAC. Scenario reset_eng allows these refusals.
 * If an eng_clk reset catches a summary that the engine has taken but not
   verdicted, the mover is one frame off in that port's store.
-* A FIN on a segment whose payload was partly received before is ignored, so
-  the close waits one retransmission timeout.
-* The hash tables have no check bits. A flipped tuple bit makes a segment
-  miss, and a flipped index bit can send a segment's state and payload to
-  another connection.
+* A FIN on a segment kept in the ring is ignored, and the close waits for its
+  repetition after the hole is filled. A bare FIN at rcv_nxt after fin_seen is
+  accepted again and advances rcv_nxt once more, and payload after an accepted
+  FIN is taken as data, as before the FIN rule changed.
+* An eng_clk reset that falls between a ring write and its REC_PEER makes the
+  mover write the same ring bytes again. The bytes are the same, so the ring is
+  unchanged, but no testbench places a reset in that window.
+* Only the hash table slots carry check bits. The stash entries (flops and
+  distributed RAM) and the tuple read of a credit or sweep are not checked, so
+  a flipped stash bit can still send a segment to another connection and a
+  flipped table bit can address an owed or window-update ACK wrongly. The
+  testbench plants single, cancelling and same-group double flips, and the
+  reference model computes the check bits as the RTL does, so an error in the
+  grouping shared by both would not be seen. A planted flip must not meet a
+  request that reads or writes the same bucket, which the testbench documents
+  but does not enforce. Register 0x0084 + g is read only by the register bus
+  testbench.
 * A removal holds the verdicts of its group behind it until its drains are
   committed and its ACK requests have left the port schedulers, which delays
   the records of the group's other connections. A non-urgent request of the
@@ -262,8 +282,6 @@ Weaknesses
   and without TCP timestamps. The host installs only connections that fit
   (interface document, requirements on the host ASIC). With timestamps the
   option space leaves room for three SACK blocks, not four.
-* The acknowledgment number and window of segments that end in the ring or are
-  dropped reach the host only through a later record.
 * An sdram_clk reset held longer than 64 ms loses the rings without a report.
 * Verilator -Wall reports about 100 warnings over the whole design (counted by
   class in build/<variant>/lint.txt by ``make lint``); errors fail the lint.

@@ -35,6 +35,7 @@ Intervals per connection    4          16        NIV
 Buckets per hash table      512        128       BUCKETS
 Ring per connection         16 KB      64 KB     2^RING_W
 Stash entries per group     8          8         STASH
+Hash slot check bits        8          2         CHECK_W
 SACK blocks per ACK         4          4         SACK_MAX
 Neighbor entries per group  32         32        NEIGHBORS
 Engine slot                 12 cycles  same      SLOT_CYCLES
@@ -75,6 +76,9 @@ fields are given under Payload mover.
    * - TCP, four-tuple not installed
      - EXC_UNKNOWN
      - REC_EXCEPTION with the whole frame
+   * - No match, and a hash slot read by the lookup fails its check
+     - EXC_HASH
+     - REC_EXCEPTION with the whole frame (hash_failed)
    * - Connection marked failed
      - EXC_FAILED
      - REC_EXCEPTION with the whole frame
@@ -87,13 +91,13 @@ fields are given under Payload mover.
    * - ACK flag clear
      - ACT_DROP
      - nothing, no ACK
-   * - Not acceptable (RFC 9293 test), or payload wholly below RCV.NXT
+   * - Not acceptable (RFC 9293 test), such as payload wholly below RCV.NXT without a FIN that lands there
      - ACT_DROP
-     - nothing, urgent ACK
+     - REC_PEER, urgent ACK
    * - No payload and no accepted FIN
      - ACT_HOST, keep 0
      - REC_PEER
-   * - FIN without payload at RCV.NXT
+   * - FIN at RCV.NXT, without payload or with payload received before
      - ACT_HOST, keep 0
      - REC_PEER with fin set
    * - In-order payload
@@ -101,10 +105,10 @@ fields are given under Payload mover.
      - REC_DATA, then drains (REC_DRAIN, REC_DELIVERED) if a hole filled
    * - Out-of-order payload kept
      - ACT_RING
-     - nothing until its drain
+     - REC_PEER, and the payload later in a drain
    * - Out of order and beyond the ring reach, inside an entry, or list full without eviction
      - ACT_DROP
-     - nothing, urgent ACK
+     - REC_PEER, urgent ACK
 
 Exception records carry the whole stored frame as it arrived, less its FCS. An exception
 for a frame that was not looked up, or whose tuple is not installed, carries cid
@@ -268,7 +272,14 @@ Connection lookup
 Each group has two hash tables, each of BUCKETS buckets of four ways, and an
 eight-entry stash. A slot holds the 96-bit four-tuple {src_ip, dst_ip, src_port,
 dst_port} as a received segment carries it (so the source is the peer), the 11-bit
-connection index and a valid bit, 108 bits in all. The tables have no check bits. Each
+connection index and a valid bit, followed by CHECK_W check bits. Check bit i is the
+exclusive OR of the slot's other bits j with j mod CHECK_W = i, counted from bit 0 of
+the tuple,
+so a slot of zeros is consistent and any single flipped bit is seen. CHECK_W is 8 in
+the storage variant, which fills the seventh 18-bit slice of its RAM width, and 2 in
+the WAN variant. The WAN slot keeps the connection index in CONN_W bits and the two
+spare bits carry the checks, because a wider WAN slot would need a fourth EBR for
+each of the eight RAMs and the device would run out. Each
 table keeps the even and the odd ways in two RAMs, two ways a row, and the four ways
 are read in two cycles, each row compared in the cycle after it is loaded, so four
 comparators serve both tables. The stash keeps its valid bits and indexes in flops
@@ -277,13 +288,21 @@ cycle over the four cycles from the first row read, and in a third copy for the 
 read of a credit or sweep.
 
 A segment is looked up in bucket hash0[BUCKET_W-1:0] of table 0, bucket
-hash1[BUCKET_W-1:0] of table 1 and the stash at once. A slot matches when it is valid
-and its tuple equals the segment's. Install refuses a tuple that is already present,
+hash1[BUCKET_W-1:0] of table 1 and the stash at once. A slot matches when it is valid,
+passes its check and its tuple equals the segment's. A slot that fails its check
+never matches. When nothing matches and any of the eight table slots read for the
+segment failed its check, the verdict is ACT_EXCEPTION with reason EXC_HASH and conn
+0, and the group's hash_failed counter counts one. A matching slot is taken even when
+another slot of the two buckets fails its check. An install treats a slot that fails
+its check as taken, also where it counts the valid ways of the two buckets. A
+remove clears its slot by position, writing a consistent empty slot, and the reset
+walk writes every slot empty. The stash entries and the tuple read of a credit or
+sweep are not checked. Install refuses a tuple that is already present,
 so at most one slot matches. Should several match, the first in the order table 0
 ways 0 to 3, table 1 ways 0 to 3, stash entries 0 to 7 is taken. A miss gives verdict
 ACT_EXCEPTION with reason EXC_UNKNOWN. The engine uses the low CONN_W bits of an
 event's conn, and verdicts, traces and ACK requests carry that index. An installed slot
-keeps all 11 bits.
+keeps the low CONN_W bits of the index, 11 in the storage variant and 9 in WAN.
 
 An install or remove writes its hash slot after the request in the next slot has read
 its buckets and before that request compares tuples (see the table under Receive state
@@ -439,7 +458,8 @@ These rules apply to a segment of class CLS_TCP. A segment of class CLS_EXCEPTIO
 ACT_EXCEPTION with reason EXC_NOT_TCP, and CLS_BAD_SUM or CLS_MALFORMED gets ACT_DROP,
 without lookup.
 
-#. Lookup. A miss gives EXC_UNKNOWN.
+#. Lookup. A miss gives EXC_UNKNOWN, or EXC_HASH when a slot read for the segment
+   failed its check (see Connection lookup).
 #. State, checked in this order. An uncorrectable error gives EXC_ECC as above. A
    context with valid clear gives EXC_UNKNOWN with conn 0. failed set gives
    EXC_FAILED.
@@ -482,16 +502,19 @@ without lookup.
    whole kept range is written to the ring, and the list is updated as described under
    Out-of-order interval unit.
    All out-of-order cases make an urgent ACK.
-#. FIN. The FIN is accepted only when the segment's payload is kept whole and in
-   order (trim_front 0, keep_length = payload_length) and seq + payload_length equals
-   rcv_nxt after step 7, so the FIN lands at RCV.NXT. A FIN without payload is
-   accepted when seq = rcv_nxt. An accepted FIN advances rcv_nxt by one, sets
-   fin_seen and the verdict's fin bit, and makes the ACK urgent. Any other FIN is
-   ignored and not acknowledged, so the sender repeats it, and the payload is handled
-   as if the FIN were absent. A segment whose payload lies wholly below rcv_nxt is
-   acceptable only through its FIN, which is then ignored, so it is treated as not
-   acceptable (ACT_DROP and an urgent ACK). A segment that arrives with fin_seen set is
-   handled by the same rules.
+#. FIN. The FIN is accepted when the segment is acceptable and seq + payload_length
+   equals rcv_nxt after step 7, so the FIN lands at RCV.NXT. This holds for a segment
+   kept whole and in order, for one whose front was received before (trim_front > 0,
+   kept to its end), for one whose payload lies wholly below rcv_nxt and ends at it
+   (ACT_HOST with keep_length 0), and for a FIN without payload at seq = rcv_nxt.
+   An accepted FIN advances rcv_nxt by one, sets fin_seen and the verdict's fin bit,
+   and makes the ACK urgent. Any other FIN is ignored and not acknowledged, so the
+   sender repeats it, and the payload is handled as if the FIN were absent. A FIN on
+   a segment kept in the ring is ignored too, and its repetition ends at rcv_nxt once
+   the hole is filled. A segment whose payload lies wholly below rcv_nxt and does not
+   end at it is not acceptable (ACT_DROP and an urgent ACK). A segment that arrives
+   with fin_seen set is handled by the same rules, so a repeated FIN gets a duplicate
+   ACK.
 #. ACK request. A request carries port = the segment's port, conn, seq = snd_nxt, ack
    = rcv_nxt after the update, window = min(65535, WND' >> window_shift) where WND' is
    step 4 on the new rcv_nxt, blocks = min(SACK_MAX, valid entries), and sack[i] = the
@@ -506,7 +529,10 @@ Verdict
 
 One verdict a frame, in acceptance order, into the group's verdict queue. trim_front
 and keep_length are nonzero only for ACT_HOST and ACT_RING, and drain_length only for
-ACT_HOST. An event record is a verdict with event_record set, conn and event_code, and
+ACT_HOST. peer_record is set on every ACT_RING verdict and on an ACT_DROP verdict of an
+installed connection with ACK set, that is a drop by the acceptance test of step 4 or
+by the ring reach, list or duplicate rules of step 8. Other drops (ACK clear, class
+CLS_BAD_SUM or CLS_MALFORMED) leave it clear. An event record is a verdict with event_record set, conn and event_code, and
 the other fields zero, port included.
 
 =======  ============  ======================================================
@@ -522,7 +548,8 @@ Bits     Field         Meaning
 56:41    drain_length  ring bytes drained behind this segment
 60:57    event_code    event_code_e of an event record
 61       event_record  no frame, an event record for conn
-63:62    spare         zero
+62       peer_record   REC_PEER for an ACT_RING or ACT_DROP verdict
+63       spare         zero
 =======  ============  ======================================================
 
 Events
@@ -729,8 +756,8 @@ Payload mover
 Each group's mover takes the verdicts from the group's verdict queue, a 512 x 72 EBR
 queue (two EBRs), in acceptance order. For each one it reads the frame from the port
 FIFO, emits host records, ring writes and drain commands, and then advances the port's
-release pointer past the frame. A verdict retires only when its record or ring write has
-been accepted whole by the next queue. The mover stalls while the record stream, the
+release pointer past the frame. A verdict retires only when its records and ring write
+have been accepted whole by the next queues. The mover stalls while the record stream, the
 write queue or the drain queue is not ready. The engine does not wait for the mover,
 because the verdict queue has room for all the frames the four port FIFOs can hold.
 While the mover stalls the FIFOs fill, and new frames are refused at the MAC before the
@@ -759,8 +786,10 @@ For each verdict the mover emits:
   itself, because the drain would then be ahead of the ring write of its own bytes.
 * ACT_HOST with keep_length 0: REC_PEER.
 * ACT_RING: a ring write of the kept bytes, the byte with sequence number s at ring
-  offset s mod RING of ring {group, conn}. No record.
-* ACT_DROP: nothing.
+  offset s mod RING of ring {group, conn}, then REC_PEER. The verdict retires when
+  both have been accepted whole, so an eng_clk reset between them writes the same
+  bytes to the ring again.
+* ACT_DROP with peer_record set: REC_PEER. Without it: nothing.
 * ACT_EXCEPTION: REC_EXCEPTION with the whole stored frame.
 * An event record: REC_EVENT with the event code.
 
@@ -820,16 +849,18 @@ REC_DRAIN      2     0          1 to 512     first byte          bit 0 set on th
                                                                  burst of a drain
 REC_EXCEPTION  3     segment's  frame bytes  0                   exception_e reason
 REC_EVENT      4     0          0            0                   event_code_e
-REC_PEER       5     segment's  0            summary seq         0, peer_ack and
-                                                                 peer_window set, fin
+REC_PEER       5     segment's  0            summary seq, plus   0, peer_ack and
+                                             payload_length      peer_window set, fin
+                                             when fin is set     (clear after a ring
+                                                                 write or a drop)
 REC_DELIVERED  6     0          0            delivered pointer   0
 =============  ====  =========  ===========  ==================  =========================
 
 Fields not named for a kind are zero. The peer's acknowledgment number and window
 reach the host in every REC_DATA and REC_PEER. The host thus learns that the peer has
-seen its FIN or its data even from segments without payload. Segments that end as
-ACT_RING or ACT_DROP carry no record, and their acknowledgment fields reach the host
-only through a later record of the connection.
+seen its FIN or its data from every acceptable segment of an installed connection,
+and from those that are dropped by the acceptance, ring reach, list or duplicate
+rules, in verdict order and without waiting for a later record.
 
 Between units a record travels as 72-bit stream words: data in bits 63:0, bit 64 set
 on the first word of a record, bit 65 on the last, bits 71:66 zero.
@@ -905,20 +936,22 @@ one-cycle pulse in the second cycle after the head word of the displacing reques
 with the displaced conn on ack_displaced_conn, which is zero in every other cycle.
 Urgent and non-urgent entries are reported alike.
 
-The group engine takes the report into its owed register, which an eng_clk reset
-empties. A sweep slot runs an owed step on the register's index when the register is
-full and the previous sweep slot did not serve it, and that step empties the
-register. A report in the cycle of that grant is stored. The owed step makes the
-request or sets ack_owed (see Events), so a displaced request of a valid connection
-always ends with its ACK requested again or with ack_owed set.
+The group engine registers the report and takes it into its owed register in the cycle
+after the pulse. An eng_clk reset empties both registers. A sweep slot runs an owed
+step on the register's index when the register is full and the previous sweep slot did
+not serve it, and that step empties the register. A report taken in the cycle of that
+grant is stored. The owed step makes the request or sets ack_owed (see Events), so a
+displaced request of a valid connection always ends with its ACK requested again or
+with ack_owed set.
 
-A report that finds the register full, other than in the cycle of a grant that serves
-it, is not stored and arms an owed pass. The pass runs from the sweep step on index 0
-that follows the first sweep step on index CONNS - 1 granted after the report's
-cycle, and every sweep step of the pass, up to and including index CONNS - 1, is an
-owed step. A report during a pass arms the pass after it. A pass makes a request for
-every valid connection of the group whose port does not assert ack_full, so it sends
-ACKs that no connection needed, at most one a connection a pass.
+A report that finds the register full when it is taken, other than in the cycle of a
+grant that serves it, is not stored and arms an owed pass. The pass runs from the
+sweep step on index 0 that follows the first sweep step on index CONNS - 1 granted
+after the cycle in which the report is taken, and every sweep step of the pass, up to
+and including index CONNS - 1, is an owed step. A report during a pass arms the pass
+after it. A pass makes a request for every valid connection of the group whose port
+does not assert ack_full, so it sends ACKs that no connection needed, at most one a
+connection a pass.
 
 ack_owed is cleared by the next request of the connection that is sent, urgent or not,
 which carries the newer state, and by the sweep step that finds its port's ack_full
@@ -1038,6 +1071,56 @@ drain leave in order.
 
 Refresh is issued 8,192 times in 64 ms (one every 7.8 us). The timing figures used in
 the budgets are assumed for a 125 MHz part and are marked so in the interface document.
+
+Access order
+~~~~~~~~~~~~
+
+The controller chooses its next access one cycle ahead. A refresh that is due goes
+first. Otherwise a ready write entry and a ready burst take turns while fewer than 256
+words wait in the write queue. From 256 words on, writes go first, up to eight entries
+in a row, and then a waiting burst goes. A full write queue stalls both movers and the
+port FIFOs behind them then fill, while a burst that waits only delays delivery to the
+host. Drains are not on the ACK path, so the order has no effect on the ACK bound.
+
+When the write entry at the head waits for a drain (rule 3), a ready burst goes at
+once, so the drain it waits for always proceeds. When the next entry is not yet
+checked, which takes 8 cycles after the last word of the one before, a burst waits for
+it while writes go first.
+
+With the assumed timing and a row miss on every access, an entry of 32 words takes at
+most 87 cycles and a burst of 512 bytes at most 155, including the opening and closing
+of their rows. While both kinds wait, the two orders share the bus as follows. Shorter
+entries, at the ends of a ring write, leave the writes less.
+
+==============================  =============  ============  ============
+Order                           Cycles         Writes, Gb/s  Bursts, Gb/s
+==============================  =============  ============  ============
+Turns, one entry a burst        87 + 155       1.06          2.12
+Writes first, eight a burst     8 x 87 + 155   2.41          0.60
+==============================  =============  ============  ============
+
+Taking turns alone leaves the writes below the 1.9 Gb/s of two ports that write their
+rings at line rate while other ports drain, which is why writes go first above the
+level.
+
+Worst-case delays and depths:
+
+* A burst whose stamp is reached and which has room in the read queue waits at most for
+  the access in progress (155 cycles), eight entries (8 x 87) and one refresh (20
+  cycles), 871 cycles or 7.0 us. A simulation stops when a burst waits longer.
+* Below the level a burst waits at most 155 + 87 + 20 = 262 cycles (2.1 us).
+* A drain of a whole ring, cut into 33 bursts in the storage variant (16 KB) or 129 in
+  the WAN variant (64 KB), therefore ends at most 33 x (871 + 155) cycles = 271 us or
+  129 x 1,026 cycles = 1.06 ms after its stamp is reached, as long as the host link
+  takes its records. A connection's tracker entry (Delivered pointer) can stay in use
+  as long.
+* The movers add at most one word an eng_clk cycle, so by the time the access in
+  progress at the level ends (155 cycles, 1.24 us) the write queue holds at most 256 +
+  112 = 368 words. Beyond that it grows only while ring writes exceed the 2.41 Gb/s of
+  the table. A longer run of faster ring writes fills it, and the movers then wait
+  while the port FIFOs take the frames (25 us of line rate).
+* The read queue keeps its depth of seven bursts, since a burst starts only with room
+  for all its words.
 
 Host link
 ---------
@@ -1439,27 +1522,34 @@ the wire.
 Step                                                       Cycles             Storage  WAN
                                                                               ns       ns
 =========================================================  =================  =======  =====
-FCS and checksum verdict, frame commit                     4 rx               32       32
-Pointer crossing to eng_clk                                3 eng              33       33
+Frame commit and summary at the engine port, measured      about 6 rx, 4 eng  96       96
 Arbiter wait, the slot in progress and three ports         12 + 36 eng        533      533
 Lookup, state read, update, ACK request                    19 or 24 eng       211      267
 Request crossing to tx_clk and frame start                 10 tx              80       80
 Wire busy with one maximal frame, 98 + 20 bytes            118 B              944      944
-Total T, nothing else urgent on the port                                      1,834    1,889
-Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                     1,914    1,969
+Total T, nothing else urgent on the port                                      1,864    1,920
+Second urgent ACK, behind a one-block ACK (74 + 20 bytes)                     1,944    2,000
 =========================================================  =================  =======  =====
 
-The eng_clk rows are rounded. Together they are 70 cycles (778 ns) in the storage
-variant and 75 cycles (833 ns) in the WAN variant, and the totals use those sums. The
-arbiter registers its choice a cycle before the grant, so a summary that first shows in
-a grant cycle waits for the next slot, and the worst wait is 48 cycles, one more than
-the 47 of the architecture's count. The
-limit that verification checks is the 2,000 ns bound on the measured figure, from the
-last FCS byte to the first preamble byte.
+The first row is the longest time from the last FCS nibble on RXD to the eng_clk edge
+that samples the summary, 95.8 ns over frames of 60 to 1,518 bytes in a port bench
+(runs/port_ooc.md), rounded up. The DDR capture, the byte register and the MAC take
+three rx_clk cycles before the end of RX_DV is known, the commit comes two edges after
+the frame end so that a frame cut by a stopped RXC is not committed, and the frame
+count crosses through two flops with up to a cycle of phase before the reader
+registers the summary. The plan's 65 ns (4 rx and 3 eng cycles) left out the two
+commit edges and the phase. The other eng_clk rows are rounded. Together they are 67
+cycles (744 ns) in the storage variant and 72 cycles (800 ns) in the WAN variant, and
+the totals use those sums. The arbiter registers its choice a cycle before the grant,
+so a summary that first shows in a grant cycle waits for the next slot, and the worst
+wait is 48 cycles, one more than the 47 of the architecture's count. The WAN second
+ACK meets the bound with no margin in this arithmetic. The limit that verification
+checks is the 2,000 ns bound on the measured figure, from the last FCS byte to the
+first preamble byte.
 
 The second line follows from the first. Segments X and Y of two connections end 672 ns
 apart on one port. X's ACK starts T after X and carries one block because Y's request
-waits (it reached the scheduler at most 672 + 810 = 1,482 ns after X ended, 1,537 ns in
+waits (it reached the scheduler at most 672 + 840 = 1,512 ns after X ended, 1,568 ns in
 the WAN variant). It takes 752 ns, so Y's ACK starts T + 752 - 672 = T + 80 ns after Y
 ended.
 
@@ -1470,15 +1560,15 @@ ACK. The k-th segment of the run is acknowledged after T + (k - 1)(w - 672) ns.
 ==================  =====  =======  =======  =======  =======
 Frames              w      k = 2    k = 3    k = 4    k = 5
 ==================  =====  =======  =======  =======  =======
-Storage, tagged     752    1,914    1,994    2,074    2,154
-Storage, untagged   720    1,882    1,930    1,978    2,026
-WAN, tagged         752    1,969    2,049    2,129    2,209
-WAN, untagged       720    1,937    1,985    2,033    2,081
+Storage, tagged     752    1,944    2,024    2,104    2,184
+Storage, untagged   720    1,912    1,960    2,008    2,056
+WAN, tagged         752    2,000    2,080    2,160    2,240
+WAN, untagged       720    1,968    2,016    2,064    2,112
 ==================  =====  =======  =======  =======  =======
 
 So the 2 us bound holds for one and two urgent ACKs per port in both variants. It fails
-from the fourth tagged and the fifth untagged segment of such a run in the storage
-variant, and from the third tagged and the fourth untagged one in the WAN variant. A
+from the third tagged and the fourth untagged segment of such a run in the storage
+variant, and from the third segment, tagged or not, in the WAN variant. A
 sustained run has no bound. This is a limit of the wire. A one-block SACK ACK needs
 more wire time than a minimum-size segment. No scheduling removes it, and it stands as
 a known issue. Out-of-order runs after a loss usually belong to one connection, whose
@@ -1510,6 +1600,11 @@ We count 2.8 Gb/s, 70% of the peak, as usable, and the load is 2.28 Gb/s. With
 minimum-size segments the bytes are few but the writes many: 8 x 1.488 M x 15% = 1.79 M
 writes/s of up to two words, about 10 cycles each, 14% of the cycles.
 
+The usable rate is an average. After a hole fills, its drain reads as fast as the host
+link takes the records, so over a window of 100 us reads and writes together can
+exceed 2.8 Gb/s. The access order (SDRAM controller and reassembly) then keeps about
+2.41 Gb/s for ring writes of whole entries and delays the drains.
+
 Host link rate
 ~~~~~~~~~~~~~~
 
@@ -1527,6 +1622,12 @@ Minimum-size segments, 11.9 M/s x three words, framed      36.9          25%
 Minimum-size exceptions, 11.9 M/s x ten words, framed      122.9         82%
 Full-size exceptions, 650,190/s x 192 words, framed        128.9         86%
 =========================================================  ============  ========
+
+A segment kept in the ring or dropped by the acceptance, ring reach, list or duplicate
+rules adds a REC_PEER of two words. With 15% of the segments out of order this adds
+0.20 M framed words/s to the full-size load (124.4 M, 83%) and 3.7 M to the
+minimum-size load (40.6 M, 27%). A dropped minimum-size segment costs two words
+instead of the three of an in-order one, so drops do not raise that row.
 
 A mover writes one word an eng_clk cycle, 90 M words/s, and the intake streams one
 record at a time, so a record that streams while its mover writes it leaves at 90 M
@@ -1567,8 +1668,8 @@ Verdict queue              512 x 72         312 frame entries plus 192 events pl
                                             flight, 506 at most
 ACK scheduler              8 entries and    one pending request per connection, one
                            one register     being handed to tx_clk
-SDRAM write queue          512 x 72         about 2.7 full-size ring writes, fills in 35 us at
-                                            949 Mb/s when no write runs
+SDRAM write queue          512 x 72         about 2.7 full-size ring writes, writes go first
+                                            from 256 words, at most 368 when they start
 SDRAM read queue           512 x 72         seven bursts of 512 bytes with their headers
 Replay buffer              1,024 x 72       above
 Delivered-pointer tracker  8 a group        connections with unfinished drains, up to 63
@@ -1582,20 +1683,19 @@ Block RAM
 RAM                          Organisation                                   Storage  WAN
 ===========================  =============================================  =======  =====
 Port receive FIFOs           8 x 512 x 72                                   16       16
-Hash tables                  2 x 2 x 2 x 1,024 x 108, WAN 256 x 108         48       24
+Hash tables                  2 x 2 x 2 x 1,024 x 116, WAN 256 x 108         56       24
 Context                      2 x 2,048 x 144, WAN 2 x 512 x 144             32       8
 Interval lists               2 x 2,048 x 288, 260 bits used                 60       60
 Neighbor tables              2 x 32 x 65 in 512 x 36                        4        4
 Verdict queues               2 x 512 x 72                                   4        4
 SDRAM write and read queues  2 x 512 x 72                                   4        4
-Host link replay buffer      1,024 x 72                                     4        4
+Host link replay buffer      1,024 x 72 in two 512 x 72                     4        4
 Host link return queue       128 x 42 in two 512 x 36                       2        2
-Host link frame table        64 x 11 in 512 x 36                            1        1
 Host link record crossings   2 x 512 x 72                                   4        4
 Host link record summaries   2 x 512 x 72                                   4        4
 ACK scheduler tables         8 x 16 x 256, WAN only, 8 x 512 x 36 each      0        64
 Register bus counters        2 x 40 x 32, one 512 x 36 each                 2        2
-Total of 208                                                                185      201
+Total of 208                                                                192      200
 ===========================  =============================================  =======  =====
 
 The starting estimate for the storage variant was 144 EBRs. It assumed one hash slot
@@ -1606,10 +1706,11 @@ register bus 2, and the neighbor tables, moved out of distributed RAM to save LU
 4. The storage list keeps 260 of its 288 bits (four entries of 65), which yosys
 packs into 30 EBRs of 2,048 x 9 a group. The record summaries beside the record
 crossings add 4, so that a crossing holds as many records as its words allow. The
-WAN variant keeps its ACK scheduler tables in 64 EBRs to save LUTs, so it needs 201
-of 208 against the storage variant's 185 (packed netlists of 7beda86, 197 and 181,
-plus the 4 of the summaries). The estimate put the WAN variant about 40 below the
-storage variant, which holds without the scheduler tables. The WAN
+check bits of the storage hash slots take a seventh 18-bit slice in each of the
+eight hash RAMs, 8 more, and the link's frame table moved to distributed RAM, one
+fewer. The WAN variant keeps its ACK scheduler tables in 64 EBRs to save LUTs, so it
+needs 200 of 208 against the storage variant's 192. The estimate put the WAN variant
+about 40 below the storage variant, which holds without the scheduler tables. The WAN
 hash tables keep even and odd ways in separate RAMs so that a lookup reads two ways
 a cycle, and each of the four RAMs of a group fills half of its three EBRs.
 

@@ -33,7 +33,22 @@ cycle after its grant that the specification's slot table (section Receive state
 engine) gives for the variant. A case line marked ``next`` is released once the request on the line
 before it is taken, and it must be granted in the next slot.
 
+Some cases also have expectations written from the specification alone, in a file of
+the same name ending in ``.expect``. ``tb/engine/expect.py`` reads only the testbench
+logs. For each segment, in the order the engine took it, it checks the verdict fields
+and the ACK request that leaves in the fixed cycle after the grant. It also checks
+context fields of the debug reads, among them the hash slot code, and at the end the
+group's hash_failed count. It runs before the model comparison, so a case fails even
+when the model and the RTL agree on an outcome that the specification does not give.
+
 Four of the cases are written by ``tests/cases/engine/make_cases.py``.
+
+A case can also pulse a port's displacement report (``displace``). The comparison
+then works out every sweep step from the owed register and owed pass rules of the
+specification (ACK scheduler, Owed ACKs), with a report pulsed in cycle p taken in cycle
+p + 1, and checks the index and the owed flag of each traced sweep step. Each displaced
+index must get an owed step, and where the model finds the index valid and not failed
+there, an ACK request of the index must leave after the report.
 
 .. list-table::
    :header-rows: 1
@@ -173,11 +188,53 @@ Four of the cases are written by ``tests/cases/engine/make_cases.py``.
        the freed indices
      - row forwarding
      - landed, result in runs/
+   * - ``fin_rules.case`` with ``.expect``
+     - FIN behind a received front, FIN below RCV.NXT ending at it across 2^32, FINs
+       repeated with and without payload, a FIN kept in the ring and repeated after the
+       fill
+     - segment rule 9, peer_record
+     - landed
+   * - ``peer_drops.case`` with ``.expect``
+     - a ring write, drops by the duplicate, ring reach and acceptance rules and below
+       RCV.NXT, then drops with ACK clear or a bad sum, SYN and an unknown tuple
+     - peer_record
+     - landed
+   * - ``peer_list_full_storage.case``, ``peer_list_full_wan.case`` with ``.expect``
+     - a full list that drops a range beyond its farthest entry and evicts for a
+       nearer one
+     - peer_record, list rule
+     - landed
+   * - ``hash_check_tuple.case`` with ``.expect``
+     - a flipped tuple bit, a neighbor in the other table and a tuple that is not
+       installed in the same bucket, remove and fresh install, a failing empty way that
+       an install passes over, two flips in one check group
+     - hash slot check, EXC_HASH, hash_failed
+     - landed
+   * - ``hash_check_ways.case`` with ``.expect``
+     - failing slots in two ways of one bucket, the slot code of every install read
+       back, a failing way that counts as taken when an index is installed again, and
+       a reinstall that moves to table 1
+     - hash slot check, install placement
+     - landed
+   * - ``hash_check_fields_storage.case``, ``hash_check_fields_wan.case`` with
+       ``.expect``
+     - one flip in each field of a slot (highest tuple bit, lowest and highest index
+       bit, valid bit, first and last check bit), then remove and fresh install
+     - hash slot check, EXC_HASH, hash_failed
+     - landed
+   * - ``owed_displaced.case``
+     - displacement reports served by the owed register with ack_full low and high,
+       reports of a removed and of an unused index, a second report while the register
+       is full that arms an owed pass with ack_full high on another port, and reports
+       13 cycles apart that meet the sweep grants at every phase of the slot, taken both
+       in the cycle of a grant that serves the register and in that of a plain sweep step
+     - owed register, owed pass
+     - landed
 
 Top-level scenarios
 -------------------
 
-All twenty-seven run in each variant. Each also checks the ``expect`` lines at its end, and a
+All thirty-three run in each variant. Each also checks the ``expect`` lines at its end, and a
 ``latency`` line checks the time from the last RXD byte of the named segment to the
 first TXD preamble byte of its ACK.
 
@@ -267,6 +324,39 @@ first TXD preamble byte of its ACK.
        the carry is added back, and fold to 0xFFFF with and without a carry
      - IPv4 checksum of the ACK builder
      - landed, result in runs/
+   * - ``fin_partial.txt``
+     - FIN behind a received front, FIN below RCV.NXT ending at it across 2^32, repeated
+       FINs, a FIN kept in the ring and repeated after the fill
+     - segment rule 9, REC_PEER
+     - landed
+   * - ``peer_drops.txt``
+     - a ring write and drops by the duplicate, ring reach, acceptance and list rules,
+       with drops by ACK clear and a bad sum in between, then a fill that drains
+     - REC_PEER
+     - landed
+   * - ``host_fin.txt``
+     - the host's FIN as a control frame, a credit with SND.NXT past it, the peer's ACK
+       of the FIN alone, with data and out of order
+     - S3, peer_ack, credit snd_nxt
+     - landed
+   * - ``hash_check.txt``
+     - a flipped tuple bit in a slot of each group, with a neighbor in the other table
+       and a tuple that is not installed in the same bucket, the hash_failed registers
+       read after a snapshot, then remove and a fresh install
+     - hash slot check, REC_EXCEPTION, register 0x0084 + g
+     - landed
+   * - ``hash_reset.txt``
+     - a failing slot, then an eng_clk reset whose walk empties it, the hash_failed
+       snapshot read before and after a new snapshot
+     - reset walk, hash_failed through an eng_clk reset
+     - landed
+   * - ``ack_displaced.txt``
+     - window updates that fill the table of port 0 while urgent ACKs of one connection
+       keep its transmit side busy, urgent ACKs of two more connections that displace
+       them, and credits that hold every free slot, so the first report fills the owed
+       register and the later ones arm an owed pass
+     - owed ACKs
+     - landed
    * - ``reset_rx.txt``, ``reset_tx.txt``, ``reset_sdram.txt``, ``reset_eng.txt``,
        ``reset_host.txt``, ``reset_host_l.txt``
      - a reset of that domain alone in mid-traffic with traffic waiting when it ends,
@@ -283,6 +373,39 @@ sum carries. ``ack_sum_carry.txt`` therefore also states, with ``option
 ip_sum_carry``, ``ip_sum_multiple_carry``, ``ip_sum_refold`` and ``ip_sum_all_ones``,
 how many of its untagged four-block ACK frames must reach each kind of sum, and the
 checker counts them on the wire and fails the scenario when a count falls short.
+
+The record comparison also depends on the model, so ``fin_partial.txt``,
+``peer_drops.txt`` and ``host_fin.txt`` set ``option peer_records``, under which the
+checker applies the record rules of the specification on its own. Every committed TCP
+segment of an installed connection with ACK set, good sums and none of SYN, RST or URG
+must give exactly one REC_DATA or REC_PEER, in the order in which its port received
+the segments. The record carries the segment's acknowledgment number and window, a
+REC_PEER has no payload and the segment's seq (plus its payload length when fin is
+set), a REC_DATA lies inside the segment's payload, and fin is set only for a segment
+with FIN. An ``expect record`` line counts
+the records of a connection with a given kind, seq, fin or peer_ack, and ``expect
+ack_seq`` asks that every ACK frame to a connection's peer after a given time carries
+a given seq.
+
+In ``hash_check.txt`` and ``hash_reset.txt`` a ``hashflip`` line flips one bit of a hash slot in the RAM
+between two eng_clk edges and writes it to the group's trace, so the model keeps that
+slot failing until it is written again. ``regcheck`` reads a register after a
+snapshot, or without one, and fails the run on another value. An ``expect record`` line of kind
+exception finds a connection's REC_EXCEPTION records by the tuple of the frame they
+carry, since an EXC_HASH record has cid {group, 0}. The flips need the RTL hierarchy,
+so these scenarios do not run on the netlist.
+
+The top-level testbench logs every displacement report of the ports. For each one the
+checker asks for an owed step on the index within 4 CONNS + 2 sweep steps, the longest
+that the wait for the wrap and a pass take, and within four for a group's first report,
+which finds the owed register empty. Where the model finds the index valid and not
+failed at that step, an ACK frame of the connection must leave the port after the
+report. ``ack_displaced.txt`` asks with ``option displaced=2 owed_pass=1`` for at least
+two reports and an owed pass over every installed index of the group. The planted
+faults ``owed`` (the model replays owed steps as plain sweep steps) and ``displaced``
+(the owed flags of the first displaced index are cleared before the check) run on this
+scenario. Sweep grants are not seen at the top level, so the owed register's timing is
+checked only in the engine testbench.
 
 ACK builder unit
 ----------------
@@ -591,7 +714,6 @@ Tests not written yet
 
 * A scenario that holds one mover while the other runs, for both traces of S2.
 * A removal with an ACK request of the index still waiting (S5).
-* A FIN sent through the control path followed by the peer's pure ACKs (S3).
 * Register access through the QSPI master model at the top level: every register,
   each reset pulse, and a debug read during traffic. The register bus testbench
   (``make test-regs``) checks counter snapshots, the MAC and event words, the
