@@ -99,13 +99,15 @@ module host_link
   logic [66:0] framed_word;
   logic        drain_ready_inner;
 
-  assign drain_record_ready = drain_ready_inner && !host_rst;
+  // The intake refuses drain records on its own reset copy, which is set
+  // whenever the link's copy is, so the link's copy stays off this handshake.
+  assign drain_record_ready = drain_ready_inner;
 
   link_intake intake (
     .eng_clk(eng_clk), .eng_rst(eng_rst), .link_rst_eng(link_rst_eng),
     .record_valid(record_valid), .record_ready(record_ready), .record_word(record_word),
     .host_clk(host_clk), .host_rst(host_rst_intake), .link_rst(link_rst_intake),
-    .drain_record_valid(drain_record_valid && !host_rst), .drain_record_ready(drain_ready_inner),
+    .drain_record_valid(drain_record_valid), .drain_record_ready(drain_ready_inner),
     .drain_record_word(drain_record_word),
     .out_valid(framed_valid), .out_ready(framed_ready), .out_word(framed_word)
   );
