@@ -16,36 +16,47 @@ Missed targets
   301,000 arcs a seed and has not finished on any seed in the time of a
   session: on 7beda86 the best seed still had 60,350 arcs left after 252
   minutes, clearing about 1,000 in its last 30 (runs/full_size_route_7beda86.md, and
-  runs/full_size_route_9660739.md before it). router2 on two threads let its
+  runs/full_size_route_9660739.md before it). The four seeds of the release
+  (019f11c) had 95,019 to 119,309 arcs left when the three-hour limit of
+  ``make full`` stopped them (runs/release_1_0.md). router2 on two threads let its
   overuse grow again after six iterations. Before the datapath change four
   attempts missed (logic cut to 88%, timing-driven placement with both
   routers, request tables in block RAM, the heap placer), none of which placed
-  the design (runs/wan_route_cfc0bc6.md and the records before it). The
-  congestion that router1 works through has not been located; the WAN LUT
-  fill below is the first candidate.
-* **The WAN variant misses its packed LUT-site budget.** 64,735 TRELLIS_COMB
-  (77.4%) on c4a8f17 against 76%, about 1,170 sites over (76.6% on 7beda86,
-  before the full-rate intake, the owed-ACK and removal logic and the reset
-  copies). Its flip-flops (50,453, 60.3%) are inside their 63%, and each group
-  engine is inside its own budget (9,648 and 9,739 packed LUT sites, 5,973
-  flip-flops, against 10,500 and 6,800). The debug-read result grew by about
+  the design (runs/wan_route_cfc0bc6.md and the records before it). The heap
+  placer on c4a8f17 placed the design but left router1 no faster (105,200
+  arcs left after 90 minutes against 98,409 for the static placer on 7beda86,
+  runs/wan_route_heap_c4a8f17.md). The router2 congestion reports put the
+  largest overuse on the ACK request path from the engines to the ports
+  (hand-off registers, ACK words, transmit staging and the WAN ports'
+  scheduler table rows), not on the interval unit. A narrower request path
+  would add cycles where the WAN ACK bound has no margin left, so it was not
+  tried.
+* **The WAN variant misses its packed LUT-site budget.** 65,995 TRELLIS_COMB
+  (78.9%) on 019f11c against 76%, about 2,430 sites over (77.4% on c4a8f17,
+  76.6% on 7beda86). The hash slot check bits took about 580 LUT4 in WAN
+  synthesis and the host link's registered stages about 200. Its flip-flops
+  (50,646, 60.6%) are inside their 63%, and each group
+  engine is inside its own budget (9,769 and 9,753 LUT cells named in the
+  engine, 6,055 flip-flops, counted in the placement dump of release seed 1,
+  against 10,500 and 6,800). The debug-read result grew by about
   190 packed sites a group with its row memories, one trial to shrink it saved
   nothing, and the intake's summary stores and the port schedulers' removal
   compare added about 1,000 sites since. The architecture's figures for the
   first engines (14,900 and 10,600) are not reproduced by either count of the
   same RTL (runs/control_sets_before.md).
-* **Every clock is met on two storage seeds of 7beda86, not on every seed.**
-  Seeds 1 (the committed seed) and 2 met every clock, setup and hold, and their
-  bitstreams pack. Seed 3 missed host_clk (133.1 MHz, the replay buffer's
-  output stage, 6.76 of 7.51 ns in routing) and rx_clk[3] (119.3 MHz, the MAC's
-  byte_valid net across the parser), and seed 4 missed host_clk (141.5 MHz, in
-  the intake that 041f3d7 replaced) (runs/full_size_route_7beda86.md). On
-  c4a8f17, with 1.5% more of the LUT sites in use, only seed 4 meets every
-  clock (its bitstream packs), and the committed seed does not: host_clk reaches 127.3, 135.5 and 146.8 MHz on seeds 1 to 3 in three link
-  units (the replay stage's load enable, the return queue's read pointer, the
-  intake's drain queue), and eng_clk 89.7 MHz on seed 2, on a path from the
-  arbiter's grant through the ports' displacement reports into the owed
-  register (runs/full_size_route_c4a8f17.md).
+* **The committed storage seed misses host_clk.** Of the four storage seeds of
+  the release (019f11c, runs/release_1_0.md) seed 2 meets every clock, setup and
+  hold, and its bitstream packs. Seed 1, the committed seed, reaches 137.7 MHz
+  on host_clk: the host link's reset copy gates the drain record handshake
+  between the SDRAM unit and the intake, 3.66 ns of routing from the copy and
+  then through the SDRAM unit's read queue pointer. The intake already refuses
+  the port on its own copy, and 6d53980 removes that gate (its routes had not
+  finished when this was written). Seeds 3 and 4 reach 147.1 and 140.0 MHz in
+  the link transmitter's CRC of the middle words (six LUT levels), the limit
+  also seen out of context, which is not changed yet. Hold and the crossing
+  check pass on every routed seed. Before this change seeds 1 and 2 of 7beda86 and
+  seed 4 of c4a8f17 met every clock (runs/full_size_route_7beda86.md,
+  runs/full_size_route_c4a8f17.md).
 * **The host link misses its out-of-context target.** Its host_clk domain
   reaches 187.1, 166.4, 176.1 and 175.9 MHz on seeds 1 to 4 against 200
   (189.6, 175.8, 165.1 and 172.4 before the registered stage loads, queue
@@ -109,28 +120,24 @@ their lines were removed.
 Parts not built or not run
 --------------------------
 
-* The smoke test on the synthesized netlist passes in the storage variant on
-  0110e7c and in the WAN variant on 7beda86 (runs/netlist_smoke.md); the
-  storage netlist was not run again on the four-lane datapath. The simulated
-  netlist has testbench clocks in place of the PLLs and the engine trace as
-  extra outputs, and its cells are rewritten as the logic of their yosys
-  models. The testbench checks that read internal nets do not run on it, and
-  the output bit order of the PDPW16KD model has not been compared with the
-  vendor's memory documentation.
+* The smoke test on the synthesized netlist passes in both variants on the
+  release commit 019f11c (runs/release_1_0.md). The simulated netlist has
+  testbench clocks in place of the PLLs and the engine trace as extra outputs,
+  and its cells are rewritten as the logic of their yosys models. Scenarios that
+  read internal nets (hash flips) do not run on it, the netlist run logs no
+  displacement reports, and the output bit order of the PDPW16KD model has not
+  been compared with the vendor's memory documentation.
 * The four-state Icarus run with register accesses and six frames on port 0
-  passes in both variants (557370e, runs/four_state.md) with the yosys flop
-  model, but fails with the strict one: the receive MAC runs without reset for
-  its first RXC edges, an x from the IDDR model reaches the rx_dropped counter,
-  which is never reset, and its read-back is x. The host link is not trained
-  and there is no SDRAM model or second reset in the run. The block RAM and
-  DDR models take an unknown enable or reset as false, and with the yosys flop
-  model alone an undriven PLL lock input is not seen.
-* Line coverage (``make coverage``) reaches 95.1% (storage) and 95.2% (WAN) on
-  c4a8f17 (runs/coverage_c4a8f17.md), but Verilator counts procedural lines
-  only: most continuous assignments in rtl/ are not measured, no toggle or
-  expression coverage was run, and instances of one module are merged. The
-  host link's lane training sweep (50.6%) and the lookup (87.7%) are the least
-  covered.
+  passes in both variants on 019f11c with both the yosys and the strict flop
+  model, now that the receive reset holds from configuration. The host link is
+  not trained and there is no SDRAM model or second reset in the run. The block
+  RAM and DDR models take an unknown enable or reset as false, and with the
+  yosys flop model alone an undriven PLL lock input is not seen.
+* Line coverage (``make coverage``) reaches 95.6% in both variants on 019f11c
+  (runs/release_1_0.md), but Verilator counts procedural lines only: most
+  continuous assignments in rtl/ are not measured, no toggle or expression
+  coverage was run, and instances of one module are merged. The new
+  simulation-only checks ($fatal branches) count as uncovered lines.
 * The crossing-bound check (tools/crossing_check.py, run by flow/pnr.sh)
   bounds every sink in another clock's domain by its arrival time in the
   report's net timings. A net carries one clock there, so a crossing through
@@ -202,9 +209,11 @@ Weaknesses
   event flood holds off the sweep slots, and no check looks at which entry is
   displaced. The netlist run logs no displacement reports.
 * The owed register, the removal comparison and the second clear of the
-  crossing sequencer have been synthesized only unit by unit, not packed or
-  routed with the whole design, so their share of the WAN LUT-site budget and
-  their timing are not yet known.
+  crossing sequencer are now routed with the whole storage design (eng_clk
+  93.9 to 100.1 MHz on the release seeds), but not in WAN, where no route has
+  finished. The first half of the old owed path, from an eng_clk reset copy
+  through a port's summary and the arbiter's grant-cycle check to sweep_slot,
+  still ends at the owed register's enable, and its routed delay was not read.
 * The ACK scheduler testbench keeps two listed misses (runs/scheduler_tb.md).
   urgent_waiting is a flop and rises in the cycle after an urgent head word,
   where the testbench reads "an urgent request is arriving" as the head word's
