@@ -97,3 +97,26 @@ def test_reset_source_uses_three_destination_cycles():
     bounds = {(source, sink): bound for source, sink, _, bound, _ in rows if bound}
     assert bounds[("clk25", "eng_clk")] == pytest.approx(3 * 1000 / 90.0009, rel=1e-4)
     assert bounds[("eng_clk", "sdram_clk")] == pytest.approx(8.0)
+
+
+def test_fixed_bound_takes_off_the_setup(tmp_path):
+    report = load()
+    setup = crossing_check.largest_setup(report)
+    assert setup > 0.1
+    for net in report["detailed_net_timings"]:
+        if net["net"].startswith("sdram.read_pad[10]"):
+            for endpoint in net["endpoints"]:
+                endpoint["delay"] = [7.4 - setup / 2, 7.4 - setup / 2]
+    result = run(report, tmp_path)
+    assert result.returncode == 1
+    rows = [line for line in result.stdout.splitlines()
+            if line.startswith("| sdram_clk_rd | sdram_clk |") and "read_pad" in line]
+    assert rows and rows[0].endswith("| MISSED |"), rows
+
+
+def test_report_without_setup_fails():
+    report = load()
+    for path in report["critical_paths"]:
+        path["path"] = [step for step in path["path"] if step["type"] != "setup"]
+    with pytest.raises(crossing_check.CheckError):
+        crossing_check.check(report)

@@ -6,7 +6,9 @@ import re
 import sys
 
 # Bounds in the clock and reset plan, section Clock crossings. A pair not
-# named here takes the period of the faster of its two clocks.
+# named here takes the period of the faster of its two clocks. A fixed bound
+# counts from the launching edge to the capturing edge, so the sink's setup
+# is taken off it for the net timings, which end at the flip-flop's input.
 RESET_SOURCE = "clk25"
 RESET_CYCLES = 3
 FIXED_BOUNDS_NS = {("sdram_clk_rd", "sdram_clk"): 7.4}
@@ -47,6 +49,14 @@ def pair_bound(source, sink, periods):
     return min(periods[source], periods[sink])
 
 
+def largest_setup(report):
+    setups = [float(step["delay"]) for path in report["critical_paths"]
+              for step in path["path"] if step.get("type") == "setup"]
+    if not setups:
+        raise CheckError("no setup step in the critical paths")
+    return max(setups)
+
+
 def direct_crossings(report, periods, path_delays):
     """Every net that ends in another clock's domain.
 
@@ -75,10 +85,13 @@ def direct_crossings(report, periods, path_delays):
             if delay > worst.get((source, sink), (0.0, ""))[0]:
                 worst[(source, sink)] = (delay, net["net"])
 
+    setup = largest_setup(report)
     rows = []
     for pair in sorted(worst):
         source, sink = pair
         bound = pair_bound(source, sink, periods)
+        if pair in FIXED_BOUNDS_NS:
+            bound -= setup
         delay, net = worst[pair]
         reported = path_delays.get(pair)
         longer = reported is None or delay > reported + 0.005
