@@ -289,14 +289,15 @@ module link_transmit
   always_ff @(posedge clk) train_word <= {18{train_nibble}};
 
   // The formatter picks each word two cycles before it leaves. The word's
-  // share of the CRC is found in the middle stage, so the running CRC only
-  // adds its own share in the last one. An ACK word takes the same path, and
-  // its CRC field is filled in the last stage.
+  // share of the CRC is found in the middle stage, as two halves to keep the
+  // XOR trees shallow, so the running CRC only adds its own share and the
+  // halves in the last one. An ACK word takes the same path, and its CRC
+  // field is filled in the last stage.
   typedef enum logic [1:0] { KIND_ACK, KIND_HEAD, KIND_BODY, KIND_TAIL } kind_e;
 
   kind_e       pick_kind, middle_kind;
   logic [71:0] pick_word, middle_word;
-  logic [31:0] middle_crc;
+  logic [31:0] middle_crc_high, middle_crc_low, middle_crc;
 
   always_ff @(posedge clk) begin
     if (host_rst || state != ST_UP) begin
@@ -333,8 +334,11 @@ module link_transmit
   always_ff @(posedge clk) begin
     middle_kind <= (host_rst || state != ST_UP) ? KIND_ACK : pick_kind;
     middle_word <= pick_word;
-    middle_crc  <= crc72('0, pick_word);
+    middle_crc_high <= crc72('0, {pick_word[71:36], 36'd0});
+    middle_crc_low  <= crc72('0, {36'd0, pick_word[35:0]});
   end
+
+  assign middle_crc = middle_crc_high ^ middle_crc_low;
 
   // A copy of the up state steers the output, a cycle late, because the
   // state itself fans out to the whole transmitter.
