@@ -210,8 +210,7 @@ host_clk to eng_clk         host credits, control frames                 gray-po
 host_clk to eng_clk         link status                                  two flops              3 eng_clk cycles
 host_clk to host_clk_l      words of the left lanes                      mesochronous FIFO,     fixed after start-up, at most
                                                                          gray pointers          4 host_clk_l cycles
-register bus to all         quasi-static configuration                   handshake              4 cycles of each clock
-domains
+register bus to tx_clk      local_mac                                    two-flop synchronizer  changed only while the port is idle
 all domains to register     counter snapshots                            handshake              4 cycles of each clock
 bus
 clk25 to all domains        resets, edge clock start-up                  reset synchronizer     3 cycles of the destination clock
@@ -312,6 +311,10 @@ not in reset while its synchronizer is.
 The receive synchronizers sit in the MAC beside their ports and take
 ``base_rst`` from ``toe_clocks``. The logic on sdram_clk_rd and sdram_clk_pin
 holds no state and needs no reset.
+
+The context and list RAMs and the flops without a reset take their first values
+from configuration, zero unless a declaration gives another, and no reset clears
+them, so a simulation starts them from those values.
 
 A software reset request may come from any clock but must come from a
 register, because it feeds an asynchronous reset. A request asserts the reset

@@ -105,9 +105,9 @@ link_tx_p carries one 72-bit word every host_clk cycle, four bits a lane at 600 
 lane k carrying word bits 4k+3:4k with bit 4k first. Lanes 0 to 3 leave on the left side
 and lanes 4 to 17 and link_clk_p on the right. link_clk_p carries the 300 MHz right-side
 edge clock. The return lanes carry one 48-bit word every fourth host_clk cycle, lane k
-in word bits 16k+15:16k. Word formats, framing, acknowledgment, replay and training are
-given in the specification under Host link. link_up and retrain_count report the link's
-state.
+in word bits 16k+15:16k, bit 16k first. Word formats, framing, acknowledgment, replay
+and training are given in the specification under Host link. link_up and retrain_count
+report the link's state.
 
 Register port
 -------------
@@ -187,8 +187,9 @@ register that such a reset leaves alone.
      - read_state
      - RO
      - 15:8 NIV, 1 group of the result, 0 a result is held
-     - NIV, 0, 0
-     - state of the debug read result
+     - NIV, kept, 0
+     - bit 1 keeps the group of the kept result, bit 0 shows a result received since
+       the reset
    * - 0x0010 + 2n
      - local_mac, port n
      - RW
@@ -206,7 +207,9 @@ register that such a reset leaves alone.
      - RW
      - 31:0 bits 32k+31:32k of ``event_t``, the op in bits 26:24 of word 8
      - 0
-     - event to be offered by the next go
+     - event to be offered by the next go, with op 0 EV_INSTALL, 1 EV_REMOVE,
+       2 EV_CREDIT, 3 EV_READ and 4 EV_NEIGHBOR. Ops 5 and 7 take a slot and do
+       nothing. Op 6 is the mover's EV_RELEASE and must not be staged.
    * - 0x0040 + 8n + c
      - counter c of port n
      - RO
@@ -267,9 +270,11 @@ is released three cycles of the domain's clock after the pulse ends. Zeros writt
 the reset register have no effect. A pulse for rx_clk of port n takes the port down as
 a lost RXC would, and the port comes up again once RXC has run for 32 eng_clk cycles
 after the pulse. The pulses are cleared only by the power-on reset, so a pulse for
-eng_clk, which resets the register bus as well, still runs its 16 cycles, and so do the
-pulses written with it. eng_clk is then in reset for 19 of its cycles, and its units
-leave reset one cycle later.
+eng_clk still runs its 16 cycles, and so do the pulses written with it. eng_clk is then
+in reset for 19 of its cycles, and its units leave reset one cycle later. A write that
+sets bit 10 resets the register port as well. A transaction whose qspi_cs_n falls less
+than 23 eng_clk cycles after the write's last rising SCK edge is ignored whole, and one
+whose qspi_cs_n falls more than 24 cycles after that edge is served.
 
 An event is written as nine staging words and started by a write to event_go. Both
 groups are offered the staging words as they stand, so they must not be written while

@@ -88,6 +88,14 @@ Missed targets
   the heap placer gave up on a carry chain of the SDRAM unit
   (runs/floorplan_c4a8f17.md). The limit is nextpnr's legalisation of cells
   held in regions.
+* **The SDRAM is not on the bottom edge.** The board constraints of the
+  requirements put the SDRAM at 3.3 V on the bottom edge, and the x32 SDR SDRAM
+  needs 57 pins. The bottom edge of the CABGA554 package has 27 pins, 14 in
+  bank 4 and 13 in bank 8, and bank 8 carries the configuration flash. The
+  constraints therefore place A[12:0] and CKE in bank 4 and the other 43 pins
+  (DQ[31:0], DQM, BA, CS, RAS, CAS, WE and the SDRAM clock) in bank 6 on the
+  left edge, so the bus spans the die from bank 6 to bank 4 (pin and bank plan,
+  SDRAM banks). No pinout of this package can meet the constraint.
 * **The 2 us ACK bound fails for a run of three or more out-of-order
   minimum-size segments of different connections on one port.** This is a
   limit of the wire (specification, section Budgets). The latency table now

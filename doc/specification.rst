@@ -133,8 +133,9 @@ nothing committed, when:
 * it is shorter than 64 bytes or longer than 1,522 bytes with its FCS (rx_dropped),
 * the port FIFO has no room for it (rx_dropped),
 * its SFD arrives while the store is still finishing the previous frame (refused,
-  rx_dropped), or
-* RXC stopped or the port's RX domain entered reset before its end (not counted).
+  rx_dropped),
+* RXC stopped or the port's RX domain entered reset before its end (not counted), or
+* it is already under way when the port comes up (not counted).
 
 Any run of 0x55 bytes, also none, ahead of the SFD is accepted as a preamble. RX_ER or
 another byte before the SFD discards the frame without a count. In-band status between
@@ -164,6 +165,9 @@ rule that applies, in this order:
    or four times the data offset exceeds the TCP length: CLS_MALFORMED.
 #. The TCP checksum over the pseudo-header and the TCP length fails: CLS_BAD_SUM.
 #. Otherwise CLS_TCP.
+
+A checksum is verified by summing the covered words with the field, so a field of
+0xFFFF passes where 0x0000 is computed.
 
 Bytes beyond the IPv4 total length (Ethernet padding) are ignored. TCP options are
 skipped by the data offset and not interpreted. The destination IP address is not
@@ -847,8 +851,17 @@ REC_DATA       1     segment's  keep_length  summary seq +       drain_length, p
                                              trim_front          and peer_window set, fin
 REC_DRAIN      2     0          1 to 512     first byte          bit 0 set on the last
                                                                  burst of a drain
-REC_EXCEPTION  3     segment's  frame bytes  0                   exception_e reason
-REC_EVENT      4     0          0            0                   event_code_e
+REC_EXCEPTION  3     segment's  frame bytes  0                   exception_e reason,
+                                                                 EXC_NOT_TCP 1,
+                                                                 EXC_UNKNOWN 2,
+                                                                 EXC_CONTROL 3,
+                                                                 EXC_FAILED 4, EXC_ECC 5,
+                                                                 EXC_HASH 6
+REC_EVENT      4     0          0            0                   event_code_e,
+                                                                 EVC_INSTALLED 1,
+                                                                 EVC_STASH_FULL 2,
+                                                                 EVC_REMOVED 3,
+                                                                 EVC_FAILED 4, EVC_BUSY 7
 REC_PEER       5     segment's  0            summary seq, plus   0, peer_ack and
                                              payload_length      peer_window set, fin
                                              when fin is set     (clear after a ring
@@ -1155,7 +1168,7 @@ boundary.
 The three return lanes are sampled with our right-side edge clock, each through a
 DELAYF whose tap is trained on the host's training pattern. They carry 12 bits a
 host_clk cycle, one 48-bit return word every fourth cycle, lane k in word bits
-16k+15:16k.
+16k+15:16k, bit 16k first.
 
 Forward words
 ~~~~~~~~~~~~~
@@ -1201,6 +1214,8 @@ Each frame is written to the 1,024-word replay buffer before it is sent, and a t
 of 64 frame ends lets an acknowledgment free a frame without a walk. The host
 acknowledges with the sequence number of the next frame it expects, in the head of its
 return frames and in its return ACK words. We free the frames before that number.
+After the power-on reset the first forward frame is number 0, and the first return
+frame expected is number 0.
 Repeated acknowledgments are harmless. An acknowledgment is due after a frame is
 accepted, after a repeat is discarded and after every training.
 
@@ -1468,9 +1483,10 @@ eng_clk
   reset. The walk takes at least
   2 x 2,048 x 12 cycles (546 us) in the storage variant and 2 x 512 x 12 cycles
   (137 us) in the WAN variant, and frames that arrive meanwhile wait in the port FIFOs
-  or are refused at the MAC once those are full. The first reset after configuration
-  skips the walk, because the context and list RAMs then hold the zeros they were
-  configured with and no connection can be installed.
+  or are refused at the MAC once those are full. A reset skips the walk until the
+  engine has once finished its hash clear after configuration, because until then the
+  context and list RAMs hold the zeros they were configured with and no connection can
+  be installed.
 host_clk
   A reset of host_clk alone is a retrain. The replay buffer, the frame table, both
   sequence numbers and the delivered-pointer tracker are kept. After training the

@@ -34,8 +34,10 @@ module mac_rx import toe_pkg::*, port_pkg::*; (
     refused     <= 1'b0;
     byte_valid  <= 1'b0;
 
+    // A frame may be under way when the reset ends, and its payload can hold
+    // 0xD5, so the MAC waits for the idle gap before it looks for an SFD.
     if (rst) begin
-      state <= IDLE;
+      state <= DISCARD;
     end else begin
       case (state)
         // PREAMBLE AND SFD

@@ -114,4 +114,6 @@ Open:
   second ACK meets it with no margin in the latency table.
 - The I/O timing budgets rest on assumed figures, and the RGMII receive and
   left forward lanes keep 0.1 and 0.02 ns on them.
+- The SDRAM is not on the bottom edge that the board requires. That edge has
+  only 14 free pins, so 43 of the 57 SDRAM pins are in bank 6 on the left edge.
 - Not built yet: RFC 7323 timestamp checks.
