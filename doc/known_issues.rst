@@ -270,8 +270,31 @@ Weaknesses
   index a slot in two passes, so it takes 546 us in the storage variant and
   137 us in the WAN variant. Frames that arrive meanwhile fill the port FIFOs
   and are then refused at the MAC. Scenario reset_eng allows these refusals.
-* If an eng_clk reset catches a summary that the engine has taken but not
-  verdicted, the mover is one frame off in that port's store.
+* After a link state clear (eng_clk and host_clk reset together) the intake's
+  drain tracker is empty, so a REC_DRAIN whose hole fill left before the clear
+  would find no match and hold the drain path. This was found by reading the
+  RTL, and no scenario combines the two resets.
+* A crossing hold started by an eng_clk reset clears the control queue's write
+  side about three tx_clk cycles before its read side sees the hold. The
+  transmitter starts a control frame only from a registered ready that is
+  gated again by the hold, which covers that window by reading of the RTL; no
+  testbench places the reset in it.
+* In a sweep of reset_eng_reinstall over twelve eng_clk phases, two phases
+  failed the testbench rule that no verdict_valid or ack_valid shows while
+  eng_clk is in reset: the engine's registered outputs still show in the
+  reset's first cycle. The design before the summary reader change fails the
+  same way. Each record was built from its own frame in every phase, and the
+  port counts a verdict given in that cycle. The CI scenario uses one phase.
+* The checks of the reset scenarios are loose in places. A control frame that is
+  never sent passes if any tx_clk or eng_clk reset followed its queueing, so a
+  frame lost inside the return link would pass too, and only 2 of the 40
+  trials of reset_tx_control cut a frame on the design before the control queue
+  change. An ACK request given before an eng_clk reset and never sent is a
+  note, not a failure. frame_records cannot tell which segments were refused,
+  only that their number matches rx_dropped, and needs no refusal before the
+  last eng_clk reset. A frame counts as cut by a receive reset if it is on the
+  wire from 100 ns before to 1 us after the reset write, which was not
+  measured against the internal reset.
 * A FIN on a segment kept in the ring is ignored, and the close waits for its
   repetition after the hole is filled. A bare FIN at rcv_nxt after fin_seen is
   accepted again and advances rcv_nxt once more, and payload after an accepted

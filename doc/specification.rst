@@ -226,18 +226,24 @@ frame is visible to the reader only after its last byte. The summary queue prese
 summaries of committed frames in order (summary_valid, summary, summary_ready). The
 mover reads frame bytes at random (fifo_read_address, data one cycle after
 fifo_read_enable) and frees space by advancing release_pointer (9-bit word address and a
-wrap bit). The mover's reads take precedence over the summary reads. Space is freed in
+wrap bit). The mover's reads take precedence over the summary reads, except that the
+port asks the mover to hold its reads of the port (summary_request, registered at both
+ends) while summary words are due, about a cycle a word. Space is freed in
 frame order only. A frame is written as it arrives, and a frame that runs into space
 not yet released is discarded whole and counted in rx_dropped. The store's pointers are
 set at configuration and never reset, so committed frames survive a reset of the port's
-rx_clk domain or of eng_clk.
+rx_clk domain or of eng_clk. The reader keeps a second position, the first frame
+without a verdict, which steps with a pulse from the group engine for each frame
+verdict (frame_verdict). An eng_clk reset moves the reader back to it, and a verdict
+given in the reset's first cycle still counts.
 
 While the reader has taken every summary of the port, it reads summary words 0 to 3 of
 the frame being received each time they are rewritten. The summary of a frame that
 arrives at an empty queue is then offered two to three eng_clk cycles after its
-commit, the time the frame count takes through its two-flop synchronizer. Otherwise the
-five words are read after the commit, and the summary is offered at least eight cycles
-after it, more while the mover reads.
+commit, the time the frame count takes through its two-flop synchronizer, also while
+the mover reads the same store, and a read ahead still running at the commit is
+finished first. Otherwise the five words are read after the commit, and the summary is
+offered at least eight cycles after it.
 
 Port arbiter
 ------------
@@ -1427,7 +1433,7 @@ sdram_clk       the command in progress, repeated after   no SDRAM traffic for t
                 the controller re-initialises             re-initialisation, rings intact
 eng_clk         connection state, hash tables, neighbor   EVC_FAILED for each installed index,
                 tables, ACK schedulers, registers,        exceptions until the host reinstalls
-                counters
+                counters, queued control frames
 host_clk        framer position, lane lock, CRC state     a retrain, resend from the oldest
                                                           unacknowledged frame
 host_clk_l      left-lane serializers, mesochronous FIFO  a retrain of the whole link
@@ -1448,7 +1454,10 @@ tx_clk
   discards it as a bad frame, and it is not sent again. A handshake sequencer holds the
   crossings from eng_clk until both sides are out of reset, and ack_full is asserted
   meanwhile. The control queue is cleared as a pair, so the control frames queued at
-  the port are lost and repaired by the host's TCP retransmission. The request crossing
+  the port are lost and repaired by the host's TCP retransmission. The host link
+  keeps its place in a control frame through the hold, and the queue drops words up
+  to the next first word, so a frame cut by the hold is lost whole. A hold that an
+  eng_clk reset starts does the same, and a control frame on the wire is cut. The request crossing
   is not cleared. Its two toggles keep their values and only the transmit side stops,
   so a request handed to the crossing register and not yet taken by the transmit side
   is the first ACK the port sends after the reset. A request that the transmit side
@@ -1473,9 +1482,10 @@ eng_clk
   reads is written back, which rewrites single-bit faults without counting them. In
   the second pass each index that is removing gets an EVC_REMOVED record, which the mover holds back in the usual way until the
   host link has committed the index's drains. The movers keep their place in the verdict
-  queues, and verdicted frames are delivered ahead of these records. Frames committed
-  but not yet verdicted are read again after the walk and go to the host as EXC_UNKNOWN
-  exceptions. Pending ACK requests are lost, and the port and ECC counters restart from
+  queues, and verdicted frames are delivered ahead of these records. Each port's
+  summary queue goes back to its first frame without a verdict, so frames committed
+  but not yet verdicted, those the engine had taken among them, are read again after
+  the walk and go to the host as EXC_UNKNOWN exceptions. Pending ACK requests are lost, and the port and ECC counters restart from
   zero. Registers return to their reset values, except local_mac, the counter
   snapshot and the read result, which keep their last contents, so the host writes the
   neighbor entries again before it installs. local_mac is kept because the transmit
@@ -1489,8 +1499,12 @@ eng_clk
   be installed.
 host_clk
   A reset of host_clk alone is a retrain. The replay buffer, the frame table, both
-  sequence numbers and the delivered-pointer tracker are kept. After training the
-  framer resends from the oldest unacknowledged frame.
+  sequence numbers, the delivered-pointer tracker and the intake's drain path are
+  kept, and the SDRAM unit resumes its read queue at the first word the intake has
+  not taken, so a drain record in progress goes on where it stopped. After training
+  the framer resends from the oldest unacknowledged frame. A link state clear
+  (eng_clk and host_clk in reset together) empties the intake while the read queue
+  keeps its place, and the intake drops the rest of a drain record cut by it.
 host_clk_l
   The left lanes stop. The host loses lock on them and retrains. The mesochronous
   FIFO is reset as a pair with the framer stopped, and the link trains again when both
@@ -1554,7 +1568,9 @@ three rx_clk cycles before the end of RX_DV is known, the commit comes two edges
 the frame end so that a frame cut by a stopped RXC is not committed, and the frame
 count crosses through two flops with up to a cycle of phase before the reader
 registers the summary. The plan's 65 ns (4 rx and 3 eng cycles) left out the two
-commit edges and the phase. The other eng_clk rows are rounded. Together they are 67
+commit edges and the phase. The row holds while the mover reads the same store,
+because the mover holds its reads of the port while the port's summary words are due
+(Port receive FIFO). The other eng_clk rows are rounded. Together they are 67
 cycles (744 ns) in the storage variant and 72 cycles (800 ns) in the WAN variant, and
 the totals use those sums. The arbiter registers its choice a cycle before the grant,
 so a summary that first shows in a grant cycle waits for the next slot, and the worst

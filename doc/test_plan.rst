@@ -234,7 +234,7 @@ there, an ACK request of the index must leave after the report.
 Top-level scenarios
 -------------------
 
-All thirty-three run in each variant. Each also checks the ``expect`` lines at its end, and a
+All forty-one run in each variant. Each also checks the ``expect`` lines at its end, and a
 ``latency`` line checks the time from the last RXD byte of the named segment to the
 first TXD preamble byte of its ACK.
 
@@ -365,6 +365,43 @@ first TXD preamble byte of its ACK.
        the MAC while it runs
      - R6, port loss
      - landed, result in runs/
+   * - ``reset_host_drain.txt``, ``reset_host_drain_mixed.txt``
+     - host_clk (and host_clk_l) resets while REC_DRAIN bursts stream on the link,
+       alone and with mixed traffic. ``option stream_bytes=1`` checks, without the
+       model, that every record is well formed and every byte up to the first hole
+       reaches the host once and unchanged
+     - read queue and intake through a retrain
+     - landed
+   * - ``reset_tx_control.txt`` (written by ``make_reset_tx_control.py``),
+       ``reset_eng_control.txt``
+     - host control frames of 60 to 97 bytes with a tx_clk reset 0 to 2 us later, 40
+       times, on ports busy with ACKs, and four eng_clk resets timed to land while
+       control frames are on the wire. A frame that is a piece of a control frame, a
+       frame longer than 110 bytes with its preamble, or a port that stays silent
+       fails
+     - control queue and transmitter through a crossing hold
+     - landed
+   * - ``reset_rx_sfd.txt``
+     - frames of 1,000 to 1,400 bytes filled with 0xD5 after the Ethernet header,
+       with a reset of the port's receive domain 1 to 3 us after the SFD, on several
+       ports. The counters are checked with the cut frames left out
+     - MAC after a receive reset
+     - landed
+   * - ``reset_eng_reinstall.txt``
+     - 120 six-byte segments at line rate on all eight ports, an eng_clk reset while
+       frames are in the engines, then new tuples on the same indexes and 20 segments
+       of 50 bytes a port. ``option frame_records=1`` checks, without the model, that
+       each committed segment gets one record that carries its own sequence number,
+       length and bytes
+     - summary reader after an eng_clk reset
+     - landed
+   * - ``latency_behind_full.txt``, ``latency_behind_full_busy.txt``
+     - a full-size in-order segment and, after the 12-byte gap, a minimum-size
+       out-of-order segment of another connection, on one idle port and on all eight
+       ports, four times each, with a 2,000 ns latency line for every out-of-order
+       segment
+     - summary fetch while the mover reads the same store
+     - landed
 
 The bytes of every ACK frame are compared with the model, but a checksum fault shows
 only in the sums that a scenario produces. In an ACK of a given length every IPv4 header

@@ -322,7 +322,11 @@ module link_intake
   logic [ENTRIES-1:0] drain_match;
   logic [31:0] drain_end;
 
-  assign drain_record_ready = drain_in_ready && !host_rst;
+  // The drain path keeps its words and its place in the record through a
+  // host_clk reset, and the SDRAM unit resumes at the first word not taken.
+  // A link state clear empties it while the SDRAM unit keeps its place, so
+  // the rest of the cut record is taken and dropped below, which releases it.
+  assign drain_record_ready = drain_in_ready && !host_rst && !link_rst;
 
   skid_reg #(.WIDTH(66)) drain_stage (
     .clk(host_clk), .rst(link_rst),

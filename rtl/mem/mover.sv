@@ -17,6 +17,7 @@ module mover
   output logic [FIFO_AW-1:0]     fifo_read_address [GROUP_PORTS],
   input  logic [71:0]            fifo_read_data [GROUP_PORTS],
   output logic [FIFO_AW:0]       release_pointer [GROUP_PORTS],
+  input  logic [GROUP_PORTS-1:0] summary_request,    // a port's summary reader waits for words
 
   output logic                   record_valid,
   input  logic                   record_ready,
@@ -357,6 +358,18 @@ module mover
     end
   end
 
+  // The ports are far away, so their requests are registered here first.
+  // While the request of the port being read is seen, no read of that port
+  // is issued, which leaves the port's store to its summary reader two
+  // cycles after the request.
+  logic [GROUP_PORTS-1:0] summary_waiting;
+  logic                   read_hold;
+
+  always_ff @(posedge clk)
+    summary_waiting <= summary_request;
+
+  assign read_hold = summary_waiting[current.port];
+
   // issue
   always_comb begin
     issue         = 1'b0;
@@ -368,7 +381,7 @@ module mover
     case (state)
       DECODE, SUMMARY_SEQ, SUMMARY_ACK: begin
         if (!(state == DECODE && current.event_record)) begin
-          issue                  = 1'b1;
+          issue                  = !read_hold;
           issue_op.read          = 1'b1;
           issue_op.summary       = 1'b1;
           issue_op.summary_index = state == DECODE ? 2'd2 : state == SUMMARY_SEQ ? 2'd0 : 2'd1;
@@ -386,7 +399,7 @@ module mover
         issue_data       = state == HEADER0 ? header[63:0] : header[127:64];
       end
       STREAM: begin
-        issue = credit || !produces && !needs_header;
+        issue = needs_header ? credit : !read_hold && (credit || !produces);
         if (needs_header) begin
           issue_op.produce = 1'b1;
           issue_op.to_ring = 1'b1;
@@ -426,13 +439,13 @@ module mover
         LOAD: state <= DECODE;
 
         DECODE:
-          if (!current.event_record)  state <= SUMMARY_SEQ;
+          if (!current.event_record)  state <= read_hold ? DECODE : SUMMARY_SEQ;
           else if (!is_removal)       state <= HEADER0;
           else if (record_done)       state <= RELEASE_OUT;
           else                        state <= WAIT_DRAINS;
 
-        SUMMARY_SEQ:  state <= SUMMARY_ACK;
-        SUMMARY_ACK:  state <= SUMMARY_WAIT;
+        SUMMARY_SEQ:  if (!read_hold) state <= SUMMARY_ACK;
+        SUMMARY_ACK:  if (!read_hold) state <= SUMMARY_WAIT;
         SUMMARY_WAIT: state <= PLAN;
 
         // A ring write goes ahead of its REC_PEER.

@@ -1287,11 +1287,16 @@ module sdram_unit
   // ==========================================================================
 
   // READ QUEUE READ SIDE
-  // A record leaves the queue only when its last word is taken. After a
-  // host_clk reset the record in progress is sent again from its first word.
-  // One word is in flight at a time and is presented straight from the
-  // output register of the block RAM. A word then takes two cycles, which is
-  // far above the rate of the drains and needs no FIFO on the fast clock.
+  // A record leaves the queue only when its last word is taken. One word is
+  // in flight at a time and is presented straight from the output register
+  // of the block RAM. A word then takes two cycles, which is far above the
+  // rate of the drains and needs no FIFO on the fast clock.
+  //
+  // The intake keeps the words it has taken, and its place in the record,
+  // through a host_clk reset. The reader therefore resumes at the first word
+  // not yet taken and keeps out_position, and only the power-on reset
+  // returns it to the start of the queue. A link state clear empties the
+  // intake instead, and the intake drops the rest of the cut record.
   logic [QUEUE_W-1:0] rq_available;
   logic [QUEUE_W-1:0] rq_reader;
   logic [QUEUE_W-1:0] rq_released;
@@ -1329,10 +1334,12 @@ module sdram_unit
 
   always_ff @(posedge host_clk) begin
     if (host_hold) begin
-      rq_reader    <= take_last ? take_end : rq_released;
-      rq_fetched   <= 1'b0;
-      out_valid    <= 1'b0;
-      out_position <= '0;
+      // The word in flight, fetched or on offer, was not taken.
+      if (host_queue_rst)               rq_reader <= '0;
+      else if (rq_fetched || out_valid) rq_reader <= rq_fetched ? rq_fetch_address : out_address;
+      if (host_queue_rst)               out_position <= '0;
+      rq_fetched <= 1'b0;
+      out_valid  <= 1'b0;
     end else begin
       rq_fetched <= rq_fetch;
       if (rq_fetch) rq_reader <= rq_reader + 1'b1;

@@ -11,6 +11,7 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
   input  logic [47:0]  local_mac,
 
   input  logic         control_ready,    // a whole control frame is queued
+  input  logic         control_hold,     // the control queue's read side is in reset
   input  logic [67:0]  control_word,     // [63:0] bytes, [64] last, [67:65] valid bytes
   output logic         control_pop,
   output logic         control_taken,
@@ -97,7 +98,7 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
   end
 
   assign start_ack     = state == IDLE && request_seen && (urgent_seen || !control_seen);
-  assign start_control = state == IDLE && control_seen && !start_ack;
+  assign start_control = state == IDLE && control_seen && !start_ack && !control_hold;
 
   always_ff @(posedge clk)
     wants <= !rst && (state == IDLE || state == GAP) && !request_valid;
@@ -332,6 +333,8 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
           if (position == 7'd7) state <= BODY;
         end
 
+        // A crossing hold empties the control queue under a control frame,
+        // so the frame is cut here and the peer discards it.
         BODY: begin
           slot           <= SLOT_DATA;
           slot_byte      <= control_byte | (from_control ? 8'h00 : ack_byte);
@@ -343,7 +346,11 @@ module ack_transmit import toe_pkg::*, port_pkg::*; (
             control_last  <= control_word[64];
             control_count <= control_word[67:65];
           end
-          if (body_end && position < 7'(MIN_BODY - 1)) begin
+          if (from_control && control_hold) begin
+            state    <= GAP;
+            slot     <= SLOT_IDLE;
+            position <= 7'd0;
+          end else if (body_end && position < 7'(MIN_BODY - 1)) begin
             state <= PAD;
           end else if (body_end) begin
             state    <= FCS;

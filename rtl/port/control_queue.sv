@@ -22,14 +22,19 @@ module control_queue import port_pkg::*; (
   // ENGINE SIDE
   // A frame longer than the queue would never become whole, so its 16th
   // word is marked last and the rest is discarded.
+  //
+  // The host link keeps its place in a frame through a hold, so after one it
+  // may go on with the rest of a frame whose first words the hold cleared.
+  // Words are therefore dropped after a hold up to the next first word.
   logic [3:0] word_count;
-  logic       discarding, fifo_ready, accept, last, written, queue_valid;
+  logic       discarding, seeking, fifo_ready, accept, store, last, written, queue_valid;
   logic [4:0] frames, frames_next, frames_gray, frames_gray_at_tx, frames_at_tx, frames_taken;
 
   assign last          = control_word[65] || word_count == 4'd15;
   // eng_hold follows eng_rst a cycle late, so both close the port.
   assign control_ready = !eng_rst && !eng_hold && (discarding || fifo_ready);
   assign accept        = control_valid && control_ready;
+  assign store         = accept && !discarding && (!seeking || control_word[64]);
 
   // Registers beside the queue reset as its pointers do, asynchronously.
   always_ff @(posedge eng_clk or posedge eng_hold) begin
@@ -37,13 +42,15 @@ module control_queue import port_pkg::*; (
       written    <= 1'b0;
       word_count <= '0;
       discarding <= 1'b0;
+      seeking    <= 1'b1;
     end else begin
-      written <= accept && !discarding && last;
+      written <= store && last;
       if (accept && discarding) begin
         if (control_word[65]) discarding <= 1'b0;
-      end else if (accept) begin
+      end else if (store) begin
         word_count <= last ? 4'd0 : word_count + 1'b1;
         discarding <= last && !control_word[65];
+        seeking    <= 1'b0;
       end
     end
   end
@@ -64,7 +71,7 @@ module control_queue import port_pkg::*; (
 
   async_fifo #(.WIDTH(68), .DEPTH_LOG2(DEPTH_LOG2)) queue (
     .wr_clk(eng_clk), .wr_rst(eng_hold),
-    .wr_valid(accept && !discarding), .wr_ready(fifo_ready),
+    .wr_valid(store), .wr_ready(fifo_ready),
     .wr_data({control_word[68:66], last, control_word[63:0]}),
     .rd_clk(tx_clk), .rd_rst(tx_hold),
     .rd_valid(queue_valid), .rd_ready(pop), .rd_data(word));

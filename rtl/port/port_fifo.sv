@@ -28,17 +28,20 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
   input  logic        fifo_read_enable,
   input  logic [8:0]  fifo_read_address,
   output logic [71:0] fifo_read_data,
-  input  logic [9:0]  release_pointer
+  input  logic [9:0]  release_pointer,
+  input  logic        frame_verdict,   // verdict of a taken frame, in take order
+  output logic        summary_request  // words wanted, mover reads held off
 );
 
   localparam int WORDS      = FIFO_WORDS;
   localparam int TAIL_DEPTH = 16;
 
-  // The pointers of the store and of its summary queue start from their
-  // configuration values and are never reset. A reset of the receive domain
-  // or of eng_clk alone therefore keeps every committed frame, and the
-  // release pointer of the mover, which also survives an eng_clk reset,
-  // stays in step with the write side.
+  // The pointers of the store start from their configuration values and
+  // are never reset. A reset of the receive domain or of eng_clk alone
+  // therefore keeps every committed frame, and the release pointer of the
+  // mover, which also survives an eng_clk reset, stays in step with the
+  // write side. An eng_clk reset moves the reader back to the verdict
+  // pointers, which are never reset either.
   /* verilator lint_off PROCASSINIT */
   logic [9:0] committed_pointer = '0;  // first word of the next record
   logic [7:0] frame_count = '0;
@@ -51,6 +54,8 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
   logic [7:0] taken_gray = '0;
   logic [7:0] newest_gray = 8'd1;      // gray code of taken_frames + 1
   logic [9:0] next_base = '0;
+  logic [7:0] verdict_frames = '0;     // taken frames with a verdict
+  logic [9:0] verdict_base = '0;
   /* verilator lint_on PROCASSINIT */
 
   // STORAGE
@@ -329,14 +334,17 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
   // While the reader has taken every committed frame it reads words 0 to 3
   // of the frame being received, each time the header count moves. When
   // that frame commits with the header count of the read, the summary is
-  // complete with its tail entry. Otherwise all five words are read after
-  // the commit. Reads use the cycles that the mover leaves free.
+  // complete with its tail entry, and a read ahead still running then is
+  // finished first. Otherwise all five words are read after the commit.
+  // Reads use the cycles that the mover leaves free, and the mover leaves
+  // them while summary_request is high (below).
   typedef enum logic [1:0] {READ_IDLE, READ_FETCH, READ_SHOW} read_state_e;
 
   read_state_e read_state;
   logic [7:0]  frame_gray_at_eng, taken_next;
   logic [2:0]  header_gray_at_eng, prefetch_tag;
-  logic        available, port_free, early, early_done;
+  logic        available, port_free, early, early_done, ahead, finishing;
+  logic        reading_ahead;      // last cycle idle with no frame waiting, or finishing
   logic [2:0]  fetch_index, capture_index;
   logic        fetch, capture, take, clear_tcp;
   logic [63:0] summary_word [4];
@@ -355,8 +363,9 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
   assign port_free  = !eng_rst && !fifo_read_enable;
   assign take       = read_state == READ_SHOW && summary_ready && !eng_rst;
   assign early_done = fetch_index == 3'd4 && !capture;
-  assign early      = read_state == READ_IDLE && available && early_done &&
-                      tail_read.header_tag == prefetch_tag;
+  assign ahead      = tail_read.header_tag == prefetch_tag;
+  assign early      = read_state == READ_IDLE && available && early_done && ahead;
+  assign finishing  = available && ahead && !early_done && reading_ahead;
   assign clear_tcp  = early && tail_read.frame_class != CLS_TCP;
 
   // A read ahead restarts whenever the header count moves, so a read whose
@@ -364,11 +373,45 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
   always_comb begin
     fetch = 1'b0;
     case (read_state)
-      READ_IDLE:  fetch = port_free && !available && header_gray_at_eng == prefetch_tag &&
-                          fetch_index < 3'd4;
+      READ_IDLE:  fetch = port_free && fetch_index < 3'd4 &&
+                          (available ? finishing : header_gray_at_eng == prefetch_tag);
       READ_FETCH: fetch = port_free && fetch_index < 3'(SUMMARY_WORDS);
       default: ;
     endcase
+  end
+
+  // MOVER HOLD
+  // summary_request is registered once more at the mover, so a request in
+  // cycle c frees the read port in cycle c + 2. It stays high while more
+  // words are due than the requests of the last two cycles will free, so
+  // the mover is held about a cycle a word. The count is for the state of
+  // the next cycle, except after a take.
+  logic [2:0] words_due;
+  logic [1:0] requested;
+  logic       request_last;
+
+  always_comb begin
+    words_due = '0;
+    case (read_state)
+      READ_IDLE:
+        if (early)
+          words_due = '0;
+        else if (available && !finishing)
+          words_due = 3'(SUMMARY_WORDS);
+        else if (!available && header_gray_at_eng != prefetch_tag)
+          words_due = 3'd4;
+        else
+          words_due = 3'd4 - fetch_index - 3'(fetch);
+      READ_FETCH: words_due = 3'(SUMMARY_WORDS) - fetch_index - 3'(fetch);
+      default: ;
+    endcase
+  end
+
+  assign requested = 2'(summary_request) + 2'(request_last);
+
+  always_ff @(posedge eng_clk) begin
+    summary_request <= !eng_rst && words_due > 3'(requested);
+    request_last    <= summary_request;
   end
 
   assign read_enable  = fifo_read_enable || fetch;
@@ -386,10 +429,10 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
         READ_IDLE: begin
           if (available && early) begin
             read_state <= READ_SHOW;
-          end else if (available) begin
+          end else if (available && !finishing) begin
             read_state  <= READ_FETCH;
             fetch_index <= '0;
-          end else if (header_gray_at_eng != prefetch_tag) begin
+          end else if (!available && header_gray_at_eng != prefetch_tag) begin
             fetch_index  <= '0;
             prefetch_tag <= header_gray_at_eng;
           end
@@ -405,6 +448,11 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
       endcase
     end
   end
+
+  // Only the frame that commits while it is read ahead finishes that read.
+  // An older frame may have lost its tail entry.
+  always_ff @(posedge eng_clk)
+    reading_ahead <= !eng_rst && read_state == READ_IDLE && (!available || finishing);
 
   // SUMMARY REGISTERS
   // A read ahead holds the TCP fields of words 1 to 3 as received, so they
@@ -452,12 +500,62 @@ module port_fifo import toe_pkg::*, port_pkg::*; (
   assign summary_valid = read_state == READ_SHOW && !eng_rst;
   assign record_words  = 9'(SUMMARY_WORDS) + 9'((12'(summary.frame_length) + 12'd7) >> 3);
 
+  // VERDICTED FRAMES
+  // The engine gives each taken summary one verdict, in take order, and
+  // frame_verdict pulses with it, also during a reset. The verdict pointers
+  // step over the frame's record words, kept from its take in a queue
+  // indexed by the frame count. An eng_clk reset loses the verdicts still
+  // in the engine but not those the mover has queued, so the reader goes
+  // back to the first frame without a verdict. The last pulse from before
+  // the reset comes in its third cycle, and the copy takes a pulse in the
+  // cycle it comes.
+  //
+  // A port is granted at most once a slot, and its pulse comes 18 cycles
+  // after the take (21 in WAN), so at most two frames wait in the queue.
+  localparam int VERDICT_AW = 2;
+
+  logic [8:0] verdict_words [1 << VERDICT_AW];
+  logic       verdict_seen;
+  logic [7:0] verdict_next;
+  logic [9:0] verdict_base_next;
+
   always_ff @(posedge eng_clk)
-    if (take) begin
+    verdict_seen <= frame_verdict;
+
+  always_ff @(posedge eng_clk)
+    if (take) verdict_words[taken_frames[VERDICT_AW-1:0]] <= record_words;
+
+  assign verdict_next      = verdict_frames + 8'(verdict_seen);
+  assign verdict_base_next = verdict_seen
+                           ? verdict_base + 10'(verdict_words[verdict_frames[VERDICT_AW-1:0]])
+                           : verdict_base;
+
+  always_ff @(posedge eng_clk) begin
+    verdict_frames <= verdict_next;
+    verdict_base   <= verdict_base_next;
+  end
+
+  always_ff @(posedge eng_clk)
+    if (eng_rst) begin
+      taken_frames <= verdict_next;
+      taken_gray   <= 8'(to_gray(16'(verdict_next)));
+      newest_gray  <= 8'(to_gray(16'(verdict_next + 1'b1)));
+      next_base    <= verdict_base_next;
+    end else if (take) begin
       taken_frames <= taken_next;
       taken_gray   <= 8'(to_gray(16'(taken_next)));
       newest_gray  <= 8'(to_gray(16'(taken_next + 1'b1)));
       next_base    <= next_base + 10'(record_words);
     end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  always_ff @(posedge eng_clk) begin
+    if (take && taken_frames - verdict_frames == 8'(1 << VERDICT_AW))
+      $error("%m: verdict queue overflow");
+    if (verdict_seen && !eng_rst && taken_frames == verdict_frames)
+      $error("%m: verdict with no frame taken");
+  end
+`endif
 
 endmodule

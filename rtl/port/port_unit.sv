@@ -24,6 +24,8 @@ module port_unit import toe_pkg::*; #(
   input  logic [8:0]   fifo_read_address,
   output logic [71:0]  fifo_read_data,
   input  logic [9:0]   release_pointer,
+  input  logic         frame_verdict,     // verdict of a taken frame
+  output logic         summary_request,   // summary words due, mover reads held off
 
   input  logic         ack_valid,         // head word now, SACK word next cycle
   input  ack_word_t    ack_word,
@@ -123,7 +125,7 @@ module port_unit import toe_pkg::*; #(
     .eng_clk, .eng_rst,
     .summary_valid, .summary, .summary_ready,
     .fifo_read_enable, .fifo_read_address, .fifo_read_data,
-    .release_pointer);
+    .release_pointer, .frame_verdict, .summary_request);
 
   // TRANSMIT CROSSINGS
   logic         eng_hold, tx_hold, eng_clear, tx_clear;
@@ -197,7 +199,7 @@ module port_unit import toe_pkg::*; #(
     .wants(transmit_wants),
     .urgent_waiting(urgent_waiting_at_tx),
     .local_mac(local_mac_at_tx),
-    .control_ready(control_frame_ready), .control_word(control_queued),
+    .control_ready(control_frame_ready), .control_hold(tx_hold), .control_word(control_queued),
     .control_pop, .control_taken,
     .ack_started, .tx_en, .tx_data);
 

@@ -127,6 +127,7 @@ module toe_top import toe_pkg::*; (
   logic [8:0]       fifo_read_address [PORTS];
   logic [71:0]      fifo_read_data [PORTS];
   logic [9:0]       release_pointer [PORTS];
+  logic [PORTS-1:0] frame_verdict, summary_request;
   logic [PORTS-1:0] ack_valid, ack_full, ack_displaced, removal_held;
   logic [10:0]      ack_displaced_conn [PORTS];
   logic [10:0]      release_conn [2];      // also the index whose removal a mover holds
@@ -161,6 +162,8 @@ module toe_top import toe_pkg::*; (
       .fifo_read_address(fifo_read_address[port]),
       .fifo_read_data(fifo_read_data[port]),
       .release_pointer(release_pointer[port]),
+      .frame_verdict(frame_verdict[port]),
+      .summary_request(summary_request[port]),
       .ack_valid(ack_valid[port]),
       .ack_word(ack_word[port / GROUP_PORTS]),
       .ack_urgent(ack_urgent[port / GROUP_PORTS]),
@@ -297,6 +300,7 @@ module toe_top import toe_pkg::*; (
       .fifo_read_address(fifo_read_address[BASE +: GROUP_PORTS]),
       .fifo_read_data(fifo_read_data[BASE +: GROUP_PORTS]),
       .release_pointer(release_pointer[BASE +: GROUP_PORTS]),
+      .summary_request(summary_request[BASE +: GROUP_PORTS]),
       .record_valid(record_valid[group]),
       .record_ready(record_ready[group]),
       .record_word(record_word[group]),
@@ -311,6 +315,13 @@ module toe_top import toe_pkg::*; (
       .release_ready(release_ready[group]),
       .release_conn(release_conn[group])
     );
+
+    // Each frame verdict is reported to its port, which counts it even in
+    // reset, so the flops take no reset. The port registers it again.
+    always_ff @(posedge eng_clk)
+      for (int port = 0; port < GROUP_PORTS; port++)
+        frame_verdict[BASE + port] <= verdict_valid[group] && !verdict[group].event_record &&
+                                      verdict[group].port == 2'(port);
 
     // The result is kept here so that only one word a group crosses to the
     // register bus.

@@ -29,7 +29,7 @@ module tb_ack_transmit;
     .clk, .rst,
     .request_valid, .request, .request_taken, .wants,
     .urgent_waiting, .local_mac,
-    .control_ready, .control_word, .control_pop, .control_taken,
+    .control_ready, .control_hold(1'b0), .control_word, .control_pop, .control_taken,
     .ack_started, .tx_en, .tx_data);
 
   int errors = 0;

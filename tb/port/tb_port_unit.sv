@@ -45,6 +45,7 @@ module tb_port_unit;
     .rx_soft_reset(1'b0), .local_mac(LOCAL_MAC),
     .summary_valid, .summary, .summary_ready(1'b0),
     .fifo_read_enable(1'b0), .fifo_read_address('0), .fifo_read_data, .release_pointer('0),
+    .frame_verdict(1'b0), .summary_request(),
     .ack_valid, .ack_word, .ack_urgent, .ack_full,
     .ack_displaced, .ack_displaced_conn, .removal_conn(11'h7FF), .removal_held,
     .control_valid(1'b0), .control_ready, .control_word('0),

@@ -1,7 +1,7 @@
 """Usage: python3 tb/top/check.py [--plant FAULT] RUNDIR
 
-FAULT is one of ack, record, drain, pointer, write, latency, trace, missing,
-empty, read, header_sum, arbiter, owed, displaced, and of line_rate, share, refusal,
+FAULT is one of ack, record, drain, stream, control, pointer, write, latency, trace, missing,
+empty, read, header_sum, arbiter, owed, displaced, own_frame, and of line_rate, share, refusal,
 sdram_bytes, sdram_rate, histogram, concurrency, delivery, acked for a full-rate run, and is
 put into the expected data, the logs or a threshold before the comparison. The owed fault
 replays every owed step as a plain sweep step.
@@ -28,9 +28,10 @@ from refmodel.records import (Record, Rings, DeliveredPointer, mover,  # noqa: E
 KIND_NAMES = {1: "REC_DATA", 2: "REC_DRAIN", 3: "REC_EXCEPTION", 4: "REC_EVENT",
               5: "REC_PEER", 6: "REC_DELIVERED"}
 REPEAT_WINDOW = 256       # bytes a repeated SDRAM write may reach back
-PLANTS = ("ack", "record", "drain", "pointer", "write", "latency", "trace", "missing", "empty",
+PLANTS = ("ack", "record", "drain", "stream", "control", "pointer", "write", "latency", "trace", "missing", "empty",
           "read", "header_sum", "arbiter", "owed", "displaced", "line_rate", "share", "refusal",
-          "sdram_bytes", "sdram_rate", "histogram", "concurrency", "delivery", "acked")
+          "sdram_bytes", "sdram_rate", "histogram", "concurrency", "delivery", "acked",
+          "own_frame")
 plant = None
 
 
@@ -378,7 +379,7 @@ def frame_key(data):
     return (summary["dst_ip"], summary["dst_port"], summary["src_ip"], summary["src_port"])
 
 
-def check_acks(meta, expected, transmitted, tx_resets, report):
+def check_acks(meta, expected, transmitted, tx_resets, report, eng_resets=()):
     covered = {}
     planted_ack = False
     for port in range(8):
@@ -388,8 +389,7 @@ def check_acks(meta, expected, transmitted, tx_resets, report):
         if plant == "ack" and requests and not planted_ack:
             requests[0] = dict(requests[0], window=requests[0]["window"] ^ 1)
             planted_ack = True
-        controls = [bytes.fromhex(control["frame"]) for control in meta["controls"]
-                    if control["port"] == port]
+        controls = ControlFrames(meta, port, meta.get("start_shift_ps", 0))
         mac = meta["local_macs"][port]
         pending = {}
         for index, request in enumerate(requests):
@@ -411,8 +411,7 @@ def check_acks(meta, expected, transmitted, tx_resets, report):
                     report.fail(area, f"frame {number} at {frame['start']} ps has a bad "
                                       f"preamble, length or FCS: {data.hex()}")
                 continue
-            if controls and data == controls[0]:
-                controls.pop(0)
+            if controls.take(area, number, frame, tx_resets, report):
                 continue
             key = frame_key(data)
             if key not in pending:
@@ -451,12 +450,23 @@ def check_acks(meta, expected, transmitted, tx_resets, report):
         for key, indexes in pending.items():
             if position[key] < len(indexes):
                 request = requests[indexes[-1]]
+                if lost_at_reset(requests, indexes[position[key]:], eng_resets):
+                    report.note(area, f"{len(indexes) - position[key]} ACK requests of peer "
+                                      f"port {request['peer_port']} were pending at an eng_clk "
+                                      f"reset and lost with it")
+                    continue
                 report.fail(area, f"the last ACK request of peer port {request['peer_port']} "
                                   f"(ack {request['ack']}, {request['blocks']} blocks) was never "
                                   f"sent, {len(indexes) - position[key]} requests left")
-        if controls:
-            report.fail(area, f"{len(controls)} host control frames were not sent")
+        controls.finish(area, tx_resets, report)
     return covered
+
+
+# Pending ACK requests are lost at an eng_clk reset, so the unsent requests
+# of a connection are excused when every one of them was issued before one.
+def lost_at_reset(requests, unsent, eng_resets):
+    return bool(eng_resets) and all(requests[index]["issued"] < max(eng_resets)
+                                    for index in unsent)
 
 
 # A frame carries one SACK block only while another urgent request of the
@@ -1410,6 +1420,108 @@ def expect_count(report, text, matching, count):
         report.note("expected records", text)
 
 
+# OWN FRAME OF EVERY RECORD
+# From the record rules of the specification, without the model. Each TCP
+# segment that a port commits, with ACK set and none of SYN, RST or URG,
+# makes exactly one REC_DATA, REC_PEER or REC_EXCEPTION of that port, in the
+# order in which the port received them, and the record is built from its own
+# segment: a REC_DATA holds bytes of its payload at their own sequence numbers,
+# a REC_PEER its seq, and a REC_EXCEPTION the whole frame. A segment without a
+# record must have been refused at the MAC, so on each port their number equals
+# rx_dropped at the end of the run. The counter restarts at an eng_clk reset,
+# so a scenario that asks for this check (option frame_records=1) must not
+# fill a store before its last reset.
+def record_frame_fault(header, payload, frame):
+    """Why a record was not built from the frame, or None."""
+    summary, stored = frame["summary"], frame["stored"]
+    if header["kind"] == REC_EXCEPTION:
+        if header["length"] != len(stored) or payload != stored:
+            return "the record does not carry the frame"
+        return None
+    if header["peer_ack"] != summary["ack"] or header["peer_window"] != summary["window"]:
+        return "peer_ack or peer_window is not the segment's"
+    offset = (header["seq"] - summary["seq"]) & MASK32
+    if header["kind"] == REC_PEER:
+        end = summary["payload_length"] if header["fin"] else 0
+        return None if offset == end and not header["length"] else "seq is not the segment's"
+    if not header["length"] or offset + header["length"] > summary["payload_length"]:
+        return "seq and length do not lie inside the payload"
+    start = summary["payload_offset"] + offset
+    if payload != stored[start:start + header["length"]]:
+        return "the bytes are not the payload's at that seq"
+    return None
+
+
+def check_frame_records(meta, records, lines, report):
+    if not meta["options"].get("frame_records"):
+        return
+    area = "own frame records"
+    dropped = {}
+    for words in (line.split() for line in lines if line.startswith("counters ")):
+        dropped[int(words[1])] = int(words[words.index("dropped") + 1])
+    segments = [[] for _ in range(8)]
+    for identifier, frame in meta["frames"].items():
+        stored = bytes.fromhex(frame["stored"])
+        summary = frames.parse(stored)
+        if frame["good"] and summary["frame_class"] == frames.CLS_TCP and \
+                summary["tcp_flags"] & FLAG_ACK and \
+                not summary["tcp_flags"] & (FLAG_SYN | FLAG_RST | FLAG_URG):
+            segments[frame["port"]].append(dict(id=identifier, stored=stored, summary=summary))
+    built = [(record_from_words(words), time) for time, words in records]
+    if plant == "own_frame":
+        data = [record for record, _ in built if record.header["kind"] == REC_DATA]
+        if len(data) < 2:
+            report.fail("plant", "no two REC_DATA records to swap the bytes of")
+        else:
+            data[0].payload, data[1].payload = data[1].payload, data[0].payload
+
+    for port in range(8):
+        own = [(record, time) for record, time in built
+               if record.header["kind"] in (REC_DATA, REC_PEER, REC_EXCEPTION)
+               and record.header["port"] == port]
+        if not own and not segments[port]:
+            continue
+        position, without, wrong = 0, [], []
+        for record, time in own:
+            found = next((index for index in range(position, len(segments[port]))
+                          if record_frame_fault(record.header, record.payload,
+                                                segments[port][index]) is None), None)
+            if found is None:
+                wrong.append((record, time, position))
+                continue
+            without.extend(segment["id"] for segment in segments[port][position:found])
+            position = found + 1
+        without.extend(segment["id"] for segment in segments[port][position:])
+
+        if wrong:
+            record, time, position = wrong[0]
+            text = (f"port {port}: {len(wrong)} of {len(own)} records carry no segment that "
+                    f"the port received after the previous record's, the first at "
+                    f"{time / 1e6:.3f} us:\n    received {describe(record)}")
+            if position < len(segments[port]):
+                segment = segments[port][position]
+                text += (f"\n    next segment {segment['id']} seq {segment['summary']['seq']} "
+                         f"length {segment['summary']['payload_length']}: "
+                         f"{record_frame_fault(record.header, record.payload, segment)}")
+            carried = next((segment["id"] for segment in segments[port]
+                            if record_frame_fault(record.header, record.payload, segment)
+                            is None), None)
+            if carried:
+                text += f"\n    the record was built from segment {carried}"
+            report.fail(area, text)
+        refused = dropped.get(port)
+        if refused is None:
+            report.fail(area, f"no counters of port {port}")
+        elif len(without) != refused:
+            report.fail(area, f"port {port}: {len(without)} of {len(segments[port])} segments "
+                              f"without a record" +
+                        (f" (the first {without[0]})" if without else "") +
+                        f", and rx_dropped is {refused}")
+        else:
+            report.note(area, f"port {port}: {len(own)} records of {len(segments[port])} "
+                              f"segments, each built from its own, {refused} refused")
+
+
 def check_ack_seq(meta, transmitted, lines, report):
     shift = next((int(line.split()[3]) for line in lines if line.startswith("start ")), 0)
     for item in meta["expectations"]:
@@ -1726,6 +1838,284 @@ def check_testbench(meta, lines, report):
         report.fail("testbench", "the run did not reach its end")
 
 
+# HOST CONTROL FRAMES
+# A port sends each host control frame whole, in the order queued. A tx_clk
+# reset loses the control frames queued at the port, so a frame may be missing
+# when a tx_clk reset was asserted after it was queued. A frame with a good FCS
+# whose bytes are a part of a queued control frame is a fault.
+class ControlFrames:
+    def __init__(self, meta, port, shift):
+        self.queued = [dict(data=bytes.fromhex(control["frame"]), at_ns=control["at_ns"],
+                            at_ps=1000 * control["at_ns"] + shift)
+                       for control in meta["controls"] if control["port"] == port]
+        self.waiting = list(self.queued)
+        if plant == "control" and len(self.queued) > 1 and \
+                port == min(control["port"] for control in meta["controls"]):
+            # The frames expected change places, as if the port had sent them out of order.
+            self.waiting[0], self.waiting[1] = self.waiting[1], self.waiting[0]
+
+    def lost(self, control, until, tx_resets):
+        return any(control["at_ps"] <= start <= until for start, _ in tx_resets)
+
+    def take(self, area, number, frame, tx_resets, report):
+        """True when the frame is a queued control frame or a part of one."""
+        data = frame["data"]
+        for index, control in enumerate(self.waiting):
+            if control["data"] != data:
+                continue
+            for skipped in self.waiting[:index]:
+                if self.lost(skipped, frame["start"], tx_resets):
+                    report.note(area, f"the host control frame queued at {skipped['at_ns']} ns "
+                                      f"was lost to a tx_clk reset")
+                else:
+                    report.fail(area, f"the host control frame queued at {skipped['at_ns']} ns "
+                                      f"was passed by the one queued at {control['at_ns']} ns "
+                                      f"without a tx_clk reset between them")
+            del self.waiting[:index + 1]
+            return True
+        again = next((control for control in self.queued if control["data"] == data), None)
+        if again is not None:
+            report.fail(area, f"frame {number} at {frame['start']} ps repeats the host control "
+                              f"frame queued at {again['at_ns']} ns or passes one queued before it")
+            return True
+        body = frames.receive(data).rstrip(b"\0")
+        for control in self.queued:
+            whole = frames.receive(control["data"])
+            if len(body) >= 6 and body in whole and body != whole.rstrip(b"\0"):
+                start = whole.find(body)
+                report.fail(area, f"frame {number} at {frame['start']} ps is bytes {start} to "
+                                  f"{start + len(body) - 1} of the {len(whole)}-byte host control "
+                                  f"frame queued at {control['at_ns']} ns, sent as a frame of its "
+                                  f"own: {data.hex()}")
+                return True
+        return False
+
+    def finish(self, area, tx_resets, report):
+        kept = [control for control in self.waiting if not self.lost(control, 1 << 62, tx_resets)]
+        lost = len(self.waiting) - len(kept)
+        if lost:
+            report.note(area, f"{lost} host control frames lost to a tx_clk reset")
+        if kept:
+            report.fail(area, f"{len(kept)} host control frames were not sent, the first queued "
+                              f"at {kept[0]['at_ns']} ns")
+
+
+def start_shift(lines):
+    return next((int(line.split()[3]) for line in lines if line.startswith("start ")), 0)
+
+
+# FRAME LENGTH AND TX_EN
+# The capture logs a frame only when TX_EN falls, so a port whose TX_EN stays
+# high logs nothing more, and the check asks for a frame that starts after the
+# port's last host control frame was queued, unless a reset or hold came after
+# it. A frame cut by an eng_clk hold alone must be the head of a control frame,
+# because the hold leaves ACK frames whole.
+LONGEST_TX_BYTES = 8 + 98 + 4             # preamble, longest control frame, FCS
+
+
+def eng_holds(lines):
+    holds = []
+    for words in (line.split() for line in lines):
+        if words[0] == "assert" and words[1] == "2":
+            holds.append([int(words[2]) - TX_RESET_LAG_PS, 1 << 62])
+        elif words[0] == "release" and words[1] == "2" and holds:
+            holds[-1][1] = int(words[2]) + 100_000
+    return [tuple(hold) for hold in holds]
+
+
+def check_transmit_ends(meta, transmitted, tx_resets, holds, report):
+    shift = meta.get("start_shift_ps", 0)
+    for port in range(8):
+        area = f"port {port} TXD"
+        wires = [bytes.fromhex(control["frame"])
+                 for control in meta["controls"] if control["port"] == port]
+        for number, frame in enumerate(transmitted[port]):
+            data = frame["data"]
+            if len(data) > LONGEST_TX_BYTES:
+                report.fail(area, f"frame {number} at {frame['start']} ps is {len(data)} bytes "
+                                  f"long with its preamble, longer than any ACK or host control "
+                                  f"frame ({LONGEST_TX_BYTES}), and ends at {frame['end']} ps")
+                continue
+            if frames.receive(data) is not None:
+                continue
+            cut = [(start, end) for start, end in holds + tx_resets
+                   if start <= frame["end"] and frame["start"] <= end]
+            if cut and all(window in holds for window in cut) and \
+                    not any(wire.startswith(data) for wire in wires):
+                report.fail(area, f"frame {number} at {frame['start']} ps was cut by an eng_clk "
+                                  f"hold but is not the head of a host control frame")
+
+        queued = [1000 * control["at_ns"] + shift
+                  for control in meta["controls"] if control["port"] == port]
+        if not queued or any(start >= max(queued) for start, _ in holds + tx_resets):
+            continue
+        if not any(frame["start"] >= max(queued) for frame in transmitted[port]):
+            last = transmitted[port][-1]["end"] if transmitted[port] else 0
+            report.fail(area, f"no frame starts after the last host control frame was queued "
+                              f"at {max(queued) // 1000} ns, the last frame ended at {last} ps, "
+                              f"so TX_EN stayed high or the port fell silent")
+
+
+# FRAMES CUT BY A RECEIVE RESET OR A STOPPED RXC
+# A software reset of a port's receive domain starts when its register write
+# ends, which the testbench logs. A frame on the wire from just before that to
+# the time the port is up again is cut or arrives while the port is down, and
+# is counted nowhere. A frame that a stopped RXC cuts ends where the stop starts.
+RESET_REACH_PS = (100_000, 1_000_000)         # before the write ends, after it
+STOP_REACH_PS = 100_000
+
+
+def receive_cuts(run, lines):
+    resets = [[] for _ in range(8)]
+    for words in (line.split() for line in lines if line.startswith("regwrite ")):
+        if int(words[2], 16) == 0x0002:
+            for port in range(8):
+                if int(words[3], 16) >> port & 1:
+                    resets[port].append(int(words[1]))
+    cut = {}
+    for port in range(8):
+        received, _, stops = read_port_log(os.path.join(run, f"port{port}.txt"))
+        halts = [int(words[1]) for words in stops if words[0] == "stop"]
+        for identifier, timing in received.items():
+            if any(timing["first"] <= time + RESET_REACH_PS[1] and
+                   time - RESET_REACH_PS[0] <= timing["last"] for time in resets[port]):
+                cut[identifier] = "receive reset"
+            elif any(0 <= time - timing["last"] <= STOP_REACH_PS for time in halts):
+                cut[identifier] = "stopped RXC"
+    return cut
+
+
+# With option port_reset=1 the counters of each port leave out the frames cut
+# by a receive reset or a stopped RXC.
+def check_receive_counters(meta, lines, cut, report):
+    options = meta["options"]
+    if not options.get("port_reset", 0) or not options.get("counters", 1):
+        return
+    for words in (line.split() for line in lines if line.startswith("counters ")):
+        port = int(words[1])
+        values = dict(zip(words[2::2], (int(word) for word in words[3::2])))
+        kept = [frame for identifier, frame in meta["frames"].items()
+                if frame["port"] == port and identifier not in cut]
+        lost = sum(1 for identifier in cut if meta["frames"][identifier]["port"] == port)
+        wanted = dict(
+            bad_fcs=sum(1 for frame in kept if not frame["good"]
+                        and frame["kind"] not in ("runt", "long")),
+            bad_sum=sum(1 for frame in kept if frame["good"]
+                        and frames.parse(bytes.fromhex(frame["stored"]))["frame_class"]
+                        in (frames.CLS_BAD_SUM, frames.CLS_MALFORMED)),
+            dropped=sum(1 for frame in kept if frame["kind"] in ("runt", "long")))
+        for name, count in wanted.items():
+            if values[name] != count and not (name == "dropped" and values[name] > count
+                                              and options.get("refusals", 0)):
+                report.fail("counters", f"port {port} rx_{name} {values[name]}, expected {count}, "
+                                        f"since the {lost} frames cut by a receive reset or a "
+                                        f"stopped RXC count nowhere")
+
+
+# PAYLOAD STREAMS
+# With option stream_bytes=1 every record is well formed, with as many words as
+# its length needs, zero padding and REC_DRAIN bursts inside one 512-byte block,
+# and every payload byte of each connection up to its first hole reaches the
+# host once, in REC_DATA or REC_DRAIN, with the value its peer sent.
+DRAIN_BLOCK = 512
+
+
+def check_streams(meta, records, report):
+    if not meta["options"].get("stream_bytes"):
+        return
+    area = "payload streams"
+    records = list(records)
+    if plant == "stream":
+        # A copy of the first REC_DRAIN with its first byte changed follows it.
+        repeated = next((index for index, (_, words) in enumerate(records)
+                         if RECORD_HEADER.unpack(words[0] | (words[1] << 64))["kind"] == REC_DRAIN),
+                        None)
+        if repeated is None:
+            report.fail("plant", "no REC_DRAIN to repeat")
+        else:
+            time, words = records[repeated]
+            records.insert(repeated + 1, (time, words[:2] + [words[2] ^ 1] + words[3:]))
+    connections = {(connection["peer_ip"], connection["peer_port"], connection["local_ip"],
+                    connection["local_port"]): connection
+                   for connection in meta["connections"].values()}
+    sent = {}
+    for frame in meta["frames"].values():
+        summary = frames.parse(bytes.fromhex(frame["stored"]))
+        if not frame["good"] or summary["frame_class"] != frames.CLS_TCP:
+            continue
+        connection = connections.get((summary["src_ip"], summary["src_port"], summary["dst_ip"],
+                                      summary["dst_port"]))
+        if connection is None:
+            continue
+        data = frames.payload(bytes.fromhex(frame["stored"]), summary)
+        stream = sent.setdefault(connection["cid"], dict(rcv=connection["rcv"], bytes={}))
+        for offset, value in enumerate(data):
+            stream["bytes"][(summary["seq"] + offset - connection["rcv"]) & MASK32] = value
+
+    if not sent:
+        report.fail(area, "no payload of an installed connection was sent")
+        return
+    malformed, faults = 0, []
+    got = {cid: {} for cid in sent}
+    for time, words in records:
+        header = RECORD_HEADER.unpack(words[0] | (words[1] << 64))
+        length, kind = header["length"], header["kind"]
+        payload = b"".join(word.to_bytes(8, "little") for word in words[2:])
+        shape = None
+        if len(words) != 2 + (length + 7) // 8:
+            shape = f"{len(words)} words for length {length}"
+        elif any(payload[length:]):
+            shape = "padding bytes not zero"
+        elif kind == REC_DRAIN and not (0 < length and
+                                        header["seq"] % DRAIN_BLOCK + length <= DRAIN_BLOCK):
+            shape = f"a burst of {length} bytes from seq {header['seq']} crosses a 512-byte block"
+        if shape:
+            malformed += 1
+            if malformed == 1:
+                report.fail(area, f"record at {time} ps is not well formed, {shape}: "
+                                  f"{KIND_NAMES.get(kind, kind)} cid {header['cid']:#05x} "
+                                  f"seq {header['seq']:#010x}")
+            continue
+        if kind not in (REC_DATA, REC_DRAIN) or header["cid"] not in sent:
+            continue
+        stream, seen = sent[header["cid"]], got[header["cid"]]
+        start = (header["seq"] - stream["rcv"]) & MASK32
+        wrong, twice = [], 0
+        for offset in range(length):
+            position = (start + offset) & MASK32
+            if position in seen:
+                twice += 1
+            seen[position] = True
+            if stream["bytes"].get(position) != payload[offset]:
+                wrong.append(offset)
+        if wrong or twice:
+            faults.append(f"{KIND_NAMES[kind]} of cid {header['cid']:#05x} at seq "
+                          f"{header['seq']:#010x} ({time} ps, {length} bytes): "
+                          f"{len(wrong)} bytes differ from those sent"
+                          + (f", from byte {wrong[0]} on" if wrong else "")
+                          + (f", {twice} bytes delivered before" if twice else ""))
+    if malformed > 1:
+        report.fail(area, f"{malformed} records in all are not well formed")
+    for fault in faults[:4]:
+        report.fail(area, fault)
+    if len(faults) > 4:
+        report.fail(area, f"{len(faults)} records in all carry wrong or repeated bytes")
+
+    for cid, stream in sorted(sent.items()):
+        end = 0
+        while end in stream["bytes"]:
+            end += 1
+        missing = [position for position in range(end) if position not in got[cid]]
+        if missing:
+            report.fail(area, f"cid {cid:#05x}: {len(missing)} of the first {end} bytes never "
+                              f"reached the host, the first at offset {missing[0]}")
+        else:
+            report.note(area, f"cid {cid:#05x}: the first {end} bytes reached the host once")
+
+
+TX_RESET_LAG_PS = 20_000
+
+
 def check(run):
     report = Report()
     meta = json.load(open(os.path.join(run, "meta.json")))
@@ -1755,10 +2145,14 @@ def check(run):
     testbench_lines = [line for line in read_lines(os.path.join(run, "tb.txt")) if line.strip()]
     check_testbench(meta, testbench_lines, report)
     check_expectations(meta, traces, testbench_lines, report)
+    check_receive_counters(meta, testbench_lines, receive_cuts(run, testbench_lines), report)
+    check_streams(meta, records, report)
+    meta["start_shift_ps"] = start_shift(testbench_lines)
+    # The assertion is logged on the next eng_clk edge, up to a cycle after TX_CTL falls.
     tx_resets = []
     for words in (line.split() for line in testbench_lines):
         if words[0] == "assert" and words[1] == "0":
-            tx_resets.append([int(words[2]), None])
+            tx_resets.append([int(words[2]) - TX_RESET_LAG_PS, None])
         elif words[0] == "release" and words[1] == "0" and tx_resets and tx_resets[-1][1] is None:
             tx_resets[-1][1] = int(words[2]) + 100_000
     tx_resets = [(start, end if end is not None else 1 << 62) for start, end in tx_resets]
@@ -1767,10 +2161,15 @@ def check(run):
     check_overtake(meta, records, report)
     check_peer_records(meta, records, report)
     check_record_expectations(meta, records, report)
+    check_frame_records(meta, records, testbench_lines, report)
     check_ack_seq(meta, transmitted, testbench_lines, report)
     pointer = check_records(meta, expected, records, report)
     check_final_pointers(meta, engines, pointer, report)
-    covered = check_acks(meta, expected, transmitted, tx_resets, report)
+    eng_resets = [int(words[2]) for words in (line.split() for line in testbench_lines)
+                  if words[0] == "assert" and words[1] == "2"]
+    holds = eng_holds(testbench_lines)
+    covered = check_acks(meta, expected, transmitted, tx_resets + holds, report, eng_resets)
+    check_transmit_ends(meta, transmitted, tx_resets, holds, report)
     by_port, waits = arbiter_waits(meta, expected, testbench_lines, report)
     check_arbiter(run, meta, by_port, report)
     check_latency(meta, expected, received, covered, waits, report)

@@ -19,6 +19,7 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
     run NAME off=N len=L mss=M [gap=B]        consecutive segments
     frame port=P kind=K [fcs=bad] [len=L] [id=ID]
           K: arp ipv6 udp ip_options fragment truncated unknown runt long syn
+             fill (len bytes of value fill=B after an Ethernet header of type=T)
     stop port=P for=T             RXC of port P stopped
     reset DOMAIN                  reset pulse of tx sdram eng host host_l
     rxreset port=P                reset pulse of the receive domain of port P
@@ -33,7 +34,10 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
     regcheck addr=A value=V [snapshot=0]
                                   write the snapshot register (unless snapshot=0), then
                                   read register A and expect V
-    control port=P len=L          host control frame of L bytes
+    control port=P len=L [fill=B] [type=T]
+                                  host control frame of L bytes, with fill, the frame
+                                  bytes after the Ethernet header are all B and the
+                                  ethertype is T (default 0x88B5)
     control NAME [seq=N] [ack=N] [flags=AF] [len=L]
                                   host control frame holding a TCP segment from NAME's
                                   local end to its peer (seq defaults to snd, ack to rcv)
@@ -60,8 +64,14 @@ decimal or 0x hexadecimal; times are in microseconds and may have decimals.
                                   unknown, control, failed, ecc, hash)
     expect ack_seq NAME seq=N     every ACK frame to NAME's peer that starts after this
                                   time carries TCP seq N, and there is one
-    option KEY=VALUE              check options (repeat_writes=1, refusals=1, port_reset=1,
+    option KEY=VALUE              check options (repeat_writes=1, refusals=1,
                                   peer_records=1 for one REC_DATA or REC_PEER a segment,
+                                  frame_records=1 for one record a committed segment,
+                                  built from that segment,
+                                  stream_bytes=1 for every payload byte once and
+                                  unchanged in well-formed records, port_reset=1 for
+                                  counters without the frames cut by a receive reset
+                                  or a stopped RXC,
                                   counters=0, final_pointer=0, the least numbers of
                                   untagged four-block ACKs by IPv4 header sum
                                   ip_sum_carry=N, ip_sum_multiple_carry=N,
@@ -161,6 +171,15 @@ def read_us(words):
 
 def local_mac(port):
     return 0x0200_0A00_0000 | port
+
+
+def filled_frame(destination, source, length, options):
+    """An Ethernet frame whose bytes after the header all hold one value."""
+    fill = number(options.pop("fill"))
+    ethertype = number(options.pop("type", "0x88B5"))
+    if not 0 <= fill <= 0xFF or length < 0:
+        raise ScenarioError(f"fill {fill:#x} and length {length} make no frame")
+    return frames.build_ethernet(destination, source, ethertype, bytes([fill]) * length)
 
 
 def payload_byte(cid, seq):
@@ -430,7 +449,9 @@ class Scenario:
         peer_mac = 0x0210_0000_F000 | port
         body = bytes((k * 7 + port) & 0xFF for k in range(length))
         committed = True
-        if kind == "arp":
+        if kind == "fill":
+            stored = filled_frame(local_mac(port), peer_mac, length, options)
+        elif kind == "arp":
             stored = frames.build_ethernet(local_mac(port), peer_mac, frames.ETHERTYPE_ARP, body)
         elif kind == "ipv6":
             stored = frames.build_ethernet(local_mac(port), peer_mac, frames.ETHERTYPE_IPV6, body)
@@ -492,9 +513,13 @@ class Scenario:
         else:
             port = number(options.pop("port"))
             length = number(options.pop("len", "60"))
-            data = local_mac(port).to_bytes(6, "big") + \
-                (0x0210_0000_E000 | port).to_bytes(6, "big")
-            data += bytes([0x08, 0x06]) + bytes((k * 13 + 1) & 0xFF for k in range(length - 14))
+            if "fill" in options:
+                data = filled_frame(0x0210_0000_E000 | port, local_mac(port), length - 14, options)
+                data = data[:length]
+            else:
+                data = local_mac(port).to_bytes(6, "big") + \
+                    (0x0210_0000_E000 | port).to_bytes(6, "big")
+                data += bytes([0x08, 0x06]) + bytes((k * 13 + 1) & 0xFF for k in range(length - 14))
         self.controls.append(dict(port=port, frame=control_frame(data).hex(),
                                   at_ns=int(self.time * 1000)))
         self.command(f"control {port} {data.hex()}")

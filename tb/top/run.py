@@ -58,7 +58,8 @@ PLANTS = (("smoke", "ack"), ("smoke", "record"), ("smoke", "pointer"), ("smoke",
           ("smoke", "missing"), ("smoke", "empty"), ("latency_one", "latency"),
           ("latency_one", "write"), ("out_of_order", "drain"), ("out_of_order", "read"),
           ("ack_sum_carry", "header_sum"), ("arbiter_load", "arbiter"), ("ack_displaced", "owed"),
-          ("ack_displaced", "displaced"))
+          ("ack_displaced", "displaced"), ("reset_host_drain", "stream"),
+          ("control_frames", "control"), ("reset_eng_reinstall", "own_frame"))
 
 
 def failures(run, plant=None):

@@ -8,7 +8,9 @@ TOP_TB_CI   := smoke out_of_order bad_frames stall_retrain reset_tx reset_sdram 
                hole_fill_held_writes credit_corrupted drain_delivered fin_payload remove_reuse \
                control_frames ack_sum_carry release_almost_full drain_tail latency_one_event \
                latency_two_event arbiter_load arbiter_turns fin_partial peer_drops host_fin \
-               ack_displaced hash_check hash_reset
+               ack_displaced hash_check hash_reset reset_eng_reinstall latency_behind_full \
+               latency_behind_full_busy reset_host_drain reset_host_drain_mixed reset_tx_control \
+               reset_rx_sfd reset_eng_control
 
 ifeq ($(VARIANT),wan)
   TOP_TB_DEFINES := +define+TOE_WAN
