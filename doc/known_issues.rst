@@ -16,9 +16,9 @@ Missed targets
   301,000 arcs a seed and has not finished on any seed in the time of a
   session: on 7beda86 the best seed still had 60,350 arcs left after 252
   minutes, clearing about 1,000 in its last 30 (runs/full_size_route_7beda86.md, and
-  runs/full_size_route_9660739.md before it). The four seeds of the release
-  (019f11c) had 95,019 to 119,309 arcs left when the three-hour limit of
-  ``make full`` stopped them (runs/release_1_0.md). router2 on two threads let its
+  runs/full_size_route_9660739.md before it). The four seeds of 3ed5cca had
+  93,252 to 121,785 arcs left when the three-hour limit stopped them
+  (runs/full_size_route_3ed5cca.md), as those of the release had. router2 on two threads let its
   overuse grow again after six iterations. Before the datapath change four
   attempts missed (logic cut to 88%, timing-driven placement with both
   routers, request tables in block RAM, the heap placer), none of which placed
@@ -31,11 +31,12 @@ Missed targets
   scheduler table rows), not on the interval unit. A narrower request path
   would add cycles where the WAN ACK bound has no margin left, so it was not
   tried.
-* **The WAN variant misses its packed LUT-site budget.** 65,995 TRELLIS_COMB
-  (78.9%) on 019f11c against 76%, about 2,430 sites over (77.4% on c4a8f17,
-  76.6% on 7beda86). The hash slot check bits took about 580 LUT4 in WAN
-  synthesis and the host link's registered stages about 200. Its flip-flops
-  (50,646, 60.6%) are inside their 63%, and each group
+* **The WAN variant misses its packed LUT-site budget.** 66,781 TRELLIS_COMB
+  (79.8%) on 3ed5cca against 76%, about 3,220 sites over (78.9% on 019f11c,
+  77.4% on c4a8f17, 76.6% on 7beda86). The hash slot check bits took about 580
+  LUT4 in WAN synthesis, the host link's registered stages about 200 and the
+  reset mends of 3ed5cca 786 packed sites. Its flip-flops (50,871, 60.8%) are
+  inside their 63%, and each group
   engine is inside its own budget (9,769 and 9,753 LUT cells named in the
   engine, 6,055 flip-flops, counted in the placement dump of release seed 1,
   against 10,500 and 6,800). The debug-read result grew by about
@@ -44,19 +45,14 @@ Missed targets
   compare added about 1,000 sites since. The architecture's figures for the
   first engines (14,900 and 10,600) are not reproduced by either count of the
   same RTL (runs/control_sets_before.md).
-* **The committed storage seed misses host_clk.** Of the four storage seeds of
-  the release (019f11c, runs/release_1_0.md) seed 2 meets every clock, setup and
-  hold, and its bitstream packs. Seed 1, the committed seed, reaches 137.7 MHz
-  on host_clk: the host link's reset copy gates the drain record handshake
-  between the SDRAM unit and the intake, 3.66 ns of routing from the copy and
-  then through the SDRAM unit's read queue pointer. The intake already refuses
-  the port on its own copy, and 6d53980 removes that gate (its routes had not
-  finished when this was written). Seeds 3 and 4 reach 147.1 and 140.0 MHz in
-  the link transmitter's CRC of the middle words (six LUT levels), the limit
-  also seen out of context, which is not changed yet. Hold and the crossing
-  check pass on every routed seed. Before this change seeds 1 and 2 of 7beda86 and
-  seed 4 of c4a8f17 met every clock (runs/full_size_route_7beda86.md,
-  runs/full_size_route_c4a8f17.md).
+* **One storage seed of four misses host_clk.** On 3ed5cca seeds 1 (the
+  committed seed), 2 and 4 meet every clock, setup and hold, and seed 3
+  reaches 145.4 MHz against 150 on host_clk, from the host link's return layer
+  entry into its accumulator, four LUT levels with 5.76 ns of routing
+  (runs/full_size_route_3ed5cca.md). eng_clk keeps 0.8 MHz on seed 4 (the
+  mover's current verdict into a port scheduler's removal compare). Seed 1
+  needed 200 minutes of routing, longer than the three-hour limit of
+  ``make full``, and was let run on by hand.
 * **The host link misses its out-of-context target.** Its host_clk domain
   reaches 187.1, 166.4, 176.1 and 175.9 MHz on seeds 1 to 4 against 200
   (189.6, 175.8, 165.1 and 172.4 before the registered stage loads, queue
@@ -128,21 +124,21 @@ their lines were removed.
 Parts not built or not run
 --------------------------
 
-* The smoke test on the synthesized netlist passes in both variants on the
-  release commit 019f11c (runs/release_1_0.md). The simulated netlist has
+* The smoke test on the synthesized netlist passes in both variants on 3ed5cca
+  (runs/full_size_route_3ed5cca.md). The simulated netlist has
   testbench clocks in place of the PLLs and the engine trace as extra outputs,
   and its cells are rewritten as the logic of their yosys models. Scenarios that
   read internal nets (hash flips) do not run on it, the netlist run logs no
   displacement reports, and the output bit order of the PDPW16KD model has not
   been compared with the vendor's memory documentation.
 * The four-state Icarus run with register accesses and six frames on port 0
-  passes in both variants on 019f11c with both the yosys and the strict flop
+  passes in both variants on 3ed5cca with both the yosys and the strict flop
   model, now that the receive reset holds from configuration. The host link is
   not trained and there is no SDRAM model or second reset in the run. The block
   RAM and DDR models take an unknown enable or reset as false, and with the
   yosys flop model alone an undriven PLL lock input is not seen.
-* Line coverage (``make coverage``) reaches 95.6% in both variants on 019f11c
-  (runs/release_1_0.md), but Verilator counts procedural lines only: most
+* Line coverage (``make coverage``) reaches 95.4% (storage) and 95.7% (WAN) on
+  3ed5cca (runs/full_size_route_3ed5cca.md), but Verilator counts procedural lines only: most
   continuous assignments in rtl/ are not measured, no toggle or expression
   coverage was run, and instances of one module are merged. The new
   simulation-only checks ($fatal branches) count as uncovered lines.

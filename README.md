@@ -56,13 +56,12 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 
 ## Status
 
-Release 1.0 is commit 019f11c (doc/release_notes.rst). Its figures come from
-runs made in a clean clone of that commit: the CI run (runs/tests_019f11c.md),
-the full-rate runs (runs/full_rate_019f11c.md) and `make full`, coverage, the
-netlist smoke and four-state runs and the crossing check (runs/release_1_0.md).
-Later commits add run records and documents only, except 6d53980, which takes
-the link's reset copy off the drain record handshake (its CI run passed, see
-runs/release_1_0.md).
+Release 1.0 is commit 019f11c (doc/release_notes.rst, runs/release_1_0.md).
+The figures below come from runs of 3ed5cca, which mends six reset and latency
+defects found after the release (runs/reset_defects_3ed5cca.md): the CI run
+(runs/tests_3ed5cca.md), place and route, coverage, the netlist smoke and
+four-state runs and the crossing checks (runs/full_size_route_3ed5cca.md).
+Later commits add run records and documents only.
 The full list of what is open, with reasons, is doc/known_issues.rst.
 
 Met:
@@ -72,22 +71,29 @@ Met:
   (runs/pin_check.md).
 - Every external interface has a timing budget with its assumed figures
   marked (doc/io_timing.rst), and tools/io_budget.py recomputes them in CI.
-- CI: 17 checks and 33 top-level scenarios in each variant against the
-  reference model, with no listed miss, in about 21 minutes.
+- CI: 17 checks and 41 top-level scenarios in each variant against the
+  reference model, with no listed miss, in about 27 minutes on a loaded
+  machine.
 - Line rate: every full-rate scenario refuses nothing in both variants, at
   949 Mb/s and at 1.488 Mpps a port with 15% out of order, WAN also with three
   holes a connection, and every connection is delivered complete, in order
-  and once, with a sender that resends refused and lost segments.
+  and once, with a sender that resends refused and lost segments
+  (runs/full_rate_019f11c.md; on 3ed5cca full_rate, full_rate_small and
+  full_rate_drains were rerun in both variants and full_rate_holes in WAN).
+- Resets of host_clk, tx_clk, eng_clk and a port's receive domain keep drain
+  records, control frames and frame records whole, and an out-of-order segment
+  behind a full-size one is acknowledged within 2 us (at most 529 ns measured).
 - Hash table slots carry check bits (EXC_HASH and hash_failed); a FIN is taken
   when it lands on RCV.NXT after a partial segment; the peer's ACK and window
   of a ring or dropped segment reach the host at once; a displaced ACK is owed
   and the model replays owed steps; a host FIN through the control path is
   checked end to end.
-- The storage variant meets every clock, setup and hold, on seed 2 of the
-  release, the crossing check passes on every routed seed and the bitstream
-  packs (runs/release_1_0.md).
-- Line coverage 95.6% in both variants; the smoke scenario passes on both
-  mapped netlists; the four-state run passes in both variants with both flop
+- The storage variant meets every clock, setup and hold, on the committed
+  seed 1 (host_clk 155.2, eng_clk 100.0 MHz) and on seeds 2 and 4 of 3ed5cca,
+  the crossing check passes on every routed seed and the three bitstreams
+  pack.
+- Line coverage 95.4% (storage) and 95.7% (WAN); the smoke scenario passes
+  on both mapped netlists; the four-state run passes in both variants with both flop
   models; every clock crossing of both mapped netlists passes through a listed
   synchronizer.
 - The group engines meet 120 MHz out of context (runs/engine_ooc_owed.md).
@@ -95,16 +101,15 @@ Met:
 
 Open:
 
-- The committed storage seed misses host_clk (137.7 MHz, the host link's reset
-  copy on the drain record handshake, taken off it by 6d53980, whose routes
-  had not finished at this commit), and seeds 3 and 4 too (147.1 and
-  140.0 MHz, the link transmitter's CRC), so the release rule of every clock on
-  the committed seed and one other is not met.
-- The WAN variant does not finish routing: the four seeds of the release were
-  stopped by the three-hour limit (runs/release_1_0.md), and no WAN clock
+- Storage seed 3 of 3ed5cca misses host_clk (145.4 MHz of 150, the host
+  link's return layer spread by placement), and the committed seed needed 200
+  minutes of routing, longer than the three-hour limit of `make full`.
+- The WAN variant does not finish routing: the four seeds of 3ed5cca were
+  stopped by the three-hour limit with 93,252 to 121,785 arcs left
+  (runs/full_size_route_3ed5cca.md), and no WAN clock
   figure after routing or WAN bitstream exists. The congestion is on the ACK
   request path from the engines to the ports (runs/wan_route_heap_c4a8f17.md).
-- The WAN variant packs to 78.9% of the LUT sites against its 76%.
+- The WAN variant packs to 79.8% of the LUT sites against its 76%.
 - The shell is not held in fixed regions: three forms of the regions failed to
   finish placement (runs/floorplan_c4a8f17.md).
 - The host link's host_clk domain reaches at best 187.1 MHz out of context
