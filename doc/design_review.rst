@@ -242,7 +242,10 @@ corrected and uncorrectable errors while the next request reads, an install, cre
 and sweep in one slot, an eng_clk reset during the write-back, and every same-cycle
 read and write of one RAM address through the schedule cycle by cycle, and by
 recomputing the slot, ACK and EBR budgets. No case gave wrong data, a lost update or
-a stall. The faults found:
+a stall. The reset case missed a reset between the first write step and the load of
+the context register, which wrote the last request's context at the cut request's
+index. The write pass now runs to its end through a reset (specification, Resets and
+faults). The faults found:
 
 .. list-table::
    :header-rows: 1

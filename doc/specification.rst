@@ -1475,7 +1475,12 @@ sdram_clk
   nothing detects it.
 eng_clk
   The engine clears its hash tables and stash and then walks all connection indexes
-  twice through its own pipeline, one index a slot, before it serves any queue. A slot
+  twice through its own pipeline, one index a slot, before it serves any queue. A request
+  whose write pass has begun when the reset comes finishes it, so its index takes that
+  request's context and every row of its list. A request that the reset stops earlier
+  writes nothing, and its index keeps its old state. An install or removal cut by the
+  reset may therefore have taken effect or not, and no other index is touched. The hash
+  clear holds the first walk request back until the write pass has ended. A slot
   in which verdict_almost_full is high carries no walk step. In the first pass an
   index whose context was valid, or cannot be corrected, gets an EVC_FAILED record and
   is then put into the removing state with its list cleared. Every word the first pass

@@ -354,9 +354,41 @@ module engine_receive
   logic [ROWS-1:0]     accumulate_step;
   logic [ROWS-1:0]     write_step;
 
-  assign store_step      = step[0 +: ROWS] | step[WRITE_STEP - 1 +: ROWS];
+  // WRITE PASS
+  // A write pass that has begun runs to its end through a reset, so that an
+  // index takes the context and every row of its own request or keeps its
+  // old state. The hash clear after a reset holds the next grant back for
+  // hundreds of cycles, long after the pass has ended.
+  localparam int PASS = ROWS > 1 ? ROWS - 1 : 1;
+
+  /* verilator lint_off PROCASSINIT */
+  logic [PASS:1] pass_tail = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [PASS:0] pass_step;      // write pass step k, WRITE_STEP + k
+  logic [ROWS-1:0] pass_store;   // row r read for the write pass
+
+  assign pass_step  = {pass_tail, step[WRITE_STEP]};
+  assign pass_store = ROWS'({pass_step, step[WRITE_STEP - 1]});
+
+  always_ff @(posedge clk)
+    pass_tail <= pass_step[PASS-1:0];
+
+`ifndef SYNTHESIS
+  /* verilator lint_off PROCASSINIT */
+  logic pass_cut = 1'b0;         // the pass has met a reset
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    if (rst && |pass_step)   pass_cut <= 1'b1;
+    else if (!(|pass_step))  pass_cut <= 1'b0;
+    if (pass_cut && |step)
+      $error("engine_receive: a request reached its update before a write pass cut by reset had ended");
+  end
+`endif
+
+  assign store_step      = step[0 +: ROWS] | pass_store;
   assign accumulate_step = step[3 +: ROWS];
-  assign write_step      = step[WRITE_STEP +: ROWS];
+  assign write_step      = pass_step[ROWS-1:0];
 
   engine_intervals intervals (
     .clk,
@@ -692,13 +724,12 @@ module engine_receive
   // WRITE-BACK
   // The context register takes this request's result a step after the
   // decisions and holds it for a slot, past the next request's forwarding
-  // choice. It has no reset, so a write that a reset interrupts still
-  // finishes with one request's context.
+  // choice.
   assign writeback_valid = uses_context;
   assign writeback_conn  = request_conn;
 
   always_ff @(posedge clk)
-    if (step[WRITE_STEP + 1]) writeback_context <= next_context;
+    if (pass_step[1]) writeback_context <= next_context;
 
   // ACK REQUEST
   // The head fields settle by ACK_LOAD and are held from there. The SACK
