@@ -354,6 +354,11 @@ testbench records and the reference model replays.
        taken is the port's first ACK after the reset, and the requests in the
        scheduler table follow. The frame on the wire is cut and not sent again. The
        control frames queued at the ports are lost.
+   * - An eng_clk reset with events and segments in the engine
+     - A request whose write pass had begun takes effect whole, and one that the reset
+       stopped earlier leaves its index alone. Neither gets its record. The walk then
+       gives EVC_FAILED and EVC_REMOVED for each installed index, an install that took
+       effect included, and EVC_REMOVED for each index that a removal left removing.
    * - A drain read and a ring write of the same bytes
      - A write enqueued before the drain executes first, because the drain waits for its
        stamp. A write enqueued after the drain waits until the drain has finished.

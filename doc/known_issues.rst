@@ -343,6 +343,31 @@ Weaknesses
   testbench shows the assertion race. The first copy's set pin falls in the
   same cycle as its D input, and the release edge relies on nextpnr timing that
   pin as a register input; no route was read for it.
+  Read against the routed storage design of 3ed5cca, two places could be
+  harmed by such a split and were not simulated, because a zero-delay
+  simulation cannot show it. In sdram_unit a queue entry can be released and
+  counted as executed on the edge where its last WRITE is already turned into
+  an inhibit by sdram_hold, which would leave stale ring bytes for a later
+  drain, and the read queue's commit can disagree with its block RAM write
+  enable in the same way. The sdram unit and the link intake take host_clk
+  resets from different copies, so a split there could lose or repeat one
+  word of a drain record. On seed 1 the sdram_hold net reaches its 93 sinks
+  between 2.9 and 4.5 ns after it changes.
+* An eng_clk reset clears a port's request crossing through registered clears
+  (eng_clear, then clear_request to tx_clk), a cycle after the scheduler may
+  still have prepared a request into the held head. If the source toggle is
+  cleared more than about 0.5 ns before the tx_clk clear arrives, the transmit
+  side sees a request for two tx_clk cycles and sends one ACK with the prepared
+  request's head and the last request's SACK blocks, or repeats the last ACK.
+  This was shown in a unit simulation of port_unit with a delay added on the
+  clear path (0.5 to 3.0 ns; none at 0 ns). On the four storage routes of
+  3ed5cca the toggle path is 0.17 ns shorter to 1.98 ns longer than the clear
+  path before the flop's clock-to-output delay, so no false ACK is expected
+  there, but no constraint holds that margin.
+* An eng_clk reset clears the register bus's event staging words. A host that
+  was part-way through staging an event when a reset it did not request
+  arrived (PLL_ENG losing lock) would issue an event with zero words, and the
+  interface does not tell the host to stage it again.
 * A write of the reset register with both the eng_clk and the host_clk bit
   holds the two domains in reset together, which clears the link state (replay
   buffer, tracker and both sequence numbers) as a power-on reset does.

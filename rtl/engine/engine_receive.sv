@@ -668,8 +668,11 @@ module engine_receive
   assign ack_due  = step[ACK_LOAD] ? ack_send : ack_send_held;
   assign ack_port = step[ACK_LOAD] ? result_port : ack_port_held;
 
+  // A short reset can end inside the write pass, which then runs on, so the
+  // reset drops the rest of a debug read.
   always_ff @(posedge clk)
-    if (step[0]) read_held <= is_read;
+    if (rst)          read_held <= 1'b0;
+    else if (step[0]) read_held <= is_read;
 
   always_ff @(posedge clk)
     if (rst) begin
