@@ -37,9 +37,10 @@ test-top-variant:
 # frames with the frame table
 test-link: test-link-fifo test-link-lanes test-link-frames
 
-# Fast check used by the planted faults in the engine
+# Fast check used by the planted faults in the engine: the cases without the
+# reset testbench, which CI runs in its engine steps
 test-engine-storage:
-	$(MAKE) -C tb/engine VARIANT=storage test
+	$(MAKE) -C tb/engine VARIANT=storage test-cases
 
 check-pins:
 	python3 tools/check_pins.py constr/toe.lpf

@@ -262,6 +262,16 @@ Weaknesses
   in full_rate_timeout; an interval that the engine evicts after SACKing it is
   never resent. It sends untagged whole frames only, and its timeout of 250 us
   is scaled to the runs (runs/full_rate_7beda86.md).
+* The engine reset testbench (test plan, Engine resets) sends one request a
+  slot around the reset, so the port queues then hold only the one or two
+  segments that the reset sends back. It keeps verdict_almost_full, ack_full
+  and the displacement reports low, plants no ECC or hash flips and puts no
+  reset in the walk or the hash clear. Its window of 26 cycles in which an
+  event may go either way rests on the slot table's last RAM write in cycle
+  24. It does not check that the walk's records come in index order, and it
+  checks ACK requests across the reset only for being one-hot and low in
+  reset. The top-level reset scenarios place each eng_clk reset at one phase,
+  so only this testbench places a reset in a request's write pass.
 * The walk after an eng_clk reset runs through the engine's own pipeline, one
   index a slot in two passes, so it takes 546 us in the storage variant and
   137 us in the WAN variant. Frames that arrive meanwhile fill the port FIFOs

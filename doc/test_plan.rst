@@ -231,6 +231,29 @@ there, an ACK request of the index must leave after the report.
      - owed register, owed pass
      - landed
 
+Engine resets
+-------------
+
+``tb/engine/tb_engine_reset.sv`` runs after the cases in ``make -C tb/engine test``
+and checks the engine's state across an eng_clk reset without the model. It drives
+the same ports as the case testbench and runs 144 trials a variant, chained, with
+EV_RELEASE after each walk as the mover would send it and fresh installs for the next
+trial. Each trial resets the engine for 20 cycles (the register bus pulse through the
+synchronizer and the unit copy) or 3 cycles (the shortest the synchronizer gives) at
+one cycle of the three slots after a chosen grant, so that every step of a request
+meets the reset. Half the trials alternate requests on installed and never-installed
+indexes around the reset. The others have installs, removes and releases in flight
+and a removal of a connection whose list fills every row. Traffic is in-order and
+out-of-order segments, credits, neighbor writes and debug reads, with lists of up to
+13 entries in WAN.
+
+After each walk exactly the installed indexes must get EVC_FAILED and then EVC_REMOVED,
+each once, and the indexes that were removing EVC_REMOVED only. An event granted within
+26 cycles before the reset may go either way, for its own index only. No queue may be
+served before both passes have run, debug reads must then show every used index
+empty and every never-installed index zero, and segments offered again must get
+EXC_UNKNOWN. ``+offsets=N``, ``+seed=N`` and ``+verbose`` go through ``RESET_ARGS``.
+
 Top-level scenarios
 -------------------
 
