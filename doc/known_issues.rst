@@ -16,9 +16,10 @@ Missed targets
   301,000 arcs a seed and has not finished on any seed in the time of a
   session: on 7beda86 the best seed still had 60,350 arcs left after 252
   minutes, clearing about 1,000 in its last 30 (runs/full_size_route_7beda86.md, and
-  runs/full_size_route_9660739.md before it). The four seeds of 3ed5cca had
-  93,252 to 121,785 arcs left when the three-hour limit stopped them
-  (runs/full_size_route_3ed5cca.md), as those of the release had. router2 on two threads let its
+  runs/full_size_route_9660739.md before it). The four seeds of 3b8e8ec had
+  89,847 to 133,838 arcs left when the three-hour limit stopped them
+  (runs/full_size_route_3b8e8ec.md), as those of 3ed5cca and of the release
+  had. router2 on two threads let its
   overuse grow again after six iterations. Before the datapath change four
   attempts missed (logic cut to 88%, timing-driven placement with both
   routers, request tables in block RAM, the heap placer), none of which placed
@@ -31,11 +32,11 @@ Missed targets
   scheduler table rows), not on the interval unit. A narrower request path
   would add cycles where the WAN ACK bound has no margin left, so it was not
   tried.
-* **The WAN variant misses its packed LUT-site budget.** 66,781 TRELLIS_COMB
-  (79.8%) on 3ed5cca against 76%, about 3,220 sites over (78.9% on 019f11c,
+* **The WAN variant misses its packed LUT-site budget.** 66,860 TRELLIS_COMB
+  (79.9%) on 3b8e8ec against 76%, about 3,300 sites over (79.8% on 3ed5cca, 78.9% on 019f11c,
   77.4% on c4a8f17, 76.6% on 7beda86). The hash slot check bits took about 580
   LUT4 in WAN synthesis, the host link's registered stages about 200 and the
-  reset mends of 3ed5cca 786 packed sites. Its flip-flops (50,871, 60.8%) are
+  reset mends of 3ed5cca 786 packed sites. Its flip-flops (50,877, 60.8%) are
   inside their 63%, and each group
   engine is inside its own budget (9,769 and 9,753 LUT cells named in the
   engine, 6,055 flip-flops, counted in the placement dump of release seed 1,
@@ -45,14 +46,19 @@ Missed targets
   compare added about 1,000 sites since. The architecture's figures for the
   first engines (14,900 and 10,600) are not reproduced by either count of the
   same RTL (runs/control_sets_before.md).
-* **One storage seed of four misses host_clk.** On 3ed5cca seeds 1 (the
-  committed seed), 2 and 4 meet every clock, setup and hold, and seed 3
-  reaches 145.4 MHz against 150 on host_clk, from the host link's return layer
-  entry into its accumulator, four LUT levels with 5.76 ns of routing
-  (runs/full_size_route_3ed5cca.md). eng_clk keeps 0.8 MHz on seed 4 (the
-  mover's current verdict into a port scheduler's removal compare). Seed 1
-  needed 200 minutes of routing, longer than the three-hour limit of
-  ``make full``, and was let run on by hand.
+* **Only the committed storage seed meets every clock.** On 3b8e8ec seed 1
+  meets every clock, setup and hold, and packs its bitstream, but seeds 2, 3
+  and 4 miss host_clk at 140.9, 149.5 and 127.6 MHz against 150, so the
+  release rule (the committed seed and one of three others) is not met
+  (runs/full_size_route_3b8e8ec.md). The limits are in the host link, which
+  the change of 3b8e8ec does not touch: the replay buffer's stage_valid
+  through its frame-close logic into stage_load (six LUT levels with 5.21 and
+  6.36 ns of routing on seeds 3 and 4) and the intake's mover head into its
+  offer (seven levels, 5.44 ns of routing on seed 2). Seed 2 also misses
+  eng_clk at 85.9 MHz of 90, from the register bus's reset copy into the event
+  staging words, 10.16 ns of routing in 11.64. On 3ed5cca three seeds of four
+  met every clock with the same host link, so these paths are at the mercy of
+  placement. Routing took 81 to 136 minutes a seed.
 * **The host link misses its out-of-context target.** Its host_clk domain
   reaches 187.1, 166.4, 176.1 and 175.9 MHz on seeds 1 to 4 against 200
   (189.6, 175.8, 165.1 and 172.4 before the registered stage loads, queue

@@ -57,11 +57,12 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 ## Status
 
 Release 1.0 is commit 019f11c (doc/release_notes.rst, runs/release_1_0.md).
-The figures below come from runs of 3ed5cca, which mends six reset and latency
-defects found after the release (runs/reset_defects_3ed5cca.md): the CI run
-(runs/tests_3ed5cca.md), place and route, coverage, the netlist smoke and
-four-state runs and the crossing checks (runs/full_size_route_3ed5cca.md).
-Later commits add run records and documents only.
+The figures below come from runs of 3b8e8ec, which lets an engine write pass
+that has begun finish through an eng_clk reset (runs/engine_reset_3b8e8ec.md):
+place and route, coverage, the netlist smoke and four-state runs and the
+crossing checks (runs/full_size_route_3b8e8ec.md), and from the CI run of
+e3c0643, which adds a test plan section and the planted faults' engine check
+(runs/tests_e3c0643.md). Later commits add run records and documents only.
 The full list of what is open, with reasons, is doc/known_issues.rst.
 
 Met:
@@ -73,7 +74,8 @@ Met:
   marked (doc/io_timing.rst), and tools/io_budget.py recomputes them in CI.
 - CI: 17 checks and 41 top-level scenarios in each variant against the
   reference model, with no listed miss, in about 27 minutes on a loaded
-  machine.
+  machine. The engine steps include a reset testbench that places an eng_clk
+  reset at every cycle of a request (144 trials a variant).
 - Line rate: every full-rate scenario refuses nothing in both variants, at
   949 Mb/s and at 1.488 Mpps a port with 15% out of order, WAN also with three
   holes a connection, and every connection is delivered complete, in order
@@ -81,7 +83,8 @@ Met:
   (runs/full_rate_019f11c.md; on 3ed5cca full_rate, full_rate_small and
   full_rate_drains were rerun in both variants and full_rate_holes in WAN).
 - Resets of host_clk, tx_clk, eng_clk and a port's receive domain keep drain
-  records, control frames and frame records whole, and an out-of-order segment
+  records, control frames and frame records whole, an eng_clk reset gives no
+  index the state of another, and an out-of-order segment
   behind a full-size one is acknowledged within 2 us (at most 529 ns measured).
 - Hash table slots carry check bits (EXC_HASH and hash_failed); a FIN is taken
   when it lands on RCV.NXT after a partial segment; the peer's ACK and window
@@ -89,10 +92,9 @@ Met:
   and the model replays owed steps; a host FIN through the control path is
   checked end to end.
 - The storage variant meets every clock, setup and hold, on the committed
-  seed 1 (host_clk 155.2, eng_clk 100.0 MHz) and on seeds 2 and 4 of 3ed5cca,
-  the crossing check passes on every routed seed and the three bitstreams
-  pack.
-- Line coverage 95.4% (storage) and 95.7% (WAN); the smoke scenario passes
+  seed 1 of 3b8e8ec (host_clk 160.0, eng_clk 97.7 MHz), whose bitstream packs,
+  and the crossing check passes on every routed seed.
+- Line coverage 95.4% (storage) and 95.7% (WAN) on 3b8e8ec; the smoke scenario passes
   on both mapped netlists; the four-state run passes in both variants with both flop
   models; every clock crossing of both mapped netlists passes through a listed
   synchronizer.
@@ -101,15 +103,16 @@ Met:
 
 Open:
 
-- Storage seed 3 of 3ed5cca misses host_clk (145.4 MHz of 150, the host
-  link's return layer spread by placement), and the committed seed needed 200
-  minutes of routing, longer than the three-hour limit of `make full`.
-- The WAN variant does not finish routing: the four seeds of 3ed5cca were
-  stopped by the three-hour limit with 93,252 to 121,785 arcs left
-  (runs/full_size_route_3ed5cca.md), and no WAN clock
+- The storage release rule is not met on 3b8e8ec: seeds 2, 3 and 4 miss
+  host_clk (140.9, 149.5 and 127.6 MHz of 150, the host link's replay stage
+  load and intake offer spread by placement), and seed 2 also eng_clk (85.9 of
+  90). On 3ed5cca seeds 1, 2 and 4 met every clock.
+- The WAN variant does not finish routing: the four seeds of 3b8e8ec were
+  stopped by the three-hour limit with 89,847 to 133,838 arcs left
+  (runs/full_size_route_3b8e8ec.md), and no WAN clock
   figure after routing or WAN bitstream exists. The congestion is on the ACK
   request path from the engines to the ports (runs/wan_route_heap_c4a8f17.md).
-- The WAN variant packs to 79.8% of the LUT sites against its 76%.
+- The WAN variant packs to 79.9% of the LUT sites against its 76%.
 - The shell is not held in fixed regions: three forms of the regions failed to
   finish placement (runs/floorplan_c4a8f17.md).
 - The host link's host_clk domain reaches at best 187.1 MHz out of context
@@ -121,4 +124,9 @@ Open:
   left forward lanes keep 0.1 and 0.02 ns on them.
 - The SDRAM is not on the bottom edge that the board requires. That edge has
   only 14 free pins, so 43 of the 57 SDRAM pins are in bank 6 on the left edge.
+- Reset hazards found by reading and in a unit simulation are listed in
+  doc/known_issues.rst and not mended: units of sdram_clk and host_clk can take
+  an asynchronously asserted reset on different edges, and a port's request
+  crossing is cleared on its two sides with a skew that, if routing made it
+  large enough, could send one mixed ACK.
 - Not built yet: RFC 7323 timestamp checks.
