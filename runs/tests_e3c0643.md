@@ -45,3 +45,7 @@ Packed in the CI run:
 Against 3ed5cca the flip-flop counts rise by 2 (storage) and 6 (WAN), where
 the write pass register has 1 and 3 bits, and the LUT cell counts move by -24
 and +79.
+
+CI of 6bc1dc9 (run records and documents after e3c0643) on a fresh clone with
+an empty HOME passed 17 of 17 with 41 top-level scenarios a variant, 09:56 to
+10:16 UTC, about 20 minutes with no other run on the machine.
