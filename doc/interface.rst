@@ -356,7 +356,9 @@ testbench records and the reference model replays.
        control frames queued at the ports are lost.
    * - An eng_clk reset with events and segments in the engine
      - A request whose write pass had begun takes effect whole, and one that the reset
-       stopped earlier leaves its index alone. Neither gets its record. The walk then
+       stopped earlier leaves its index alone. A request that takes effect gets its
+       record only if the reset came after the first cycle of its write pass, and a
+       request that the reset stopped earlier gets none. The walk then
        gives EVC_FAILED and EVC_REMOVED for each installed index, an install that took
        effect included, and EVC_REMOVED for each index that a removal left removing.
    * - A drain read and a ring write of the same bytes
