@@ -258,31 +258,67 @@ module link_intake
       end
     end
 
-`ifndef SYNTHESIS
-    always @(posedge eng_clk)
-      if (!link_rst_eng && end_push && fifo_in_word[m][64])
-        $error("link_intake: a one-word record from mover %0d", m);
-`endif
 
     // The lookup is redone every cycle from the entries, which a choice
     // creates or clears at once, so the match is a cycle behind the choice.
+    // Whether any entry matches, and the kind of each waiting summary, are
+    // registered beside it, so the offer below selects flags by the head and
+    // no wide OR or summary decode follows that select.
+    //
+    // The compare and the OR are a tree of four-input steps, each kept as
+    // its own wire so that it maps to one LUT: index bits compared two pairs
+    // a LUT, the six results joined in two, an entry pair's matches joined,
+    // and the four pairs joined. The hit is thus four LUTs deep.
+    logic [SLOTS-1:0]   match_next [2];
+    logic [1:0]         queued_hit;              // match is not zero
+    logic [1:0]         queued_fill;             // a hole fill, which needs an entry
+    logic [1:0]         queued_direct;           // REC_DATA that was not cut off
+    (* keep *) logic [5:0]         pair_equal [2][SLOTS];   // two index bits each, the last with the valid flag
+    (* keep *) logic [1:0]         part_equal [2][SLOTS];   // pairs 0 to 3, pairs 4 and 5
+    (* keep *) logic [SLOTS/2-1:0] pair_hit [2];            // either entry of a pair matches
+    logic [10:0]        entry_index_of [SLOTS];
+
+    always_comb
+      for (int k = 0; k < SLOTS; k++) entry_index_of[k] = entry_index[m * SLOTS + k];
+
+    always_comb
+      for (int e = 0; e < 2; e++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          for (int j = 0; j < 5; j++)
+            pair_equal[e][k][j] = entry_index_of[k][2 * j +: 2] == queued[e].index[2 * j +: 2];
+          pair_equal[e][k][5] = entry_valid[m * SLOTS + k] && entry_index_of[k][10] == queued[e].index[10];
+          part_equal[e][k]    = {&pair_equal[e][k][5:4], &pair_equal[e][k][3:0]};
+          match_next[e][k]    = &part_equal[e][k];
+        end
+        for (int k = 0; k < SLOTS / 2; k++)
+          pair_hit[e][k] = &part_equal[e][2 * k] || &part_equal[e][2 * k + 1];
+      end
+
     always_ff @(posedge host_clk)
-      for (int e = 0; e < 2; e++)
-        for (int k = 0; k < SLOTS; k++)
-          match[e][k] <= entry_valid[m * SLOTS + k] && entry_index[m * SLOTS + k] == queued[e].index;
+      for (int e = 0; e < 2; e++) begin
+        match[e]         <= match_next[e];
+        queued_hit[e]    <= |pair_hit[e];
+        queued_fill[e]   <= queued[e].data && queued[e].drain && !queued[e].aborted;
+        queued_direct[e] <= queued[e].data && !queued[e].aborted;
+      end
 
     // OFFER
     // Whether a hole fill finds its entry with room, or a free entry, comes
     // from the present match, so a hole fill may follow a structural
     // operation of its group as closely as any other record.
-    summary_t         head_summary;
+    // The kind flags are a cycle behind the summary, which matched[head]
+    // covers, since it too sets a cycle after the summary arrives.
+    /* verilator lint_off UNUSEDSIGNAL */
+    summary_t         head_summary;              // the kind bits are read from the flags
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [SLOTS-1:0] head_match;
-    logic             hit, needs_entry, room;
+    logic             hit, needs_entry, direct, room;
 
     assign head_summary = queued[head];
     assign head_match   = match[head];
-    assign hit          = |head_match;
-    assign needs_entry  = head_summary.data && head_summary.drain && !head_summary.aborted;
+    assign hit          = queued_hit[head];
+    assign needs_entry  = queued_fill[head];
+    assign direct       = queued_direct[head];
     assign room         = hit ? !(|(head_match & entry_full[m * SLOTS +: SLOTS])) : free_any[m];
 
     // An entry change that is registered but not yet applied is not in the
@@ -296,12 +332,28 @@ module link_intake
         offer_creates[m * SLOTS + k] <= needs_entry && !hit && free_onehot[m][k];
       offer_create[m]       <= needs_entry && !hit;
       offer_increment[m]    <= needs_entry && hit;
-      offer_end_write[m]    <= head_summary.data && !head_summary.aborted && (hit || head_summary.drain);
-      offer_delivered[m]    <= head_summary.data && !head_summary.aborted && !hit;
+      offer_end_write[m]    <= hit ? direct : needs_entry;
+      offer_delivered[m]    <= direct && !hit;
       offer_index[m]        <= head_summary.index;
       offer_end[m]          <= head_summary.data_end;
       offer_words[m]        <= head_summary.words;
     end
+
+`ifndef SYNTHESIS
+    always @(posedge eng_clk)
+      if (!link_rst_eng && end_push && fifo_in_word[m][64])
+        $error("link_intake: a one-word record from mover %0d", m);
+
+    // The registered hit and kind flags agree with the match and the
+    // summary they were taken from, once the summary has settled.
+    always @(posedge host_clk)
+      for (int e = 0; e < 2; e++)
+        if (!link_rst && matched[e] &&
+            (queued_hit[e] != |match[e] ||
+             queued_fill[e] != (queued[e].data && queued[e].drain && !queued[e].aborted) ||
+             queued_direct[e] != (queued[e].data && !queued[e].aborted)))
+          $error("link_intake: mover %0d hit or kind flags of summary %0d disagree with its match or summary", m, e);
+`endif
   end
 
   // DRAIN SOURCE

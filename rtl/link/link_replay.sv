@@ -101,49 +101,65 @@ module link_replay
   (* ram_style = "distributed" *) logic [REPLAY_AW:0] frame_end [FRAME_TABLE];
 
   // INPUT STAGE
-  // A register stage between the intake and the framer, so each carries only
-  // a flop-to-flop path across the distance between them. The framer's ready
-  // and the load of the stage register are found a cycle ahead, so the load
-  // enables come straight from flops, one copy a quarter of the word.
-  logic        stage_valid, spare_valid;
-  logic [66:0] stage_word, spare_word;
-  logic        stage_valid_next, spare_valid_next;
+  // A two-word queue between the intake and the framer, so each carries only
+  // a flop-to-flop path across the distance between them. A free entry
+  // follows the input word in every cycle, and the loads of the entries are
+  // found a cycle ahead from the queue's own state and the framer's
+  // registered ready, one copy a quarter of the word, so the framer's
+  // decisions never return to the queue in the cycle they are made. The
+  // framer reads the word at the read entry.
+  logic        stage_valid;                      // the queue holds a word
+  logic        full;                             // the queue holds two words
+  logic        stage_valid_next, full_next;
+  logic        write_entry, read_entry;            // entry the next word goes to, entry read
+  logic        write_entry_next, read_entry_next;
+  logic [66:0] entry_word [2];
+  logic [66:0] stage_word;                       // word at the read entry
   logic        ready, ready_next;                // the framer takes the stage word
-  logic [3:0]  stage_load;                       // !stage_valid || ready, per quarter
-  logic        take;
+  logic [3:0]  entry_load [2];                    // entry k is free and written next, per quarter
+  logic [3:0]  read_copy;                        // read_entry, per quarter
+  logic        push, take;
 
-  assign in_ready = !spare_valid;
+  assign in_ready = !full;
+  assign push     = in_valid && !full;
   assign take     = stage_valid && ready;
 
   always_comb begin
-    stage_valid_next = stage_valid;
-    spare_valid_next = spare_valid;
+    write_entry_next  = write_entry ^ push;
+    read_entry_next   = read_entry ^ take;
+    stage_valid_next = push || (stage_valid && !take) || full;
+    full_next        = full && !take || stage_valid && !take && push;
     if (link_rst) begin
+      write_entry_next  = 1'b0;
+      read_entry_next   = 1'b0;
       stage_valid_next = 1'b0;
-      spare_valid_next = 1'b0;
-    end else if (!stage_valid || ready) begin
-      stage_valid_next = spare_valid || in_valid;
-      spare_valid_next = 1'b0;
-    end else if (in_valid) begin
-      spare_valid_next = 1'b1;
+      full_next        = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     stage_valid <= stage_valid_next;
-    spare_valid <= spare_valid_next;
-    if (!spare_valid) spare_word <= in_word;
+    full        <= full_next;
+    write_entry  <= write_entry_next;
+    read_entry   <= read_entry_next;
   end
 
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_stage
     localparam int LOW   = 17 * quarter;
     localparam int WIDTH = quarter == 3 ? 16 : 17;
 
-    (* keep *) always_ff @(posedge clk) stage_load[quarter] <= !stage_valid_next || ready_next;
+    (* keep *) always_ff @(posedge clk) begin
+      entry_load[0][quarter] <= !full_next && !write_entry_next;
+      entry_load[1][quarter] <= !full_next && write_entry_next;
+      read_copy[quarter]    <= read_entry_next;
+    end
 
-    always_ff @(posedge clk)
-      if (stage_load[quarter])
-        stage_word[LOW +: WIDTH] <= spare_valid ? spare_word[LOW +: WIDTH] : in_word[LOW +: WIDTH];
+    always_ff @(posedge clk) begin
+      if (entry_load[0][quarter]) entry_word[0][LOW +: WIDTH] <= in_word[LOW +: WIDTH];
+      if (entry_load[1][quarter]) entry_word[1][LOW +: WIDTH] <= in_word[LOW +: WIDTH];
+    end
+
+    assign stage_word[LOW +: WIDTH] = read_copy[quarter] ? entry_word[1][LOW +: WIDTH] : entry_word[0][LOW +: WIDTH];
   end
 
   // FRAMER
@@ -313,16 +329,22 @@ module link_replay
 
 `ifndef SYNTHESIS
   // CHECKS
-  // The ready and the stage loads are registered a cycle ahead and must
-  // agree with the flags they were found from.
+  // The ready and the entry loads are registered a cycle ahead and must
+  // agree with the state they were found from. The entries hold the words
+  // in order: with one word the read entry differs from the write entry,
+  // with none or two they are the same.
   logic reset_seen;
 
   always_ff @(posedge clk) begin
     if (link_rst) reset_seen <= 1'b1;
     if (reset_seen && !link_rst &&
         (ready != (frame_open ? !body_full && room_body : room_first) ||
-         stage_load != {4{!stage_valid || ready}}))
-      $fatal(1, "link_replay: the registered ready or stage load differs from the framer state");
+         entry_load[0] != {4{!full && !write_entry}} || entry_load[1] != {4{!full && write_entry}} ||
+         read_copy != {4{read_entry}}))
+      $fatal(1, "link_replay: the registered ready or an entry load differs from the framer and queue state");
+    if (reset_seen && !link_rst &&
+        (full && !stage_valid || (write_entry != read_entry) != (stage_valid && !full)))
+      $fatal(1, "link_replay: the input queue's flags and entries disagree");
   end
 
   // Each room flag must be that of the words held behind the release

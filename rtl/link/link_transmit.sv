@@ -346,6 +346,17 @@ module link_transmit
 
   always_ff @(posedge clk) sending <= !host_rst && state == ST_UP;
 
+  // The running CRC returns to its preset in every cycle that is not inside
+  // a frame, and a head always follows such a cycle, so a head and a body
+  // word advance it alike and no select of the preset lies in its XOR
+  // trees. The preset is the flops' synchronous set.
+  always_ff @(posedge clk) begin
+    if (host_rst || !sending || !(middle_kind == KIND_HEAD || middle_kind == KIND_BODY))
+      crc <= CRC_PRESET;
+    else
+      crc <= crc72(crc, '0) ^ middle_crc;
+  end
+
   always_ff @(posedge clk) begin
     word_is_head <= 1'b0;
     if (host_rst) begin
@@ -359,13 +370,9 @@ module link_transmit
         case (middle_kind)
           KIND_HEAD: begin
             tx_word      <= middle_word;
-            crc          <= crc72(CRC_PRESET, '0) ^ middle_crc;
             word_is_head <= 1'b1;
           end
-          KIND_BODY: begin
-            tx_word <= middle_word;
-            crc     <= crc72(crc, '0) ^ middle_crc;
-          end
+          KIND_BODY: tx_word <= middle_word;
           KIND_TAIL: tx_word <= {FWD_TAIL, 32'h0, ~crc};
           default:   tx_word <= {middle_word[71:32], ~(crc72(CRC_PRESET, '0) ^ middle_crc)};
         endcase
@@ -394,6 +401,11 @@ module link_transmit
   end
 
 `ifndef SYNTHESIS
+  // A head finds the CRC at its preset.
+  always_ff @(posedge clk)
+    if (!host_rst && sending && middle_kind == KIND_HEAD && crc != CRC_PRESET)
+      $error("link_transmit: a head found the running CRC away from its preset");
+
   // A frame leaves without gaps, because its first words are prefetched
   // before the head goes out and reads never wait inside a committed frame.
   always_ff @(posedge clk)

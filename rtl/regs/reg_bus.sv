@@ -104,9 +104,20 @@ module reg_bus
   logic [31:0] write_word;
   logic [15:0] write_address;
   logic        write_written;        // write_address is a MAC or event staging word
+  // The word a write goes to, decoded as the write is registered, so the
+  // registers that a write loads, which lie beside the units they feed, see
+  // a flop and not the address decode.
+  logic [2*PORTS-1:0]     write_mac;
+  logic [EVENT_WORDS-1:0] write_event;
+  logic                   write_reset, write_snapshot, write_go;
 
   always_ff @(posedge clk) begin
-    write_strobe <= 1'b0;
+    write_strobe   <= 1'b0;
+    write_mac      <= '0;
+    write_event    <= '0;
+    write_reset    <= 1'b0;
+    write_snapshot <= 1'b0;
+    write_go       <= 1'b0;
 
     if (rst) begin
       bus        <= BUS_WAIT;
@@ -142,6 +153,11 @@ module reg_bus
             write_address <= address;
             write_written <= address[15:4] == ADDR_MAC[15:4] ||
                              (address[15:4] == ADDR_EVENT[15:4] && address[3:0] < 4'(EVENT_WORDS));
+            for (int w = 0; w < 2 * PORTS; w++) write_mac[w] <= address == ADDR_MAC + 16'(w);
+            for (int k = 0; k < EVENT_WORDS; k++) write_event[k] <= address == ADDR_EVENT + 16'(k);
+            write_reset    <= address == ADDR_RESET;
+            write_snapshot <= address == ADDR_SNAPSHOT;
+            write_go       <= address == ADDR_EVENT_GO;
             address       <= address + 1'b1;
             nibble_count  <= '0;
           end
@@ -174,6 +190,22 @@ module reg_bus
     end
   end
 
+`ifndef SYNTHESIS
+  // The registered decodes name exactly the word of the registered write.
+  always @(posedge clk) begin
+    for (int w = 0; w < 2 * PORTS; w++)
+      if (write_mac[w] != (write_strobe && write_address == ADDR_MAC + 16'(w)))
+        $error("reg_bus: the decode of MAC word %0d disagrees with the write address", w);
+    for (int k = 0; k < EVENT_WORDS; k++)
+      if (write_event[k] != (write_strobe && write_address == ADDR_EVENT + 16'(k)))
+        $error("reg_bus: the decode of event word %0d disagrees with the write address", k);
+    if (write_reset != (write_strobe && write_address == ADDR_RESET) ||
+        write_snapshot != (write_strobe && write_address == ADDR_SNAPSHOT) ||
+        write_go != (write_strobe && write_address == ADDR_EVENT_GO))
+      $error("reg_bus: a command decode disagrees with the write address");
+  end
+`endif
+
   // CONFIGURATION AND COMMANDS
   logic [31:0] event_stage [EVENT_WORDS];
   logic [1:0]  event_pending;
@@ -198,12 +230,10 @@ module reg_bus
   always_ff @(posedge clk) begin
     if (base_rst) begin
       for (int port = 0; port < PORTS; port++) local_mac[port] <= '0;
-    end else if (!rst && write_strobe) begin
+    end else if (!rst) begin
       for (int port = 0; port < PORTS; port++) begin
-        if (write_written && write_address[5:0] == ADDR_MAC[5:0] + 6'(2 * port))
-          local_mac[port][47:32] <= write_word[15:0];
-        if (write_written && write_address[5:0] == ADDR_MAC[5:0] + 6'(2 * port + 1))
-          local_mac[port][31:0] <= write_word;
+        if (write_mac[2 * port])     local_mac[port][47:32] <= write_word[15:0];
+        if (write_mac[2 * port + 1]) local_mac[port][31:0]  <= write_word;
       end
     end
   end
@@ -217,18 +247,16 @@ module reg_bus
       events_issued <= '0;
       snapshots     <= '0;
     end else begin
-      if (write_strobe) begin
-        for (int k = 0; k < EVENT_WORDS; k++)
-          if (write_written && write_address[5:0] == ADDR_EVENT[5:0] + 6'(k)) event_stage[k] <= write_word;
-        if (write_address == ADDR_SNAPSHOT) begin
-          snapshot  <= 1'b1;
-          snapshots <= snapshots + 1'b1;
-        end
-        // a second go while the group's event is pending is ignored
-        if (write_address == ADDR_EVENT_GO && write_word[0] && !event_pending[write_word[1]]) begin
-          event_pending[write_word[1]] <= 1'b1;
-          events_issued <= events_issued + 1'b1;
-        end
+      for (int k = 0; k < EVENT_WORDS; k++)
+        if (write_event[k]) event_stage[k] <= write_word;
+      if (write_snapshot) begin
+        snapshot  <= 1'b1;
+        snapshots <= snapshots + 1'b1;
+      end
+      // a second go while the group's event is pending is ignored
+      if (write_go && write_word[0] && !event_pending[write_word[1]]) begin
+        event_pending[write_word[1]] <= 1'b1;
+        events_issued <= events_issued + 1'b1;
       end
 
       for (int g = 0; g < 2; g++)
@@ -244,7 +272,7 @@ module reg_bus
     if (base_rst) begin
       reset_count   <= '0;
       reset_running <= '0;
-    end else if (!rst && write_strobe && write_address == ADDR_RESET && write_word[PORTS+4:0] != '0) begin
+    end else if (!rst && write_reset && write_word[PORTS+4:0] != '0) begin
       reset_count   <= 5'(RESET_CYCLES);
       reset_running <= write_word[PORTS+4:0];
     end else if (reset_count != '0) begin
@@ -254,7 +282,7 @@ module reg_bus
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && write_strobe && write_address == ADDR_RESET && write_word[PORTS+4:0] != '0 &&
+    if (!rst && write_reset && write_word[PORTS+4:0] != '0 &&
         reset_count > 5'd1)
       $error("reg_bus: reset register written while its last pulses run");
 `endif
