@@ -86,6 +86,15 @@ module tb_link_record_fifo;
 
   always_ff @(posedge wr_clk) if (!wr_rst && !wr_ready) full_seen <= full_seen + 1;
 
+  // A FIFO that stops delivering ends the run as a failure.
+  localparam longint TIME_LIMIT_PS = 64'd10_000_000_000;   // 10 ms, 35 times a passing run (282 us)
+
+  initial begin
+    #(TIME_LIMIT_PS);
+    $display("FAIL: %0d of %0d words read when the time limit of 10 ms ran out", read_count, WORDS);
+    $finish;
+  end
+
   initial begin
     rd_ready = 1'b0;
     repeat (4) @(posedge wr_clk);
