@@ -16,10 +16,10 @@ Missed targets
   301,000 arcs a seed and has not finished on any seed in the time of a
   session: on 7beda86 the best seed still had 60,350 arcs left after 252
   minutes, clearing about 1,000 in its last 30 (runs/full_size_route_7beda86.md, and
-  runs/full_size_route_9660739.md before it). The four seeds of 3b8e8ec had
-  89,847 to 133,838 arcs left when the three-hour limit stopped them
-  (runs/full_size_route_3b8e8ec.md), as those of 3ed5cca and of the release
-  had. router2 on two threads let its
+  runs/full_size_route_9660739.md before it). The four seeds of 501907b had
+  93,094 to 159,873 arcs left when the three-hour limit stopped them, on a
+  machine shared with up to twenty other runs (runs/full_size_route_501907b.md);
+  those of 3b8e8ec, 3ed5cca and the release had stopped the same way. router2 on two threads let its
   overuse grow again after six iterations. Before the datapath change four
   attempts missed (logic cut to 88%, timing-driven placement with both
   routers, request tables in block RAM, the heap placer), none of which placed
@@ -32,11 +32,11 @@ Missed targets
   scheduler table rows), not on the interval unit. A narrower request path
   would add cycles where the WAN ACK bound has no margin left, so it was not
   tried.
-* **The WAN variant misses its packed LUT-site budget.** 66,860 TRELLIS_COMB
-  (79.9%) on 3b8e8ec against 76%, about 3,300 sites over (79.8% on 3ed5cca, 78.9% on 019f11c,
+* **The WAN variant misses its packed LUT-site budget.** 66,728 TRELLIS_COMB
+  (79.8%) on 501907b against 76%, about 3,200 sites over (79.9% on 3b8e8ec, 79.8% on 3ed5cca, 78.9% on 019f11c,
   77.4% on c4a8f17, 76.6% on 7beda86). The hash slot check bits took about 580
   LUT4 in WAN synthesis, the host link's registered stages about 200 and the
-  reset mends of 3ed5cca 786 packed sites. Its flip-flops (50,877, 60.8%) are
+  reset mends of 3ed5cca 786 packed sites. Its flip-flops (50,909, 60.9%) are
   inside their 63%, and each group
   engine is inside its own budget (9,769 and 9,753 LUT cells named in the
   engine, 6,055 flip-flops, counted in the placement dump of release seed 1,
@@ -46,26 +46,15 @@ Missed targets
   compare added about 1,000 sites since. The architecture's figures for the
   first engines (14,900 and 10,600) are not reproduced by either count of the
   same RTL (runs/control_sets_before.md).
-* **Only the committed storage seed meets every clock.** On 3b8e8ec seed 1
-  meets every clock, setup and hold, and packs its bitstream, but seeds 2, 3
-  and 4 miss host_clk at 140.9, 149.5 and 127.6 MHz against 150, so the
-  release rule (the committed seed and one of three others) is not met
-  (runs/full_size_route_3b8e8ec.md). The limits are in the host link, which
-  the change of 3b8e8ec does not touch: the replay buffer's stage_valid
-  through its frame-close logic into stage_load (six LUT levels with 5.21 and
-  6.36 ns of routing on seeds 3 and 4) and the intake's mover head into its
-  offer (seven levels, 5.44 ns of routing on seed 2). Seed 2 also misses
-  eng_clk at 85.9 MHz of 90, from the register bus's reset copy into the event
-  staging words, 10.16 ns of routing in 11.64. On 3ed5cca three seeds of four
-  met every clock with the same host link, so these paths are at the mercy of
-  placement. Routing took 81 to 136 minutes a seed.
 * **The host link misses its out-of-context target.** Its host_clk domain
-  reaches 187.1, 166.4, 176.1 and 175.9 MHz on seeds 1 to 4 against 200
-  (189.6, 175.8, 165.1 and 172.4 before the registered stage loads, queue
-  flags and read address of this change, runs/link_unit_tb.md). The limits
-  are now the intake's mover lookup into its offer (6.01 ns) and the
-  transmitter's prefetch and CRC, and one seed moves by more than 20 MHz
-  between netlists that differ by a few LUTs. The group engines meet 120 MHz
+  reaches 176.7, 168.6, 171.7 and 174.6 MHz on seeds 1 to 4 of 501907b against
+  200 (174.5, 169.4, 177.7 and 170.0 on 3b8e8ec in the same session; best
+  earlier figure 187.1, runs/link_unit_tb.md). The limits are now the link
+  state and consume pointer into the replay buffer's release pointers, the
+  intake's drain queue level and the record crossing count
+  (runs/full_size_route_501907b.md); the paths mended in 501907b are not among
+  them, and one seed moves by more than 20 MHz between netlists that differ by
+  a few LUTs. The group engines meet 120 MHz
   out of context on seeds 1 and 2 with the registered owed report (storage
   137.1 and 132.7, WAN 134.9 and 134.2 MHz, runs/engine_ooc_owed.md), and the
   port unit meets every clock on two seeds after the frame-FIFO register
@@ -130,21 +119,21 @@ their lines were removed.
 Parts not built or not run
 --------------------------
 
-* The smoke test on the synthesized netlist passes in both variants on 3ed5cca
-  (runs/full_size_route_3ed5cca.md). The simulated netlist has
+* The smoke test on the synthesized netlist passes in both variants on 501907b
+  (runs/full_size_route_501907b.md). The simulated netlist has
   testbench clocks in place of the PLLs and the engine trace as extra outputs,
   and its cells are rewritten as the logic of their yosys models. Scenarios that
   read internal nets (hash flips) do not run on it, the netlist run logs no
   displacement reports, and the output bit order of the PDPW16KD model has not
   been compared with the vendor's memory documentation.
 * The four-state Icarus run with register accesses and six frames on port 0
-  passes in both variants on 3ed5cca with both the yosys and the strict flop
+  passes in both variants on 501907b with both the yosys and the strict flop
   model, now that the receive reset holds from configuration. The host link is
   not trained and there is no SDRAM model or second reset in the run. The block
   RAM and DDR models take an unknown enable or reset as false, and with the
   yosys flop model alone an undriven PLL lock input is not seen.
-* Line coverage (``make coverage``) reaches 95.4% (storage) and 95.7% (WAN) on
-  3ed5cca (runs/full_size_route_3ed5cca.md), but Verilator counts procedural lines only: most
+* Line coverage (``make coverage``) reaches 95.5% (storage) and 95.7% (WAN) on
+  501907b (runs/full_size_route_501907b.md), but Verilator counts procedural lines only: most
   continuous assignments in rtl/ are not measured, no toggle or expression
   coverage was run, and instances of one module are merged. The new
   simulation-only checks ($fatal branches) count as uncovered lines.
@@ -167,6 +156,27 @@ Parts not built or not run
 Weaknesses
 ----------
 
+* **The storage layout keeps thin margins.** On 501907b seeds 1, 2 and 3 meet
+  every clock and seed 4 misses host_clk at 146.7 MHz of 150
+  (runs/full_size_route_501907b.md), so the release rule holds with one seed to
+  spare. The committed seed keeps 0.4% at eng_clk (90.4 MHz): an interval RAM
+  block of group 1 is placed across the die from its write-data logic, 5.76 ns
+  on one net. Seed 2 keeps 0.5% at host_clk (150.8 MHz) and seed 4 misses it,
+  both in the host link's return layer, whose registers the placer splits between
+  the return lanes at the bottom edge and the rest of the link (3.3 and 3.8 ns on
+  the first net). The paths that limited 3b8e8ec (replay stage load, intake offer,
+  register bus event staging) and the transmitter CRC are off the worst lists.
+  The synthesis mapper deepens any cone up to the depth of its deepest path, so
+  the host_clk logic of the host link still has endpoints at six and seven LUT
+  levels (the record crossing count, the prefetch FIFO pointer, the return lanes'
+  offset search and the intake's drain queue; runs/host_link_paths_501907b.md),
+  and which of them is near its limit moves from one netlist to the next. Two
+  further changes of the record crossing and prefetch FIFO logic, placed beside
+  the run, showed no gain and were not landed.
+* The record FIFO testbench waited without a limit for its words, so a FIFO
+  that stopped delivering hung the run; it now fails at a time limit
+  (runs/host_link_paths_501907b.md). The other host link and register bus
+  testbenches were not read for the same weakness.
 * The engine serves EV_RELEASE while the verdict queue is almost full, so that
   a removal reached while the queue is nearly full cannot stop the group. The
   engine model shows the stop without the rule (fault_release_held,

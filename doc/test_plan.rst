@@ -518,6 +518,17 @@ the lanes. Their results are in runs/link_unit_tb.md.
      - replay, frame table, delivered pointer
      - passes; the ``+held_headers`` case found a record intake fault, fixed
 
+The record FIFO testbench fails when its 20,000 words have not all been read
+after 10 ms of simulated time, 35 times a passing run.
+
+The host link and the register bus also check themselves in simulation, in every
+testbench and scenario that includes them: the replay input queue's registered
+entry loads and flags against its state, the intake's registered hit and kind
+flags against the match and the summary, the transmitter's running CRC at its
+preset at every frame head, and the register bus's registered write decodes
+against the write address. Each of these checks, and the record FIFO time limit,
+failed once on a fault planted in a copy of the RTL (runs/host_link_paths_501907b.md).
+
 Full-rate runs
 --------------
 

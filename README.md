@@ -50,6 +50,7 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 | `make netlist-smoke VARIANT=storage` | the smoke scenario on the mapped netlist, outside CI (about 22 minutes) |
 | `make four-state VARIANT=storage` | 60 us of the mapped netlist in Icarus with register accesses and frames on port 0, checking every control pin and register word for x and z, outside CI (about 16 minutes after synthesis) |
 | `make crossing-structure VARIANT=storage` | every clock crossing of the mapped netlist checked for a listed synchronizer, outside CI |
+| `python3 tools/logic_depth.py build/storage/toe_top.json --clock host_clk` | LUT levels in front of each flip-flop of a clock in the mapped netlist (`--trace CELL` prints one path), outside CI |
 | `make model` | the Murphi models (needs the Debian package rumur), outside CI |
 
 `build/` holds every generated file and is never committed.
@@ -57,12 +58,12 @@ It prints one line for each check and closes with `N passed, N failed`. Other ta
 ## Status
 
 Release 1.0 is commit 019f11c (doc/release_notes.rst, runs/release_1_0.md).
-The figures below come from runs of 3b8e8ec, which lets an engine write pass
-that has begun finish through an eng_clk reset (runs/engine_reset_3b8e8ec.md):
-place and route, coverage, the netlist smoke and four-state runs and the
-crossing checks (runs/full_size_route_3b8e8ec.md), and from the CI run of
-e3c0643, which adds a test plan section and the planted faults' engine check
-(runs/tests_e3c0643.md). Later commits add run records and documents only.
+The figures below come from runs of 501907b, which shortens the host link and
+register bus paths that limited the storage seeds of 3b8e8ec
+(runs/host_link_paths_501907b.md): place and route, coverage, the netlist smoke
+and four-state runs and the crossing checks (runs/full_size_route_501907b.md),
+and the CI run of 501907b (runs/tests_501907b.md). Later commits add a report
+tool, a time limit in the record FIFO testbench, run records and documents.
 The full list of what is open, with reasons, is doc/known_issues.rst.
 
 Met:
@@ -73,7 +74,7 @@ Met:
 - Every external interface has a timing budget with its assumed figures
   marked (doc/io_timing.rst), and tools/io_budget.py recomputes them in CI.
 - CI: 17 checks and 41 top-level scenarios in each variant against the
-  reference model, with no listed miss, in about 27 minutes on a loaded
+  reference model, with no listed miss, in about 19 minutes on a loaded
   machine. The engine steps include a reset testbench that places an eng_clk
   reset at every cycle of a request (144 trials a variant).
 - Line rate: every full-rate scenario refuses nothing in both variants, at
@@ -91,10 +92,11 @@ Met:
   of a ring or dropped segment reach the host at once; a displaced ACK is owed
   and the model replays owed steps; a host FIN through the control path is
   checked end to end.
-- The storage variant meets every clock, setup and hold, on the committed
-  seed 1 of 3b8e8ec (host_clk 160.0, eng_clk 97.7 MHz), whose bitstream packs,
-  and the crossing check passes on every routed seed.
-- Line coverage 95.4% (storage) and 95.7% (WAN) on 3b8e8ec; the smoke scenario passes
+- The storage variant meets the release rule on 501907b: seeds 1 (committed,
+  host_clk 155.4, eng_clk 90.4 MHz), 2 and 3 meet every clock, setup and hold,
+  and pack their bitstreams; seed 4 misses host_clk at 146.7 MHz. The crossing
+  check passes on every routed seed.
+- Line coverage 95.5% (storage) and 95.7% (WAN) on 501907b; the smoke scenario passes
   on both mapped netlists; the four-state run passes in both variants with both flop
   models; every clock crossing of both mapped netlists passes through a listed
   synchronizer.
@@ -103,20 +105,21 @@ Met:
 
 Open:
 
-- The storage release rule is not met on 3b8e8ec: seeds 2, 3 and 4 miss
-  host_clk (140.9, 149.5 and 127.6 MHz of 150, the host link's replay stage
-  load and intake offer spread by placement), and seed 2 also eng_clk (85.9 of
-  90). On 3ed5cca seeds 1, 2 and 4 met every clock.
-- The WAN variant does not finish routing: the four seeds of 3b8e8ec were
-  stopped by the three-hour limit with 89,847 to 133,838 arcs left
-  (runs/full_size_route_3b8e8ec.md), and no WAN clock
+- Storage margins are thin: the committed seed keeps 0.4% at eng_clk (an
+  interval RAM block placed across the die from its write data), seed 2 keeps
+  0.5% at host_clk, and seed 4 misses host_clk through the host link's return
+  layer (runs/full_size_route_501907b.md).
+- The WAN variant does not finish routing: the four seeds of 501907b were
+  stopped by the three-hour limit with 93,094 to 159,873 arcs left, on a
+  machine shared with up to twenty other runs
+  (runs/full_size_route_501907b.md), and no WAN clock
   figure after routing or WAN bitstream exists. The congestion is on the ACK
   request path from the engines to the ports (runs/wan_route_heap_c4a8f17.md).
-- The WAN variant packs to 79.9% of the LUT sites against its 76%.
+- The WAN variant packs to 79.8% of the LUT sites against its 76%.
 - The shell is not held in fixed regions: three forms of the regions failed to
   finish placement (runs/floorplan_c4a8f17.md).
-- The host link's host_clk domain reaches at best 187.1 MHz out of context
-  against 200 (runs/link_unit_tb.md).
+- The host link's host_clk domain reaches 168.6 to 176.7 MHz out of context
+  on 501907b against 200 (best earlier figure 187.1, runs/link_unit_tb.md).
 - A run of three out-of-order minimum-size segments of different connections on
   one port cannot meet the 2 us ACK bound, a limit of the wire, and the WAN
   second ACK meets it with no margin in the latency table.
