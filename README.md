@@ -63,7 +63,9 @@ register bus paths that limited the storage seeds of 3b8e8ec
 (runs/host_link_paths_501907b.md): place and route, coverage, the netlist smoke
 and four-state runs and the crossing checks (runs/full_size_route_501907b.md),
 and the CI run of 501907b (runs/tests_501907b.md). Later commits add a report
-tool, a time limit in the record FIFO testbench, run records and documents.
+tool, a time limit in the record FIFO testbench, run records and documents; CI
+passed on 64fa315 as well (runs/tests_64fa315.md), and the commit after it adds
+that record alone.
 The full list of what is open, with reasons, is doc/known_issues.rst.
 
 Met:
@@ -75,7 +77,7 @@ Met:
   marked (doc/io_timing.rst), and tools/io_budget.py recomputes them in CI.
 - CI: 17 checks and 41 top-level scenarios in each variant against the
   reference model, with no listed miss, in about 19 minutes on a loaded
-  machine. The engine steps include a reset testbench that places an eng_clk
+  machine (501907b) and 15 on an idle one (64fa315). The engine steps include a reset testbench that places an eng_clk
   reset at every cycle of a request (144 trials a variant).
 - Line rate: every full-rate scenario refuses nothing in both variants, at
   949 Mb/s and at 1.488 Mpps a port with 15% out of order, WAN also with three
