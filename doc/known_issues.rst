@@ -48,7 +48,7 @@ Missed targets
   same RTL (runs/control_sets_before.md).
 * **The host link misses its out-of-context target.** Its host_clk domain
   reaches 176.7, 168.6, 171.7 and 174.6 MHz on seeds 1 to 4 of 501907b against
-  200 (174.5, 169.4, 177.7 and 170.0 on 3b8e8ec in the same session; best
+  200 (174.5, 169.4, 177.7 and 170.0 on 3b8e8ec, rerun the same day; best
   earlier figure 187.1, runs/link_unit_tb.md). The limits are now the link
   state and consume pointer into the replay buffer's release pointers, the
   intake's drain queue level and the record crossing count

@@ -64,8 +64,8 @@ register bus paths that limited the storage seeds of 3b8e8ec
 and four-state runs and the crossing checks (runs/full_size_route_501907b.md),
 and the CI run of 501907b (runs/tests_501907b.md). Later commits add a report
 tool, a time limit in the record FIFO testbench, run records and documents; CI
-passed on 64fa315 as well (runs/tests_64fa315.md), and the commit after it adds
-that record alone.
+passed on 64fa315 as well (runs/tests_64fa315.md), and the commits after it add
+that record and change the wording of documents only.
 The full list of what is open, with reasons, is doc/known_issues.rst.
 
 Met:

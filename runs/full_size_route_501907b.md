@@ -77,7 +77,7 @@ Run in the same archive after the routes:
 | Netlist smoke | `make netlist-smoke NETLIST_JOBS=3`, both variants | passes on both mapped netlists |
 | Four-state | `make four-state`, both variants | both pass, 118,400 samples, 11 register reads, 3 ACK frames |
 | Four-state, strict flop model | `make four-state-strict`, both variants | both pass, the same counts |
-| Host link out of context | `make -f rtl/link/link.mk link-ooc LINK_SEED=1..4` | host_clk 176.7, 168.6, 171.7 and 174.6 MHz against 200 (before, on 3b8e8ec in the same session: 174.5, 169.4, 177.7 and 170.0); limits: the link state and consume pointer into the replay buffer's release pointers (seeds 1 and 4), the intake's drain queue level (seed 2), the record crossing count (seed 3). eng_clk 168.2 to 199.4 and host_clk_l 277.2 to 295.7 against 120 and 200; the register bus 182.0 to 189.1 MHz against 120 |
+| Host link out of context | `make -f rtl/link/link.mk link-ooc LINK_SEED=1..4` | host_clk 176.7, 168.6, 171.7 and 174.6 MHz against 200 (before, on 3b8e8ec, rerun the same day: 174.5, 169.4, 177.7 and 170.0); limits: the link state and consume pointer into the replay buffer's release pointers (seeds 1 and 4), the intake's drain queue level (seed 2), the record crossing count (seed 3). eng_clk 168.2 to 199.4 and host_clk_l 277.2 to 295.7 against 120 and 200; the register bus 182.0 to 189.1 MHz against 120 |
 
 ## Further changes placed beside this run, not landed
 
